@@ -282,6 +282,11 @@ microarchitecture, with the additions and rules below.
 ===============================  =====  ======================================================
 Port                             Dir    Meaning
 ===============================  =====  ======================================================
+descriptor_valid/ready           out    the descriptor, held until ready. key_control raises
+                                        ready in the clocks where its result is already valid,
+                                        whatever descriptor_result_ready is, and the bridge
+                                        raises descriptor_result_ready only after the
+                                        descriptor handshake
 descriptor_result_valid/ready    in     key_control's answer to the last descriptor, held
                                         until ready. One descriptor is outstanding at a time
 descriptor_result_accepted       in     the seed slot is reserved

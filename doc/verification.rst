@@ -10,7 +10,7 @@ the specification. The board models check the card's side of every bus protocol 
 their own. The testbench was written from the documents, and reaches into the card only
 to see the domain resets of ``clock_reset`` (instance ``clocks``), so that a transfer can
 be placed on the first cycle after a reset and no pin may move while its domain is in
-reset.
+reset, and to hold that instance's clk_usb reset request (see Limits).
 
 Testbench
 ---------
@@ -50,8 +50,10 @@ reference oscillator   25 MHz with its own drift in ppm
 The ECP5 primitives that the RTL instantiates are modelled in ``tests/sim/ecp5_models.sv``
 (EHXPLLL, BB, DELAYG) and taken from ``tests/unit/rgmii/ecp5_io_models.sv`` (IDDRX1F,
 ODDRX1F and the I/O flip-flops). The gate-level run adds
-``tests/sim/ecp5_gate_models.sv`` (MULT18X18D, TRELLIS_IO) to the installed yosys
-simulation library.
+``tests/sim/ecp5_gate_models.sv`` (MULT18X18D, DP16KD, TRELLIS_IO) to the installed yosys
+simulation library. ``make top-gate-cells`` synthesizes ``tests/top/gate_cells.sv`` (an
+18-bit-wide RAM, 9-bit and 2-bit ROMs with initial values, a LUT RAM and an 18 x 18
+product) and checks the netlist with these models against known values.
 
 The host resynchronizes the bridge as the interface manual prescribes, releases the PHYs
 through PHY_CONTROL, and sends descriptors, seeds in chunks of up to 1,024 words into the
@@ -121,13 +123,14 @@ host-zeroize   CI     zeroize behind a seed chunk while two blocks are ready beh
 reset-usb      CI     clk_usb reset in the middle of a seed: seed abort, no strobe in      reset of clk_usb, R12
                       reset, a read in the first clocks after it, resynchronization, a
                       new block
-reset-rx-a     CI     clk_rx_a reset in the middle of a block: the block is discarded,     reset of clk_rx_a
-                      a frame that starts in the first cycle after the release is taken,
-                      no zeroization
-reset-rx-b     CI     clk_rx_b reset during an emission, which completes                   reset of clk_rx_b
-reset-core     CI     clk_core reset during a job: zeroization, wipe within 50 ms, a       reset of clk_core, R4
-                      register read right after the reset is answered, a new block
-reset-mem      CI     clk_mem reset during a job, then a second clk_mem reset and a loss   reset of clk_mem, R5, R11
+reset-rx-a     CI     clk_rx_a reset through CONTROL in the middle of a block: the block   reset of clk_rx_a
+                      is discarded, a frame that starts in the first cycle after the
+                      release is taken, no zeroization
+reset-rx-b     CI     clk_rx_b reset through CONTROL during an emission, which completes   reset of clk_rx_b
+reset-core     CI     clk_core reset through CONTROL during a job: zeroization, wipe       reset of clk_core, R4
+                      within 50 ms, a register read right after the reset is answered, a
+                      new block
+reset-mem      CI     clk_mem reset through CONTROL during a job, then a second one and a  reset of clk_mem, R5, R11
                       of the memory PLL's lock during the wipe: every word still
                       written within 50 ms of the first trigger, the first SRAM write
                       after the reset measured
@@ -138,7 +141,9 @@ full-rate      full   thirty 2^20-bit blocks offered at 6 Mb/s, every output com
 =============  =====  ===================================================================  ===========================
 
 Every scenario runs with port A's receive clock at +100 ppm, port B's at -100 ppm and the
-reference at -40 ppm unless it sets its own.
+reference at -40 ppm unless it sets its own. A parity fault may be reported with the
+parity code or, when the zeroization that it starts retires the block first, with the
+zeroized code; both are taken.
 
 Other runs
 ----------
@@ -150,12 +155,17 @@ top-models         CI     the board models against small drivers of their own, w
                           clock_reset and the PLL models: clock frequencies, a loss of lock,
                           SRAM reads and writes, RGMII loopback with drift and a stopped clock,
                           the FIFO chip against a loopback engine, a wipe of 2^22 words
+top-gate-cells     CI     the gate-level cell models on a netlist of test memories and a
+                          product, 1,216 values compared
 top-four-state     full   ``tests/top/tb_four_state.sv`` in Icarus (``iverilog -g2012``) with
                           four-state values: one block of N = 16, every control output of the
                           card checked for X and Z from the end of power-up, the SRAM and FIFO
                           models' unknown checks, the final key compared
-top-gate           full   the synthesized netlist (yosys ``synth_ecp5``, ``write_verilog``) with
-                          the installed ``ecp5/cells_sim.v`` on one block of N = 16
+top-gate           full   the synthesized netlist of ``make synth`` (``write_verilog``) with
+                          the installed ``ecp5/cells_sim.v`` on one block of N = 16. The
+                          library's DP16KD has no behaviour and its TRELLIS_IO does not build
+                          in Verilator, so the run's copy leaves both out and
+                          ``tests/sim/ecp5_gate_models.sv`` supplies them with MULT18X18D
 top-coverage       full   every CI scenario in a build with ``--coverage-line``, merged by
                           ``verilator_coverage``, line coverage of ``rtl/`` against 90%
 =================  =====  ====================================================================
@@ -168,6 +178,10 @@ Running
 ``build/top/<scenario>/run.log``. Each scenario is registered in CI_TESTS or FULL_TESTS
 from the suite column of ``tests/top/scenarios.txt``, which also gives its limit of
 simulated time. The clocks have their real periods in picoseconds.
+
+The SRAMs start with random contents and random parity, as after power-up, and a read of
+a word that was never written fails the run. ``SRAM_POWER_UP=zero`` starts them at zero,
+as after a wipe, and then only notes such reads.
 
 Checks seen to fail
 -------------------
@@ -185,10 +199,115 @@ wipe completeness                       top-models: a wipe that leaves one word 
 RD# without OE#, bus driven under OE#   top-models: the loopback engine planted to do either
 frame check sequence and RX_ER          top-models: a frame with a bad check sequence, one with RX_ER
 coverage figure                         ``tests/top/line_coverage.py --target 101`` on any coverage file
+gate-level cell models                  top-gate-cells: the run with ``+plant`` expects one RAM word off by
+                                        one and must fail
 ======================================  ====================================================================
 
 Results
 -------
 
+The runs below were made on this version of the testbench and on the RTL of the tree as
+it stood, with Verilator 5.046, Icarus 13 and yosys 0.69. Wall times are those of one
+core.
+
+======================================  ================================================================
+Run                                     Result
+======================================  ================================================================
+``make top-models``                     passed, 9 of 9 planted faults caught, wipe of 4,194,304 words
+                                        in 33.554 ms, 50 s
+``make top-gate-cells``                 passed, 1,216 values, planted value caught, 15 s. With the
+                                        library's own DP16KD every RAM read gives zero
+``top-short``, ``top-interleave``,      passed (8, 18 and 29 blocks, short 8.456 ms simulated)
+``top-errors``, ``top-reset-usb``,
+``top-reset-rx-a``
+``top-segment``, ``top-mid``,           failed: a four-step block reads padding words of its key
+``top-parity``, ``top-reset-rx-b``,     slot that were never written (from 0x200020 or 0x200140 on
+``top-reset-core``                      SRAM0), finds random parity and is zeroized
+``top-lost-clock``                      failed: the block offered after the clear has no outcome
+``top-host-zeroize``                    failed: discard done never comes (below)
+``top-reset-mem``                       failed: the wipe reads as incomplete after the padding
+                                        reads zeroize the card
+``make top-four-state``                 failed: Icarus cannot build the card (assignment patterns with
+                                        member names in key_control.sv, ``'{default: '0}`` in
+                                        sram_port.sv, a packed array parameter in lane_twiddle.sv)
+======================================  ================================================================
+
+The first runs found the descriptor handshake deadlocked. key_control raised
+descriptor_ready only in a clock where descriptor_result_ready was high, and
+command_executor raised descriptor_result_ready only after descriptor_ready. The rows
+above are from the fixed RTL. The rows below were made before the fix was committed, on a
+copy of the RTL with the same one-line change, and must be made again.
+
+=========================================  =====================================================================
+Run (changed key_control)                  Result
+=========================================  =====================================================================
+short                                      passed, 8 blocks equal to the reference, 8.5 ms simulated, 22 s
+short, ``+plant=output3``                  failed as it must: block (3, 103) differs in 1 of 2 bits
+segment                                    failed: the first four-step block (n = m = 1,025) reads 20 SRAM
+                                           words that were never written (padding of the key slot's group,
+                                           from 0x200020), finds random parity and is zeroized
+segment, ``SRAM_POWER_UP=zero``            passed, 5 blocks, 14 s (1,950 reads of unwritten words)
+mid, ``SRAM_POWER_UP=zero``                passed, 2 blocks, 21 s
+interleave, ``SRAM_POWER_UP=zero``         passed, 18 blocks, 59 s
+errors, ``SRAM_POWER_UP=zero``             passed, 28 blocks, 6 emitted, 22 discarded with the expected
+                                           codes, 17 stale descriptors, 71 s
+parity, ``SRAM_POWER_UP=zero``             passed: the faulted block is reported zeroized (0x8A), not
+                                           parity; last wipe write 34.635 ms after the fault was planted;
+                                           90 s
+lost-clock, ``SRAM_POWER_UP=zero``         passed, last wipe write 33.564 ms after the clock stopped, 100 s
+host-zeroize, ``SRAM_POWER_UP=zero``       failed: with a job running at the zeroize command, discard done
+                                           (status bit 11) never comes, the card reports a zeroization
+                                           failure at 50 ms and refuses the clear, status 0x3C8
+reset-usb, ``SRAM_POWER_UP=zero``          passed, seed report 0xD2, first OE# 3 clocks after the release
+reset-rx-a, ``SRAM_POWER_UP=zero``         passed
+reset-rx-b, ``SRAM_POWER_UP=zero``         passed
+reset-core, ``SRAM_POWER_UP=zero``         passed, last wipe write 33.553 ms after the reset
+reset-mem, ``SRAM_POWER_UP=zero``          failed: after the second memory reset and the loss of lock, two
+                                           nonzero words are written on each device at the end of the wipe
+                                           (0x0007B0, 0x000830 on SRAM0), while the card is still zeroized,
+                                           and stay there; first SRAM write 92 ns after the first reset
+full-block, ``SRAM_POWER_UP=zero``         passed, three blocks equal to the reference, 459 ms simulated,
+                                           1,233 s (table below)
+coverage of the CI scenarios,              rtl/ 93.4% of 3,270 lines, the changed key_control 85.7% of 1,020,
+``SRAM_POWER_UP=zero``                     together 91.5% (verilator_coverage lines)
+=========================================  =====================================================================
+
+=================  ======================  ================  ==========  ===================
+Block (full-block) From ready to emission  Rate              Pins busy   Share at 6 Mb/s
+=================  ======================  ================  ==========  ===================
+n = m = 2^20       151.041 ms              6.94 Mb/s         56.4%       48.8%
+n = m = 2^19 + 1   149.109 ms              3.52 Mb/s         56.7%       96.8%
+n = m = 2^20, ones 152.077 ms              6.90 Mb/s         56.1%       48.8%
+=================  ======================  ================  ==========  ===================
+
+The rate is n over the time from the later of the last key frame and the last seed chunk
+to the first final-key frame. The share is the SRAM words of the block at 6 Mb/s against
+250M words/s.
+
 Limits
 ------
+
+* The bus-conflict checks see the card driving a 1 where the SRAM or FIFO chip drives a
+  0, or any drive when the other side turns on, because Verilator resolves two drivers
+  by OR. A card driving 0 against a driven 1 is seen only in the four-state run, which
+  cannot be built yet.
+* The SRAM drives read data from edge k + 1 and changes them at the falling edge between
+  k + 1 and k + 2, which is stricter than tCLZ at the start of a drive and equal to the
+  half period at the end. The nanosecond margins of the pin plan are not simulated. The
+  FIFO chip uses one clock-to-output of 7.15 ns.
+* The domain resets are observed inside the card (``card.clocks``). The clk_usb reset is
+  made by holding clock_reset's request from the testbench, because a reset requested
+  through CONTROL cannot be released: the host reaches CONTROL only through clk_usb. The
+  register map names the CONTROL bits only as domain reset requests, and their order
+  (memory, core, receive A, receive B, USB) is taken from clock_reset's ports.
+* Slot timeouts (1.49 s and more) and the zeroization failure of a reference clock that
+  never returns are not reached in the top-level runs. MDIO has no PHY model, so the MDIO
+  master is not exercised here.
+* The zeroization time is measured from the earliest moment the testbench can name: the
+  planted fault, the stopped clock, the reset seen in the card, or the zeroize packet
+  given to the FIFO chip. On-chip clearing cannot be seen at the pins.
+* A loss of lock is modelled by LOCK alone, and the PLL's output keeps its period.
+* The sender does not send a block again after a refused first frame, so a refusal shows
+  as a block without an outcome.
+* A run that fails stops most checks that depend on later blocks, so one fault of the card
+  can hide others behind it.

@@ -52,13 +52,17 @@ $(TOP)/cases/%.txt: $(MODEL_TOOL)
 	$(MODEL_TOOL) case $$(echo $* | sed -E 's/^n([0-9]+)_m([0-9]+)_/--n \1 --m \2 /; s/p([0-9]+)$$/--prng \1/; s/ones$$/--ones/') \
 	  --threads 2 -o $@
 
-# PLANT=outputK flips bit 0 of the expected output of the K-th block of a scenario
+# The wall-clock limit is 20 s for each ms of simulated time that the scenario allows.
+# PLANT=outputK flips bit 0 of the expected output of the K-th block of a scenario.
+# SRAM_POWER_UP=zero starts both SRAMs at zero, as after a wipe, instead of random contents.
+TOP_RUN_OPTIONS = $(if $(PLANT),+plant=$(PLANT)) $(if $(filter zero,$(SRAM_POWER_UP)),+sram_zero)
+
 define top-scenario
 .PHONY: top-$(1)
 top-$(1): $(TOP)/card/obj/tb_card $(addprefix $(TOP)/cases/,$(addsuffix .txt,$(call top-cases,$(1))))
 	@mkdir -p $(TOP)/$(1)
-	@timeout 3600 $(TOP)/card/obj/tb_card +scenario=$(1) +cases=$(TOP)/cases +limit_ms=$(call top-limit,$(1)) \
-	  $(if $(PLANT),+plant=$(PLANT)) > $(TOP)/$(1)/run.log 2>&1; status=$$$$?; \
+	@timeout $(shell echo $$(( $(call top-limit,$(1)) * 20 ))) $(TOP)/card/obj/tb_card +scenario=$(1) +cases=$(TOP)/cases +limit_ms=$(call top-limit,$(1)) \
+	  $$(TOP_RUN_OPTIONS) > $(TOP)/$(1)/run.log 2>&1; status=$$$$?; \
 	  grep -v '^- ' $(TOP)/$(1)/run.log | grep -v '^top-$(1): ' | tail -40; \
 	  $$(call top-verdict,$(TOP)/$(1),top-$(1))
 endef
@@ -80,7 +84,7 @@ top-coverage: $(TOP)/coverage/obj/tb_card $(foreach name,$(TOP_CI_NAMES),$(addpr
 	@rm -f $(TOP)/coverage/*.dat
 	@for name in $(TOP_CI_NAMES); do \
 	  limit=$$(awk -v n=$$name '$$1 == n {print $$3}' $(TOP_SCENARIOS)); \
-	  timeout 3600 $(TOP)/coverage/obj/tb_card +scenario=$$name +cases=$(TOP)/cases +limit_ms=$$limit \
+	  timeout 3600 $(TOP)/coverage/obj/tb_card +scenario=$$name +cases=$(TOP)/cases +limit_ms=$$limit $(TOP_RUN_OPTIONS) \
 	    +verilator+coverage+file+$(TOP)/coverage/$$name.dat > $(TOP)/coverage/$$name.log 2>&1; \
 	  grep -h "^top-$$name: " $(TOP)/coverage/$$name.log || echo "top-$$name: failed (no verdict)"; \
 	done
@@ -98,12 +102,15 @@ $(TOP_GATE)/card_top_net.v: synth
 	@mkdir -p $(TOP_GATE)
 	TMPDIR=/tmp yosys -q -p "read_json $(BUILD)/flow/card_top.json; write_verilog -noattr $@"
 
-# Verilator cannot take the library's TRELLIS_IO, so the run's copy leaves it out.
-$(TOP_GATE)/lib/cells_sim.v:
+# The run's copy of the library leaves out TRELLIS_IO, which Verilator cannot take, and
+# DP16KD, which the library declares without behaviour. tests/sim/ecp5_gate_models.sv has both.
+$(TOP_GATE)/lib/cells_sim.v: tests/sim/ecp5_gate_models.sv
 	@mkdir -p $(@D)
-	cp $$(yosys-config --datdir)/ecp5/cells_sim.v $$(yosys-config --datdir)/ecp5/*.vh $(@D)/
+	cp $$(yosys-config --datdir)/ecp5/*.vh $(@D)/
+	sed '/^module DP16KD(/,/^endmodule/d' $$(yosys-config --datdir)/ecp5/cells_sim.v > $(@D)/cells_sim.v
 	sed '/^module TRELLIS_IO(/,/^endmodule/d' $$(yosys-config --datdir)/ecp5/common_sim.vh > $(@D)/common_sim.vh
-	@grep -q 'module TRELLIS_IO' $(@D)/common_sim.vh && { echo "top-gate: failed (TRELLIS_IO not removed)"; exit 1; } || true
+	@! grep -q 'module TRELLIS_IO' $(@D)/common_sim.vh && ! grep -q 'module DP16KD' $(@D)/cells_sim.v || \
+	  { echo "top-gate: failed (library cells not removed)"; exit 1; }
 
 $(TOP_GATE)/obj/tb_card: $(TOP_GATE)/card_top_net.v $(TOP_GATE)/lib/cells_sim.v $(TOP_PRIMITIVES) $(TOP_BOARD) \
     $(TOP_TB) $(TOP_TB_INCLUDES) tests/sim/ecp5_gate_models.sv
@@ -114,7 +121,7 @@ $(TOP_GATE)/obj/tb_card: $(TOP_GATE)/card_top_net.v $(TOP_GATE)/lib/cells_sim.v 
 
 top-gate: $(TOP_GATE)/obj/tb_card $(TOP)/cases/n9_m8_p13.txt
 	@timeout 7200 $(TOP_GATE)/obj/tb_card +scenario=single +cases=$(TOP)/cases +limit_ms=40 \
-	  $(if $(PLANT),+plant=$(PLANT)) > $(TOP_GATE)/run.log 2>&1; status=$$?; \
+	  $(TOP_RUN_OPTIONS) > $(TOP_GATE)/run.log 2>&1; status=$$?; \
 	  sed -i 's/^top-single: /top-gate: /' $(TOP_GATE)/run.log; \
 	  grep -v '^- ' $(TOP_GATE)/run.log | grep -v '^top-gate: ' | tail -40; \
 	  $(call top-verdict,$(TOP_GATE),top-gate)
@@ -136,3 +143,25 @@ top-four-state: $(TOP)/cases/n9_m8_p13.txt
 	  $(call top-verdict,$(TOP_FOUR_STATE),top-four-state)
 
 TEST_PREPARE += $(TOP)/card/obj/tb_card
+
+# the gate-level cell models against known values, through a netlist of test memories
+.PHONY: top-gate-cells
+CI_TESTS += top-gate-cells
+
+top-gate-cells: $(TOP_GATE)/lib/cells_sim.v tests/top/gate_cells.sv tests/top/tb_gate_cells.sv
+	@mkdir -p $(TOP)/gate_cells
+	@TMPDIR=/tmp yosys -q -l $(TOP)/gate_cells/synth.log -p "read_slang --unroll-limit=10000 tests/top/gate_cells.sv \
+	  --top gate_cells; synth_ecp5 -nowidelut -top gate_cells; write_verilog -noattr $(TOP)/gate_cells/net.v" || \
+	  { echo "top-gate-cells: failed (synthesis)"; exit 1; }
+	@for cell in DP16KD TRELLIS_DPR16X4 MULT18X18D; do grep -q "^  $$cell " $(TOP)/gate_cells/net.v || \
+	  { echo "top-gate-cells: failed (no $$cell in the netlist)"; exit 1; }; done
+	@$(TOP_VERILATOR) -Wno-MODDUP --Mdir $(TOP)/gate_cells/obj --top-module tb_gate_cells -o tb_gate_cells \
+	  -I$(TOP_GATE)/lib $(TOP_GATE)/lib/cells_sim.v tests/sim/ecp5_gate_models.sv $(TOP)/gate_cells/net.v \
+	  tests/top/tb_gate_cells.sv > $(TOP)/gate_cells/build.log 2>&1 || \
+	  { tail -20 $(TOP)/gate_cells/build.log; echo "top-gate-cells: failed (testbench does not build)"; exit 1; }
+	@$(TOP)/gate_cells/obj/tb_gate_cells +plant > $(TOP)/gate_cells/planted.log 2>&1; \
+	  grep -q '^top-gate-cells: failed' $(TOP)/gate_cells/planted.log || \
+	  { echo "top-gate-cells: failed (planted wrong value not caught)"; exit 1; }
+	@$(TOP)/gate_cells/obj/tb_gate_cells > $(TOP)/gate_cells/run.log 2>&1; status=$$?; \
+	  grep -v '^- ' $(TOP)/gate_cells/run.log | grep -v '^top-gate-cells: '; \
+	  $(call top-verdict,$(TOP)/gate_cells,top-gate-cells)

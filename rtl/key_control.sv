@@ -642,7 +642,10 @@ module key_control
   end
 
   assign seed_ready = engine_ready && !hold_valid;
-  assign descriptor_ready = engine_ready && op == OP_DESC && step == 6'd21 && descriptor_result_ready;
+  // The descriptor is taken once its result is valid, without waiting for
+  // descriptor_result_ready: the bridge raises that ready only after the descriptor
+  // handshake, so waiting for it here would hold both handshakes forever.
+  assign descriptor_ready = engine_ready && op == OP_DESC && step == 6'd21;
   assign reg_ready = engine_ready && op == OP_REG && step == 6'd1;
 
   // a job starts only in a clock where the sequencer is ready, so a zeroization never

@@ -147,8 +147,11 @@
       fail($sformatf("PHY models report %0d errors", phy_a.errors + phy_b.errors));
     if (usb.errors != 0)
       fail($sformatf("USB model reports %0d errors", usb.errors));
-    if (sram0.unwritten_reads + sram1.unwritten_reads != 0)
+    if (sram0.unwritten_reads + sram1.unwritten_reads != 0 && !sram0.power_up_zero)
       fail($sformatf("%0d SRAM reads of words never written",
+                     sram0.unwritten_reads + sram1.unwritten_reads));
+    else if (sram0.unwritten_reads + sram1.unwritten_reads != 0)
+      note($sformatf("%0d SRAM reads of words never written, which read as zero",
                      sram0.unwritten_reads + sram1.unwritten_reads));
   endtask
 

@@ -26,7 +26,6 @@
 
   function automatic void take_upstream(input logic [7:0] packet_type, input logic [7:0] payload[$]);
     upstream_message message = new;
-    message.bytes = payload;
     case (packet_type)
       UP_REGISTER_DATA: begin
         message.kind = UP_REGISTER;

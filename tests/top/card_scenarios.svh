@@ -107,19 +107,23 @@
   endtask
 
   // zeroization state as the host sees it
+  logic [31:0] zeroize_status;
+
   task automatic read_zeroize_status(output bit zeroized, output bit done0, output bit done1,
                                      output bit failure);
-    logic [31:0] value;
-    host_register_read(REG_ZEROIZE_STATUS, value);
-    zeroized = value[ZEROIZE_STATUS_ZEROIZED];
-    done0 = value[ZEROIZE_STATUS_WIPE_DONE0];
-    done1 = value[ZEROIZE_STATUS_WIPE_DONE1];
-    failure = value[ZEROIZE_STATUS_FAILURE];
+    host_register_read(REG_ZEROIZE_STATUS, zeroize_status);
+    zeroized = zeroize_status[ZEROIZE_STATUS_ZEROIZED];
+    done0 = zeroize_status[ZEROIZE_STATUS_WIPE_DONE0];
+    done1 = zeroize_status[ZEROIZE_STATUS_WIPE_DONE1];
+    failure = zeroize_status[ZEROIZE_STATUS_FAILURE];
   endtask
 
   // After a trigger: the card reports zeroized, refuses an early clear, finishes both wipes
   // within 50 ms of the trigger, withholds credits, and takes the clear only after the wipes.
   task automatic zeroize_and_clear(input bit early_clear);
+    block_entry probe;
+    int code;
+    int slot;
     bit zeroized;
     bit done0;
     bit done1;
@@ -131,6 +135,12 @@
     if (!zeroized)
       fail("card not zeroized 2 us after the trigger");
     zeroization_started();
+
+    // a descriptor is refused while zeroized
+    probe = add_block(7, 900 + offered.size(), load_case("n64_m33_p24"), EXPECT_ANY);
+    host_descriptor(probe, factor_for(probe.source.n, probe.source.m), code, slot);
+    if (code != RESULT_ZEROIZED)
+      fail($sformatf("descriptor while zeroized answered %02h, %02h expected", code, RESULT_ZEROIZED));
     if (early_clear) begin
       host_clear_zeroized();
       #2_000_000;
@@ -138,16 +148,19 @@
       if (!zeroized)
         fail("clear taken before both wipes were done");
     end
-    while (!(done0 && done1) && longint'($time) < deadline) begin
+    while (!(done0 && done1 && zeroize_status[ZEROIZE_STATUS_DISCARD_DONE]) &&
+           longint'($time) < deadline) begin
       #500_000_000;
       read_zeroize_status(zeroized, done0, done1, failure);
       if (!zeroized)
         fail("zeroized state lost before the clear");
     end
-    $display("wipes reported done %.3f ms after the trigger",
-             real'(longint'($time) - zeroize_trigger_time) * 1.0e-9);
+    $display("wipes and discard reported done %.3f ms after the trigger, status %h",
+             real'(longint'($time) - zeroize_trigger_time) * 1.0e-9, zeroize_status);
     if (!(done0 && done1))
       fail("wipes not reported done within 60 ms");
+    if (!zeroize_status[ZEROIZE_STATUS_DISCARD_DONE])
+      fail("discard not reported done within 60 ms");
     if (failure)
       fail("zeroization failure reported");
     check_zeroized_memories();
@@ -161,7 +174,8 @@
     #2_000_000;
     read_zeroize_status(zeroized, done0, done1, failure);
     if (zeroized)
-      fail("clear not taken after both wipes were done");
+      fail($sformatf("clear not taken after both wipes and the discard were done, status %h",
+                     zeroize_status));
   endtask
 
   // four links with their frames interleaved, descriptors before and after the keys
@@ -267,8 +281,8 @@
     options = default_options();
     options.frame_words = 6;
     options.drop_frame = 1;
-    send_block(entry, options);
     host_block(entry, SEED_CHUNK_WORDS_MAX);
+    send_block(entry, options);
 
     // block CRC mismatch
     entry = add_block(3, 20, load_case("n257_m200_p22"), EXPECT_DISCARD);
@@ -290,6 +304,16 @@
       fail($sformatf("descriptor of %s with the wrong n answered %02h, %02h expected", entry.name(),
                      code, RESULT_LENGTH));
 
+    wait_outcomes(20.0);
+
+    // a second descriptor of a described block is a duplicate, and the block still runs
+    entry = add_block(6, 30, load_case("n64_m64_p14"), EXPECT_EMIT);
+    host_block(entry, SEED_CHUNK_WORDS_MAX);
+    host_descriptor(entry, factor_for(entry.source.n, entry.source.m), code, slot);
+    if (code != RESULT_DUPLICATE)
+      fail($sformatf("second descriptor of %s answered %02h, %02h expected", entry.name(), code,
+                     RESULT_DUPLICATE));
+    send_block(entry, default_options());
     wait_outcomes(20.0);
 
     // Seventeen blocks fail their block CRC and their descriptors come afterwards. Each
@@ -325,7 +349,7 @@
     logic [21:0] base;
 
     entry = add_block(0, 30, load_case("n2000_m1000_p25"), EXPECT_DISCARD);
-    entry.discard_codes = '{REPORT_PARITY};
+    entry.discard_codes = '{REPORT_PARITY, REPORT_ZEROIZED};
     waiting = add_block(1, 31, load_case("n64_m33_p24"), EXPECT_DISCARD);
     waiting.discard_codes = '{REPORT_ZEROIZED};
     send_block(waiting, default_options());

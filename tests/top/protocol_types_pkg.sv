@@ -15,21 +15,6 @@ package protocol_types_pkg;
   endclass
 
   typedef enum int {
-    PORT_A_ACK,
-    PORT_A_CREDIT,
-    PORT_A_REPORT,
-    PORT_A_UNKNOWN
-  } port_a_kind_t;
-
-  class port_a_message;
-    port_a_kind_t kind;
-    int unsigned  link;
-    int unsigned  sequence_number;
-    int unsigned  code;
-    int unsigned  credits;
-  endclass
-
-  typedef enum int {
     UP_DESCRIPTOR_RESULT,
     UP_SEED_RESULT,
     UP_REPORT,
@@ -47,7 +32,6 @@ package protocol_types_pkg;
     logic [15:0]    address;
     logic [31:0]    data;
     bit             accepted;
-    logic [7:0]     bytes[$];
   endclass
 
 endpackage

@@ -89,10 +89,16 @@ module sram_model #(
     return written[a[21:5]][a[4:0]];
   endfunction
 
-  // Power-up contents of a word never written: fixed per address, with random parity.
+  // Power-up contents of a word never written: fixed per address, with random parity, or
+  // zero with +sram_zero, as after a wipe.
+  bit power_up_zero = 1'b0;
+
+  initial
+    power_up_zero = $test$plusargs("sram_zero");
+
   function automatic logic [35:0] garbage(input logic [21:0] a);
     logic [63:0] h = {42'h2545F491, a} * 64'h9E3779B97F4A7C15;
-    return h[63:28];
+    return power_up_zero ? '0 : h[63:28];
   endfunction
 
 `ifdef FOUR_STATE
@@ -324,8 +330,11 @@ module sram_model #(
     // read of the operation one edge back
     will_drive = issued.valid && !issued.write;
     if (will_drive) begin
-      if (!was_written(issued.address))
+      if (!was_written(issued.address)) begin
         unwritten_reads++;
+        if (unwritten_reads <= 4)
+          $display("[%0t] %s: read of %h, never written", $time, NAME, issued.address);
+      end
       pending_data = peek(issued.address);
       if (!drive_enable) begin
 `ifdef FOUR_STATE

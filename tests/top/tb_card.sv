@@ -19,7 +19,6 @@ module tb_card;
   string           verdict_name;
   int unsigned     limit_ms = 100;
   int unsigned     errors = 0;
-  int unsigned     notes = 0;
 
   function automatic void fail(input string message);
     errors++;
@@ -28,7 +27,6 @@ module tb_card;
   endfunction
 
   function automatic void note(input string message);
-    notes++;
     $display("[%0t] %s", $time, message);
   endfunction
 
