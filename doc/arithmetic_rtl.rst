@@ -167,13 +167,13 @@ Each unit was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and ro
 --threads 1 --freq 120`` on four seeds, by ``make arith-ooc``. LUT4 is the count of logic
 cells that nextpnr reports (TRELLIS_COMB), which includes the carry chains and the LUT RAM.
 
-=================  =========================  =====  =====  ==========  ===
-Unit               Fmax (MHz), seeds 1 to 4   LUT4   FF     MULT18X18D  EBR
-=================  =========================  =====  =====  ==========  ===
-mont_mul           149.1, 178.8, 178.1, 178.5   370    319           4    0
-butterfly_lane     175.2, 159.4, 175.4, 174.8   583    663           4    0
-drain_multiplier   166.4, 166.1, 168.2, 154.2  2155   1474          16    2
-=================  =========================  =====  =====  ==========  ===
+=================  ===========================  =====  =====  ==========  ===
+Unit               Fmax (MHz), seeds 1 to 4     LUT4   FF     MULT18X18D  EBR
+=================  ===========================  =====  =====  ==========  ===
+mont_mul           149.1, 178.8, 178.1, 178.5   370    319    4           0
+butterfly_lane     175.2, 159.4, 175.4, 174.8   583    663    4           0
+drain_multiplier   166.4, 166.1, 168.2, 154.2   2155   1474   16          2
+=================  ===========================  =====  =====  ==========  ===
 
 Every run meets the out-of-context target of 120 MHz, a third above the 90 MHz core clock.
 In all three units the critical path runs from an operand register through an unregistered

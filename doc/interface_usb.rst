@@ -23,7 +23,7 @@ data at most 9 ns after a rising edge and needs OE#, RD#, WR# and write data
 sees its strobe and its flag both low. The FT2232H uses the same interface, but
 its data sheet was not read for this manual.
 
-Every register at a bridge pin sits in its I/O cell (see `I/O cells`_). The
+Every register at a bridge pin sits in its I/O cell (see the I/O cells section below). The
 strobes, the data and its tristate control leave on the rising edge of usb_clk.
 RXF#, TXE# and the data bus are captured on the falling edge and handed to the
 fabric on the next rising edge, so the bridge sees each value one clock after the

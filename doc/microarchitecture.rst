@@ -16,13 +16,13 @@ below p, and must give results below p.
 
 Three values enter the transform from the unpack stage.
 
-========================  ===========================  ======================================
-Source                    bit 0                        bit 1
-========================  ===========================  ======================================
-key bit x[j]              0                            R mod p = 4,003,654
-seed bit s[k]             0                            N^-1 mod p (plain integer)
-padding (j >= n, k >= n+m-1)  0                        not used
-========================  ===========================  ======================================
+============================  ===========================  ======================================
+Source                        bit 0                        bit 1
+============================  ===========================  ======================================
+key bit x[j]                  0                            R mod p = 4,003,654
+seed bit s[k]                 0                            N^-1 mod p (plain integer)
+padding (j >= n, k >= n+m-1)  0                            not used
+============================  ===========================  ======================================
 
 Because the transform and the twiddle products are linear in Montgomery form, the spectra
 are NTT(x) * R and NTT(s) * N^-1, their Montgomery product is NTT(x) NTT(s) / N, and the
@@ -221,22 +221,22 @@ two SRAM command ports and merges the ingest writes from key_control into them.
 
 Job port (clk_core):
 
-=================  =====  ============================================================
-Port               Dir    Meaning
-=================  =====  ============================================================
-job_valid/ready    in     start a block
-job_key_slot       in     4 bits
-job_seed_slot      in     4 bits
-job_n              in     21 bits, 1 .. 2^20
-job_m              in     21 bits, 1 .. n
-done_valid         out    pulse: block finished, output stage holds it
-done_error         out    with done_valid: SRAM parity error, block discarded
-ingest_valid/ready in     packed word from key_control
-ingest_seed        in     0 key slot, 1 seed slot
-ingest_slot        in     4 bits
-ingest_word        in     16 bits, logical word index in the slot
-ingest_data        in     32 bits
-=================  =====  ============================================================
+===================  =====  ============================================================
+Port                 Dir    Meaning
+===================  =====  ============================================================
+job_valid/ready      in     start a block
+job_key_slot         in     4 bits
+job_seed_slot        in     4 bits
+job_n                in     21 bits, 1 .. 2^20
+job_m                in     21 bits, 1 .. n
+done_valid           out    pulse: block finished, output stage holds it
+done_error           out    with done_valid: SRAM parity error, block discarded
+ingest_valid/ready   in     packed word from key_control
+ingest_seed          in     0 key slot, 1 seed slot
+ingest_slot          in     4 bits
+ingest_word          in     16 bits, logical word index in the slot
+ingest_data          in     32 bits
+===================  =====  ============================================================
 
 The output stage holds 2^20 bits. Bit c[t] of a block is stored at bit address
 t mod 2^20, so the m output bits sit at addresses (n - 1 + i) mod 2^20. The write side is

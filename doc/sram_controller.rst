@@ -9,19 +9,19 @@ through a second asynchronous FIFO in command order, with the parity of every by
 checked. A wipe engine on clk_mem overwrites the whole device with zero words on request
 from zeroization and reports its progress to clk_ref.
 
-=========================  =====================================================
-File                       Contents
-=========================  =====================================================
+==========================  =====================================================
+File                        Contents
+==========================  =====================================================
 ``rtl/sram_controller.sv``  top level, joins the port logic and the pins
-``rtl/sram_port.sv``       FIFOs, head queue, write buffer, hazard filter, issue,
-                           pin pipeline, parity, responses
-``rtl/sram_wipe.sv``       wipe engine and progress report
-``rtl/sram_pins.sv``       address and control registers, forwarded clock
-``rtl/sram_dq_pin.sv``     one DQ pin: buffer with its output, tristate and input
-                           registers
-``rtl/cdc_*.sv``,          clock-crossing library, see Clock-crossing primitives
+``rtl/sram_port.sv``        FIFOs, head queue, write buffer, hazard filter, issue,
+                            pin pipeline, parity, responses
+``rtl/sram_wipe.sv``        wipe engine and progress report
+``rtl/sram_pins.sv``        address and control registers, forwarded clock
+``rtl/sram_dq_pin.sv``      one DQ pin: buffer with its output, tristate and input
+                            registers
+``rtl/cdc_*.sv``,           clock-crossing library, see Clock-crossing primitives
 ``rtl/reset_sync.sv``
-=========================  =====================================================
+==========================  =====================================================
 
 Ports
 -----
@@ -192,25 +192,28 @@ are overwritten by the wipe that follows.
 Clock-crossing primitives
 -------------------------
 
-=====================================  ===================================================
-Module                                 Behaviour
-=====================================  ===================================================
-``reset_sync (clk, async_reset_in,     active high, asserted asynchronously, released on
-reset_out)``                           the third clk edge after async_reset_in falls
-``cdc_sync #(WIDTH, STAGES)            STAGES flip-flops, no reset. Neither yosys nor
-(clk, in, out)``                       nextpnr-ecp5 has an ASYNC_REG attribute, so none
-                                       is set
-``cdc_pulse (source_clk, source_reset,  toggle on source_clk, two-flop synchronizer and
-source_pulse, dest_clk, dest_reset,     edge detector on dest_clk. The toggle and its copy
-dest_pulse)``                          are not reset, so a reset of either side creates
-                                       no event. Pulses must be at least three dest_clk
-                                       periods plus one source_clk period apart. An event
-                                       sent while either side is in reset may be lost
+=======================================  ===================================================
+Module                                   Behaviour
+=======================================  ===================================================
+``reset_sync``                           ports clk, async_reset_in and reset_out. Active
+                                         high, asserted asynchronously, released on the
+                                         third clk edge after async_reset_in falls
+``cdc_sync #(WIDTH, STAGES)``            ports clk, in and out. STAGES flip-flops, no
+                                         reset. Neither yosys nor nextpnr-ecp5 has an
+                                         ASYNC_REG attribute, so none is set
+``cdc_pulse``                            ports source_clk, source_reset, source_pulse,
+                                         dest_clk, dest_reset and dest_pulse. Toggle on
+                                         source_clk, two-flop synchronizer and edge
+                                         detector on dest_clk. The toggle and its copy are
+                                         not reset, so a reset of either side creates no
+                                         event. Pulses must be at least three dest_clk
+                                         periods plus one source_clk period apart. An event
+                                         sent while either side is in reset may be lost
 ``cdc_async_fifo #(WIDTH, DEPTH_LOG2)``  Gray pointers through two-flop synchronizers,
-                                       first-word-fall-through read, the flush handshake
-                                       below. Yosys maps the memory to LUT RAM up to
-                                       DEPTH_LOG2 = 5 and to an EBR above
-=====================================  ===================================================
+                                         first-word-fall-through read, the flush handshake
+                                         below. Yosys maps the memory to LUT RAM up to
+                                         DEPTH_LOG2 = 5 and to an EBR above
+=======================================  ===================================================
 
 Each side of ``cdc_async_fifo`` has a ``cdc_fifo_flush`` controller with three levels to
 the other side: hold, request and acknowledge. A reset sets hold and request at once.

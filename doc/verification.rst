@@ -272,13 +272,13 @@ coverage of the CI scenarios,              rtl/ 93.4% of 3,270 lines, the change
 ``SRAM_POWER_UP=zero``                     together 91.5% (verilator_coverage lines)
 =========================================  =====================================================================
 
-=================  ======================  ================  ==========  ===================
-Block (full-block) From ready to emission  Rate              Pins busy   Share at 6 Mb/s
-=================  ======================  ================  ==========  ===================
-n = m = 2^20       151.041 ms              6.94 Mb/s         56.4%       48.8%
-n = m = 2^19 + 1   149.109 ms              3.52 Mb/s         56.7%       96.8%
-n = m = 2^20, ones 152.077 ms              6.90 Mb/s         56.1%       48.8%
-=================  ======================  ================  ==========  ===================
+===================  ======================  ================  ==========  ===================
+Block (full-block)   From ready to emission  Rate              Pins busy   Share at 6 Mb/s
+===================  ======================  ================  ==========  ===================
+n = m = 2^20         151.041 ms              6.94 Mb/s         56.4%       48.8%
+n = m = 2^19 + 1     149.109 ms              3.52 Mb/s         56.7%       96.8%
+n = m = 2^20, ones   152.077 ms              6.90 Mb/s         56.1%       48.8%
+===================  ======================  ================  ==========  ===================
 
 The rate is n over the time from the later of the last key frame and the last seed chunk
 to the first final-key frame. The share is the SRAM words of the block at 6 Mb/s against
