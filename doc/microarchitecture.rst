@@ -91,6 +91,9 @@ Slot layouts. Ingest writes a key or seed slot in natural packed order, in rows 
 bits (32 words a row). The transpose step rewrites each group of 32 rows in place so that
 one word holds 32 consecutive rows of one packed column. The exact order of the
 transposed words is the pass sequencer's own and is given in the specification.
+Ingest writes the first ceil(b / 32) words of a slot only (b = n for a key, n + m - 1 for
+a seed). No unit reads a word past them, because after power-up such a word can fail
+parity, and the transpose step writes zeros in their place within the groups it turns.
 
 Clock domains
 -------------

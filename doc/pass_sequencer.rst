@@ -73,6 +73,25 @@ ceil((n + m - 1) / 32768) seed groups with 32 blocks each. It costs about 86 clo
 block with the SRAM model of the unit testbench (14 and 19 clocks of read latency), which
 is 272K clocks for a 2^20-bit block, because each block waits for its own reads.
 
+Ingest writes only the first ceil(b / 32) words of a slot, with b = n for the key and
+b = n + m - 1 for the seed. The rest of the last group holds what the SRAM held before,
+which after power-up is random data with random parity. The corner turn therefore reads
+row r of block k in group G only when the word's first bit is inside the slot, that is
+when 32 (1024 G + 32 r + k) < b. The word index grows with r, so the rows read are the
+first rows of the block, and the others keep the zeros to which the row registers are
+cleared at the start of every block. A block without such a row is written as 32 zero
+words and is not read at all. Every word of every turned group is still written, so each
+word that the unpack reads later was written by the same block, and the transposed slot
+holds zero past bit b. The test is registered one row ahead, which keeps its comparator
+out of the request path.
+
+Zero padding written at ingest would have cost up to 1,023 more SRAM writes a slot and a
+word count per slot in key_control. The zeros of the corner turn save the reads of the
+padding instead, and they cost 81 TRELLIS_COMB cells and 2 flip-flops of the pass
+sequencer (section Resources and timing). The clear of the row registers accounts for 22
+LUT4 of these in synthesis. It is kept because the padding would otherwise receive rows
+of an earlier block, which may belong to another key.
+
 Unpack
 ------
 
@@ -329,15 +348,19 @@ pass sequencer with the same command and netlist.
 Unit               TRELLIS_COMB  FF      LUT    DP16KD  Fmax (seed 1, 2, 3)
                                          RAM
 =================  ============  ======  =====  ======  =============================
-pass_sequencer     6,057         3,760   87     6       133.6, 128.1, 136.7 MHz
+pass_sequencer     6,138         3,762   87     6       122.3, 120.9, 129.3 MHz
 output_stage       585           118     0      64      clk_core 176.5, clk_mem 203.4 MHz
 =================  ============  ======  =====  ======  =============================
 
 The corner turn takes about 1,000 of the pass sequencer's LUTs, for the 32 column
 multiplexers of 32 inputs each. The plan allows 4,500 LUTs and 12 block RAMs for the
 sequencer with its unpack and repack. The pass sequencer alone exceeds that LUT share by
-about 1,500 and uses 6 of the block RAMs. The output stage's 64 block RAMs are planned
+about 1,600 and uses 6 of the block RAMs. The output stage's 64 block RAMs are planned
 separately.
+
+Before the corner turn skipped the padding, the same command gave 6,057 cells, 3,760
+flip-flops and 133.6, 128.1 and 136.7 MHz. The critical paths of the three seeds now run
+through the output repack, an SRAM arbiter and the engine feed, none of which changed.
 
 Verification
 ------------
@@ -366,18 +389,32 @@ zeroize                        abort during the transpose and in pass 4, ``done_
                                output stage write during the clear and scrub
 after zeroize                  a block runs correctly after the clear
 output stage clear             every byte reads zero afterwards, clocks of the clear
+power-up                       n = 1000, 1025, 20000 and 32868 with both SRAMs holding random
+                               words that fail parity, and no read of a word that no command
+                               has written since the case began
 n = m = 2^20, random and ones  full-size blocks, and the block time of each step
 =============================  ==================================================================
 
 ``make unit-sequencer`` runs the list twice, the second time with the controller model
 refusing 30% of the commands and ingest without gaps, and then runs three blocks with one
-key bit flipped at ingest, which must all differ from the model. All 18 cases passed in
+key bit flipped at ingest, which must all differ from the model. All 22 cases passed in
 both runs, and the planted run failed 3 of 3 as required. ``make unit-sequencer-controller``
-runs ten of the cases (N = 16, 2^11, 2^12 all ones, 2^14, 2^17, ingest during a job,
-parity fault and the block after it, zeroize in pass 4 and the block after it) with the
-controller RTL, and all passed. Both full-size blocks passed with the model, and the
-random one with the controller RTL. The full-size runs predate the engine clear, which
-does not change the passes of a job.
+runs twelve of the cases (N = 16, 2^11, 2^12 all ones, 2^14, 2^17, ingest during a job,
+parity fault and the block after it, zeroize in pass 4 and the block after it, power-up
+with n = 1025 and 32868) with the controller RTL, and all passed. Both full-size blocks
+passed with the model, and the random one with the controller RTL. The full-size runs
+predate the engine clear and the padding test of the corner turn and were not repeated.
+A block of n = m = 2^20 fills its groups exactly, so by construction the corner turn
+issues the same commands for it as before.
+
+In the power-up cases every word of both SRAMs fails parity until it is written, in the
+controller model and in the SRAM model behind the controller RTL alike. The testbench
+records the writes at both command ports and counts the reads of other words. The same
+cases on the earlier corner turn, which read whole groups, failed for n = 1025, 20000 and
+32868 with 20, 12 and 20 such reads (the first at 0x208020 on device 0 for n = 1025). The
+option ``+plant_unwritten=1`` leaves out the last key word at ingest, and
+``pass_sequencer_tb +suite=power_up +plant_unwritten=1`` failed 3 of 3 cases with one such
+read each.
 
 The zeroize checks read the bank memories, the bank read registers, the lane pipelines,
 the crossbar, drain and queue registers of the engine and the multiplier and result queue

@@ -47,10 +47,13 @@ unit-sequencer: $(SEQUENCER_SIM)
 	$(SEQUENCER_SIM) +suite=ci +verilator+seed+1 | tee $(SEQUENCER)/ci.log
 	$(SEQUENCER_SIM) +suite=ci +verilator+seed+2 +sram_stall=30 +ingest_gap=0 | tee $(SEQUENCER)/ci_stall.log
 	$(SEQUENCER_SIM) +suite=short +plant_key_flip=1 > $(SEQUENCER)/planted.log 2>&1 || true
+	$(SEQUENCER_SIM) +suite=power_up +plant_unwritten=1 > $(SEQUENCER)/planted_unwritten.log 2>&1 || true
 	@grep -q '^unit-sequencer: passed' $(SEQUENCER)/ci.log || { echo "unit-sequencer: failed (see ci.log)"; exit 1; }
 	@grep -q '^unit-sequencer: passed' $(SEQUENCER)/ci_stall.log || { echo "unit-sequencer: failed (see ci_stall.log)"; exit 1; }
 	@grep -q '^unit-sequencer: failed (3 of 3 cases' $(SEQUENCER)/planted.log || \
 	  { cat $(SEQUENCER)/planted.log; echo "unit-sequencer: failed (the planted key bit went unseen)"; exit 1; }
+	@grep -q '^unit-sequencer: failed (3 of 3 cases' $(SEQUENCER)/planted_unwritten.log || \
+	  { cat $(SEQUENCER)/planted_unwritten.log; echo "unit-sequencer: failed (the planted unwritten read went unseen)"; exit 1; }
 	@echo "unit-sequencer: passed"
 
 # the same testbench with two sram_controller instances and their SRAM models

@@ -458,12 +458,20 @@ module pass_sequencer
 
   assign transposing = state == TRANSPOSE_KEY || state == TRANSPOSE_SEED;
 
+  // bits in the slot being turned or unpacked
+  logic        slot_seed;
+  logic [20:0] slot_limit;
+
+  assign slot_seed  = transposing ? state == TRANSPOSE_SEED : source_seed;
+  assign slot_limit = slot_seed ? total : n;
+
   transpose_buffer corner_turn (
     .clk, .reset, .scrub,
     .start          (transpose_start),
     .abort          (aborting),
     .base           (state == TRANSPOSE_SEED ? seed_base : key_base),
     .groups         (state == TRANSPOSE_SEED ? seed_groups : 7'(key_groups)),
+    .limit          (slot_limit),
     .done           (transpose_done),
     .request_valid  (transpose_request_valid),
     .request_ready  (primary_ready),
@@ -499,7 +507,7 @@ module pass_sequencer
     .base           (source_seed ? seed_base : key_base),
     .log_columns    (log_columns),
     .entries_read   (source_seed ? seed_entries : key_entries),
-    .limit          (source_seed ? 22'(total) : 22'(n)),
+    .limit          (22'(slot_limit)),
     .one_value      (source_seed ? inverse_length : R_MOD_P),
     .request_valid  (unpack_request_valid),
     .request_ready  (primary_ready && source_unpack && running),

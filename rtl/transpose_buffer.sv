@@ -8,6 +8,7 @@ module transpose_buffer (
   input  wire         abort,
   input  wire  [21:0] base,
   input  wire  [6:0]  groups,
+  input  wire  [20:0] limit,
   output logic        done,
 
   output logic        request_valid,
@@ -30,17 +31,38 @@ module transpose_buffer (
   state_t      state;
   logic [5:0]  group;
   logic [4:0]  block;
-  logic [4:0]  request_row;
+  logic [5:0]  request_row;
+  logic [15:0] probe_word;
+  logic        row_present;
   logic        requests_done;
+  logic        block_start;
   logic [5:0]  loaded;
   logic [4:0]  column;
   logic [31:0] rows [32];
   logic [4:0]  load_row;
 
+  // A word whose first bit is at or past the limit was not written for this block and
+  // may fail parity, so it is not read, and its row keeps the zeros of the clear at block
+  // start. The test is made one row ahead, or for row 0 of the next block, and registered
+  // to keep the comparator out of the request path.
+  always_comb
+    if (state == UNLOAD)
+      probe_word = {block == 5'd31 ? group + 1'b1 : group, 5'd0, block + 1'b1};
+    else
+      probe_word = {group, request_row[4:0] + 1'b1, block};
+
+  always_ff @(posedge clk)
+    if (state == IDLE)
+      row_present <= limit != '0;
+    else if (state == UNLOAD || (request_valid && request_ready))
+      row_present <= {probe_word, 5'd0} < limit;
+
+  assign requests_done = request_row[5] || !row_present;
+
   // corner turn
   always_ff @(posedge clk)
     for (int r = 0; r < 32; r++)
-      if (scrub)
+      if (scrub || block_start)
         rows[r] <= '0;
       else if (word_valid && state == READ && load_row == 5'(r))
         rows[r] <= word;
@@ -53,7 +75,7 @@ module transpose_buffer (
   // the one with bit r of the other, so each 32 x 32 block is turned in its own words.
   assign request_valid   = state == READ && !requests_done && !abort;
   assign request_device  = block[0];
-  assign request_address = base | {7'd0, group, request_row, block[4:1]};
+  assign request_address = base | {7'd0, group, request_row[4:0], block[4:1]};
 
   assign write_valid   = state == UNLOAD && !abort;
   assign write_device  = block[0];
@@ -61,32 +83,31 @@ module transpose_buffer (
 
   always_ff @(posedge clk) begin
     if (reset || abort) begin
-      state <= IDLE;
-      done  <= 1'b0;
+      state       <= IDLE;
+      done        <= 1'b0;
+      block_start <= 1'b0;
     end else begin
-      done <= 1'b0;
+      done        <= 1'b0;
+      block_start <= 1'b0;
       case (state)
         IDLE:
           if (start) begin
-            state         <= READ;
-            group         <= '0;
-            block         <= '0;
-            request_row   <= '0;
-            requests_done <= 1'b0;
-            loaded        <= '0;
-            load_row      <= '0;
+            state       <= READ;
+            group       <= '0;
+            block       <= '0;
+            request_row <= '0;
+            block_start <= 1'b1;
+            loaded      <= '0;
+            load_row    <= '0;
           end
         READ: begin
-          if (request_valid && request_ready) begin
+          if (request_valid && request_ready)
             request_row <= request_row + 1'b1;
-            if (request_row == 5'd31)
-              requests_done <= 1'b1;
-          end
           if (word_valid) begin
             load_row <= load_row + 1'b1;
             loaded   <= loaded + 1'b1;
           end
-          if (loaded == 6'd32) begin
+          if (requests_done && loaded == request_row) begin
             state  <= UNLOAD;
             column <= '0;
           end
@@ -95,11 +116,11 @@ module transpose_buffer (
           if (write_ready[block[0]]) begin
             column <= column + 1'b1;
             if (column == 5'd31) begin
-              block         <= block + 1'b1;
-              request_row   <= '0;
-              requests_done <= 1'b0;
-              loaded        <= '0;
-              load_row      <= '0;
+              block       <= block + 1'b1;
+              request_row <= '0;
+              block_start <= 1'b1;
+              loaded      <= '0;
+              load_row    <= '0;
               if (block == 5'd31)
                 group <= group + 1'b1;
               if (block == 5'd31 && 7'(group) + 1'b1 == groups) begin

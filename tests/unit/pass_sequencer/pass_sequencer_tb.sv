@@ -365,6 +365,7 @@ module pass_sequencer_tb #(
   int     cases_run = 0;
   string  failure_note = "";
   int     plant_key_flip = 0;
+  int     plant_unwritten = 0;
   int     ingest_gap = 20;
   int     verbose = 0;
 
@@ -400,6 +401,8 @@ module pass_sequencer_tb #(
         data = data | (garbage << (bits % 32));
       if (!seed && w == 0 && plant_key_flip != 0)
         data = data ^ 32'd1;
+      if (!seed && w == words - 1 && plant_unwritten != 0)
+        continue;
       while ($urandom_range(99) < ingest_gap)
         @(negedge clk);
       ingest_valid = 1'b1;
@@ -468,6 +471,25 @@ module pass_sequencer_tb #(
       note_failure($sformatf("%s: %0d of %0d output bits differ from the model", name, mismatches, m));
   endtask
 
+  // Reads at the command ports of words that no command has written since the case began.
+  bit    watch_unwritten = 1'b0;
+  bit    written [2][4194304];
+  int    unwritten_reads = 0;
+  string first_unwritten = "";
+
+  always @(posedge clk)
+    if (watch_unwritten)
+      for (int d = 0; d < 2; d++)
+        if (cmd_valid[d] && cmd_ready[d]) begin
+          if (cmd_write[d]) begin
+            written[d][cmd_address[d]] = 1'b1;
+          end else if (!written[d][cmd_address[d]]) begin
+            if (unwritten_reads == 0)
+              first_unwritten = $sformatf("SRAM%0d %h", d, cmd_address[d]);
+            unwritten_reads++;
+          end
+        end
+
   task automatic run_block(input int n, input int m, input int prng_seed, input bit all_ones,
                            input logic [3:0] key_slot, input logic [3:0] seed_slot, input string name);
     bit error;
@@ -481,6 +503,11 @@ module pass_sequencer_tb #(
     limit = 20000 + 64 * longint'(n + m);
     wait_done(limit, error, timed_out);
     cases_run++;
+    if (watch_unwritten && unwritten_reads != 0) begin
+      note_failure($sformatf("%s: %0d reads of words not written since power-up, first %s", name,
+                             unwritten_reads, first_unwritten));
+      return;
+    end
     if (timed_out) begin
       note_failure($sformatf("%s: no done within %0d clocks", name, limit));
       return;
@@ -495,6 +522,24 @@ module pass_sequencer_tb #(
       passes = {passes, $sformatf(" %0d", pass_clocks[p])};
     $display("  %s: n %0d m %0d L %0d, %0d clocks, busy %0d/%0d, passes%s", name, n, m, dut.log_length,
              perf_job_clocks, perf_busy_clocks[0], perf_busy_clocks[1], passes);
+  endtask
+
+  // Both devices start as after power-up, with random words whose parity fails, and the
+  // block must read none of the words that it has not written itself.
+  task automatic run_power_up(input int n, input int m, input int prng_seed, input logic [3:0] key_slot,
+                              input logic [3:0] seed_slot, input string name);
+    sram0.poison(32'h0BAD0000 + prng_seed);
+    sram1.poison(32'h0DAB0000 + prng_seed);
+    for (int d = 0; d < 2; d++)
+      for (int a = 0; a < 4194304; a++)
+        written[d][a] = 1'b0;
+    unwritten_reads = 0;
+    first_unwritten = "";
+    watch_unwritten = 1'b1;
+    run_block(n, m, prng_seed, 1'b0, key_slot, seed_slot, name);
+    watch_unwritten = 1'b0;
+    sram0.cure();
+    sram1.cure();
   endtask
 
   // The next block's key and seed arrive while a job runs.
@@ -676,6 +721,7 @@ module pass_sequencer_tb #(
     if (!$value$plusargs("suite=%s", suite))
       suite = "ci";
     void'($value$plusargs("plant_key_flip=%d", plant_key_flip));
+    void'($value$plusargs("plant_unwritten=%d", plant_unwritten));
     void'($value$plusargs("ingest_gap=%d", ingest_gap));
 
     // stale slot contents that the job must never use
@@ -708,6 +754,10 @@ module pass_sequencer_tb #(
       run_zeroize(4000, 3000, 3, 4000, "zeroize in pass 4");
       run_block(3000, 1200, 13, 0, 4'd13, 4'd14, "after zeroize");
       run_clear();
+      run_power_up(1000, 500, 14, 4'd0, 4'd1, "power-up N = 2^11");
+      run_power_up(1025, 1025, 15, 4'd2, 4'd3, "power-up N = 2^12");
+      run_power_up(20000, 9000, 16, 4'd4, 4'd5, "power-up N = 2^15");
+      run_power_up(32868, 1000, 17, 4'd6, 4'd7, "power-up N = 2^16");
     end else if (suite == "controller") begin
       run_block(9, 8, 3, 0, 4'd2, 4'd2, "N = 16");
       run_block(1024, 1024, 5, 0, 4'd4, 4'd4, "N = 2^11");
@@ -719,6 +769,8 @@ module pass_sequencer_tb #(
       run_block(40000, 30000, 12, 0, 4'd11, 4'd12, "N = 2^17");
       run_zeroize(4000, 3000, 3, 4000, "zeroize in pass 4");
       run_block(3000, 1200, 13, 0, 4'd13, 4'd14, "after zeroize");
+      run_power_up(1025, 1025, 15, 4'd2, 4'd3, "power-up N = 2^12");
+      run_power_up(32868, 1000, 17, 4'd6, 4'd7, "power-up N = 2^16");
     end else if (suite == "zeroize") begin
       run_block(2048, 2048, 7, 0, 4'd6, 4'd6, "N = 2^12");
       run_zeroize(4000, 3000, 3, 4000, "zeroize in pass 4");
@@ -727,6 +779,10 @@ module pass_sequencer_tb #(
       run_block(9, 8, 3, 0, 4'd2, 4'd2, "N = 16");
       run_block(1024, 1024, 5, 0, 4'd4, 4'd4, "N = 2^11");
       run_block(2048, 2048, 7, 0, 4'd6, 4'd6, "N = 2^12");
+    end else if (suite == "power_up") begin
+      run_power_up(1000, 500, 14, 4'd0, 4'd1, "power-up N = 2^11");
+      run_power_up(1025, 1025, 15, 4'd2, 4'd3, "power-up N = 2^12");
+      run_power_up(32868, 1000, 17, 4'd6, 4'd7, "power-up N = 2^16");
     end else if (suite == "full") begin
       run_block(1048576, 1048576, 21, 0, 4'd15, 4'd15, "n = m = 2^20");
       run_block(1048576, 1048576, 22, 1, 4'd14, 4'd14, "n = m = 2^20 all ones");

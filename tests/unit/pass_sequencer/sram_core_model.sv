@@ -20,6 +20,7 @@ module sram_core_model #(
 
   logic [31:0] memory [4194304];
   bit          fault [int];
+  bit          poisoned [4194304];
 
   int unsigned stall_percent;
   int unsigned random_state;
@@ -59,6 +60,23 @@ module sram_core_model #(
     end
   endtask
 
+  // power-up contents, random words that fail parity until they are written
+  task automatic poison(input int unsigned seed);
+    int unsigned state = seed | 1;
+    for (int i = 0; i < 4194304; i++) begin
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      memory[i] = state;
+      poisoned[i] = 1'b1;
+    end
+  endtask
+
+  task automatic cure();
+    for (int i = 0; i < 4194304; i++)
+      poisoned[i] = 1'b0;
+  endtask
+
   task automatic plant_fault(input logic [21:0] address);
     fault[int'(address)] = 1'b1;
   endtask
@@ -94,12 +112,13 @@ module sram_core_model #(
         accepted <= accepted + 1;
         if (cmd_write) begin
           memory[cmd_address] <= cmd_data;
+          poisoned[cmd_address] <= 1'b0;
           if (fault.exists(int'(cmd_address)))
             fault.delete(int'(cmd_address));
         end else begin
           response_t r;
           r.data = memory[cmd_address];
-          r.parity_error = fault.exists(int'(cmd_address));
+          r.parity_error = fault.exists(int'(cmd_address)) || poisoned[cmd_address];
           r.due = now + LATENCY;
           pipeline.push_back(r);
           change++;

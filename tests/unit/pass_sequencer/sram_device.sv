@@ -53,7 +53,7 @@ module sram_device (
 
   logic [21:0] planted [$];
 
-  task automatic fill(input logic [21:0] first, input int words, input int unsigned seed);
+  task automatic fill(input logic [21:0] first, input int words, input int unsigned seed, input bit bad = 1'b0);
     int unsigned state = seed | 1;
     for (int i = 0; i < words; i++) begin
       logic [35:0] word;
@@ -62,8 +62,18 @@ module sram_device (
       state ^= state << 5;
       for (int b = 0; b < 4; b++)
         word[9*b +: 9] = {^state[8*b +: 8], state[8*b +: 8]};
+      word[8] = word[8] ^ bad;
       chip.memory[first + 22'(i)] = word;
     end
+  endtask
+
+  // power-up contents, random words with a wrong parity bit in byte 0
+  task automatic poison(input int unsigned seed);
+    fill(22'd0, 1 << 22, seed, 1'b1);
+  endtask
+
+  task automatic cure();
+    fill(22'd0, 1 << 22, 32'h5EED, 1'b0);
   endtask
 
   // a flipped parity bit of byte 0
