@@ -33,12 +33,16 @@ package bank_map_pkg;
   function automatic stage_parameters_t window_parameters(logic [3:0] butterfly_bit, logic [3:0] highest_start);
     stage_parameters_t parameters;
     logic [3:0] window_low;
+    logic [12:0] low_mask;
+    logic [12:0] high_mask;
 
     window_low = butterfly_bit < highest_start ? butterfly_bit : highest_start;
     for (int t = 0; t < 13; t++) begin
-      parameters.low_mask[t] = 5'(t) < {1'b0, window_low};
-      parameters.high_mask[t] = 5'(t) >= {1'b0, window_low} + 5'd4;
+      low_mask[t] = 5'(t) < {1'b0, window_low};
+      high_mask[t] = 5'(t) >= {1'b0, window_low} + 5'd4;
     end
+    parameters.low_mask = low_mask;
+    parameters.high_mask = high_mask;
     parameters.exponent_shift = 4'd10 - butterfly_bit;
     parameters.rotation = butterfly_bit[1:0] + 2'd1;
     parameters.spread = 2'(butterfly_bit - window_low);

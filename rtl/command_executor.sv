@@ -552,7 +552,7 @@ module command_executor
                 state <= X_COLLECT;
               end
               default:
-                state <= queue_head[15:2] == 14'd0 ? X_IDLE : X_SKIP;
+                state <= state_t'(queue_head[15:2] == 14'd0 ? X_IDLE : X_SKIP);
             endcase
           end
 

@@ -643,7 +643,7 @@ module key_frame_rx
             kf_data <= queue_head;
             words_left <= words_left - 1'b1;
             if (words_left == 9'd1)
-              read_state <= frame_final ? READ_CRC : READ_END;
+              read_state <= read_state_t'(frame_final ? READ_CRC : READ_END);
           end
 
         READ_CRC:

@@ -103,6 +103,8 @@ module key_frame_tx
     end
   end
 
+  typedef enum logic [1:0] {EMIT_IDLE, EMIT_RUN, EMIT_CLEAR, EMIT_DONE} emit_state_t;
+
   if (MODE == 0) begin : reports
 
     assign emit_ready = 1'b0;
@@ -212,7 +214,8 @@ module key_frame_tx
           word_index <= '0;
         end else if (start_credit) begin
           sending_report <= 1'b0;
-          credit_snapshot <= credit_table;
+          for (int i = 0; i < LINKS; i++)
+            credit_snapshot[i] <= credit_table[i];
           credit_sequence <= credit_sequence + 1'b1;
           credit_dirty <= 1'b0;
           refresh_timer <= '0;
@@ -260,8 +263,6 @@ module key_frame_tx
       .dest_reset  (core_reset),
       .dest_pulse  (emit_done)
     );
-
-    typedef enum logic [1:0] {EMIT_IDLE, EMIT_RUN, EMIT_CLEAR, EMIT_DONE} emit_state_t;
 
     emit_state_t state;
     logic [LINK_WIDTH-1:0] block_link;

@@ -32,8 +32,8 @@ module lane_twiddle
   endfunction
 
   // row {negate, inverse, e mod 128}, column e / 128, entry +-w_11^(+-e) R mod p
-  function automatic logic [TABLE_ROWS-1:0][ROW_WIDTH-1:0] build_table();
-    logic [TABLE_ROWS-1:0][ROW_WIDTH-1:0] rows;
+  function automatic logic [TABLE_ROWS*ROW_WIDTH-1:0] build_table();
+    logic [TABLE_ROWS*ROW_WIDTH-1:0] rows;
     longint unsigned root;
     root = power_mod(longint'(ROOT_2_21), 1024);
     for (int row = 0; row < TABLE_ROWS; row++)
@@ -46,12 +46,12 @@ module lane_twiddle
         value = multiply_mod(power_mod(root, power), longint'(R_MOD_P));
         if (row >= 256)
           value = longint'(MODULUS) - value;
-        rows[row][column*RESIDUE_WIDTH +: RESIDUE_WIDTH] = RESIDUE_WIDTH'(value);
+        rows[row*ROW_WIDTH + column*RESIDUE_WIDTH +: RESIDUE_WIDTH] = RESIDUE_WIDTH'(value);
       end
     return rows;
   endfunction
 
-  localparam logic [TABLE_ROWS-1:0][ROW_WIDTH-1:0] TABLE = build_table();
+  localparam logic [TABLE_ROWS*ROW_WIDTH-1:0] TABLE = build_table();
 
   // lane bits of the column, by the number of window bits below the butterfly bit
   function automatic logic [2:0] spread_mask(logic [1:0] value);
@@ -67,7 +67,7 @@ module lane_twiddle
   logic [1:0]           spread_permuted;
 
   always_ff @(posedge clk) begin
-    row_read <= TABLE[{swap, inverse, exponent[6:0]}];
+    row_read <= TABLE[ROW_WIDTH*{swap, inverse, exponent[6:0]} +: ROW_WIDTH];
     column_xor_read <= (lane_permutation & spread_mask(spread)) | (exponent[9:7] & ~spread_mask(spread));
     spread_read <= spread;
 

@@ -738,7 +738,7 @@ module ntt_engine
           buffer_points[b] <= fill_closed_points;
         end
         if (compute_starts && compute_buffer == 2'(b))
-          buffer_state[b] <= buffer_log[b] == 4'd0 ? BUFFER_COMPUTED : BUFFER_COMPUTING;
+          buffer_state[b] <= buffer_state_t'(buffer_log[b] == 4'd0 ? BUFFER_COMPUTED : BUFFER_COMPUTING);
         if (compute_finishes && compute_buffer == 2'(b))
           buffer_state[b] <= BUFFER_COMPUTED;
         if (drain_starts && drain_buffer == 2'(b))
