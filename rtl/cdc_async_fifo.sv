@@ -120,9 +120,22 @@ module cdc_async_fifo #(
   logic [A-1:0] read_address_next;
   logic [A:0] read_binary_plus_one;
 
-  assign read_valid = read_run && (read_gray != write_gray_sync);
+  // The empty compare is registered, with the read pointer of the next clock against the
+  // synchronized write pointer of this one, so that read_valid comes from a flip-flop. A
+  // write is therefore seen one clock later, and an entry is never seen too early,
+  // because the write pointer only moves forward while the read side runs.
+  logic read_nonempty;
+  logic stay_nonempty;
+  logic advance_nonempty;
+
+  assign read_valid = read_run && read_nonempty;
   assign read_fire = read_valid && read_ready;
   assign read_address_next = read_clear ? '0 : read_fire ? read_binary_plus_one[A-1:0] : read_binary;
+  assign stay_nonempty = read_gray != write_gray_sync;
+  assign advance_nonempty = to_gray(read_binary_plus_one) != write_gray_sync;
+
+  always_ff @(posedge read_clk)
+    read_nonempty <= read_clear ? write_gray_sync != '0 : read_fire ? advance_nonempty : stay_nonempty;
 
   always_ff @(posedge read_clk) begin
     if (read_clear) begin

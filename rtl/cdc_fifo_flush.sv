@@ -36,9 +36,12 @@ module cdc_fifo_flush (
   initial draining = 1'b0;
 
   // local copy of the reset, set at once and released a clock after it, so that the
-  // domain's reset net reaches only flip-flop set inputs and no logic
+  // domain's reset net reaches only flip-flop set inputs and no logic. The copies of all
+  // FIFOs of a domain are equal, so each is kept, or synthesis would merge them into one
+  // flip-flop that drives logic across the die.
   logic reset_local;
 
+  (* keep *)
   always_ff @(posedge clk or posedge reset) begin
     if (reset)
       reset_local <= 1'b1;

@@ -8,6 +8,8 @@ module reset_sync (
 
   logic [2:0] stage;
 
+  // kept, so that synchronizers of the same reset in distant units are not merged
+  (* keep *)
   always_ff @(posedge clk or posedge async_reset_in) begin
     if (async_reset_in)
       stage <= '1;
