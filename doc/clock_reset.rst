@@ -183,11 +183,13 @@ clk_mem
 Both SRAM pin sides go idle as soon as the reset is asserted, because their I/O registers
 are reset asynchronously, and their command and response FIFOs, the port A report FIFO
 and the emit FIFO are flushed. Commands and reads in flight are lost, and the core side
-sees no ready and no response until the flush is complete. A frame being transmitted on
-either port is cut off, and the peer discards it by its frame check sequence and block
-CRC. The wipe address is kept outside this reset, so an interrupted wipe resumes where it
-stopped. A memory reset is a zeroization trigger, so every bound slot and descriptor is
-discarded and both SRAMs are wiped after the reset ends.
+sees no ready and no response until the flush is complete or zeroize reaches the
+controllers. From then on their core ports take and drop every command and answer the
+lost reads with zero words (SRAM controller, section Zeroization). A frame being
+transmitted on either port is cut off, and the peer discards it by its frame check
+sequence and block CRC. The wipe address is kept outside this reset, so an interrupted
+wipe resumes where it stopped. A memory reset is a zeroization trigger, so every bound
+slot and descriptor is discarded and both SRAMs are wiped after the reset ends.
 
 clk_core
 ~~~~~~~~

@@ -38,6 +38,7 @@ rsp_valid/ready            out    clk_core  read data, in command order
 rsp_data[31:0]             out    clk_core  data bits of the word read
 rsp_parity_error           out    clk_core  a byte of this word failed parity
 clk_mem, reset_mem         in               memory clock and its reset
+zeroize                    in     clk_ref   zeroization level from zeroize_control
 wipe_request               in     clk_ref   level from zeroize_control
 wipe_resume_address[21:0]  in     clk_ref   first word of the wipe, held while
                                             wipe_request is high
@@ -147,7 +148,8 @@ Wipe
 wipe_request is synchronized into clk_mem. While it is high the wipe engine holds the
 device (wipe_active), and the controller takes no command:
 
-* cmd_ready is low on clk_core within two synchronizers of wipe_active.
+* cmd_ready is low on clk_core within two synchronizers of wipe_active, unless the
+  core port discards (see Zeroization).
 * Commands still in the command FIFO, the head queue and the write buffer are dropped
   without being executed and without a response.
 * Reads already issued to the bus complete, and their responses are delivered.
@@ -170,6 +172,28 @@ last address it sampled) by presenting it on wipe_resume_address before the rese
 and the engine starts from it again, so every word that had not been counted is written
 again. A resumed wipe writes at most 4,096 words plus the pin pipeline twice.
 
+Zeroization
+-----------
+
+zeroize is synchronized into clk_core, and from the third clk_core clock after it rises
+the core port discards. cmd_ready is then high and every command is taken, but none
+enters the command FIFO. The port counts the reads it has taken and the responses it has
+delivered, and answers every read still owed with a zero word without a parity error,
+one a clock as rsp_ready allows. That includes reads taken before zeroize that the wipe
+or a clk_mem reset has dropped, and the responses that still come from clk_mem are
+drained without being delivered. The core therefore never waits for a read while the card
+is zeroized, and a command that it holds back cannot reach the device after the wipe or
+after a memory reset, because the port takes it whatever the state of the memory domain.
+The discard runs on clk_core alone, so the port also takes commands during a clk_mem
+reset while zeroized, and none of them reaches clk_mem.
+
+Commands that entered the command FIFO before the discard began are executed until the
+wipe starts or dropped when it starts, and the wipe overwrites the words that they wrote.
+When zeroize falls, cmd_ready stays low until the last owed answer has been taken, and
+the port then works as before. No response to a read that the discard answered can come
+after the clear, because the clear is accepted only after both wipes are done and no
+read is issued once a wipe has started.
+
 Resets
 ------
 
@@ -179,12 +203,15 @@ reset_mem and reset_core are asserted asynchronously and released synchronously.
   registers are reset asynchronously. The head queue, the write buffer, the response
   path and the wipe engine are cleared. A write whose data phase is cut may leave a wrong
   word in the SRAM. Both FIFOs are flushed on both sides, so the core sees no cmd_ready
-  and no response until the flush is complete, and reads in flight get no response.
+  and no response until the flush is complete, and reads in flight get no response until
+  zeroize arrives and the discard answers them.
 * clk_core reset: both FIFOs are flushed on both sides. On clk_mem the head queue, the
   write buffer and the response path are cleared asynchronously through a reset
   synchronizer of reset_core, so no command taken before the reset is executed after it
   and no response to an earlier read reaches the core. Commands already in the issue
   register and the pin pipeline complete on the bus. The wipe engine is not affected.
+  The count of owed reads is cleared, so the discard answers only reads taken after the
+  reset.
 
 Both resets are zeroization triggers, so the words that they leave in an unknown state
 are overwritten by the wipe that follows.
@@ -211,8 +238,10 @@ Module                                   Behaviour
                                          sent while either side is in reset may be lost
 ``cdc_async_fifo #(WIDTH, DEPTH_LOG2)``  Gray pointers through two-flop synchronizers,
                                          first-word-fall-through read, the flush handshake
-                                         below. Yosys maps the memory to LUT RAM up to
-                                         DEPTH_LOG2 = 5 and to an EBR above
+                                         below. The empty flag is registered, so a write
+                                         is seen on the read side one clock after its
+                                         synchronized pointer. Yosys maps the memory to
+                                         LUT RAM up to DEPTH_LOG2 = 5 and to an EBR above
 =======================================  ===================================================
 
 Each side of ``cdc_async_fifo`` has a ``cdc_fifo_flush`` controller with three levels to
@@ -300,28 +329,38 @@ write, and no bus conflict between the card's drive and the SRAM's. Its phases a
    in which the progress address moves, resumed from that address. Every word from the
    start address up must be zero at the end, at least one write must have been cut by
    the reset, and no word below the start address may be written.
+#. Zeroization during traffic. zeroize rises while reads are outstanding and commands go
+   on throughout. A wipe from 0x3C0000 is interrupted by a clk_mem reset at a random
+   point and resumed, and the commands continue for 2,000 clk_core clocks after the wipe
+   has ended. Every read taken before or during the zeroization must be answered, those
+   taken while the port discards with zero words, and so must the reads that the resets
+   and wipes of the earlier phases dropped. No write taken while the port discards may
+   reach the SRAM, and the port must work as before once zeroize has fallen.
 
 The first run covers all phases with clk_core at 90 MHz, two more cover phases 1 to 3
-with clk_core at 60 and 120 MHz. Results of ``make unit-sram`` on this version:
+and 6 with clk_core at 60 and 120 MHz. Results of ``make unit-sram`` on this version:
 
 ======================================  =====================  ==============
 Phase, seed 1 (90 MHz)                  Result                 Figure
 ======================================  =====================  ==============
-stream without dependences              20,001 accesses        2.37% turnaround
-stream with dependences                 30,004 accesses        7.26% turnaround
+stream without dependences              20,001 accesses        2.39% turnaround
+stream with dependences                 30,004 accesses        7.17% turnaround
 parity faults                           4 injected             all flagged
 resets                                  8 of each domain       reopen in 8 clocks
 whole-device wipe                       4,194,304 words        33.555 ms
-wipe resumed after a random reset       3,310 words again      2 writes cut
+wipe resumed after a random reset       1,016 words again      2 writes cut
 wipe reset at a progress update         3 words again          2 writes cut
+zeroization with traffic                155,904 commands       78,064 zero answers
 read directly after a write             0
 bus conflicts                           0
 ======================================  =====================  ==============
 
-The runs at 60 and 120 MHz gave 2.52% and 2.36% turnaround without dependences. The
+The runs at 60 and 120 MHz gave 2.48% and 2.38% turnaround without dependences, and
+104,170 and 204,913 commands taken while zeroized, all of them discarded. The
 planted faults of ``make unit-sram-mutants`` are listed in its output, each must make the
 testbench fail: wipe progress counted at issue, no idle clock after a write, parity not
-checked, hazard filter ignored, and a core reset that leaves the command state.
+checked, hazard filter ignored, a core reset that leaves the command state, reads left
+unanswered while zeroized, and commands executed while zeroized.
 
 Timing
 ------
@@ -340,17 +379,19 @@ Results of ``make sram-ooc`` on this version:
 ======  =====================  ======================
 Seed    clk_mem (MHz)          clk_core (MHz)
 ======  =====================  ======================
-1       169.9                  170.7
-2       161.0                  178.0
-3       146.6                  176.1
-4       157.9                  197.5
+1       181.5                  198.9
+2       180.1                  188.0
+3       180.5                  200.7
+4       182.8                  205.8
 ======  =====================  ======================
 
-clk_core meets its 120 MHz target on every seed. clk_mem meets 166.7 MHz on seed 1 only,
-and the other seeds leave it between 146.6 and 161.0 MHz, above the 125 MHz it runs at
-but short of the third of margin. The worst paths run from the head of the queue through
-the read decision to the shift enables of the queue entries and the filter address, with
-seven to eight LUT levels of which routing takes about three quarters.
+Both clocks meet their targets on every seed. The worst clk_mem paths are the write
+buffer's block RAM output into the pin pipeline (5.5 ns, of which the RAM's clock to
+output takes 4.3 ns) and wipe_active into the enables of the queue entries (5.5 ns, five
+LUT levels). Three choices keep the decision short. The buffer flags and the room for
+responses are formed from the present count and the clock's strobes, with no adder in
+front of them. The command registers of a queue entry are enabled by consume through one
+LUT. The hash of a command is registered when it leaves the FIFO.
 
 ``make sram-place`` places and routes ``sram_pack_top`` on the SRAM0 balls of the board
 constraints, with clk_mem taken from the rgmii_a_rxc pin at 166.7 MHz and clk_core from
@@ -363,8 +404,8 @@ real sites::
 ======  =====================  ======================
 Seed    clk_mem (MHz)          clk_core (MHz)
 ======  =====================  ======================
-1       159.5                  184.4
-2       161.1                  171.6
+1       176.4                  177.0
+2       182.8                  186.3
 ======  =====================  ======================
 
 The worst paths of both seeds are the same fabric paths as out of context, none of them
@@ -377,10 +418,10 @@ Resources of ``sram_port`` from the synthesis of the same run:
 ================  ========
 Cell              Count
 ================  ========
-LUT4              751
-CCU2C             50
+LUT4              799
+CCU2C             48
 TRELLIS_DPR16X4   56
-TRELLIS_FF        966
+TRELLIS_FF        995
 DP16KD            2
 ================  ========
 

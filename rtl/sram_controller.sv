@@ -18,6 +18,7 @@ module sram_controller (
   input  wire         clk_mem,
   input  wire         reset_mem,
 
+  input  wire         zeroize,
   input  wire         wipe_request,
   input  wire  [21:0] wipe_resume_address,
   output logic [21:0] wipe_progress_address,
@@ -56,6 +57,7 @@ module sram_controller (
     .rsp_parity_error     (rsp_parity_error),
     .clk_mem              (clk_mem),
     .reset_mem            (reset_mem),
+    .zeroize              (zeroize),
     .wipe_request         (wipe_request),
     .wipe_resume_address  (wipe_resume_address),
     .wipe_progress_address(wipe_progress_address),

@@ -21,6 +21,7 @@ module sram_port #(
   input  wire         clk_mem,
   input  wire         reset_mem,
 
+  input  wire         zeroize,
   input  wire         wipe_request,
   input  wire  [21:0] wipe_resume_address,
   output logic [21:0] wipe_progress_address,
@@ -79,18 +80,60 @@ module sram_port #(
   logic     response_ready;
   logic [32:0] response;
 
+  logic     fifo_rsp_valid;
+  logic     fifo_rsp_parity_error;
+  logic [31:0] fifo_rsp_data;
+
   cdc_sync #(.WIDTH(1), .STAGES(2)) wipe_hold_sync (
     .clk(clk_core),
     .in (wipe_active),
     .out(wipe_hold_core)
   );
 
-  assign cmd_ready = command_write_ready && !wipe_hold_core;
+  // zeroization on the core side
+  // While zeroized the port takes every command, executes none and answers each read still
+  // owed with a zero word, because the wipe and a clk_mem reset drop reads without a
+  // response. After zeroize falls no command is taken until the last answer has gone.
+  logic       zeroize_core;
+  logic       discarding;
+  logic       read_taken;
+  logic       response_taken;
+  logic [6:0] reads_counted;
+  logic [6:0] reads_owed;
+
+  cdc_sync #(.WIDTH(1), .STAGES(2)) zeroize_sync (
+    .clk(clk_core),
+    .in (zeroize),
+    .out(zeroize_core)
+  );
+
+  // the count takes each clock's handshakes a clock later, to keep the response FIFO's
+  // flush logic off the counter
+  assign reads_owed = reads_counted + 7'(read_taken) - 7'(response_taken);
+
+  always_ff @(posedge clk_core or posedge reset_core) begin
+    if (reset_core) begin
+      discarding <= 1'b0;
+      read_taken <= 1'b0;
+      response_taken <= 1'b0;
+      reads_counted <= '0;
+    end else begin
+      discarding <= zeroize_core || (discarding && reads_owed != '0);
+      read_taken <= cmd_valid && cmd_ready && !cmd_write;
+      response_taken <= rsp_valid && rsp_ready;
+      reads_counted <= reads_owed;
+    end
+  end
+
+  assign cmd_ready = discarding ? zeroize_core : command_write_ready && !wipe_hold_core;
+  assign rsp_valid = discarding ? reads_owed != '0 : fifo_rsp_valid;
+  assign rsp_data = discarding ? '0 : fifo_rsp_data;
+  assign rsp_parity_error = !discarding && fifo_rsp_parity_error;
 
   cdc_async_fifo #(.WIDTH($bits(command_t)), .DEPTH_LOG2(COMMAND_DEPTH_LOG2)) command_fifo (
     .write_clk  (clk_core),
     .write_reset(reset_core),
-    .write_valid(cmd_valid && !wipe_hold_core),
+    .write_valid(cmd_valid && !wipe_hold_core && !discarding),
     .write_ready(command_write_ready),
     .write_data ({cmd_write, cmd_address, cmd_data}),
     .read_clk   (clk_mem),
@@ -108,9 +151,9 @@ module sram_port #(
     .write_data (response),
     .read_clk   (clk_core),
     .read_reset (reset_core),
-    .read_valid (rsp_valid),
-    .read_ready (rsp_ready),
-    .read_data  ({rsp_parity_error, rsp_data})
+    .read_valid (fifo_rsp_valid),
+    .read_ready (rsp_ready || discarding),
+    .read_data  ({fifo_rsp_parity_error, fifo_rsp_data})
   );
 
   // command state reset
@@ -160,6 +203,7 @@ module sram_port #(
   logic [11:0]            queue_hash [QUEUE_DEPTH];
   logic                   incoming_valid;
   command_t               incoming;
+  logic [11:0]            incoming_hash;
   logic                   enter;
   logic                   consume;
   command_t               head;
@@ -178,8 +222,10 @@ module sram_port #(
   end
 
   always_ff @(posedge clk_mem)
-    if (command_pop && command_valid)
+    if (command_pop && command_valid) begin
       incoming <= command;
+      incoming_hash <= address_hash(command.address);
+    end
 
   // write buffer and hazard filter
   logic [BUFFER_LOG2:0] buffer_write_pointer;
@@ -205,7 +251,14 @@ module sram_port #(
   (* ram_style = "block" *) logic [31:0] buffer_data [BUFFER_CAPACITY];
   (* ram_style = "block" *) logic [3:0] filter [4096];
 
-  initial filter = '{default: '0};
+  // four entries an iteration keep the loop within read_slang's default unroll limit
+  initial
+    for (int i = 0; i < 4096; i += 4) begin
+      filter[i] = '0;
+      filter[i+1] = '0;
+      filter[i+2] = '0;
+      filter[i+3] = '0;
+    end
 
   // A tag equal to the epoch marks a hash of a write still in the buffer. The epoch
   // advances whenever the buffer empties, so old tags need no clearing, and a tag that
@@ -214,7 +267,7 @@ module sram_port #(
   always_ff @(posedge clk_mem) begin
     if (post)
       filter[queue_hash[0]] <= epoch;
-    filter_tag <= filter[address_hash(incoming.address)];
+    filter_tag <= filter[incoming_hash];
     filter_tag_registered <= filter_tag;
   end
 
@@ -259,6 +312,8 @@ module sram_port #(
   logic [1:0]             updated_age [QUEUE_DEPTH];
   logic                   entering_hazard;
   logic [QUEUE_DEPTH-1:0] fill;
+  logic [QUEUE_DEPTH-1:0] load;
+  logic [QUEUE_DEPTH-1:0] take_next;
 
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
@@ -267,20 +322,26 @@ module sram_port #(
                           (post && queue_hash[i] == queue_hash[0]);
       updated_age[i] = queue_age[i] + (queue_age[i] != 2'd2);
     end
-    entering_hazard = post && address_hash(incoming.address) == queue_hash[0];
+    entering_hazard = post && incoming_hash == queue_hash[0];
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       logic last_valid;
       logic first_free;
       last_valid = queue_valid[i] && (i == QUEUE_DEPTH - 1 || !queue_valid[(i + 1) % QUEUE_DEPTH]);
       first_free = !queue_valid[i] && (i == 0 || queue_valid[(i + QUEUE_DEPTH - 1) % QUEUE_DEPTH]);
       fill[i] = enter && (consume ? last_valid : first_free);
+
+      // the command registers of an entry are enabled by consume and decoded fill
+      // conditions, so that consume reaches them through one LUT
+      load[i] = i < QUEUE_DEPTH - 1 ? consume || (enter && first_free) : fill[i];
+      take_next[i] = i < QUEUE_DEPTH - 1 && consume && !(enter && last_valid);
     end
   end
 
   always_ff @(posedge clk_mem or posedge command_reset) begin
     if (command_reset) begin
       queue_valid <= '0;
-      queue_age <= '{default: '0};
+      for (int i = 0; i < QUEUE_DEPTH; i++)
+        queue_age[i] <= '0;
       head_ready <= 1'b0;
       queue_hazard <= '0;
     end else begin
@@ -312,12 +373,9 @@ module sram_port #(
 
   always_ff @(posedge clk_mem) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (fill[i]) begin
-        queue_command[i] <= incoming;
-        queue_hash[i] <= address_hash(incoming.address);
-      end else if (consume && i < QUEUE_DEPTH - 1) begin
-        queue_command[i] <= queue_command[i+1];
-        queue_hash[i] <= queue_hash[i+1];
+      if (load[i]) begin
+        queue_command[i] <= take_next[i] ? queue_command[(i + 1) % QUEUE_DEPTH] : incoming;
+        queue_hash[i] <= take_next[i] ? queue_hash[(i + 1) % QUEUE_DEPTH] : incoming_hash;
       end
     end
   end
@@ -353,12 +411,21 @@ module sram_port #(
         if (drain)
           buffer_read_pointer <= buffer_read_pointer + 1'b1;
         buffer_count <= buffer_count_next;
-        buffer_one <= buffer_count_next == 7'd1;
-        buffer_empty <= buffer_count_next == '0;
-        buffer_full <= buffer_count_next == BUFFER_FULL;
+
+        // the flags follow from the present count and the two strobes, so that no adder
+        // lies between the decision and them
+        if (post && !drain) begin
+          buffer_one <= buffer_empty;
+          buffer_empty <= 1'b0;
+          buffer_full <= buffer_count == BUFFER_FULL - 1'b1;
+        end else if (drain && !post) begin
+          buffer_one <= buffer_count == 7'd2;
+          buffer_empty <= buffer_one;
+          buffer_full <= 1'b0;
+        end
 
         // a posted entry is readable from the second clock after it was written
-        buffer_readable <= buffer_write_pointer != buffer_read_pointer + drain;
+        buffer_readable <= drain ? !buffer_one : !buffer_empty;
 
         if (emptying) begin
           draining <= 1'b0;
@@ -389,8 +456,13 @@ module sram_port #(
     end
   end
 
-  always_ff @(posedge clk_mem)
-    iss_address <= wipe_active ? wipe_address : draining ? buffer_address_out : head.address;
+  // The address is loaded only with a command and held between commands, because an
+  // empty queue entry is never written and would otherwise reach the pins.
+  always_ff @(posedge clk_mem or posedge reset_mem)
+    if (reset_mem)
+      iss_address <= '0;
+    else if (read_go || drain_go || wipe_issue)
+      iss_address <= wipe_active ? wipe_address : draining ? buffer_address_out : head.address;
 
   // pin pipeline
   // Stage s0 is the clock in which the address is on the bus, write data follows in s2
@@ -458,7 +530,10 @@ module sram_port #(
         skid_read_pointer <= skid_read_pointer + 1'b1;
       response_drained <= response_valid && response_ready;
       response_reserved <= response_reserved + read_go - response_drained;
-      response_room <= response_reserved + read_go - response_drained != RESPONSE_SLOTS;
+      if (read_go && !response_drained)
+        response_room <= response_reserved != RESPONSE_SLOTS - 1'b1;
+      else if (response_drained && !read_go)
+        response_room <= 1'b1;
     end
   end
 

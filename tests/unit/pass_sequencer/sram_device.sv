@@ -31,6 +31,7 @@ module sram_device (
     .cmd_valid, .cmd_ready, .cmd_write, .cmd_address, .cmd_data,
     .rsp_valid, .rsp_ready, .rsp_data, .rsp_parity_error,
     .clk_mem, .reset_mem,
+    .zeroize              (1'b0),
     .wipe_request         (1'b0),
     .wipe_resume_address  (22'd0),
     .wipe_progress_address(),

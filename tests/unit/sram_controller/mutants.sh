@@ -16,6 +16,8 @@ mutants=(
   "parity_unchecked|1|sram_port.sv|s/{parity_bad(capture_word), /{1'b0, /"
   "hazard_ignored|1|sram_port.sv|s/^  assign hazard = queue_hazard\[0\] \&\& !buffer_empty;/  assign hazard = 1'b0;/"
   "core_reset_keeps_commands|2|sram_port.sv|s/\.async_reset_in(reset_core || reset_mem),/.async_reset_in(reset_mem),/"
+  "zeroize_reads_unanswered|16|sram_port.sv|s/^  assign rsp_valid = discarding ? reads_owed != '0 : fifo_rsp_valid;/  assign rsp_valid = fifo_rsp_valid;/"
+  "zeroize_commands_executed|16|sram_port.sv|s/\.write_valid(cmd_valid \&\& !wipe_hold_core \&\& !discarding),/.write_valid(cmd_valid \&\& !wipe_hold_core),/"
 )
 
 for entry in "${mutants[@]}"; do

@@ -70,6 +70,7 @@ module sram_pack_top (
     .rsp_parity_error     (rsp_parity_error),
     .clk_mem              (clk_mem),
     .reset_mem            (reset_mem),
+    .zeroize              (resume[21]),
     .wipe_request         (!usb_txe_n),
     .wipe_resume_address  (resume),
     .wipe_progress_address(progress),

@@ -10,7 +10,7 @@ module sram_controller_tb;
   int commands = 20000;
   int resets = 8;
   int show_errors = 10;
-  int phases = 15;
+  int phases = 31;
 
   initial begin
     void'($value$plusargs("core_half=%d", core_half));
@@ -60,6 +60,7 @@ module sram_controller_tb;
   logic        rsp_ready = 1'b0;
   logic [31:0] rsp_data;
   logic        rsp_parity_error;
+  logic        zeroize = 1'b0;
   logic        wipe_request = 1'b0;
   logic [21:0] wipe_resume_address = '0;
   logic [21:0] wipe_progress_address;
@@ -88,6 +89,7 @@ module sram_controller_tb;
     .rsp_parity_error     (rsp_parity_error),
     .clk_mem              (clk_mem),
     .reset_mem            (reset_mem),
+    .zeroize              (zeroize),
     .wipe_request         (wipe_request),
     .wipe_resume_address  (wipe_resume_address),
     .wipe_progress_address(wipe_progress_address),
@@ -139,6 +141,7 @@ module sram_controller_tb;
     logic [31:0] data;
     bit          parity_error;
     bit          unknown;
+    bit          zero;
   } expect_t;
 
   logic [31:0] reference [logic [21:0]];
@@ -157,6 +160,15 @@ module sram_controller_tb;
   longint      dropped = 0;
   longint      parity_errors = 0;
 
+  // Reads that the port took and that a reset or a wipe dropped are still owed by it, and
+  // it answers them with zero words when zeroize rises. A clk_core reset clears the debt.
+  int          reads_owed = 0;
+  bit          zero_answers = 1'b0;
+  bit          discard_expected = 1'b0;
+  logic [21:0] discarded [logic [31:0]];
+  longint      discarded_commands = 0;
+  longint      zero_responses = 0;
+
   function automatic logic [31:0] reference_of(input logic [21:0] a);
     return reference.exists(a) ? reference[a] : '0;
   endfunction
@@ -169,6 +181,7 @@ module sram_controller_tb;
   function automatic void losses_allowed(input bit drop_reads);
     if (drop_reads) begin
       dropped += expected.size();
+      reads_owed += expected.size();
       expected.delete();
     end
     foreach (pending[d]) begin
@@ -227,9 +240,9 @@ module sram_controller_tb;
   always @(posedge clk_core) begin
     if (cmd_ready && reset_core)
       error("cmd_ready while clk_core is in reset");
-    if (cmd_ready && reset_mem_count >= 8)
+    if (cmd_ready && reset_mem_count >= 8 && !zeroize)
       error("cmd_ready while clk_mem has been in reset for eight core clocks");
-    if (cmd_ready && wipe_hold_count >= 24)
+    if (cmd_ready && wipe_hold_count >= 24 && !zeroize)
       error("cmd_ready during a wipe");
     reset_mem_count <= reset_mem ? reset_mem_count + 1 : 0;
     wipe_hold_count <= wipe_request ? wipe_hold_count + 1 : 0;
@@ -237,7 +250,22 @@ module sram_controller_tb;
     if (cmd_valid && cmd_ready) begin
       if (close_on_accept)
         orphans_closed = 1'b1;
-      if (cmd_write) begin
+      if (discard_expected) begin
+        expect_t e;
+        discarded_commands++;
+        if (cmd_write) begin
+          discarded[cmd_data] = cmd_address;
+          accepted_writes++;
+        end else begin
+          e.address = cmd_address;
+          e.data = '0;
+          e.parity_error = 1'b0;
+          e.unknown = 1'b0;
+          e.zero = 1'b1;
+          expected.push_back(e);
+          accepted_reads++;
+        end
+      end else if (cmd_write) begin
         reference[cmd_address] = cmd_data;
         unknown.delete(cmd_address);
         fault.delete(cmd_address);
@@ -250,6 +278,7 @@ module sram_controller_tb;
         e.data = reference_of(cmd_address);
         e.parity_error = 1'b0;
         e.unknown = contents_unknown || unknown.exists(cmd_address);
+        e.zero = 1'b0;
         if (fault.exists(cmd_address)) begin
           e.parity_error = 1'b1;
           if (fault[cmd_address] % 9 != 8)
@@ -276,12 +305,20 @@ module sram_controller_tb;
     if (rsp_valid && rsp_ready) begin
       responses++;
       parity_errors += rsp_parity_error;
-      if (expected.size() == 0)
-        error($sformatf("response %h without a read", rsp_data));
-      else begin
+      if (zero_answers && rsp_data == '0 && !rsp_parity_error)
+        zero_responses++;
+      if (expected.size() == 0) begin
+        if (zero_answers && reads_owed > 0 && rsp_data == '0 && !rsp_parity_error)
+          reads_owed--;
+        else
+          error($sformatf("response %h without a read", rsp_data));
+      end else begin
         expect_t e;
         e = expected.pop_front();
-        if (!e.unknown && (e.data != rsp_data || e.parity_error != rsp_parity_error))
+        if (e.zero && (rsp_data != '0 || rsp_parity_error))
+          error($sformatf("read of %h taken while zeroized returned %h parity error %b", e.address,
+                          rsp_data, rsp_parity_error));
+        else if (!e.unknown && (e.data != rsp_data || e.parity_error != rsp_parity_error))
           error($sformatf("read of %h returned %h parity error %b, expected %h parity error %b",
                           e.address, rsp_data, rsp_parity_error, e.data, e.parity_error));
       end
@@ -305,6 +342,8 @@ module sram_controller_tb;
       if (wipe_writing) begin
         if (w.word != '0 && w.driven)
           error($sformatf("write of %h to %h during a wipe", w.word, w.address));
+      end else if (w.driven && discarded.exists(d)) begin
+        error($sformatf("write of %h to %h taken while zeroized reached the device", d, w.address));
       end else if (!w.driven) begin
         unknown[w.address] = 1'b1;
       end else if (pending.exists(d)) begin
@@ -338,6 +377,8 @@ module sram_controller_tb;
     losses_allowed(1'b1);
     if ($time < start + width)
       #(start + width - $time);
+    if (core)
+      reads_owed = 0;
     if (core) reset_core_raw = 1'b0; else reset_mem_raw = 1'b0;
     wait_until_ready();
     close_on_accept = 1'b1;
@@ -522,7 +563,104 @@ module sram_controller_tb;
 
     // the device now holds zeros, the words below the start are made zero here
     dropped += expected.size();
+    reads_owed += expected.size();
     expected.delete();
+    sram.fill(1'b0);
+    reference.delete();
+    unknown.delete();
+    fault.delete();
+    orphan.delete();
+    contents_unknown = 1'b0;
+    wait_until_ready();
+    close_on_accept = 1'b1;
+  endtask
+
+  // Zeroization with traffic, a wipe and a clk_mem reset in it. The port must take every
+  // command from a few clocks after zeroize rises, execute none of them, answer every read
+  // that it owes, and let no write that it took while zeroized reach the device, including
+  // after the wipe has ended and before the clear.
+  task automatic run_zeroize(input logic [21:0] start);
+    longint requested;
+    int waited;
+    sram.fill(1'b1);
+    sram.arm_wipe();
+    contents_unknown = 1'b1;
+    foreach (expected[i])
+      expected[i].unknown = 1'b1;
+    traffic = 1'b1;
+    run_commands(400);
+
+    @(posedge clk_ref);
+    zeroize <= 1'b1;
+    zero_answers = 1'b1;
+    foreach (expected[i])
+      expected[i].unknown = 1'b1;
+    repeat (6) @(posedge clk_core);
+    discard_expected = 1'b1;
+    losses_allowed(1'b0);
+    repeat (200) @(posedge clk_core);
+
+    @(posedge clk_ref);
+    wipe_resume_address <= start;
+    checkpoint = start;
+    run_start = start;
+    last_sample = start;
+    @(posedge clk_ref);
+    wipe_request <= 1'b1;
+    requested = $time;
+    wipe_expected = 1'b1;
+    progress_check = 1'b1;
+
+    #(longint'($urandom_range(20, 80)) * (longint'(1 << 22) - longint'(start)) * 80);
+    reset_mem_raw = 1'b1;
+    @(posedge clk_ref);
+    wipe_resume_address <= checkpoint;
+    last_sample = checkpoint;
+    #($urandom_range(1, 20) * 1000000);
+    reset_mem_raw = 1'b0;
+
+    while (!wipe_done && $time - requested < 64'd60_000_000_000) @(posedge clk_mem);
+    if (!wipe_done)
+      error("wipe not done 60 ms after the request");
+    @(posedge clk_ref);
+    wipe_request <= 1'b0;
+    progress_check = 1'b0;
+    repeat (20) @(posedge clk_mem);
+    wipe_writing = 1'b0;
+    wipe_expected = 1'b0;
+
+    // still zeroized after the wipe, with traffic
+    repeat (2000) @(posedge clk_core);
+    traffic = 1'b0;
+    waited = 0;
+    while ((cmd_valid || expected.size() > 0) && waited < 1000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (expected.size() > 0)
+      error($sformatf("%0d reads taken before or during the zeroization not answered", expected.size()));
+    if (reads_owed > 0)
+      error($sformatf("%0d reads dropped before the zeroization not answered", reads_owed));
+    dropped += expected.size();
+    expected.delete();
+    reads_owed = 0;
+    for (int a = int'(start); a < (1 << 22); a++)
+      if (sram.memory[a] != '0) begin
+        error($sformatf("word %h is %h after the wipe", a, sram.memory[a]));
+        break;
+      end
+    $display("%0t zeroize with a wipe from %h: %0d commands taken while zeroized, %0d zero responses, %0d discarded writes",
+             $time, start, discarded_commands, zero_responses, discarded.size());
+    if (discarded_commands == 0 || discarded.size() == 0)
+      error("no command taken while zeroized, so the discard was not exercised");
+
+    // the clear
+    @(posedge clk_ref);
+    zeroize <= 1'b0;
+    repeat (8) @(posedge clk_core);
+    discard_expected = 1'b0;
+    zero_answers = 1'b0;
+    sram.wipe_armed = 1'b0;
     sram.fill(1'b0);
     reference.delete();
     unknown.delete();
@@ -597,6 +735,14 @@ module sram_controller_tb;
     if (phases & 8) begin
       run_wipe(22'h300000, 1, 1'b1);
       run_wipe(22'h3C0000, 2, 1'b0);
+      traffic = 1'b1;
+      run_commands(2000);
+      quiesce();
+    end
+
+    // zeroization
+    if (phases & 16) begin
+      run_zeroize(22'h3C0000);
       traffic = 1'b1;
       run_commands(2000);
       quiesce();
