@@ -32,6 +32,13 @@ The key data path takes the data beats of a frame. The header decides in advance
 the frame's words are written and into which slot. Each word goes to the ingest
 register and into the frame's running block CRC.
 
+Key frame beats pass a one-beat input register, so that kf_ready is formed from
+registers and the kind of the beat on offer, and the engine's decision on a beat does not
+reach key_frame_rx in the same clock. A header is taken in the clock in which the engine
+takes it, an end beat while the engine was idle a clock earlier, and a data beat whenever
+the register is empty. The engine decides on the beat on offer. A data or end beat that it
+does not take at once waits in the register, whose word is cleared while zeroize is high.
+
 The seed data path takes seed beats that name their slot. A beat waits in a hold
 register, is checked against its slot a clock later, and its CRC is formed in the next
 clock. An in-order word that is not the last goes to the ingest register, and the slot's
@@ -273,7 +280,11 @@ The sequence is:
    discard scan retires every bound key slot except one that is emitting, and discards
    every remaining seed slot. A running job is abandoned, and its done pulse is ignored.
 3. Each SRAM controller wipes its device from the resume address, one word a clk_mem
-   clock, and the controllers ignore core writes meanwhile.
+   clock. From the moment zeroize reaches them until the clear, the controllers take
+   every core command without executing it and answer each read that the sequencer
+   still waits for with a zero word, also one that the wipe or a memory reset dropped.
+   The abandoned job therefore drains without waiting for the wipe, and no command that
+   the sequencer held back reaches an SRAM after it.
 4. A block whose emission has started finishes, or is retired as zeroized when its
    emit_done has not come 2^18 clk_core clocks (2.9 ms) into the zeroization. When no
    emission, job or done pulse is pending, key_control clears the output stage and then
@@ -411,7 +422,8 @@ engine takes fewer clocks than the RTL's (a retirement one clock instead of four
 step one instead of two), so in the RTL the data paths have longer windows in which
 they may still write a slot that is being freed. Such a word lands in a free slot and is
 overwritten by the slot's next owner before any job reads it, which the model shows for
-the windows it has but not for the longer ones.
+the windows it has but not for the longer ones. Key frame beats reach the model's engine
+directly, without the RTL's one-beat input register.
 
 Findings and decisions
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -587,11 +599,11 @@ clear during the wipe, clear after a failure     refused
 ==========================  ===============  ===============
 Figure                      seed 1           seed 2
 ==========================  ===============  ===============
-clk after routing           124.89 MHz       122.14 MHz
-LUT4 (synth_ecp5)           2,942
+clk after routing           124.05 MHz       128.34 MHz
+LUT4 (synth_ecp5)           3,063
 carry cells (CCU2C)         319
 LUT RAM (TRELLIS_DPR16X4)   186
-flip-flops                  1,252
+flip-flops                  1,291
 EBR                         0
 ==========================  ===============  ===============
 

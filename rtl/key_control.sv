@@ -183,12 +183,28 @@ module key_control
 
   typedef enum logic [1:0] {RETIRE_REPORT, RETIRE_BLOCK, RETIRE_DESCRIPTOR} retire_kind_t;
 
+  // The word step of the CRC is linear, so each result bit is the parity of the bits of
+  // crc ^ data that its row of the step matrix selects. Written this way, synthesis builds
+  // one balanced tree a bit (three LUT levels) instead of 32 chained shift steps.
+  function automatic logic [1023:0] crc32_columns();
+    logic [31:0] column;
+    for (int k = 0; k < 32; k++) begin
+      column = 32'd1 << k;
+      for (int s = 0; s < 32; s++)
+        column = column[0] ? (column >> 1) ^ 32'hEDB88320 : column >> 1;
+      crc32_columns[32*k +: 32] = column;
+    end
+  endfunction
+
+  localparam logic [1023:0] CRC_COLUMNS = crc32_columns();
+
   function automatic logic [31:0] crc32_word(input logic [31:0] crc, input logic [31:0] data);
-    logic [31:0] c;
-    c = crc ^ data;
-    for (int i = 0; i < 32; i++)
-      c = c[0] ? (c >> 1) ^ 32'hEDB88320 : c >> 1;
-    return c;
+    logic [31:0] row;
+    for (int i = 0; i < 32; i++) begin
+      for (int k = 0; k < 32; k++)
+        row[k] = CRC_COLUMNS[32*k + i];
+      crc32_word[i] = ^((crc ^ data) & row);
+    end
   endfunction
 
   function automatic logic [15:0] words_of(input logic [21:0] bits);
@@ -275,6 +291,8 @@ module key_control
   logic [TICK_LOG2-1:0]    tick_count;
   logic [LINK_BITS-1:0]    grant_link;
   logic [LINK_BITS-1:0]    credit_pointer;
+  link_meta_t              credit_meta;
+  assign credit_meta = link_meta[credit_pointer];
   logic [5:0]              key_shared_used;
   logic [5:0]              seed_shared_used;
   logic [4:0]              keys_free;
@@ -361,6 +379,8 @@ module key_control
   logic [LINK_WIDTH-1:0]   hold_link;
   logic [31:0]             hold_sequence;
   logic [SLOT_WIDTH-1:0]   hold_slot;
+  seed_meta_t              hold_meta;
+  assign hold_meta = seed_meta[hold_slot];
   logic [15:0]             hold_word;
   logic [31:0]             hold_data;
   logic                    hold_last;
@@ -405,6 +425,64 @@ module key_control
   assign scan_seed_hit = sm.state != SEED_FREE && {{(LINK_WIDTH-LINK_BITS){1'b0}}, sm.link} == target_link &&
                          seed_number[sa] == target_sequence;
 
+  // key frame input slice
+  // kf_ready comes from registers and the kind of the beat on offer, so that the engine's
+  // decision does not reach key_frame_rx in the same clock. A header is taken in the clock
+  // in which the engine takes it, an end beat when the engine was idle a clock earlier, and
+  // a data beat whenever the slice is empty. Only a data or end beat can wait here, so a
+  // header's fields are read from the port.
+  logic                    beat_offered;
+  logic                    beat_valid;
+  logic                    beat_ready;
+  logic [1:0]              beat_kind;
+  logic [31:0]             beat_data;
+  logic                    beat_frame_ok;
+  logic [31:0]             beat_block_crc;
+  logic                    slice_full;
+  logic                    slice_next;
+  logic                    data_open;
+  logic                    header_open;
+  logic                    end_open;
+  logic [1:0]              slice_kind;
+  logic                    slice_frame_ok;
+  logic [31:0]             slice_word;
+
+  assign kf_ready = kf_kind == KIND_DATA ? data_open : kf_kind == KIND_HEADER ? header_open : end_open;
+  assign beat_offered = slice_full || kf_valid;
+  assign beat_valid = slice_full || (kf_valid && kf_ready);
+  assign beat_kind = slice_full ? slice_kind : kf_kind;
+  assign beat_data = slice_full ? slice_word : kf_data;
+  assign beat_frame_ok = slice_full ? slice_frame_ok : kf_frame_ok;
+  assign beat_block_crc = slice_full ? slice_word : kf_block_crc;
+  assign slice_next = beat_valid && !beat_ready;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      slice_full <= 1'b0;
+      data_open <= 1'b0;
+      header_open <= 1'b0;
+      end_open <= 1'b0;
+    end else begin
+      slice_full <= slice_next;
+      data_open <= op != OP_INIT && !slice_next;
+      header_open <= op == OP_HEADER && step == 6'd18 && !slice_next;
+      end_open <= op == OP_IDLE && !slice_next;
+    end
+  end
+
+  // A beat left in the slice at a zeroization is dropped, or closes a frame whose words
+  // are no longer checked, so its word is cleared at once.
+  always_ff @(posedge clk) begin
+    if (!slice_full) begin
+      slice_kind <= kf_kind;
+      slice_frame_ok <= kf_frame_ok;
+    end
+    if (zeroize)
+      slice_word <= '0;
+    else if (!slice_full)
+      slice_word <= kf_kind == KIND_END ? kf_block_crc : kf_data;
+  end
+
   // data paths
   logic frame_writing;
   logic engine_ingest;
@@ -419,7 +497,7 @@ module key_control
   assign ingest_free = !ingest_valid || ingest_ready;
   assign engine_ingest = op == OP_SEED && step == 6'd3;
   assign engine_seed_prog = engine_ingest || (op == OP_DESC && step == 6'd20 && result_code == 8'h00);
-  assign key_wants = kf_valid && kf_kind == KIND_DATA && frame_writing && !engine_ingest;
+  assign key_wants = beat_valid && beat_kind == KIND_DATA && frame_writing && !engine_ingest;
   assign key_take = key_wants && ingest_free;
   assign seed_take = hold_valid && hold_crc_ready && hold_fast && ingest_free && !key_wants && !engine_ingest &&
                      !zeroize && !zeroize_seen && op != OP_SEED;
@@ -458,8 +536,7 @@ module key_control
       OP_END:
         if (step == 6'd19) begin
           key_meta_write = 1'b1;
-          key_meta_data = '{state: KEY_RECEIVING, link: header_link[LINK_BITS-1:0], paired: found_seed,
-                            pair: found_seed_slot, age: 5'd0};
+          key_meta_data = {KEY_RECEIVING, header_link[LINK_BITS-1:0], found_seed, found_seed_slot, 5'd0};
           seed_meta_write = found_seed;
           seed_meta_data = found_seed_meta;
           seed_meta_data.paired = 1'b1;
@@ -469,7 +546,7 @@ module key_control
           link_meta_data.ack_valid = 1'b1;
         end else if (step == 6'd22 && !d_length_bad && !d_crc_bad && header_final) begin
           key_meta_write = 1'b1;
-          key_meta_data.state = d_seed_complete ? KEY_READY : KEY_COMPLETE;
+          key_meta_data.state = key_state_t'(d_seed_complete ? KEY_READY : KEY_COMPLETE);
         end else if (end_act && end_ok) begin
           link_meta_write = 1'b1;
           if (frame_case == FRAME_REFUSED)
@@ -526,8 +603,7 @@ module key_control
       OP_DESC:
         if (step == 6'd20 && result_code == 8'h00) begin
           seed_meta_write = 1'b1;
-          seed_meta_data = '{state: SEED_DESCRIBED, link: target_link[LINK_BITS-1:0], paired: found_key,
-                             pair: found_key_slot, age: 5'd0};
+          seed_meta_data = {SEED_DESCRIBED, target_link[LINK_BITS-1:0], found_key, found_key_slot, 5'd0};
           key_meta_write = found_key;
           key_meta_data.paired = 1'b1;
           key_meta_data.pair = sa;
@@ -631,13 +707,13 @@ module key_control
   assign engine_ready = !reset && op != OP_INIT;
 
   always_comb begin
-    kf_ready = 1'b0;
-    if (engine_ready && kf_valid)
-      case (kf_kind)
-        KIND_DATA:   kf_ready = frame_writing ? key_take : 1'b1;
-        KIND_HEADER: kf_ready = op == OP_HEADER && step == 6'd19;
-        KIND_END:    kf_ready = (op == OP_END && step == 6'd0) || (op == OP_IDLE && !frame_active);
-        default:     kf_ready = 1'b1;
+    beat_ready = 1'b0;
+    if (engine_ready && beat_valid)
+      case (beat_kind)
+        KIND_DATA:   beat_ready = frame_writing ? key_take : 1'b1;
+        KIND_HEADER: beat_ready = op == OP_HEADER && step == 6'd19;
+        KIND_END:    beat_ready = (op == OP_END && step == 6'd0) || (op == OP_IDLE && !frame_active);
+        default:     beat_ready = 1'b1;
       endcase
   end
 
@@ -874,8 +950,8 @@ module key_control
         hold_crc_ready <= 1'b0;
         hold_crc_base <= seed_fresh[hold_slot] ? '1 : seed_crc[hold_slot];
         hold_fast <= !hold_abort && !hold_last && hold_link < LINK_WIDTH'(LINK_COUNT) &&
-                     seed_meta[hold_slot].state == SEED_DESCRIBED &&
-                     {{(LINK_WIDTH-LINK_BITS){1'b0}}, seed_meta[hold_slot].link} == hold_link &&
+                     hold_meta.state == SEED_DESCRIBED &&
+                     {{(LINK_WIDTH-LINK_BITS){1'b0}}, hold_meta.link} == hold_link &&
                      seed_number[hold_slot] == hold_sequence &&
                      hold_word == hold_next && hold_word != seed_last_word[hold_slot];
       end
@@ -900,11 +976,11 @@ module key_control
         ingest_seed <= 1'b0;
         ingest_slot <= frame_slot;
         ingest_word <= frame_word;
-        ingest_data <= kf_data;
+        ingest_data <= beat_data;
         frame_word <= frame_word + 16'd1;
         frame_room <= frame_word + 16'd1 != frame_limit;
-        frame_crc <= crc32_word(frame_crc, kf_data);
-      end else if (kf_valid && kf_ready && kf_kind == KIND_DATA && frame_active && !frame_room &&
+        frame_crc <= crc32_word(frame_crc, beat_data);
+      end else if (beat_valid && beat_ready && beat_kind == KIND_DATA && frame_active && !frame_room &&
                    (frame_case == FRAME_WRITE_BOUND || frame_case == FRAME_WRITE_NEW))
         frame_overflow <= 1'b1;
       if ((engine_ingest && ingest_free && !zeroize && !zeroize_seen) || seed_take)
@@ -964,7 +1040,7 @@ module key_control
             op <= OP_EMIT_DONE;
           else if (tick_pending && !zeroize_seen)
             op <= OP_TICK;
-          else if (kf_valid && kf_kind == KIND_HEADER) begin
+          else if (beat_offered && beat_kind == KIND_HEADER) begin
             if (frame_active) begin
               // an end beat went missing, so the frame is closed as failed
               op <= OP_END;
@@ -974,7 +1050,7 @@ module key_control
               ka <= frame_slot;
             end else
               op <= OP_HEADER;
-          end else if (kf_valid && kf_kind == KIND_END && frame_active)
+          end else if (beat_offered && beat_kind == KIND_END && frame_active)
             op <= OP_END;
           else if (hold_valid && hold_crc_ready && !hold_fast && !zeroize_seen)
             op <= OP_SEED;
@@ -1127,7 +1203,7 @@ module key_control
             6'd6: begin
               step <= 6'd7;
               if (d_waiting && d_expired)
-                call_retire(sm.paired ? RETIRE_BLOCK : RETIRE_DESCRIPTOR,
+                call_retire(retire_kind_t'(sm.paired ? RETIRE_BLOCK : RETIRE_DESCRIPTOR),
                             {{(LINK_WIDTH-LINK_BITS){1'b0}}, sm.link}, seed_number[sa],
                             sm.paired ? CODE_SEED_TIMEOUT : CODE_SEED_TIMEOUT | CODE_DESCRIPTOR_BIT,
                             sm.paired, sm.pair, 1'b1, sa, OP_TICK, 6'd7);
@@ -1213,7 +1289,7 @@ module key_control
               if (d_stale)
                 frame_case <= FRAME_STALE;
               else if (header_offset != '0)
-                frame_case <= d_refused ? FRAME_DROP : FRAME_NEW_MISSING;
+                frame_case <= frame_case_t'(d_refused ? FRAME_DROP : FRAME_NEW_MISSING);
               else if (d_bits_bad) begin
                 frame_case <= FRAME_NEW_MISSING;
                 frame_code <= CODE_LENGTH;
@@ -1228,8 +1304,8 @@ module key_control
         OP_END:
           case (step)
             6'd0: begin
-              end_ok <= kf_kind == KIND_END && kf_frame_ok;
-              end_crc <= kf_block_crc;
+              end_ok <= beat_kind == KIND_END && beat_frame_ok;
+              end_crc <= beat_block_crc;
               la <= header_link[LINK_BITS-1:0];
               target_link <= header_link;
               target_sequence <= header_sequence;
@@ -1353,7 +1429,7 @@ module key_control
                 hold_valid <= 1'b0;
               if (hold_abort) begin
                 if (d_held)
-                  call_retire(d_paired ? RETIRE_BLOCK : RETIRE_DESCRIPTOR, hold_link, hold_sequence,
+                  call_retire(retire_kind_t'(d_paired ? RETIRE_BLOCK : RETIRE_DESCRIPTOR), hold_link, hold_sequence,
                               d_paired ? CODE_SEED_ABORT : CODE_SEED_ABORT | CODE_DESCRIPTOR_BIT,
                               d_paired, d_pair, 1'b1, sa, OP_IDLE, 6'd0);
               end else if (!d_held || !d_order) begin
@@ -1367,7 +1443,7 @@ module key_control
                   call_retire(RETIRE_REPORT, hold_link, hold_sequence, CODE_SEED_REFUSED, 1'b0, ka,
                               1'b0, sa, OP_IDLE, 6'd0);
               end else if (!d_last_good)
-                call_retire(d_paired ? RETIRE_BLOCK : RETIRE_DESCRIPTOR, hold_link, hold_sequence,
+                call_retire(retire_kind_t'(d_paired ? RETIRE_BLOCK : RETIRE_DESCRIPTOR), hold_link, hold_sequence,
                             d_paired ? CODE_SEED_ORDER : CODE_SEED_ORDER | CODE_DESCRIPTOR_BIT,
                             d_paired, d_pair, 1'b1, sa, OP_IDLE, 6'd0);
               else begin
@@ -1388,7 +1464,7 @@ module key_control
                 hold_valid <= 1'b0;
                 refuse_quiet <= 1'b0;
                 d_crc <= hold_crc;
-                op <= hold_last ? OP_SEED : OP_IDLE;
+                op <= op_t'(hold_last ? OP_SEED : OP_IDLE);
                 step <= 6'd4;
               end
             6'd4: begin
@@ -1398,7 +1474,7 @@ module key_control
             6'd5: begin
               op <= OP_IDLE;
               if (!d_crc_good)
-                call_retire(d_paired ? RETIRE_BLOCK : RETIRE_DESCRIPTOR, hold_link, hold_sequence,
+                call_retire(retire_kind_t'(d_paired ? RETIRE_BLOCK : RETIRE_DESCRIPTOR), hold_link, hold_sequence,
                             d_paired ? CODE_SEED_CRC : CODE_SEED_CRC | CODE_DESCRIPTOR_BIT,
                             d_paired, d_pair, 1'b1, sa, OP_IDLE, 6'd0);
               else if (d_paired && km.state == KEY_COMPLETE) begin
@@ -1669,7 +1745,7 @@ module key_control
         credit_link <= {{(LINK_WIDTH-LINK_BITS){1'b0}}, credit_pointer};
         credit_free <= {7'd0, link_credit[credit_pointer]};
         credit_sequence <= link_ack[credit_pointer];
-        credit_sequence_valid <= link_meta[credit_pointer].ack_valid;
+        credit_sequence_valid <= credit_meta.ack_valid;
       end
     end
   end
