@@ -141,6 +141,9 @@
     host_descriptor(probe, factor_for(probe.source.n, probe.source.m), code, slot);
     if (code != RESULT_ZEROIZED)
       fail($sformatf("descriptor while zeroized answered %02h, %02h expected", code, RESULT_ZEROIZED));
+
+    // a refused descriptor takes no slot and gets no report
+    probe.expectation = EXPECT_NOT_EMITTED;
     if (early_clear) begin
       host_clear_zeroized();
       #2_000_000;
