@@ -112,9 +112,20 @@ $(TOP_GATE)/lib/cells_sim.v: tests/sim/ecp5_gate_models.sv
 	@! grep -q 'module TRELLIS_IO' $(@D)/common_sim.vh && ! grep -q 'module DP16KD' $(@D)/cells_sim.v || \
 	  { echo "top-gate: failed (library cells not removed)"; exit 1; }
 
-$(TOP_GATE)/obj/tb_card: $(TOP_GATE)/card_top_net.v $(TOP_GATE)/lib/cells_sim.v $(TOP_PRIMITIVES) $(TOP_BOARD) \
-    $(TOP_TB) $(TOP_TB_INCLUDES) tests/sim/ecp5_gate_models.sv
-	@$(TOP_VERILATOR) -O1 -Wno-MODDUP -DGATE_LEVEL --Mdir $(TOP_GATE)/obj --top-module tb_card -o tb_card \
+# Every block RAM configuration of the card's netlist must be one that top-gate-cells checks.
+$(TOP_GATE)/configurations.txt: $(TOP_GATE)/card_top_net.v $(TOP)/gate_cells/configurations.txt
+	@$(call dp16kd-configurations,$<) > $@.new
+	@uncovered=$$(comm -23 $@.new $(TOP)/gate_cells/configurations.txt); \
+	  [ -z "$$uncovered" ] || { echo "$$uncovered"; \
+	  echo "top-gate: failed (DP16KD configurations that top-gate-cells does not check)"; exit 1; }
+	@mv $@.new $@
+
+# The netlist's C++ is compiled without optimization, which saves far more build time than
+# the short run loses.
+$(TOP_GATE)/obj/tb_card: $(TOP_GATE)/card_top_net.v $(TOP_GATE)/configurations.txt $(TOP_GATE)/lib/cells_sim.v \
+    $(TOP_PRIMITIVES) $(TOP_BOARD) $(TOP_TB) $(TOP_TB_INCLUDES) tests/sim/ecp5_gate_models.sv
+	@$(TOP_VERILATOR) -O1 -Wno-MODDUP -DGATE_LEVEL --MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' \
+	  --Mdir $(TOP_GATE)/obj --top-module tb_card -o tb_card \
 	  -Itests/top -I$(TOP_GATE)/lib $(TOP_GATE)/lib/cells_sim.v tests/sim/ecp5_gate_models.sv \
 	  $(TOP_PRIMITIVES) $(TOP_GATE)/card_top_net.v $(TOP_BOARD) $(TOP_TB) > $(TOP_GATE)/build.log 2>&1 || \
 	  { tail -30 $(TOP_GATE)/build.log; echo "top-gate: failed (netlist testbench does not build)"; exit 1; }
@@ -144,24 +155,67 @@ top-four-state: $(TOP)/cases/n9_m8_p13.txt
 
 TEST_PREPARE += $(TOP)/card/obj/tb_card
 
-# the gate-level cell models against known values, through a netlist of test memories
+# The cell models through a netlist of memories written as the card's units write them,
+# compared clock by clock with the same memories in RTL. The run must fail with a planted
+# wrong value, and with each of two planted copies of the models: one swaps the halves of
+# the 36-bit read, the other returns a stored word when the other port writes it at the
+# same edge.
 .PHONY: top-gate-cells
 CI_TESTS += top-gate-cells
+TOP_GATE_CELLS := $(TOP)/gate_cells
 
-top-gate-cells: $(TOP_GATE)/lib/cells_sim.v tests/top/gate_cells.sv tests/top/tb_gate_cells.sv
-	@mkdir -p $(TOP)/gate_cells
-	@TMPDIR=/tmp yosys -q -l $(TOP)/gate_cells/synth.log -p "read_slang --unroll-limit=10000 tests/top/gate_cells.sv \
-	  --top gate_cells; synth_ecp5 -nowidelut -top gate_cells; write_verilog -noattr $(TOP)/gate_cells/net.v" || \
+# one line for each distinct set of DP16KD parameters, initial values left out
+dp16kd-configurations = awk '/^  DP16KD .\($$/ {cell = 1; line = ""; next} \
+  cell && /^  \) / {print line; cell = 0; next} \
+  cell && !/INITVAL/ {gsub(/^ +|,$$/, ""); line = line " " $$0}' $(1) | sort -u
+
+$(TOP_GATE_CELLS)/net.v: tests/top/gate_cells.sv
+	@mkdir -p $(@D)
+	@TMPDIR=/tmp yosys -q -l $(@D)/synth.log -p "read_slang --unroll-limit=10000 tests/top/gate_cells.sv \
+	  --top gate_cells; synth_ecp5 -nowidelut -top gate_cells; write_verilog -noattr $@.new" || \
 	  { echo "top-gate-cells: failed (synthesis)"; exit 1; }
-	@for cell in DP16KD TRELLIS_DPR16X4 MULT18X18D; do grep -q "^  $$cell " $(TOP)/gate_cells/net.v || \
+	@for cell in DP16KD TRELLIS_DPR16X4 MULT18X18D; do grep -q "^  $$cell " $@.new || \
 	  { echo "top-gate-cells: failed (no $$cell in the netlist)"; exit 1; }; done
-	@$(TOP_VERILATOR) -Wno-MODDUP --Mdir $(TOP)/gate_cells/obj --top-module tb_gate_cells -o tb_gate_cells \
-	  -I$(TOP_GATE)/lib $(TOP_GATE)/lib/cells_sim.v tests/sim/ecp5_gate_models.sv $(TOP)/gate_cells/net.v \
-	  tests/top/tb_gate_cells.sv > $(TOP)/gate_cells/build.log 2>&1 || \
-	  { tail -20 $(TOP)/gate_cells/build.log; echo "top-gate-cells: failed (testbench does not build)"; exit 1; }
-	@$(TOP)/gate_cells/obj/tb_gate_cells +plant > $(TOP)/gate_cells/planted.log 2>&1; \
-	  grep -q '^top-gate-cells: failed' $(TOP)/gate_cells/planted.log || \
+	@mv $@.new $@
+
+$(TOP_GATE_CELLS)/configurations.txt: $(TOP_GATE_CELLS)/net.v
+	@$(call dp16kd-configurations,$<) > $@
+	@[ -s $@ ] || { echo "top-gate-cells: failed (no DP16KD configuration read from the netlist)"; exit 1; }
+
+# $(1) binary, $(2) models; the testbench runs for a second, so its C++ is not optimized
+top-gate-cells-build = $(TOP_VERILATOR) -Wno-MODDUP --MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' \
+  --Mdir $(dir $(1)) --top-module tb_gate_cells -o $(notdir $(1)) -I$(TOP_GATE)/lib $(TOP_GATE)/lib/cells_sim.v $(2) \
+  $(TOP_GATE_CELLS)/net.v $(TOP_GATE_CELLS)/gate_cells_reference.sv tests/top/tb_gate_cells.sv
+
+# $(1) name of the planted copy, $(2) sed expression that plants it
+TOP_GATE_CELLS_SWAPPED := s/(DATA_WIDTH_B == 36) ? port\[1\].visible\[17:0\]/(DATA_WIDTH_B == 36) ? port[1].visible[35:18]/
+TOP_GATE_CELLS_STORED := s/poison <= (port.1 - p..write_time/poison <= 1'b0 \&\& (port[1 - p].write_time/; \
+  s/other_poison <= overlap/other_poison <= 36'd0 \& overlap/
+define top-gate-cells-plant
+	@sed "$(2)" tests/sim/ecp5_gate_models.sv > $(TOP_GATE_CELLS)/$(1)_models.sv
+	@! cmp -s tests/sim/ecp5_gate_models.sv $(TOP_GATE_CELLS)/$(1)_models.sv || \
+	  { echo "top-gate-cells: failed ($(1) models not planted)"; exit 1; }
+	@$(call top-gate-cells-build,$(TOP_GATE_CELLS)/$(1)/tb_gate_cells,$(TOP_GATE_CELLS)/$(1)_models.sv) \
+	  > $(TOP_GATE_CELLS)/$(1)_build.log 2>&1 || \
+	  { tail -20 $(TOP_GATE_CELLS)/$(1)_build.log; echo "top-gate-cells: failed ($(1) testbench does not build)"; exit 1; }
+	@$(TOP_GATE_CELLS)/$(1)/tb_gate_cells > $(TOP_GATE_CELLS)/$(1).log 2>&1; \
+	  grep -q '^top-gate-cells: failed' $(TOP_GATE_CELLS)/$(1).log || \
+	  { echo "top-gate-cells: failed ($(1) models not caught)"; exit 1; }
+endef
+
+top-gate-cells: $(TOP_GATE)/lib/cells_sim.v $(TOP_GATE_CELLS)/net.v $(TOP_GATE_CELLS)/configurations.txt \
+    tests/top/gate_cells.sv tests/top/tb_gate_cells.sv tests/sim/ecp5_gate_models.sv
+	@sed 's/^module gate_cells\b/module gate_cells_reference/' tests/top/gate_cells.sv \
+	  > $(TOP_GATE_CELLS)/gate_cells_reference.sv
+	@$(call top-gate-cells-build,$(TOP_GATE_CELLS)/obj/tb_gate_cells,tests/sim/ecp5_gate_models.sv) \
+	  > $(TOP_GATE_CELLS)/build.log 2>&1 || \
+	  { tail -20 $(TOP_GATE_CELLS)/build.log; echo "top-gate-cells: failed (testbench does not build)"; exit 1; }
+	@$(TOP_GATE_CELLS)/obj/tb_gate_cells +plant > $(TOP_GATE_CELLS)/planted.log 2>&1; \
+	  grep -q '^top-gate-cells: failed' $(TOP_GATE_CELLS)/planted.log || \
 	  { echo "top-gate-cells: failed (planted wrong value not caught)"; exit 1; }
-	@$(TOP)/gate_cells/obj/tb_gate_cells > $(TOP)/gate_cells/run.log 2>&1; status=$$?; \
-	  grep -v '^- ' $(TOP)/gate_cells/run.log | grep -v '^top-gate-cells: '; \
-	  $(call top-verdict,$(TOP)/gate_cells,top-gate-cells)
+	$(call top-gate-cells-plant,swapped,$(TOP_GATE_CELLS_SWAPPED))
+	$(call top-gate-cells-plant,stored,$(TOP_GATE_CELLS_STORED))
+	@sed 's/^/DP16KD/' $(TOP_GATE_CELLS)/configurations.txt
+	@$(TOP_GATE_CELLS)/obj/tb_gate_cells > $(TOP_GATE_CELLS)/run.log 2>&1; status=$$?; \
+	  grep -v '^- ' $(TOP_GATE_CELLS)/run.log | grep -v '^top-gate-cells: '; \
+	  $(call top-verdict,$(TOP_GATE_CELLS),top-gate-cells)
