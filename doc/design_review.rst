@@ -27,8 +27,8 @@ no RTL of key_control or zeroize_control exists yet.
      - Zeroization discards and reports every bound key slot, seed slot and descriptor on
        every link, and credits stay withheld until the host clears the card after both
        wipes are done.
-     - Murphi key handling model, unit-key-control (case_zeroize_ready). Not yet shown
-       through card_top (top-host-zeroize is a listed miss).
+     - Murphi key handling model, unit-key-control (case_zeroize_ready), top-host-zeroize
+       (zeroize while a job runs and two blocks are ready, every block reported).
    * - R2
      - n = 8, m = 9 gives N = 16 with eight butterflies a stage, so stage s + 1 issues one
        clock after stage s while a result takes ten or more clocks from issue to its write.
@@ -38,7 +38,8 @@ no RTL of key_control or zeroize_control exists yet.
      - A stage interlock holds stage s + 1 of a segment until the last write of stage s
        has retired.
      - unit-ntt-engine, engine-self (N = 1, 2, 16, 128 and 2^11 alone), model-selftest
-       (N = 1, 2, 16, 128, 2^11, 2^12). No test of N = 2^12 on the RTL yet.
+       (N = 1, 2, 16, 128, 2^11, 2^12), top-short (N = 1 to 128) and top-segment
+       (N = 2^11 and 2^12) through the card's pins.
    * - R3
      - (3, 41) fails its block CRC and is discarded. Its descriptor and seed arrive 40 ms
        later and take a seed slot that nothing frees. After 16 such events every block
@@ -47,7 +48,8 @@ no RTL of key_control or zeroize_control exists yet.
      - Each link keeps the sequence of its last retired block, a later descriptor or seed
        at or behind it is rejected and reported, and seed slots time out like key slots.
      - Murphi key handling model, unit-key-control (case_stale_after_discard,
-       case_interleaved). top-interleave is a listed miss.
+       case_interleaved), top-interleave, top-errors (17 blocks that fail their block CRC
+       before their descriptors).
    * - R4
      - clk_core resets alone in step 2 with both pointers of the core-to-SRAM FIFO at 300.
        The core side restarts at 0, the SRAM side sees 724 entries and replays stale
@@ -58,8 +60,9 @@ no RTL of key_control or zeroize_control exists yet.
        domain through a request and acknowledge handshake, and neither side runs until
        both are empty.
      - unit-cdc (resets of either side and of both, in traffic, with the far-side flush
-       removed as a planted fault that must fail). The receive reset across a frame in
-       tests/unit/rgmii is not in a make fragment yet. No top-level reset test yet.
+       removed as a planted fault that must fail), top-reset-core, top-reset-mem,
+       top-reset-rx-a, top-reset-rx-b and top-reset-usb (each domain reset alone in
+       traffic, with an access in the first cycle after it).
    * - R5
      - The host zeroizes at t = 0 and clk_mem loses lock at 20 ms. The wipe counter
        resets and the start toggle is lost, so 1.69M words of each SRAM are never
@@ -69,9 +72,10 @@ no RTL of key_control or zeroize_control exists yet.
        lock and a core or memory reset are triggers. The wipe address survives the memory
        reset, the wipe resumes, the time is counted from the first trigger, and an overrun
        is reported as a zeroization failure.
-     - Wipe resume after a clk_mem reset in the testbench in tests/unit/sram_controller,
-       not in a make fragment yet. No test of the sticky request or the failure report
-       yet.
+     - unit-sram (wipe resume after a clk_mem reset), unit-zeroize (lock loss at 20 ms
+       with a 2 ms outage), top-reset-mem (two memory resets and a loss of lock during the
+       wipe, every word written within 50 ms). The failure report after 50 ms is not
+       reached at the top level.
    * - R6
      - The EBR total is 48 + 64 + 6 + 12 + 8 + 24 + 8 + 4 = 174, not the 166 of the
        plan's resource table.
@@ -86,8 +90,9 @@ no RTL of key_control or zeroize_control exists yet.
      - The specification gives the rate and the SRAM share as functions of n and m. The
        6 Mb/s and 70% requirements hold for 2^20-bit blocks (7.99 Mb/s, 48.9%), and the
        full-size runs also report the n = m = 2^19 + 1 shape (4.02 Mb/s).
-     - model-budget, model-full (the shape in the transform model). No full-size RTL run
-       yet.
+     - model-budget, model-full (the shape in the transform model), top-full-block (the
+       shape through the card at 3.52 Mb/s, in a run made before the corner-turn and
+       zeroization fixes; see the verification manual).
    * - R8
      - With the SRAM clock forwarded at 0 degrees, address and data change 0.275 ns after
        the SRAM's edge (ODDRX1F 0.743 ns against OREG 1.018 ns), short of a 0.5 ns hold.
@@ -113,8 +118,8 @@ no RTL of key_control or zeroize_control exists yet.
      - high
      - The zeroize and clear commands bypass every queue once their packet has passed its
        check, and a seed chunk without a slot is rejected, not held.
-     - Testbench in tests/unit/usb_bridge (zeroize behind a long seed with the seed port
-       held), not in a make fragment yet.
+     - unit-usb (zeroize behind a long seed with the seed port held), top-host-zeroize
+       (zeroize behind a seed chunk).
    * - R11
      - clk_mem resets during a wipe while the words before the kept wipe address are
        still in the controller's write pipeline. The wipe resumes at the kept address, so
@@ -122,9 +127,8 @@ no RTL of key_control or zeroize_control exists yet.
      - high
      - A resumed wipe writes again every word that was issued but may not have reached
        the SRAM when the reset came.
-     - Testbench in tests/unit/sram_controller (a clk_mem reset during the wipe, also in
-       the clock in which the progress address moves, then every word checked), not in a
-       make fragment yet.
+     - unit-sram (a clk_mem reset during the wipe, also in the clock in which the progress
+       address moves, then every word checked), top-reset-mem.
    * - R12
      - A clk_usb reset cuts a seed chunk in the middle. The slot keeps the words that had
        passed, the host sends the chunk again, and the block runs with a seed that differs
