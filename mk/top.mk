@@ -81,13 +81,16 @@ $(TOP)/coverage/obj/tb_card: $(TOP_RTL) $(TOP_PRIMITIVES) $(TOP_BOARD) $(TOP_TB)
 	  { tail -30 $(TOP)/coverage/build.log; echo "top-coverage: failed (testbench does not build)"; exit 1; }
 
 top-coverage: $(TOP)/coverage/obj/tb_card $(foreach name,$(TOP_CI_NAMES),$(addprefix $(TOP)/cases/,$(addsuffix .txt,$(call top-cases,$(name)))))
-	@rm -f $(TOP)/coverage/*.dat
+	@rm -f $(TOP)/coverage/*.dat $(TOP)/coverage/scenarios_failed
 	@for name in $(TOP_CI_NAMES); do \
 	  limit=$$(awk -v n=$$name '$$1 == n {print $$3}' $(TOP_SCENARIOS)); \
 	  timeout 3600 $(TOP)/coverage/obj/tb_card +scenario=$$name +cases=$(TOP)/cases +limit_ms=$$limit $(TOP_RUN_OPTIONS) \
 	    +verilator+coverage+file+$(TOP)/coverage/$$name.dat > $(TOP)/coverage/$$name.log 2>&1; \
 	  grep -h "^top-$$name: " $(TOP)/coverage/$$name.log || echo "top-$$name: failed (no verdict)"; \
+	  grep -q "^top-$$name: passed" $(TOP)/coverage/$$name.log || echo $$name >> $(TOP)/coverage/scenarios_failed; \
 	done
+	@! test -e $(TOP)/coverage/scenarios_failed || \
+	  { echo "top-coverage: failed (scenarios failed in the coverage build: $$(cat $(TOP)/coverage/scenarios_failed))"; exit 1; }
 	@verilator_coverage --write-info $(TOP)/coverage/merged.info $(TOP)/coverage/*.dat > /dev/null || \
 	  { echo "top-coverage: failed (coverage data cannot be merged)"; exit 1; }
 	@python3 tests/top/line_coverage.py $(TOP)/coverage/merged.info --prefix rtl/ \
