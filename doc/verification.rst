@@ -155,8 +155,10 @@ top-models         CI     the board models against small drivers of their own, w
                           clock_reset and the PLL models: clock frequencies, a loss of lock,
                           SRAM reads and writes, RGMII loopback with drift and a stopped clock,
                           the FIFO chip against a loopback engine, a wipe of 2^22 words
-top-gate-cells     CI     the gate-level cell models on a netlist of test memories and a
-                          product, 1,216 values compared
+top-gate-cells     CI     the gate-level cell models on a netlist of test memories written as
+                          the card's units write them, which gives every DP16KD configuration
+                          of the card, compared clock by clock with the same memories in RTL,
+                          and ROM and product values against their formulas
 top-four-state     full   ``tests/top/tb_four_state.sv`` in Icarus (``iverilog -g2012``) with
                           four-state values: one block of N = 16, every control output of the
                           card checked for X and Z from the end of power-up, the SRAM and FIFO
@@ -165,7 +167,10 @@ top-gate           full   the synthesized netlist of ``make synth`` (``write_ver
                           the installed ``ecp5/cells_sim.v`` on one block of N = 16. The
                           library's DP16KD has no behaviour and its TRELLIS_IO does not build
                           in Verilator, so the run's copy leaves both out and
-                          ``tests/sim/ecp5_gate_models.sv`` supplies them with MULT18X18D
+                          ``tests/sim/ecp5_gate_models.sv`` supplies them with MULT18X18D.
+                          The run stops before building if the netlist holds a DP16KD
+                          configuration that top-gate-cells does not check. The netlist's C++
+                          is compiled at -O0, which takes 5 minutes instead of 47
 top-coverage       full   every CI scenario in a build with ``--coverage-line``, merged by
                           ``verilator_coverage``, line coverage of ``rtl/`` against 90%
 =================  =====  ====================================================================
@@ -200,97 +205,99 @@ RD# without OE#, bus driven under OE#   top-models: the loopback engine planted 
 frame check sequence and RX_ER          top-models: a frame with a bad check sequence, one with RX_ER
 coverage figure                         ``tests/top/line_coverage.py --target 101`` on any coverage file
 gate-level cell models                  top-gate-cells: the run with ``+plant`` expects one RAM word off by
-                                        one and must fail
+                                        one, a copy of the models swaps the halves of a 36-bit word, and
+                                        another drops the same-edge read rule. Each must fail
 ======================================  ====================================================================
 
 Results
 -------
 
-The runs below were made on this version of the testbench and on the RTL of the tree as
-it stood, with Verilator 5.046, Icarus 13 and yosys 0.69. Wall times are those of one
-core.
+The CI rows come from ``.ci/run`` on commit 1ffbcce in a fresh clone (10 min 17 s for the
+whole of ``make test`` on a loaded machine), the others from the commits they name, with
+Verilator 5.046, Icarus 13 and yosys 0.69. Wall times are those of one core, and every
+SRAM starts with random contents and parity unless the row says otherwise.
 
-======================================  ================================================================
-Run                                     Result
-======================================  ================================================================
-``make top-models``                     passed, 9 of 9 planted faults caught, wipe of 4,194,304 words
-                                        in 33.554 ms, 50 s
-``make top-gate-cells``                 passed, 1,216 values, planted value caught, 15 s. With the
-                                        library's own DP16KD every RAM read gives zero
-``top-short``, ``top-interleave``,      passed (8, 18 and 29 blocks, short 8.456 ms simulated)
-``top-errors``, ``top-reset-usb``,
-``top-reset-rx-a``
-``top-segment``, ``top-mid``,           failed: a four-step block reads padding words of its key
-``top-parity``, ``top-reset-rx-b``,     slot that were never written (from 0x200020 or 0x200140 on
-``top-reset-core``                      SRAM0), finds random parity and is zeroized
-``top-lost-clock``                      failed: the block offered after the clear has no outcome
-``top-host-zeroize``                    failed: discard done never comes (below)
-``top-reset-mem``                       failed: the wipe reads as incomplete after the padding
-                                        reads zeroize the card
-``make top-four-state``                 failed: Icarus cannot build the card (assignment patterns with
-                                        member names in key_control.sv, ``'{default: '0}`` in
-                                        sram_port.sv, a packed array parameter in lane_twiddle.sv)
-======================================  ================================================================
+==================  ==================================================================================
+Scenario            Result
+==================  ==================================================================================
+top-short           passed, 8 of 8 blocks equal to the reference, 8.458 ms simulated, 32 s
+top-segment         passed, 5 of 5 blocks, 5.753 ms, 23 s
+top-mid             passed, 2 of 2 blocks, 5.989 ms, 23 s
+top-interleave      passed, 18 of 18 blocks, 15.987 ms, 61 s
+top-errors          passed, 29 blocks, 7 emitted and equal, 22 discarded with the expected codes,
+                    30.548 ms, 114 s
+top-parity          passed, last wipe write 34.624 ms after the fault, 131 s
+top-lost-clock      passed, last wipe write 33.564 ms after the clock stopped, 118 s
+top-host-zeroize    passed, last wipe write 33.614 ms after the command, wipes and discard reported
+                    done at 33.789 ms, 144 s
+top-reset-usb       passed, OE# low 3 clocks after the clk_usb reset ends, 9 s
+top-reset-rx-a      passed, 5 s
+top-reset-rx-b      passed, 13 s
+top-reset-core      passed, last wipe write 33.553 ms after the reset, 128 s
+top-reset-mem       passed, first SRAM write 92 ns after the first clk_mem reset ends, last wipe
+                    write 34.906 ms after it, 131 s
+top-models          passed, 9 of 9 planted faults caught, wipe of 4,194,304 words in 33.554 ms, 71 s
+top-gate-cells      passed on 6f65b60, 112,421 values, 721 reads of a word written in the same
+                    clock, the three planted model faults caught, 70 s
+top-four-state      passed on 6f65b60, 0 unknown control output events, one block of N = 16,
+                    0.060 ms simulated, about 210 s
+top-gate            passed on 6f65b60, one block of N = 16 emitted and equal, 1.086 ms simulated in
+                    405 s after a 5-minute build
+top-coverage        passed on 6f65b60, 91.6% of 4,364 lines of ``rtl/`` (lowest lane_twiddle
+                    45.8%, mdio_master 46.8%, usb_bridge 72.2%, key_control 85.8%)
+top-full-block      passed on 6f65b60, 3 of 3 blocks equal, 460.155 ms simulated, 1,765 s (table
+                    below)
+top-full-rate       not finished: a run on a389298 with ``SRAM_POWER_UP=zero`` was still running
+                    (about four hours of wall time)
+==================  ==================================================================================
 
-The first runs found the descriptor handshake deadlocked. key_control raised
-descriptor_ready only in a clock where descriptor_result_ready was high, and
-command_executor raised descriptor_result_ready only after descriptor_ready. The rows
-above are from the fixed RTL. The rows below were made before the fix was committed, on a
-copy of the RTL with the same one-line change, and must be made again.
-
-=========================================  =====================================================================
-Run (changed key_control)                  Result
-=========================================  =====================================================================
-short                                      passed, 8 blocks equal to the reference, 8.5 ms simulated, 22 s
-short, ``+plant=output3``                  failed as it must: block (3, 103) differs in 1 of 2 bits
-segment                                    failed: the first four-step block (n = m = 1,025) reads 20 SRAM
-                                           words that were never written (padding of the key slot's group,
-                                           from 0x200020), finds random parity and is zeroized
-segment, ``SRAM_POWER_UP=zero``            passed, 5 blocks, 14 s (1,950 reads of unwritten words)
-mid, ``SRAM_POWER_UP=zero``                passed, 2 blocks, 21 s
-interleave, ``SRAM_POWER_UP=zero``         passed, 18 blocks, 59 s
-errors, ``SRAM_POWER_UP=zero``             passed, 28 blocks, 6 emitted, 22 discarded with the expected
-                                           codes, 17 stale descriptors, 71 s
-parity, ``SRAM_POWER_UP=zero``             passed: the faulted block is reported zeroized (0x8A), not
-                                           parity; last wipe write 34.635 ms after the fault was planted;
-                                           90 s
-lost-clock, ``SRAM_POWER_UP=zero``         passed, last wipe write 33.564 ms after the clock stopped, 100 s
-host-zeroize, ``SRAM_POWER_UP=zero``       failed: with a job running at the zeroize command, discard done
-                                           (status bit 11) never comes, the card reports a zeroization
-                                           failure at 50 ms and refuses the clear, status 0x3C8
-reset-usb, ``SRAM_POWER_UP=zero``          passed, seed report 0xD2, first OE# 3 clocks after the release
-reset-rx-a, ``SRAM_POWER_UP=zero``         passed
-reset-rx-b, ``SRAM_POWER_UP=zero``         passed
-reset-core, ``SRAM_POWER_UP=zero``         passed, last wipe write 33.553 ms after the reset
-reset-mem, ``SRAM_POWER_UP=zero``          failed: after the second memory reset and the loss of lock, two
-                                           nonzero words are written on each device at the end of the wipe
-                                           (0x0007B0, 0x000830 on SRAM0), while the card is still zeroized,
-                                           and stay there; first SRAM write 92 ns after the first reset
-full-block, ``SRAM_POWER_UP=zero``         passed, three blocks equal to the reference, 459 ms simulated,
-                                           1,233 s (table below)
-coverage of the CI scenarios,              rtl/ 93.4% of 3,270 lines, the changed key_control 85.7% of 1,020,
-``SRAM_POWER_UP=zero``                     together 91.5% (verilator_coverage lines)
-=========================================  =====================================================================
-
-===================  ======================  ================  ==========  ===================
-Block (full-block)   From ready to emission  Rate              Pins busy   Share at 6 Mb/s
-===================  ======================  ================  ==========  ===================
-n = m = 2^20         151.041 ms              6.94 Mb/s         56.4%       48.8%
-n = m = 2^19 + 1     149.109 ms              3.52 Mb/s         56.7%       96.8%
-n = m = 2^20, ones   152.077 ms              6.90 Mb/s         56.1%       48.8%
-===================  ======================  ================  ==========  ===================
+======================  ======================  ============  ==========  ===================
+Block (top-full-block)  From ready to emission  Rate          Pins busy   Share at 6 Mb/s
+======================  ======================  ============  ==========  ===================
+n = m = 2^20            151.648 ms              6.915 Mb/s    56.2%       48.8%
+n = m = 2^19 + 1        149.349 ms              3.510 Mb/s    56.6%       96.8%
+n = m = 2^20, ones      152.613 ms              6.871 Mb/s    55.9%       48.8%
+======================  ======================  ============  ==========  ===================
 
 The rate is n over the time from the later of the last key frame and the last seed chunk
 to the first final-key frame. The share is the SRAM words of the block at 6 Mb/s against
-250M words/s.
+250M words/s. The requirement of 6 Mb/s is for 2^20-bit blocks. A block of 2^19 + 1 bits
+needs the same transform length of 2^21 and takes the same time, so it runs at half the
+rate, as the specification's throughput section derives.
+
+The runs found these faults of the card, each fixed in the commit named:
+
+=========================================  ==========================================================
+Fault                                      Fix
+=========================================  ==========================================================
+The descriptor handshake deadlocked:       key_control takes the descriptor once its result is
+key_control raised descriptor_ready only   valid (a389298)
+with descriptor_result_ready, the bridge
+raised that only after descriptor_ready
+A four-step block read padding words of    the corner turn reads only the words that ingest wrote
+its slots that were never written, met     and loads zeros for the rest (3ed0aeb)
+random parity and was zeroized
+With a job running at a zeroization, the   the SRAM controller answers every owed read with zero and
+sequencer waited for reads that the wipe   executes no core command while zeroized (476a9fd)
+dropped, so discard done never came
+Held job writes reached the SRAMs after    as above
+the wipe that followed a second memory
+reset and a loss of lock
+The SRAM address pins were unknown while   the issue address is reset and loads only on issue
+a port was idle (four-state run)           (476a9fd)
+=========================================  ==========================================================
+
+The gate-level run first failed because the DP16KD model had no 36-bit form, which yosys
+gives 65 of the card's 137 block RAMs. The model was rewritten (6f65b60). Before the
+corner-turn fix, the scenarios with four-step blocks passed only with
+``SRAM_POWER_UP=zero``.
 
 Limits
 ------
 
 * The bus-conflict checks see the card driving a 1 where the SRAM or FIFO chip drives a
   0, or any drive when the other side turns on, because Verilator resolves two drivers
-  by OR. A card driving 0 against a driven 1 is seen only in the four-state run, which
-  cannot be built yet.
+  by OR. A card driving 0 against a driven 1 is seen only in the four-state run.
 * The SRAM drives read data from edge k + 1 and changes them at the falling edge between
   k + 1 and k + 2, which is stricter than tCLZ at the start of a drive and equal to the
   half period at the end. The nanosecond margins of the pin plan are not simulated. The

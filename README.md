@@ -38,44 +38,46 @@ same sources reuses a kept result.
 
 ## Status
 
-Figures below name the run that made them. Runs are recorded in `runs/`. The timing
-figures come from commit 8df6b2a (run 03); the later commits change the reference
-watchdog's synchronizer and documents, and their place and route result is not part of
-this record.
+Figures below name the run that made them. Runs are recorded in `runs/`. Unless a row says
+otherwise, the figures come from commit 1ffbcce (RTL) and 6f65b60 (testbench), whose RTL
+is that of this commit.
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Output equal to the GF(2) product | met in the models and through the sequencer, engine, drain multiplier and SRAM controller RTL; not yet shown through card_top | `make model-full` (30 blocks at n = m = 2^20, all ones, n = m = 2^19 + 1), `make unit-sequencer-full`, `make unit-sequencer-controller-full` |
-| 6 Mb/s on 2^20-bit blocks | met at the sequencer level: 148.5 ms a block (7.06 Mb/s) with the real SRAM controller, against 174.8 ms | `make unit-sequencer-controller-full` |
+| Output equal to the GF(2) product | met through the card's pins on every CI scenario (N = 1 to 2^15, all-ones key and seed, interleaved links, errors, parity faults, a lost clock, host zeroization, each domain reset) and on the gate-level netlist for N = 16 | `make test` (48 passed, 0 failed), `make top-gate` |
+| 6 Mb/s on 2^20-bit blocks | met through the card: 151.6 ms a block, 6.92 Mb/s (all ones 6.87 Mb/s); n = m = 2^19 + 1 runs at 3.51 Mb/s, since it needs the same 2^21-point transform | `make top-full-block` on 6f65b60, verification manual |
 | SRAM share below 70% | 48.9% at n = 2^20, derived | `make model-budget`, Specification, section Throughput |
-| Thirty 1-Mbit blocks through the top level at 6 Mb/s | not run | known issue 2 |
-| Every clock, committed seed and one of three others | met: seed 1 meets every clock (clk_core 97.64 MHz, clk_mem 131.01 MHz), seeds 2 and 4 too, seed 3 misses clk_core at 88.83 MHz | `runs/03-committed-design`, `flow/check_timing.py` |
-| Hold | met on all four seeds of run 03 (worst +249 ps) | `flow/check_hold.py` |
-| Clock crossings listed, synchronized and bounded | failed on run 03 (one unsynchronized watchdog group, six unlisted); RTL and table fixed in 5d1b497, not yet re-run | known issue 1 |
-| Bitstream | packs (run 03, seed 1) | `ecppack` |
+| Thirty 1-Mbit blocks through the top level at 6 Mb/s | not shown: a run on commit a389298 was still running at this commit | known issue 1 |
+| Every clock, committed seed and one of three others | met on all four seeds of run 06 (committed seed 1: clk_core 98.36 MHz, clk_mem 141.24 MHz; lowest of the four 98.36 and 131.44 MHz) | `runs/06-fixed-card`, `flow/check_timing.py` |
+| Hold | met on all four seeds of run 06 (worst +215 ps) | `flow/check_hold_seeds.py` |
+| Clock crossings listed, synchronized and bounded | met on all four seeds of run 06 (818 crossing inputs in 59 groups) | `flow/check_crossings.py` |
+| Bitstream | packs (run 06, seed 1) | `ecppack` |
 | Frozen pin and bank plan, 173 pins | met and checked | `make pins-check`, `doc/pin_plan.rst` |
 | I/O registers in the I/O cells | met for SRAM, RGMII, USB and MDIO | `make sram-pack`, `make net-io-packing` |
-| Zeroization within 50 ms | 33.6 ms wipe shown in the SRAM controller test; a resumed wipe rewrites the words in flight; not yet timed at the top level | `make unit-sram`, known issue 2 |
-| Review findings R1 to R8 and the second review | each has a row in `doc/design_review.rst` that names its test or says that none exists yet | |
+| Zeroization within 50 ms | met at the top level: last wipe write 33.6 ms after a host command, 34.9 ms after two memory resets and a loss of lock, 33.6 ms after a stopped receive clock | `make top-host-zeroize`, `top-reset-mem`, `top-lost-clock` |
+| No unknown control output after reset (four-state) | met: 0 events, one block of N = 16 in Icarus | `make top-four-state` |
+| Gate-level smoke test | met: one block of N = 16 on the synthesized netlist, 1.086 ms simulated in 405 s | `make top-gate` |
+| 90% line coverage | met: 91.6% of 4,364 lines of `rtl/` over the CI scenarios (lowest: lane_twiddle 45.8%, mdio_master 46.8%, which has no PHY model) | `make top-coverage` |
+| Review findings R1 to R13 | each has a row in `doc/design_review.rst` that names its test | |
 | Block protocol model-checked | two Murphi models, `make model` | `formal/murphi/`, `doc/key_handling.rst` |
 | Planted faults | 7 rows, 4 live and caught, 3 shown equivalent | `tests/mutants.csv`, `make mutants` |
-
+| CI within twenty minutes | 10 min 17 s on a loaded machine (48 passed, 0 failed) | `.ci/run` in a fresh clone |
 
 ## Known issues
 
-1. The clock-crossing check failed on run 03: the reference watchdog sampled clk_ref
-   signals without a synchronizer, one of them from logic, and six crossings were missing
-   from the table. Both are fixed in commit 5d1b497, whose place and route and crossing
-   check have not been run in this record. Seed 3 of run 03 also misses clk_core
-   (88.83 MHz) in key_control's frame and job state.
-2. The top-level scenarios (`top-short` and the others in `tests/top/scenarios.txt`) fail
-   through card_top: the host model gets no descriptor result, so no block is scheduled.
-   Until they pass, nothing is shown end to end through the card's pins, and the
-   thirty-block full-length run, the zeroization timing at the top level, the domain
-   reset scenarios, the four-state Icarus run, the gate-level smoke test and the 90%
-   line coverage are not shown. They are listed in `tests/known_misses.txt`.
-3. `unit-key-control` and `unit-zeroize` are listed misses while key_control is being
-   finished; see `tests/known_misses.txt` for the state at this commit.
+1. The thirty-block run at 6 Mb/s (`make top-full-rate`) needs about 5.4 s of simulated
+   time, four hours in Verilator at 0.37 ms a second (multithreading made the testbench
+   four times slower). A run on commit a389298, before the corner-turn and zeroization
+   fixes and with `SRAM_POWER_UP=zero`, had not finished at this commit.
+2. The full-size runs of the top level (`top-full-block`, `top-full-rate`) take hours in
+   Verilator (0.37 ms of simulated time a second), so they were run on an earlier commit
+   and with `SRAM_POWER_UP=zero`, which hides reads of never-written words. The
+   corner-turn fix of 3ed0aeb removes those reads for every shape whose slot has padding.
+   An n = m = 2^20 block has none.
+3. key_control alone reaches 117 to 129 MHz out of context against the 120 MHz that
+   leaves a third of margin over clk_core (run 05). Its limit is inside its own engine
+   (the retirement registers loaded from 19 call sites, the slot and link scans). On the
+   whole card, clk_core ranges from 98.36 to 102.12 MHz, about 9% over its target at worst over the four seeds of run 06.
 4. The USB budget uses a 7.15 ns clock-to-output for the FIFO chip (FT2232H class). A
    chip with 9 ns (FT232H class, cited in the USB interface section) misses the falling-
    edge capture setup by 0.84 ns. The board's chip must be the faster class.
@@ -87,10 +89,10 @@ this record.
    crossing FIFO, which is written only from the receive side and is out of reach of the
    zeroization. Idle lanes also hold key-derived values between jobs until a
    zeroization.
-7. Counts above the requirements' estimates, kept as built: key_control, pass_sequencer
-   (6,057 LUTs against 4,500), drain multiplier (2,155 LUTs and 16 MULT18X18D against
-   1,800 and 9), twiddle storage (8 EBR against 6), USB bridge (3,408 LUTs against
-   2,600).
+7. Counts above the requirements' estimates, kept as built: key_control (3,081 LUT4
+   against 1,500), pass_sequencer (6,138 LUTs against 4,500), drain multiplier (2,155 LUTs
+   and 16 MULT18X18D against 1,800 and 9), twiddle storage (8 EBR against 6), USB bridge
+   (3,408 LUTs against 2,600).
 8. `conflict_stalls` of the engine is held at zero, because the bank map leaves no clock
    that waits for a bank; the exhaustive check is `make bank-map-check`.
 9. The transpose step takes about 3 ms a block against the 1.09 ms of the budget, and
@@ -99,14 +101,25 @@ this record.
 10. The Murphi pipeline model runs for 209 s and the largest message-model run for 133 s,
     close to the five-minute limit on a loaded machine. The message model uses three key
     and three seed slots, since one slot of each is reserved per link, and leaves out lost
-    credit frames, lost reports and sequence wrap.
-11. The SRAM controller reaches 166 MHz out of context on one seed of four (146.6 to
-    169.9 MHz), short of the one-third margin over 125 MHz.
+    credit frames, lost reports and sequence wrap. The pipeline model does not include
+    key_control's new input register for key frame beats.
+11. While zeroized, the SRAM controller's core port takes and discards commands even while
+    clk_mem is in reset, an exception to the rule that no port accepts a transfer while
+    the logic behind it is in reset. Commands already inside the controller when the
+    zeroization starts can still reach the SRAM for about 0.2 us before the wipe, which
+    overwrites them.
 12. The zeroization failure is timed in clk_ref; a stall of clk_ref itself is detected by
-    a watchdog on usb_clk (`reference_stall`), which has no top-level test yet.
+    a watchdog on usb_clk (`reference_stall`), which has no top-level test yet. The
+    failure report after 50 ms is not reached in a top-level run.
 13. Power-on is not a zeroization trigger, so SRAM contents that survive a reconfiguration
     of the FPGA are not wiped until the host zeroizes. The host should zeroize after
     configuration.
 14. Credit frames carry free-slot counts only, not the newest sequence taken, so a sender
     can occasionally start a block without a slot; that first frame is refused and must
     be sent again.
+15. The gate-level DP16KD model follows yosys's own ECP5 memory library for the 36-bit
+    pseudo-dual-port form (low half on DOA). The Lattice memory usage guide could not be
+    read here, and no hardware has confirmed the half order. Paths that the card does not
+    use (output registers, write-through, chip-select decode) are not tested.
+16. The four-state run covers one block of N = 16 and checks control outputs from 30 us
+    after power-up; all are known from 1.3 us.
