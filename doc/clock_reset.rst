@@ -121,6 +121,7 @@ responses and reports to the host         clk_core            clk_usb           
 wipe_request, one per SRAM                clk_ref             clk_mem             cdc_sync, level
 wipe active and wipe done, one per SRAM   clk_mem             clk_ref             cdc_sync, levels
 zeroize level                             clk_ref             every other domain  cdc_sync, level
+zeroize clear of port A's crossing words  clk_ref             clk_rx_a            reset_sync in cdc_async_fifo
 discard-all and output stage clear        clk_ref             clk_core            cdc_sync, level
 discard and clear complete                clk_core            clk_ref             cdc_sync, level
 host zeroize and clear_zeroized commands  clk_usb             clk_ref             cdc_pulse
@@ -320,7 +321,12 @@ The check has the following limits.
   synchronizer stage, the merged register passes as synchronized.
 * The data direction of a cdc_async_fifo is checked only through its array crossing. A
   FIFO whose storage is mapped to flip-flops has no array crossing, and its data path is
-  then reported as unsynchronized.
+  then reported as unsynchronized. Port A's crossing is built with ``CLEARABLE`` and keeps
+  its words in flip-flops. The check takes a path from a flip-flop that the FIFO's own
+  storage clear resets to the FIFO's read register as the FIFO's data path, and
+  crossings-checks shows such a path reported as unsynchronized once the clear's name is
+  removed from the netlist. The clear enters clk_rx_a at the LSR input of the reset_sync
+  inside the FIFO.
 * The instance list comes from a second elaboration, whose instance names must match the
   flattened names of synthesis. They matched in the test design, generate blocks
   included.

@@ -137,6 +137,13 @@ complete in the buffer are never delivered and stay counted as good. A frame
 that is being delivered when zeroize rises is cut, and its end beat never
 comes.
 
+The crossing keeps its 16 entries in flip-flops, which zeroize_async (zeroize_ref
+on the card) clears asynchronously, also while clk_rx is stopped. The clear is
+released on the third clk_rx edge after zeroize_async falls. An entry written
+before the release reads as a zero word, which is dropped outside an open frame,
+so a frame received meanwhile is never delivered. The parser clears its word
+assembly register and its running check sequence at the end of every frame.
+
 A reset of the receive domain alone clears the parser asynchronously and flushes
 both sides of the crossing. The frame in progress is never delivered, because
 each frame opens with a start entry that discards any unfinished frame in the
@@ -201,6 +208,7 @@ stage_data[7:0]             in     clk_mem      bit j is bit address 8 a + j
 frames_sent, underruns      out    clk_mem      32-bit counters
 frames_* (six counters)     out    clk_core     key_frame_rx, 32-bit counters of the table above
 zeroize                     in     clk_core     key_frame_rx: level from zeroize_control
+zeroize_async               in     any          key_frame_rx: zeroize level taken asynchronously, clears the crossing
 ACCEPT_TYPE                 param               key_frame_rx: the frame type taken, 0x01 on port A
 ==========================  =====  ===========  ====================================================
 
@@ -346,12 +354,12 @@ timing belongs to the pin budget.
 ======================  ========  ========  ========  ===========  ===========  ======
 Unit                    Clock     Target    Reached   LUT4+carry   Registers    EBR
 ======================  ========  ========  ========  ===========  ===========  ======
-key_frame_rx            clk_rx    166 MHz   190 MHz   1,403        1,050        2
-key_frame_rx            clk_core  120 MHz   164 MHz
-key_frame_tx MODE 0     clk_mem   166 MHz   206 MHz   759          667          0
-key_frame_tx MODE 0     clk_core  120 MHz   272 MHz
-key_frame_tx MODE 1     clk_mem   166 MHz   180 MHz   1,814        1,151        1
-key_frame_tx MODE 1     clk_core  120 MHz   251 MHz
+key_frame_rx            clk_rx    166 MHz   180 MHz   1,948        1,644        2
+key_frame_rx            clk_core  120 MHz   162 MHz
+key_frame_tx MODE 0     clk_mem   166 MHz   213 MHz   763          673          0
+key_frame_tx MODE 0     clk_core  120 MHz   280 MHz
+key_frame_tx MODE 1     clk_mem   166 MHz   181 MHz   1,817        1,154        1
+key_frame_tx MODE 1     clk_core  120 MHz   252 MHz
 ======================  ========  ========  ========  ===========  ===========  ======
 
 The figures are those of ``make net-timing`` with NET_SEED=1 on the current
@@ -360,5 +368,9 @@ earlier runs of the same target, seeds 2 and 3 gave 196 and 202 MHz for MODE 0
 on clk_mem, and with 8-entry and 16-entry crossings MODE 0 had reached 148 to
 162 MHz, limited by the read side of cdc_async_fifo (gray compare, read pointer
 increment and the distributed RAM read into read_data), which is why its
-crossings hold four entries. The two ports together use about 4,000 LUT4 with
+crossings hold four entries. Port A's crossing keeps its 16 entries in
+flip-flops so that zeroization can clear them, which took key_frame_rx from
+1,403 to 1,948 LUT4 with carry cells and from 1,050 to 1,644 registers, and
+from 190 to 180 MHz on clk_rx. Seed 2 of the same steps gave 189 MHz on clk_rx
+and 157 MHz on clk_core. The two ports together use about 4,500 LUT4 with
 carry cells and 3 EBR, against the plan's 4,400 LUTs and 24 EBR.

@@ -299,6 +299,59 @@ at the slowest RXC of 2.5 MHz. A monitor arms at its clock's first edge, so a po
 never came up is no trigger, and it holds the receive domain in reset while the clock is
 lost.
 
+Port A receive path
+~~~~~~~~~~~~~~~~~~~
+
+Key words cross from clk_rx_a to clk_core through the 16-entry crossing of key_frame_rx
+(``key_receiver.crossing``), which is written only on clk_rx_a. A RAM there could not be
+cleared once the receive clock has stopped, so this crossing is built with
+``CLEARABLE`` and keeps its words in flip-flops. zeroize_ref clears them asynchronously,
+through a reset synchronizer on clk_rx_a inside the crossing, so every word is zero as
+soon as zeroize rises, whether clk_rx_a runs or not. The clear is released on the third
+clk_rx_a edge after zeroize falls, which is after the host's clear. Entries written before
+the release are read on clk_core as zero words and dropped, because key_frame_rx discards
+every entry while zeroize is high and every word outside an open frame, so a frame that
+the clear cut never reaches key_control.
+
+The frame buffer and the beat registers on clk_core are cleared by key_frame_rx when
+zeroize reaches clk_core (Key ports, section Port A receive). In the receive domain the
+parser clears its word assembly register and its running frame check sequence at the end
+of every frame, so that a frame cut short while clk_rx_a keeps running leaves no payload
+bits behind. A lost clk_rx_a holds the receive domain in reset, which clears the parser
+asynchronously.
+
+Key data on chip
+~~~~~~~~~~~~~~~~
+
+The table lists the on-chip storage that holds key, seed or key-derived words, as found
+by reading the RTL, and how a zeroization overwrites it. clk_core and clk_mem come from
+the PLLs and run during a wipe, while clk_rx_a, clk_rx_b and clk_usb come from outside
+and can stop. The rows marked not overwritten are known gaps of the present RTL.
+
+================================================  ========  ===================================================
+Storage                                           Written   At a zeroization
+================================================  ========  ===================================================
+both SRAMs                                        clk_mem   wiped, 33.55 ms
+port A parser, word assembly and frame CRC        clk_rx_a  cleared at each frame end, and by the receive
+                                                            reset when clk_rx_a is lost
+port A crossing, 16 x 34 bits                     clk_rx_a  cleared asynchronously from zeroize_ref
+port A frame buffer and beat registers            clk_core  cleared by key_frame_rx (1,024 clk_core clocks)
+segment buffers, lanes, sequencer and drain       clk_core  engine clear and scrub of pass_sequencer (Pass
+                                                            sequencer, section Abort, parity errors and
+                                                            zeroization)
+output stage memory                               clk_core  cleared through its write port by key_control
+output stage read registers, 2 x 64 bits          clk_mem   not overwritten, they hold the last row read
+port B word buffer, 512 x 32 bits                 clk_mem   cleared after every block, not overwritten when a
+                                                            clk_mem reset cuts an emission
+key_control ingest and seed hold registers        clk_core  not overwritten, they hold the last key or seed
+                                                            word
+key_control frame CRC and slot CRC tables         clk_core  not overwritten
+SRAM controller FIFOs and write buffer            clk_core  not overwritten, the wipe drops their entries
+                                                  clk_mem   without clearing them
+USB command crossing, 16 x 36 bits, seeds         clk_usb   not overwritten
+USB packet buffer, 2,048 words, seeds             clk_core  not overwritten
+================================================  ========  ===================================================
+
 Wipe handshake and resume
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -324,6 +377,7 @@ Part                                        Time           Note
 ==========================================  =============  =========================================
 lost receive clock seen                     10.5 us        window and synchronizers
 other triggers to zeroize                   40 ns          one clk_ref clock
+port A crossing cleared                     at zeroize     asynchronous, also without clk_rx_a
 discard scan in key_control                 about 2 us     32 slots, 200 clk_core clocks
 wipe of 2^22 words at 125 MHz               33.55 ms       both devices in parallel
 each interruption                           98 us          repeated words, besides the outage

@@ -241,7 +241,19 @@ Module                                   Behaviour
                                          below. The empty flag is registered, so a write
                                          is seen on the read side one clock after its
                                          synchronized pointer. Yosys maps the memory to
-                                         LUT RAM up to DEPTH_LOG2 = 5 and to an EBR above
+                                         LUT RAM up to DEPTH_LOG2 = 5 and to an EBR above.
+                                         With the parameter CLEARABLE (default 0) the words
+                                         are flip-flops instead, and storage_clear, a level
+                                         from any domain, sets them to zero at once, also
+                                         while write_clk is stopped. A reset_sync on
+                                         write_clk releases the clear on the third edge
+                                         after storage_clear falls. Every entry written
+                                         before the clear or while it is held reads as zero,
+                                         and the reader must drop what it reads from the
+                                         clear on. A write is staged in a register for one
+                                         write_clk clock, and the write pointer reaches the
+                                         read side one clock later with it. Without
+                                         CLEARABLE, storage_clear is not used
 =======================================  ===================================================
 
 Each side of ``cdc_async_fifo`` has a ``cdc_fifo_flush`` controller with three levels to
@@ -299,10 +311,37 @@ lost unless a reset followed it or came within eight slow periods before it, no 
 while its side is in reset or six clocks into a far-side reset, the port reopening within
 64 clocks of both resets ending, and for the pulses no spurious event and no loss outside
 resets. Each clock pair runs once with the real synchronizer and once with a model in
-which a changing bit is taken one clock late at random. Three planted faults must fail:
-a FIFO built with ``CDC_FIFO_LOCAL_RESET_ONLY`` (each side clears only its own pointer on
-its own reset, without the handshake), a flush controller that raises its request again
-while draining (stale acknowledge), and a pulse crossing whose toggle is reset.
+which a changing bit is taken one clock late at random. Each clock pair also runs the
+same checks on a FIFO built with ``CLEARABLE``, and a clear test (``cdc_clear_tb``) on a
+34-bit CLEARABLE FIFO. The clear test passes traffic, fills all 16 words, stops
+write_clk at a random phase, raises storage_clear and reads every word of the storage by
+hierarchical reference, which must all be zero, as must the read register two read
+clocks later. The 16 entries must then read as zero words. With the clear released while
+write_clk is stopped and a write offered on every edge once it runs again, the words
+taken on the first three rising edges must read as zero and every later one as written.
+A clear with both clocks running must clear every word, and traffic must pass again
+afterwards. The testbench drives and samples its ports on falling edges. Five planted
+faults must fail: a FIFO built with ``CDC_FIFO_LOCAL_RESET_ONLY`` (each side clears only
+its own pointer on its own reset, without the handshake), a flush controller that raises
+its request again while draining (stale acknowledge), a pulse crossing whose toggle is
+reset, a CLEARABLE FIFO whose storage_clear is left unconnected, and one whose words
+take storage_clear directly, so that the clear is released without write_clk. The last
+two must each fail the clear test on all four clock pairs.
+
+==============================================  ==========================================
+Run (``make unit-cdc``, 68 s)                   Result
+==============================================  ==========================================
+clear test, each clock pair                     passed, 16 of 16 words cleared with
+                                                write_clk stopped, 16 zero entries read,
+                                                the word of the third edge after the
+                                                release lost and every later one kept
+CLEARABLE traffic, each clock pair              passed, 37 to 46 write, 36 to 57 read and
+                                                22 to 38 joint resets a pair
+storage_clear left unconnected                  failed on 4 of 4 clock pairs, 16 of 16
+                                                words kept
+clear taken directly by the words               failed on 4 of 4 clock pairs, the word of
+                                                the third edge kept
+==============================================  ==========================================
 
 The SRAM testbench (``tests/unit/sram_controller``) drives the controller against a
 behavioural model of the assumed device with parity fault injection. It checks every

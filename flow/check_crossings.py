@@ -325,6 +325,20 @@ for data, clock in sorted(captures):
         if launch_domain != capture_domain:
             crossings.append((launch_domain, capture_domain, kind, delay, launch, data))
 
+# The storage flip-flops keep no public name, so they are known by their clear, the
+# FIFO's own synchronized storage_held.
+def stored_in(cell, fifo):
+    held = netlist.get("netnames", {}).get(f"{fifo}.clearable.storage_held")
+    entry = netlist_cells.get(cell) or netlist_cells.get(cell.split("$")[0])
+    if held is None or entry is None:
+        return False
+    return entry["connections"].get("LSR") == held["bits"]
+
+
+def read_by(cell, fifo):
+    return any(name == f"{fifo}.read_data" for name in aliases_of(cell) or ())
+
+
 # synchronizer of every crossing
 groups = collections.defaultdict(list)
 for launch_domain, capture_domain, kind, delay, launch, data in crossings:
@@ -334,6 +348,12 @@ for launch_domain, capture_domain, kind, delay, launch, data in crossings:
         found = owner(cell, ("cdc_sync", "reset_sync"))
         if found and (instance_type[found] == "cdc_sync" or pin == "LSR"):
             where = outermost_synchronizer(found)
+        # the flip-flop storage of a clearable FIFO, read by its own read register, is
+        # guarded by the pointers like a RAM
+        memory = owner(launch.rsplit("/", 1)[0], ("cdc_async_fifo",))
+        if where is None and memory and owner(cell, ("cdc_async_fifo",)) == memory \
+                and stored_in(launch.rsplit("/", 1)[0], memory) and read_by(cell, memory):
+            where = memory
     else:
         memory = owner(launch.rsplit("/", 1)[0], ("cdc_async_fifo", "output_stage"))
         if memory and owner(cell, (instance_type[memory],)) == memory:

@@ -116,6 +116,11 @@ crossings-checks:
 	grep "unparsed SDF entry: (RECREM" $(CROSSINGS)/unparsed.txt
 	! $(CROSSING_CHECK) $(call crossing_routed,good) --netlist $(CROSSINGS)/good/missing.json > $(CROSSINGS)/missing.txt
 	grep "cannot read" $(CROSSINGS)/missing.txt
+	python3 -c "import json, sys; n = json.load(open(sys.argv[1])); \
+	  [m['netnames'].pop(sys.argv[3], None) for m in n['modules'].values()]; json.dump(n, open(sys.argv[2], 'w'))" \
+	  $(CROSSINGS)/good/netlist.json $(CROSSINGS)/good/no_storage_clear.json key_fifo.clearable.storage_held
+	! $(CROSSING_CHECK) $(call crossing_routed,good) --netlist $(CROSSINGS)/good/no_storage_clear.json > $(CROSSINGS)/no_storage_clear.txt
+	grep "clk_rx_a to clk_core through none: unsynchronized" $(CROSSINGS)/no_storage_clear.txt
 	@echo "crossings-checks: passed"
 
 CI_TESTS += crossings-checks

@@ -120,6 +120,7 @@ module card_top
     .clk                  (clk_core),
     .reset                (reset_core),
     .zeroize              (zeroize_core),
+    .zeroize_async        (zeroize_ref),
     .kf_valid             (kf_valid),
     .kf_ready             (kf_ready),
     .kf_kind              (kf_kind),

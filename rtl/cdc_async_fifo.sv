@@ -2,7 +2,8 @@
 
 module cdc_async_fifo #(
   parameter int WIDTH = 32,
-  parameter int DEPTH_LOG2 = 4
+  parameter int DEPTH_LOG2 = 4,
+  parameter bit CLEARABLE = 1'b0
 ) (
   input  wire              write_clk,
   input  wire              write_reset,
@@ -14,7 +15,12 @@ module cdc_async_fifo #(
   input  wire              read_reset,
   output logic             read_valid,
   input  wire              read_ready,
-  output logic [WIDTH-1:0] read_data
+  output logic [WIDTH-1:0] read_data,
+
+  // used only with CLEARABLE
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire              storage_clear = 1'b0
+  /* verilator lint_on UNUSEDSIGNAL */
 );
 
   localparam int A = DEPTH_LOG2;
@@ -26,6 +32,7 @@ module cdc_async_fifo #(
 
   logic [A:0] write_binary;
   logic [A:0] write_gray;
+  logic [A:0] write_gray_shown;
   logic [A:0] write_gray_sync;
   logic [A-1:0] read_binary;
   logic [A:0] read_gray;
@@ -91,7 +98,7 @@ module cdc_async_fifo #(
 
   cdc_sync #(.WIDTH(A + 1), .STAGES(2)) write_pointer_sync (
     .clk(read_clk),
-    .in (write_gray),
+    .in (write_gray_shown),
     .out(write_gray_sync)
   );
 
@@ -152,14 +159,61 @@ module cdc_async_fifo #(
   // storage
   // The read port samples the next head every clock, so read_data follows a write that
   // the synchronized pointer has just revealed.
-  logic [WIDTH-1:0] memory [2**A];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [WIDTH-1:0] memory [2**A];  // unused with CLEARABLE
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge write_clk)
-    if (write_fire)
-      memory[write_binary[A-1:0]] <= write_data;
+  if (CLEARABLE) begin : clearable
+    // Flip-flops instead of a RAM, so that the words can be cleared while write_clk is
+    // stopped. The clear is asserted at once and released on write_clk. It is kept out
+    // of write_ready, because its assertion is asynchronous and must not reach the
+    // pointers, so a word written while it is held is lost and reads as zero. A word read
+    // in the read clock in which the clear arrives can be part old and part zero, so the
+    // reader must drop what it reads from the clear on.
+    logic [2**A-1:0][WIDTH-1:0] storage;
+    logic storage_held;
 
-  always_ff @(posedge read_clk)
-    read_data <= memory[read_address_next];
+    reset_sync clear_sync (
+      .clk           (write_clk),
+      .async_reset_in(storage_clear),
+      .reset_out     (storage_held)
+    );
+
+    // A write is staged for one clock, so that write_data drives one register and not
+    // every word, and the write pointer is shown to the read side one clock later with it.
+    logic             staged;
+    logic [A-1:0]     staged_address;
+    logic [WIDTH-1:0] staged_data;
+
+    always_ff @(posedge write_clk) begin
+      staged <= write_fire;
+      staged_address <= write_binary[A-1:0];
+      write_gray_shown <= write_gray;
+    end
+
+    always_ff @(posedge write_clk or posedge storage_held) begin
+      if (storage_held) begin
+        staged_data <= '0;
+        storage <= '0;
+      end else begin
+        staged_data <= write_data;
+        if (staged)
+          storage[staged_address] <= staged_data;
+      end
+    end
+
+    always_ff @(posedge read_clk)
+      read_data <= storage[read_address_next];
+  end else begin : ram
+    assign write_gray_shown = write_gray;
+
+    always_ff @(posedge write_clk)
+      if (write_fire)
+        memory[write_binary[A-1:0]] <= write_data;
+
+    always_ff @(posedge read_clk)
+      read_data <= memory[read_address_next];
+  end
 
 endmodule
 

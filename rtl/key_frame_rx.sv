@@ -16,6 +16,7 @@ module key_frame_rx
   input  wire                      clk,
   input  wire                      reset,
   input  wire                      zeroize,
+  input  wire                      zeroize_async,
   output logic                     kf_valid,
   input  wire                      kf_ready,
   output logic [1:0]               kf_kind,
@@ -153,6 +154,10 @@ module key_frame_rx
       finish <= 1'b0;
       finish_bad_preamble <= 1'b0;
 
+      // a cut frame would leave its partial crc here until the next frame
+      if (finish)
+        crc <= '0;
+
       if (word_push && !write_ready)
         frame_lost <= 1'b1;
       if (start_pending && !word_push && !end_pending && write_ready)
@@ -194,6 +199,7 @@ module key_frame_rx
           if (!rx_valid) begin
             rx_state <= RX_IDLE;
             finish <= 1'b1;
+            word_shift <= '0;
           end else begin
             if (byte_index != 11'h7FF)
               byte_index <= byte_index + 1'b1;
@@ -326,21 +332,24 @@ module key_frame_rx
   end
 
   // crossing to the core
+  // Its words are cleared from the zeroize level directly, because clk_rx may have
+  // stopped with key words still in them.
   logic        read_valid;
   logic        read_ready;
   logic [33:0] read_data;
 
-  cdc_async_fifo #(.WIDTH(34), .DEPTH_LOG2(4)) crossing (
-    .write_clk  (clk_rx),
-    .write_reset(rx_reset),
-    .write_valid(write_valid),
-    .write_ready(write_ready),
-    .write_data (write_data),
-    .read_clk   (clk),
-    .read_reset (reset),
-    .read_valid (read_valid),
-    .read_ready (read_ready),
-    .read_data  (read_data)
+  cdc_async_fifo #(.WIDTH(34), .DEPTH_LOG2(4), .CLEARABLE(1'b1)) crossing (
+    .write_clk    (clk_rx),
+    .write_reset  (rx_reset),
+    .write_valid  (write_valid),
+    .write_ready  (write_ready),
+    .write_data   (write_data),
+    .read_clk     (clk),
+    .read_reset   (reset),
+    .read_valid   (read_valid),
+    .read_ready   (read_ready),
+    .read_data    (read_data),
+    .storage_clear(zeroize_async)
   );
 
   // frame buffer

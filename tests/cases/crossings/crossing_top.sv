@@ -60,6 +60,35 @@ module crossing_top (
     .read_data  (command_byte)
   );
 
+  // port A bytes in a clearable FIFO, clk_rx_a to clk_core, cleared from clk_ref
+  logic [7:0] key_byte;
+  logic       key_valid;
+  logic [7:0] key_count;
+  logic       key_clear;
+
+  always_ff @(posedge rgmii_a_rxc)
+    if (reset_rx_a)
+      key_count <= '0;
+    else
+      key_count <= key_count + 1'b1;
+
+  always_ff @(posedge clk_ref)
+    key_clear <= !mem_locked;
+
+  cdc_async_fifo #(.WIDTH(8), .DEPTH_LOG2(4), .CLEARABLE(1'b1)) key_fifo (
+    .write_clk    (rgmii_a_rxc),
+    .write_reset  (reset_rx_a),
+    .write_valid  (key_count[0]),
+    .write_ready  (),
+    .write_data   (key_count),
+    .read_clk     (clk_core),
+    .read_reset   (reset_core),
+    .read_valid   (key_valid),
+    .read_ready   (1'b1),
+    .read_data    (key_byte),
+    .storage_clear(key_clear)
+  );
+
   logic [7:0] checksum;
   logic       marker;
 
@@ -71,6 +100,8 @@ module crossing_top (
       marker <= command_valid && command_byte == 8'ha5;
       if (command_valid)
         checksum <= checksum + command_byte;
+      else if (key_valid)
+        checksum <= checksum ^ key_byte;
     end
   end
 

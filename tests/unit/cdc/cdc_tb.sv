@@ -1,7 +1,9 @@
 `timescale 1ps/1ps
 `default_nettype none
 
-module cdc_tb;
+module cdc_tb #(
+  parameter bit CLEARABLE = 1'b0
+);
 
   localparam int WIDTH = 32;
   localparam int DEPTH_LOG2 = 4;
@@ -48,7 +50,7 @@ module cdc_tb;
   logic             read_ready = 1'b0;
   logic [WIDTH-1:0] read_data;
 
-  cdc_async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (
+  cdc_async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .CLEARABLE(CLEARABLE)) dut (
     .write_clk  (write_clk),
     .write_reset(write_reset),
     .write_valid(write_valid),
