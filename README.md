@@ -54,7 +54,7 @@ is that of this commit.
 | Bitstream | packs (run 06, seed 1) | `ecppack` |
 | Frozen pin and bank plan, 173 pins | met and checked | `make pins-check`, `doc/pin_plan.rst` |
 | I/O registers in the I/O cells | met for SRAM, RGMII, USB and MDIO | `make sram-pack`, `make net-io-packing` |
-| Zeroization within 50 ms | met at the top level: last wipe write 33.6 ms after a host command, 34.9 ms after two memory resets and a loss of lock, 33.6 ms after a stopped receive clock | `make top-host-zeroize`, `top-reset-mem`, `top-lost-clock` |
+| Zeroization within 50 ms | met for both SRAMs at the top level: last wipe write 33.6 ms after a host command, 34.9 ms after two memory resets and a loss of lock, 33.6 ms after a stopped receive clock. Not met for some on-chip registers and FIFOs (known issue 6) | `make top-host-zeroize`, `top-reset-mem`, `top-lost-clock` |
 | No unknown control output after reset (four-state) | met: 0 events, one block of N = 16 in Icarus | `make top-four-state` |
 | Gate-level smoke test | met: one block of N = 16 on the synthesized netlist, 1.086 ms simulated in 405 s | `make top-gate` |
 | 90% line coverage | met: 91.6% of 4,364 lines of `rtl/` over the CI scenarios (lowest: lane_twiddle 45.8%, mdio_master 46.8%, which has no PHY model) | `make top-coverage` |
@@ -85,9 +85,14 @@ is that of this commit.
    sourced. nextpnr does not time the half-cycle path from the falling-edge SRAM and USB
    input registers into the fabric, nor the RGMII input delay taps; they are measured
    separately by the packing checks, not by the timing report.
-6. After a receive-clock loss, up to 16 key words can stay in the memory of port A's
-   crossing FIFO, which is written only from the receive side and is out of reach of the
-   zeroization. Idle lanes also hold key-derived values between jobs until a
+6. Not every key-derived word on chip is overwritten by a zeroization. The SRAMs, port A's
+   crossing FIFO (since 58e767c, also with its clock stopped), the port A frame buffer, the
+   transform datapath and the output stage memory are. Left as they are, as listed in the
+   key handling manual (section Key data on chip): the output stage's two 64-bit read
+   registers, port B's word buffer when a clk_mem reset cuts an emission, key_control's
+   ingest and seed hold registers and its CRC tables, and the SRAM controllers' FIFOs and
+   write buffer, whose entries the wipe drops without clearing. The USB command path holds
+   seeds, which are not key. Idle lanes hold key-derived values between jobs until a
    zeroization.
 7. Counts above the requirements' estimates, kept as built: key_control (3,081 LUT4
    against 1,500), pass_sequencer (6,138 LUTs against 4,500), drain multiplier (2,155 LUTs
