@@ -116,6 +116,7 @@ port A reports and credits                clk_core            clk_mem           
 emit requests (link, sequence, n, m)      clk_core            clk_mem             cdc_async_fifo
 emit_done                                 clk_mem             clk_core            cdc_pulse
 output stage contents                     clk_core            clk_mem             none, see below
+output stage clear level                  clk_core            clk_mem             cdc_sync, level
 host command bytes                        clk_usb             clk_core            cdc_async_fifo
 responses and reports to the host         clk_core            clk_usb             cdc_async_fifo
 wipe_request, one per SRAM                clk_ref             clk_mem             cdc_sync, level

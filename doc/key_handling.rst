@@ -340,12 +340,13 @@ segment buffers, lanes, sequencer and drain       clk_core  engine clear and scr
                                                             sequencer, section Abort, parity errors and
                                                             zeroization)
 output stage memory                               clk_core  cleared through its write port by key_control
-output stage read registers, 2 x 64 bits          clk_mem   not overwritten, they hold the last row read
+output stage read registers, 2 x 64 bits          clk_mem   reset while the output stage clear runs
 port B word buffer, 512 x 32 bits                 clk_mem   cleared after every block, not overwritten when a
                                                             clk_mem reset cuts an emission
-key_control ingest and seed hold registers        clk_core  not overwritten, they hold the last key or seed
-                                                            word
-key_control frame CRC and slot CRC tables         clk_core  not overwritten
+key_control ingest, seed hold and CRC registers   clk_core  reset while zeroize is high (the frame CRC to its
+                                                            initial value)
+key_control slot CRC tables, 2 x 16 x 32 bits     clk_core  not overwritten, they are LUT RAM written one
+                                                            slot at a time
 SRAM controller FIFOs and write buffer            clk_core  not overwritten, the wipe drops their entries
                                                   clk_mem   without clearing them
 USB command crossing, 16 x 36 bits, seeds         clk_usb   not overwritten

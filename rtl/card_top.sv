@@ -508,6 +508,10 @@ module card_top
     .out_last         (drain_out_last)
   );
 
+  wire output_clear_active, output_clear_mem;
+
+  cdc_sync output_clear_to_mem (.clk(clk_mem), .in(output_clear_active), .out(output_clear_mem));
+
   output_stage final_key_store (
     .clk_core      (clk_core),
     .reset         (reset_core),
@@ -516,9 +520,11 @@ module card_top
     .write_data    (output_write_data),
     .clear_request (output_clear_request),
     .clear_done    (output_clear_done),
+    .clear_active  (output_clear_active),
     .clk_mem       (clk_mem),
     .read_enable   (stage_read),
     .read_address  (stage_address),
+    .clear_mem     (output_clear_mem),
     .read_data     (stage_data)
   );
 

@@ -759,6 +759,47 @@ module key_control
     step <= '0;
   endtask
 
+  // Key and seed words and their crcs are cleared while zeroize is high. The clear shares
+  // the flip-flops' own reset input with reset, so it adds no logic in front of D.
+  logic wipe;
+  assign wipe = reset || zeroize;
+
+  always_ff @(posedge clk)
+    if (wipe) begin
+      ingest_data <= '0;
+      hold_data <= '0;
+      hold_crc_base <= '0;
+      hold_crc <= '0;
+      d_crc <= '0;
+      end_crc <= '0;
+    end else begin
+      if (key_take)
+        ingest_data <= beat_data;
+      else if (seed_take || (engine_ingest && ingest_free && !zeroize_seen))
+        ingest_data <= hold_data;
+      if (seed_valid && seed_ready)
+        hold_data <= seed_data;
+      else if (hold_valid && !hold_checked)
+        hold_crc_base <= seed_fresh[hold_slot] ? '1 : seed_crc[hold_slot];
+      if (hold_valid && hold_checked && !hold_crc_ready)
+        hold_crc <= crc32_word(hold_crc_base, hold_data);
+      if (engine_ingest && ingest_free && !zeroize_seen)
+        d_crc <= hold_crc;
+      if (op == OP_END && step == 6'd0)
+        end_crc <= beat_block_crc;
+    end
+
+  // frame crc, cleared to its initial value
+  always_ff @(posedge clk)
+    if (wipe)
+      frame_crc <= '1;
+    else if (op == OP_HEADER && step == 6'd18)
+      frame_crc <= key_crc[ka];
+    else if (op == OP_HEADER && step > 6'd18 && !zeroize_seen && !d_link_bad && !found_key)
+      frame_crc <= '1;
+    else if (key_take)
+      frame_crc <= crc32_word(frame_crc, beat_data);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       op <= OP_INIT;
@@ -835,7 +876,6 @@ module key_control
       d_waiting <= 1'b0;
       d_expired <= 1'b0;
       d_crc_good <= 1'b0;
-      d_crc <= '0;
       d_raise_last <= 1'b0;
       d_key_shared <= 1'b0;
       d_seed_shared <= 1'b0;
@@ -862,9 +902,7 @@ module key_control
       frame_limit <= '0;
       frame_room <= 1'b0;
       frame_overflow <= 1'b0;
-      frame_crc <= '1;
       end_ok <= 1'b0;
-      end_crc <= '0;
       retire_kind <= RETIRE_REPORT;
       retire_link <= '0;
       retire_sequence <= '0;
@@ -882,11 +920,8 @@ module key_control
       hold_sequence <= '0;
       hold_slot <= '0;
       hold_word <= '0;
-      hold_data <= '0;
       hold_last <= 1'b0;
       hold_abort <= 1'b0;
-      hold_crc <= '0;
-      hold_crc_base <= '0;
       hold_crc_ready <= 1'b0;
       descriptor_result_valid <= 1'b0;
       descriptor_result_accepted <= 1'b0;
@@ -896,7 +931,6 @@ module key_control
       ingest_seed <= 1'b0;
       ingest_slot <= '0;
       ingest_word <= '0;
-      ingest_data <= '0;
       emit_valid <= 1'b0;
       emit_link <= '0;
       emit_sequence <= '0;
@@ -942,13 +976,11 @@ module key_control
         hold_sequence <= seed_sequence;
         hold_slot <= seed_slot;
         hold_word <= seed_word;
-        hold_data <= seed_data;
         hold_last <= seed_last;
         hold_abort <= seed_abort;
       end else if (hold_valid && !hold_checked) begin
         hold_checked <= 1'b1;
         hold_crc_ready <= 1'b0;
-        hold_crc_base <= seed_fresh[hold_slot] ? '1 : seed_crc[hold_slot];
         hold_fast <= !hold_abort && !hold_last && hold_link < LINK_WIDTH'(LINK_COUNT) &&
                      hold_meta.state == SEED_DESCRIBED &&
                      {{(LINK_WIDTH-LINK_BITS){1'b0}}, hold_meta.link} == hold_link &&
@@ -956,7 +988,6 @@ module key_control
                      hold_word == hold_next && hold_word != seed_last_word[hold_slot];
       end
       if (hold_valid && hold_checked && !hold_crc_ready) begin
-        hold_crc <= crc32_word(hold_crc_base, hold_data);
         hold_crc_ready <= 1'b1;
       end
 
@@ -976,10 +1007,8 @@ module key_control
         ingest_seed <= 1'b0;
         ingest_slot <= frame_slot;
         ingest_word <= frame_word;
-        ingest_data <= beat_data;
         frame_word <= frame_word + 16'd1;
         frame_room <= frame_word + 16'd1 != frame_limit;
-        frame_crc <= crc32_word(frame_crc, beat_data);
       end else if (beat_valid && beat_ready && beat_kind == KIND_DATA && frame_active && !frame_room &&
                    (frame_case == FRAME_WRITE_BOUND || frame_case == FRAME_WRITE_NEW))
         frame_overflow <= 1'b1;
@@ -992,7 +1021,6 @@ module key_control
         ingest_seed <= 1'b1;
         ingest_slot <= hold_slot;
         ingest_word <= hold_word;
-        ingest_data <= hold_data;
         hold_valid <= 1'b0;
         refuse_quiet <= 1'b0;
       end
@@ -1257,7 +1285,6 @@ module key_control
             d_bits_match <= key_bits[ka] == header_bits;
             d_offset_match <= header_offset[4:0] == '0 && 16'(header_offset >> 5) == key_words[ka];
             frame_word <= key_words[ka];
-            frame_crc <= key_crc[ka];
             step <= 6'd19;
           end else begin
             frame_active <= 1'b1;
@@ -1285,7 +1312,6 @@ module key_control
               end
             end else begin
               frame_word <= '0;
-              frame_crc <= '1;
               if (d_stale)
                 frame_case <= FRAME_STALE;
               else if (header_offset != '0)
@@ -1305,7 +1331,6 @@ module key_control
           case (step)
             6'd0: begin
               end_ok <= beat_kind == KIND_END && beat_frame_ok;
-              end_crc <= beat_block_crc;
               la <= header_link[LINK_BITS-1:0];
               target_link <= header_link;
               target_sequence <= header_sequence;
@@ -1460,10 +1485,8 @@ module key_control
                 ingest_seed <= 1'b1;
                 ingest_slot <= hold_slot;
                 ingest_word <= hold_word;
-                ingest_data <= hold_data;
                 hold_valid <= 1'b0;
                 refuse_quiet <= 1'b0;
-                d_crc <= hold_crc;
                 op <= op_t'(hold_last ? OP_SEED : OP_IDLE);
                 step <= 6'd4;
               end

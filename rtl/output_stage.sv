@@ -8,10 +8,12 @@ module output_stage (
   input  wire  [1:0]        write_data,
   input  wire               clear_request,
   output logic              clear_done,
+  output logic              clear_active,
 
   input  wire               clk_mem,
   input  wire               read_enable,
   input  wire  [16:0]       read_address,
+  input  wire               clear_mem = 1'b0,
   output logic [7:0]        read_data
 );
 
@@ -51,6 +53,16 @@ module output_stage (
     bank[1] <= bank_of(write_address[1][10:6], write_address[1][2:0]);
   end
 
+  assign clear_active = clearing;
+
+  // The read registers hold the last row read, so they are reset while the clear of the
+  // contents runs (clear_active brought into clk_mem). A local copy of the level drives
+  // their own reset inputs and keeps it off the RAM output path.
+  logic clear_read;
+
+  always_ff @(posedge clk_mem)
+    clear_read <= clear_mem;
+
   // The two addresses of a clock differ in one of bits 0 and 6 to 10, so they meet
   // different banks and only word address bits 9 and 10 need a choice per bank.
   logic [2:0]  read_group;
@@ -79,7 +91,9 @@ module output_stage (
         memory[word] <= value;
 
     always_ff @(posedge clk_mem)
-      if (read_enable)
+      if (clear_read)
+        read_bit[b] <= 1'b0;
+      else if (read_enable)
         read_bit[b] <= memory[{read_address[16:6], read_address[2:0]}];
   end
 
@@ -89,7 +103,7 @@ module output_stage (
   always_ff @(posedge clk_mem) begin
     read_group <= {read_address[5] ^ read_address[7], read_address[4] ^ read_address[6], read_address[3]};
     data_group <= read_group;
-    data_bit   <= read_bit;
+    data_bit   <= clear_read ? '0 : read_bit;
   end
 
   always_comb

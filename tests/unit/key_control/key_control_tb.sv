@@ -126,6 +126,13 @@ module key_control_tb;
     $display("%0t: error: %s", $time, what);
   endtask
 
+  // key and seed words and crcs left in the unit after a zeroization
+  task automatic check_wiped(string where);
+    if (dut.ingest_data != '0 || dut.hold_data != '0 || dut.hold_crc_base != '0 || dut.hold_crc != '0 ||
+        dut.d_crc != '0 || dut.end_crc != '0 || dut.slice_word != '0 || dut.frame_crc != '1)
+      fail($sformatf("key or seed data held at a zeroization (%s)", where));
+  endtask
+
   function automatic logic [31:0] crc32_word(input logic [31:0] crc, input logic [31:0] data);
     logic [31:0] c;
     c = crc ^ data;

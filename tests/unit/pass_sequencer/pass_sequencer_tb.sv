@@ -160,8 +160,14 @@ module pass_sequencer_tb #(
 
   logic        clear_request = 1'b0;
   logic        clear_done;
+  logic        clear_active;
+  logic [1:0]  clear_mem = '0;
+  logic        read_enable = 1'b1;
   logic [16:0] read_address = '0;
   logic [7:0]  read_data;
+
+  always @(posedge clk_mem)
+    clear_mem <= {clear_mem[0], clear_active};
 
   output_stage outputs (
     .clk_core     (clk),
@@ -171,9 +177,11 @@ module pass_sequencer_tb #(
     .write_data   (output_write_data),
     .clear_request(clear_request),
     .clear_done   (clear_done),
+    .clear_active (clear_active),
     .clk_mem      (clk_mem),
-    .read_enable  (1'b1),
+    .read_enable  (read_enable),
     .read_address (read_address),
+    .clear_mem    (clear_mem[1]),
     .read_data    (read_data)
   );
 
@@ -696,6 +704,19 @@ module pass_sequencer_tb #(
     longint start;
     longint clocks;
     bit dirty = 1'b0;
+    bit loaded;
+
+    // a nonzero row is left in the read registers, which are then not read again
+    for (int a = 0; a < 131072 && outputs.read_bit == '0; a += 8) begin
+      @(negedge clk_mem);
+      read_address = 17'(a);
+    end
+    read_enable = 1'b0;
+    @(negedge clk_mem);
+    loaded = outputs.read_bit != '0 && outputs.data_bit != '0;
+    if (!loaded)
+      note_failure("no nonzero row in the output stage before its clear");
+
     @(negedge clk);
     clear_request = 1'b1;
     @(negedge clk);
@@ -704,6 +725,10 @@ module pass_sequencer_tb #(
     while (!clear_done)
       @(negedge clk);
     clocks = cycle - start;
+    repeat (2) @(negedge clk_mem);
+    if (outputs.read_bit != '0 || outputs.data_bit != '0)
+      note_failure("output stage read registers hold a row after the clear");
+    read_enable = 1'b1;
     read_outputs(0, 131072);
     for (int a = 0; a < 131072; a++)
       if (observed[a] != 8'd0)
