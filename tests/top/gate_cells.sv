@@ -118,15 +118,21 @@ module gate_cells (
     if (read)
       word_data <= words[read_address[8:0]];
 
-  // output bank: 1-bit ports on two clocks
+  // output bank: 1-bit ports on two clocks, the read register cleared by a level
   logic bits [16384];
+  logic bit_clear;
 
   always_ff @(posedge clk)
     if (write)
       bits[write_address] <= write_data[0];
 
   always_ff @(posedge clk_read)
-    if (read)
+    bit_clear <= scrub;
+
+  always_ff @(posedge clk_read)
+    if (bit_clear)
+      bit_data <= 1'b0;
+    else if (read)
       bit_data <= bits[read_address];
 
   // command memory: 9-bit ports with a read enable
