@@ -29,8 +29,11 @@ pnr: synth
 	    --textcfg $(FLOW)/card_$(SEED).config --sdf $(FLOW)/card_$(SEED).sdf --report $(FLOW)/report_$(SEED).json --detailed-timing-report \
 	    --write $(FLOW)/routed_$(SEED).json --log $(FLOW)/pnr_$(SEED).log
 
+# nextpnr ends with an error when a clock misses, after writing its report, SDF and
+# routed netlist. A miss on a seed other than the committed one is allowed, so every seed
+# runs to its end and check_timing judges the reports; a seed without a report fails it.
 pnr-seeds: synth
-	$(MAKE) --no-print-directory -j4 $(addprefix pnr-seed-,$(RELEASE_SEEDS))
+	-$(MAKE) --no-print-directory -k -j4 $(addprefix pnr-seed-,$(RELEASE_SEEDS))
 
 pnr-seed-%:
 	$(MAKE) --no-print-directory pnr SEED=$*

@@ -29,8 +29,10 @@ if os.path.exists(stamp) and open(stamp).read().strip() == key and all(os.path.e
     print(f"stage {os.path.basename(stamp)}: inputs unchanged, kept {', '.join(outputs)}")
     sys.exit(0)
 
-if os.path.exists(stamp):
-    os.remove(stamp)
+# outputs of an earlier run are removed, so that a failed run leaves none behind
+for path in [stamp] + outputs:
+    if os.path.exists(path):
+        os.remove(path)
 result = subprocess.run(command)
 if result.returncode != 0:
     sys.exit(result.returncode)
