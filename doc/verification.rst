@@ -212,40 +212,41 @@ gate-level cell models                  top-gate-cells: the run with ``+plant`` 
 Results
 -------
 
-The CI rows come from ``.ci/run`` on commit 1ffbcce in a fresh clone (10 min 17 s for the
-whole of ``make test`` on a loaded machine), the others from the commits they name, with
+The CI rows come from ``.ci/run`` on commit 78637ad in a fresh clone (12 min 21 s for the
+whole of ``make test`` on a loaded machine, 48 passed, 0 failed), the others from the
+commits they name, with
 Verilator 5.046, Icarus 13 and yosys 0.69. Wall times are those of one core, and every
 SRAM starts with random contents and parity unless the row says otherwise.
 
 ==================  ==================================================================================
 Scenario            Result
 ==================  ==================================================================================
-top-short           passed, 8 of 8 blocks equal to the reference, 8.458 ms simulated, 32 s
+top-short           passed, 8 of 8 blocks equal to the reference, 8.458 ms simulated, 34 s
 top-segment         passed, 5 of 5 blocks, 5.753 ms, 23 s
 top-mid             passed, 2 of 2 blocks, 5.989 ms, 23 s
-top-interleave      passed, 18 of 18 blocks, 15.987 ms, 61 s
+top-interleave      passed, 18 of 18 blocks, 15.987 ms, 67 s
 top-errors          passed, 29 blocks, 7 emitted and equal, 22 discarded with the expected codes,
-                    30.548 ms, 114 s
-top-parity          passed, last wipe write 34.624 ms after the fault, 131 s
-top-lost-clock      passed, last wipe write 33.564 ms after the clock stopped, 118 s
+                    30.548 ms, 110 s
+top-parity          passed, last wipe write 34.624 ms after the fault, 145 s
+top-lost-clock      passed, last wipe write 33.564 ms after the clock stopped, 115 s
 top-host-zeroize    passed, last wipe write 33.614 ms after the command, wipes and discard reported
-                    done at 33.789 ms, 144 s
+                    done at 33.789 ms, 148 s
 top-reset-usb       passed, OE# low 3 clocks after the clk_usb reset ends, 9 s
 top-reset-rx-a      passed, 5 s
 top-reset-rx-b      passed, 13 s
-top-reset-core      passed, last wipe write 33.553 ms after the reset, 128 s
+top-reset-core      passed, last wipe write 33.553 ms after the reset, 135 s
 top-reset-mem       passed, first SRAM write 92 ns after the first clk_mem reset ends, last wipe
-                    write 34.906 ms after it, 131 s
-top-models          passed, 9 of 9 planted faults caught, wipe of 4,194,304 words in 33.554 ms, 71 s
-top-gate-cells      passed on 6f65b60, 112,421 values, 721 reads of a word written in the same
-                    clock, the three planted model faults caught, 70 s
-top-four-state      passed on 6f65b60, 0 unknown control output events, one block of N = 16,
+                    write 34.906 ms after it, 159 s
+top-models          passed, 9 of 9 planted faults caught, wipe of 4,194,304 words in 33.554 ms, 60 s
+top-gate-cells      passed, 112,421 values, 721 reads of a word written in the same clock, the
+                    three planted model faults caught, 73 s
+top-four-state      passed on 78637ad, 0 unknown control output events, one block of N = 16,
                     0.060 ms simulated, about 210 s
-top-gate            passed on 6f65b60, one block of N = 16 emitted and equal, 1.086 ms simulated in
-                    405 s after a 5-minute build
-top-coverage        passed on 6f65b60, 91.6% of 4,364 lines of ``rtl/`` (lowest lane_twiddle
-                    45.8%, mdio_master 46.8%, usb_bridge 72.2%, key_control 85.8%)
-top-full-block      passed on 6f65b60, 3 of 3 blocks equal, 460.155 ms simulated, 1,765 s (table
+top-gate            passed on 78637ad, one block of N = 16 emitted and equal, 1.086 ms simulated
+                    in 400 s after a 5-minute build
+top-coverage        passed on 78637ad, 91.7% of 4,401 lines of ``rtl/`` (lowest lane_twiddle
+                    45.8%, mdio_master 46.8%, usb_bridge 72.2%, key_control 86.0%)
+top-full-block      passed on 78637ad, 3 of 3 blocks equal, 460.155 ms simulated, 1,607 s (table
                     below)
 top-full-rate       not finished: a run on a389298 with ``SRAM_POWER_UP=zero`` was still running
                     (about four hours of wall time)

@@ -39,45 +39,46 @@ same sources reuses a kept result.
 ## Status
 
 Figures below name the run that made them. Runs are recorded in `runs/`. Unless a row says
-otherwise, the figures come from commit 1ffbcce (RTL) and 6f65b60 (testbench), whose RTL
-is that of this commit.
+otherwise, the figures come from commit 78637ad, whose RTL is that of this commit (place
+and route: run 08 B on 7b09b54, the same RTL).
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Output equal to the GF(2) product | met through the card's pins on every CI scenario (N = 1 to 2^15, all-ones key and seed, interleaved links, errors, parity faults, a lost clock, host zeroization, each domain reset) and on the gate-level netlist for N = 16 | `make test` (48 passed, 0 failed), `make top-gate` |
-| 6 Mb/s on 2^20-bit blocks | met through the card: 151.6 ms a block, 6.92 Mb/s (all ones 6.87 Mb/s); n = m = 2^19 + 1 runs at 3.51 Mb/s, since it needs the same 2^21-point transform | `make top-full-block` on 6f65b60, verification manual |
-| SRAM share below 70% | 48.9% at n = 2^20, derived | `make model-budget`, Specification, section Throughput |
+| Output equal to the GF(2) product | met through the card's pins on every CI scenario (N = 1 to 2^15, all-ones key and seed, interleaved links, errors, parity faults, a lost clock, host zeroization, each domain reset), on three full-size blocks and on the gate-level netlist for N = 16 | `make test`, `make top-full-block`, `make top-gate` |
+| 6 Mb/s on 2^20-bit blocks | met through the card: 151.6 ms a block, 6.92 Mb/s (all ones 6.87 Mb/s); n = m = 2^19 + 1 runs at 3.51 Mb/s, since it needs the same 2^21-point transform | `make top-full-block`, verification manual |
+| SRAM share below 70% | 48.8% at n = 2^20 through the card, 48.9% derived | `make top-full-block`, `make model-budget` |
 | Thirty 1-Mbit blocks through the top level at 6 Mb/s | not shown: a run on commit a389298 was still running at this commit | known issue 1 |
-| Every clock, committed seed and one of three others | met on all four seeds of run 06 (committed seed 1: clk_core 98.36 MHz, clk_mem 141.24 MHz; lowest of the four 98.36 and 131.44 MHz) | `runs/06-fixed-card`, `flow/check_timing.py` |
-| Hold | met on all four seeds of run 06 (worst +215 ps) | `flow/check_hold_seeds.py` |
-| Clock crossings listed, synchronized and bounded | met on all four seeds of run 06 (818 crossing inputs in 59 groups) | `flow/check_crossings.py` |
-| Bitstream | packs (run 06, seed 1) | `ecppack` |
+| Every clock, committed seed and one of three others | met (run 08 B): seed 1 clk_core 99.71 MHz, clk_mem 133.19 MHz; seeds 3 and 4 meet; seed 2 misses clk_core at 85.14 MHz | `runs/08-zeroization-clears`, `flow/check_timing.py`, known issue 3 |
+| Hold | met on all four seeds of run 08 B (worst +156 ps) | `flow/check_hold_seeds.py` |
+| Clock crossings listed, synchronized and bounded | met on all four seeds of run 08 B (822 crossing inputs in 60 groups) | `flow/check_crossings.py` |
+| Bitstream | packs (run 08 B, seed 1) | `ecppack` |
 | Frozen pin and bank plan, 173 pins | met and checked | `make pins-check`, `doc/pin_plan.rst` |
 | I/O registers in the I/O cells | met for SRAM, RGMII, USB and MDIO | `make sram-pack`, `make net-io-packing` |
-| Zeroization within 50 ms | met for both SRAMs at the top level: last wipe write 33.6 ms after a host command, 34.9 ms after two memory resets and a loss of lock, 33.6 ms after a stopped receive clock. Not met for some on-chip registers and FIFOs (known issue 6) | `make top-host-zeroize`, `top-reset-mem`, `top-lost-clock` |
+| Zeroization within 50 ms | met for both SRAMs at the top level (last wipe write 33.6 ms after a host command, 34.9 ms after two memory resets and a loss of lock, 33.6 ms after a stopped receive clock) and for the on-chip stores listed in the key handling manual; not met for the few listed in known issue 6 | `make top-host-zeroize`, `top-reset-mem`, `top-lost-clock`, `unit-cdc`, `unit-key-control`, `unit-sequencer` |
 | No unknown control output after reset (four-state) | met: 0 events, one block of N = 16 in Icarus | `make top-four-state` |
-| Gate-level smoke test | met: one block of N = 16 on the synthesized netlist, 1.086 ms simulated in 405 s | `make top-gate` |
-| 90% line coverage | met: 91.6% of 4,364 lines of `rtl/` over the CI scenarios (lowest: lane_twiddle 45.8%, mdio_master 46.8%, which has no PHY model) | `make top-coverage` |
+| Gate-level smoke test | met: one block of N = 16 on the synthesized netlist, 1.086 ms simulated in 400 s | `make top-gate` |
+| 90% line coverage | met: 91.7% of 4,401 lines of `rtl/` over the CI scenarios (lowest: lane_twiddle 45.8%, mdio_master 46.8%, which has no PHY model) | `make top-coverage` |
 | Review findings R1 to R13 | each has a row in `doc/design_review.rst` that names its test | |
 | Block protocol model-checked | two Murphi models, `make model` | `formal/murphi/`, `doc/key_handling.rst` |
 | Planted faults | 7 rows, 4 live and caught, 3 shown equivalent | `tests/mutants.csv`, `make mutants` |
-| CI within twenty minutes | 10 min 17 s on a loaded machine (48 passed, 0 failed) | `.ci/run` in a fresh clone |
+| CI within twenty minutes | 12 min 21 s in a fresh clone on a loaded machine, 48 passed, 0 failed | `.ci/run` |
 
 ## Known issues
 
 1. The thirty-block run at 6 Mb/s (`make top-full-rate`) needs about 5.4 s of simulated
-   time, four hours in Verilator at 0.37 ms a second (multithreading made the testbench
-   four times slower). A run on commit a389298, before the corner-turn and zeroization
-   fixes and with `SRAM_POWER_UP=zero`, had not finished at this commit.
-2. The full-size runs of the top level (`top-full-block`, `top-full-rate`) take hours in
-   Verilator (0.37 ms of simulated time a second), so they were run on an earlier commit
-   and with `SRAM_POWER_UP=zero`, which hides reads of never-written words. The
-   corner-turn fix of 3ed0aeb removes those reads for every shape whose slot has padding.
-   An n = m = 2^20 block has none.
-3. key_control alone reaches 117 to 129 MHz out of context against the 120 MHz that
-   leaves a third of margin over clk_core (run 05). Its limit is inside its own engine
-   (the retirement registers loaded from 19 call sites, the slot and link scans). On the
-   whole card, clk_core ranges from 98.36 to 102.12 MHz, about 9% over its target at worst over the four seeds of run 06.
+   time, four hours or more in Verilator at 0.3 ms a second (multithreading made the
+   testbench four times slower). A run on commit a389298, before the corner-turn and
+   zeroization fixes and with `SRAM_POWER_UP=zero`, had not finished at this commit, so
+   the thirty-block requirement is not shown. The single-block rate is shown by
+   `top-full-block` on this RTL.
+2. The full-size runs of the top level take about half an hour (`top-full-block`) and
+   several hours (`top-full-rate`), so `make full` is a long run.
+3. clk_core has little margin on the whole card. Run 08 B meets it on seeds 1, 3 and 4
+   (99.71, 101.08 and 93.19 MHz) and misses it on seed 2 (85.14 MHz), on a path of 31
+   cells from the sequencer's state register to the engine's output queue count. Run 06,
+   before the last zeroization changes, met it on all four seeds. key_control alone
+   reaches 117 to 129 MHz out of context against the 120 MHz that leaves a third of
+   margin (run 05), limited inside its own engine.
 4. The USB budget uses a 7.15 ns clock-to-output for the FIFO chip (FT2232H class). A
    chip with 9 ns (FT232H class, cited in the USB interface section) misses the falling-
    edge capture setup by 0.84 ns. The board's chip must be the faster class.
@@ -86,16 +87,16 @@ is that of this commit.
    input registers into the fabric, nor the RGMII input delay taps; they are measured
    separately by the packing checks, not by the timing report.
 6. Not every key-derived word on chip is overwritten by a zeroization. The SRAMs, port A's
-   crossing FIFO (since 58e767c, also with its clock stopped), the port A frame buffer, the
-   transform datapath and the output stage memory are. Left as they are, as listed in the
-   key handling manual (section Key data on chip): the output stage's two 64-bit read
-   registers, port B's word buffer when a clk_mem reset cuts an emission, key_control's
-   ingest and seed hold registers and its CRC tables, and the SRAM controllers' FIFOs and
-   write buffer, whose entries the wipe drops without clearing. The USB command path holds
-   seeds, which are not key. Idle lanes hold key-derived values between jobs until a
-   zeroization.
-7. Counts above the requirements' estimates, kept as built: key_control (3,081 LUT4
-   against 1,500), pass_sequencer (6,138 LUTs against 4,500), drain multiplier (2,155 LUTs
+   crossing FIFO (also with its clock stopped), the port A frame buffer, the transform
+   datapath, the output stage memory and read registers, and key_control's key, seed and
+   CRC registers are. Left as they are, as listed in the key handling manual (section Key
+   data on chip): key_control's per-slot CRC tables in LUT RAM, port B's word buffer when a
+   clk_mem reset cuts an emission, and the SRAM controllers' FIFOs and write buffer, whose
+   entries the wipe drops without clearing. The USB command path holds seeds, which are
+   not key. Idle lanes hold key-derived values between jobs until a zeroization.
+7. Counts above the requirements' estimates, kept as built: key_control (3,017 LUT4
+   against 1,500), the two key ports (about 4,500 LUT4 against 4,400 since port A's
+   crossing keeps its words in flip-flops), pass_sequencer (6,138 LUTs against 4,500), drain multiplier (2,155 LUTs
    and 16 MULT18X18D against 1,800 and 9), twiddle storage (8 EBR against 6), USB bridge
    (3,408 LUTs against 2,600).
 8. `conflict_stalls` of the engine is held at zero, because the bank map leaves no clock
