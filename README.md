@@ -61,7 +61,7 @@ and route: run 08 B on 7b09b54, the same RTL).
 | Review findings R1 to R13 | each has a row in `doc/design_review.rst` that names its test | |
 | Block protocol model-checked | two Murphi models, `make model` | `formal/murphi/`, `doc/key_handling.rst` |
 | Planted faults | 7 rows, 4 live and caught, 3 shown equivalent | `tests/mutants.csv`, `make mutants` |
-| CI within twenty minutes | 12 min 21 s in a fresh clone on a loaded machine, 48 passed, 0 failed | `.ci/run` |
+| CI within twenty minutes | 12 min 21 s on 78637ad and 11 min 27 s on 26f09d4, each in a fresh clone on a loaded machine, 48 passed, 0 failed | `.ci/run` |
 
 ## Known issues
 
@@ -96,9 +96,9 @@ and route: run 08 B on 7b09b54, the same RTL).
    not key. Idle lanes hold key-derived values between jobs until a zeroization.
 7. Counts above the requirements' estimates, kept as built: key_control (3,017 LUT4
    against 1,500), the two key ports (about 4,500 LUT4 against 4,400 since port A's
-   crossing keeps its words in flip-flops), pass_sequencer (6,138 LUTs against 4,500), drain multiplier (2,155 LUTs
-   and 16 MULT18X18D against 1,800 and 9), twiddle storage (8 EBR against 6), USB bridge
-   (3,408 LUTs against 2,600).
+   crossing keeps its words in flip-flops), pass_sequencer (6,138 LUTs against 4,500),
+   drain multiplier (2,155 LUTs and 16 MULT18X18D against 1,800 and 9), twiddle storage
+   (8 EBR against 6), USB bridge (3,408 LUTs against 2,600).
 8. `conflict_stalls` of the engine is held at zero, because the bank map leaves no clock
    that waits for a bank; the exhaustive check is `make bank-map-check`.
 9. The transpose step takes about 3 ms a block against the 1.09 ms of the budget, and
