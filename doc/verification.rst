@@ -248,8 +248,10 @@ top-coverage        passed on 78637ad, 91.7% of 4,401 lines of ``rtl/`` (lowest 
                     45.8%, mdio_master 46.8%, usb_bridge 72.2%, key_control 86.0%)
 top-full-block      passed on 78637ad, 3 of 3 blocks equal, 460.155 ms simulated, 1,607 s (table
                     below)
-top-full-rate       not finished: a run on a389298 with ``SRAM_POWER_UP=zero`` was still running
-                    (about four hours of wall time)
+top-full-rate       passed on a389298 with ``SRAM_POWER_UP=zero``, 30 of 30 blocks of 2^20 bits
+                    equal, 6.025 Mb/s from the first key frame to the last final key, longest
+                    block 152.084 ms from key to emission, 5,222 ms simulated in 17,062 s. Not
+                    repeated on the later commits
 ==================  ==================================================================================
 
 ======================  ======================  ============  ==========  ===================

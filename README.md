@@ -47,7 +47,7 @@ and route: run 08 B on 7b09b54, the same RTL).
 | Output equal to the GF(2) product | met through the card's pins on every CI scenario (N = 1 to 2^15, all-ones key and seed, interleaved links, errors, parity faults, a lost clock, host zeroization, each domain reset), on three full-size blocks and on the gate-level netlist for N = 16 | `make test`, `make top-full-block`, `make top-gate` |
 | 6 Mb/s on 2^20-bit blocks | met through the card: 151.6 ms a block, 6.92 Mb/s (all ones 6.87 Mb/s); n = m = 2^19 + 1 runs at 3.51 Mb/s, since it needs the same 2^21-point transform | `make top-full-block`, verification manual |
 | SRAM share below 70% | 48.8% at n = 2^20 through the card, 48.9% derived | `make top-full-block`, `make model-budget` |
-| Thirty 1-Mbit blocks through the top level at 6 Mb/s | not shown: a run on commit a389298 was still running at this commit | known issue 1 |
+| Thirty 1-Mbit blocks through the top level at 6 Mb/s | met on commit a389298 with SRAMs started at zero: 30 of 30 blocks equal to the reference, 6.025 Mb/s from the first key frame to the last final key, longest block 152.084 ms; not repeated on this RTL | `make top-full-rate SRAM_POWER_UP=zero`, known issue 1 |
 | Every clock, committed seed and one of three others | met (run 08 B): seed 1 clk_core 99.71 MHz, clk_mem 133.19 MHz; seeds 3 and 4 meet; seed 2 misses clk_core at 85.14 MHz | `runs/08-zeroization-clears`, `flow/check_timing.py`, known issue 3 |
 | Hold | met on all four seeds of run 08 B (worst +156 ps) | `flow/check_hold_seeds.py` |
 | Clock crossings listed, synchronized and bounded | met on all four seeds of run 08 B (822 crossing inputs in 60 groups) | `flow/check_crossings.py` |
@@ -65,12 +65,13 @@ and route: run 08 B on 7b09b54, the same RTL).
 
 ## Known issues
 
-1. The thirty-block run at 6 Mb/s (`make top-full-rate`) needs about 5.4 s of simulated
-   time, four hours or more in Verilator at 0.3 ms a second (multithreading made the
-   testbench four times slower). A run on commit a389298, before the corner-turn and
-   zeroization fixes and with `SRAM_POWER_UP=zero`, had not finished at this commit, so
-   the thirty-block requirement is not shown. The single-block rate is shown by
-   `top-full-block` on this RTL.
+1. The thirty-block run at 6 Mb/s (`make top-full-rate`) takes 4.7 hours in Verilator
+   (17,062 s for 5.22 s of simulated time; multithreading made the testbench four times
+   slower). It was run once, on commit a389298 with `SRAM_POWER_UP=zero`, and passed. The
+   later commits change the corner turn (no effect on 2^20-bit blocks, which have no
+   padding), the zeroization paths and one clock of latency in port A's crossing FIFO, and
+   the run has not been repeated on them. The single-block rate is shown on this RTL by
+   `top-full-block`.
 2. The full-size runs of the top level take about half an hour (`top-full-block`) and
    several hours (`top-full-rate`), so `make full` is a long run.
 3. clk_core has little margin on the whole card. Run 08 B meets it on seeds 1, 3 and 4

@@ -66,8 +66,15 @@ cause was the test model of DP16KD, which had no 36-bit form, used by 65 of the 
 | top-coverage | passed, 91.6% of 4,364 lines of `rtl/` |
 | top-full-block | passed, n = m = 2^20 at 6.915 Mb/s, 2^19 + 1 at 3.510 Mb/s, all ones at 6.871 Mb/s, 1,765 s |
 
-## What was not run
+## Thirty blocks at 6 Mb/s
 
-The thirty-block run at 6 Mb/s was started on a389298 with `SRAM_POWER_UP=zero` and takes
-about four hours. Multithreaded Verilator (four threads) made the top-short scenario
-four times slower, so it was not used.
+The thirty-block run was made once, on a389298 with `SRAM_POWER_UP=zero`, and passed:
+
+```
+30 blocks of 2^20 bits: 6.025 Mb/s from the first key frame to the last final key, longest 152.084 ms from key to emission
+30 blocks offered, 30 emitted and equal to the reference, 5222.426 ms simulated
+- Verilator: $finish at 5s; walltime 17061.683 s; speed 309.490 us/s
+```
+
+It was not repeated on the later commits. Multithreaded Verilator (four threads) made the
+top-short scenario four times slower, so it was not used.
