@@ -167,8 +167,14 @@ issues no new command, fills the engine segment that it has started with zeros, 
 zeros as the multiplicand and discards what the drain multiplier returns and what the
 SRAM answers. When no read is outstanding, no write is queued and the engine has returned
 every beat, it pulses ``done_valid`` with ``done_error``. This assumes that the engine
-returns every beat and the controller answers every read it took, also during
-zeroization. A parity error seen in the last clocks of a job is reported with
+returns every beat and that every read is answered, also during zeroization. A
+controller held by a clk_mem reset while it discards answers none and raises
+``sram_drop`` instead (SRAM controller manual, section Zeroization). From the next clock
+that device's arbiter presents no command, takes its own command registers as if the
+controller had, and answers each read of its tag queue with a zero word without a parity
+error, one a clock. It keeps doing so until its tag queue is empty and ``sram_drop`` has
+fallen, so the abort, the clear and the scrub end while clk_mem stays in reset. A
+parity error seen in the last clocks of a job is reported with
 ``done_error`` as well. The abort lasts as long as the engine needs to finish the buffers
 it holds. That is at most about 21,000 clocks, for three buffers of 2^11-point segments
 (5,659 clocks each in the engine manual, section Throughput) and the drain of the last.
@@ -293,6 +299,7 @@ Port                       Dir    Meaning
 clk, reset                 in     clk_core and its synchronous reset, every ready low in reset
                                   and in the clock after it
 zeroize                    in     level, aborts a job and starts the engine clear
+sram_drop[1:0]             in     level per device, the controller's dropping
 output_write_valid[1:0]    out    bit writes to the output stage
 output_write_address[1:0]  out    20-bit bit addresses, differing only in bit log2 N2
 output_write_data[1:0]     out    bit 0 of the residue

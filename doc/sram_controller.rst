@@ -37,6 +37,8 @@ cmd_data[31:0]             in     clk_core  write data, parity is added here
 rsp_valid/ready            out    clk_core  read data, in command order
 rsp_data[31:0]             out    clk_core  data bits of the word read
 rsp_parity_error           out    clk_core  a byte of this word failed parity
+dropping                   out    clk_core  the discarding port is held by a clk_mem reset
+                                            and has forgotten the reads it owed
 clk_mem, reset_mem         in               memory clock and its reset
 zeroize                    in     clk_ref   zeroization level from zeroize_control
 wipe_request               in     clk_ref   level from zeroize_control
@@ -194,11 +196,11 @@ no command is taken and no owed read is answered. reset_mem sets a clk_mem regis
 once, which reaches clk_core through a two-flop synchronizer, and the port opens again in the first clock in which that copy is
 low and the command FIFO shows write_ready, which is after the reset's flush. A
 command taken in the two clk_core clocks before the reset reaches the synchronizer is
-dropped like one taken earlier. The sequencer's abandoned job therefore waits for the
-reset to end, and its owed reads are answered with zero words as soon as the port opens.
-The port does not depend on the wipe or on zeroize_control, so a long clk_mem reset only
-delays the drain, which answers from the clock after the opening, one read a clock as
-rsp_ready allows.
+dropped like one taken earlier. From the clock after the discarding port holds, it raises
+dropping and clears its count of owed reads, and it makes no handshake in a clock in which
+dropping is high. The sequencer's SRAM arbiter then answers those reads itself (Pass
+sequencer manual, section Abort, parity errors and zeroization), so the abandoned job ends
+while clk_mem stays in reset. The port does not depend on the wipe or on zeroize_control.
 
 Commands that entered the command FIFO before the discard began are executed until the
 wipe starts or dropped when it starts, and the wipe overwrites the words that they wrote.
@@ -226,9 +228,11 @@ command FIFO, 16 x 56 LUT RAM          While it discards, the core port pushes f
 incoming register, head queue          The incoming register takes each filler popped. It and the
 (4 x 56 flip-flops)                    four queue entries are reset through their asynchronous
                                        reset inputs by a register copy of wipe_active, from the
-                                       second clock of the wipe on. The wipe drops every queued
-                                       entry within four clocks and no command enters meanwhile.
-write buffer, 64 x 32 EBR and          While wipe_active is high, a six-bit counter writes the head
+                                       second clock of the wipe on, and by reset_mem at once. The
+                                       wipe drops every queued entry within four clocks and no
+                                       command enters meanwhile.
+write buffer, 64 x 32 EBR and          While wipe_active is high or clk_mem is in reset, a six-bit
+                                       counter that takes no reset writes the head
 64 x 22 LUT RAM                        entry, zero from the wipe's third clock on, to one entry a
                                        clock, so every entry is zero 67 clocks after the wipe
                                        engine takes the device. The buffer's read register and the
@@ -247,7 +251,13 @@ capture registers                      take the bus every clock. During the wipe
 
 The command FIFO is clear about 1 us after the discard begins, or after the flush of a
 clk_mem reset, and the response path about 1 us after zeroize reaches clk_mem with no read
-in flight. The buffer and the queue are clear 67 clk_mem clocks (0.5 us) after each start
+in flight. While clk_mem is held in reset with its clock running, the incoming register,
+the head queue, the write buffer with its read register and write pipeline, the DQ
+registers and the skid are clear within 67 clk_mem clocks. The two crossing FIFOs are not,
+because their write sides are held by the flush, so up to 16 commands (command FIFO and
+its clk_mem read register) and 16 responses (response FIFO and its clk_core read register)
+stay until clk_mem leaves reset. With the memory PLL out of lock these clears also depend
+on its output still toggling, which the device does not promise. The buffer and the queue are clear 67 clk_mem clocks (0.5 us) after each start
 of the wipe. Filler entries keep crossing in both directions while the card is zeroized.
 The addresses in the buffer and the hazard filter's epochs are no key data, and the buffer
 addresses are cleared with the data only because they share its counter.

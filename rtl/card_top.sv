@@ -85,6 +85,18 @@ module card_top
   cdc_sync zeroize_to_core (.clk(clk_core), .in(zeroize_ref), .out(zeroize_core));
   cdc_sync zeroize_to_mem  (.clk(clk_mem),  .in(zeroize_ref), .out(zeroize_mem));
 
+`ifndef SYNTHESIS
+  // A memory reset is itself a cause, and its reset is released within three clk_mem
+  // clocks of the cause, so zeroize never falls while clk_mem's domain is in reset.
+  logic zeroize_previous = 1'b0;
+
+  always @(zeroize_ref) begin
+    if (zeroize_previous === 1'b1 && zeroize_ref === 1'b0 && reset_mem === 1'b1)
+      $error("card_top: zeroize fell while clk_mem's domain was in reset");
+    zeroize_previous = zeroize_ref;
+  end
+`endif
+
   // port a receive, key frames
   wire [7:0] gmii_a_rxd;
   wire       gmii_a_rx_dv, gmii_a_rx_er;
@@ -394,6 +406,7 @@ module card_top
   wire [1:0][31:0]        sram_cmd_data;
   wire [1:0]              sram_rsp_valid, sram_rsp_ready, sram_rsp_parity_error;
   wire [1:0][31:0]        sram_rsp_data;
+  wire [1:0]              sram_dropping;
 
   wire                    engine_in_valid, engine_in_ready, engine_in_last, engine_in_inverse;
   wire [1:0][24:0]        engine_in_data;
@@ -449,6 +462,7 @@ module card_top
     .rsp_ready              (sram_rsp_ready),
     .rsp_data               (sram_rsp_data),
     .rsp_parity_error       (sram_rsp_parity_error),
+    .sram_drop              (sram_dropping),
     .engine_in_valid        (engine_in_valid),
     .engine_in_ready        (engine_in_ready),
     .engine_in_data         (engine_in_data),
@@ -562,6 +576,7 @@ module card_top
     .rsp_ready             (sram_rsp_ready[0]),
     .rsp_data              (sram_rsp_data[0]),
     .rsp_parity_error      (sram_rsp_parity_error[0]),
+    .dropping              (sram_dropping[0]),
     .clk_mem               (clk_mem),
     .reset_mem             (reset_mem),
     .zeroize               (zeroize_ref),
@@ -592,6 +607,7 @@ module card_top
     .rsp_ready             (sram_rsp_ready[1]),
     .rsp_data              (sram_rsp_data[1]),
     .rsp_parity_error      (sram_rsp_parity_error[1]),
+    .dropping              (sram_dropping[1]),
     .clk_mem               (clk_mem),
     .reset_mem             (reset_mem),
     .zeroize               (zeroize_ref),

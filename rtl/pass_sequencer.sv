@@ -35,6 +35,7 @@ module pass_sequencer
   output logic [1:0]        rsp_ready,
   input  wire  [1:0][31:0]  rsp_data,
   input  wire  [1:0]        rsp_parity_error,
+  input  wire  [1:0]        sram_drop,
 
   output logic              engine_in_valid,
   input  wire               engine_in_ready,
@@ -351,6 +352,7 @@ module pass_sequencer
   for (genvar d = 0; d < 2; d++) begin : device
     sram_arbiter #(.TAG_DEPTH(2 * READ_CREDITS)) arbiter (
       .clk, .reset(device_reset[d]), .scrub,
+      .drop            (sram_drop[d]),
       .ingest_valid    (ingest_request[d]),
       .ingest_ready    (ingest_accept[d]),
       .ingest_address  (ingest_head[53:32]),

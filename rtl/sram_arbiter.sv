@@ -7,6 +7,7 @@ module sram_arbiter #(
   input  wire               clk,
   input  wire               reset,
   input  wire               scrub,
+  input  wire               drop,
 
   input  wire               ingest_valid,
   output logic              ingest_ready,
@@ -85,6 +86,16 @@ module sram_arbiter #(
     assign read_ready[s] = !reset && read_space[s];
   end
 
+  // dropping
+  // While the port forgets the reads it owes, the arbiter presents no command, takes its
+  // own slots and answers each read in the tag queue with a zero word. It goes on until
+  // the tag queue is empty, because the port never answers a read it has forgotten.
+  logic dropping;
+  logic answer;
+  logic tag_valid;
+
+  assign answer = dropping && tag_valid;
+
   // command register pair
   logic [1:0]        slot_valid;
   logic [1:0][54:0]  slot;
@@ -141,6 +152,12 @@ module sram_arbiter #(
     end
   end
 
+  always_ff @(posedge clk)
+    if (reset)
+      dropping <= 1'b0;
+    else
+      dropping <= drop || (dropping && tag_count != '0);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_valid    <= 2'b00;
@@ -155,7 +172,7 @@ module sram_arbiter #(
         slot_valid[slot_tail] <= 1'b1;
         slot_tail             <= !slot_tail;
       end
-      if (cmd_valid && cmd_ready) begin
+      if ((cmd_valid && cmd_ready) || (dropping && slot_valid[slot_head])) begin
         slot_valid[slot_head] <= 1'b0;
         slot_head             <= !slot_head;
       end
@@ -167,21 +184,20 @@ module sram_arbiter #(
   logic [54:0] head_command;
 
   assign head_command = slot[slot_head];
-  assign cmd_valid    = !reset && slot_valid[slot_head];
+  assign cmd_valid    = !reset && !dropping && slot_valid[slot_head];
   assign cmd_write    = head_command[54];
   assign cmd_address  = head_command[53:32];
   assign cmd_data     = head_command[31:0];
   assign command_accepted = cmd_valid && cmd_ready;
 
   // response routing by stream tag
-  logic tag_valid;
   logic tag_stream;
 
   sequencer_fifo #(.WIDTH(1), .DEPTH(TAG_DEPTH)) tag_queue (
     .clk, .reset, .scrub(1'b0),
     .push     (issue_read),
     .push_data(issue_stream),
-    .pop      (rsp_valid && rsp_ready),
+    .pop      ((rsp_valid && rsp_ready) || answer),
     .out_valid(tag_valid),
     .out_data (tag_stream),
     .count    (tag_count),
@@ -196,11 +212,11 @@ module sram_arbiter #(
       parity_error   <= 1'b0;
     end else begin
       response_valid <= 2'b00;
-      if (rsp_valid)
+      if (rsp_valid || answer)
         response_valid[tag_stream] <= 1'b1;
       parity_error <= rsp_valid && rsp_parity_error;
     end
-    response_data <= scrub ? 32'd0 : rsp_data;
+    response_data <= scrub || dropping ? 32'd0 : rsp_data;
   end
 
   assign write_idle = write_count == '0;
@@ -211,6 +227,8 @@ module sram_arbiter #(
   always_ff @(posedge clk) begin
     if (!reset && rsp_valid && !tag_valid)
       $error("sram_arbiter: response without an outstanding read");
+    if (!reset && rsp_valid && dropping)
+      $error("sram_arbiter: response from the port while dropping");
     if (!reset && issue_read && tag_count >= TC'(TAG_DEPTH))
       $error("sram_arbiter: tag queue overflow");
     if (!reset && write_valid && write_count >= QC'(QUEUE_DEPTH))

@@ -14,6 +14,7 @@ module sram_controller (
   input  wire         rsp_ready,
   output logic [31:0] rsp_data,
   output logic        rsp_parity_error,
+  output logic        dropping,
 
   input  wire         clk_mem,
   input  wire         reset_mem,
@@ -55,6 +56,7 @@ module sram_controller (
     .rsp_ready            (rsp_ready),
     .rsp_data             (rsp_data),
     .rsp_parity_error     (rsp_parity_error),
+    .dropping             (dropping),
     .clk_mem              (clk_mem),
     .reset_mem            (reset_mem),
     .zeroize              (zeroize),

@@ -17,6 +17,7 @@ module sram_port #(
   input  wire         rsp_ready,
   output logic [31:0] rsp_data,
   output logic        rsp_parity_error,
+  output logic        dropping,
 
   input  wire         clk_mem,
   input  wire         reset_mem,
@@ -102,6 +103,9 @@ module sram_port #(
   // response. After zeroize falls no command is taken until the last answer has gone.
   // While clk_mem is in reset the port holds, and it opens once the command FIFO's flush
   // has ended.
+  // A discarding port that is held raises dropping and forgets the reads it owes, which
+  // the arbiter then answers itself. No handshake is made in a clock with dropping set,
+  // so that every read is answered once whatever the arbiter saw of the drop.
   logic       zeroize_core;
   logic       memory_reset_core;
   logic       memory_open;
@@ -144,20 +148,26 @@ module sram_port #(
       response_taken <= 1'b0;
       reads_counted <= '0;
       memory_open <= 1'b0;
+      dropping <= 1'b0;
     end else begin
       memory_open <= !memory_reset_core && (memory_open || command_write_ready);
       discarding <= zeroize_core || (discarding && reads_owed != '0);
+      dropping <= discarding && (memory_reset_core || !memory_open);
       read_taken <= cmd_valid && cmd_ready && !cmd_write;
       response_taken <= rsp_valid && rsp_ready;
-      reads_counted <= reads_owed;
+      reads_counted <= dropping ? '0 : reads_owed;
+`ifndef SYNTHESIS
+      if (rsp_valid && reads_owed == '0)
+        $error("sram_port: response with no read owed");
+`endif
     end
   end
 
   // the synchronized reset closes the port in the clock that it arrives, one before
   // memory_open falls
-  assign cmd_ready = discarding ? zeroize_core && memory_open && !memory_reset_core :
-                                  command_write_ready && !wipe_hold_core;
-  assign rsp_valid = discarding ? reads_owed != '0 && memory_open && !memory_reset_core :
+  assign cmd_ready = !dropping && (discarding ? zeroize_core && memory_open && !memory_reset_core :
+                                                command_write_ready && !wipe_hold_core);
+  assign rsp_valid = discarding ? reads_owed != '0 && memory_open && !memory_reset_core && !dropping :
                                   fifo_rsp_valid && fifo_rsp_live;
   assign rsp_data = discarding ? '0 : fifo_rsp_data;
   assign rsp_parity_error = !discarding && fifo_rsp_parity_error;
@@ -207,8 +217,10 @@ module sram_port #(
   );
 
   // clears on clk_mem
-  // A free-running counter walks the write buffer while the wipe engine holds the device,
-  // and the response skid while zeroized with the skid empty.
+  // A free-running counter walks the write buffer while the wipe engine holds the device
+  // or the domain is in reset, and the response skid while zeroized with the skid empty.
+  // It takes no reset, so that both walks go on while the domain is held in reset with
+  // its clock running.
   logic       zeroize_mem;
   logic [5:0] clear_address;
 
@@ -218,11 +230,10 @@ module sram_port #(
     .out(zeroize_mem)
   );
 
-  always_ff @(posedge clk_mem or posedge reset_mem)
-    if (reset_mem)
-      clear_address <= '0;
-    else
-      clear_address <= clear_address + 1'b1;
+  initial clear_address = '0;
+
+  always_ff @(posedge clk_mem)
+    clear_address <= clear_address + 1'b1;
 
   // wipe engine
   logic        wipe_issue;
@@ -282,12 +293,12 @@ module sram_port #(
       incoming_valid <= command_valid && command.live && !wipe_active && !wipe_ending;
   end
 
-  // The commands held in the queue are cleared while the wipe engine holds the device,
-  // through the registers' own reset inputs from a copy of wipe_active, so that the clear
-  // adds nothing to the queue's load enables.
+  // The commands held in the queue are cleared while the wipe engine holds the device or
+  // the domain is in reset, through the registers' own reset inputs from a copy of
+  // wipe_active, so that the clear adds nothing to the queue's load enables.
   always_ff @(posedge clk_mem or posedge reset_mem)
     if (reset_mem)
-      queue_clear <= 1'b0;
+      queue_clear <= 1'b1;
     else
       queue_clear <= wipe_active;
 
@@ -349,13 +360,14 @@ module sram_port #(
     filter_tag_registered <= filter_tag;
   end
 
-  // The walk takes the write port while the wipe engine holds the device, when no write
-  // is posted. It writes the head entry, which the wipe clears from its third clock on.
+  // The walk takes the write port while the wipe engine holds the device or the domain is
+  // in reset, when no write is posted. It writes the head entry, which the wipe clears
+  // from its third clock on and a reset at once.
   logic                   buffer_clear;
   logic                   buffer_write;
   logic [BUFFER_LOG2-1:0] buffer_write_address;
 
-  assign buffer_clear = wipe_active;
+  assign buffer_clear = wipe_active || memory_stopped;
   assign buffer_write = post || buffer_clear;
   assign buffer_write_address = buffer_clear ? clear_address : buffer_write_pointer[BUFFER_LOG2-1:0];
 

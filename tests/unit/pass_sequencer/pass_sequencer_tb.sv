@@ -46,6 +46,8 @@ module pass_sequencer_tb #(
   logic [1:0]        rsp_ready;
   logic [1:0][31:0]  rsp_data;
   logic [1:0]        rsp_parity_error;
+  logic [1:0]        sram_drop;
+  logic              memory_held = 1'b0;
   logic              engine_in_valid;
   logic              engine_in_ready;
   logic [1:0][24:0]  engine_in_data;
@@ -129,7 +131,7 @@ module pass_sequencer_tb #(
     .cmd_valid(cmd_valid[0]), .cmd_ready(cmd_ready[0]), .cmd_write(cmd_write[0]),
     .cmd_address(cmd_address[0]), .cmd_data(cmd_data[0]),
     .rsp_valid(rsp_valid[0]), .rsp_ready(rsp_ready[0]), .rsp_data(rsp_data[0]),
-    .rsp_parity_error(rsp_parity_error[0])
+    .rsp_parity_error(rsp_parity_error[0]), .dropping(sram_drop[0])
   );
 
   sram_device sram1 (
@@ -137,11 +139,13 @@ module pass_sequencer_tb #(
     .cmd_valid(cmd_valid[1]), .cmd_ready(cmd_ready[1]), .cmd_write(cmd_write[1]),
     .cmd_address(cmd_address[1]), .cmd_data(cmd_data[1]),
     .rsp_valid(rsp_valid[1]), .rsp_ready(rsp_ready[1]), .rsp_data(rsp_data[1]),
-    .rsp_parity_error(rsp_parity_error[1])
+    .rsp_parity_error(rsp_parity_error[1]), .dropping(sram_drop[1])
   );
 `else
+  assign sram_drop = {2{memory_held}};
+
   sram_core_model #(.LATENCY(14), .SEED(11)) sram0 (
-    .clk, .reset,
+    .clk, .reset, .hold(memory_held),
     .cmd_valid(cmd_valid[0]), .cmd_ready(cmd_ready[0]), .cmd_write(cmd_write[0]),
     .cmd_address(cmd_address[0]), .cmd_data(cmd_data[0]),
     .rsp_valid(rsp_valid[0]), .rsp_ready(rsp_ready[0]), .rsp_data(rsp_data[0]),
@@ -149,7 +153,7 @@ module pass_sequencer_tb #(
   );
 
   sram_core_model #(.LATENCY(19), .SEED(23)) sram1 (
-    .clk, .reset,
+    .clk, .reset, .hold(memory_held),
     .cmd_valid(cmd_valid[1]), .cmd_ready(cmd_ready[1]), .cmd_write(cmd_write[1]),
     .cmd_address(cmd_address[1]), .cmd_data(cmd_data[1]),
     .rsp_valid(rsp_valid[1]), .rsp_ready(rsp_ready[1]), .rsp_data(rsp_data[1]),
@@ -638,8 +642,10 @@ module pass_sequencer_tb #(
       clear_writes <= clear_writes + 1;
 
   // Zeroize comes delay clocks after the job starts, or after pass pass_index starts
-  // when pass_index >= 0.
-  task automatic run_zeroize(input int n, input int m, input int pass_index, input int delay, input string name);
+  // when pass_index >= 0. With memory_down both SRAM ports hold and drop from that clock
+  // until the scrub has ended, as while clk_mem is in reset.
+  task automatic run_zeroize(input int n, input int m, input int pass_index, input int delay, input string name,
+                             input bit memory_down = 1'b0);
     bit     error;
     bit     timed_out;
     longint zeroize_cycle;
@@ -657,6 +663,7 @@ module pass_sequencer_tb #(
       while (!(dut.running && int'(dut.pass_index) == pass_index))
         @(negedge clk);
     repeat (delay) @(negedge clk);
+    memory_held = memory_down;
     zeroize = 1'b1;
     zeroize_cycle = cycle;
     clear_writes = 0;
@@ -666,6 +673,7 @@ module pass_sequencer_tb #(
     if (timed_out || !error) begin
       note_failure($sformatf("%s: abort not reported (timed out %0d)", name, timed_out));
       zeroize = 1'b0;
+      memory_held = 1'b0;
       return;
     end
     if (job_ready)
@@ -696,6 +704,8 @@ module pass_sequencer_tb #(
       note_failure($sformatf("%s: engine, drain multiplier or sequencer still busy after the scrub", name));
     else if (clear_writes != 0)
       note_failure($sformatf("%s: %0d writes while the engine was cleared", name, clear_writes));
+    repeat (10) @(negedge clk);
+    memory_held = 1'b0;
     repeat (10) @(negedge clk);
     zeroize = 1'b0;
     repeat (2) @(negedge clk);
@@ -819,6 +829,8 @@ module pass_sequencer_tb #(
       run_zeroize(4000, 3000, -1, 3000, "zeroize");
       run_zeroize(4000, 3000, 3, 4000, "zeroize in pass 4");
       run_block(3000, 1200, 13, 0, 4'd13, 4'd14, "after zeroize");
+      run_zeroize(4000, 3000, 2, 1000, "zeroize in pass 3 with the memory held", 1'b1);
+      run_block(3000, 1200, 13, 0, 4'd13, 4'd14, "after zeroize with the memory held");
       run_abort(-1, 0, "block after a zeroize as the key slot is turned");
       run_abort(0, 1000, "block after a zeroize in pass 1");
       run_abort(2, 1000, "block after a zeroize in pass 3");

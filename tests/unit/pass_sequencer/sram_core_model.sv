@@ -7,6 +7,7 @@ module sram_core_model #(
 ) (
   input  wire         clk,
   input  wire         reset,
+  input  wire         hold,
   input  wire         cmd_valid,
   output logic        cmd_ready,
   input  wire         cmd_write,
@@ -87,16 +88,21 @@ module sram_core_model #(
 
   // The queue is changed with blocking calls, so every output is a register and no
   // other process sees the queue in the middle of a clock edge.
-  assign cmd_ready = !reset && !stall && in_flight < RESPONSE_DEPTH;
+  // hold stands for a port held by a clk_mem reset while zeroized, which makes no
+  // handshake and forgets the reads it owes.
+  logic response_due;
+
+  assign cmd_ready = !reset && !hold && !stall && in_flight < RESPONSE_DEPTH;
+  assign rsp_valid = response_due && !hold;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || hold) begin
       pipeline.delete();
       in_flight        <= 0;
       now              <= 0;
       stall            <= 1'b0;
       accepted         <= 0;
-      rsp_valid        <= 1'b0;
+      response_due <= 1'b0;
       rsp_data         <= '0;
       rsp_parity_error <= 1'b0;
     end else begin
@@ -125,7 +131,7 @@ module sram_core_model #(
         end
       end
       in_flight <= in_flight + change;
-      rsp_valid        <= pipeline.size() != 0 && pipeline[0].due <= now + 1;
+      response_due <= pipeline.size() != 0 && pipeline[0].due <= now + 1;
       rsp_data         <= pipeline.size() != 0 ? pipeline[0].data : 32'd0;
       rsp_parity_error <= pipeline.size() != 0 && pipeline[0].parity_error;
     end

@@ -14,7 +14,8 @@ module sram_device (
   output logic        rsp_valid,
   input  wire         rsp_ready,
   output logic [31:0] rsp_data,
-  output logic        rsp_parity_error
+  output logic        rsp_parity_error,
+  output logic        dropping
 );
 
   wire        sram_clk;
@@ -29,7 +30,7 @@ module sram_device (
     .clk_core             (clk),
     .reset_core           (reset),
     .cmd_valid, .cmd_ready, .cmd_write, .cmd_address, .cmd_data,
-    .rsp_valid, .rsp_ready, .rsp_data, .rsp_parity_error,
+    .rsp_valid, .rsp_ready, .rsp_data, .rsp_parity_error, .dropping,
     .clk_mem, .reset_mem,
     .zeroize              (1'b0),
     .wipe_request         (1'b0),

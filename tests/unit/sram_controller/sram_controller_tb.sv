@@ -60,6 +60,7 @@ module sram_controller_tb;
   logic        rsp_ready = 1'b0;
   logic [31:0] rsp_data;
   logic        rsp_parity_error;
+  logic        dropping;
   logic        zeroize = 1'b0;
   logic        wipe_request = 1'b0;
   logic [21:0] wipe_resume_address = '0;
@@ -87,6 +88,7 @@ module sram_controller_tb;
     .rsp_ready            (rsp_ready),
     .rsp_data             (rsp_data),
     .rsp_parity_error     (rsp_parity_error),
+    .dropping             (dropping),
     .clk_mem              (clk_mem),
     .reset_mem            (reset_mem),
     .zeroize              (zeroize),
@@ -328,6 +330,26 @@ module sram_controller_tb;
       end
     end
     rsp_ready <= hold_valid || $urandom_range(0, 9) < 7;
+  end
+
+  // A port held by a clk_mem reset while zeroized forgets the reads it owes, which its
+  // arbiter answers instead, so they leave the expectations here. A forgotten read that
+  // the port still answers is then a response without a read.
+  longint drop_clocks = 0;
+  longint forgotten = 0;
+
+  always @(posedge clk_core) begin
+    if (dropping && (cmd_ready || rsp_valid))
+      error("cmd_ready or rsp_valid while dropping");
+    if (dropping && !zero_answers)
+      error("dropping while not zeroized");
+    if (dropping) begin
+      drop_clocks++;
+      forgotten += expected.size() + reads_owed;
+      dropped += expected.size();
+      expected.delete();
+      reads_owed = 0;
+    end
   end
 
   // writes seen at the SRAM
@@ -630,6 +652,21 @@ module sram_controller_tb;
 
   int store_checks = 0;
 
+  // clk_mem stores that are cleared while the domain is held in reset with its clock
+  // running; the crossing FIFOs are not
+  function automatic int reset_residue();
+    int words;
+    words = int'(dut.port.incoming != '0) + int'(dut.port.buffer_data_out != '0) +
+            int'(dut.port.s0_data != '0) + int'(dut.port.s1_word != '0);
+    for (int i = 0; i < 4; i++)
+      words += int'(dut.port.queue_command[i] != '0);
+    for (int i = 0; i < 64; i++)
+      words += int'(dut.port.buffer_data[i] != '0);
+    for (int i = 0; i < 8; i++)
+      words += int'(dut.port.skid[i] != '0);
+    return words;
+  endfunction
+
   // Zeroization with traffic, a wipe and a clk_mem reset in it. The port must take every
   // command from a few clocks after zeroize rises, execute none of them, answer every read
   // that it owes, and let no write that it took while zeroized reach the device, including
@@ -660,9 +697,19 @@ module sram_controller_tb;
     discard_expected = 1'b1;
     losses_allowed(1'b0);
     if (early_reset) begin
+      int before_reset;
+      int in_reset;
       repeat ($urandom_range(0, 12)) @(posedge clk_core);
+      before_reset = reset_residue();
       reset_mem_raw = 1'b1;
-      #($urandom_range(1, 40) * 1000000);
+      #($urandom_range(2, 40) * 1000000);
+      in_reset = reset_residue();
+      $display("%0t zeroize stores in a clk_mem reset: before %0d nonzero words, at its end %0d", $time,
+               before_reset, in_reset);
+      if (before_reset == 0)
+        error("no clk_mem store held data before the reset, so its clear was not exercised");
+      if (in_reset != 0)
+        error($sformatf("%0d words of the clk_mem stores left in a clk_mem reset while zeroized", in_reset));
       reset_mem_raw = 1'b0;
     end
     repeat (200) @(posedge clk_core);
@@ -737,8 +784,10 @@ module sram_controller_tb;
       error($sformatf("words left after the zeroization: %s", residue_text(left)));
     if (held.command_fifo == 0 || held.write_buffer == 0 || held.responses == 0)
       error("a store held no data before the zeroization, so its clear was not exercised");
-    $display("%0t zeroize with a wipe from %h: %0d commands taken while zeroized, %0d zero responses, %0d discarded writes",
-             $time, start, discarded_commands, zero_responses, discarded.size());
+    $display("%0t zeroize with a wipe from %h: %0d commands taken while zeroized, %0d zero responses, %0d discarded writes, %0d reads forgotten in %0d clocks of dropping",
+             $time, start, discarded_commands, zero_responses, discarded.size(), forgotten, drop_clocks);
+    if (drop_clocks == 0)
+      error("the port never dropped while zeroized with clk_mem in reset");
     if (discarded_commands == 0 || discarded.size() == 0)
       error("no command taken while zeroized, so the discard was not exercised");
 
