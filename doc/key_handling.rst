@@ -683,7 +683,8 @@ Protocol models
 The protocol was model-checked in Murphi before key_control's RTL was written, with the
 apt package rumur. The pipeline model was later brought in line with the RTL's seed hold
 register, which found P5 below, and with the key frame input register. The message model
-was brought up to the cumulative credits and the start-up wipe, which found M4 to M6.
+was brought up to the cumulative credits and the start-up wipe, which found M4 to M6,
+and later to port B's emitter, which finishes a block across a clk_core reset (M5).
 ``make model`` builds each model with rumur
 (``--deadlock-detection off --threads 2 --pack-state off --scalarset-schedules off``),
 compiles the verifier with ``gcc -O2 -mcx16``, runs it with a 300 s limit and passes only
@@ -711,8 +712,18 @@ sees the new epoch it sends again, in order, every block that it started and has
 report of, and the host describes again every block of which it has no outcome. A key
 frame carries the epoch of the credit frame under which its block was started, and
 key_control drops a frame of another epoch without acknowledging it (M4), as the RTL does
-with the epoch byte. The model compares whole epochs, with no wrap. A clk_core reset cuts
-an emission under way (M5).
+with the epoch byte. The model compares whole epochs, with no wrap.
+
+Port B's emitter is apart from key_control, as it is in clk_mem. It takes a requested
+block whatever the zeroize level, and a clk_core reset neither stops it nor takes back a
+block that it has taken, while a request that it has not taken is flushed. The output
+stage holds a block's final key from its job's end until its emission ends. It is
+cleared once a zeroization has discarded the tables, no job runs, no emission is
+requested or awaits its report, and port B is idle (emitter_busy), and the clear of the
+zeroized state waits for it. A block that port B ends after a clk_core reset, or that
+ended just before it and was not reported, has no outcome, so the sender sends it again
+under the new epoch, the host describes it again with the same seed, and it is emitted a
+second time (M5).
 
 The pipeline model (``formal/murphi/key_pipeline.m``) follows key_control clock by clock
 with the engine's scans, the data paths, the seed hold register, the key frame input
@@ -727,8 +738,9 @@ and two seed slots. The SRAM holds for each slot word the block that last wrote 
 Both check ownership (a block holds at most one key slot and one seed slot, pairs agree,
 no slot is freed twice), data (a job starts only on a key and seed written by its own
 block and not wiped, which is review finding R1), order (one outcome per block in an epoch, an
-emission only of a block whose key and seed the host completed, no block emitted twice,
-and in the pipeline model the ready-first start order), credits and reservations (a
+emission only of a block whose key and seed the host completed and that has no outcome,
+no block emitted twice except as below, and in the pipeline model the ready-first start
+order), credits and reservations (a
 first frame sent by the sender rule is never refused for lack of a credit or a slot,
 credits never exceed free slots, every link keeps its own slot, no credit while
 zeroized) and deadlock as a liveness property (from every state a state is reachable
@@ -737,23 +749,31 @@ The pipeline model also checks the input register: a header never waits in it, n
 is taken while it is full, the end beat is on offer when the engine takes it, and no key
 word stays in it while zeroized or reaches the ingest register after its clear.
 
+The message model also checks port B. A block is emitted a second time only after a
+clk_core reset that came between its first emission and its report. Every copy is read
+whole from an output stage that holds the final key of its own block, computed from the
+key and seed of that block, so two copies are identical. A block begun on port B is never
+cut. Two cover properties make the runs with a clk_core reset fail unless an emission
+outlives the reset and a block is then emitted a second time.
+
 ======================  ==================================================  ==========  =====
 Run (``make model``)    Configuration                                       States      Time
 ======================  ==================================================  ==========  =====
-messages_faults         one fault, no zeroization, no late frame            648,249     84 s
-messages_zeroize        one zeroization, no fault, no late frame            619,745     56 s
-messages_one_block      one block a link, one fault, one zeroization, one   223,785     18 s
+messages_faults         one fault, no zeroization, no late frame            856,265     113 s
+messages_zeroize        one zeroization, no fault, no late frame            764,768     82 s
+messages_one_block      one block a link, one fault, one zeroization, one   246,506     22 s
                         late frame
-messages_epoch_faults   one link, two key and two seed slots, one           340,018     16 s
+messages_epoch_faults   one link, two key and two seed slots, one           625,984     27 s
                         clk_core reset, one fault, one late frame
-messages_epoch_zeroize  as above with one zeroization instead of the fault  717,878     29 s
-pipeline_tick           one timer tick, no zeroization                      1,112,630   46 s
-pipeline_zeroize        one zeroization, no tick                            1,797,285   52 s
+messages_epoch_zeroize  as above with one zeroization instead of the fault  1,292,396   52 s
+pipeline_tick           one timer tick, no zeroization                      1,112,630   41 s
+pipeline_zeroize        one zeroization, no tick                            1,797,285   51 s
 ======================  ==================================================  ==========  =====
 
 The faults are one of a lost frame, a bad block CRC, a descriptor of the wrong length, a
 clk_usb reset and a parity error. States and times are the verifiers' own figures from
-one ``make model`` run (442 s of wall time in all, builds included).
+one ``make model`` run (526 s of wall time in all, builds included, with the machine's
+15 cores loaded by other runs).
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -776,6 +796,25 @@ after a new epoch, so this case is not checked. The grant is the acknowledged se
 plus the credit, so after the first block sent again it never reaches a block beyond such
 a gap, and a sender that keeps the rule stops there until the next epoch.
 
+Port B is checked for a second emission only in the runs with a clk_core reset, because
+marking every emitted block in the others took 28% more states (a run of the
+messages_zeroize configuration with the mark, 979,600 states against 764,768). Without a reset, one outcome per block and no
+emission of a block that has an outcome still hold. Two copies are identical as far as
+the model's data go: a slot holds its own block's key or seed or is wiped, and the host
+describes a block again with the same seed. A host that sends another seed is outside
+the model. Port B takes a request and ends a block in one step each. A request that it
+takes in the first clk_mem clocks of the reset's flush handshake is covered by the same
+request taken just before the reset. key_control drops port B's done at once when it has
+no emission, so a done from before a clk_core reset that arrives after a later emission
+has started is not modelled. In the RTL it arrives about 4.2 us (514 clk_mem clocks and
+the crossing) after emitter_busy falls, and a later emission needs the clear of the
+zeroized state, which waits for the wipe (33.6 ms from the first trigger), while an
+emission that outlives a reset started at most a few clocks after the first trigger and
+lasts at most 1.1 ms. A clk_mem reset that cuts an emission under way is left out. Only a
+request lost in one is modelled (emission skipped), and its block is retired as
+zeroized. The model's output stage holds no block's key once that block's emission has
+ended, while the RTL's keeps it until the next job or clear.
+
 The pipeline model has no faults (no abort beat and no bad frame), because with one fault
 and the tick it took more than five million states and did not end within five minutes.
 The tick and the zeroization are in separate runs, because together they took more than
@@ -783,7 +822,7 @@ The tick and the zeroization are in separate runs, because together they took mo
 the drop of a frame context by a freed slot is not reached (the directed test
 frame_in_progress covers it, and fails with the drop removed), and a header after a lost
 end beat, which the RTL closes as a failed frame, does not arise. It has no credits,
-report queue or link tables. It takes the seed CRC stage as part of the check clock. Its
+report queue or link tables, and no clk_core reset, and port B is only its emit_done input. It takes the seed CRC stage as part of the check clock. Its
 engine takes fewer clocks than the RTL's (a header three instead of 20, an end beat four
 instead of 23, a retirement one instead of four, a tick step one instead of two), so in
 the RTL the data paths have longer windows in which they may still write a slot that is
@@ -829,9 +868,9 @@ M4  After a clk_core reset the sender, still on the     A key frame carries the 
     the link's credit, so that block 0 sent again was
     refused, or was sent again itself and received
     frames after its final frame.
-M5  A block whose emission was under way at a clk_core  The emission finishes with its true key,      top-reset-core-emission
-    reset left the card without a report. The sender    because key_control holds the output-stage
-    and the host sent it again and it was emitted a     clear until port B is idle. A second copy is
+M5  A block whose emission was under way at a clk_core  The emission finishes with its true key,      top-reset-core-emission,
+    reset left the card without a report. The sender    because key_control holds the output-stage    model-planted-reset-cut,
+    and the host sent it again and it was emitted a     clear until port B is idle. A second copy is  model-planted-stage-clear
     second time.                                        identical, and the appliance keeps the first
                                                         copy of a (link, sequence)
 M6  A held-back frame of the old epoch arrived after    The sender ignores a frame whose epoch is     top level reset-core
@@ -855,8 +894,14 @@ reservation as a link left without its slot, no stale rule as a second outcome, 
 or seed timeouts as a liveness failure, a sender that starts a block on the credit bit
 alone and a card whose grant counts a credit it has not given as a refused first frame,
 credits granted before the start-up wipe is done as a job on wiped data, key frames
-without the epoch as M4, a sender that takes an older epoch for a new one as M6, an
-emission that goes on across a clk_core reset as M5, a job start while zeroize is high
+without the epoch as M4, a sender that takes an older epoch for a new one as M6, a
+clk_core reset that cuts port B's emission as a block cut on port B, an output stage
+clear that does not wait for port B as a copy that is not its block's final key, a port B
+that takes an emission request and leaves it queued as a block emitted twice without a
+reset, a host that after a reset describes again a block whose outcome it has as a
+block emitted twice with no reset between its emission and its report, a reset that
+takes back port B's block and a host that describes nothing again after a reset as the
+two cover properties not hit, a job start while zeroize is high
 and a job start with a word in the ingest register as a job on data that is not its own,
 no second scan at the end beat as an unpaired key and seed, kf_ready for a header a clock
 before the engine takes it as a header waiting in the input register, kf_ready for an

@@ -41,7 +41,9 @@ PIPELINE_ZEROIZE := s/^  TICKS: 1;/  TICKS: 0;/
 
 PLANTED := model-planted-r1 model-planted-late-seed model-planted-reservation model-planted-stale-rule \
            model-planted-no-timeout model-planted-credit-bit model-planted-grant model-planted-start-wipe \
-           model-planted-epoch-tag model-planted-epoch-order model-planted-reset-emission model-planted-zeroize-start \
+           model-planted-epoch-tag model-planted-epoch-order model-planted-reset-cut model-planted-stage-clear \
+           model-planted-emit-replay model-planted-describe-again model-planted-reset-flush \
+           model-planted-no-describe model-planted-zeroize-start \
            model-planted-ingest-stall model-planted-end-scan model-planted-header-early \
            model-planted-end-open model-planted-input-clear
 
@@ -82,7 +84,7 @@ model-planted-grant:
 
 # a card that grants credits before the start-up wipe is done
 model-planted-start-wipe:
-	$(call murphi_planted,planted_start_wipe,$(MESSAGES),$(MESSAGES_ZEROIZE);s/wiped & emit != E_SENDING & !parity_pending & start_cause/emit != E_SENDING \& !parity_pending \& start_cause/,job key is not its block)
+	$(call murphi_planted,planted_start_wipe,$(MESSAGES),$(MESSAGES_ZEROIZE);s/wiped & stage = ST_CLEAN & !parity_pending & start_cause/stage = ST_CLEAN \& !parity_pending \& start_cause/,job key is not its block)
 
 # key frames without the epoch, as the credit interface stands. Which symptom the verifier
 # meets first depends on its threads.
@@ -93,9 +95,29 @@ model-planted-epoch-tag:
 model-planted-epoch-order:
 	$(call murphi_planted,planted_epoch_order,$(MESSAGES),$(MESSAGES_EPOCH);$(NO_FAULT);$(NO_ZEROIZATION);s/^  if f.epoch < sender\[l\].view.epoch then return; endif;//,frame after the final frame)
 
-# an emission that goes on across a clk_core reset
-model-planted-reset-emission:
-	$(call murphi_planted,planted_reset_emission,$(MESSAGES),$(MESSAGES_EPOCH);$(NO_FAULT);$(NO_ZEROIZATION);s/^  epoch := epoch + 1;/  epoch := epoch + 1; if emit = E_SENDING then host[key[emit_slot].link][key[emit_slot].seq].sent := true; endif;/,block emitted twice)
+# a clk_core reset that cuts port B's emission
+model-planted-reset-cut:
+	$(call murphi_planted,planted_reset_cut,$(MESSAGES),$(MESSAGES_EPOCH);$(NO_FAULT);$(NO_ZEROIZATION);s/^  epoch := epoch + 1;/  epoch := epoch + 1; port_b := B_IDLE;/,a block begun on port B is never cut)
+
+# an output stage clear that does not wait for port B's emitter
+model-planted-stage-clear:
+	$(call murphi_planted,planted_stage_clear,$(MESSAGES),$(MESSAGES_EPOCH);$(NO_FAULT);$(NO_ZEROIZATION);s/ & job = J_IDLE & port_b = B_IDLE$$/ \& job = J_IDLE/,copy on port B is not its block)
+
+# port B takes an emission request and leaves it queued
+model-planted-emit-replay:
+	$(call murphi_planted,planted_emit_replay,$(MESSAGES),$(MESSAGES_EPOCH);$(NO_FAULT);$(NO_ZEROIZATION);s/^  emit := E_SENDING;/  emit := E_REQUESTED;/,block emitted twice without a clk_core reset)
+
+# a clk_core reset that takes back port B's block without a trace, so no emission outlives it
+model-planted-reset-flush:
+	$(call murphi_planted,planted_reset_flush,$(MESSAGES),$(MESSAGES_EPOCH);$(NO_FAULT);$(NO_ZEROIZATION);s/^  epoch := epoch + 1;/  epoch := epoch + 1; port_b := B_IDLE; line_open := false; undefine port_b_link; undefine port_b_seq;/,outlives a clk_core reset. not hit)
+
+# a host that describes nothing again after a clk_core reset, so no block is emitted twice
+model-planted-no-describe:
+	$(call murphi_planted,planted_no_describe,$(MESSAGES),$(MESSAGES_EPOCH);$(NO_FAULT);$(NO_ZEROIZATION);s/^      host\[l\]\[s\].earlier := host\[l\]\[s\].earlier | host\[l\]\[s\].retired;/      host[l][s].earlier := true;/,emitted again after a clk_core reset. not hit)
+
+# a host that after a clk_core reset describes again a block whose outcome it has
+model-planted-describe-again:
+	$(call murphi_planted,planted_describe_again,$(MESSAGES),$(MESSAGES_EPOCH);$(NO_FAULT);$(NO_ZEROIZATION);s/^      host\[l\]\[s\].earlier := host\[l\]\[s\].earlier | host\[l\]\[s\].retired;//,block emitted twice without a clk_core reset)
 
 model-planted-zeroize-start:
 	$(call murphi_planted,planted_zeroize_start,$(PIPELINE),$(PIPELINE_ZEROIZE);s/if zeroize_level | zeroize_seen | key_state/if zeroize_seen | key_state/,is not its block)

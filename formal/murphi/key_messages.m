@@ -81,12 +81,15 @@ type
     key_seen: boolean;
     retired: boolean;
     earlier: boolean;
-    sent: boolean;
+    emitted: boolean;
+    repeat: boolean;
     report_pending: boolean;
   end;
 
   job_state_t: enum { J_IDLE, J_RUNNING, J_ORPHAN };
-  emit_state_t: enum { E_IDLE, E_REQUESTED, E_SENDING };
+  emit_state_t: enum { E_IDLE, E_REQUESTED, E_SENDING, E_DONE };
+  port_b_state_t: enum { B_IDLE, B_SENDING };
+  stage_state_t: enum { ST_CLEAN, ST_DIRTY, ST_KEY };
 
 var
   key: array [key_t] of key_slot_t;
@@ -102,6 +105,13 @@ var
   job_slot: key_t;
   emit: emit_state_t;
   emit_slot: key_t;
+  port_b: port_b_state_t;
+  port_b_link: link_t;
+  port_b_seq: seq_t;
+  line_open: boolean;
+  stage: stage_state_t;
+  stage_link: link_t;
+  stage_seq: seq_t;
 
   zeroize_level: boolean;
   zeroize_seen: boolean;
@@ -284,10 +294,9 @@ begin
     if code = C_EMITTED then
       assert host[l][s].desc = D_ACCEPTED & host[l][s].words = WORDS
         "emission of a block that the host did not complete";
-      assert !host[l][s].sent "block emitted twice";
-      if RESETS > 0 then host[l][s].sent := true; endif;
     endif;
     host[l][s].retired := true;
+    host[l][s].repeat := false;
   endswitch;
   -- port A carries the outcome to the sender, which may lose it
   if RESETS > 0 then
@@ -591,7 +600,8 @@ begin
       host[l][s].key_seen := false;
       host[l][s].retired := false;
       host[l][s].earlier := false;
-      host[l][s].sent := false;
+      host[l][s].emitted := false;
+      host[l][s].repeat := false;
       host[l][s].report_pending := false;
     end;
   end;
@@ -601,6 +611,13 @@ begin
   undefine job_slot;
   emit := E_IDLE;
   undefine emit_slot;
+  port_b := B_IDLE;
+  undefine port_b_link;
+  undefine port_b_seq;
+  line_open := false;
+  stage := ST_CLEAN;
+  undefine stage_link;
+  undefine stage_seq;
   zeroize_level := true;
   zeroize_seen := true;
   wiped := false;
@@ -679,6 +696,9 @@ ruleset k: key_t do
     key[k].state := K_RUNNING;
     job := J_RUNNING;
     job_slot := k;
+    stage := ST_DIRTY;
+    undefine stage_link;
+    undefine stage_seq;
   end;
 end;
 
@@ -710,6 +730,9 @@ begin
   key[k].state := K_EMITTING;
   emit := E_REQUESTED;
   emit_slot := k;
+  stage := ST_KEY;
+  stage_link := key[k].link;
+  stage_seq := key[k].seq;
 end;
 
 rule "job done with a parity error"
@@ -730,7 +753,7 @@ begin
 end;
 
 rule "emission done"
-  settled() & emit = E_SENDING
+  settled() & emit = E_DONE
 ==>
 begin
   retire(key[emit_slot].link, key[emit_slot].seq, C_EMITTED);
@@ -738,6 +761,7 @@ begin
   undefine emit_slot;
 end;
 
+-- a request lost in a clk_mem reset, which port B never takes
 rule "emission skipped"
   zeroize_seen & zeroize_level & emit = E_REQUESTED
 ==>
@@ -747,13 +771,61 @@ begin
   undefine emit_slot;
 end;
 
--- port B emitter
+-- output stage clear, once a zeroization has discarded the tables and port B's emitter
+-- has gone idle
 
-rule "emission starts"
-  emit = E_REQUESTED & !zeroize_level
+rule "output stage clear"
+  zeroize_seen & stage != ST_CLEAN & emit = E_IDLE & job = J_IDLE & port_b = B_IDLE
 ==>
 begin
+  stage := ST_CLEAN;
+  undefine stage_link;
+  undefine stage_seq;
+end;
+
+-- port B emitter, in clk_mem. It takes a request whatever the zeroize level, and a
+-- clk_core reset neither stops it nor flushes a block that it has taken.
+
+rule "emission starts"
+  emit = E_REQUESTED & port_b = B_IDLE
+==>
+var l: link_t; s: seq_t;
+begin
+  l := key[emit_slot].link;
+  s := key[emit_slot].seq;
+  if RESETS > 0 then
+    assert !host[l][s].emitted | host[l][s].repeat
+      "block emitted twice without a clk_core reset between its emission and its report";
+    host[l][s].emitted := true;
+  endif;
+  assert !host[l][s].retired "emission of a block that has an outcome";
+  assert stage = ST_KEY & stage_link = l & stage_seq = s "emission of a block that is not in the output stage";
   emit := E_SENDING;
+  port_b := B_SENDING;
+  port_b_link := l;
+  port_b_seq := s;
+  line_open := true;
+end;
+
+-- The last frame leaves with the block crc of what was read, so a copy whose output
+-- stage changed under it would leave with a good crc and a wrong key.
+rule "emission ends"
+  port_b = B_SENDING
+==>
+begin
+  assert stage = ST_KEY & stage_link = port_b_link & stage_seq = port_b_seq
+    "copy on port B is not its block's final key";
+  if emit = E_SENDING then
+    assert key[emit_slot].link = port_b_link & key[emit_slot].seq = port_b_seq "emit_done of another block";
+    emit := E_DONE;
+  endif;
+  port_b := B_IDLE;
+  undefine port_b_link;
+  undefine port_b_seq;
+  line_open := false;
+  stage := ST_DIRTY;
+  undefine stage_link;
+  undefine stage_seq;
 end;
 
 -- port A sender
@@ -969,8 +1041,9 @@ end;
 
 -- A clk_core reset initializes key_control and pass_sequencer and is a trigger. Blocks
 -- bound and reports not yet sent are lost. The host describes again every block of which
--- it has no outcome. An emission under way is cut, because its block would otherwise
--- leave without a report and be sent and emitted again.
+-- it has no outcome. Port B finishes a block that it has taken, which leaves without a
+-- report and may be emitted a second time in the new epoch. A request that port B has
+-- not taken is flushed.
 rule "clk_core reset"
   resets < RESETS
 ==>
@@ -993,6 +1066,7 @@ begin
     refused[l] := -1;
     credit[l] := 0;
     for s: seq_t do
+      host[l][s].repeat := host[l][s].repeat | (host[l][s].emitted & !host[l][s].retired);
       host[l][s].earlier := host[l][s].earlier | host[l][s].retired;
       host[l][s].retired := false;
       host[l][s].key_seen := false;
@@ -1024,7 +1098,7 @@ begin
 end;
 
 rule "start-up wipe clears itself"
-  zeroize_level & zeroize_seen & wiped & emit != E_SENDING & !parity_pending & start_cause & !other_cause
+  zeroize_level & zeroize_seen & wiped & stage = ST_CLEAN & !parity_pending & start_cause & !other_cause
 ==>
 begin
   zeroize_level := false;
@@ -1032,7 +1106,7 @@ begin
 end;
 
 rule "host clears the zeroized state"
-  zeroize_level & zeroize_seen & wiped & emit != E_SENDING & !parity_pending & other_cause
+  zeroize_level & zeroize_seen & wiped & stage = ST_CLEAN & !parity_pending & other_cause
 ==>
 begin
   zeroize_level := false;
@@ -1084,6 +1158,16 @@ invariant "no credit while zeroized"
 
 invariant "seed slots within the reservation"
   seed_shared_used() <= SEED_SLOTS - LINKS;
+
+invariant "a block begun on port B is never cut"
+  line_open -> port_b = B_SENDING;
+
+-- reached in every run with a clk_core reset
+cover "an emission outlives a clk_core reset"
+  RESETS = 0 | (port_b = B_SENDING & emit = E_IDLE);
+
+cover "a block emitted again after a clk_core reset"
+  RESETS = 0 | (port_b = B_SENDING & emit = E_SENDING & host[port_b_link][port_b_seq].repeat);
 
 liveness "every slot is freed and every block is sent"
   (forall k: key_t do key[k].state = K_FREE end)
