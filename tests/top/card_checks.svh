@@ -101,8 +101,9 @@
       block_entry entry = offered[i];
       case (entry.expectation)
         EXPECT_EMIT: begin
-          if (entry.emitted != 1)
-            fail($sformatf("block %s emitted %0d times, once expected", entry.name(), entry.emitted));
+          if (entry.emitted != entry.copies)
+            fail($sformatf("block %s emitted %0d times, %0d expected", entry.name(), entry.emitted,
+                           entry.copies));
           else if (!entry.emitted_good)
             fail($sformatf("block %s emitted with a wrong key", entry.name()));
           if (entry.host_reports != 1 || entry.host_code != REPORT_EMITTED)
@@ -111,9 +112,9 @@
           if (entry.port_a_reports != 1 || entry.port_a_code != REPORT_EMITTED)
             fail($sformatf("block %s: %0d port A reports, last code %0h, one emitted report expected",
                            entry.name(), entry.port_a_reports, entry.port_a_code));
-          if (entry.host_accepted != 1 || entry.port_a_accepted != 1)
-            fail($sformatf("block %s: key accepted reported %0d times to the host and %0d on port A",
-                           entry.name(), entry.host_accepted, entry.port_a_accepted));
+          if (entry.host_accepted != entry.acceptances || entry.port_a_accepted != entry.acceptances)
+            fail($sformatf("block %s: key accepted reported %0d times to the host and %0d on port A, %0d expected",
+                           entry.name(), entry.host_accepted, entry.port_a_accepted, entry.acceptances));
         end
         EXPECT_DISCARD: begin
           if (entry.emitted != 0)

@@ -209,6 +209,9 @@
     host_send(OP_CLEAR_ZEROIZED, payload);
   endtask
 
+  // blocks whose descriptor the card accepted, kept for a description again
+  block_entry  host_described[$];
+
   // descriptor and its result
   task automatic execute_descriptor(input block_entry entry, input logic [31:0] factor,
                                  output int code, output int slot);
@@ -234,6 +237,8 @@
         if (answer.link == entry.link && answer.sequence_number == entry.sequence_number) begin
           code = answer.code;
           slot = answer.slot;
+          if (code == 0)
+            host_described.push_back(entry);
           if (code == 0 && answer.data != entry.source.m)
             fail($sformatf("descriptor of %s: m = %0d in the result, %0d expected", entry.name(),
                            answer.data, entry.source.m));
@@ -336,4 +341,19 @@
     item.chunk_words = chunk_words;
     host_requests.push_back(item);
     wait_request(item);
+  endtask
+
+  // A clk_core reset or a reconfiguration loses every descriptor and seed on the card, and
+  // no outcome comes for them. Once the card is cleared, the host describes again, with
+  // the same seed, every block that it had described and that has no outcome.
+  task automatic host_describe_again();
+    block_entry unreported[$];
+    foreach (host_described[i])
+      if (host_described[i].host_reports == 0)
+        unreported.push_back(host_described[i]);
+    host_described.delete();
+    foreach (unreported[i]) begin
+      note($sformatf("host describes %s again", unreported[i].name()));
+      host_block(unreported[i], SEED_CHUNK_WORDS_MAX);
+    end
   endtask

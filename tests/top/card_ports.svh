@@ -303,17 +303,30 @@
     deliveries = kept;
   endfunction
 
+  // After a reconfiguration the card's epoch starts again at 1, so on the host's word the
+  // sender forgets its epoch and its view, and takes the next credit frame as a new epoch.
+  bit sender_epoch_forgotten = 1'b0;
+
+  function automatic void sender_forget_epoch();
+    sender_epoch_forgotten = 1'b1;
+    sender_credits = null;
+  endfunction
+
   // A frame of a newer epoch means the card's tables were initialized: every block started
   // and not reported is sent again, in order, tagged with the new epoch when it starts. A
   // frame of an older epoch is ignored, or with PLANT=epoch-older taken as a new one.
   function automatic void deliver_credits(input credit_view view);
     logic [15:0] step = (sender_credits == null) ? 16'd0 : view.epoch - sender_credits.epoch;
-    if ($signed(step) < 0 && plant != "epoch-older") begin
+    bit          renewed = sender_epoch_forgotten;
+    if ($signed(step) < 0 && !renewed && plant != "epoch-older") begin
       older_epoch_frames++;
       return;
     end
     sender_credits = view;
-    if (step != 0)
+    sender_epoch_forgotten = 1'b0;
+    if (renewed)
+      note($sformatf("sender takes the credit frame of epoch %0d as a new epoch", view.epoch));
+    if (step != 0 || renewed)
       for (int unsigned link = 0; link < LINKS; link++) begin
         port_a_block lost[$] = outstanding[link];
         outstanding[link].delete();
@@ -642,11 +655,13 @@
     end
     if (entry.expectation == EXPECT_DISCARD || entry.expectation == EXPECT_NOT_EMITTED)
       fail($sformatf("final key frame of block %s, which must be discarded", entry.name()));
-    if (entry.emitted != 0)
+    if (entry.emitted >= entry.copies)
       fail($sformatf("block %s emitted again", entry.name()));
     if (!entry.emitting) begin
       entry.emitting = 1'b1;
       entry.emit_start_time = frame.start_time;
+      if (entry.emitted != 0)
+        keep_first_copy(entry);
       entry.output_words.delete();
     end
     if (fields.block_bits != entry.source.m)
@@ -666,7 +681,37 @@
         fail($sformatf("block %s: block CRC %h on port B, %h computed", entry.name(), fields.block_crc,
                        block_crc_of(entry.output_words)));
       compare_output(entry);
+      if (entry.emitted > 1)
+        compare_copies(entry);
     end
+  endfunction
+
+  // A block emitted twice (a report lost in a clk_core reset) must leave twice the same.
+  // PLANT=dup-copy flips a bit of the kept first copy.
+  function automatic void keep_first_copy(input block_entry entry);
+    if (entry.first_copy.size() != 0)
+      return;
+    entry.first_copy = entry.output_words;
+    if (plant == "dup-copy" && entry.first_copy.size() != 0)
+      entry.first_copy[0][0] = !entry.first_copy[0][0];
+  endfunction
+
+  function automatic void compare_copies(input block_entry entry);
+    int unsigned wrong = 0;
+    if (entry.output_words.size() != entry.first_copy.size()) begin
+      fail($sformatf("block %s: copy %0d has %0d words, the first %0d", entry.name(), entry.emitted,
+                     entry.output_words.size(), entry.first_copy.size()));
+      return;
+    end
+    foreach (entry.output_words[i])
+      if (entry.output_words[i] !== entry.first_copy[i])
+        wrong++;
+    if (wrong != 0)
+      fail($sformatf("block %s: copy %0d differs from the first in %0d of %0d words", entry.name(),
+                     entry.emitted, wrong, entry.output_words.size()));
+    else
+      note($sformatf("block %s: copy %0d identical to the first, %0d words", entry.name(), entry.emitted,
+                     entry.output_words.size()));
   endfunction
 
   // frame gaps on the card's transmit side

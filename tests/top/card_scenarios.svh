@@ -767,6 +767,8 @@
       "reference-stall": scenario_reference_stall();
       "wipe-failure": scenario_wipe_failure();
       "reset-core-emission": scenario_reset_core_emission();
+      "duplicate-emission": scenario_duplicate_emission();
+      "reconfiguration": scenario_reconfiguration();
 `endif
       "mdio": scenario_mdio();
       "credit-loss": scenario_credit_loss();
