@@ -41,10 +41,12 @@ top-cases = $(shell awk '$$1 == "$(1)" {for (i = 4; i <= NF; i++) print $$i}' $(
 CI_TESTS += $(addprefix top-,$(TOP_CI_NAMES))
 FULL_TESTS += $(addprefix top-,$(TOP_FULL_NAMES))
 
+# The run-time library is compiled at -O2 rather than -Os, because its scheduler calls take a
+# large share of a run. The model stays at -Os, which runs faster than at -O2.
 $(TOP)/card/obj/tb_card: $(TOP_RTL) $(TOP_PRIMITIVES) $(TOP_BOARD) $(TOP_TB) $(TOP_TB_INCLUDES) \
     $(TOP)/probes/zeroize_probes.svh
 	@mkdir -p $(TOP)/card
-	@$(TOP_VERILATOR) -O2 --Mdir $(TOP)/card/obj --top-module tb_card -o tb_card -Itests/top -I$(TOP)/probes \
+	@$(TOP_VERILATOR) -O2 -MAKEFLAGS OPT_GLOBAL=-O2 --Mdir $(TOP)/card/obj --top-module tb_card -o tb_card -Itests/top -I$(TOP)/probes \
 	  $(TOP_PRIMITIVES) $(TOP_RTL) $(TOP_BOARD) $(TOP_TB) > $(TOP)/card/build.log 2>&1 || \
 	  { tail -30 $(TOP)/card/build.log; echo "top: testbench does not build"; exit 1; }
 
@@ -57,7 +59,9 @@ $(TOP)/cases/%.txt: $(MODEL_TOOL)
 # The wall-clock limit is 20 s for each ms of simulated time that the scenario allows.
 # PLANT=outputK flips bit 0 of the expected output of the K-th block of a scenario.
 # SRAM_POWER_UP=zero starts both SRAMs at zero, as after a wipe, instead of random contents.
-TOP_RUN_OPTIONS = $(if $(PLANT),+plant=$(PLANT)) $(if $(filter zero,$(SRAM_POWER_UP)),+sram_zero)
+# RATE_FIRST and RATE_COUNT run blocks RATE_FIRST to RATE_FIRST + RATE_COUNT - 1 of full-rate.
+TOP_RUN_OPTIONS = $(if $(PLANT),+plant=$(PLANT)) $(if $(filter zero,$(SRAM_POWER_UP)),+sram_zero) \
+  $(if $(RATE_FIRST),+rate_first=$(RATE_FIRST)) $(if $(RATE_COUNT),+rate_count=$(RATE_COUNT))
 
 # The start-up wipe costs 34 ms of simulated time. Only the scenarios named here keep it,
 # and every other one holds its request inactive from time zero with +skip_start_wipe.

@@ -501,28 +501,53 @@
     wait_outcomes(20.0);
   endtask
 
-  // thirty 2^20-bit blocks offered at 6 Mb/s, one every 2^20 / 6e6 s
+  // A line for each block as it leaves, flushed at once, so that a run stopped early still
+  // shows how far it came.
+  task automatic report_rate_progress(input block_entry entry, input int index, input int count,
+                                      input longint unsigned start);
+    while (entry.emitted == 0 && entry.host_reports == 0 || entry.emitting)
+      #10_000_000;
+    $display("full-rate progress: block %0d of %0d (%s) emitted %0d times, %0d errors so far, %.3f ms simulated, %.3f Mb/s of key emitted since the start",
+             index + 1, count, entry.name(), entry.emitted, errors, real'(longint'($time) - start) * 1.0e-9,
+             real'(index + 1) * 1048576.0 / (real'(longint'($time) - start) * 1.0e-6));
+    $fflush;
+  endtask
+
+  // thirty 2^20-bit blocks offered at 6 Mb/s, one every 2^20 / 6e6 s; +rate_first and
+  // +rate_count run a consecutive part of the thirty
   task automatic scenario_full_rate();
     longint unsigned period = 64'd174_762_666_667;
     longint unsigned start = longint'($time);
     real busiest = 0.0;
-    for (int i = 0; i < 30; i++) begin
+    int first = 0;
+    int count = 30;
+    void'($value$plusargs("rate_first=%d", first));
+    void'($value$plusargs("rate_count=%d", count));
+    if (first < 0 || count < 1 || first + count > 30)
+      fail($sformatf("blocks %0d to %0d are not a part of the thirty", first, first + count - 1));
+    for (int k = 0; k < count; k++) begin
+      int i = first + k;
       block_entry entry = add_block(i % LINKS, 1000 + i / LINKS,
                                     load_case($sformatf("n1048576_m1048576_p%0d", 100 + i)), EXPECT_EMIT);
-      apply_output_plant(entry, i);
-      while (longint'($time) < start + longint'(i) * period)
+      apply_output_plant(entry, k);
+      while (longint'($time) < start + longint'(k) * period)
         #1_000_000;
       host_block(entry, SEED_CHUNK_WORDS_MAX);
       send_block(entry, default_options());
+      fork
+        report_rate_progress(entry, k, count, start);
+      join_none
     end
     wait_outcomes(400.0);
+    #1_000_000_000;
     foreach (offered[i]) begin
       real ms = real'(offered[i].emit_start_time - offered[i].last_key_time) * 1.0e-9;
       if (ms > busiest)
         busiest = ms;
     end
-    $display("30 blocks of 2^20 bits: %.3f Mb/s from the first key frame to the last final key, longest %.3f ms from key to emission",
-             30.0 * 1048576.0 / (real'(offered[29].emit_done_time - offered[0].first_frame_time) * 1.0e-6),
+    $display("%0d blocks of 2^20 bits (cases p%0d to p%0d): %.3f Mb/s from the first key frame to the last final key, longest %.3f ms from key to emission",
+             count, 100 + first, 100 + first + count - 1,
+             real'(count) * 1048576.0 / (real'(offered[count - 1].emit_done_time - offered[0].first_frame_time) * 1.0e-6),
              busiest);
     if (busiest > real'(period) * 1.0e-9)
       fail("a block took longer than the 6 Mb/s period");
@@ -537,6 +562,12 @@
   endtask
 
 `ifndef GATE_LEVEL
+  // The scenarios' waits on slow card and board signals share one list, so that the
+  // simulator keeps one queue of waiting processes for all of them instead of one each.
+  `define CARD_WATCHED `CARD_CLOCK_RESET.reset_usb or `CARD_CLOCK_RESET.reset_rx_a or \
+    `CARD_CLOCK_RESET.reset_rx_b or `CARD_CLOCK_RESET.reset_core or `CARD_CLOCK_RESET.reset_mem or \
+    phy_b.frames_received or credit_frames or sram0.wipe_complete_time or sram1.wipe_complete_time
+
   // Resets of one domain alone, through the requests of clock_reset, which card_top ties
   // off. The resets themselves are observed inside the card, so that no port may move
   // while its domain is in reset and the first access can be placed on the release.
@@ -576,11 +607,11 @@
     while (usb.bytes_to_card < consumed + 1500)
       #100_000;
     force `CARD_CLOCK_RESET.request_reset_usb = 1'b1;
-    wait (`CARD_CLOCK_RESET.reset_usb === 1'b1);
+    while (`CARD_CLOCK_RESET.reset_usb !== 1'b1) @(`CARD_WATCHED);
     usb_reset_during();
     #2_000_000;
     release `CARD_CLOCK_RESET.request_reset_usb;
-    wait (`CARD_CLOCK_RESET.reset_usb === 1'b0);
+    while (`CARD_CLOCK_RESET.reset_usb !== 1'b0) @(`CARD_WATCHED);
     if (usb.to_card.size() == 0)
       fail("no bytes were waiting when clk_usb left reset");
     edges = 0;
@@ -639,7 +670,7 @@
       fail("CONTROL did not reset clk_rx_a");
     rx_a_reset_during();
     control_write(8'h00);
-    wait (`CARD_CLOCK_RESET.reset_rx_a === 1'b0);
+    while (`CARD_CLOCK_RESET.reset_rx_a !== 1'b0) @(`CARD_WATCHED);
     phy_a.send_queue.delete();
     phy_a.send(first_frames[0]);
     first.key_sent = 1'b1;
@@ -662,7 +693,7 @@
     while (!entry.emitting && entry.emitted == 0 && longint'($time) < entry.first_frame_time + 64'd20_000_000_000)
       #100_000;
     control_write(8'(1 << CONTROL_RESET_RX_B));
-    wait (`CARD_CLOCK_RESET.reset_rx_b === 1'b1);
+    while (`CARD_CLOCK_RESET.reset_rx_b !== 1'b1) @(`CARD_WATCHED);
     rx_b_reset_during();
     control_write(8'h00);
     wait_outcomes(20.0);
@@ -679,10 +710,10 @@
     #300_000_000;
     keep_epoch_before_reset();
     control_write(8'(1 << CONTROL_RESET_CORE));
-    wait (`CARD_CLOCK_RESET.reset_core === 1'b1);
+    while (`CARD_CLOCK_RESET.reset_core !== 1'b1) @(`CARD_WATCHED);
     arm_zeroize_check("clk_core reset request during a job");
     core_reset_during();
-    wait (`CARD_CLOCK_RESET.reset_core === 1'b0);
+    while (`CARD_CLOCK_RESET.reset_core !== 1'b0) @(`CARD_WATCHED);
     host_register_read(REG_KEY_STATUS, value);
     core_reset_after();
     zeroize_and_clear(1'b0);
@@ -709,11 +740,11 @@
     send_block(entry, default_options());
     #300_000_000;
     control_write(8'(1 << CONTROL_RESET_MEM));
-    wait (`CARD_CLOCK_RESET.reset_mem === 1'b1);
+    while (`CARD_CLOCK_RESET.reset_mem !== 1'b1) @(`CARD_WATCHED);
     arm_zeroize_check("clk_mem reset request during a job");
     mem_reset_during();
     control_write(8'h00);
-    wait (`CARD_CLOCK_RESET.reset_mem === 1'b0);
+    while (`CARD_CLOCK_RESET.reset_mem !== 1'b0) @(`CARD_WATCHED);
     released = longint'($time);
     writes = sram0.writes;
     while (sram0.writes == writes && longint'($time) < released + 64'd100_000_000)
@@ -769,6 +800,8 @@
       "reset-core-emission": scenario_reset_core_emission();
       "duplicate-emission": scenario_duplicate_emission();
       "reconfiguration": scenario_reconfiguration();
+      "zeroize-unlocked-held": scenario_memory_down(1'b0);
+      "zeroize-reset-held": scenario_memory_down(1'b1);
 `endif
       "mdio": scenario_mdio();
       "credit-loss": scenario_credit_loss();

@@ -100,10 +100,10 @@ module mdio_phy_model #(
   initial load_defaults();
 
   initial forever begin
-    wait (reset_n === 1'b1);
+    while (reset_n !== 1'b1) @(reset_n);
     in_reset = 1'b0;
     reset_release_time = longint'($time);
-    wait (reset_n !== 1'b1);
+    while (reset_n === 1'b1) @(reset_n);
     in_reset = 1'b1;
     load_defaults();
     targeted = 1'b0;

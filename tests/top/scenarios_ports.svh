@@ -323,7 +323,7 @@
     if (`PORTS_RESET(core) !== 1'b1 || register_queue.size() != 0)
       fail("clk_core left reset or a register answer came while the read was held in reset");
     release `CARD_CLOCK_RESET.request_reset_core;
-    wait (`PORTS_RESET(core) === 1'b0);
+    while (`PORTS_RESET(core) !== 1'b0) @(`CARD_WATCHED);
     core_reset_end = longint'($time);
     if (register_bus_checked + fifo_host_command_write_checked == checked)
       fail("the register bus and host FIFO were not checked during the clk_core reset");

@@ -88,12 +88,14 @@
   longint unsigned start_wipe_complete = 0;
 
   task automatic watch_start_credits();
-    wait (sram0.wipe_complete_time != 0 && sram1.wipe_complete_time != 0);
+    longint unsigned seen;
+    while (sram0.wipe_complete_time == 0 || sram1.wipe_complete_time == 0) @(`CARD_WATCHED);
     start_wipe_complete = sram0.wipe_complete_time > sram1.wipe_complete_time ?
                           sram0.wipe_complete_time : sram1.wipe_complete_time;
     expect_no_credit = 1'b0;
     forever begin
-      @(credit_frames);
+      seen = credit_frames;
+      while (credit_frames == seen) @(`CARD_WATCHED);
       if (card_credits.start_time < start_wipe_complete)
         foreach (credit_table[i])
           if (credit_table[i] != 0)
@@ -227,7 +229,7 @@
   // frame check sequence.
   task automatic take_cut_frame(input longint unsigned count);
     ether_frame frame;
-    wait (phy_b.frames_received == count);
+    while (phy_b.frames_received != count) @(`CARD_WATCHED);
     frame = phy_b.received.size() != 0 ? phy_b.received[$] : null;
     if (frame == null || frame.fcs_ok)
       fail("no cut frame on port B after the loss of lock");
@@ -270,7 +272,7 @@
 
     // 2 us into the second of the block's two frames on port B
     frames = phy_b.frames_received;
-    wait (phy_b.frames_received == frames + 1);
+    while (phy_b.frames_received != frames + 1) @(`CARD_WATCHED);
     #2_000_000;
     ecp5_sim_control::set_pll_unlocked(125, 1'b1);
     arm_zeroize_check("memory PLL out of lock in the second frame of an emission");

@@ -37,13 +37,13 @@
 
     // the reset, held for 10 us
     control_write(8'(1 << CONTROL_RESET_CORE));
-    wait (`CARD_CLOCK_RESET.reset_core === 1'b1);
+    while (`CARD_CLOCK_RESET.reset_core !== 1'b1) @(`CARD_WATCHED);
     reset_time = longint'($time);
     arm_zeroize_check("clk_core reset request during an emission");
     force `CARD_CLOCK_RESET.request_reset_core = 1'b1;
     #10_000_000;
     release `CARD_CLOCK_RESET.request_reset_core;
-    wait (`CARD_CLOCK_RESET.reset_core === 1'b0);
+    while (`CARD_CLOCK_RESET.reset_core !== 1'b0) @(`CARD_WATCHED);
     reading = card.key_sender.emitter.more_bytes;
     if (!reading)
       fail("the emitter had read the whole block from the output stage before the clk_core reset ended");

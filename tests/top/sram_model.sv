@@ -388,11 +388,24 @@ module sram_model #(
     issued = now_op;
   end
 
+  // The delayed change has a process of its own, which wakes only when a read word is due,
+  // so that no suspended process is resumed at every falling edge.
+  logic [35:0] due_data;
+  bit          due = 1'b0;
+
   always @(negedge clk)
-    if (pending)
-      drive_data <= #1000 pending_data;
-    else if (drive_enable)
+    if (pending) begin
+      due_data = pending_data;
+      due = 1'b1;
+    end else if (drive_enable)
       drive_enable <= 1'b0;
+
+  always begin
+    wait (due);
+    due = 1'b0;
+    #1000;
+    drive_data <= due_data;
+  end
 
 endmodule
 

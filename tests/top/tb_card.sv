@@ -212,6 +212,7 @@ module tb_card;
 `include "scenarios_epoch.svh"
 `include "scenarios_zfix.svh"
 `include "scenarios_dup.svh"
+`include "scenarios_zhold.svh"
 
   // power-up: reference count, PLL lock and lock settling take about 14 us
   task automatic power_up();
