@@ -14,10 +14,14 @@ SEQUENCER_CONTROLLER := rtl/cdc_async_fifo.sv rtl/cdc_fifo_flush.sv rtl/cdc_sync
 SEQUENCER_CONTROLLER_SIM := $(SEQUENCER)/controller_sim/pass_sequencer_tb
 
 .PHONY: unit-sequencer unit-sequencer-controller unit-sequencer-full unit-sequencer-controller-full \
-  unit-sequencer-scrub-fault sequencer-lint sequencer-ooc unit-sequencer-abort-sweep
+  unit-sequencer-scrub-fault sequencer-lint sequencer-ooc unit-sequencer-abort-sweep unit-sequencer-abort \
+  unit-sequencer-abort-three-step unit-sequencer-parity-sweep unit-sequencer-abort-planted \
+  unit-sequencer-abort-last-beat unit-sequencer-abort-four-step
 
-CI_TESTS += sequencer-lint unit-sequencer unit-sequencer-controller unit-sequencer-scrub-fault
-FULL_TESTS += unit-sequencer-full unit-sequencer-controller-full sequencer-ooc unit-sequencer-abort-sweep
+CI_TESTS += sequencer-lint unit-sequencer unit-sequencer-controller unit-sequencer-scrub-fault unit-sequencer-abort
+FULL_TESTS += unit-sequencer-full unit-sequencer-controller-full sequencer-ooc unit-sequencer-abort-sweep \
+  unit-sequencer-abort-three-step unit-sequencer-parity-sweep unit-sequencer-abort-planted \
+  unit-sequencer-abort-last-beat unit-sequencer-abort-four-step
 
 # Package constants are shared, so an unused one is no finding. Read words carry 25-bit
 # residues in 32 bits, the unpack uses only the parity of the segment count, and the
@@ -72,7 +76,7 @@ unit-sequencer-controller: $(SEQUENCER_CONTROLLER_SIM)
 	@echo "unit-sequencer-controller: passed"
 
 # The same testbench on a sequencer that clears two of the engine's three buffers on
-# zeroization, which the zeroize case must report.
+# zeroization, which the zeroize case and the zeroize abort cases must report.
 SEQUENCER_SCRUB_FAULT_SIM := $(SEQUENCER)/scrub_fault_sim/pass_sequencer_tb
 
 $(SEQUENCER_SCRUB_FAULT_SIM): $(SEQUENCER_RTL) $(SEQUENCER_PARTNERS) $(SEQUENCER_TB) $(SEQUENCER_CPP) \
@@ -89,6 +93,10 @@ unit-sequencer-scrub-fault: $(SEQUENCER_SCRUB_FAULT_SIM)
 	@cat $(SEQUENCER)/scrub_fault.log
 	@grep -q '^unit-sequencer: failed (1 of 3 cases, zeroize in pass 4: [1-9][0-9]* bank rows' $(SEQUENCER)/scrub_fault.log || \
 	  { echo "unit-sequencer-scrub-fault: failed (the buffer left uncleared went unseen)"; exit 1; }
+	$(SEQUENCER_SCRUB_FAULT_SIM) +suite=abort_planted > $(SEQUENCER)/scrub_fault_abort.log 2>&1 || true
+	@grep -q '^unit-sequencer: failed (2 of 3 cases, .*after the scrub 0 sequencer words, [1-9][0-9]* bank rows' \
+	  $(SEQUENCER)/scrub_fault_abort.log || \
+	  { tail -5 $(SEQUENCER)/scrub_fault_abort.log; echo "unit-sequencer-scrub-fault: failed (the abort cases missed the buffer left uncleared)"; exit 1; }
 	@echo "unit-sequencer-scrub-fault: passed"
 
 # zeroize 0 to 3,000 clocks into each pass of a four-step job and as the key turn ends,
@@ -99,6 +107,116 @@ unit-sequencer-abort-sweep: $(SEQUENCER_SIM)
 	@grep -q '^unit-sequencer: passed (73 cases)' $(SEQUENCER)/abort_sweep.log || \
 	  { echo "unit-sequencer-abort-sweep: failed"; exit 1; }
 	@echo "unit-sequencer-abort-sweep: passed"
+
+# Zeroize at each state of the three steps of N = 16 and N = 2^11 blocks, and parity errors
+# on the first and last slot and array A reads of the unpack passes, each followed by a
+# block that must match the model. The planted runs arm the read fault of their parity
+# case on an empty range and on array A, which pass 1 does not read, lower the abort bound
+# to 100 clocks and leave out the output stage clear, and each must be reported.
+ABORT_CASES := 118
+ABORT_THREE_STEP_CASES := 1270
+PARITY_SWEEP_CASES := 127
+ABORT_LAST_BEAT_CASES := 23
+ABORT_FOUR_STEP_CASES := 127
+
+unit-sequencer-abort: $(SEQUENCER_SIM)
+	$(SEQUENCER_SIM) +suite=abort > $(SEQUENCER)/abort.log 2>&1 || true
+	$(SEQUENCER_SIM) +suite=abort_planted +plant_empty_range=1 > $(SEQUENCER)/abort_planted_range.log 2>&1 || true
+	@grep -q '^unit-sequencer: failed (1 of 3 cases, .*armed read fault was taken 0 times' \
+	  $(SEQUENCER)/abort_planted_range.log || \
+	  { tail -5 $(SEQUENCER)/abort_planted_range.log; echo "unit-sequencer-abort: failed (the empty fault range went unseen)"; exit 1; }
+	$(SEQUENCER_SIM) +suite=abort_planted +plant_empty_range=2 > $(SEQUENCER)/abort_planted_pass.log 2>&1 || true
+	@grep -q '^unit-sequencer: failed (1 of 3 cases, .*arrived in PASS_RUN of pass 2, not in the stream of pass 1' \
+	  $(SEQUENCER)/abort_planted_pass.log || \
+	  { tail -5 $(SEQUENCER)/abort_planted_pass.log; echo "unit-sequencer-abort: failed (the fault in another pass went unseen)"; exit 1; }
+	$(SEQUENCER_SIM) +suite=abort_planted +abort_limit=100 > $(SEQUENCER)/abort_planted_limit.log 2>&1 || true
+	@grep -q '^unit-sequencer: failed (2 of 3 cases, .*the abort took' $(SEQUENCER)/abort_planted_limit.log || \
+	  { tail -5 $(SEQUENCER)/abort_planted_limit.log; echo "unit-sequencer-abort: failed (the long abort went unseen)"; exit 1; }
+	$(SEQUENCER_SIM) +suite=abort_planted +plant_no_output_clear=1 > $(SEQUENCER)/abort_planted_clear.log 2>&1 || true
+	@grep -q '^unit-sequencer: failed (1 of 3 cases, .*output window not zero after the clear' \
+	  $(SEQUENCER)/abort_planted_clear.log || \
+	  { tail -5 $(SEQUENCER)/abort_planted_clear.log; echo "unit-sequencer-abort: failed (the output stage left uncleared went unseen)"; exit 1; }
+	@grep -v '^- ' $(SEQUENCER)/abort.log | tail -8
+	@grep -q '^unit-sequencer: passed ($(ABORT_CASES) cases)' $(SEQUENCER)/abort.log || \
+	  { echo "unit-sequencer-abort: failed (see abort.log)"; exit 1; }
+	@echo "unit-sequencer-abort: passed"
+
+# zeroize at every clock of blocks of N = 1, 2 and 16 and at 21 points of each step of
+# N = 128 and 2^11, and parity errors spread over the unpack reads
+unit-sequencer-abort-three-step: $(SEQUENCER_SIM)
+	$(SEQUENCER_SIM) +suite=abort_three_step > $(SEQUENCER)/abort_three_step.log 2>&1 || true
+	@grep -v '^- ' $(SEQUENCER)/abort_three_step.log | tail -8
+	@grep -q '^unit-sequencer: passed ($(ABORT_THREE_STEP_CASES) cases)' $(SEQUENCER)/abort_three_step.log || \
+	  { echo "unit-sequencer-abort-three-step: failed (see abort_three_step.log)"; exit 1; }
+	@echo "unit-sequencer-abort-three-step: passed"
+
+# zeroize in the clock in which the sink takes the last beat of each pass
+unit-sequencer-abort-last-beat: $(SEQUENCER_SIM)
+	$(SEQUENCER_SIM) +suite=abort_last_beat +verbose=1 > $(SEQUENCER)/abort_last_beat.log 2>&1 || true
+	@grep -v '^- ' $(SEQUENCER)/abort_last_beat.log | tail -8
+	@grep -q '^unit-sequencer: passed ($(ABORT_LAST_BEAT_CASES) cases)' $(SEQUENCER)/abort_last_beat.log || \
+	  { echo "unit-sequencer-abort-last-beat: failed (see abort_last_beat.log)"; exit 1; }
+	@echo "unit-sequencer-abort-last-beat: passed"
+
+# zeroize at each state of a four-step block, 14 points of each slot turn and 12 points of
+# each pass
+unit-sequencer-abort-four-step: $(SEQUENCER_SIM)
+	$(SEQUENCER_SIM) +suite=abort_four_step > $(SEQUENCER)/abort_four_step.log 2>&1 || true
+	@grep -v '^- ' $(SEQUENCER)/abort_four_step.log | tail -8
+	@grep -q '^unit-sequencer: passed ($(ABORT_FOUR_STEP_CASES) cases)' $(SEQUENCER)/abort_four_step.log || \
+	  { echo "unit-sequencer-abort-four-step: failed (see abort_four_step.log)"; exit 1; }
+	@echo "unit-sequencer-abort-four-step: passed"
+
+# parity errors spread over the unpack and array A reads of four-step blocks
+unit-sequencer-parity-sweep: $(SEQUENCER_SIM)
+	$(SEQUENCER_SIM) +suite=parity_sweep > $(SEQUENCER)/parity_sweep.log 2>&1 || true
+	@grep -v '^- ' $(SEQUENCER)/parity_sweep.log | tail -8
+	@grep -q '^unit-sequencer: passed ($(PARITY_SWEEP_CASES) cases)' $(SEQUENCER)/parity_sweep.log || \
+	  { echo "unit-sequencer-parity-sweep: failed (see parity_sweep.log)"; exit 1; }
+	@echo "unit-sequencer-parity-sweep: passed"
+
+# Copies of the sequencer and the unpack with four abort faults, each switched on by a
+# plusarg: the unpack keeps its counts, the abort ends before the units are quiet, the sink
+# writes during the abort, and the abort's done carries no error. Each must be reported by
+# its own check of the abort cases. The segment assertions would stop the run first, so
+# their error limit is raised.
+SEQUENCER_PLANTED := $(SEQUENCER)/planted_rtl
+SEQUENCER_PLANTED_SIM := $(SEQUENCER_PLANTED)/sim/pass_sequencer_tb
+
+$(SEQUENCER_PLANTED_SIM): $(SEQUENCER_RTL) $(SEQUENCER_PARTNERS) $(SEQUENCER_TB) $(SEQUENCER_CPP) \
+    model/cases.hpp model/toeplitz_ref.hpp
+	@mkdir -p $(SEQUENCER_PLANTED)/sim
+	sed -e '/if (reset || start || abort) begin/s/abort)/(abort \&\& !$$test$$plusargs("plant_unpack_counts")))/' \
+	  rtl/bit_unpack.sv > $(SEQUENCER_PLANTED)/bit_unpack.sv
+	sed -e 's/^            if (quiet) begin/            if (quiet || $$test$$plusargs("plant_abort_quiet")) begin/' \
+	  -e 's/drain_out_ready && !discarding;/drain_out_ready \&\& (!discarding || $$test$$plusargs("plant_abort_sink"));/' \
+	  -e "s/^              done_error <= 1'b1;/              done_error <= !\$$test\$$plusargs(\"plant_abort_error\");/" \
+	  rtl/pass_sequencer.sv > $(SEQUENCER_PLANTED)/pass_sequencer.sv
+	@test $$(grep -c 'plant_' $(SEQUENCER_PLANTED)/bit_unpack.sv) = 1 && \
+	  test $$(grep -c 'plant_' $(SEQUENCER_PLANTED)/pass_sequencer.sv) = 3 || \
+	  { echo "unit-sequencer-abort-planted: failed (a planted fault found no line)"; exit 1; }
+	verilator --binary --timing -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style --top-module pass_sequencer_tb \
+	  -Mdir $(SEQUENCER_PLANTED)/sim -o pass_sequencer_tb \
+	  $(filter-out rtl/bit_unpack.sv rtl/pass_sequencer.sv,$(SEQUENCER_RTL)) $(SEQUENCER_PLANTED)/bit_unpack.sv \
+	  $(SEQUENCER_PLANTED)/pass_sequencer.sv $(SEQUENCER_PARTNERS) $(SEQUENCER_TB) \
+	  $(addprefix $(CURDIR)/,$(SEQUENCER_CPP)) -CFLAGS "-I$(CURDIR)/model -O2 -std=c++17" -LDFLAGS -pthread \
+	  > $(SEQUENCER_PLANTED)/sim_build.log 2>&1 || { tail -30 $(SEQUENCER_PLANTED)/sim_build.log; exit 1; }
+
+unit-sequencer-abort-planted: $(SEQUENCER_PLANTED_SIM)
+	$(SEQUENCER_PLANTED_SIM) +suite=abort_planted > $(SEQUENCER_PLANTED)/none.log 2>&1 || true
+	@grep -q '^unit-sequencer: passed (3 cases)' $(SEQUENCER_PLANTED)/none.log || \
+	  { tail -5 $(SEQUENCER_PLANTED)/none.log; echo "unit-sequencer-abort-planted: failed (the copies fail unplanted)"; exit 1; }
+	@for plant in 'unpack_counts:not idle at done:.*unpack' 'abort_quiet:not idle at done' \
+	    'abort_sink:output stage writes during the abort' 'abort_error:done without done_error'; do \
+	  name=$${plant%%:*}; note=$${plant#*:}; \
+	  $(SEQUENCER_PLANTED_SIM) +suite=abort_planted +plant_$$name +verilator+error+limit+100000 \
+	    > $(SEQUENCER_PLANTED)/$$name.log 2>&1; \
+	  grep '^unit-sequencer: ' $(SEQUENCER_PLANTED)/$$name.log; \
+	  { grep -q '^unit-sequencer: failed (' $(SEQUENCER_PLANTED)/$$name.log && \
+	    grep -q "^  N = .*$$note" $(SEQUENCER_PLANTED)/$$name.log; } || \
+	    { echo "unit-sequencer-abort-planted: failed (plant_$$name went unseen)"; exit 1; }; \
+	done
+	@echo "unit-sequencer-abort-planted: passed"
 
 unit-sequencer-controller-full: $(SEQUENCER_CONTROLLER_SIM)
 	$(SEQUENCER_CONTROLLER_SIM) +suite=controller_full | tee $(SEQUENCER)/controller_full.log

@@ -855,8 +855,10 @@ module pass_sequencer
   logic       quiet;
 
   assign sram_parity_error = parity_error != 2'b00;
+  // the sink's write register too, or a write taken in the abort's first clock would be
+  // issued during the engine clear
   assign quiet = primary_idle && multiplicand_idle && arbiter_idle == 2'b11 && engine_empty
-                 && feed_home && !feed_head_valid;
+                 && feed_home && !feed_head_valid && stage_write_valid == 2'b00;
 
   // A job is taken into job_taken and started a clock later, which keeps key_control's
   // job_valid off the state register and its decodes.

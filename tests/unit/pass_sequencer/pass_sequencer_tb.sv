@@ -790,6 +790,612 @@ module pass_sequencer_tb #(
       $display("  output stage clear: %0d clocks", clocks);
   endtask
 
+  // Abort points. An abort starts delay clocks after the sequencer is seen in state with
+  // pass_index pass (any pass when pass < 0), or delay clocks after the job is taken when
+  // state is empty. A parity abort arms a read fault there instead, on the read of device
+  // that comes after skip others in [low, high).
+  localparam int CAUSE_ZEROIZE = 0;
+  localparam int CAUSE_PARITY = 1;
+  localparam int CAUSE_PARITY_ZEROIZE = 2;
+
+  typedef struct {
+    string       name;
+    int          n;
+    int          m;
+    int          prng_seed;
+    int          cause;
+    string       state;
+    int          pass;
+    int          delay;
+    int          device;
+    logic [21:0] low;
+    logic [21:0] high;
+    int          skip;
+    int          zeroize_after;
+    int          next_n;
+    int          next_m;
+    int          next_gap;
+  } abort_point_t;
+
+  localparam logic [3:0] ABORT_KEY_SLOT = 4'd9;
+  localparam logic [3:0] ABORT_SEED_SLOT = 4'd10;
+  localparam logic [3:0] NEXT_KEY_SLOT = 4'd13;
+  localparam logic [3:0] NEXT_SEED_SLOT = 4'd14;
+
+  // the abort bound of the sequencer manual with margin, lowered by a plusarg to plant a miss
+  int abort_limit = 30000;
+  int plant_empty_range = 0;
+  int plant_no_output_clear = 0;
+  initial begin
+    void'($value$plusargs("abort_limit=%d", abort_limit));
+    void'($value$plusargs("plant_empty_range=%d", plant_empty_range));
+    void'($value$plusargs("plant_no_output_clear=%d", plant_no_output_clear));
+  end
+
+  // done pulses, output writes more than a clock into an abort, and activity while the
+  // sequencer should be idle
+  int  done_pulses = 0;
+  int  abort_output_writes = 0;
+  bit  aborting_before = 1'b0;
+  longint abort_begin = 0;
+  bit  window_open = 1'b0;
+  int  window_commands = 0;
+  int  window_outputs = 0;
+  int  window_engine = 0;
+  bit  parity_watch = 1'b0;
+  string parity_state = "";
+  int  parity_pass = -1;
+  bit  parity_unpack = 1'b0;
+  bit  parity_multiplicand = 1'b0;
+  longint parity_cycle = 0;
+
+  always @(posedge clk) begin
+    if (done_valid)
+      done_pulses <= done_pulses + 1;
+    aborting_before <= dut.aborting;
+    if (dut.aborting && !aborting_before)
+      abort_begin <= cycle;
+    if (dut.aborting && aborting_before && output_write_valid != 2'b00)
+      abort_output_writes <= abort_output_writes + 1;
+    if (window_open) begin
+      window_commands <= window_commands + $countones(cmd_valid & cmd_ready);
+      window_outputs <= window_outputs + int'(output_write_valid != 2'b00);
+      if (!dut.clearing && !dut.scrub)
+        window_engine <= window_engine + int'(engine_in_valid && engine_in_ready)
+                       + int'(drain_out_valid && drain_out_ready);
+    end
+    if (parity_watch && parity_state == "")
+      for (int d = 0; d < 2; d++)
+        if (rsp_valid[d] && rsp_ready[d] && rsp_parity_error[d]) begin
+          parity_state        = dut.state.name();
+          parity_pass         = int'(dut.pass_index);
+          parity_unpack       = dut.running && dut.source_unpack;
+          parity_multiplicand = dut.running && dut.multiply && !dut.multiplicand_idle;
+          parity_cycle        = cycle;
+        end
+  end
+
+  // units that still hold a beat, a count or a request
+  function automatic string idle_faults();
+    string found = "";
+    if (!dut.primary_idle)
+      found = {found, " primary stream"};
+    if (!dut.multiplicand_idle)
+      found = {found, " multiplicand stream"};
+    if (dut.arbiter_idle != 2'b11 || dut.write_idle != 2'b11)
+      found = {found, " arbiters"};
+    if (!dut.engine_empty || dut.engine_beats != 0 || engine.busy)
+      found = {found, " engine"};
+    if (drain_in_valid || drain_out_valid)
+      found = {found, " drain multiplier"};
+    if (!dut.feed_home || dut.feed_head_valid)
+      found = {found, " engine feed"};
+    if (dut.multiplicand_head_valid)
+      found = {found, " multiplicand queue"};
+    if (dut.unpack.fill_active || dut.unpack.lead != 0 || dut.unpack.filled != 0 || dut.unpack.pending != 0
+        || dut.unpack.stage_valid != 0 || dut.unpack.bits_valid || dut.unpack.out_valid)
+      found = {found, " unpack"};
+    if (int'(dut.corner_turn.state) != 0 || dut.transpose_finished)
+      found = {found, " corner turn"};
+    if (output_write_valid != 2'b00)
+      found = {found, " output writes"};
+    if (dut.ingest_head_valid)
+      found = {found, " ingest queue"};
+    return found;
+  endfunction
+
+  int     abort_longest = 0;
+  string  abort_longest_name = "";
+  int     landing_count [string];
+
+  task automatic arm_fault(input abort_point_t point);
+    if (point.device == 0)
+      sram0.arm_read_fault(point.low, point.high, point.skip);
+    else
+      sram1.arm_read_fault(point.low, point.high, point.skip);
+  endtask
+
+  function automatic int fault_hits(input int device);
+    return device == 0 ? sram0.read_fault_hits : sram1.read_fault_hits;
+  endfunction
+
+  // the output window of the aborted block reads zero after the output stage is cleared
+  task automatic clear_output_window(input int n, input int m, input string name);
+    int first_byte = ((n - 1) % 1048576) / 8;
+    int count = (n - 1 + m - 1) / 8 - (n - 1) / 8 + 1;
+    int dirty = 0;
+    if (plant_no_output_clear == 0) begin
+      @(negedge clk);
+      clear_request = 1'b1;
+      @(negedge clk);
+      clear_request = 1'b0;
+      while (!clear_done)
+        @(negedge clk);
+    end
+    repeat (2) @(negedge clk_mem);
+    read_outputs(first_byte, count);
+    for (int i = 0; i < count; i++)
+      dirty += int'(observed[(first_byte + i) % 131072] != 8'd0);
+    if (dirty != 0)
+      note_failure($sformatf("%s: %0d bytes of the aborted block's output window not zero after the clear",
+                             name, dirty));
+  endtask
+
+  task automatic run_abort_point(input abort_point_t point);
+    bit     error;
+    bit     timed_out;
+    longint taken;
+    longint trigger;
+    longint done_cycle;
+    longint limit;
+    int     pulses;
+    string  landing;
+    string  landing_state;
+    int     landing_pass;
+    string  faults;
+    bit     pending_next;
+    bit     zeroizing;
+    bit     finished;
+    int     abort_clocks;
+    int     next_words;
+
+    cases_run++;
+    pending_next = point.next_gap < 0;
+    zeroizing = point.cause != CAUSE_PARITY;
+
+    // the next block waits in its own slots
+    case_select(1);
+    case_make(point.next_n, point.next_m, point.prng_seed + 1000, 0);
+    ingest(1'b0, NEXT_KEY_SLOT, (point.next_n + 31) / 32, point.next_n);
+    ingest(1'b1, NEXT_SEED_SLOT, (point.next_n + point.next_m - 1 + 31) / 32, point.next_n + point.next_m - 1);
+    case_select(0);
+    case_make(point.n, point.m, point.prng_seed, 0);
+    ingest(1'b0, ABORT_KEY_SLOT, (point.n + 31) / 32, point.n);
+    ingest(1'b1, ABORT_SEED_SLOT, (point.n + point.m - 1 + 31) / 32, point.n + point.m - 1);
+    repeat (4) @(negedge clk);
+    abort_output_writes = 0;
+    clear_writes = 0;
+    pulses = done_pulses;
+    start_job(ABORT_KEY_SLOT, ABORT_SEED_SLOT, point.n, point.m);
+    taken = cycle;
+    limit = 40000 + 64 * longint'(point.n + point.m);
+
+    // abort point
+    // LAST_BEAT is the clock in which the sink takes the last beat of the pass
+    if (point.state != "")
+      while (!(point.state == "LAST_BEAT" ? dut.running && dut.sink_done && int'(dut.pass_index) == point.pass
+               : dut.state.name() == point.state && (point.pass < 0 || int'(dut.pass_index) == point.pass))) begin
+        @(negedge clk);
+        if (done_pulses != pulses || cycle - taken > limit) begin
+          note_failure($sformatf("%s: the job never reached %s of pass %0d", point.name, point.state,
+                                 point.pass + 1));
+          return;
+        end
+      end
+    repeat (point.delay) @(negedge clk);
+    if (done_pulses != pulses || dut.idle && !dut.job_taken) begin
+      note_failure($sformatf("%s: the job ended before the abort point", point.name));
+      return;
+    end
+    landing = dut.state.name();
+    landing_pass = int'(dut.pass_index);
+    trigger = cycle;
+    if (point.cause == CAUSE_ZEROIZE) begin
+      zeroize = 1'b1;
+    end else begin
+      parity_state = "";
+      parity_watch = 1'b1;
+      arm_fault(point);
+    end
+
+    // a waiting job is taken in the first clock that the sequencer is free
+    if (pending_next) begin
+      job_valid     = 1'b1;
+      job_key_slot  = NEXT_KEY_SLOT;
+      job_seed_slot = NEXT_SEED_SLOT;
+      job_n         = 21'(point.next_n);
+      job_m         = 21'(point.next_m);
+    end
+
+    // done, with the parity error's zeroize a set time after the failed response
+    timed_out = 1'b0;
+    while (!done_valid) begin
+      if (point.cause == CAUSE_PARITY_ZEROIZE && parity_state != "" && !zeroize
+          && cycle - parity_cycle >= point.zeroize_after)
+        zeroize = 1'b1;
+      @(negedge clk);
+      if (cycle - trigger > limit) begin
+        timed_out = 1'b1;
+        break;
+      end
+    end
+    if (timed_out) begin
+      note_failure($sformatf("%s: no done within %0d clocks of the abort point (state %s, pass %0d)", point.name,
+                             limit, dut.state.name(), int'(dut.pass_index) + 1));
+      job_valid = 1'b0;
+      zeroize = 1'b0;
+      return;
+    end
+    done_cycle = cycle;
+    error = done_error;
+    faults = idle_faults();
+    parity_watch = 1'b0;
+    if (point.cause != CAUSE_ZEROIZE) begin
+      landing = parity_state;
+      landing_pass = parity_pass;
+    end
+    landing_state = landing;
+    if (landing.substr(0, 3) == "PASS")
+      landing = $sformatf("%s %0d", landing, landing_pass + 1);
+    if (landing_count.exists(landing))
+      landing_count[landing]++;
+    else
+      landing_count[landing] = 1;
+    abort_clocks = dut.aborting || aborting_before ? int'(done_cycle - abort_begin) : 0;
+    if (abort_clocks > abort_longest) begin
+      abort_longest = abort_clocks;
+      abort_longest_name = point.name;
+    end
+    if (verbose != 0)
+      $display("  %s: abort in %s, done %0d clocks after the point, abort %0d clocks", point.name, landing,
+               done_cycle - trigger, abort_clocks);
+
+    // the job ends with an error, except a zeroize in its last clocks after the last write
+    finished = !error && point.cause == CAUSE_ZEROIZE && landing_state == "FINISH";
+    if (point.cause != CAUSE_ZEROIZE && fault_hits(point.device) != 1)
+      note_failure($sformatf("%s: the armed read fault was taken %0d times", point.name, fault_hits(point.device)));
+    else if (point.cause != CAUSE_ZEROIZE && parity_state == "")
+      note_failure($sformatf("%s: no response with a parity error reached the sequencer", point.name));
+    else if (point.cause != CAUSE_ZEROIZE && (parity_pass != point.pass
+             || (point.low >= card_pkg::KEY_SLOT_BASE ? !parity_unpack : !parity_multiplicand)))
+      note_failure($sformatf("%s: the parity error arrived in %s of pass %0d, not in the stream of pass %0d",
+                             point.name, parity_state, parity_pass + 1, point.pass + 1));
+    else if (!error && !finished)
+      note_failure($sformatf("%s: done without done_error after an abort in %s", point.name, landing));
+    else if (abort_clocks > abort_limit)
+      note_failure($sformatf("%s: the abort took %0d clocks", point.name, abort_clocks));
+    else if (faults != "")
+      note_failure($sformatf("%s: not idle at done:%s", point.name, faults));
+    else if (abort_output_writes != 0)
+      note_failure($sformatf("%s: %0d output stage writes during the abort", point.name, abort_output_writes));
+    if (finished)
+      compare_outputs(point.n, point.m, {point.name, ", finished before the zeroize"});
+
+    // nothing moves between done and the next job
+    window_commands = 0;
+    window_outputs = 0;
+    window_engine = 0;
+    window_open = !pending_next;
+    if (zeroizing) begin
+      engine_residue_t found;
+      int registers;
+      while (!zeroize && cycle - parity_cycle < point.zeroize_after)
+        @(negedge clk);
+      zeroize = 1'b1;
+      while (!scrubbed && cycle - done_cycle < 100000)
+        @(negedge clk);
+      engine_residue(found);
+      registers = found.bank_registers + found.lane_registers + found.path_registers;
+      if (!scrubbed)
+        note_failure($sformatf("%s: scrubbed not raised", point.name));
+      else if (residue_words() != 0 || found.rows != 0 || registers != 0)
+        note_failure($sformatf("%s: after the scrub %0d sequencer words, %0d bank rows, %0d registers not zero",
+                               point.name, residue_words(), found.rows, registers));
+      else if (busy || idle_faults() != "")
+        note_failure($sformatf("%s: not idle after the scrub (busy %0d):%s", point.name, busy, idle_faults()));
+      else if (clear_writes != 0)
+        note_failure($sformatf("%s: %0d writes while the engine was cleared", point.name, clear_writes));
+      if (scrubbed && landing_pass == (dut.four_step ? 5 : 2))
+        clear_output_window(point.n, point.m, point.name);
+      repeat (10) @(negedge clk);
+      zeroize = 1'b0;
+      repeat (2) @(negedge clk);
+    end
+    if (!pending_next) begin
+      repeat (point.next_gap) @(negedge clk);
+      if (busy)
+        note_failure($sformatf("%s: busy %0d clocks after done", point.name, cycle - done_cycle));
+      job_valid     = 1'b1;
+      job_key_slot  = NEXT_KEY_SLOT;
+      job_seed_slot = NEXT_SEED_SLOT;
+      job_n         = 21'(point.next_n);
+      job_m         = 21'(point.next_m);
+    end
+    wait_ready(job_ready);
+    job_valid = 1'b0;
+    window_open = 1'b0;
+    if (done_pulses != pulses + 1)
+      note_failure($sformatf("%s: %0d done pulses for the aborted job", point.name, done_pulses - pulses));
+    if (window_commands != 0 || window_outputs != 0 || window_engine != 0)
+      note_failure($sformatf("%s: %0d SRAM commands, %0d output writes, %0d engine transfers after done",
+                             point.name, window_commands, window_outputs, window_engine));
+
+    // the next block
+    case_select(1);
+    wait_done(40000 + 64 * longint'(point.next_n + point.next_m), error, timed_out);
+    if (timed_out)
+      note_failure($sformatf("%s: the next block did not finish", point.name));
+    else if (error)
+      note_failure($sformatf("%s: the next block ended with done_error", point.name));
+    else
+      compare_outputs(point.next_n, point.next_m, {point.name, ", next block"});
+    case_select(0);
+    sram0.clear_faults();
+    sram1.clear_faults();
+
+    // a hung block is cleared by a reset, so that the cases after it still run
+    if (busy) begin
+      reset = 1'b1;
+      repeat (8) @(negedge clk);
+      reset = 1'b0;
+      repeat (4) @(negedge clk);
+    end
+  endtask
+
+  function automatic abort_point_t zeroize_point(input string name, input int n, input int m, input string state,
+                                                 input int pass, input int delay);
+    abort_point_t point;
+    point.name = name;
+    point.n = n;
+    point.m = m;
+    point.prng_seed = 40 + delay + 7 * pass;
+    point.cause = CAUSE_ZEROIZE;
+    point.state = state;
+    point.pass = pass;
+    point.delay = delay;
+    point.device = 0;
+    point.low = '0;
+    point.high = '0;
+    point.skip = 0;
+    point.zeroize_after = 0;
+    point.next_n = n;
+    point.next_m = m;
+    point.next_gap = 5;
+    return point;
+  endfunction
+
+  // a read fault in the key slot (seed 0), the seed slot (seed 1) or array A (seed 2),
+  // armed as the pass starts to run
+  function automatic abort_point_t parity_point(input string name, input int n, input int m, input int pass,
+                                                input int source, input int device, input int skip);
+    abort_point_t point;
+    point = zeroize_point(name, n, m, "PASS_RUN", pass, 0);
+    point.prng_seed = 60 + skip + 3 * pass + device;
+    point.cause = CAUSE_PARITY;
+    point.device = device;
+    point.skip = skip;
+    point.next_gap = -1;
+    case (source)
+      0: begin
+        point.low  = card_pkg::KEY_SLOT_BASE | (22'(ABORT_KEY_SLOT) << 14);
+        point.high = point.low + 22'h4000;
+      end
+      1: begin
+        point.low  = card_pkg::SEED_SLOT_BASE + (22'(ABORT_SEED_SLOT) << 15);
+        point.high = point.low + 22'h8000;
+      end
+      default: begin
+        point.low  = 22'h000000;
+        point.high = 22'h100000;
+      end
+    endcase
+    // Plant 1 arms an empty range, so no read can fail. Plant 2 moves a slot fault to
+    // array A, which is read only in a later pass.
+    if (plant_empty_range == 1)
+      point.high = point.low;
+    if (plant_empty_range == 2 && source != 2) begin
+      point.low  = 22'h000000;
+      point.high = 22'h100000;
+    end
+    return point;
+  endfunction
+
+  // reads of the key slot, the seed slot and array A by each device in each pass
+  int region_reads [3][8][2];
+  bit count_regions = 1'b0;
+
+  function automatic int region_of(input logic [21:0] address);
+    if ((address & 22'h3FC000) == (card_pkg::KEY_SLOT_BASE | (22'(ABORT_KEY_SLOT) << 14)))
+      return 0;
+    if ((address & 22'h3F8000) == card_pkg::SEED_SLOT_BASE + (22'(ABORT_SEED_SLOT) << 15))
+      return 1;
+    if (address < 22'h100000)
+      return 2;
+    return -1;
+  endfunction
+
+  always @(posedge clk)
+    if (count_regions && dut.running)
+      for (int d = 0; d < 2; d++)
+        if (cmd_valid[d] && cmd_ready[d] && !cmd_write[d] && region_of(cmd_address[d]) >= 0)
+          region_reads[region_of(cmd_address[d])][dut.pass_index][d]++;
+
+  // a clean run of the shape in the abort slots, for the pass lengths and read counts
+  longint measured_clocks [8];
+  int     measured_length;
+
+  task automatic measure_block(input int n, input int m);
+    bit error;
+    bit timed_out;
+    for (int r = 0; r < 3; r++)
+      for (int p = 0; p < 8; p++)
+        region_reads[r][p] = '{0, 0};
+    count_regions = 1'b1;
+    case_make(n, m, 5, 0);
+    ingest(1'b0, ABORT_KEY_SLOT, (n + 31) / 32, n);
+    ingest(1'b1, ABORT_SEED_SLOT, (n + m - 1 + 31) / 32, n + m - 1);
+    start_job(ABORT_KEY_SLOT, ABORT_SEED_SLOT, n, m);
+    wait_done(40000 + 64 * longint'(n + m), error, timed_out);
+    count_regions = 1'b0;
+    cases_run++;
+    if (timed_out || error)
+      note_failure($sformatf("reference block n %0d m %0d did not finish cleanly", n, m));
+    else
+      compare_outputs(n, m, $sformatf("reference block n %0d m %0d", n, m));
+    measured_clocks = pass_clocks;
+    measured_length = int'(perf_job_clocks);
+    $display("  reference n %0d m %0d: %0d clocks, passes %0d %0d %0d %0d %0d %0d", n, m, measured_length,
+             measured_clocks[0], measured_clocks[1], measured_clocks[2], measured_clocks[3], measured_clocks[4],
+             measured_clocks[5]);
+  endtask
+
+  // Sweeps of abort points over one block shape: zeroize at each state of every pass and
+  // at fractions (per mille) of each pass's run, zeroize at every clock from the job's
+  // acceptance to its done, or parity errors on the reads of the key slot, the seed slot
+  // and array A in the given passes (none when -1), at points reads spread over each
+  // device's reads of the pass.
+  localparam int SWEEP_STATES = 0;
+  localparam int SWEEP_CLOCKS = 1;
+  localparam int SWEEP_PARITY = 2;
+
+  typedef struct {
+    int    kind;
+    int    n;
+    int    m;
+    int    passes [3];
+    int    points;
+    bit    then_zeroize;
+    string label;
+  } abort_sweep_t;
+
+  abort_sweep_t abort_sweeps [$];
+  abort_point_t abort_points [$];
+  int           state_fractions [$];
+  int           transpose_delays [$];
+
+  function automatic void add_sweep(input int kind, input int n, input int m, input int key_pass, input int seed_pass,
+                                    input int array_pass, input int points, input bit then_zeroize,
+                                    input string label);
+    abort_sweep_t sweep;
+    sweep.kind = kind;
+    sweep.n = n;
+    sweep.m = m;
+    sweep.passes = '{key_pass, seed_pass, array_pass};
+    sweep.points = points;
+    sweep.then_zeroize = then_zeroize;
+    sweep.label = label;
+    abort_sweeps.push_back(sweep);
+  endfunction
+
+  function automatic void add_state_points(input abort_sweep_t sweep);
+    int n = sweep.n;
+    int m = sweep.m;
+    string label = sweep.label;
+    for (int step = 0; step < 4; step++)
+      abort_points.push_back(zeroize_point($sformatf("%s zeroize in setup clock %0d", label, step), n, m, "SETUP", -1,
+                                           step));
+
+    // the slot turns of a four-step block, at clocks from their start
+    if (sweep.passes[1] > 0)
+      foreach (transpose_delays[i]) begin
+        abort_points.push_back(zeroize_point($sformatf("%s zeroize %0d clocks into the key turn", label,
+                                                       transpose_delays[i]), n, m, "TRANSPOSE_KEY", -1,
+                                             transpose_delays[i]));
+        abort_points.push_back(zeroize_point($sformatf("%s zeroize %0d clocks into the seed turn", label,
+                                                       transpose_delays[i]), n, m, "TRANSPOSE_SEED", -1,
+                                             transpose_delays[i]));
+      end
+    for (int p = 0; p < sweep.passes[0]; p++) begin
+      abort_points.push_back(zeroize_point($sformatf("%s zeroize in pass %0d load", label, p + 1), n, m, "PASS_LOAD",
+                                           p, 0));
+      abort_points.push_back(zeroize_point($sformatf("%s zeroize in pass %0d start", label, p + 1), n, m,
+                                           "PASS_START", p, 0));
+      foreach (state_fractions[i]) begin
+        int delay = int'(longint'(state_fractions[i]) * (measured_clocks[p] - 3) / 1000);
+        if (i > 0 && delay == int'(longint'(state_fractions[i - 1]) * (measured_clocks[p] - 3) / 1000))
+          continue;
+        abort_points.push_back(zeroize_point($sformatf("%s zeroize %0d clocks into pass %0d", label, delay, p + 1), n,
+                                             m, "PASS_RUN", p, delay));
+      end
+      abort_points.push_back(zeroize_point($sformatf("%s zeroize in pass %0d drain", label, p + 1), n, m,
+                                           "PASS_DRAIN", p, 0));
+    end
+    for (int step = 0; step < 4; step++)
+      abort_points.push_back(zeroize_point($sformatf("%s zeroize in finish clock %0d", label, step), n, m, "FINISH",
+                                           -1, step));
+  endfunction
+
+  function automatic void add_clock_points(input abort_sweep_t sweep);
+    for (int delay = 0; delay < measured_length - 1; delay++)
+      abort_points.push_back(zeroize_point($sformatf("%s zeroize %0d clocks after the job is taken", sweep.label,
+                                                     delay), sweep.n, sweep.m, "", -1, delay));
+  endfunction
+
+  function automatic void add_parity_points(input abort_sweep_t sweep);
+    for (int source = 0; source < 3; source++) begin
+      int pass = sweep.passes[source];
+      if (pass < 0)
+        continue;
+      for (int d = 0; d < 2; d++)
+        for (int i = 0; i < sweep.points; i++) begin
+          int reads = region_reads[source][pass][d];
+          int skip;
+          abort_point_t point;
+          string source_name;
+          source_name = source == 0 ? "key" : source == 1 ? "seed" : "array A";
+          skip = sweep.points == 1 ? 0 : int'(longint'(i) * (reads - 1) / (sweep.points - 1));
+          point = parity_point($sformatf("%s parity error on %s read %0d of %0d of device %0d in pass %0d", sweep.label,
+                                         source_name, skip + 1, reads, d,
+                                         pass + 1), sweep.n, sweep.m, pass, source, d, skip);
+          if (sweep.then_zeroize) begin
+            point.cause = CAUSE_PARITY_ZEROIZE;
+            point.zeroize_after = 30 * i;
+            point.next_gap = 5;
+            point.name = $sformatf("%s, zeroize %0d clocks later", point.name, point.zeroize_after);
+          end
+          // with no read to fault the case reports the fault untaken
+          abort_points.push_back(point);
+        end
+    end
+  endfunction
+
+  // one call of each long task, which Verilator would otherwise copy into every caller
+  task automatic run_abort_sweeps();
+    abort_sweep_t sweep;
+    while (abort_points.size() != 0 || abort_sweeps.size() != 0) begin
+      if (abort_points.size() == 0) begin
+        sweep = abort_sweeps.pop_front();
+        measure_block(sweep.n, sweep.m);
+        if (sweep.kind == SWEEP_STATES)
+          add_state_points(sweep);
+        else if (sweep.kind == SWEEP_CLOCKS)
+          add_clock_points(sweep);
+        else
+          add_parity_points(sweep);
+      end else begin
+        run_abort_point(abort_points.pop_front());
+      end
+    end
+  endtask
+
+  task automatic report_landings();
+    string text = "";
+    foreach (landing_count[state])
+      text = {text, $sformatf(" %s: %0d,", state, landing_count[state])};
+    $display("  abort points by state and pass:%s longest abort %0d clocks (%s)", text, abort_longest,
+             abort_longest_name);
+  endtask
+
   string suite;
   int abort_delays[] = '{0, 1, 2, 3, 5, 8, 13, 21, 50, 200, 1000, 3000};
 
@@ -853,6 +1459,8 @@ module pass_sequencer_tb #(
       run_abort(0, 1000, "block after a zeroize in pass 1");
       run_power_up(1025, 1025, 15, 4'd2, 4'd3, "power-up N = 2^12");
       run_power_up(32868, 1000, 17, 4'd6, 4'd7, "power-up N = 2^16");
+      abort_points.push_back(parity_point("N = 2^11 parity error on seed read 9 of device 1 in pass 2", 1024, 1024, 1,
+                                          1, 1, 8));
     end else if (suite == "zeroize") begin
       run_block(2048, 2048, 7, 0, 4'd6, 4'd6, "N = 2^12");
       run_zeroize(4000, 3000, 3, 4000, "zeroize in pass 4");
@@ -862,6 +1470,55 @@ module pass_sequencer_tb #(
       for (int p = 0; p < 6; p++)
         foreach (abort_delays[i])
           run_abort(p, abort_delays[i], $sformatf("abort %0d clocks into pass %0d", abort_delays[i], p + 1));
+    end else if (suite == "abort") begin
+      state_fractions = '{0, 3, 10, 100, 300, 500, 700, 900, 1000};
+      add_sweep(SWEEP_STATES, 9, 8, 3, -1, -1, 0, 1'b0, "N = 16");
+      add_sweep(SWEEP_STATES, 1024, 1024, 3, -1, -1, 0, 1'b0, "N = 2^11");
+      add_sweep(SWEEP_PARITY, 1024, 1024, 0, 1, 1, 2, 1'b0, "N = 2^11");
+      add_sweep(SWEEP_PARITY, 1000, 500, 0, 1, -1, 1, 1'b1, "N = 2^11 short");
+      add_sweep(SWEEP_PARITY, 1500, 1000, 0, 2, 3, 2, 1'b0, "N = 2^12");
+    end else if (suite == "abort_planted") begin
+      abort_points.push_back(zeroize_point("N = 2^11 zeroize 500 clocks into pass 1", 1024, 1024, "PASS_RUN", 0, 500));
+      abort_points.push_back(zeroize_point("N = 2^11 zeroize 3000 clocks into pass 3", 1024, 1024, "PASS_RUN", 2,
+                                           3000));
+      abort_points.push_back(parity_point("N = 2^11 parity error on key read 9 of device 0", 1024, 1024, 0, 0, 0, 8));
+    end else if (suite == "abort_last_beat") begin
+      abort_points.push_back(zeroize_point("N = 1 zeroize 74 clocks after the job is taken", 1, 1, "", -1, 74));
+      abort_points.push_back(zeroize_point("N = 2 zeroize 91 clocks after the job is taken", 2, 1, "", -1, 91));
+      for (int p = 0; p < 3; p++) begin
+        abort_points.push_back(zeroize_point($sformatf("N = 1 zeroize at the last beat of pass %0d", p + 1), 1, 1,
+                                             "LAST_BEAT", p, 0));
+        abort_points.push_back(zeroize_point($sformatf("N = 2 zeroize at the last beat of pass %0d", p + 1), 2, 1,
+                                             "LAST_BEAT", p, 0));
+        abort_points.push_back(zeroize_point($sformatf("N = 16 zeroize at the last beat of pass %0d", p + 1), 9, 8,
+                                             "LAST_BEAT", p, 0));
+        abort_points.push_back(zeroize_point($sformatf("N = 128 zeroize at the last beat of pass %0d", p + 1), 100,
+                                             29, "LAST_BEAT", p, 0));
+        abort_points.push_back(zeroize_point($sformatf("N = 2^11 zeroize at the last beat of pass %0d", p + 1), 1024,
+                                             1024, "LAST_BEAT", p, 0));
+      end
+      for (int p = 0; p < 6; p++)
+        abort_points.push_back(zeroize_point($sformatf("N = 2^12 zeroize at the last beat of pass %0d", p + 1), 1500,
+                                             1000, "LAST_BEAT", p, 0));
+    end else if (suite == "abort_three_step") begin
+      state_fractions = '{0, 1, 2, 3, 5, 8, 13, 21, 50, 100, 200, 300, 400, 500, 600, 700, 800, 900, 950, 990, 1000};
+      add_sweep(SWEEP_CLOCKS, 1, 1, 0, 0, 0, 0, 1'b0, "N = 1");
+      add_sweep(SWEEP_CLOCKS, 2, 1, 0, 0, 0, 0, 1'b0, "N = 2");
+      add_sweep(SWEEP_CLOCKS, 9, 8, 0, 0, 0, 0, 1'b0, "N = 16");
+      add_sweep(SWEEP_STATES, 100, 29, 3, -1, -1, 0, 1'b0, "N = 128");
+      add_sweep(SWEEP_STATES, 1024, 1024, 3, -1, -1, 0, 1'b0, "N = 2^11");
+      add_sweep(SWEEP_PARITY, 1024, 1024, 0, 1, -1, 16, 1'b0, "N = 2^11");
+      add_sweep(SWEEP_PARITY, 1000, 500, 0, 1, 1, 8, 1'b0, "N = 2^11 short");
+      add_sweep(SWEEP_PARITY, 1000, 500, 0, 1, 1, 4, 1'b1, "N = 2^11 short");
+      add_sweep(SWEEP_PARITY, 100, 29, 0, 1, 1, 4, 1'b0, "N = 128");
+    end else if (suite == "abort_four_step") begin
+      state_fractions = '{0, 1, 3, 10, 50, 100, 300, 500, 700, 900, 990, 1000};
+      transpose_delays = '{0, 1, 2, 3, 5, 8, 13, 21, 50, 100, 200, 500, 1000, 2000};
+      add_sweep(SWEEP_STATES, 4000, 3000, 6, 1, -1, 0, 1'b0, "N = 2^13");
+    end else if (suite == "parity_sweep") begin
+      add_sweep(SWEEP_PARITY, 4000, 3000, 0, 2, 3, 12, 1'b0, "N = 2^13");
+      add_sweep(SWEEP_PARITY, 4000, 3000, 0, 2, -1, 4, 1'b1, "N = 2^13");
+      add_sweep(SWEEP_PARITY, 1500, 1000, 0, 2, 3, 6, 1'b0, "N = 2^12");
     end else if (suite == "short") begin
       run_block(9, 8, 3, 0, 4'd2, 4'd2, "N = 16");
       run_block(1024, 1024, 5, 0, 4'd4, 4'd4, "N = 2^11");
@@ -877,6 +1534,12 @@ module pass_sequencer_tb #(
       run_block(1048576, 1048576, 21, 0, 4'd15, 4'd15, "n = m = 2^20");
     end else begin
       note_failure($sformatf("unknown suite %s", suite));
+    end
+
+    void'($value$plusargs("verbose=%d", verbose));
+    if (abort_points.size() != 0 || abort_sweeps.size() != 0) begin
+      run_abort_sweeps();
+      report_landings();
     end
 
     if (failures == 0 && cases_run > 0)
