@@ -130,6 +130,7 @@ discard-all and output stage clear        clk_ref             clk_core          
 discard and clear complete                clk_core            clk_ref             cdc_sync, level
 host zeroize and clear_zeroized commands  clk_usb             clk_ref             cdc_pulse
 SRAM command state reset, one per SRAM    clk_core            clk_mem             reset_sync
+SRAM FIFO zeroize clear, one per SRAM     clk_core            clk_mem             reset_sync in cdc_async_fifo
 wipe hold of the core port, one per SRAM  clk_mem             clk_core            cdc_sync, level
 memory reset of the core port, per SRAM   clk_mem             clk_core            cdc_sync, level
 reference watchdog inputs                 clk_ref             clk_usb             cdc_sync, levels

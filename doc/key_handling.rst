@@ -563,9 +563,10 @@ zeroization failure.
      - T + 1.1 ms (top-zeroize-stores)
    * - sram_command_fifo, sram_command_read
      - sram0, sram1: port.command_fifo.memory (16 x 56, LUT RAM), .read_data
-     - clk_core
-     - zero filler entries pushed by the core port while zeroized, 16 in a row
-     - T + 1 us, or 1 us after a clk_mem reset's flush (unit-sram)
+     - clk_core, clk_mem
+     - walk of the 16 entries on clk_core while zeroized, and zero filler entries; the
+       read register is reset by zeroize
+     - T + 0.4 us, also with clk_mem stopped (unit-sram)
    * - sram_incoming, sram_queue
      - port.incoming, port.queue_command (4 x 56)
      - clk_mem
@@ -583,11 +584,16 @@ zeroization failure.
      - clk_mem
      - capture the zero words that the wipe drives on the bus, and no read follows
      - wipe start + 0.1 us (unit-sram)
-   * - sram_response_skid, sram_response_fifo, sram_response_read
-     - port.skid (8 x 33), port.response_fifo.memory (16 x 34, LUT RAM), .read_data
+   * - sram_response_skid
+     - port.skid (8 x 33)
      - clk_mem
-     - walk of the idle skid slots and zero filler entries, while zeroized
+     - walk of the idle slots while zeroized
      - T + 1 us, or 1 us after a reset's flush (unit-sram)
+   * - sram_response_fifo, sram_response_stage, sram_response_read
+     - port.response_fifo.clearable.storage (16 x 34, flip-flops), .staged_data, .read_data
+     - clk_mem, clk_core
+     - reset by zeroize, also with clk_mem stopped, and zero filler entries
+     - T + 0.1 us, also with clk_mem stopped (unit-sram)
    * - USB command crossing, packet buffer
      - host_bridge (16 x 36, 2,048 words)
      - clk_usb, clk_core

@@ -220,11 +220,15 @@ whatever resets came in between.
 =====================================  ==============================================================
 Store                                  Clear
 =====================================  ==============================================================
-command FIFO, 16 x 56 LUT RAM          While it discards, the core port pushes filler entries (all
-                                       zero) into the FIFO whenever it has room. The write pointer
-                                       moves over the 16 entries in turn, so 16 fillers in a row
-                                       overwrite every entry. Bit 55 of a command is 1, and the
+command FIFO, 16 x 56 LUT RAM          While zeroize is high on clk_core, the write port writes zero
+                                       to one entry in every clk_core clock without a push
+                                       (CLEAR_WALK). While it discards, the core port also pushes
+                                       filler entries (all zero) whenever the FIFO has room, so
+                                       every entry is zero within 32 clocks, also while clk_mem is
+                                       in reset or stopped. Bit 55 of a command is 1, and the
                                        clk_mem side drops an entry whose bit 55 is 0.
+command FIFO read register (56         Reset through a reset_sync on clk_mem by zeroize's clk_core
+flip-flops, clk_mem)                   copy (CLEAR_READ_DATA), at once and without a clk_mem edge.
 incoming register, head queue          The incoming register takes each filler popped. It and the
 (4 x 56 flip-flops)                    four queue entries are reset through their asynchronous
                                        reset inputs by a register copy of wipe_active, from the
@@ -241,23 +245,30 @@ DQ output registers                    hold the write data pipeline's word, zero
 response skid, 8 x 33 LUT RAM          While zeroize is high on clk_mem and the skid is empty with
                                        no read about to enter it, the same counter writes zero to
                                        one slot a clock.
-response FIFO, 16 x 34 LUT RAM         While zeroize is high on clk_mem and the skid is empty, the
-                                       clk_mem side pushes filler entries (all zero) whenever the
-                                       FIFO has room. Bit 33 of a response is 1, and the core side
-                                       drops an entry whose bit 33 is 0 without delivering it.
+response FIFO, 16 x 34 flip-flops      Built with CLEARABLE. zeroize's clk_core copy resets the 16
+and write stage                        words and the write stage at once, also while clk_mem is in
+                                       reset or stopped, and a response written before three
+                                       clk_mem clocks after it falls reads as zero. While zeroize is
+                                       high on clk_mem and the skid is empty, the clk_mem side also
+                                       pushes filler entries (all zero). Bit 33 of a response is 1,
+                                       and the core side drops an entry whose bit 33 is 0 without
+                                       delivering it. The clk_core read register loads zero in the
+                                       next clk_core clock.
 capture registers                      take the bus every clock. During the wipe the card drives
                                        zero words on every clock, and no read is issued after it.
 =====================================  ==============================================================
 
-The command FIFO is clear about 1 us after the discard begins, or after the flush of a
-clk_mem reset, and the response path about 1 us after zeroize reaches clk_mem with no read
-in flight. While clk_mem is held in reset with its clock running, the incoming register,
-the head queue, the write buffer with its read register and write pipeline, the DQ
-registers and the skid are clear within 67 clk_mem clocks. The two crossing FIFOs are not,
-because their write sides are held by the flush, so up to 16 commands (command FIFO and
-its clk_mem read register) and 16 responses (response FIFO and its clk_core read register)
-stay until clk_mem leaves reset. With the memory PLL out of lock these clears also depend
-on its output still toggling, which the device does not promise. The buffer and the queue are clear 67 clk_mem clocks (0.5 us) after each start
+Both crossing FIFOs and their read registers are clear 32 clk_core clocks (0.4 us) after
+zeroize reaches clk_core, whether clk_mem runs or not, and the skid about 1 us after zeroize
+reaches clk_mem with no read in flight. While clk_mem is held in reset with its clock
+running, the incoming register, the head queue, the write buffer with its read register
+and write pipeline, the DQ registers and the skid are clear within 67 clk_mem clocks. With
+the memory PLL out of lock and its output stopped, reset_mem still clears the incoming
+register, the head queue and the DQ output and capture registers at once, but the write
+buffer, its read register, the write data pipeline and the skid keep their words until
+clk_mem returns, as the SRAM devices keep theirs. The wipe is timed from the first trigger,
+so a clock that does not return within the limit is reported as a zeroization failure.
+The buffer and the queue are clear 67 clk_mem clocks (0.5 us) after each start
 of the wipe. Filler entries keep crossing in both directions while the card is zeroized.
 The addresses in the buffer and the hazard filter's epochs are no key data, and the buffer
 addresses are cleared with the data only because they share its counter.
@@ -321,8 +332,15 @@ Module                                   Behaviour
                                          and the reader must drop what it reads from the
                                          clear on. A write is staged in a register for one
                                          write_clk clock, and the write pointer reaches the
-                                         read side one clock later with it. Without
-                                         CLEARABLE, storage_clear is not used
+                                         read side one clock later with it. With
+                                         CLEAR_WALK (default 0) the words stay in a RAM,
+                                         and while storage_clear, a write_clk level, is
+                                         high the write port writes zero to one word in
+                                         every clock without a write. With
+                                         CLEAR_READ_DATA (default 0) storage_clear also
+                                         resets the read register at once, through a
+                                         reset_sync on read_clk. Without any of the
+                                         three, storage_clear is not used
 =======================================  ===================================================
 
 Each side of ``cdc_async_fifo`` has a ``cdc_fifo_flush`` controller with three levels to
@@ -457,7 +475,12 @@ reads inverted in between. The DELAYG model adds 25 ps a tap. Its phases are:
    starting 0 to 12 clk_core clocks after the port begins to discard (while the fillers
    overwrite the FIFOs) and a second one 1 to 60 clk_mem clocks after the wipe engine takes
    the device (while the write buffer is walked), besides the reset in mid wipe. Every
-   store must read zero after the wipe.
+   store must read zero after the wipe. The stores, the two crossing FIFOs among them, must
+   read zero at the end of the first reset. A second zeroization, with a wipe from
+   0x3F8000, starts with clk_mem stopped (no edge) and its domain in reset during traffic,
+   and zeroize rises after that, as on a loss of lock. After 2 to 40 us the words of both
+   crossing FIFOs, the response FIFO's write stage and both read registers must read zero,
+   and must have held data when clk_mem stopped.
 
 Throughout all phases cmd_ready and rsp_valid must stay low from the eighth clk_core clock
 of a clk_mem reset, and cmd_ready from the fourth while zeroize is high, because the port
@@ -487,13 +510,17 @@ bus conflicts                           0
 
 The runs at 60 and 120 MHz gave 2.48% and 2.38% turnaround without dependences, and
 103,629 and 204,818 commands taken while zeroized in phase 6, all of them discarded, and
-every store zero after phases 6 and 7. The planted faults of ``make unit-sram-mutants`` are
+every store zero after phases 6 and 7. With clk_mem stopped, the crossing FIFOs held 35, 34
+and 34 nonzero words at the stop and none 2 to 40 us after zeroize, on the three rates,
+while the write buffer, its read register and pipeline and the skid kept 75 nonzero words
+until clk_mem returned (``make unit-sram`` with the FIFO clears, 1 min 31 s with the build). The planted faults of ``make unit-sram-mutants`` are
 listed in its output, each must make the testbench fail: wipe progress counted at issue,
 no idle clock after a write, parity not checked, hazard filter ignored, a core reset that
 leaves the command state, reads left unanswered while zeroized, commands executed while
 zeroized, commands taken while zeroized during a clk_mem reset, no command fillers, no
-write buffer walk, no queue clear, no response skid walk or fillers, the DQ capture on
-the falling edge, and the fabric capture stage kept behind the DQ input registers.
+write buffer walk, no queue clear, no response skid walk or fillers, neither crossing FIFO
+cleared, no command FIFO walk, no reset of its read register, no response FIFO clear, the
+DQ capture on the falling edge, and the fabric capture stage kept behind the DQ input registers.
 
 ==============================  ==================================================================
 Mutant (unit-sram-mutants)      First error
@@ -595,3 +622,26 @@ The pins add 133 flip-flops in I/O cells (22 address, 3 control and 3 on each DQ
 one ODDRX1F and 36 BB buffers. The requirements budget 1,600 LUTs and four RAMs for each
 controller. The LUT RAM of the FIFOs and of the buffered write addresses takes 56
 TRELLIS_DPR16X4 cells on top of the LUT4 count.
+
+The crossing FIFO clears (the command FIFO's walk and read register reset, the response
+FIFO in flip-flops) were measured with ``make sram-ooc`` against the version without them,
+on the same tools:
+
+======  ==================  ==================  ==================  ==================
+Seed    clk_mem before      clk_mem after       clk_core before     clk_core after
+======  ==================  ==================  ==================  ==================
+1       181.6               183.4               199.0               150.3
+2       178.7               177.0               198.3               157.4
+3       180.8               181.0               199.6               156.2
+4       185.0               181.3               192.7               153.7
+======  ==================  ==================  ==================  ==================
+
+The clk_mem figures stay within the spread of placement. clk_core is now set by the
+response FIFO's read side, from its flush hold through the read address into the 16-to-1
+multiplexer of its flip-flop words (6.7 ns on seed 1), still 25% above its 120 MHz
+target. ``sram_port`` grows from 955 to 1,427 LUT4 and from 975 to 1,573 TRELLIS_FF,
+and its TRELLIS_DPR16X4 cells fall from 56 to 47. A first version that kept both FIFOs
+in flip-flops reached only 136.3 to 144.8 MHz on clk_mem, because the command FIFO's
+read address then passed through four LUT levels of multiplexer, so the command FIFO,
+whose write clock keeps running when clk_mem stops, is cleared through its RAM write port
+instead.

@@ -3,7 +3,9 @@
 module cdc_async_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH_LOG2 = 4,
-  parameter bit CLEARABLE = 1'b0
+  parameter bit CLEARABLE = 1'b0,
+  parameter bit CLEAR_WALK = 1'b0,
+  parameter bit CLEAR_READ_DATA = 1'b0
 ) (
   input  wire              write_clk,
   input  wire              write_reset,
@@ -17,7 +19,7 @@ module cdc_async_fifo #(
   input  wire              read_ready,
   output logic [WIDTH-1:0] read_data,
 
-  // used only with CLEARABLE
+  // used only with CLEARABLE, CLEAR_WALK or CLEAR_READ_DATA
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire              storage_clear = 1'b0
   /* verilator lint_on UNUSEDSIGNAL */
@@ -162,6 +164,7 @@ module cdc_async_fifo #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic [WIDTH-1:0] memory [2**A];  // unused with CLEARABLE
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [WIDTH-1:0] next_word;
 
   if (CLEARABLE) begin : clearable
     // Flip-flops instead of a RAM, so that the words can be cleared while write_clk is
@@ -202,17 +205,59 @@ module cdc_async_fifo #(
       end
     end
 
-    always_ff @(posedge read_clk)
-      read_data <= storage[read_address_next];
+    assign next_word = storage[read_address_next];
   end else begin : ram
     assign write_gray_shown = write_gray;
 
-    always_ff @(posedge write_clk)
-      if (write_fire)
-        memory[write_binary[A-1:0]] <= write_data;
+    // With CLEAR_WALK, storage_clear is a write_clk level, and while it is high the write
+    // port writes zero to one word in every clock without a write. Writes keep priority,
+    // so none is lost, and a FIFO whose write side is held by a flush is still cleared.
+    if (CLEAR_WALK) begin : walk
+      logic [A-1:0] walk_address;
 
+      initial walk_address = '0;
+
+      always_ff @(posedge write_clk)
+        if (storage_clear && !write_fire)
+          walk_address <= walk_address + 1'b1;
+
+      always_ff @(posedge write_clk)
+        if (write_fire || storage_clear)
+          memory[write_fire ? write_binary[A-1:0] : walk_address] <= write_fire ? write_data : '0;
+    end else begin : plain
+      always_ff @(posedge write_clk)
+        if (write_fire)
+          memory[write_binary[A-1:0]] <= write_data;
+    end
+
+    assign next_word = memory[read_address_next];
+  end
+
+  // With CLEAR_READ_DATA the read register is reset by storage_clear through a reset_sync
+  // on read_clk, so that the word that it holds goes also while read_clk is stopped.
+  if (CLEAR_READ_DATA) begin : cleared_read
+    logic read_held;
+
+    reset_sync read_clear_sync (
+      .clk           (read_clk),
+      .async_reset_in(storage_clear),
+      .reset_out     (read_held)
+    );
+
+    // Kept under a name of its own, because synthesis otherwise left a flip-flop of the
+    // register without the read_data name by which the crossing check finds it.
+    (* keep *) logic [WIDTH-1:0] read_word;
+
+    always_ff @(posedge read_clk or posedge read_held)
+      if (read_held)
+        read_word <= '0;
+      else
+        read_word <= next_word;
+
+    assign read_data = read_word;
+  end else begin : plain_read
     always_ff @(posedge read_clk)
-      read_data <= memory[read_address_next];
+      read_data <= next_word;
   end
 
 endmodule

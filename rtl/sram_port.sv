@@ -106,7 +106,10 @@ module sram_port #(
   // A discarding port that is held raises dropping and forgets the reads it owes, which
   // the arbiter then answers itself. No handshake is made in a clock with dropping set,
   // so that every read is answered once whatever the arbiter saw of the drop.
+  // zeroize_core also clears the crossing FIFOs
+  /* verilator lint_off SYNCASYNCNET */
   logic       zeroize_core;
+  /* verilator lint_on SYNCASYNCNET */
   logic       memory_reset_core;
   logic       memory_open;
   logic       discarding;
@@ -123,8 +126,11 @@ module sram_port #(
 
   // a clk_mem register that the reset sets at once, so that its copy on clk_core rises
   // within two clocks of the reset whether clk_mem runs or not
+  // It is kept, because synthesis otherwise merges the copies of both controllers and of
+  // the FIFO flush logic into one flip-flop that drives the write buffer across the die.
   logic memory_stopped;
 
+  (* keep *)
   always_ff @(posedge clk_mem or posedge reset_mem)
     if (reset_mem)
       memory_stopped <= 1'b1;
@@ -179,30 +185,40 @@ module sram_port #(
   assign command_push = discarding ? zeroize_core : cmd_valid && !wipe_hold_core;
   assign command_entry = discarding ? '0 : {1'b1, cmd_write, cmd_address, cmd_data};
 
-  cdc_async_fifo #(.WIDTH($bits(command_t)), .DEPTH_LOG2(COMMAND_DEPTH_LOG2)) command_fifo (
-    .write_clk  (clk_core),
-    .write_reset(reset_core),
-    .write_valid(command_push),
-    .write_ready(command_write_ready),
-    .write_data (command_entry),
-    .read_clk   (clk_mem),
-    .read_reset (reset_mem),
-    .read_valid (command_valid),
-    .read_ready (command_pop),
-    .read_data  (command)
+  // A clk_mem reset holds both FIFOs' write sides and clk_mem may stop, so the fillers
+  // alone do not reach their words. While zeroize_core is high the command FIFO's words
+  // are walked on clk_core and its clk_mem read register is reset, and the response
+  // FIFO's words are flip-flops reset at once. zeroize_core is used rather than zeroize,
+  // so that the response words change in step with clk_core, where discarding drops them
+  // from the next clock. A command torn by the walk or the reset on clk_mem runs before
+  // the wipe, or is dropped by it.
+  cdc_async_fifo #(.WIDTH($bits(command_t)), .DEPTH_LOG2(COMMAND_DEPTH_LOG2), .CLEAR_WALK(1'b1),
+                   .CLEAR_READ_DATA(1'b1)) command_fifo (
+    .write_clk    (clk_core),
+    .write_reset  (reset_core),
+    .write_valid  (command_push),
+    .write_ready  (command_write_ready),
+    .write_data   (command_entry),
+    .read_clk     (clk_mem),
+    .read_reset   (reset_mem),
+    .read_valid   (command_valid),
+    .read_ready   (command_pop),
+    .read_data    (command),
+    .storage_clear(zeroize_core)
   );
 
-  cdc_async_fifo #(.WIDTH(34), .DEPTH_LOG2(RESPONSE_DEPTH_LOG2)) response_fifo (
-    .write_clk  (clk_mem),
-    .write_reset(reset_mem),
-    .write_valid(response_write),
-    .write_ready(response_ready),
-    .write_data (response_entry),
-    .read_clk   (clk_core),
-    .read_reset (reset_core),
-    .read_valid (fifo_rsp_valid),
-    .read_ready (rsp_ready || discarding || !fifo_rsp_live),
-    .read_data  ({fifo_rsp_live, fifo_rsp_parity_error, fifo_rsp_data})
+  cdc_async_fifo #(.WIDTH(34), .DEPTH_LOG2(RESPONSE_DEPTH_LOG2), .CLEARABLE(1'b1)) response_fifo (
+    .write_clk    (clk_mem),
+    .write_reset  (reset_mem),
+    .write_valid  (response_write),
+    .write_ready  (response_ready),
+    .write_data   (response_entry),
+    .read_clk     (clk_core),
+    .read_reset   (reset_core),
+    .read_valid   (fifo_rsp_valid),
+    .read_ready   (rsp_ready || discarding || !fifo_rsp_live),
+    .read_data    ({fifo_rsp_live, fifo_rsp_parity_error, fifo_rsp_data}),
+    .storage_clear(zeroize_core)
   );
 
   // command state reset

@@ -37,9 +37,16 @@ module sram_controller_tb;
     forever #(core_half) clk_core = !clk_core;
   end
 
+  // clk_mem stops low while mem_clock_stopped is set, like an unlocked PLL's output
+  bit mem_clock_stopped = 1'b0;
+
   initial begin
     #($urandom_range(0, 5000));
-    forever #(mem_half) clk_mem = !clk_mem;
+    forever begin
+      #(mem_half);
+      if (!mem_clock_stopped || clk_mem)
+        clk_mem = !clk_mem;
+    end
   end
 
   initial begin
@@ -624,10 +631,11 @@ module sram_controller_tb;
     r = '{0, 0, 0, 0, 0};
     for (int i = 0; i < 16; i++) begin
       r.command_fifo += int'(dut.port.command_fifo.memory[i] != '0);
-      r.responses += int'(dut.port.response_fifo.memory[i] != '0);
+      r.responses += int'(dut.port.response_fifo.clearable.storage[i] != '0);
     end
     r.command_fifo += int'(dut.port.command_fifo.read_data != '0);
-    r.responses += int'(dut.port.response_fifo.read_data != '0);
+    r.responses += int'(dut.port.response_fifo.clearable.staged_data != '0) +
+                   int'(dut.port.response_fifo.read_data != '0);
     r.queue += int'(dut.port.incoming != '0);
     for (int i = 0; i < 4; i++)
       r.queue += int'(dut.port.queue_command[i] != '0);
@@ -652,8 +660,20 @@ module sram_controller_tb;
 
   int store_checks = 0;
 
+  // words of the two crossing FIFOs, the response write stage and both read registers
+  function automatic int fifo_residue();
+    int words;
+    words = int'(dut.port.command_fifo.read_data != '0) +
+            int'(dut.port.response_fifo.clearable.staged_data != '0) +
+            int'(dut.port.response_fifo.read_data != '0);
+    for (int i = 0; i < 16; i++)
+      words += int'(dut.port.command_fifo.memory[i] != '0) +
+               int'(dut.port.response_fifo.clearable.storage[i] != '0);
+    return words;
+  endfunction
+
   // clk_mem stores that are cleared while the domain is held in reset with its clock
-  // running; the crossing FIFOs are not
+  // running, and the crossing FIFOs, which are cleared by zeroize alone
   function automatic int reset_residue();
     int words;
     words = int'(dut.port.incoming != '0) + int'(dut.port.buffer_data_out != '0) +
@@ -664,7 +684,7 @@ module sram_controller_tb;
       words += int'(dut.port.buffer_data[i] != '0);
     for (int i = 0; i < 8; i++)
       words += int'(dut.port.skid[i] != '0);
-    return words;
+    return words + fifo_residue();
   endfunction
 
   // Zeroization with traffic, a wipe and a clk_mem reset in it. The port must take every
@@ -674,9 +694,13 @@ module sram_controller_tb;
   // With early_reset a clk_mem reset comes a few clocks after zeroize, while the fillers
   // overwrite the FIFOs, and a second one soon after the wipe engine takes the device, while
   // it walks the write buffer. Every store must be zero once the wipe is done.
-  task automatic run_zeroize(input logic [21:0] start, input bit early_reset);
+  // With clock_stop clk_mem stops in traffic and its domain is reset, and zeroize rises
+  // after that, as on a loss of lock. The crossing FIFOs must read as zero while clk_mem
+  // has no edge.
+  task automatic run_zeroize(input logic [21:0] start, input bit early_reset, input bit clock_stop = 1'b0);
     longint requested;
     int waited;
+    int stopped_before;
     residue_t held;
     residue_t left;
     sram.fill(1'b1);
@@ -688,6 +712,16 @@ module sram_controller_tb;
     run_commands(400);
     held = store_residue();
 
+    if (clock_stop) begin
+      @(negedge clk_mem);
+      mem_clock_stopped = 1'b1;
+      #($urandom_range(0, 20000));
+      reset_mem_raw = 1'b1;
+      stopped_before = fifo_residue();
+      repeat (12) @(posedge clk_core);
+      losses_allowed(1'b1);
+    end
+
     @(posedge clk_ref);
     zeroize <= 1'b1;
     zero_answers = 1'b1;
@@ -696,6 +730,20 @@ module sram_controller_tb;
     repeat (6) @(posedge clk_core);
     discard_expected = 1'b1;
     losses_allowed(1'b0);
+    if (clock_stop) begin
+      int stopped_left;
+      #($urandom_range(2, 40) * 1000000);
+      stopped_left = fifo_residue();
+      $display("%0t zeroize stores with clk_mem stopped: crossing FIFOs before %0d nonzero words, at the end %0d, other clk_mem stores %0d",
+               $time, stopped_before, stopped_left, reset_residue() - stopped_left);
+      if (stopped_before == 0)
+        error("the crossing FIFOs held no data when clk_mem stopped, so their clear was not exercised");
+      if (stopped_left != 0)
+        error($sformatf("%0d words of the crossing FIFOs left with clk_mem stopped while zeroized", stopped_left));
+      mem_clock_stopped = 1'b0;
+      repeat (4) @(posedge clk_mem);
+      reset_mem_raw = 1'b0;
+    end
     if (early_reset) begin
       int before_reset;
       int in_reset;
@@ -885,9 +933,14 @@ module sram_controller_tb;
       quiesce();
     end
 
-    // zeroization with clk_mem resets during the FIFO fillers and the buffer walk
+    // zeroization with clk_mem resets during the FIFO fillers and the buffer walk, then
+    // one that starts with clk_mem stopped and in reset
     if (phases & 32) begin
       run_zeroize(22'h3F0000, 1'b1);
+      traffic = 1'b1;
+      run_commands(2000);
+      quiesce();
+      run_zeroize(22'h3F8000, 1'b0, 1'b1);
       traffic = 1'b1;
       run_commands(2000);
       quiesce();
