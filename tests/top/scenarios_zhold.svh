@@ -1,16 +1,13 @@
   // zeroization while clk_mem stays down for good
 
 `ifndef GATE_LEVEL
-  // The clears of these stores need clk_mem out of reset (Key Handling, section Key data on
-  // chip): the SRAM ports fill and walk theirs while the wipe engine holds the device or
-  // after the flush of a clk_mem reset, and port B walks its word buffer once the reset
-  // ends. Every other listed store must be zero 50 ms after the trigger.
+  // Port B walks its word buffer once clk_mem's reset ends (Key Handling, section Key data
+  // on chip), so these two stores keep their words while clk_mem is held down. The SRAM
+  // controllers clear theirs in the reset itself, their crossing FIFOs without clk_mem and
+  // the rest with clk_mem's clock running, which the memory PLL model keeps running out of
+  // lock. Every other listed store must be zero 50 ms after the trigger.
   string clk_mem_cleared_stores[$] = '{
-    "port_b_word_buffer", "port_b_buffer_read",
-    "sram_command_fifo", "sram_command_read", "sram_incoming", "sram_queue",
-    "sram_write_buffer", "sram_buffer_read", "sram_write_stage", "sram_write_word",
-    "sram_response_skid", "sram_response_fifo", "sram_response_read",
-    "sram_dq_output", "sram_dq_capture"
+    "port_b_word_buffer", "port_b_buffer_read"
   };
 
   function automatic bit needs_clk_mem(input string store);
