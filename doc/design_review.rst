@@ -7,8 +7,8 @@ Toeplitz index mapping, the four-step pass order, the packed layout, the 48.9% S
 at n = 2^20, the clocks and the ball counts held. Findings R1 to R8 came from that review.
 The revised plan was reviewed again in the same way, which gave R9 to R13. The cumulative
 credits and the start-up wipe changed the architecture and were reviewed the same way,
-which gave R14 to R20. R21 to R40 came from tests, models and place and route runs. Every
-finding except R18 has been fixed in the plan and in the RTL. Blocks are named by (link, sequence). The
+which gave R14 to R20. R21 to R42 came from tests, models and place and route runs. Every
+finding except R42 has been fixed in the plan and in the RTL. Blocks are named by (link, sequence). The
 Murphi models run with ``make model``, and the last column names the test or run that
 covers each row.
 
@@ -157,7 +157,8 @@ covers each row.
      - key_control holds the output-stage clear until port B's emitter is idle, which it learns
        through a synchronizer, so the block leaves whole.
      - top-reset-core-emission (fails without the fix, 20,855 of 65,536 bits wrong under a
-       good block CRC), unit-zeroize-stores, crossings-release.
+       good block CRC), unit-zeroize-stores, crossings-release, ``make model`` (the epoch
+       runs), model-planted-reset-cut and model-planted-stage-clear.
    * - R15
      - The FPGA is configured again while the reconciliation board keeps running. The epoch starts
        again at 1, the same as before, so the sender sees no new epoch and waits for a grant
@@ -165,8 +166,14 @@ covers each row.
      - high
      - After a reconfiguration the host tells the sender to forget its epoch (Key handling, section
        Sender rule).
-     - None in simulation; the procedure is part of the sender rule, and the message model has no
-       reconfiguration.
+     - top-reconfiguration (full suite). The reconfiguration is modelled by holding the
+       power-on reset for 200 us with both PLLs stopped and returning every register that has
+       an initial value and no reset to that value, while the SRAM models, the sender and the
+       host keep running. On the host's word the sender takes epoch 1 as new and sends again
+       the two blocks without an outcome, and five of five blocks are emitted equal to the
+       reference with no first frame refused. Without the word (PLANT=no-forget) nothing is
+       sent again and the run fails. Registers without reset or initial value and RAM contents
+       keep their values in this model.
    * - R16
      - After a clk_core reset, late frames of blocks started before it are acknowledged as
        zeroized, the last retired sequence rises, and the blocks sent again under the new
@@ -187,17 +194,29 @@ covers each row.
        the sequencer's stores, the engine and the output stage keep key data for as long as
        clk_mem is down.
      - medium
-     - Not fixed. The failure is reported at 50 ms and the SRAMs are not wiped either. The fix is
-       for the abort to drop its queued commands and owed reads while zeroized.
-     - Open, README known issues.
+     - A discarding SRAM core port that a clk_mem reset holds raises dropping, forgets the reads
+       it owes and makes no handshake. The sequencer's arbiter then presents no command, takes
+       its own command registers and answers each owed read with a zero word, so the abort,
+       engine clear, scrub, output-stage clear and discard end while clk_mem stays down. The
+       port still takes no command in reset. The failure is still reported at 50 ms, because
+       the SRAMs cannot be wiped without clk_mem.
+     - top-zeroize-unlocked-held and top-zeroize-reset-held (full suite; on 6bb095b both
+       failed with 18 stores holding key 50.01 ms after the trigger), unit-sequencer (zeroize
+       in pass 3 with the memory held), unit-sram (forgotten reads, clk_mem stores in a
+       reset).
    * - R19
      - A block finishes on port B just before a clk_core reset and is never reported. The sender
        sends it again in the new epoch and the block is emitted twice.
      - low
      - Both copies are identical, and the appliance keeps the first copy of a (link, sequence)
        (interface manual).
-     - Not tested: in top-reset-core-emission the sender sends the block again, but the host
-       model does not describe it again, so no second emission happens (README known issues).
+     - top-duplicate-emission (full suite): clk_core is reset 2.06 us after the block's last
+       frame left port B, before the emitter's done pulse at 4.18 us and before any report. The
+       sender sends the block again under the new epoch, the host describes it again, and the
+       second copy equals the first and the reference bit for bit. The scoreboard takes a
+       second copy only after a reset in that window (fails with PLANT=dup-late, dup-unmarked
+       and dup-copy). ``make model`` checks the same condition (model-planted-emit-replay,
+       -describe-again, -no-describe).
    * - R20
      - The zeroization time budget has no row for PLL lock, although the start-up wipe's 50 ms
        counts from the release of the power-on reset, and the specification said that both
@@ -293,8 +312,8 @@ covers each row.
      - A block under emission at a clk_core reset was emitted twice (message model M5).
      - medium
      - As R14 and R19.
-     - top-reset-core-emission. The message model still cuts the emission at a clk_core
-       reset (README known issues).
+     - top-reset-core-emission, top-duplicate-emission, ``make model``,
+       model-planted-reset-cut.
    * - R35
      - A held-back credit frame of an older epoch, taken as a new epoch, makes the sender send
        complete blocks again.
@@ -333,3 +352,23 @@ covers each row.
      - medium
      - flow/check_clocks.py in flow-checks.
      - flow-checks, planted-fault row M13.
+   * - R41
+     - A zeroize seen in the clock in which the sink takes the last beat of pass 1 or 2 of a
+       block of N = 1 or 2 ended the abort with the sink's last write still in its register
+       stage, and that write was issued to the SRAM port during the engine clear.
+     - low
+     - The abort's quiet condition includes the sink's write register.
+     - unit-sequencer-abort-last-beat (6 of 23 cases failed without the fix) and
+       unit-sequencer-abort-three-step (4 of 1,270).
+   * - R42
+     - With clk_mem held in reset, port A's report crossing takes nothing, and the report
+       fan-out waits for it, so the host receives no report, the zeroization reports
+       included, until clk_mem returns.
+     - medium
+     - Open. A fan-out that skipped port A while clk_mem was down gave the host its reports,
+       but lost port A's reports of every short clk_mem reset (top-reset-mem and
+       top-zeroize-stores failed), and a credit frame after the reset showed a credit of 1
+       while zeroized. It was not kept. The intended fix is a port A report queue of its own
+       in clk_core.
+     - top-zeroize-unlocked-held and top-zeroize-reset-held fail on the running block's
+       report to the host (listed misses).
