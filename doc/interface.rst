@@ -129,6 +129,12 @@ Zeroization while port B emits a block     The block whose emission has started 
                                            zeroized and never sent. A loss of clk_mem lock or
                                            a clk_mem reset cuts the block, which is reported
                                            zeroized and is never closed by a good block CRC.
+A zeroization while clk_mem stays in       The abort, the clears of the chip's stores and
+reset or out of lock                       key_control's discard end without clk_mem, and
+                                           ZEROIZE_STATUS shows the failure at 50 ms. The
+                                           reports of the discarded blocks leave, to port A
+                                           and to the host together, only once clk_mem runs
+                                           again (design review R42).
 A zeroization trigger while zeroized       No further effect. The wipes continue, timed from
                                            the first trigger.
 The host's clear and a wipe in progress    The clear is refused until both wipes report done
@@ -144,6 +150,15 @@ changes                                    updates it (clk_core for key_control,
 Two register commands for one register     Executed one at a time in the order of their
                                            packets.
 =========================================  ==================================================
+
+After a clk_core reset, whether requested through CONTROL or made by a loss of lock, the
+host must wait for both wipes and the discard to be reported done and clear the card, and
+then send again, unchanged, the descriptor and the whole seed of every block that it
+described and of which it has no outcome (0x01, a discard code or a descriptor code). The
+order against the key that the sender sends again is free. It does this only after the
+clear, so that every report that survived the reset has been read first. After a
+reconfiguration of the FPGA the epoch starts again at 1, so the host must also tell the
+sender to take the next credit frame as a new epoch (Key handling, section Sender rule).
 
 .. include:: interface_frames.rst
 
