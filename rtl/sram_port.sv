@@ -626,7 +626,7 @@ module sram_port #(
 
   // responses
   logic [4:0]  respond;
-  logic [32:0] skid [RESPONSE_SLOTS];
+  logic [35:0] skid [RESPONSE_SLOTS];
   logic [3:0]  skid_write_pointer;
   logic [3:0]  skid_read_pointer;
 
@@ -664,15 +664,21 @@ module sram_port #(
   assign skid_clear = zeroize_mem && !response_valid && !respond[4];
   assign response_filler = zeroize_mem && !response_valid;
 
+  // The raw word goes into the skid and its parity is checked on the way out, so that
+  // the capture registers in the I/O cells reach the skid's write port through routing
+  // alone.
+  logic [35:0] skid_word;
+
   always_ff @(posedge clk_mem)
     if (respond[4])
-      skid[skid_write_pointer[2:0]] <= {parity_bad(pin_read_data), pin_read_data[34:27],
-                                        pin_read_data[25:18], pin_read_data[16:9], pin_read_data[7:0]};
+      skid[skid_write_pointer[2:0]] <= pin_read_data;
     else if (skid_clear)
       skid[clear_address[2:0]] <= '0;
 
   assign response_valid = skid_write_pointer != skid_read_pointer;
-  assign response = skid[skid_read_pointer[2:0]];
+  assign skid_word = skid[skid_read_pointer[2:0]];
+  assign response = {parity_bad(skid_word), skid_word[34:27], skid_word[25:18], skid_word[16:9],
+                     skid_word[7:0]};
   assign response_write = response_valid || response_filler;
   assign response_entry = response_valid ? {1'b1, response} : '0;
 

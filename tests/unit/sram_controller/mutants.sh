@@ -14,9 +14,9 @@ status=0
 mutants=(
   "progress_at_issue|8|sram_port.sv|s/^  assign wipe_written = stage_wipe\[3\];/  assign wipe_written = iss_valid \&\& iss_wipe;/"
   "no_turnaround_idle|1|sram_port.sv|s/ \&\& !after_write;/;/"
-  "parity_unchecked|1|sram_port.sv|s/{parity_bad(pin_read_data), /{1'b0, /"
+  "parity_unchecked|1|sram_port.sv|s/{parity_bad(skid_word), /{1'b0, /"
   "capture_on_falling_edge|1|sram_dq_pin.sv|/^  DELAYG/,/capture_register <= 1'b0;/s/posedge clk or/negedge clk or/"
-  "capture_stage_kept|1|sram_port.sv|s/^  logic \[35:0\] s1_word;/&\n  logic [35:0] capture_word;/;s/^    s1_word <= s0_zero .*/&\n    capture_word <= pin_read_data;/;s/{parity_bad(pin_read_data), pin_read_data\[34:27\],/{parity_bad(capture_word), capture_word[34:27],/"
+  "capture_stage_kept|1|sram_port.sv|s/^  logic \[35:0\] s1_word;/&\n  logic [35:0] capture_word;/;s/^    s1_word <= s0_zero .*/&\n    capture_word <= pin_read_data;/;s/^      skid\[skid_write_pointer\[2:0\]\] <= pin_read_data;/      skid[skid_write_pointer[2:0]] <= capture_word;/"
   "hazard_ignored|1|sram_port.sv|s/^  assign hazard = queue_hazard\[0\] \&\& !buffer_empty;/  assign hazard = 1'b0;/"
   "core_reset_keeps_commands|2|sram_port.sv|s/\.async_reset_in(reset_core || reset_mem),/.async_reset_in(reset_mem),/"
   "zeroize_reads_unanswered|16|sram_port.sv|s/^  assign rsp_valid = discarding ? reads_owed != '0 \&\& memory_open \&\& !memory_reset_core \&\& !dropping :/  assign rsp_valid =/"
