@@ -5,6 +5,9 @@ The card is placed by nextpnr-ecp5 with its static placer and no placement const
 other than the pins and the I/O registers of the frozen pin plan. No region is defined.
 Every clock, hold, the clock crossings and every I/O register path are met on all four
 release seeds without regions (run 09 B), so a region would only narrow the placer's choice.
+With the crossing FIFO clears of 7f73f74 the committed seed and seed 3 did not finish
+routing (run 12), so the table and the picture still describe run 09 B, and placing the
+SRAM controllers by their banks is one of the open fixes.
 The table and the picture below describe where the placer puts each unit, so that a later
 change can be judged against them.
 

@@ -485,10 +485,11 @@ MDC, MDIO and PHY reset         5      full period  10.872  9.930   9.841   9.91
 ==============================  =====  ===========  ======  ======  ======  ======
 
 Every DQ input register reaches the response skid buffer of sram_port through the zero
-multiplexer of its walk and, for the parity bit, the parity tree, so these are the
-longest paths from an I/O register (up to 7.33 ns of the 7.50 ns bound on seed 3).
-nextpnr times them within clk_mem, and they are its critical path on seeds 2 to 4 of run
-09 B. Port B's receive pins have no register in the card, because its frames are not
+multiplexer of its walk, so these are the longest paths from an I/O register. Before
+7f73f74 the parity tree also lay in this path, which took up to 7.33 ns of the 7.50 ns
+bound on seed 3 of run 09 B and was clk_mem's critical path on seeds 2 to 4, and 8.0 ns
+in net-io-routed at bf66309. The skid now keeps the raw word and the parity is checked on
+its read side. Port B's receive pins have no register in the card, because its frames are not
 used.
 
 Trace-length rules

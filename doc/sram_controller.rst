@@ -93,8 +93,8 @@ n + 2                  write: data and drive leave the output and tristate regis
 n + 2 1/2              write: SRAM edge k + 2 takes the data
 n + 3                  read: the input registers capture the data driven after k + 1,
                        delayed by 85 taps. Write: the bus is released
-n + 4                  read: word and parity result enter the response skid buffer
-n + 5 and later        read: word enters the response FIFO when it has room
+n + 4                  read: the raw 36-bit word enters the response skid buffer
+n + 5 and later        read: word and parity result enter the response FIFO when it has room
 =====================  ===================================================================
 
 A write followed by a read needs one idle clock: a read is not issued in the clock
@@ -242,7 +242,7 @@ write buffer, 64 x 32 EBR and          While wipe_active is high or clk_mem is i
                                        engine takes the device. The buffer's read register and the
                                        write data pipeline follow within three clocks.
 DQ output registers                    hold the write data pipeline's word, zero after the walk.
-response skid, 8 x 33 LUT RAM          While zeroize is high on clk_mem and the skid is empty with
+response skid, 8 x 36 LUT RAM          While zeroize is high on clk_mem and the skid is empty with
                                        no read about to enter it, the same counter writes zero to
                                        one slot a clock.
 response FIFO, 16 x 34 flip-flops      Built with CLEARABLE. zeroize's clk_core copy resets the 16
@@ -600,8 +600,9 @@ The worst paths of both seeds are the same fabric paths as out of context, none 
 ends at an I/O register. These runs were made while the DQ input registers captured on
 the falling edge, with a fabric capture register half a period later, and nextpnr did
 not time that path. The input registers now capture on the rising edge and feed the
-parity check and the response skid buffer directly, a full-period path that nextpnr
-times. ``make sram-place`` has not been run again since.
+response skid buffer directly, a full-period path that nextpnr times. The skid keeps the
+raw word and the parity is checked on its read side, because with the parity tree in
+front of the skid the path reached 8.0 ns in net-io-routed at bf66309.
 
 Resources of ``sram_port`` from the synthesis of the same run:
 

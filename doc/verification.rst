@@ -272,7 +272,10 @@ The CI rows come from ``.ci/run`` on commit 8037e2a in a fresh clone (17 min 10 
 whole of ``make test`` on a machine that also ran two full-size simulations, 52 passed, 0
 failed), the others from the commits they name, all with the RTL of f9e128a, Verilator
 5.046, Icarus 13 and yosys 0.69. Wall times are those of one core, and every SRAM starts
-with random contents and parity.
+with random contents and parity. The runs of the final RTL of 7f73f74, among them the
+scenarios added with it, are in run record 12 (``runs/12-final-rtl``): every CI scenario
+passed there, as did every full-suite scenario except the two held-memory scenarios,
+which fail on the host's report alone (design review R42).
 
 =======================  ==================================================================================
 Scenario                 Result
