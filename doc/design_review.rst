@@ -8,7 +8,7 @@ at n = 2^20, the clocks and the ball counts held. Findings R1 to R8 came from th
 The revised plan was reviewed again in the same way, which gave R9 to R13. The cumulative
 credits and the start-up wipe changed the architecture and were reviewed the same way,
 which gave R14 to R20. R21 to R42 came from tests, models and place and route runs. Every
-finding except R42 has been fixed in the plan and in the RTL. Blocks are named by (link, sequence). The
+finding has been fixed in the plan and in the RTL. Blocks are named by (link, sequence). The
 Murphi models run with ``make model``, and the last column names the test or run that
 covers each row.
 
@@ -365,10 +365,13 @@ covers each row.
        fan-out waits for it, so the host receives no report, the zeroization reports
        included, until clk_mem returns.
      - medium
-     - Open. A fan-out that skipped port A while clk_mem was down gave the host its reports,
-       but lost port A's reports of every short clk_mem reset (top-reset-mem and
-       top-zeroize-stores failed), and a credit frame after the reset showed a credit of 1
-       while zeroized. It was not kept. The intended fix is a port A report queue of its own
-       in clk_core.
-     - top-zeroize-unlocked-held and top-zeroize-reset-held fail on the running block's
-       report to the host (listed misses).
+     - Port A's copy of each report goes into a queue of 64 reports on clk_core, which
+       takes every report in the clock the fan-out offers it, so the host's copy never
+       waits for port A. The queue drains into port A's crossing once clk_mem runs again;
+       a report that finds it full is not sent on port A and is counted, and the host
+       still gets it. A first fix that skipped port A while clk_mem was down lost port A's
+       reports of every short clk_mem reset (top-reset-mem and top-zeroize-stores failed)
+       and was not kept.
+     - top-zeroize-unlocked-held and top-zeroize-reset-held (they failed on the running
+       block's report to the host without the queue, run record 12), top-reset-mem and
+       top-zeroize-stores.

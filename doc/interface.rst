@@ -132,9 +132,10 @@ Zeroization while port B emits a block     The block whose emission has started 
 A zeroization while clk_mem stays in       The abort, the clears of the chip's stores and
 reset or out of lock                       key_control's discard end without clk_mem, and
                                            ZEROIZE_STATUS shows the failure at 50 ms. The
-                                           reports of the discarded blocks leave, to port A
-                                           and to the host together, only once clk_mem runs
-                                           again (design review R42).
+                                           host gets the reports of the discarded blocks at
+                                           once; port A's copies wait in a queue of 64
+                                           reports and leave once clk_mem runs again
+                                           (design review R42).
 A zeroization trigger while zeroized       No further effect. The wipes continue, timed from
                                            the first trigger.
 The host's clear and a wipe in progress    The clear is refused until both wipes report done

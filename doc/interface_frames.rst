@@ -183,8 +183,12 @@ whole table taken when the frame starts, and a frame is also sent every 2^17
 clk_mem cycles (1.05 ms) when nothing has changed, so that a lost credit frame
 is repaired. When a report and a credit frame are both due, the report goes
 first. A change that arrives while a credit frame is being sent is sent in the
-next one. report_ready and credit_ready follow the FIFOs, so key_control is held
-only while five reports are waiting, one of them beside the crossing. A report
+next one. report_ready and credit_ready follow the FIFOs, so key_frame_tx takes
+no more while five reports are waiting, one of them beside the crossing. In the
+card, reports reach it from a queue of 64 reports on clk_core, which takes each
+report in the clock in which key_control offers it, so that port A never holds
+the host's copy, also while clk_mem is in reset or out of lock. A report that
+finds that queue full is not sent on port A; the host still gets it. A report
 frame takes 0.67 us on the line, and a credit frame 0.94 us with eight links
 (1.2 us with twelve).
 

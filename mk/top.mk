@@ -176,7 +176,12 @@ top-four-state: $(TOP)/cases/n9_m8_p13.txt
 	  status=$$?; grep -v '^top-four-state: ' $(TOP_FOUR_STATE)/run.log | tail -40; \
 	  $(call top-verdict,$(TOP_FOUR_STATE),top-four-state)
 
-TEST_PREPARE += $(TOP)/card/obj/tb_card
+# The card's testbench builds for about ten minutes, beside the tests that do not need it;
+# the tests named in TEST_AFTER_BACKGROUND wait for it.
+# The small cases are made there too, once each; the full-size ones by their own runs.
+TEST_BACKGROUND += $(TOP)/card/obj/tb_card $(sort $(foreach name,$(filter-out full-block full-rate,\
+  $(TOP_CI_NAMES) $(TOP_FULL_NAMES)),$(addprefix $(TOP)/cases/,$(addsuffix .txt,$(call top-cases,$(name))))))
+TEST_AFTER_BACKGROUND += $(addprefix top-,$(TOP_CI_NAMES) $(TOP_FULL_NAMES))
 
 # The cell models through a netlist of memories written as the card's units write them,
 # compared clock by clock with the same memories in RTL. The run must fail with a planted

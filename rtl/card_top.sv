@@ -174,20 +174,56 @@ module card_top
   wire [LINK_WIDTH-1:0] report_link;
   wire [31:0]           report_sequence;
   wire [7:0]            report_code;
-  wire                  report_port_ready, report_host_ready;
+  wire                  report_host_ready;
   logic                 report_port_taken, report_host_taken;
 
-  assign report_ready = (report_port_ready || report_port_taken) && (report_host_ready || report_host_taken);
+  // Port A's copy goes into a queue of its own on clk_core, which takes every report at
+  // once, so that the host's copy never waits for port A's crossing. That crossing takes
+  // nothing while clk_mem is in reset (or its PLL is out of lock), and the queue keeps
+  // PORT_A_REPORTS reports for it meanwhile. A report that finds the queue full is not
+  // sent on port A and is counted in port_a_reports_dropped, which no register reads;
+  // the host still gets it.
+  localparam int unsigned PORT_A_REPORTS = 64;
+
+  wire                                 port_a_report_valid, port_a_report_ready;
+  wire [LINK_WIDTH+39:0]               port_a_report_head;
+  wire [$clog2(PORT_A_REPORTS):0]      port_a_report_count;
+  logic [31:0]                         port_a_reports_dropped;
+  wire                                 port_a_report_push;
+
+  assign report_ready = report_host_ready || report_host_taken;
+  // the queue takes each report once, in the clock where the fan-out first offers it
+  assign port_a_report_push = report_valid && !report_port_taken &&
+                              port_a_report_count != ($clog2(PORT_A_REPORTS) + 1)'(PORT_A_REPORTS);
 
   always_ff @(posedge clk_core) begin
     if (reset_core || (report_valid && report_ready)) begin
       report_port_taken <= 1'b0;
       report_host_taken <= 1'b0;
     end else if (report_valid) begin
-      report_port_taken <= report_port_taken || report_port_ready;
+      report_port_taken <= 1'b1;
       report_host_taken <= report_host_taken || report_host_ready;
     end
   end
+
+  always_ff @(posedge clk_core)
+    if (reset_core)
+      port_a_reports_dropped <= '0;
+    else if (report_valid && !report_port_taken && !port_a_report_push)
+      port_a_reports_dropped <= port_a_reports_dropped + 32'd1;
+
+  lutram_fifo #(.WIDTH(LINK_WIDTH + 40), .DEPTH(PORT_A_REPORTS)) port_a_report_queue (
+    .clk      (clk_core),
+    .reset    (reset_core),
+    .flush    (1'b0),
+    .push     (port_a_report_push),
+    .push_data({report_link, report_sequence, report_code}),
+    .pop      (port_a_report_valid && port_a_report_ready),
+    .head     (port_a_report_head),
+    .count    (port_a_report_count)
+  );
+
+  assign port_a_report_valid = port_a_report_count != '0;
 
   // port a transmit, reports and credits
   wire                  credit_valid, credit_ready;
@@ -203,11 +239,11 @@ module card_top
   key_frame_tx #(.MODE(0)) report_sender (
     .clk_core        (clk_core),
     .core_reset      (reset_core),
-    .report_valid    (report_valid && !report_port_taken),
-    .report_ready    (report_port_ready),
-    .report_link     (report_link),
-    .report_sequence (report_sequence),
-    .report_code     (report_code),
+    .report_valid    (port_a_report_valid),
+    .report_ready    (port_a_report_ready),
+    .report_link     (port_a_report_head[LINK_WIDTH+39:40]),
+    .report_sequence (port_a_report_head[39:8]),
+    .report_code     (port_a_report_head[7:0]),
     .credit_valid    (credit_valid),
     .credit_ready    (credit_ready),
     .credit_link     (credit_link),

@@ -133,6 +133,11 @@ def run_check(destination, check, timeout):
     return result.returncode
 
 
+# wall times in seconds of the slowest checks in CI on 7f73f74, used only to start them first
+SLOW_CHECKS = {"unit-zeroize": 163, "unit-cdc": 146, "unit-sram": 116, "unit-rgmii": 114,
+               "unit-key-control": 89, "unit-usb": 68}
+
+
 def run(args):
     rows = read_table()
     if args.ids:
@@ -142,16 +147,35 @@ def run(args):
         print(f"mutants: only {len(live)} live rows, at least three are needed")
         return 1
 
-    # baselines first, one per check, then every planted copy; each runs in a copy of its own
-    checks = sorted({row["check"] for row in live})
+    # Every baseline (one per check) and every planted copy, each in a copy of its own, go
+    # to the pool at once, the slowest checks first, so that no planted copy waits for all
+    # the baselines. A planted copy is judged only against a baseline that passed.
+    checks = sorted({row["check"] for row in live}, key=lambda check: (-SLOW_CHECKS.get(check, 0), check))
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         baselines = {}
+        planted = []
+        missed = 0
         for check in checks:
             destination = os.path.join(args.build, "baseline-" + check)
             apply(None, destination)
             baselines[check] = pool.submit(run_check, destination, check, args.timeout)
+            for row in live:
+                if row["check"] != check:
+                    continue
+                destination = os.path.join(args.build, row["id"])
+                try:
+                    line_number, mutated = apply(row, destination)
+                except RuntimeError as error:
+                    print(f"{row['id']}: could not be planted: {error}")
+                    missed += 1
+                    continue
+                planted.append((row, line_number, mutated,
+                                pool.submit(run_check, destination, row["check"], args.timeout)))
+        for row in rows:
+            if row["status"] != "live":
+                print(f"{row['id']}: {row['status']} ({row['note']}), not run")
         failed = False
-        for check in checks:
+        for check in sorted(checks):
             status = baselines[check].result()
             log = os.path.join(args.build, "baseline-" + check) + ".log"
             if status != 0:
@@ -160,32 +184,20 @@ def run(args):
                 failed = True
             else:
                 print(f"baseline {check}: passes without a planted fault")
-        if failed:
-            return 1
-
-        missed = 0
-        planted = []
-        for row in rows:
-            if row["status"] != "live":
-                print(f"{row['id']}: {row['status']} ({row['note']}), not run")
-                continue
-            destination = os.path.join(args.build, row["id"])
-            try:
-                line_number, mutated = apply(row, destination)
-            except RuntimeError as error:
-                print(f"{row['id']}: could not be planted: {error}")
-                missed += 1
-                continue
-            planted.append((row, line_number, mutated, pool.submit(run_check, destination, row["check"], args.timeout)))
         for row, line_number, mutated, future in planted:
             status = future.result()
-            if status is None:
+            if baselines[row["check"]].result() != 0:
+                verdict = "not judged (its baseline did not pass)"
+            elif status is None:
                 verdict = "MISSED (time-out)"
             else:
                 verdict = "caught" if status != 0 else "MISSED"
             print(f"{row['id']}: {verdict} by {row['check']} ({row['file']}:{line_number} {row['operator']}: {mutated})")
             if status is None or status == 0:
                 missed += 1
+        if failed:
+            print("mutants: failed, since a baseline did not pass")
+            return 1
     print(f"mutants: {len(live) - missed} of {len(live)} caught")
     return 1 if missed else 0
 
@@ -202,7 +214,7 @@ def main():
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--build", default="build/mutants")
     run_parser.add_argument("--timeout", type=int, default=900)
-    run_parser.add_argument("--jobs", type=int, default=int(os.environ.get("MUTANT_JOBS", "4")))
+    run_parser.add_argument("--jobs", type=int, default=int(os.environ.get("MUTANT_JOBS", "6")))
     run_parser.add_argument("ids", nargs="*")
     args = parser.parse_args()
     if args.command == "draw":

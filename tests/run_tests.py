@@ -3,6 +3,7 @@ import concurrent.futures
 import os
 import subprocess
 import sys
+import threading
 import time
 
 targets = sys.argv[1:]
@@ -17,9 +18,36 @@ timeout = int(os.environ.get("TEST_TIMEOUT", "900"))
 jobs = int(os.environ.get("TEST_JOBS", "6"))
 
 
+# Builds that run beside the tests (TEST_BACKGROUND, make targets), and the tests that wait
+# for them (TEST_AFTER_BACKGROUND). A test that waits fails at once when the build failed,
+# so that parallel tests do not each start the same build again.
+background_targets = os.environ.get("TEST_BACKGROUND", "").split()
+after_background = set(os.environ.get("TEST_AFTER_BACKGROUND", "").split())
+background_log = os.path.join(log_dir, "background_build.log")
+background_done = threading.Event()
+background_status = [0]
+
+
+def build_background():
+    with open(background_log, "w") as log:
+        try:
+            background_status[0] = subprocess.run(["make", "--no-print-directory", "-k"] + background_targets,
+                                                  stdout=log, stderr=subprocess.STDOUT).returncode
+        except OSError as error:
+            log.write(f"cannot run make: {error}\n")
+            background_status[0] = 1
+    background_done.set()
+
+
 def run(target):
     start = time.time()
     log_path = os.path.join(log_dir, target + ".log")
+    if target in after_background and background_targets:
+        background_done.wait()
+        if background_status[0] != 0:
+            with open(log_path, "w") as log:
+                log.write(f"the build of {' '.join(background_targets)} failed, log {background_log}\n")
+            return target, f"build failed, log {background_log}", time.time() - start, log_path
     with open(log_path, "w") as log:
         try:
             result = subprocess.run(["make", "--no-print-directory", target],
@@ -39,6 +67,10 @@ if os.path.exists("tests/known_misses.txt"):
             known[name] = reason.strip()
 
 passed, failed, unlisted = 0, 0, 0
+if background_targets:
+    threading.Thread(target=build_background, daemon=True).start()
+else:
+    background_done.set()
 with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
     for target, why, seconds, log_path in pool.map(run, targets):
         if not why:

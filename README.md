@@ -40,11 +40,12 @@ same sources reuses a kept result.
 
 ## Status
 
-Release 1.0 is not declared. Its candidate is commit 7f73f74, whose RTL is final for
-this round: `make full` ran in a clean checkout of it with an empty build folder, and
-every part passed except those named below, but the thirty-block run did not finish
-(known issue 1). Figures name the run that made them (`runs/12-final-rtl` unless a row
-says otherwise); later commits change documents only.
+Release 1.0 is not declared. The RTL of 7f73f74 gained port A's report queue (R42, run
+record 13) in the commit that follows run record 12's, which also moved the card's
+testbench build beside the CI tests and runs the planted-fault baselines beside the
+planted copies. Unless a row names run record 13, the figures below come from
+`runs/12-final-rtl`, on the RTL of 7f73f74, and are to be made again on the new RTL by
+`make full` from a clean checkout (known issue 1).
 
 | Requirement | State | Evidence |
 |---|---|---|
@@ -52,24 +53,24 @@ says otherwise); later commits change documents only.
 | 6 Mb/s on 2^20-bit blocks | met through the card with the start-up wipe and random SRAM contents: 152.545 ms a block, 6.874 Mb/s (all ones 6.868 Mb/s); n = m = 2^19 + 1 runs at 3.508 Mb/s, since it needs the same 2^21-point transform | `top-full-block` |
 | SRAM share below 70% | 48.8% at n = 2^20 through the card, 48.9% derived | `top-full-block`, `make model-budget` |
 | Thirty 1-Mbit blocks through the top level at 6 Mb/s | not shown as one run on 7f73f74: three side-by-side runs of ten consecutive blocks (cases p100 to p109, p110 to p119, p120 to p129) passed, 30 of 30 blocks emitted and equal, 6.069 Mb/s from the first key frame to the last final key in each, longest block 152.675 ms from key to emission; the thirty-block run of `make full` had reached block 9 of 30, all equal, when it was stopped. All thirty in one run passed on a389298 with SRAMs started at zero (6.025 Mb/s) | `top-full-rate` |
-| Every clock, committed seed and one of three others | met on 7f73f74 (release-flow passed, all four seeds reported): committed seed 1 clk_core 96.75 MHz (7.5% above 90), clk_mem 134.34 MHz (7.5% above 125); seeds 2 and 3 met (clk_core 98.84 and 102.66 MHz, clk_mem 133.30 and 146.03 MHz); seed 4 missed clk_mem at 122.23 MHz (known issue 5) | `make release-flow` |
+| Every clock, committed seed and one of three others | met on 7f73f74 (release-flow passed, all four seeds reported): committed seed 1 clk_core 96.75 MHz (7.5% above 90), clk_mem 134.34 MHz (7.5% above 125); seeds 2 and 3 met (clk_core 98.84 and 102.66 MHz, clk_mem 133.30 and 146.03 MHz); seed 4 missed clk_mem at 122.23 MHz (known issue 4) | `make release-flow` |
 | Hold | met on all four seeds of 7f73f74 (worst +173 ps) | `flow/check_hold_seeds.py` |
 | Clock crossings listed, synchronized and bounded | met on all four seeds of 7f73f74 (892 crossing inputs in 66 groups) | `flow/check_crossings.py` |
 | Every I/O register path bounded | met on all four seeds of 7f73f74: 330 I/O registers, worst margin 2.305 ns on the committed seed (an SRAM1 read capture into the response skid), since the skid keeps the raw word; on da4ba20 the same paths left 0.171 ns on seed 3 (run 11) | `flow/check_io_paths.py`, `doc/pin_plan.rst` |
 | Bitstream | packs for the committed seed of 7f73f74 | `make release-flow` |
 | Frozen pin and bank plan, 173 pins | met and checked; clock targets and PLL dividers checked against the clock plan | `make pins-check`, `flow/check_clocks.py` |
 | USB capture for both FIFO chip classes | met on paper: rising-edge capture behind a 127-tap delay, worst slack 0.018 ns (hold) for both classes, with assumed figures | `doc/pin_plan.rst`, `make net-io-packing`, `make unit-usb` |
-| Zeroization of every key store within 50 ms | met at the top level for the 70 stores of `tests/cases/zeroize/stores.txt`: all zero after a memory PLL loss in an emission (wipes and discard done 33.807 ms after the trigger), and all zero 50.010 ms after a memory PLL loss or a held memory reset in the middle of a job with clk_mem kept down (R18); start-up wipe done 33.566 ms after the power-on reset; clk_ref stall and a wipe that cannot finish reported; open: the host's reports wait for clk_mem (R42, known issue 2), and stores that need a running clk_mem (known issue 3) | `top-zeroize-stores`, `top-zeroize-unlocked-held`, `top-zeroize-reset-held`, `top-start-up`, `top-reference-stall`, `top-wipe-failure` |
+| Zeroization of every key store within 50 ms | met at the top level for the 70 stores of `tests/cases/zeroize/stores.txt`: all zero after a memory PLL loss in an emission (wipes and discard done 33.807 ms after the trigger), and all zero 50.010 ms after a memory PLL loss or a held memory reset in the middle of a job with clk_mem kept down (R18); start-up wipe done 33.566 ms after the power-on reset; clk_ref stall and a wipe that cannot finish reported; the host's reports leave at once while clk_mem is held down (R42, port A's copies wait in a queue of their own; run record 13); open: stores that need a running clk_mem (known issue 2) | `top-zeroize-stores`, `top-zeroize-unlocked-held`, `top-zeroize-reset-held`, `top-start-up`, `top-reference-stall`, `top-wipe-failure` |
 | No port accepts a transfer while the logic behind it is in reset | met in every top-level scenario: both sides of all ten crossing FIFOs, both SRAM core ports and the register bus checked at each clock, and an access made during each domain reset | `top-reset-*` |
 | Cumulative credits | met: 256 blocks on eight links with credit frames dropped, delayed, repeated and replayed, none refused | `top-credit-loss` |
 | Duplicate emission and reconfiguration | a block emitted again after a clk_core reset is identical to its first copy (R19); after a modelled reconfiguration the sender forgets its epoch on the host's word and five of five blocks are emitted (R15) | `top-duplicate-emission`, `top-reconfiguration` |
 | PHY management | met: the host's PHY set-up on both PHYs with read back | `top-mdio` |
 | No unknown control output after reset (four-state) | met: 0 events, one block of N = 16 in Icarus | `top-four-state` |
 | 90% line coverage | met: 92.7% of 4,576 lines of `rtl/` over the CI scenarios (lowest: lane_twiddle 45.8%, drain_multiplier 77.1%, sram_wipe 81.8%, usb_bridge 83.3%) | `top-coverage` |
-| Review findings R1 to R42 | each has a row in `doc/design_review.rst` with its test; R42 is open | |
+| Review findings R1 to R42 | each has a row in `doc/design_review.rst` with its test; R42 was fixed after 7f73f74 (run record 13) | |
 | Block protocol model-checked | two Murphi models, longest run 118 s (856,265 states), 23 planted variants caught, on bf66309, whose models are those of 7f73f74 | `make model`, `make model-planted` |
 | Planted faults | 18 rows of `tests/mutants.csv`: 11 live and caught, 7 shown equivalent; 18 SRAM controller rows caught | `make mutants`, `make unit-sram-mutants` |
-| CI within twenty minutes | not shown on 7f73f74: `.ci/run` in a fresh clone with an empty HOME ended 52 passed, 1 failed in 28 min 20 s, on a machine that also ran four full-size simulations and two place and route runs; `mutants` printed 11 of 11 caught but was cut at its 15-minute limit (known issue 6). Last met on 8037e2a (17 min 10 s, 52 passed, 0 failed) | `.ci/run` |
+| CI within twenty minutes | not shown on 7f73f74: `.ci/run` in a fresh clone with an empty HOME ended 52 passed, 1 failed in 28 min 20 s, on a machine that also ran four full-size simulations and two place and route runs; `mutants` printed 11 of 11 caught but was cut at its 15-minute limit (known issue 5). Last met on 8037e2a (17 min 10 s, 52 passed, 0 failed) | `.ci/run` |
 
 ## Known issues
 
@@ -79,25 +80,17 @@ says otherwise); later commits change documents only.
    The last run of all thirty, on a389298 with the SRAMs started at zero, passed (30 of 30
    equal, 6.025 Mb/s). The next step is `make full` from a clean checkout of the candidate,
    started first, on an otherwise idle machine.
-2. Review finding R42 is open: while clk_mem is held in reset, port A's report crossing
-   takes nothing and the report fan-out waits for it, so the host receives no report, the
-   zeroization reports included, until clk_mem returns. top-zeroize-unlocked-held and
-   top-zeroize-reset-held fail on that check alone and are listed misses. Skipping port A
-   while clk_mem was down lost port A's reports of every short clk_mem reset and showed a
-   credit of 1 while zeroized after the reset, so it was not kept; a port A report queue
-   of its own in clk_core is the intended fix. The credit of 1 after that change was not
-   explained.
-3. Zeroization with clk_mem down for good: port B's word buffer (up to 512 words of final
+2. Zeroization with clk_mem down for good: port B's word buffer (up to 512 words of final
    key) is walked only once clk_mem's reset ends, and the SRAM controllers' write buffer,
    write pipeline and response skid are cleared in the reset only while clk_mem's clock
    runs, which an unlocked PLL need not keep doing. The SRAMs cannot be wiped either. The
    failure is reported at 50 ms. The top-level PLL model keeps its clock running out of
    lock, and the held scenarios have no emission in flight, so the top level reads all 70
    stores zero; unit-sram stops clk_mem and counts the stores that stay.
-4. The command FIFO's clear walk and its read register's reset can tear a command that
+3. The command FIFO's clear walk and its read register's reset can tear a command that
    clk_mem is reading. The argument that a torn command runs before the wipe or is dropped
    by it was not simulated, because the simulation has no delays.
-5. Place and route of 7f73f74 has less margin than run 09 B. The crossing FIFO clears of
+4. Place and route of 7f73f74 has less margin than run 09 B. The crossing FIFO clears of
    R18 (the response FIFO in flip-flops and the command FIFO's walk, about 1,200
    flip-flops and 1,000 LUT4 more in the two SRAM controllers) made routing harder: seeds 2
    and 4 routed in about six minutes of router time, the committed seed 1 in about 110
@@ -109,54 +102,58 @@ says otherwise); later commits change documents only.
    condition, and keep the response FIFO in LUT RAM with a clear walk on clk_mem, which
    needs clk_mem's clock, or place the SRAM controllers by their banks. The RTL of da4ba20
    met every clock on all four seeds (run 11) but lacks the R18 and R41 fixes.
-6. The full-size runs are long: `top-full-block` about an hour, `top-full-rate` hours, the
+5. The full-size runs are long: `top-full-block` about an hour, `top-full-rate` hours, the
    zeroization, duplicate-emission and reconfiguration scenarios three to six minutes each.
    CI on 7f73f74 took 28 min 20 s beside those runs, and `mutants`, its longest test, was
    cut at its 15-minute limit after it had caught 11 of 11 planted faults, so CI failed
    (the same happened on 9f30f96). Its baseline runs the unit tests again before the
    planted ones, and unit-sram has grown with the stopped-clock phase. CI has not been run
    on an idle machine since 8037e2a.
-7. Margins that rest on assumed figures: the USB capture's 0.018 ns of hold, the SRAM
+6. Margins that rest on assumed figures: the USB capture's 0.018 ns of hold, the SRAM
    capture's 85-tap delay (tap delay 25 ps plus or minus 15%, not timed by nextpnr, and
    zero in simulation), the SRAM, RGMII and USB chip figures marked assumed in the pin
    plan, the PHY's MDIO addresses, delay register and recovery time, and a 15 ms PLL lock
    that leaves 1.4 ms of the start-up wipe's 50 ms.
-8. After a reconfiguration the epoch starts again at 1, and the sender forgets its epoch
+7. After a reconfiguration the epoch starts again at 1, and the sender forgets its epoch
    only on the host's word (R15). top-reconfiguration models a reconfiguration by holding
    the power-on reset and returning the registers that have an initial value and no reset;
    registers without either, and every RAM, keep their contents in it. The key frame
    carries only the low 8 bits of the epoch, which repeat every 256 clk_core resets.
-9. After a clk_core reset the host and the sender can disagree on whether a block has an
+8. After a clk_core reset the host and the sender can disagree on whether a block has an
    outcome, since the two report paths are flushed apart. A host that missed the report
    holds a seed slot until the descriptor timeout, and a sender that missed it sends key
    that times out for its seed. No wrong key results; neither case is tested. Only the first
    part of the duplicate-emission window (before the emitter's done pulse) is tested.
-10. The key_control testbench with LINK_COUNT = 12 fails its interleaved case: with 12
+9. The key_control testbench with LINK_COUNT = 12 fails its interleaved case: with 12
     links an idle link holds a credit on a shared key slot, and a busy link waits for the
     frame timeouts. Twelve links are for after the release.
-11. Untested abort cases: a reset during an abort, a zeroize that falls during an abort,
+10. Untested abort cases: a reset during an abort, a zeroize that falls during an abort,
     ingest during an abort, parity errors on the corner turns and on non-unpack source
     reads. The abort sweeps run on the SRAM controller model, and one parity case on the
     controller RTL. A PHY that stops RXC during its set-up would trigger a lost-clock
     zeroization; the PHY model does not stop RXC.
-12. Counts above the requirements' estimates, kept as built: key_control (about 3,170
+11. Counts above the requirements' estimates, kept as built: key_control (about 3,170
     LUT4 against 1,500), the key ports (key_frame_tx's credit table 1,137 LUT4 with
     carry), pass_sequencer (about 4,360 LUT4 out of context against 4,500 with unpack and
     repack, plus the output stage), drain multiplier (16 MULT18X18D against 9), twiddle
     storage (8 EBR against 6), USB bridge (about 3,420 LUT4 against 2,600), and each SRAM
     controller since the FIFO clears (1,840 LUT4 and 1,631 flip-flops in sram-pack against
     1,600).
-13. `conflict_stalls` of the engine is held at zero, because the bank map leaves no clock
+12. `conflict_stalls` of the engine is held at zero, because the bank map leaves no clock
     that waits for a bank; the exhaustive check is `make bank-map-check`.
-14. The transpose step takes about 3 ms a block against the 1.09 ms of the budget, which
+13. The transpose step takes about 3 ms a block against the 1.09 ms of the budget, which
     is why a block takes about 150 ms rather than 133 ms with an ideal memory.
-15. The gate-level DP16KD model follows yosys's ECP5 library for the 36-bit pseudo-dual
+14. The gate-level DP16KD model follows yosys's ECP5 library for the 36-bit pseudo-dual
     port (low half on DOA). The vendor's memory guide could not be read here.
-16. The four-state run covers one block of N = 16 and checks control outputs from 30 us
+15. The four-state run covers one block of N = 16 and checks control outputs from 30 us
     after power-up.
-17. The message model leaves out a clk_mem reset that cuts an emission and a host that
+16. The message model leaves out a clk_mem reset that cuts an emission and a host that
     describes a block again with another seed, and keeps a done from before a clk_core
     reset apart from a later emission only by the 33.6 ms wipe.
-18. Repeated code left as it is: the RST table reader in `flow/check_io_paths.py` and
+17. Repeated code left as it is: the RST table reader in `flow/check_io_paths.py` and
     `flow/check_crossings.py`, and the read-fault injection of the two SRAM models of the
     sequencer testbench.
+18. Port A's report queue (64 reports on clk_core, R42) drops a report that finds it full,
+    which can happen only while clk_mem stays down; the host still gets every report, but
+    no register reads the count of reports dropped for port A, and no scenario fills the
+    queue.
