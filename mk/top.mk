@@ -43,10 +43,15 @@ FULL_TESTS += $(addprefix top-,$(TOP_FULL_NAMES))
 
 # The run-time library is compiled at -O2 rather than -Os, because its scheduler calls take a
 # large share of a run. The model stays at -Os, which runs faster than at -O2.
+# The board models compute their delays, so Verilator would keep #0 scheduling, under which
+# it evaluates most of the card in the active region. --no-sched-zero-delay leaves it in
+# the NBA region, and a #0 at run time stops the run with a ZERODLY error.
+TOP_CARD_FLAGS := -O2 --no-sched-zero-delay
+
 $(TOP)/card/obj/tb_card: $(TOP_RTL) $(TOP_PRIMITIVES) $(TOP_BOARD) $(TOP_TB) $(TOP_TB_INCLUDES) \
     $(TOP)/probes/zeroize_probes.svh
 	@mkdir -p $(TOP)/card
-	@$(TOP_VERILATOR) -O2 -MAKEFLAGS OPT_GLOBAL=-O2 --Mdir $(TOP)/card/obj --top-module tb_card -o tb_card -Itests/top -I$(TOP)/probes \
+	@$(TOP_VERILATOR) $(TOP_CARD_FLAGS) -MAKEFLAGS OPT_GLOBAL=-O2 --Mdir $(TOP)/card/obj --top-module tb_card -o tb_card -Itests/top -I$(TOP)/probes \
 	  $(TOP_PRIMITIVES) $(TOP_RTL) $(TOP_BOARD) $(TOP_TB) > $(TOP)/card/build.log 2>&1 || \
 	  { tail -30 $(TOP)/card/build.log; echo "top: testbench does not build"; exit 1; }
 

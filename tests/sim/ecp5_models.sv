@@ -125,6 +125,10 @@ module EHXPLLL #(
     if (last_edge != 0)
       reference_period = period;
     last_edge = now;
+
+    // Lock is set in this block, after the count of this edge, rather than in a block of
+    // its own on the same edge, whose order against this one the simulator may choose.
+    LOCK = !RST && stable_cycles >= LOCK_CYCLES && !ecp5_sim_control::is_unlocked(NOMINAL_MHZ);
   end
 
   // loss of reference
@@ -135,7 +139,7 @@ module EHXPLLL #(
     LOCK = !RST && stable_cycles >= LOCK_CYCLES && !ecp5_sim_control::is_unlocked(NOMINAL_MHZ);
   end
 
-  always @(posedge CLKI or posedge RST)
+  always @(posedge RST)
     LOCK = !RST && stable_cycles >= LOCK_CYCLES && !ecp5_sim_control::is_unlocked(NOMINAL_MHZ);
 
   always @(LOCK)

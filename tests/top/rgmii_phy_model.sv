@@ -76,8 +76,11 @@ module rgmii_phy_model #(
     int q2;
     int q3;
 
+    // The card's testbench is built without #0 scheduling, so a carry of zero, which
+    // only follows a stop or the start, takes no delay at all.
     while (stopped) begin
-      #(carry);
+      if (carry != 0)
+        #(carry);
       carry = 0;
       rxc = 1'b0;
       rx_ctl = 1'b0;
@@ -88,7 +91,8 @@ module rgmii_phy_model #(
     q2 = quarter();
     q3 = quarter();
     if (rxd != data[3:0] || rx_ctl != valid) begin
-      #(carry);
+      if (carry != 0)
+        #(carry);
       rxd = data[3:0];
       rx_ctl = valid;
       #(q1);

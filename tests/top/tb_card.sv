@@ -240,6 +240,19 @@ module tb_card;
     finish();
   end
 
+  // +progress_ms=N prints the simulated time every N ms, so that a long run can be timed
+  // over a window
+  initial begin
+    int unsigned progress_ms = 0;
+    void'($value$plusargs("progress_ms=%d", progress_ms));
+    if (progress_ms != 0)
+      forever begin
+        #(longint'(progress_ms) * 64'd1_000_000_000);
+        $display("[%0t] progress: %.3f ms simulated", $time, now_ms());
+        $fflush;
+      end
+  end
+
   // time limit
   initial begin
     #1;
