@@ -238,7 +238,12 @@ Running
 ``verilator --binary --timing``, writes the cases and runs the scenario, whose log is
 ``build/top/<scenario>/run.log``. Each scenario is registered in CI_TESTS or FULL_TESTS
 from the suite column of ``tests/top/scenarios.txt``, which also gives its limit of
-simulated time. The clocks have their real periods in picoseconds.
+simulated time. The clocks have their real periods in picoseconds. The card's testbench
+is built with ``--no-sched-zero-delay``, which keeps Verilator from evaluating the card in
+its active region (about 1.15 to 1.2 times faster from 13b6b68, measured on a 40 ms
+window of full-rate), so a ``#0`` at run time, or a computed delay of zero, stops the run
+with a ZERODLY error and no verdict. ``+progress_ms=N`` prints the simulated time every N
+ms.
 
 The SRAMs start with random contents and random parity, as after power-up, and a read of
 a word that was never written fails the run. ``SRAM_POWER_UP=zero`` starts them at zero,
@@ -260,6 +265,8 @@ wipe completeness                       top-models: a wipe that leaves one word 
 RD# without OE#, bus driven under OE#   top-models: the loopback engine planted to do either
 frame check sequence and RX_ER          top-models: a frame with a bad check sequence, one with RX_ER
 coverage figure                         ``tests/top/line_coverage.py --target 101`` on any coverage file
+no ``#0`` at run time                   lost-clock with the PHY model's zero delay after a stopped clock put
+                                        back: the run stops with ZERODLY at 42.95 ms
 gate-level cell models                  top-gate-cells: the run with ``+plant`` expects one RAM word off by
                                         one, a copy of the models swaps the halves of a 36-bit word, and
                                         another drops the same-edge read rule. Each must fail
@@ -268,73 +275,70 @@ gate-level cell models                  top-gate-cells: the run with ``+plant`` 
 Results
 -------
 
-The CI rows come from ``.ci/run`` on commit 8037e2a in a fresh clone (17 min 10 s for the
-whole of ``make test`` on a machine that also ran two full-size simulations, 52 passed, 0
-failed), the others from the commits they name, all with the RTL of f9e128a, Verilator
-5.046, Icarus 13 and yosys 0.69. Wall times are those of one core, and every SRAM starts
-with random contents and parity. The runs of the final RTL of 7f73f74, among them the
-scenarios added with it, are in run record 12 (``runs/12-final-rtl``): every CI scenario
-passed there, as did every full-suite scenario except the two held-memory scenarios,
-which fail on the host's report alone (design review R42).
+The rows come from the release runs of 8d5649a (run record 14, ``runs/14-release``): the
+CI rows from ``.ci/run`` in a fresh clone (18 min 28 s for the whole of ``make test``, 53
+passed, 0 failed, beside ``make full`` and ``make model`` on the same machine), the others
+from ``make full`` in a clean checkout, with Verilator 5.046, Icarus 13 and yosys 0.69.
+Wall times are those of one core; a CI scenario's time includes its wait for the
+testbench build, which runs beside the other tests (about ten minutes), so the short ones
+show about 200 to 280 s. Every SRAM starts with random contents and parity.
 
-=======================  ==================================================================================
-Scenario                 Result
-=======================  ==================================================================================
-top-short                passed, 8 of 8 blocks equal to the reference, 0.220 ms simulated, 2 s
-top-segment              passed, 5 of 5 blocks, 1.837 ms, 13 s
-top-mid                  passed, 2 of 2 blocks, 5.044 ms, 30 s
-top-interleave           passed, 18 of 18 blocks, 0.878 ms, 6 s
-top-errors               passed, 29 blocks, 7 emitted and equal, 22 discarded with the expected codes,
-                         0.352 ms, 2 s
-top-parity               passed, last wipe write 33.585 ms after the fault, 158 s
-top-lost-clock           passed, last wipe write 33.564 ms after the clock stopped, 119 s
-top-host-zeroize         passed, last wipe write 33.614 ms after the command, wipes and discard reported
-                         done at 33.788 ms, 176 s
-top-reset-usb            passed, OE# low 3 clocks after the clk_usb reset ends, 2 s
-top-reset-rx-a           passed, a block sent during the reset neither acknowledged nor reported, 2 s
-top-reset-rx-b           passed, 13 s
-top-reset-core           passed, last wipe write 33.553 ms after the reset, a frame of the old epoch
-                         dropped after the clear, 202 s
-top-reset-mem            passed, first SRAM write 92 ns after the first clk_mem reset ends, last wipe
-                         write 34.925 ms after it, the SRAM core ports checked at 111,851 clocks in
-                         reset, 163 s
-top-mdio                 passed, both PHYs set up and read back 2.279 ms after the PHY reset, 9 s
-top-credit-loss          passed, 256 of 256 blocks, 481 credit frames (160 dropped, 45 delayed, 54
-                         repeated, 42 replayed), 256 first frames acknowledged, none refused, 43 s
-top-models               passed, 22 planted faults of the board models caught, 97 s
-top-gate-cells           passed, 112,421 values, 721 reads of a word written in the same clock, the
-                         three planted model faults caught, 77 s
-top-start-up             passed on f9e128a, every word of both SRAMs written 33.566 ms after the
-                         power-on reset, card cleared by itself at 33.7 ms, about 200 s
-top-zeroize-stores       passed on f9e128a, wipes and discard done 33.807 ms after the trigger, all 69
-                         stores of ``tests/cases/zeroize/stores.txt`` zero when read at 36.3 ms, about
-                         200 s
-top-reference-stall      passed on f9e128a, stall reported 1.001 ms after clk_ref stopped, wipe done
-                         36.118 ms after the trigger, about 190 s
-top-wipe-failure         passed on f9e128a, failure shown 50.001 ms after the trigger, every port
-                         closed to 51.053 ms, about 200 s
-top-reset-core-emission  passed on f9e128a, the reset 0.6 us into a 2^16-bit emission, the block
-                         emitted whole and equal, about 200 s
-top-gate                 passed on ebf4de1, one block of N = 16 emitted and equal on the synthesized
-                         netlist, 0.061 ms simulated, 7 min 26 s with the netlist build
-top-four-state           passed on 28eab14, 0 unknown control output events, one block of N = 16,
-                         0.060 ms simulated, about 200 s
-top-coverage             passed on 28eab14, 92.7% of 4,559 lines of ``rtl/`` (lowest lane_twiddle
-                         45.8%, drain_multiplier 77.1%, sram_wipe 81.8%, usb_bridge 83.3%)
-top-full-block           passed on 28eab14 with the start-up wipe, 3 of 3 blocks equal, 493.722 ms
-                         simulated (table below)
-top-full-rate            passed on a389298 with ``SRAM_POWER_UP=zero``, 30 of 30 blocks of 2^20 bits
-                         equal, 6.025 Mb/s from the first key frame to the last final key, longest
-                         block 152.084 ms from key to emission, 5,222 ms simulated in 17,062 s. Not
-                         repeated on the later commits
-=======================  ==================================================================================
+=========================  ==================================================================================
+Scenario                   Result
+=========================  ==================================================================================
+top-short                  passed, 8 of 8 blocks equal to the reference, 0.220 ms simulated
+top-segment                passed, 5 of 5 blocks, 1.837 ms
+top-mid                    passed, 2 of 2 blocks, 5.034 ms
+top-interleave             passed, 18 of 18 blocks, 0.878 ms
+top-errors                 passed, 29 blocks, 7 emitted and equal, 22 discarded with the expected codes,
+                           0.352 ms
+top-parity                 passed, last wipe write 33.585 ms after the fault, wipes and discard done at
+                           33.749 ms
+top-lost-clock             passed, last wipe write 33.564 ms after the clock stopped, 151 s
+top-host-zeroize           passed, last wipe write 33.614 ms after the command, wipes and discard reported
+                           done at 33.788 ms, 185 s
+top-reset-usb              passed, OE# low 3 clocks after the clk_usb reset ends, 2 s
+top-reset-rx-a             passed, a block sent during the reset neither acknowledged nor reported, 1 s
+top-reset-rx-b             passed, 17 s
+top-reset-core             passed, last wipe write 33.553 ms after the reset, 205 s
+top-reset-mem              passed, first SRAM write 92 ns after the first clk_mem reset ends, last wipe write
+                           34.925 ms after it, 203 s
+top-mdio                   passed, both PHYs set up and read back 2.279 ms after the PHY reset, 14 s
+top-credit-loss            passed, 256 of 256 blocks, 481 credit frames (160 dropped, 45 delayed, 54
+                           repeated, 42 replayed), 256 first frames acknowledged, none refused, 65 s
+top-models                 passed, the planted faults of the board models caught, 78 s
+top-gate-cells             passed, the three planted model faults caught, 69 s
+top-start-up               passed, every word of both SRAMs written 33.566 ms after the power-on reset, card
+                           cleared by itself at 33.7 ms
+top-zeroize-stores         passed, wipes, discard and scrub done 33.807 ms after the trigger, all 70 stores
+                           of ``tests/cases/zeroize/stores.txt`` zero
+top-zeroize-unlocked-held  passed, stores zero 50.010 ms after the trigger, failure on LED 3 at 49.999 ms,
+                           the host's reports (code 8a) of both blocks received with clk_mem down
+top-zeroize-reset-held     passed, the same with the memory reset held, failure at 49.999 ms
+top-reference-stall        passed, wipe done 36.118 ms after the trigger
+top-wipe-failure           passed, failure shown 50.001 ms after the trigger, every port closed to 51.053 ms
+top-reset-core-emission    passed, the reset 0.6 us into a 2^16-bit emission, the block emitted whole and
+                           equal
+top-duplicate-emission     passed, block (3, 20) emitted twice 36.195 ms apart, both copies equal
+top-reconfiguration        passed, five of five blocks emitted after the modelled reconfiguration
+top-gate                   passed, one block of N = 16 emitted and equal on the synthesized netlist
+top-four-state             passed, 0 unknown control output events, one block of N = 16
+top-coverage               passed, 92.6% of 4,581 lines of ``rtl/`` (lowest lane_twiddle 45.8%,
+                           drain_multiplier 77.1%, sram_wipe 81.8%, usb_bridge 83.3%)
+top-full-block             passed with the start-up wipe, 3 of 3 blocks equal, 493.882 ms simulated (table
+                           below)
+top-full-rate              stopped by hand at block 16 of 30, every block so far equal, 6.044 Mb/s, 2,776
+                           ms simulated in 15,559 s; the thirty cases passed as three runs of ten
+                           consecutive blocks (``RATE_FIRST=0, 10, 20``, ``RATE_COUNT=10``), 30 of 30
+                           equal, 6.069 Mb/s in each, longest block 152.675 ms from key to emission
+=========================  ==================================================================================
 
 ======================  ======================  ============  ==========  ===================
 Block (top-full-block)  From ready to emission  Rate          Pins busy   Share at 6 Mb/s
 ======================  ======================  ============  ==========  ===================
-n = m = 2^20            152.570 ms              6.873 Mb/s    55.9%       48.8%
-n = m = 2^19 + 1        149.367 ms              3.510 Mb/s    56.6%       96.8%
-n = m = 2^20, ones      152.557 ms              6.873 Mb/s    55.9%       48.8%
+n = m = 2^20            152.545 ms              6.874 Mb/s    55.9%       48.8%
+n = m = 2^19 + 1        149.437 ms              3.508 Mb/s    56.6%       96.8%
+n = m = 2^20, ones      152.684 ms              6.868 Mb/s    55.8%       48.8%
 ======================  ======================  ============  ==========  ===================
 
 The rate is n over the time from the later of the last key frame and the last seed chunk

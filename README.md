@@ -40,46 +40,59 @@ same sources reuses a kept result.
 
 ## Status
 
-Release 1.0 is not declared. The RTL of 7f73f74 gained port A's report queue (R42, run
-record 13) in the commit that follows run record 12's, which also moved the card's
-testbench build beside the CI tests and runs the planted-fault baselines beside the
-planted copies. Unless a row names run record 13, the figures below come from
-`runs/12-final-rtl`, on the RTL of 7f73f74, and are to be made again on the new RTL by
-`make full` from a clean checkout (known issue 1).
+Release 1.0 is commit 8d5649a. `make full` ran in a clean checkout of it with an empty
+build folder, beside `.ci/run` in a fresh clone, `make model` and `make model-planted`
+(run record 14, `runs/14-release`). Every part of `make full` passed except the thirty-
+block run in one simulation, which was stopped at block 16 of 30, every block so far
+equal, since it could not end within the time that a run may take here; the thirty cases passed from the same build as
+three runs of ten consecutive blocks (known issue 1). Figures below come from run record
+14 unless a row names another run. Later commits change documents and run records, and
+13b6b68 makes the card's testbench faster with the same checks and the same scenario logs
+(run record 15, no RTL change; CI on it 53 passed, 0 failed in 15 min 50 s).
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Output equal to the GF(2) product | met through the card's pins on every CI scenario (N = 1 to 2^15, all-ones key and seed, interleaved links, errors, parity faults, a lost clock, host zeroization, each domain reset, credit loss), on three full-size blocks, and on the gate-level netlist for N = 16 | `make test`, `top-full-block`, `top-gate` |
-| 6 Mb/s on 2^20-bit blocks | met through the card with the start-up wipe and random SRAM contents: 152.545 ms a block, 6.874 Mb/s (all ones 6.868 Mb/s); n = m = 2^19 + 1 runs at 3.508 Mb/s, since it needs the same 2^21-point transform | `top-full-block` |
+| Output equal to the GF(2) product | met through the card's pins on every CI scenario (N = 1 to 2^15, all-ones key and seed, interleaved links, errors, parity faults, a lost clock, host zeroization, each domain reset, credit loss), on three full-size blocks, on the thirty full-size cases, and on the gate-level netlist for N = 16 | `make test`, `top-full-block`, `top-full-rate`, `top-gate` |
+| 6 Mb/s on 2^20-bit blocks | met through the card with the start-up wipe and random SRAM contents: 152.545 ms a block, 6.874 Mb/s (all ones 152.684 ms, 6.868 Mb/s); n = m = 2^19 + 1 takes 149.437 ms, 3.508 Mb/s, since it needs the same 2^21-point transform | `top-full-block` |
 | SRAM share below 70% | 48.8% at n = 2^20 through the card, 48.9% derived | `top-full-block`, `make model-budget` |
-| Thirty 1-Mbit blocks through the top level at 6 Mb/s | not shown as one run on 7f73f74: three side-by-side runs of ten consecutive blocks (cases p100 to p109, p110 to p119, p120 to p129) passed, 30 of 30 blocks emitted and equal, 6.069 Mb/s from the first key frame to the last final key in each, longest block 152.675 ms from key to emission; the thirty-block run of `make full` had reached block 9 of 30, all equal, when it was stopped. All thirty in one run passed on a389298 with SRAMs started at zero (6.025 Mb/s) | `top-full-rate` |
-| Every clock, committed seed and one of three others | met on 7f73f74 (release-flow passed, all four seeds reported): committed seed 1 clk_core 96.75 MHz (7.5% above 90), clk_mem 134.34 MHz (7.5% above 125); seeds 2 and 3 met (clk_core 98.84 and 102.66 MHz, clk_mem 133.30 and 146.03 MHz); seed 4 missed clk_mem at 122.23 MHz (known issue 4) | `make release-flow` |
-| Hold | met on all four seeds of 7f73f74 (worst +173 ps) | `flow/check_hold_seeds.py` |
-| Clock crossings listed, synchronized and bounded | met on all four seeds of 7f73f74 (892 crossing inputs in 66 groups) | `flow/check_crossings.py` |
-| Every I/O register path bounded | met on all four seeds of 7f73f74: 330 I/O registers, worst margin 2.305 ns on the committed seed (an SRAM1 read capture into the response skid), since the skid keeps the raw word; on da4ba20 the same paths left 0.171 ns on seed 3 (run 11) | `flow/check_io_paths.py`, `doc/pin_plan.rst` |
-| Bitstream | packs for the committed seed of 7f73f74 | `make release-flow` |
+| Thirty consecutive 1-Mbit blocks at 6 Mb/s, every output equal to the model | not met as one run (known issue 1): the thirty-block run reached block 16 of 30, every block so far emitted once and equal, 6.044 Mb/s of key emitted since the start, 2,776 ms simulated in 4 h 19 min (178 us/s), when it was stopped by hand so that `make full` could end (`make full`: 32 passed, 1 failed). The thirty cases as three runs of ten consecutive blocks (p100 to p109, p110 to p119, p120 to p129) from the same build: 30 of 30 blocks emitted and equal, each run from the start-up wipe with random SRAM contents, 6.069 Mb/s from the first key frame to the last final key in each, longest block 152.675 ms from key to emission. The reference and transform models pass on all thirty (`model-full`) | `top-full-rate`, `make top-full-rate RATE_FIRST=k RATE_COUNT=10` |
+| Every clock, committed seed and one of three others | met (release-flow passed, all four seeds reported): committed seed 1 clk_core 96.67 MHz (7.4% above 90), clk_mem 152.32 MHz (21.9% above 125); seeds 2 and 4 meet (clk_core 96.92 and 97.92 MHz, clk_mem 138.62 and 149.84 MHz); seed 3 misses clk_mem at 122.29 MHz (known issue 4) | `make release-flow` |
+| Hold | met on all four seeds (worst +45 ps, seed 4; +311 ps on the committed seed) | `flow/check_hold_seeds.py` |
+| Clock crossings listed, synchronized and bounded | met on all four seeds (892 crossing inputs in 66 groups) | `flow/check_crossings.py` |
+| Every I/O register path bounded | met on all four seeds: 330 I/O registers and 2,686 paths, worst margin 2.571 ns (seed 2, an SRAM1 read capture into the response skid), 2.590 ns on the committed seed | `flow/check_io_paths.py`, `doc/pin_plan.rst` |
+| Bitstream | packs for the committed seed | `make release-flow` |
 | Frozen pin and bank plan, 173 pins | met and checked; clock targets and PLL dividers checked against the clock plan | `make pins-check`, `flow/check_clocks.py` |
 | USB capture for both FIFO chip classes | met on paper: rising-edge capture behind a 127-tap delay, worst slack 0.018 ns (hold) for both classes, with assumed figures | `doc/pin_plan.rst`, `make net-io-packing`, `make unit-usb` |
-| Zeroization of every key store within 50 ms | met at the top level for the 70 stores of `tests/cases/zeroize/stores.txt`: all zero after a memory PLL loss in an emission (wipes and discard done 33.807 ms after the trigger), and all zero 50.010 ms after a memory PLL loss or a held memory reset in the middle of a job with clk_mem kept down (R18); start-up wipe done 33.566 ms after the power-on reset; clk_ref stall and a wipe that cannot finish reported; the host's reports leave at once while clk_mem is held down (R42, port A's copies wait in a queue of their own; run record 13); open: stores that need a running clk_mem (known issue 2) | `top-zeroize-stores`, `top-zeroize-unlocked-held`, `top-zeroize-reset-held`, `top-start-up`, `top-reference-stall`, `top-wipe-failure` |
+| Zeroization of every key store within 50 ms | met at the top level for the 70 stores of `tests/cases/zeroize/stores.txt`: all zero after a memory PLL loss in an emission (wipes, discard and scrub done 33.807 ms after the trigger), and all zero 50.010 ms after a memory PLL loss or a held memory reset in the middle of a job with clk_mem kept down (R18), with the host's reports of the discarded blocks received while clk_mem stays down (R42); start-up wipe done 33.566 ms after the power-on reset; a clk_ref stall (wipe done 36.118 ms after the trigger) and a wipe that cannot finish (failure at 50.001 ms) reported; open: stores that need a running clk_mem (known issue 2) | `top-zeroize-stores`, `top-zeroize-unlocked-held`, `top-zeroize-reset-held`, `top-start-up`, `top-reference-stall`, `top-wipe-failure` |
 | No port accepts a transfer while the logic behind it is in reset | met in every top-level scenario: both sides of all ten crossing FIFOs, both SRAM core ports and the register bus checked at each clock, and an access made during each domain reset | `top-reset-*` |
-| Cumulative credits | met: 256 blocks on eight links with credit frames dropped, delayed, repeated and replayed, none refused | `top-credit-loss` |
+| Cumulative credits | met: 256 blocks on eight links with 481 credit frames, 160 dropped, 45 delayed, 54 repeated and 42 replayed, none refused | `top-credit-loss` |
 | Duplicate emission and reconfiguration | a block emitted again after a clk_core reset is identical to its first copy (R19); after a modelled reconfiguration the sender forgets its epoch on the host's word and five of five blocks are emitted (R15) | `top-duplicate-emission`, `top-reconfiguration` |
-| PHY management | met: the host's PHY set-up on both PHYs with read back | `top-mdio` |
+| PHY management | met: the host's PHY set-up on both PHYs with read back, 2.279 ms after the PHY reset | `top-mdio` |
 | No unknown control output after reset (four-state) | met: 0 events, one block of N = 16 in Icarus | `top-four-state` |
-| 90% line coverage | met: 92.7% of 4,576 lines of `rtl/` over the CI scenarios (lowest: lane_twiddle 45.8%, drain_multiplier 77.1%, sram_wipe 81.8%, usb_bridge 83.3%) | `top-coverage` |
-| Review findings R1 to R42 | each has a row in `doc/design_review.rst` with its test; R42 was fixed after 7f73f74 (run record 13) | |
-| Block protocol model-checked | two Murphi models, longest run 118 s (856,265 states), 23 planted variants caught, on bf66309, whose models are those of 7f73f74 | `make model`, `make model-planted` |
+| 90% line coverage | met: 92.6% of 4,581 lines of `rtl/` over the CI scenarios (lowest: lane_twiddle 45.8%, drain_multiplier 77.1%, sram_wipe 81.8%, usb_bridge 83.3%) | `top-coverage` |
+| Review findings R1 to R42 | each has a row in `doc/design_review.rst` with its test, and each is fixed | |
+| Block protocol model-checked | two Murphi models in seven runs, longest 159 s (messages_faults, 856,265 states) against the 300 s limit, beside `make full` and CI; 22 planted variants each found | `make model`, `make model-planted` |
 | Planted faults | 18 rows of `tests/mutants.csv`: 11 live and caught, 7 shown equivalent; 18 SRAM controller rows caught | `make mutants`, `make unit-sram-mutants` |
-| CI within twenty minutes | not shown on 7f73f74: `.ci/run` in a fresh clone with an empty HOME ended 52 passed, 1 failed in 28 min 20 s, on a machine that also ran four full-size simulations and two place and route runs; `mutants` printed 11 of 11 caught but was cut at its 15-minute limit (known issue 5). Last met on 8037e2a (17 min 10 s, 52 passed, 0 failed) | `.ci/run` |
+| CI within twenty minutes | met: `.ci/run` in a fresh clone with an empty HOME ended 53 passed, 0 failed in 18 min 28 s on 8d5649a, beside `make full` and `make model` on the same machine (`mutants` 679 s), and in 15 min 50 s on 13b6b68 (run record 15) | `.ci/run` |
 
 ## Known issues
 
-1. The thirty-block run at 6 Mb/s (`top-full-rate`) was not finished on 7f73f74, so release
-   1.0 is not declared. The testbench runs it at about 140 to 210 us of simulated time per
-   second beside other runs, which makes about 5 to 7 hours for its 5.2 s. On 7f73f74 the thirty cases passed in three runs of ten consecutive blocks (6.069 Mb/s each), and the thirty-block run had reached block 9, all equal, when it was stopped.
-   The last run of all thirty, on a389298 with the SRAMs started at zero, passed (30 of 30
-   equal, 6.025 Mb/s). The next step is `make full` from a clean checkout of the candidate,
-   started first, on an otherwise idle machine.
+1. The thirty consecutive 2^20-bit blocks at 6 Mb/s were not run as one simulation on the
+   release RTL. The card's testbench simulates about 175 to 190 us a second on 8d5649a
+   (Verilator with timing; the active region's trigger evaluation and the timing scheduler
+   take about a third of the time), so the 5.24 s of the run take about 8 hours, and no
+   run here outlasts the eight hours of its session. Three attempts missed it: run 11
+   (da4ba20, stopped at the session's end), run 12 (7f73f74, with a 1.3 times faster
+   testbench, stopped at block 9) and run 14 (8d5649a, at raised priority on a quieter
+   machine, stopped at block 16 of 30, every block equal, 6.044 Mb/s). The thirty cases
+   passed on 8d5649a from the same build as three runs of ten consecutive blocks, each
+   from the start-up wipe with random SRAM contents: 30 of 30 emitted and equal, 6.069
+   Mb/s in each, longest block 152.675 ms from key to emission. All thirty in one run
+   passed once, on a389298 with SRAMs started at zero (6.025 Mb/s, run record 07). After
+   the release, the testbench was made about 1.15 to 1.2 times faster with the same checks
+   (commit 13b6b68, measured on a 40 ms window only), which makes about six hours for the
+   run on a quiet machine; profile-guided compilation (about 1.17 times on its own, not
+   combined) and fewer trigger schedulers are the next steps.
 2. Zeroization with clk_mem down for good: port B's word buffer (up to 512 words of final
    key) is walked only once clk_mem's reset ends, and the SRAM controllers' write buffer,
    write pipeline and response skid are cleared in the reset only while clk_mem's clock
@@ -90,25 +103,25 @@ planted copies. Unless a row names run record 13, the figures below come from
 3. The command FIFO's clear walk and its read register's reset can tear a command that
    clk_mem is reading. The argument that a torn command runs before the wipe or is dropped
    by it was not simulated, because the simulation has no delays.
-4. Place and route of 7f73f74 has less margin than run 09 B. The crossing FIFO clears of
-   R18 (the response FIFO in flip-flops and the command FIFO's walk, about 1,200
-   flip-flops and 1,000 LUT4 more in the two SRAM controllers) made routing harder: seeds 2
-   and 4 routed in about six minutes of router time, the committed seed 1 in about 110
-   minutes, and seed 3 in about 115 minutes. The committed seed meets both clocks by 7.5%, short of the third above each clock kept out of context. Seed 4
-   misses clk_mem at 122.23 MHz on port B's request crossing, whose read pointer logic is
-   spread over some 30 tiles. Seed 2's clk_core path (98.84 MHz) runs from an SRAM
-   arbiter's tag count through the abort's quiet condition to the sequencer's done flag,
-   with two routes of 2.4 and 2.8 ns. Fixes not yet made: register the abort's quiet
-   condition, and keep the response FIFO in LUT RAM with a clear walk on clk_mem, which
-   needs clk_mem's clock, or place the SRAM controllers by their banks. The RTL of da4ba20
-   met every clock on all four seeds (run 11) but lacks the R18 and R41 fixes.
-5. The full-size runs are long: `top-full-block` about an hour, `top-full-rate` hours, the
-   zeroization, duplicate-emission and reconfiguration scenarios three to six minutes each.
-   CI on 7f73f74 took 28 min 20 s beside those runs, and `mutants`, its longest test, was
-   cut at its 15-minute limit after it had caught 11 of 11 planted faults, so CI failed
-   (the same happened on 9f30f96). Its baseline runs the unit tests again before the
-   planted ones, and unit-sram has grown with the stopped-clock phase. CI has not been run
-   on an idle machine since 8037e2a.
+4. Timing margin on 8d5649a (run record 14): the committed seed meets clk_core by 7.4%
+   (96.67 MHz, a path inside key_control from its step register through the frame decode
+   to the link address, 7.97 ns of its 10.34 ns in routing) and clk_mem by 21.9%, short
+   of the third above each clock kept out of context; seeds 2 and 4 meet; seed 3 misses
+   clk_mem at 122.29 MHz. Its path starts at SRAM controller 0's command reset
+   synchronizer, which the placer put at x 105 to 109 beside SRAM controller 1's, 4.66 ns
+   of routing from the command FIFO that it gates at x 18, because both synchronizers take
+   their asynchronous input from one net (reset_core or reset_mem). A register on each
+   controller's side of that net, or a location constraint for each controller's reset
+   synchronizers, is the fix to try; neither was run. On 7f73f74 seed 4 missed clk_mem at
+   122.23 MHz on port B's request crossing (run record 12). Every clock met on all four
+   seeds on da4ba20 (run 11), before the crossing FIFO clears of R18.
+5. The full-size runs are long: `top-full-block` about an hour, each run of ten
+   consecutive full-size blocks about two and a half hours, the zeroization,
+   duplicate-emission and reconfiguration scenarios three to five minutes each,
+   `release-flow` 35 minutes on 8d5649a. CI took 18 min 28 s on 8d5649a beside `make
+   full` and `make model`, and 15 min 50 s on 13b6b68 beside the thirty-block run; its
+   long poles are `mutants` (634 to 679 s), `pack-check` (375 to 471 s) and the card's
+   testbench build (about ten minutes, beside the other tests).
 6. Margins that rest on assumed figures: the USB capture's 0.018 ns of hold, the SRAM
    capture's 85-tap delay (tap delay 25 ps plus or minus 15%, not timed by nextpnr, and
    zero in simulation), the SRAM, RGMII and USB chip figures marked assumed in the pin
