@@ -541,6 +541,124 @@ capture_stage_kept              read of 012376 returned 000071ad parity error 0,
 The run of the first twelve mutants took 10 min 36 s. The two capture mutants were run
 alone, with phase 1 on the three clk_core rates, and each failed on every rate.
 
+Torn commands
+~~~~~~~~~~~~~
+
+zeroize's clk_core copy and the two resets reach registers of the command path through
+asynchronous reset inputs, at any point of a clk_mem clock. In the clock in which such a
+clear arrives, the registers that take a cleared register's output may take each bit as it
+was or as zero. The registers that can be left holding a part-old, part-zero word, and
+what follows from it, are:
+
+=================================  ==========================  ==================================================
+Cleared register                   Taken by, in that clock     What follows
+=================================  ==========================  ==================================================
+command FIFO read register,        incoming register, its      A command with bit 55 zero is dropped at entry.
+by zeroize_core                    hash and valid bit          Otherwise it runs as a read, or is posted as a
+                                                               write and drained, until wipe_active rises, or
+                                                               is dropped from the queue or the write buffer
+                                                               when it rises. Its address and data bits are a
+                                                               subset of the old command's, and the wipe then
+                                                               writes every address. A read's response comes
+                                                               while the port discards and is drained.
+command FIFO words, walk and       the read register           None. The read register is held from zeroize_core's
+fillers on clk_core                                            rise to the third clk_mem clock after its fall,
+                                                               so a word that it takes mid-write is zero.
+response FIFO words and write      clk_core read register,     The port discards from the same clock on, so the
+stage, by zeroize_core             next clk_core clock         entry is drained and rsp_data is zero. The write
+                                                               stage's write into a word loses to the reset.
+incoming register and queue        write buffer entry at the   The buffer is walked in the reset and again by the
+entries, by reset_mem              walk address, hazard        wipe. The issue register is reset at once.
+                                   filter
+head queue and write buffer        issue register, write       One read, or a drain of a buffer entry (also one
+control, by reset_core through     buffer, queue entries       already drained), can be issued at the reset's
+the command reset synchronizer                                 edge, in the device at an address whose bits may
+                                                               come partly from the buffer and partly from the
+                                                               head. It reaches the SRAM before the wipe that
+                                                               the reset triggers.
+=================================  ==========================  ==================================================
+
+``sram_tear_tb`` simulates this, since a zero-delay simulation cannot tear a word. At the
+time that the clear or reset reaches each register of the table, the testbench writes
+into it its value of the last clk_mem edge ANDed with a mask (ORed with the reset value
+where that is one), and the register's own clear takes it at the next edge as usual, so
+the registers behind it take the torn word. The masks are uniform per bit, the old word
+with one bit cleared in turn, uniform with the live and write bits kept, and mostly old.
+In half of the torn commands that enter, the hash is torn apart from the address. Walk
+and filler writes on clk_core within 1 ns of a clk_mem edge that reads the same word are
+counted, and torn as well when the read register is not held.
+
+A trial runs random reads and writes of key-pattern data (0xA5 in the top byte), raises
+zeroize at a random time and requests a wipe 0 to 400 ns later. Of each ten trials, one
+starts the wipe 0.2 to 5 us before zeroize, one adds a clk_mem reset and one a clk_core
+reset, each 200 ns before to 200 ns after zeroize and 0.3 to 1 us long. The device is
+scaled to 1,024 words at the top of the address space, with the higher address bits
+tied high at the SRAM model, so that every torn address lands in it and a wipe from
+0x3FFC00 writes each word once. The specification's 50 ms budget scales to 12.207 us.
+Each trial must meet these checks:
+
+* every word of the 1,024 is zero when the wipe is done, within 12.207 us of zeroize or
+  the wipe request, whichever came first, and every store of the controller reads zero
+  then,
+* every write at the SRAM before the wipe is a write taken before the discard began, or
+  carries a subset of the bits of data that the port has taken since the last wipe, and no
+  write taken while zeroized reaches it,
+* every response while zeroized is zero without a parity error, no response comes without
+  a read, and every owed read is answered within 2,000 clk_core clocks,
+* after the clear the port opens within 200 clk_core clocks, and every write and read after
+  it reaches the SRAM as commanded and returns the written data, with no other write,
+* each torn command is dropped or executed within 20 us.
+
+Results of ``make unit-sram-tear-long`` on the RTL of release 1.0 (8d5649a, run record 16;
+2,000 trials a clk_core rate, 3 min 22 s with the build on two cores), summed over clk_core at 90, 120 and 60 MHz:
+
+==========================================================  ==========
+Outcome                                                     Count
+==========================================================  ==========
+command FIFO read register torn                             6,000
+  no command taken from it in that clock                    3,984
+  dropped at entry, bit 55 torn to zero                     463
+  dropped at entry, wipe active                             6
+  dropped from the queue by the wipe                        113
+  executed as a read before the wipe                        857
+  posted, dropped from the write buffer by the wipe         284
+  written to the SRAM before the wipe                       293
+  executed after the wipe started                           0
+incoming register and queue torn by reset_mem               600
+  torn head taken into the write buffer by the walk         593
+queue and buffer control torn by reset_core                 600
+  read issued at the reset's edge                           55
+  write issued at the reset's edge                          41
+response FIFO read register torn                            6,000
+  live bit kept, drained by the discard                     5,080
+walk or filler write under a clk_mem read                   2,470
+  with the read register not held                           0
+torn or replayed writes at the SRAM before the wipe         323
+nonzero writes at the SRAM after the wipe's first write     0
+key words checked zero after the wipe                       280,003
+longest zeroize or request to wipe done                     9.700 us
+==========================================================  ==========
+
+No check failed. The clears and resets arrived evenly over the clk_mem clock, 270 to 327
+of the 2,400 of each rate in each eighth of it. ``make unit-sram-tear``, in CI, runs 150
+trials a rate (42.9 s with the build). ``make unit-sram-tear-planted`` runs one planted
+fault at a time and requires the named check to fail: the model keeping one key word
+through the wipe, key data torn into a command after the clear, a command after the clear
+torn from a write into a read, a lost wipe count, the port held closed after the clear,
+nonzero response data while zeroized, a key word left in the write buffer, a write taken
+while zeroized put into the read register, a write of data that no command carried put
+into it before zeroize, the port forgetting its owed reads, wipe_active held after the
+request, rsp_valid while the port drops, no response after the clear, a clk_mem reset that
+cuts a write after the clear, a torn command followed under another value, each of the
+four tears not written, and the testbench held past its time limit. Every one failed with
+its check's message (30.9 s with the build).
+
+The model leaves out a metastable register that resolves after the next edge, tears of
+the command FIFO's read pointers where the command reset gates command_pop (from the RTL,
+the reset's flush clears them before either side uses them again, which was not
+simulated), and the card-level order of the triggers, the resets and the wipe request,
+for which the ranges above stand in.
+
 Timing
 ------
 

@@ -20,6 +20,22 @@ unit-sram:
 unit-sram-mutants:
 	$(SRAM_TESTS)/mutants.sh $(SRAM_BUILD)/mutants
 
+# torn commands and responses at the zeroization clear and at resets, 150 trials a clock
+# ratio, 2,000 in the long run, and a run for each planted fault that a check must catch
+.PHONY: unit-sram-tear unit-sram-tear-long unit-sram-tear-planted
+
+CI_TESTS += unit-sram-tear
+FULL_TESTS += unit-sram-tear-long unit-sram-tear-planted
+
+unit-sram-tear:
+	$(SRAM_TESTS)/tear.sh $(SRAM_BUILD)/unit-sram-tear ci
+
+unit-sram-tear-long:
+	$(SRAM_TESTS)/tear.sh $(SRAM_BUILD)/unit-sram-tear-long long
+
+unit-sram-tear-planted:
+	$(SRAM_TESTS)/tear.sh $(SRAM_BUILD)/unit-sram-tear-planted planted
+
 # The pins of SRAM0 are taken from the board constraints, with the clocks at the unit
 # targets. A copy whose read capture runs on the falling edge and one whose capture
 # bypasses the input delay must be rejected.
