@@ -56,10 +56,10 @@ three runs of ten consecutive blocks (known issue 1). Figures below come from ru
 | 6 Mb/s on 2^20-bit blocks | met through the card with the start-up wipe and random SRAM contents: 152.545 ms a block, 6.874 Mb/s (all ones 152.684 ms, 6.868 Mb/s); n = m = 2^19 + 1 takes 149.437 ms, 3.508 Mb/s, since it needs the same 2^21-point transform | `top-full-block` |
 | SRAM share below 70% | 48.8% at n = 2^20 through the card, 48.9% derived | `top-full-block`, `make model-budget` |
 | Thirty consecutive 1-Mbit blocks at 6 Mb/s, every output equal to the model | not met as one run (known issue 1): the thirty-block run reached block 16 of 30, every block so far emitted once and equal, 6.044 Mb/s of key emitted since the start, 2,776 ms simulated in 4 h 19 min (178 us/s), when it was stopped by hand so that `make full` could end (`make full`: 32 passed, 1 failed). The thirty cases as three runs of ten consecutive blocks (p100 to p109, p110 to p119, p120 to p129) from the same build: 30 of 30 blocks emitted and equal, each run from the start-up wipe with random SRAM contents, 6.069 Mb/s from the first key frame to the last final key in each, longest block 152.675 ms from key to emission. The reference and transform models pass on all thirty (`model-full`) | `top-full-rate`, `make top-full-rate RATE_FIRST=k RATE_COUNT=10` |
-| Every clock, committed seed and one of three others | met (release-flow passed, all four seeds reported): committed seed 1 clk_core 96.67 MHz (7.4% above 90), clk_mem 152.32 MHz (21.9% above 125); seeds 2 and 4 meet (clk_core 96.92 and 97.92 MHz, clk_mem 138.62 and 149.84 MHz); seed 3 misses clk_mem at 122.29 MHz (known issue 4) | `make release-flow` |
-| Hold | met on all four seeds (worst +45 ps, seed 4; +311 ps on the committed seed) | `flow/check_hold_seeds.py` |
-| Clock crossings listed, synchronized and bounded | met on all four seeds (892 crossing inputs in 66 groups) | `flow/check_crossings.py` |
-| Every I/O register path bounded | met on all four seeds: 330 I/O registers and 2,686 paths, worst margin 2.571 ns (seed 2, an SRAM1 read capture into the response skid), 2.590 ns on the committed seed | `flow/check_io_paths.py`, `doc/pin_plan.rst` |
+| Every clock, committed seed and one of three others | met on all four seeds with the placement regions of `flow/regions.py` (run record 17, the RTL of release 1.0): committed seed 1 clk_core 102.02 MHz (13.4% above 90), clk_mem 151.13 MHz (20.9% above 125); seeds 2 to 4 clk_core 102.31, 100.06 and 103.30 MHz, clk_mem 138.24, 141.32 and 159.34 MHz. On 8d5649a without regions (run record 14) seed 3 missed clk_mem at 122.29 MHz and the committed seed met clk_core by 7.4% | `make release-flow` |
+| Hold | met on all four seeds (worst +209 ps, the committed seed, run record 17; +45 ps worst on 8d5649a without regions) | `flow/check_hold_seeds.py` |
+| Clock crossings listed, synchronized and bounded | met on all four seeds (892 crossing inputs in 66 groups, run records 14 and 17) | `flow/check_crossings.py` |
+| Every I/O register path bounded | met on all four seeds: 330 I/O registers and 2,686 paths, worst margin 2.350 ns (committed seed, an SRAM1 read capture into the response skid; run record 17) | `flow/check_io_paths.py`, `doc/pin_plan.rst` |
 | Bitstream | packs for the committed seed | `make release-flow` |
 | Frozen pin and bank plan, 173 pins | met and checked; clock targets and PLL dividers checked against the clock plan | `make pins-check`, `flow/check_clocks.py` |
 | USB capture for both FIFO chip classes | met on paper: rising-edge capture behind a 127-tap delay, worst slack 0.018 ns (hold) for both classes, with assumed figures | `doc/pin_plan.rst`, `make net-io-packing`, `make unit-usb` |
@@ -103,18 +103,14 @@ three runs of ten consecutive blocks (known issue 1). Figures below come from ru
 3. The command FIFO's clear walk and its read register's reset can tear a command that
    clk_mem is reading. The argument that a torn command runs before the wipe or is dropped
    by it was not simulated, because the simulation has no delays.
-4. Timing margin on 8d5649a (run record 14): the committed seed meets clk_core by 7.4%
-   (96.67 MHz, a path inside key_control from its step register through the frame decode
-   to the link address, 7.97 ns of its 10.34 ns in routing) and clk_mem by 21.9%, short
-   of the third above each clock kept out of context; seeds 2 and 4 meet; seed 3 misses
-   clk_mem at 122.29 MHz. Its path starts at SRAM controller 0's command reset
-   synchronizer, which the placer put at x 105 to 109 beside SRAM controller 1's, 4.66 ns
-   of routing from the command FIFO that it gates at x 18, because both synchronizers take
-   their asynchronous input from one net (reset_core or reset_mem). A register on each
-   controller's side of that net, or a location constraint for each controller's reset
-   synchronizers, is the fix to try; neither was run. On 7f73f74 seed 4 missed clk_mem at
-   122.23 MHz on port B's request crossing (run record 12). Every clock met on all four
-   seeds on da4ba20 (run 11), before the crossing FIFO clears of R18.
+4. Timing margin: since release 1.0 the flow keeps three small groups of cells in regions
+   (`flow/regions.py`, the floorplan manual), and every clock and hold is met on all four
+   seeds with the committed seed 13.4% above clk_core (run record 17). The regions hold
+   the symptoms, not the causes: both SRAM controllers' command reset synchronizers take
+   their asynchronous input from one net, and rgmii_b_rxc is not on a global clock net.
+   Both causes are RTL changes, not made after the release. The release runs of `make
+   full` other than `release-flow` do not depend on placement and were not repeated with
+   the regions, and the regions were not run from a clean checkout of their commit.
 5. The full-size runs are long: `top-full-block` about an hour, each run of ten
    consecutive full-size blocks about two and a half hours, the zeroization,
    duplicate-emission and reconfiguration scenarios three to five minutes each,
