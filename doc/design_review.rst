@@ -7,8 +7,9 @@ Toeplitz index mapping, the four-step pass order, the packed layout, the 48.9% S
 at n = 2^20, the clocks and the ball counts held. Findings R1 to R8 came from that review.
 The revised plan was reviewed again in the same way, which gave R9 to R13. The cumulative
 credits and the start-up wipe changed the architecture and were reviewed the same way,
-which gave R14 to R20. R21 to R42 came from tests, models and place and route runs. Every
-finding has been fixed in the plan and in the RTL. Blocks are named by (link, sequence). The
+which gave R14 to R20. R21 to R42 came from tests, models and place and route runs, and every one of them has
+been fixed in the plan and in the RTL. R43 and later came from tests written after release
+1.0 on its RTL, and each row says whether it needed a change. Blocks are named by (link, sequence). The
 Murphi models run with ``make model``, and the last column names the test or run that
 covers each row.
 
@@ -375,3 +376,18 @@ covers each row.
      - top-zeroize-unlocked-held and top-zeroize-reset-held (they failed on the running
        block's report to the host without the queue, run record 12), top-reset-mem and
        top-zeroize-stores.
+   * - R43
+     - zeroize_core (through the command FIFO read register's reset), reset_mem or
+       reset_core can land anywhere in a clk_mem clock and leave a command part old and
+       part zero in the SRAM controller's incoming register, queue or issue register. The
+       argument that such a command runs before the wipe or is dropped by it had not been
+       simulated, since a zero-delay simulation cannot tear a word.
+     - low
+     - No RTL change: entry is gated by wipe_active and wipe_ending, the queue is cleared
+       and the write buffer dropped when the wipe starts, and the wipe then writes every
+       address. In 6,000 torn clears no torn command ran after the wipe started and every
+       SRAM word and controller store was zero after it. A clk_core reset can issue one
+       stray read or write, possibly a replay of a drained buffer entry, at its edge, before
+       the wipe that the reset triggers.
+     - unit-sram-tear (CI), unit-sram-tear-long and unit-sram-tear-planted (21 planted
+       faults caught), run record 16.

@@ -289,7 +289,11 @@ reset_mem and reset_core are asserted asynchronously and released synchronously.
   write buffer and the response path are cleared asynchronously through a reset
   synchronizer of reset_core, so no command taken before the reset is executed after it
   and no response to an earlier read reaches the core. Commands already in the issue
-  register and the pin pipeline complete on the bus. The wipe engine is not affected.
+  register and the pin pipeline complete on the bus. Since the reset lands anywhere in a
+  clk_mem clock, the issue register can also take one read, or one drain of a write buffer
+  entry (possibly one already drained), at the reset's edge, at an address whose bits may
+  come partly from the buffer and partly from the head (Torn commands below). The wipe
+  engine is not affected.
   The count of owed reads is cleared, so the discard answers only reads taken after the
   reset. The core port takes no command while reset_core is high.
 

@@ -100,9 +100,15 @@ three runs of ten consecutive blocks (known issue 1). Figures below come from ru
    failure is reported at 50 ms. The top-level PLL model keeps its clock running out of
    lock, and the held scenarios have no emission in flight, so the top level reads all 70
    stores zero; unit-sram stops clk_mem and counts the stores that stay.
-3. The command FIFO's clear walk and its read register's reset can tear a command that
-   clk_mem is reading. The argument that a torn command runs before the wipe or is dropped
-   by it was not simulated, because the simulation has no delays.
+3. Torn commands at the zeroization clear and at the resets are simulated by
+   `unit-sram-tear`, which tears the SRAM controller's command read register, response read
+   register, queue and queue control at the clk_mem edge at which each clear lands: in
+   6,000 trials no torn command ran after the wipe started, and every SRAM word and store
+   was zero after it (run record 16, R43). The model leaves out a register that stays
+   metastable past the next edge, tears of the command FIFO's pointers at a clk_core reset,
+   and the card-level order of the triggers, for which random ranges stand in. A clk_core
+   reset can issue one stray read or write at its edge, which the wipe that it triggers
+   overwrites.
 4. Timing margin: since release 1.0 the flow keeps three small groups of cells in regions
    (`flow/regions.py`, the floorplan manual), and every clock and hold is met on all four
    seeds with the committed seed 13.4% above clk_core (run record 17). The regions hold
@@ -160,8 +166,9 @@ three runs of ten consecutive blocks (known issue 1). Figures below come from ru
     describes a block again with another seed, and keeps a done from before a clk_core
     reset apart from a later emission only by the 33.6 ms wipe.
 17. Repeated code left as it is: the RST table reader in `flow/check_io_paths.py` and
-    `flow/check_crossings.py`, and the read-fault injection of the two SRAM models of the
-    sequencer testbench.
+    `flow/check_crossings.py`, the read-fault injection of the two SRAM models of the
+    sequencer testbench, and the controller and SRAM model hookup (about 65 lines) that
+    `sram_tear_tb.sv` shares with `sram_controller_tb.sv`.
 18. Port A's report queue (64 reports on clk_core, R42) drops a report that finds it full,
     which can happen only while clk_mem stays down; the host still gets every report, but
     no register reads the count of reports dropped for port A, and no scenario fills the
