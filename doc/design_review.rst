@@ -65,7 +65,9 @@ covers each row.
      - unit-cdc (resets of either side and of both, in traffic, with the far-side flush
        removed as a planted fault that must fail), top-reset-core, top-reset-mem,
        top-reset-rx-a, top-reset-rx-b and top-reset-usb (each domain reset alone in
-       traffic, with an access in the first cycle after it).
+       traffic, with an access in the first cycle after it), unit-sequencer-controller-
+       abort-events (resets of the sequencer and both controllers during aborts, the next
+       block equal to the model).
    * - R5
      - The host zeroizes at t = 0 and clk_mem loses lock at 20 ms. The wipe counter
        resets and the start toggle is lost, so 1.69M words of each SRAM are never
@@ -327,13 +329,16 @@ covers each row.
      - high
      - bit_unpack clears its counts at an abort.
      - unit-sequencer, unit-sequencer-abort-sweep (73 abort points), top-reset-mem, top-host-
-       zeroize.
+       zeroize, unit-sequencer-abort-events and its sweep (resets and ingest during aborts
+       in passes 1 and 3, the next block equal to the model).
    * - R37
      - An abort between the end of the key slot's turn and the write queues draining made the next
        job skip its key turn and emit a wrong final key without error.
      - high
      - pass_sequencer clears its turn flag at an abort.
-     - unit-sequencer, unit-sequencer-abort-sweep.
+     - unit-sequencer, unit-sequencer-abort-sweep, unit-sequencer-abort-events (zeroize in
+       the key turn followed by a reset or ingest), unit-sequencer-parity-sources (parity
+       errors on the key and seed turn reads, the next block equal to the model).
    * - R38
      - A key frame during the start-up wipe: the specification said it was acknowledged and
        retired, while port A drops every frame while zeroized.
@@ -359,8 +364,9 @@ covers each row.
        stage, and that write was issued to the SRAM port during the engine clear.
      - low
      - The abort's quiet condition includes the sink's write register.
-     - unit-sequencer-abort-last-beat (6 of 23 cases failed without the fix) and
-       unit-sequencer-abort-three-step (4 of 1,270).
+     - unit-sequencer-abort-last-beat (6 of 23 cases failed without the fix),
+       unit-sequencer-abort-three-step (4 of 1,270) and unit-sequencer-abort-events-planted
+       (the sink's SRAM writes during an abort).
    * - R42
      - With clk_mem held in reset, port A's report crossing takes nothing, and the report
        fan-out waits for it, so the host receives no report, the zeroization reports

@@ -473,5 +473,58 @@ registers not zero, the lanes among them, because they keep reading the buffer t
 left. A build with ``ENGINE_BUFFERS`` = 0, which leaves the clear out, was run once outside
 the make targets, and the same case reported 24,574 bank rows and 338 registers not zero.
 
-The controller's wipe and its resets were not exercised with the sequencer, and neither
-was a reset of the sequencer in mid job or during the clear.
+The controller's wipe was not exercised with the sequencer. A reset of the sequencer, and
+with the controller RTL of both controllers, was exercised only during an abort (below),
+not in the middle of a job or during the clear.
+
+Events during an abort
+~~~~~~~~~~~~~~~~~~~~~~
+
+The event cases start an abort, by zeroize at a set point of a job or by a parity error on
+a set read, and let a second event come a set number of clocks after the abort's first
+clock: a reset with zeroize raised in the same clock, as a clk_core reset is a zeroization
+trigger, a zeroize during a parity abort, or the next block's key and seed offered on every
+clock. A run of each abort alone measures its length first, and the events then come at
+fractions of that length, up to its last clock. Each case requires the following.
+
+* The abort ends with a single ``done_valid`` and ``done_error``, within the abort bound
+  and with every unit idle. After a reset no done pulse comes at all.
+* No output stage write comes after the abort's first clock, and no SRAM command, output
+  stage write or engine transfer comes between the done pulse or the reset and the next
+  job, other than the next block's ingest.
+* Where zeroize is high, ``scrubbed`` rises within 38,300 clocks of zeroize or of the reset,
+  the checks of the zeroize case hold, and the aborted block's output window reads zero
+  after the output stage clear.
+* An ingest word is taken while the abort runs, and the next block ends without
+  ``done_error``, matches the model and reads only slot words written since its ingest
+  began and array words written by its own job.
+
+The parity cases of the source reads arm the fault on the key or seed slot as the slot's
+turn starts, on array A as pass 2 of a four-step job starts, and on array B as pass 4, 5 or
+6 (pass 3 of a one-segment job) starts. The error must arrive in that turn or in the source
+stream of that pass. The results below are those of the RTL of release 1.0 (run record 16).
+
+===============================================  =====  ==============================================
+Run                                              Cases  Result
+===============================================  =====  ==============================================
+``make unit-sequencer-abort-events``             41     passed, 5 aborts with events at their first,
+                                                        middle and last clock
+``make unit-sequencer-abort-events-sweep``       454    passed, 17 aborts with events at 14 points
+                                                        each (188 resets, 61 zeroizes, 188 ingests),
+                                                        longest abort 3,939 clocks, ``scrubbed``
+                                                        17,208 clocks after every reset and 17,200 to
+                                                        21,050 clocks after zeroize
+``make unit-sequencer-parity-sources``           30     passed, first and last read of each device
+``make unit-sequencer-parity-sources-sweep``     342    passed, N = 128 to 2^17, up to 12 reads of
+                                                        each device, longest abort 9,861 clocks
+``make unit-sequencer-controller-abort-events``  33     passed with the controller RTL, middle read of
+                                                        each device in each turn and array source,
+                                                        resets, zeroizes and ingests in two aborts
+===============================================  =====  ==============================================
+
+Back-to-back ingest keeps an abort waiting, because ``quiet`` requires the arbiters'
+command registers to be empty. In the sweep it made an abort up to 184 clocks longer than
+the same abort alone (510 against 326 clocks). On the card a parity error raises zeroize,
+which stops ingest, so ingest lengthens an abort only until zeroize arrives.
+
+No case showed a fault of the sequencer.

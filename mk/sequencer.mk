@@ -243,3 +243,112 @@ sequencer-ooc:
 	  --json $(SEQUENCER)/ooc/output_stage.json --log $(SEQUENCER)/ooc/output_stage_pnr.log
 	@grep "Max frequency" $(SEQUENCER)/ooc/pass_sequencer_pnr.log $(SEQUENCER)/ooc/output_stage_pnr.log | tail -3
 	@echo "sequencer-ooc: passed"
+
+# Aborts met by a clk_core reset, by a zeroize during a parity abort and by the next
+# block's ingest, each at the start, the middle and the last clock of five aborts (zeroize
+# in pass 1, in the key turn and in pass 4, parity errors on a key read and on an array A
+# read of pass 2). Each is followed by the engine clear and scrub where zeroize is high
+# and by a block that must match the model and read no word it has not written. The
+# planted runs hold the ingest back to the abort's end, lower the scrub bound to 100
+# clocks, mark the arrays anew in the next block's second pass and flip a key bit at
+# ingest, and each must be reported.
+.PHONY: unit-sequencer-abort-events unit-sequencer-parity-sources unit-sequencer-abort-events-sweep \
+  unit-sequencer-parity-sources-sweep unit-sequencer-controller-abort-events unit-sequencer-abort-events-planted
+
+CI_TESTS += unit-sequencer-abort-events unit-sequencer-parity-sources
+FULL_TESTS += unit-sequencer-abort-events-sweep unit-sequencer-parity-sources-sweep \
+  unit-sequencer-controller-abort-events unit-sequencer-abort-events-planted
+
+ABORT_EVENT_CASES := 41
+ABORT_EVENT_SWEEP_CASES := 454
+PARITY_SOURCE_CASES := 30
+PARITY_SOURCE_SWEEP_CASES := 342
+CONTROLLER_ABORT_EVENT_CASES := 33
+
+unit-sequencer-abort-events: $(SEQUENCER_SIM)
+	$(SEQUENCER_SIM) +suite=abort_events > $(SEQUENCER)/abort_events.log 2>&1 || true
+	@for plant in 'plant_late_ingest=1:no ingest word was taken during the abort' \
+	    'scrub_limit=100:scrubbed [0-9]* clocks after zeroize' \
+	    'plant_stale=1:reads of words it had not written' \
+	    'plant_key_flip=1:next block: [0-9]* of [0-9]* output bits differ'; do \
+	  arg=$${plant%%:*}; note=$${plant#*:}; log=$(SEQUENCER)/abort_events_$${arg%%=*}.log; \
+	  $(SEQUENCER_SIM) +suite=abort_events_planted +$$arg > $$log 2>&1; \
+	  grep '^unit-sequencer: ' $$log; \
+	  grep -q "^unit-sequencer: failed (.*$$note" $$log || \
+	    { echo "unit-sequencer-abort-events: failed (+$$arg went unseen)"; exit 1; }; \
+	done
+	@grep -v '^- ' $(SEQUENCER)/abort_events.log | tail -3
+	@grep -q '^unit-sequencer: passed ($(ABORT_EVENT_CASES) cases)' $(SEQUENCER)/abort_events.log || \
+	  { echo "unit-sequencer-abort-events: failed (see abort_events.log)"; exit 1; }
+	@echo "unit-sequencer-abort-events: passed"
+
+# Parity errors on the first and last reads of each device in the key and seed turns and
+# in the array reads of the sources of passes 2, 4, 5 and 6 (N = 2^13) and of pass 3
+# (N = 2^11). The planted runs arm the faults on an empty range and on array A, and each
+# must be reported.
+unit-sequencer-parity-sources: $(SEQUENCER_SIM)
+	$(SEQUENCER_SIM) +suite=parity_sources > $(SEQUENCER)/parity_sources.log 2>&1 || true
+	$(SEQUENCER_SIM) +suite=parity_sources_planted +plant_empty_range=1 > $(SEQUENCER)/parity_sources_range.log 2>&1 || true
+	@grep -q '^unit-sequencer: failed (2 of 2 cases, .*armed read fault was taken 0 times' \
+	  $(SEQUENCER)/parity_sources_range.log || \
+	  { tail -5 $(SEQUENCER)/parity_sources_range.log; echo "unit-sequencer-parity-sources: failed (the empty fault range went unseen)"; exit 1; }
+	$(SEQUENCER_SIM) +suite=parity_sources_planted +plant_empty_range=2 > $(SEQUENCER)/parity_sources_pass.log 2>&1 || true
+	@grep -q '^unit-sequencer: failed ([1-9][0-9]* of 2 cases, .*arrived in PASS_RUN of pass 2, not in the turn of the key slot' \
+	  $(SEQUENCER)/parity_sources_pass.log || \
+	  { tail -5 $(SEQUENCER)/parity_sources_pass.log; echo "unit-sequencer-parity-sources: failed (the fault outside the turn went unseen)"; exit 1; }
+	@grep -v '^- ' $(SEQUENCER)/parity_sources.log | tail -3
+	@grep -q '^unit-sequencer: passed ($(PARITY_SOURCE_CASES) cases)' $(SEQUENCER)/parity_sources.log || \
+	  { echo "unit-sequencer-parity-sources: failed (see parity_sources.log)"; exit 1; }
+	@echo "unit-sequencer-parity-sources: passed"
+
+# the same events at fourteen points of sixteen aborts
+unit-sequencer-abort-events-sweep: $(SEQUENCER_SIM)
+	$(SEQUENCER_SIM) +suite=abort_events_sweep > $(SEQUENCER)/abort_events_sweep.log 2>&1 || true
+	@grep -v '^- ' $(SEQUENCER)/abort_events_sweep.log | tail -3
+	@grep -q '^unit-sequencer: passed ($(ABORT_EVENT_SWEEP_CASES) cases)' $(SEQUENCER)/abort_events_sweep.log || \
+	  { echo "unit-sequencer-abort-events-sweep: failed (see abort_events_sweep.log)"; exit 1; }
+	@echo "unit-sequencer-abort-events-sweep: passed"
+
+# parity errors spread over the turn and array source reads of blocks of N = 128 to 2^17,
+# some followed by a zeroize
+unit-sequencer-parity-sources-sweep: $(SEQUENCER_SIM)
+	$(SEQUENCER_SIM) +suite=parity_sources_sweep > $(SEQUENCER)/parity_sources_sweep.log 2>&1 || true
+	@grep -v '^- ' $(SEQUENCER)/parity_sources_sweep.log | tail -3
+	@grep -q '^unit-sequencer: passed ($(PARITY_SOURCE_SWEEP_CASES) cases)' $(SEQUENCER)/parity_sources_sweep.log || \
+	  { echo "unit-sequencer-parity-sources-sweep: failed (see parity_sources_sweep.log)"; exit 1; }
+	@echo "unit-sequencer-parity-sources-sweep: passed"
+
+# With the controller RTL: parity errors on the middle read of each device in each turn and
+# array source, and a reset, a zeroize and the next ingest in two aborts. The planted run
+# moves the turn's fault to array A.
+unit-sequencer-controller-abort-events: $(SEQUENCER_CONTROLLER_SIM)
+	$(SEQUENCER_CONTROLLER_SIM) +suite=controller_abort_events > $(SEQUENCER)/controller_abort_events.log 2>&1 || true
+	$(SEQUENCER_CONTROLLER_SIM) +suite=parity_sources_planted +plant_empty_range=2 \
+	  > $(SEQUENCER)/controller_parity_planted.log 2>&1 || true
+	@grep -q '^unit-sequencer: failed ([1-9][0-9]* of 2 cases, .*arrived in PASS_RUN of pass 2, not in the turn of the key slot' \
+	  $(SEQUENCER)/controller_parity_planted.log || \
+	  { tail -5 $(SEQUENCER)/controller_parity_planted.log; echo "unit-sequencer-controller-abort-events: failed (the fault outside the turn went unseen)"; exit 1; }
+	@grep -v '^- ' $(SEQUENCER)/controller_abort_events.log | tail -3
+	@grep -q '^unit-sequencer: passed ($(CONTROLLER_ABORT_EVENT_CASES) cases)' $(SEQUENCER)/controller_abort_events.log || \
+	  { echo "unit-sequencer-controller-abort-events: failed (see controller_abort_events.log)"; exit 1; }
+	@echo "unit-sequencer-controller-abort-events: passed"
+
+# The event cases on the sequencer that clears two of the engine's three buffers, where the
+# six cases with zeroize must fail, and on the copies with abort faults, where each fault
+# must be reported by its own check. The aborts in pass 3 of a one-segment job write the
+# output stage when the sink is planted.
+unit-sequencer-abort-events-planted: $(SEQUENCER_SCRUB_FAULT_SIM) $(SEQUENCER_PLANTED_SIM)
+	$(SEQUENCER_SCRUB_FAULT_SIM) +suite=abort_events_planted > $(SEQUENCER)/abort_events_scrub_fault.log 2>&1 || true
+	@grep '^unit-sequencer: ' $(SEQUENCER)/abort_events_scrub_fault.log
+	@grep -q '^unit-sequencer: failed (6 of 7 cases, .*after the scrub 0 sequencer words, [1-9][0-9]* bank rows' \
+	  $(SEQUENCER)/abort_events_scrub_fault.log || \
+	  { echo "unit-sequencer-abort-events-planted: failed (the buffer left uncleared went unseen)"; exit 1; }
+	@for plant in 'abort_error:done without done_error' 'abort_sink:SRAM writes of the sink during the abort' \
+	    'abort_sink:output stage writes during the abort' 'abort_quiet:not idle at done'; do \
+	  name=$${plant%%:*}; note=$${plant#*:}; log=$(SEQUENCER_PLANTED)/events_$$name.log; \
+	  $(SEQUENCER_PLANTED_SIM) +suite=abort_events_planted +plant_$$name +verilator+error+limit+100000 > $$log 2>&1; \
+	  grep '^unit-sequencer: ' $$log; \
+	  { grep -q '^unit-sequencer: failed (' $$log && grep -q "^  N = .*$$note" $$log; } || \
+	    { echo "unit-sequencer-abort-events-planted: failed (plant_$$name went unseen)"; exit 1; }; \
+	done
+	@echo "unit-sequencer-abort-events-planted: passed"

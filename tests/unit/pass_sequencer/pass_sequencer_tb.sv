@@ -282,10 +282,12 @@ module pass_sequencer_tb #(
       found.lane_registers += int'(lane_dirty[lane]);
   endtask
 
-  // engine beats carry a full segment between last flags
+  // engine beats carry a full segment between last flags, and a reset drops the open one
   int engine_segment_points = 0;
   always @(posedge clk)
-    if (engine_in_valid && engine_in_ready) begin
+    if (reset) begin
+      engine_segment_points = 0;
+    end else if (engine_in_valid && engine_in_ready) begin
       engine_segment_points = engine_segment_points + (engine_in_log_segment == 0 ? 1 : 2);
       if (engine_in_last) begin
         if (engine_segment_points != (1 << engine_in_log_segment))
@@ -815,6 +817,7 @@ module pass_sequencer_tb #(
     int          next_n;
     int          next_m;
     int          next_gap;
+    int          source;
   } abort_point_t;
 
   localparam logic [3:0] ABORT_KEY_SLOT = 4'd9;
@@ -847,6 +850,7 @@ module pass_sequencer_tb #(
   int  parity_pass = -1;
   bit  parity_unpack = 1'b0;
   bit  parity_multiplicand = 1'b0;
+  bit  parity_source = 1'b0;
   longint parity_cycle = 0;
 
   always @(posedge clk) begin
@@ -871,6 +875,8 @@ module pass_sequencer_tb #(
           parity_pass         = int'(dut.pass_index);
           parity_unpack       = dut.running && dut.source_unpack;
           parity_multiplicand = dut.running && dut.multiply && !dut.multiplicand_idle;
+          parity_source       = dut.running && !dut.source_unpack
+                                && !(d == 0 ? dut.device[0].arbiter.tag_stream : dut.device[1].arbiter.tag_stream);
           parity_cycle        = cycle;
         end
   end
@@ -1066,10 +1072,9 @@ module pass_sequencer_tb #(
       note_failure($sformatf("%s: the armed read fault was taken %0d times", point.name, fault_hits(point.device)));
     else if (point.cause != CAUSE_ZEROIZE && parity_state == "")
       note_failure($sformatf("%s: no response with a parity error reached the sequencer", point.name));
-    else if (point.cause != CAUSE_ZEROIZE && (parity_pass != point.pass
-             || (point.low >= card_pkg::KEY_SLOT_BASE ? !parity_unpack : !parity_multiplicand)))
-      note_failure($sformatf("%s: the parity error arrived in %s of pass %0d, not in the stream of pass %0d",
-                             point.name, parity_state, parity_pass + 1, point.pass + 1));
+    else if (point.cause != CAUSE_ZEROIZE && !parity_landed(point))
+      note_failure($sformatf("%s: the parity error arrived in %s of pass %0d, not in the %s",
+                             point.name, parity_state, parity_pass + 1, parity_expected(point)));
     else if (!error && !finished)
       note_failure($sformatf("%s: done without done_error after an abort in %s", point.name, landing));
     else if (abort_clocks > abort_limit)
@@ -1171,11 +1176,13 @@ module pass_sequencer_tb #(
     point.next_n = n;
     point.next_m = m;
     point.next_gap = 5;
+    point.source = -1;
     return point;
   endfunction
 
-  // a read fault in the key slot (seed 0), the seed slot (seed 1) or array A (seed 2),
-  // armed as the pass starts to run
+  // a read fault in the key slot (source 0), the seed slot (1) or array A (2) of an unpack
+  // or multiplicand stream, armed as the pass starts to run, in array A (3) or array B (4)
+  // as the pass's source, or in the key slot (5) or the seed slot (6) as its turn starts
   function automatic abort_point_t parity_point(input string name, input int n, input int m, input int pass,
                                                 input int source, input int device, input int skip);
     abort_point_t point;
@@ -1185,14 +1192,23 @@ module pass_sequencer_tb #(
     point.device = device;
     point.skip = skip;
     point.next_gap = -1;
+    point.source = source;
+    if (source >= 5) begin
+      point.state = source == 5 ? "TRANSPOSE_KEY" : "TRANSPOSE_SEED";
+      point.pass = -1;
+    end
     case (source)
-      0: begin
+      0, 5: begin
         point.low  = card_pkg::KEY_SLOT_BASE | (22'(ABORT_KEY_SLOT) << 14);
         point.high = point.low + 22'h4000;
       end
-      1: begin
+      1, 6: begin
         point.low  = card_pkg::SEED_SLOT_BASE + (22'(ABORT_SEED_SLOT) << 15);
         point.high = point.low + 22'h8000;
+      end
+      4: begin
+        point.low  = 22'h100000;
+        point.high = 22'h200000;
       end
       default: begin
         point.low  = 22'h000000;
@@ -1210,8 +1226,10 @@ module pass_sequencer_tb #(
     return point;
   endfunction
 
-  // reads of the key slot, the seed slot and array A by each device in each pass
-  int region_reads [3][8][2];
+  // reads of the key slot, the seed slot, array A and array B by each device in each pass,
+  // and of the key and seed slots in their turns
+  int region_reads [4][8][2];
+  int turn_reads [2][2];
   bit count_regions = 1'b0;
 
   function automatic int region_of(input logic [21:0] address);
@@ -1221,14 +1239,19 @@ module pass_sequencer_tb #(
       return 1;
     if (address < 22'h100000)
       return 2;
+    if (address < 22'h200000)
+      return 3;
     return -1;
   endfunction
 
   always @(posedge clk)
-    if (count_regions && dut.running)
-      for (int d = 0; d < 2; d++)
-        if (cmd_valid[d] && cmd_ready[d] && !cmd_write[d] && region_of(cmd_address[d]) >= 0)
+    for (int d = 0; d < 2; d++)
+      if (count_regions && cmd_valid[d] && cmd_ready[d] && !cmd_write[d] && region_of(cmd_address[d]) >= 0) begin
+        if (dut.running)
           region_reads[region_of(cmd_address[d])][dut.pass_index][d]++;
+        else if (dut.transposing && region_of(cmd_address[d]) < 2)
+          turn_reads[region_of(cmd_address[d])][d]++;
+      end
 
   // a clean run of the shape in the abort slots, for the pass lengths and read counts
   longint measured_clocks [8];
@@ -1237,9 +1260,10 @@ module pass_sequencer_tb #(
   task automatic measure_block(input int n, input int m);
     bit error;
     bit timed_out;
-    for (int r = 0; r < 3; r++)
+    for (int r = 0; r < 4; r++)
       for (int p = 0; p < 8; p++)
         region_reads[r][p] = '{0, 0};
+    turn_reads = '{'{0, 0}, '{0, 0}};
     count_regions = 1'b1;
     case_make(n, m, 5, 0);
     ingest(1'b0, ABORT_KEY_SLOT, (n + 31) / 32, n);
@@ -1267,6 +1291,7 @@ module pass_sequencer_tb #(
   localparam int SWEEP_STATES = 0;
   localparam int SWEEP_CLOCKS = 1;
   localparam int SWEEP_PARITY = 2;
+  localparam int SWEEP_SOURCE_PARITY = 3;
 
   typedef struct {
     int    kind;
@@ -1380,6 +1405,8 @@ module pass_sequencer_tb #(
           add_state_points(sweep);
         else if (sweep.kind == SWEEP_CLOCKS)
           add_clock_points(sweep);
+        else if (sweep.kind == SWEEP_SOURCE_PARITY)
+          add_source_parity_points(sweep);
         else
           add_parity_points(sweep);
       end else begin
@@ -1394,6 +1421,489 @@ module pass_sequencer_tb #(
       text = {text, $sformatf(" %s: %0d,", state, landing_count[state])};
     $display("  abort points by state and pass:%s longest abort %0d clocks (%s)", text, abort_longest,
              abort_longest_name);
+  endtask
+
+  // where the parity error of each source must arrive
+  function automatic bit parity_landed(input abort_point_t point);
+    case (point.source)
+      5:       return parity_state == "TRANSPOSE_KEY";
+      6:       return parity_state == "TRANSPOSE_SEED";
+      3, 4:    return parity_pass == point.pass && parity_source;
+      default: return parity_pass == point.pass
+                      && (point.low >= card_pkg::KEY_SLOT_BASE ? parity_unpack : parity_multiplicand);
+    endcase
+  endfunction
+
+  function automatic string parity_expected(input abort_point_t point);
+    case (point.source)
+      5:       return "turn of the key slot";
+      6:       return "turn of the seed slot";
+      3, 4:    return $sformatf("source stream of pass %0d", point.pass + 1);
+      default: return $sformatf("stream of pass %0d", point.pass + 1);
+    endcase
+  endfunction
+
+  // parity errors on the corner turn reads and on the array reads of the passes' sources,
+  // on the middle read of each device when there is one point
+  function automatic void add_source_parity_points(input abort_sweep_t sweep);
+    int four = sweep.n + sweep.m - 1 > 2048;
+    for (int source = 3; source <= 6; source++)
+      for (int pass = 0; pass < 6; pass++) begin
+        string what;
+        if (source >= 5 && (pass != 0 || !four))
+          continue;
+        if (source == 3 && !(four && pass == 1))
+          continue;
+        if (source == 4 && !(four ? pass >= 3 : pass == 2))
+          continue;
+        what = source == 5 ? "key turn" : source == 6 ? "seed turn" : source == 3 ? "array A" : "array B";
+        for (int d = 0; d < 2; d++)
+          for (int i = 0; i < sweep.points; i++) begin
+            int reads = source >= 5 ? turn_reads[source - 5][d] : region_reads[source - 1][pass][d];
+            int skip = sweep.points == 1 ? (reads - 1) / 2 : int'(longint'(i) * (reads - 1) / (sweep.points - 1));
+            string place = source >= 5 ? "" : $sformatf(" in pass %0d", pass + 1);
+            abort_point_t point;
+            point = parity_point($sformatf("%s parity error on %s read %0d of %0d of device %0d%s", sweep.label,
+                                           what, skip + 1, reads, d, place), sweep.n, sweep.m, pass, source, d, skip);
+            if (sweep.then_zeroize) begin
+              point.cause = CAUSE_PARITY_ZEROIZE;
+              point.zeroize_after = 30 * i;
+              point.next_gap = 5;
+              point.name = $sformatf("%s, zeroize %0d clocks later", point.name, point.zeroize_after);
+            end
+            abort_points.push_back(point);
+          end
+      end
+  endfunction
+
+  // Events inside an abort, delay clocks after it begins: a clk_core reset, with zeroize
+  // raised as the reset is a zeroization trigger, a zeroize during a parity abort, or the
+  // next block's key and seed arriving. EVENT_NONE runs the abort alone and measures it.
+  localparam int EVENT_NONE = 0;
+  localparam int EVENT_RESET = 1;
+  localparam int EVENT_ZEROIZE = 2;
+  localparam int EVENT_INGEST = 3;
+
+  typedef struct {
+    abort_point_t point;
+    int           kind;
+    int           base;
+    int           fraction;
+  } abort_event_t;
+
+  abort_event_t abort_events [$];
+  int           event_fractions [$];
+  int           event_bases = 0;
+  int           measured_abort = 0;
+
+  // scrub bound after zeroize, lowered by a plusarg to plant a miss
+  int scrub_limit = 38300;
+  int plant_stale = 0;
+  int plant_late_ingest = 0;
+  initial begin
+    void'($value$plusargs("scrub_limit=%d", scrub_limit));
+    void'($value$plusargs("plant_stale=%d", plant_stale));
+    void'($value$plusargs("plant_late_ingest=%d", plant_late_ingest));
+  end
+
+  // The next block may read only slot words written since its ingest began and array
+  // words written by its own job.
+  shortint unsigned word_generation [2][4194304];
+  shortint unsigned slot_generation = 1;
+  shortint unsigned array_generation = 1;
+  bit     fresh_watch = 1'b0;
+  int     stale_reads = 0;
+  string  first_stale = "";
+
+  always @(posedge clk)
+    for (int d = 0; d < 2; d++)
+      if (cmd_valid[d] && cmd_ready[d]) begin
+        shortint unsigned current;
+        current = cmd_address[d] < 22'h200000 ? array_generation : slot_generation;
+        if (cmd_write[d]) begin
+          word_generation[d][cmd_address[d]] = current;
+        end else if (fresh_watch && word_generation[d][cmd_address[d]] != current) begin
+          if (stale_reads == 0)
+            first_stale = $sformatf("SRAM%0d %h in %s", d, cmd_address[d], dut.state.name());
+          stale_reads++;
+        end
+      end
+
+  // Plant 1 marks the arrays anew after the first pass of the next job, so that its
+  // later reads meet words of the marks before.
+  always @(posedge clk)
+    if (plant_stale != 0 && fresh_watch && dut.pass_start && dut.pass_index == 3'd1)
+      array_generation = array_generation + 1'b1;
+
+  // done pulses, sink writes and ingest taken in an abort, units at the abort's quiet clock
+  int     abort_sink_writes = 0;
+  bit     last_done_error = 1'b0;
+  int     last_abort_clocks = 0;
+  int     abort_ingest_words = 0;
+  string  quiet_faults = "";
+
+  // commands and output writes while the engine is cleared and the sequencer scrubbed,
+  // other than the next block's ingest
+  int clear_commands = 0;
+
+  function automatic bit next_slot_word(input logic [21:0] address);
+    return (address & 22'h3FC000) == (card_pkg::KEY_SLOT_BASE | (22'(NEXT_KEY_SLOT) << 14))
+           || (address & 22'h3F8000) == card_pkg::SEED_SLOT_BASE + (22'(NEXT_SEED_SLOT) << 15);
+  endfunction
+
+  always @(posedge clk)
+    if (dut.clearing || dut.scrub) begin
+      int found;
+      found = int'(output_write_valid != 2'b00);
+      for (int d = 0; d < 2; d++)
+        found += int'(cmd_valid[d] && cmd_ready[d] && !(cmd_write[d] && next_slot_word(cmd_address[d])));
+      clear_commands <= clear_commands + found;
+    end
+
+  always @(posedge clk) begin
+    if (done_valid) begin
+      last_done_error <= done_error;
+      last_abort_clocks <= int'(cycle - abort_begin);
+    end
+    // the sink's write register holds no write after the abort's first clock
+    if (dut.aborting && aborting_before && dut.stage_write_valid != 2'b00)
+      abort_sink_writes <= abort_sink_writes + 1;
+    if (dut.aborting && ingest_valid && ingest_ready)
+      abort_ingest_words <= abort_ingest_words + 1;
+    // an ingest word may wait for its arbiter at the abort's end
+    if (dut.aborting && dut.quiet) begin
+      quiet_faults = idle_faults();
+      if (dut.ingest_head_valid)
+        quiet_faults = quiet_faults.substr(0, quiet_faults.len() - 14);
+    end
+  end
+
+  function automatic string event_name(input int kind);
+    case (kind)
+      EVENT_RESET:   return "reset";
+      EVENT_ZEROIZE: return "zeroize";
+      EVENT_INGEST:  return "next ingest";
+      default:       return "none";
+    endcase
+  endfunction
+
+  task automatic event_recover();
+    job_valid = 1'b0;
+    parity_watch = 1'b0;
+    fresh_watch = 1'b0;
+    window_open = 1'b0;
+    zeroize = 1'b0;
+    sram0.clear_faults();
+    sram1.clear_faults();
+    repeat (2) @(negedge clk);
+    if (busy) begin
+      reset = 1'b1;
+      repeat (8) @(negedge clk);
+      reset = 1'b0;
+      repeat (4) @(negedge clk);
+    end
+  endtask
+
+  task automatic run_abort_event(input abort_point_t point, input int kind, input int delay);
+    bit     error;
+    bit     timed_out;
+    bit     zeroizing;
+    longint taken;
+    longint limit;
+    longint abort_first;
+    longint event_cycle;
+    longint done_cycle;
+    longint zeroize_cycle;
+    int     pulses;
+    int     expected_pulses;
+    int     abort_clocks;
+    int     ingest_words;
+    string  name;
+    string  faults;
+
+    name = kind == EVENT_NONE ? point.name : $sformatf("%s, %s %0d clocks into the abort", point.name,
+                                                       event_name(kind), delay);
+    cases_run++;
+    if (kind == EVENT_NONE)
+      measured_abort = 0;
+    zeroizing = point.cause == CAUSE_ZEROIZE || kind == EVENT_RESET || kind == EVENT_ZEROIZE;
+    ingest_words = (point.next_n + 31) / 32 + (point.next_n + point.next_m - 1 + 31) / 32;
+
+    // the next block waits in its own slots, or arrives during the abort
+    case_select(1);
+    case_make(point.next_n, point.next_m, point.prng_seed + 1000, 0);
+    if (kind != EVENT_INGEST) begin
+      slot_generation = slot_generation + 1'b1;
+      ingest(1'b0, NEXT_KEY_SLOT, (point.next_n + 31) / 32, point.next_n);
+      ingest(1'b1, NEXT_SEED_SLOT, (point.next_n + point.next_m - 1 + 31) / 32, point.next_n + point.next_m - 1);
+    end
+    case_select(0);
+    case_make(point.n, point.m, point.prng_seed, 0);
+    ingest(1'b0, ABORT_KEY_SLOT, (point.n + 31) / 32, point.n);
+    ingest(1'b1, ABORT_SEED_SLOT, (point.n + point.m - 1 + 31) / 32, point.n + point.m - 1);
+    repeat (4) @(negedge clk);
+    abort_output_writes = 0;
+    abort_ingest_words = 0;
+    abort_sink_writes = 0;
+    clear_commands = 0;
+    pulses = done_pulses;
+    start_job(ABORT_KEY_SLOT, ABORT_SEED_SLOT, point.n, point.m);
+    taken = cycle;
+    limit = 40000 + 64 * longint'(point.n + point.m);
+
+    // abort point
+    while (!(dut.state.name() == point.state && (point.pass < 0 || int'(dut.pass_index) == point.pass))) begin
+      @(negedge clk);
+      if (done_pulses != pulses || cycle - taken > limit) begin
+        note_failure($sformatf("%s: the job never reached %s of pass %0d", name, point.state, point.pass + 1));
+        event_recover();
+        return;
+      end
+    end
+    repeat (point.delay) @(negedge clk);
+    zeroize_cycle = cycle;
+    if (point.cause == CAUSE_ZEROIZE) begin
+      zeroize = 1'b1;
+    end else begin
+      parity_state = "";
+      parity_watch = 1'b1;
+      arm_fault(point);
+    end
+
+    // the event
+    while (!dut.aborting) begin
+      @(negedge clk);
+      if (done_pulses != pulses || cycle - taken > limit) begin
+        note_failure($sformatf("%s: no abort began (state %s, pass %0d)", name, dut.state.name(),
+                               int'(dut.pass_index) + 1));
+        event_recover();
+        return;
+      end
+    end
+    abort_first = cycle;
+    // the ingest task offers its first word a clock after it is called
+    repeat (kind == EVENT_INGEST && delay > 0 ? delay - 1 : delay) @(negedge clk);
+    if (!dut.aborting || done_valid || done_pulses != pulses) begin
+      note_failure($sformatf("%s: the abort ended %0d clocks in, before the event", name, cycle - abort_first));
+      event_recover();
+      return;
+    end
+    event_cycle = cycle;
+    if (kind == EVENT_ZEROIZE || kind == EVENT_RESET) begin
+      zeroize = 1'b1;
+      zeroize_cycle = cycle;
+    end
+    if (kind == EVENT_RESET) begin
+      reset = 1'b1;
+      repeat (8) @(negedge clk);
+      reset = 1'b0;
+      window_commands = 0;
+      window_outputs = 0;
+      window_engine = 0;
+      window_open = 1'b1;
+    end
+    // without gaps, so that ingest takes every command slot it can during the abort
+    if (kind == EVENT_INGEST) begin
+      int gap = ingest_gap;
+      slot_generation = slot_generation + 1'b1;
+      case_select(1);
+      // plant 1 holds the ingest back until the abort is over
+      if (plant_late_ingest != 0)
+        while (dut.aborting)
+          @(negedge clk);
+      ingest_gap = 0;
+      ingest(1'b0, NEXT_KEY_SLOT, (point.next_n + 31) / 32, point.next_n);
+      ingest(1'b1, NEXT_SEED_SLOT, (point.next_n + point.next_m - 1 + 31) / 32, point.next_n + point.next_m - 1);
+      ingest_gap = gap;
+      case_select(0);
+      repeat (4) @(negedge clk);
+    end
+
+    // done, or none after a reset
+    if (kind == EVENT_RESET) begin
+      expected_pulses = pulses;
+      error = 1'b1;
+      abort_clocks = int'(event_cycle - abort_first);
+    end else begin
+      expected_pulses = pulses + 1;
+      timed_out = 1'b0;
+      while (done_pulses == pulses && !done_valid) begin
+        @(negedge clk);
+        if (cycle - event_cycle > limit) begin
+          timed_out = 1'b1;
+          break;
+        end
+      end
+      if (timed_out) begin
+        note_failure($sformatf("%s: no done within %0d clocks of the event (state %s, pass %0d)", name, limit,
+                               dut.state.name(), int'(dut.pass_index) + 1));
+        event_recover();
+        return;
+      end
+      if (kind == EVENT_INGEST) begin
+        error = done_valid ? done_error : last_done_error;
+        faults = quiet_faults;
+        abort_clocks = done_valid ? int'(cycle - abort_first) : last_abort_clocks;
+      end else begin
+        done_cycle = cycle;
+        error = done_error;
+        faults = idle_faults();
+        abort_clocks = int'(done_cycle - abort_first);
+        window_commands = 0;
+        window_outputs = 0;
+        window_engine = 0;
+        window_open = 1'b1;
+      end
+      if (kind == EVENT_NONE)
+        measured_abort = abort_clocks;
+      if (!error)
+        note_failure($sformatf("%s: done without done_error", name));
+      else if (abort_clocks > abort_limit)
+        note_failure($sformatf("%s: the abort took %0d clocks", name, abort_clocks));
+      else if (faults != "")
+        note_failure($sformatf("%s: not idle at done:%s", name, faults));
+    end
+    parity_watch = 1'b0;
+    if (verbose != 0)
+      $display("  %s: abort of %0d clocks, event at %0d", name, abort_clocks, int'(event_cycle - abort_first));
+    if (point.cause != CAUSE_ZEROIZE && fault_hits(point.device) != 1)
+      note_failure($sformatf("%s: the armed read fault was taken %0d times", name, fault_hits(point.device)));
+    else if (point.cause != CAUSE_ZEROIZE && (parity_state == "" || !parity_landed(point)))
+      note_failure($sformatf("%s: the parity error arrived in %s of pass %0d, not in the %s", name,
+                             parity_state == "" ? "no state" : parity_state, parity_pass + 1,
+                             parity_expected(point)));
+    if (abort_output_writes != 0)
+      note_failure($sformatf("%s: %0d output stage writes during the abort", name, abort_output_writes));
+    if (abort_sink_writes != 0)
+      note_failure($sformatf("%s: %0d SRAM writes of the sink during the abort", name, abort_sink_writes));
+    if (kind == EVENT_INGEST && abort_ingest_words == 0)
+      note_failure($sformatf("%s: no ingest word was taken during the abort", name));
+    else if (kind == EVENT_INGEST && verbose != 0)
+      $display("  %s: %0d of %0d ingest words taken during the abort", name, abort_ingest_words, ingest_words);
+    if (kind == EVENT_INGEST) begin
+      window_commands = 0;
+      window_outputs = 0;
+      window_engine = 0;
+      window_open = 1'b1;
+    end
+    sram0.clear_faults();
+    sram1.clear_faults();
+
+    // engine clear and scrub within the bound after zeroize
+    if (zeroizing) begin
+      engine_residue_t found;
+      int registers;
+      while (!scrubbed && cycle - zeroize_cycle < 100000)
+        @(negedge clk);
+      engine_residue(found);
+      registers = found.bank_registers + found.lane_registers + found.path_registers;
+      if (!scrubbed)
+        note_failure($sformatf("%s: scrubbed not raised", name));
+      else if (cycle - zeroize_cycle > scrub_limit)
+        note_failure($sformatf("%s: scrubbed %0d clocks after zeroize", name, cycle - zeroize_cycle));
+      else if (residue_words() != 0 || found.rows != 0 || registers != 0)
+        note_failure($sformatf("%s: after the scrub %0d sequencer words, %0d bank rows, %0d registers not zero",
+                               name, residue_words(), found.rows, registers));
+      else if (busy || idle_faults() != "")
+        note_failure($sformatf("%s: not idle after the scrub (busy %0d):%s", name, busy, idle_faults()));
+      else if (clear_commands != 0)
+        note_failure($sformatf("%s: %0d commands or output writes while the engine was cleared", name,
+                               clear_commands));
+      else if (job_ready)
+        note_failure($sformatf("%s: job_ready while zeroize is asserted", name));
+      if (verbose != 0)
+        $display("  %s: scrubbed %0d clocks after zeroize", name, cycle - zeroize_cycle);
+      clear_output_window(point.n, point.m, name);
+      repeat (10) @(negedge clk);
+      zeroize = 1'b0;
+      repeat (2) @(negedge clk);
+    end else begin
+      repeat (point.next_gap) @(negedge clk);
+    end
+
+    // the next block
+    if (busy)
+      note_failure($sformatf("%s: busy before the next job", name));
+    array_generation = array_generation + 1'b1;
+    stale_reads = 0;
+    first_stale = "";
+    fresh_watch = 1'b1;
+    @(negedge clk);
+    job_valid     = 1'b1;
+    job_key_slot  = NEXT_KEY_SLOT;
+    job_seed_slot = NEXT_SEED_SLOT;
+    job_n         = 21'(point.next_n);
+    job_m         = 21'(point.next_m);
+    taken = cycle;
+    while (!job_ready && cycle - taken < 1000)
+      @(negedge clk);
+    if (!job_ready) begin
+      note_failure($sformatf("%s: the next job was not taken", name));
+      event_recover();
+      return;
+    end
+    @(negedge clk);
+    job_valid = 1'b0;
+    window_open = 1'b0;
+    if (done_pulses != expected_pulses)
+      note_failure($sformatf("%s: %0d done pulses for the aborted job", name, done_pulses - pulses));
+    if (window_commands != 0 || window_outputs != 0 || window_engine != 0)
+      note_failure($sformatf("%s: %0d SRAM commands, %0d output writes, %0d engine transfers before the next job",
+                             name, window_commands, window_outputs, window_engine));
+    case_select(1);
+    wait_done(40000 + 64 * longint'(point.next_n + point.next_m), error, timed_out);
+    fresh_watch = 1'b0;
+    if (timed_out)
+      note_failure($sformatf("%s: the next block did not finish", name));
+    else if (error)
+      note_failure($sformatf("%s: the next block ended with done_error", name));
+    else
+      compare_outputs(point.next_n, point.next_m, {name, ", next block"});
+    if (stale_reads != 0)
+      note_failure($sformatf("%s: the next block made %0d reads of words it had not written, first %s", name,
+                             stale_reads, first_stale));
+    case_select(0);
+    event_recover();
+  endtask
+
+  // An abort alone first, which measures its length, and then each event at the fractions
+  // (per mille) of that length less a clock.
+  function automatic void add_abort_events(input abort_point_t point, input bit reset_event, input bit zeroize_event,
+                                           input bit ingest_event);
+    abort_event_t entry;
+    entry.point = point;
+    entry.base = event_bases++;
+    entry.fraction = 0;
+    entry.kind = EVENT_NONE;
+    abort_events.push_back(entry);
+    for (int kind = EVENT_RESET; kind <= EVENT_INGEST; kind++) begin
+      if (!(kind == EVENT_RESET ? reset_event : kind == EVENT_ZEROIZE ? zeroize_event : ingest_event))
+        continue;
+      entry.kind = kind;
+      foreach (event_fractions[i]) begin
+        entry.fraction = event_fractions[i];
+        abort_events.push_back(entry);
+      end
+    end
+  endfunction
+
+  task automatic run_abort_events();
+    abort_event_t entry;
+    int previous_base = -1;
+    int previous_kind = -1;
+    int previous_delay = -1;
+    while (abort_events.size() != 0) begin
+      int delay;
+      entry = abort_events.pop_front();
+      delay = entry.kind == EVENT_NONE ? 0 : int'(longint'(entry.fraction) * (measured_abort - 1) / 1000);
+      if (entry.kind != EVENT_NONE && entry.base == previous_base && entry.kind == previous_kind
+          && delay == previous_delay)
+        continue;
+      previous_base = entry.base;
+      previous_kind = entry.kind;
+      previous_delay = delay;
+      run_abort_event(entry.point, entry.kind, delay);
+    end
   endtask
 
   string suite;
@@ -1519,6 +2029,72 @@ module pass_sequencer_tb #(
       add_sweep(SWEEP_PARITY, 4000, 3000, 0, 2, 3, 12, 1'b0, "N = 2^13");
       add_sweep(SWEEP_PARITY, 4000, 3000, 0, 2, -1, 4, 1'b1, "N = 2^13");
       add_sweep(SWEEP_PARITY, 1500, 1000, 0, 2, 3, 6, 1'b0, "N = 2^12");
+    end else if (suite == "abort_events" || suite == "abort_events_sweep") begin
+      if (suite == "abort_events")
+        event_fractions = '{0, 500, 1000};
+      else
+        event_fractions = '{0, 1, 2, 3, 5, 10, 30, 100, 300, 500, 700, 900, 990, 1000};
+      add_abort_events(zeroize_point("N = 2^11 zeroize 500 clocks into pass 1", 1024, 1024, "PASS_RUN", 0, 500), 1'b1,
+                       1'b0, 1'b1);
+      add_abort_events(zeroize_point("N = 2^13 zeroize 100 clocks into the key turn", 4000, 3000, "TRANSPOSE_KEY", -1,
+                                     100), 1'b1, 1'b0, 1'b1);
+      add_abort_events(zeroize_point("N = 2^13 zeroize 1000 clocks into pass 4", 4000, 3000, "PASS_RUN", 3, 1000),
+                       1'b1, 1'b0, 1'b1);
+      add_abort_events(parity_point("N = 2^11 parity error on key read 9 of device 0 in pass 1", 1024, 1024, 0, 0, 0,
+                                    8), 1'b1, 1'b1, 1'b1);
+      add_abort_events(parity_point("N = 2^13 parity error on array A read 100 of device 1 in pass 2", 4000, 3000, 1,
+                                    3, 1, 99), 1'b1, 1'b1, 1'b1);
+      if (suite == "abort_events_sweep") begin
+        add_abort_events(zeroize_point("N = 16 zeroize 20 clocks into pass 2", 9, 8, "PASS_RUN", 1, 20), 1'b1, 1'b0,
+                         1'b1);
+        add_abort_events(zeroize_point("N = 2^11 zeroize 3000 clocks into pass 3", 1024, 1024, "PASS_RUN", 2, 3000),
+                         1'b1, 1'b0, 1'b1);
+        add_abort_events(zeroize_point("N = 2^13 zeroize 100 clocks into the seed turn", 4000, 3000, "TRANSPOSE_SEED",
+                                       -1, 100), 1'b1, 1'b0, 1'b1);
+        for (int p = 0; p < 6; p++)
+          if (p != 3)
+            add_abort_events(zeroize_point($sformatf("N = 2^13 zeroize 1000 clocks into pass %0d", p + 1), 4000, 3000,
+                                           "PASS_RUN", p, 1000), 1'b1, 1'b0, 1'b1);
+        add_abort_events(parity_point("N = 2^13 parity error on seed read 40 of device 0 in pass 3", 4000, 3000, 2, 1,
+                                      0, 39), 1'b1, 1'b1, 1'b1);
+        add_abort_events(parity_point("N = 2^13 parity error on array A read 300 of device 1 in pass 4", 4000, 3000, 3,
+                                      2, 1, 299), 1'b1, 1'b1, 1'b1);
+        add_abort_events(parity_point("N = 2^13 parity error on array B read 2000 of device 0 in pass 5", 4000, 3000,
+                                      4, 4, 0, 1999), 1'b1, 1'b1, 1'b1);
+        add_abort_events(parity_point("N = 2^13 parity error on key turn read 20 of device 1", 4000, 3000, 0, 5, 1,
+                                      19), 1'b1, 1'b1, 1'b1);
+      end
+    end else if (suite == "abort_events_planted") begin
+      event_fractions = '{500};
+      add_abort_events(zeroize_point("N = 2^11 zeroize 500 clocks into pass 1", 1024, 1024, "PASS_RUN", 0, 500), 1'b1,
+                       1'b0, 1'b1);
+      add_abort_events(parity_point("N = 2^11 parity error on key read 9 of device 0 in pass 1", 1024, 1024, 0, 0, 0,
+                                    8), 1'b0, 1'b1, 1'b0);
+      add_abort_events(zeroize_point("N = 2^11 zeroize 3000 clocks into pass 3", 1024, 1024, "PASS_RUN", 2, 3000), 1'b1,
+                       1'b0, 1'b0);
+    end else if (suite == "parity_sources_planted") begin
+      abort_points.push_back(parity_point("N = 2^13 parity error on key turn read 20 of device 1", 4000, 3000, 0, 5, 1,
+                                          19));
+      abort_points.push_back(parity_point("N = 2^13 parity error on array B read 2000 of device 0 in pass 5", 4000,
+                                          3000, 4, 4, 0, 1999));
+    end else if (suite == "parity_sources") begin
+      add_sweep(SWEEP_SOURCE_PARITY, 4000, 3000, 0, 0, 0, 2, 1'b0, "N = 2^13");
+      add_sweep(SWEEP_SOURCE_PARITY, 1024, 1024, 0, 0, 0, 2, 1'b0, "N = 2^11");
+    end else if (suite == "parity_sources_sweep") begin
+      add_sweep(SWEEP_SOURCE_PARITY, 4000, 3000, 0, 0, 0, 12, 1'b0, "N = 2^13");
+      add_sweep(SWEEP_SOURCE_PARITY, 4000, 3000, 0, 0, 0, 4, 1'b1, "N = 2^13");
+      add_sweep(SWEEP_SOURCE_PARITY, 1500, 1000, 0, 0, 0, 6, 1'b0, "N = 2^12");
+      add_sweep(SWEEP_SOURCE_PARITY, 40000, 30000, 0, 0, 0, 3, 1'b0, "N = 2^17");
+      add_sweep(SWEEP_SOURCE_PARITY, 1024, 1024, 0, 0, 0, 12, 1'b0, "N = 2^11");
+      add_sweep(SWEEP_SOURCE_PARITY, 100, 29, 0, 0, 0, 6, 1'b0, "N = 128");
+    end else if (suite == "controller_abort_events") begin
+      add_sweep(SWEEP_SOURCE_PARITY, 4000, 3000, 0, 0, 0, 1, 1'b0, "N = 2^13");
+      add_sweep(SWEEP_SOURCE_PARITY, 1024, 1024, 0, 0, 0, 1, 1'b0, "N = 2^11");
+      event_fractions = '{0, 500, 900};
+      add_abort_events(zeroize_point("N = 2^11 zeroize 500 clocks into pass 1", 1024, 1024, "PASS_RUN", 0, 500), 1'b1,
+                       1'b0, 1'b1);
+      add_abort_events(parity_point("N = 2^11 parity error on key read 9 of device 0 in pass 1", 1024, 1024, 0, 0, 0,
+                                    8), 1'b1, 1'b1, 1'b1);
     end else if (suite == "short") begin
       run_block(9, 8, 3, 0, 4'd2, 4'd2, "N = 16");
       run_block(1024, 1024, 5, 0, 4'd4, 4'd4, "N = 2^11");
@@ -1541,6 +2117,8 @@ module pass_sequencer_tb #(
       run_abort_sweeps();
       report_landings();
     end
+    if (abort_events.size() != 0)
+      run_abort_events();
 
     if (failures == 0 && cases_run > 0)
       $display("unit-sequencer: passed (%0d cases)", cases_run);

@@ -142,11 +142,18 @@ three runs of ten consecutive blocks (known issue 1). Figures below come from ru
 9. The key_control testbench with LINK_COUNT = 12 fails its interleaved case: with 12
     links an idle link holds a credit on a shared key slot, and a busy link waits for the
     frame timeouts. Twelve links are for after the release.
-10. Untested abort cases: a reset during an abort, a zeroize that falls during an abort,
-    ingest during an abort, parity errors on the corner turns and on non-unpack source
-    reads. The abort sweeps run on the SRAM controller model, and one parity case on the
-    controller RTL. A PHY that stops RXC during its set-up would trigger a lost-clock
-    zeroization; the PHY model does not stop RXC.
+10. Aborts met by a clk_core reset, by a zeroize during a parity abort and by the next
+    block's ingest, and parity errors on the corner-turn and array-source reads, are tested
+    in the sequencer's unit testbench only (41 and 30 cases in CI, 454 and 342 in their
+    sweeps, 33 with the controller RTL; all pass, run record 16). Not tested: these events
+    through the card, a sequencer reset outside an abort or during the engine clear, the
+    controllers' wipe beside the sequencer, ingest during the sequencer's scrub (read from
+    the RTL, not run: a word offered then would be taken and lost; the card never offers
+    one), and zeroize falling before the engine clear starts (the clear is then skipped;
+    the host cannot clear so early on the card). The unit testbench's reset also resets
+    its SRAM model, unlike the card's clk_core reset. Six of the new checks were never seen
+    to fail on a bad input (named in run record 16). A PHY that stops RXC during its
+    set-up would trigger a lost-clock zeroization; the PHY model does not stop RXC.
 11. Counts above the requirements' estimates, kept as built: key_control (about 3,170
     LUT4 against 1,500), the key ports (key_frame_tx's credit table 1,137 LUT4 with
     carry), pass_sequencer (about 4,360 LUT4 out of context against 4,500 with unpack and

@@ -40,3 +40,29 @@ No fault was found and no RTL was changed. The stray read or write that a clk_co
 can issue at its edge is now described in the SRAM controller manual (Resets). Left out:
 metastability lasting past one edge, tears of the command FIFO's pointers at a clk_core
 reset, and zeroize_control's order of triggers (random ranges stand in).
+
+## Events during an abort and parity on the source reads (known issue 10)
+
+New cases of the sequencer's unit testbench: a clk_core reset (with zeroize, as on the card),
+a zeroize during a parity abort, and the next block's key and seed offered on every clock,
+each at the first, middle and last clock of an abort or at fractions of its length; and
+parity errors on the key and seed corner-turn reads and on the array A and B source reads.
+
+| Target | Wall time | Result |
+|---|---|---|
+| `make unit-sequencer-abort-events` (CI) | 273 s for both CI targets with the simulator build, main checkout | passed, 41 cases; its four planted runs each failed with their message (ingest held back, scrub bound 100 clocks, stale reads marked, a key bit flipped) |
+| `make unit-sequencer-parity-sources` (CI) | (with the above) | passed, 30 cases; the fault on an empty range and the fault outside the turn each reported |
+| `make unit-sequencer-abort-events-sweep` | 363 s, separate worktree | passed, 454 cases: 188 resets, 61 zeroizes, 188 ingests at 14 points of 17 aborts; longest abort 3,939 clocks; scrubbed 17,208 clocks after every reset, 17,200 to 21,050 after zeroize (bound 38,300) |
+| `make unit-sequencer-parity-sources-sweep` | 400 s, separate worktree | passed, 342 cases, N = 128 to 2^17, longest abort 9,861 clocks |
+| `make unit-sequencer-controller-abort-events` | 97 s, separate worktree | passed, 33 cases with the SRAM controller RTL |
+| `make unit-sequencer-abort-events-planted` | 11 s, separate worktree | passed: the build that clears two of three engine buffers fails 6 of 7 cases, and the abort-error, sink and quiet faults are each reported |
+
+No fault of the RTL was found. Found by the runs and by reading, and listed in known issue
+10: ingest during the sequencer's scrub would be taken and lost (read from the RTL, not
+run), a zeroize that falls before the engine clear starts skips the clear, and back-to-back
+ingest made an abort up to 184 clocks longer (510 against 326). Four checks were seen to
+fail only with a temporary copy of the testbench, outside the make targets: no done after
+a reset, the quiet window before the next job, scrubbed raised, and job_ready low while
+zeroized. Six checks were never seen to fail: "no abort began", "no done within the bound
+of the event", "busy before the next job", "not idle after the scrub", "the next job was
+not taken" and "the next block did not finish".
