@@ -219,7 +219,10 @@ covers each row.
        second copy equals the first and the reference bit for bit. The scoreboard takes a
        second copy only after a reset in that window (fails with PLANT=dup-late, dup-unmarked
        and dup-copy). ``make model`` checks the same condition (model-planted-emit-replay,
-       -describe-again, -no-describe).
+       -describe-again, -no-describe). top-duplicate-emission-pulse and
+       top-duplicate-emission-done reset clk_core one clk_mem clock after the done pulse and
+       after key_control has registered the done, before the report; the second copy equals
+       the first in both.
    * - R20
      - The zeroization time budget has no row for PLL lock, although the start-up wipe's 50 ms
        counts from the release of the power-on reset, and the specification said that both
@@ -375,8 +378,8 @@ covers each row.
      - Port A's copy of each report goes into a queue of 64 reports on clk_core, which
        takes every report in the clock the fan-out offers it, so the host's copy never
        waits for port A. The queue drains into port A's crossing once clk_mem runs again;
-       a report that finds it full is not sent on port A and is counted, and the host
-       still gets it. A first fix that skipped port A while clk_mem was down lost port A's
+       a report that finds it full is not sent on port A and is counted, and the host's
+       copy is not affected (the host's own path can lose reports of a burst, R45). A first fix that skipped port A while clk_mem was down lost port A's
        reports of every short clk_mem reset (top-reset-mem and top-zeroize-stores failed)
        and was not kept.
      - top-zeroize-unlocked-held and top-zeroize-reset-held (they failed on the running
@@ -397,3 +400,29 @@ covers each row.
        the wipe that the reset triggers.
      - unit-sram-tear (CI), unit-sram-tear-long and unit-sram-tear-planted (21 planted
        faults caught), run record 16.
+   * - R44
+     - After a clk_core reset the host receives a well-formed packet that the card did not
+       send: the USB response builder builds its packet from the head of the bridge's
+       message crossing without a copy and pops it after the last byte, and the reset's
+       flush of the crossing moves the read address to a stale word (an old descriptor
+       result in place of the held report).
+     - medium
+     - open on the RTL of release 1.0 (known issue 8).
+     - top-reports-host-lost (listed miss).
+   * - R45
+     - A zeroization with more than about 18 blocks holding slots loses block reports to a
+       host that reads at full speed: the command executor keeps one report beside the
+       16-entry message crossing and drops the rest, while the USB drains one report every
+       0.25 us. The host got 20 of the discard's 32 reports.
+     - medium
+     - open on the RTL of release 1.0 (known issue 18).
+     - top-report-queue-held (listed miss).
+   * - R46
+     - Port A's report queue of 64 (R42) cannot fill through the pins: every hold of clk_mem
+       is a zeroization trigger, and a zeroized card makes at most 32 reports, one for each
+       bound key slot and seed slot. Its drop path is reached only with clk_mem held through
+       clock_reset's request from the testbench.
+     - low
+     - None needed. The drop count, port_a_reports_dropped, is read by no register.
+     - top-report-queue-held (32 reports queued and delivered in order, none dropped),
+       top-report-queue-overflow (80 made, 64 sent in order, 16 counted).

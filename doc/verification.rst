@@ -101,96 +101,122 @@ the smallest f with floor(n f / 2^31) = m.
 Scenarios
 ---------
 
-=====================  =====  ===================================================================  ===========================
-Scenario               Suite  What it checks                                                       Covers
-=====================  =====  ===================================================================  ===========================
-short                  CI     N = 1 (n = m = 1, random and all ones), N = 2, N = 16 (n = 9,        shortest blocks, all-ones
-                              m = 8), N = 128 (n = m = 64, random and all ones), descriptor and    key and seed, R2
-                              key in either order, and the review's n = 8 with m = 9 refused
-                              for its factor
-segment                CI     N = 2^11 (n = m = 1,024 and n = 1,025, m = 1,024), the first         R2, single-segment edge
-                              four-step size N = 2^12 (n = m = 1,025, random and all ones) and
-                              n = m = 2,048 all ones
-mid                    CI     n = 20,000 with m = 9,000 (N = 2^15), and n = m = 2^14 all ones      four-step passes
-interleave             CI     frames of four links interleaved in 8-word frames with the receive   interleaved links, late
-                              clock sweeping from -100 to +100 ppm, descriptors before and after   seeds, R9, R13
-                              the keys, the late seed of block (2, 20) taken after (2, 21)
-                              retired, a descriptor after a later block retired while its key
-                              is bound, and one link holding 1 + (16 - links) slots while every
-                              other link keeps its credit
-errors                 CI     a frame with a bad check sequence, RX_ER in a frame, a missing       errors, R3, no corrupted
-                              frame, a block CRC mismatch, frames longer than the descriptor's n,  block emitted
-                              seventeen CRC discards each followed by its stale descriptor, then
-                              one good block on each of six links
-parity                 CI     a parity fault planted in the seed slot that the descriptor result   parity fault, R1
-                              names: the block is discarded for parity and never emitted, a
-                              waiting block is discarded as zeroized, both SRAMs are wiped within
-                              50 ms, credits are withheld, an early clear is refused, and a block
-                              after the clear is emitted
-lost-clock             CI     port A's receive clock stops in the middle of a block while another  lost receive clock, R1
-                              waits for its seed: both discarded, nothing partial on port B, wipe
-                              within 50 ms, credits withheld, early clear refused, then a new
-                              block
-host-zeroize           CI     zeroize behind a seed chunk while two blocks are ready behind a      R1, R10
-                              longer one: none of them is emitted after the clear
-reset-usb              CI     clk_usb reset in the middle of a seed: seed abort, no strobe in      reset of clk_usb, R12
-                              reset, a read in the first clocks after it, resynchronization, a
-                              new block
-reset-rx-a             CI     clk_rx_a reset through CONTROL in the middle of a block: the block   reset of clk_rx_a
-                              is discarded, a frame that starts in the first cycle after the
-                              release is taken, no zeroization
-reset-rx-b             CI     clk_rx_b reset through CONTROL during an emission, which completes   reset of clk_rx_b
-reset-core             CI     clk_core reset through CONTROL during a job: zeroization, wipe       reset of clk_core, R4,
-                              within 50 ms, a register read during and right after the reset, a    R33, R35
-                              frame tagged with the old epoch after the clear dropped, an old
-                              credit frame replayed and ignored, a new block
-reset-mem              CI     clk_mem reset through CONTROL during a job, then a second one and a  reset of clk_mem, R5, R11
-                              of the memory PLL's lock during the wipe: every word still
-                              written within 50 ms of the first trigger, the first SRAM write
-                              after the reset measured
-mdio                   CI     the host's PHY set-up of the interface manual on both PHYs of the    PHY management
-                              board's MDIO bus, with every register written read back, a command
-                              while busy and a read of an address with no PHY
-credit-loss            CI     all eight links send short blocks at their limit while the           cumulative credits, R21
-                              testbench drops every third credit frame, delays every seventh,
-                              repeats every fifth and replays one 20 frames old every eleventh:
-                              no first frame refused, every block emitted, no link waiting
-                              beyond the refresh period plus the longest delay
-start-up               full   both SRAMs power up holding key; the card wipes every word before    start-up wipe, R25, R38
-                              any credit, refuses a descriptor with 0x94, drops a key frame
-                              unacknowledged, clears itself within 50 ms of the power-on reset,
-                              then emits a block
-zeroize-stores         full   the memory PLL drops lock in an emission with blocks bound, ready    every key store, R26
-                              and described: after the wipe every store of
-                              tests/cases/zeroize/stores.txt reads zero
-reference-stall        full   clk_ref stops in the middle of a wipe: the stall is reported, no     R28
-                              SRAM operation during it, the wipe finishes once clk_ref returns
-wipe-failure           full   the memory PLL stays unlocked: failure at 50 ms, descriptor and      R29
-                              clear refused, no port B frame, both SRAMs deselected
-zeroize-unlocked-held  full   the memory PLL goes out of lock for good halfway through step 2 of   R18, R42
-                              a 2^15-point job with another block bound: at 50.01 ms every listed
-                              store is zero except port B's word buffer, the failure is on LED 3
-                              and in ZEROIZE_STATUS at 50 ms, discard and scrub are done, both
-                              blocks are reported zeroized to the host, and no port opens
-zeroize-reset-held     full   as zeroize-unlocked-held, with the memory reset requested through    R18, R42
-                              CONTROL and held, and a host zeroize behind it
-duplicate-emission     full   clk_core is reset 2 us after a block's last frame left port B,       R19
-                              before the emitter's done pulse and any report; the sender sends
-                              the block again, the host describes it again, and the second copy
-                              must equal the first bit for bit; a copy in any other case is an
-                              error
-reconfiguration        full   a reconfiguration modelled by holding the power-on reset with both   R15
-                              PLLs stopped and returning every register that has an initial value
-                              and no reset to it, while the SRAMs, the sender and the host run
-                              on; on the host's word the sender takes epoch 1 as new and sends
-                              again, and every block is emitted once and equal
-full-block             full   n = m = 2^20 random and all ones, and n = m = 2^19 + 1, each with    full n with the largest
-                              its rate and SRAM share                                              m, R7
-full-rate              full   thirty 2^20-bit blocks offered at 6 Mb/s, every output compared,     6 Mb/s
-                              the achieved rate and the longest time from key to emission; a line
-                              for each block as it leaves; ``RATE_FIRST`` and ``RATE_COUNT`` run
-                              a consecutive part of the thirty
-=====================  =====  ===================================================================  ===========================
+========================  =====  ===================================================================  ===========================
+Scenario                  Suite  What it checks                                                       Covers
+========================  =====  ===================================================================  ===========================
+short                     CI     N = 1 (n = m = 1, random and all ones), N = 2, N = 16 (n = 9,        shortest blocks, all-ones
+                                 m = 8), N = 128 (n = m = 64, random and all ones), descriptor and    key and seed, R2
+                                 key in either order, and the review's n = 8 with m = 9 refused
+                                 for its factor
+segment                   CI     N = 2^11 (n = m = 1,024 and n = 1,025, m = 1,024), the first         R2, single-segment edge
+                                 four-step size N = 2^12 (n = m = 1,025, random and all ones) and
+                                 n = m = 2,048 all ones
+mid                       CI     n = 20,000 with m = 9,000 (N = 2^15), and n = m = 2^14 all ones      four-step passes
+interleave                CI     frames of four links interleaved in 8-word frames with the receive   interleaved links, late
+                                 clock sweeping from -100 to +100 ppm, descriptors before and after   seeds, R9, R13
+                                 the keys, the late seed of block (2, 20) taken after (2, 21)
+                                 retired, a descriptor after a later block retired while its key
+                                 is bound, and one link holding 1 + (16 - links) slots while every
+                                 other link keeps its credit
+errors                    CI     a frame with a bad check sequence, RX_ER in a frame, a missing       errors, R3, no corrupted
+                                 frame, a block CRC mismatch, frames longer than the descriptor's n,  block emitted
+                                 seventeen CRC discards each followed by its stale descriptor, then
+                                 one good block on each of six links
+parity                    CI     a parity fault planted in the seed slot that the descriptor result   parity fault, R1
+                                 names: the block is discarded for parity and never emitted, a
+                                 waiting block is discarded as zeroized, both SRAMs are wiped within
+                                 50 ms, credits are withheld, an early clear is refused, and a block
+                                 after the clear is emitted
+lost-clock                CI     port A's receive clock stops in the middle of a block while another  lost receive clock, R1
+                                 waits for its seed: both discarded, nothing partial on port B, wipe
+                                 within 50 ms, credits withheld, early clear refused, then a new
+                                 block
+host-zeroize              CI     zeroize behind a seed chunk while two blocks are ready behind a      R1, R10
+                                 longer one: none of them is emitted after the clear
+reset-usb                 CI     clk_usb reset in the middle of a seed: seed abort, no strobe in      reset of clk_usb, R12
+                                 reset, a read in the first clocks after it, resynchronization, a
+                                 new block
+reset-rx-a                CI     clk_rx_a reset through CONTROL in the middle of a block: the block   reset of clk_rx_a
+                                 is discarded, a frame that starts in the first cycle after the
+                                 release is taken, no zeroization
+reset-rx-b                CI     clk_rx_b reset through CONTROL during an emission, which completes   reset of clk_rx_b
+reset-core                CI     clk_core reset through CONTROL during a job: zeroization, wipe       reset of clk_core, R4,
+                                 within 50 ms, a register read during and right after the reset, a    R33, R35
+                                 frame tagged with the old epoch after the clear dropped, an old
+                                 credit frame replayed and ignored, a new block
+reset-mem                 CI     clk_mem reset through CONTROL during a job, then a second one and a  reset of clk_mem, R5, R11
+                                 of the memory PLL's lock during the wipe: every word still
+                                 written within 50 ms of the first trigger, the first SRAM write
+                                 after the reset measured
+mdio                      CI     the host's PHY set-up of the interface manual on both PHYs of the    PHY management
+                                 board's MDIO bus, with every register written read back, a command
+                                 while busy and a read of an address with no PHY
+credit-loss               CI     all eight links send short blocks at their limit while the           cumulative credits, R21
+                                 testbench drops every third credit frame, delays every seventh,
+                                 repeats every fifth and replays one 20 frames old every eleventh:
+                                 no first frame refused, every block emitted, no link waiting
+                                 beyond the refresh period plus the longest delay
+start-up                  full   both SRAMs power up holding key; the card wipes every word before    start-up wipe, R25, R38
+                                 any credit, refuses a descriptor with 0x94, drops a key frame
+                                 unacknowledged, clears itself within 50 ms of the power-on reset,
+                                 then emits a block
+zeroize-stores            full   the memory PLL drops lock in an emission with blocks bound, ready    every key store, R26
+                                 and described: after the wipe every store of
+                                 tests/cases/zeroize/stores.txt reads zero
+reference-stall           full   clk_ref stops in the middle of a wipe: the stall is reported, no     R28
+                                 SRAM operation during it, the wipe finishes once clk_ref returns
+wipe-failure              full   the memory PLL stays unlocked: failure at 50 ms, descriptor and      R29
+                                 clear refused, no port B frame, both SRAMs deselected
+zeroize-unlocked-held     full   the memory PLL goes out of lock for good halfway through step 2 of   R18, R42
+                                 a 2^15-point job with another block bound: at 50.01 ms every listed
+                                 store is zero except port B's word buffer, the failure is on LED 3
+                                 and in ZEROIZE_STATUS at 50 ms, discard and scrub are done, both
+                                 blocks are reported zeroized to the host, and no port opens
+zeroize-reset-held        full   as zeroize-unlocked-held, with the memory reset requested through    R18, R42
+                                 CONTROL and held, and a host zeroize behind it
+duplicate-emission        full   clk_core is reset 2 us after a block's last frame left port B,       R19
+                                 before the emitter's done pulse and any report; the sender sends
+                                 the block again, the host describes it again, and the second copy
+                                 must equal the first bit for bit; a copy in any other case is an
+                                 error
+reconfiguration           full   a reconfiguration modelled by holding the power-on reset with both   R15
+                                 PLLs stopped and returning every register that has an initial value
+                                 and no reset to it, while the SRAMs, the sender and the host run
+                                 on; on the host's word the sender takes epoch 1 as new and sends
+                                 again, and every block is emitted once and equal
+full-block                full   n = m = 2^20 random and all ones, and n = m = 2^19 + 1, each with    full n with the largest
+                                 its rate and SRAM share                                              m, R7
+full-rate                 full   thirty 2^20-bit blocks offered at 6 Mb/s, every output compared,     6 Mb/s
+                                 the achieved rate and the longest time from key to emission; a line
+                                 for each block as it leaves; ``RATE_FIRST`` and ``RATE_COUNT`` run
+                                 a consecutive part of the thirty
+report-queue-held         full   16 keys and 16 descriptors, then the memory PLL out of lock for 3    R42, R45, R46
+                                 ms: the discard's 32 reports wait in port A's queue, no frame
+                                 leaves port A while clk_mem is down, port A then delivers all 32 in
+                                 order, none is dropped, the wipe ends and a block runs; the host
+                                 must receive all 32
+report-queue-overflow     CI     clk_mem held in reset through clock_reset's request alone, forced    R46
+                                 from the testbench, so that the card does not zeroize (no pin can
+                                 do this): 80 reports of missing frames, all 80 to the host in
+                                 order, the first 64 on port A in order and nothing else,
+                                 port_a_reports_dropped 16, then a block runs
+reports-host-lost         full   the host stops reading after a block's seed and resets clk_core      R44, known issue 8
+                                 after port A has sent the block's report: the host describes the
+                                 block again, the descriptor timeout frees the seed slot within its
+                                 window (TIMEOUT 1), the block is emitted once, a later block is
+                                 equal, and every packet the host reads is one the card made
+reports-port-a-lost       full   16 keys wait for seeds when the host zeroizes and resets clk_core    known issue 8
+                                 before port A has sent every report: the sender sends the
+                                 unreported blocks again, their keys time out for their seeds
+                                 (0x85), every key slot is free again, nothing is emitted, and a
+                                 block runs
+duplicate-emission-pulse  full   clk_core is reset through the reference-clock reset request one      R19
+                                 clk_mem clock after the emitter's done pulse, before the report:
+                                 both blocks are sent and described again, and the second copy
+                                 equals the first
+duplicate-emission-done   full   as duplicate-emission-pulse, with the reset after key_control has    R19
+                                 registered the done and before it retires the block
+========================  =====  ===================================================================  ===========================
 
 Every reset scenario also makes an access during its reset (a byte offered by the FIFO
 chip, a block on port A, a frame into port B, a register read, SRAM commands), which must
@@ -244,6 +270,27 @@ its active region (about 1.15 to 1.2 times faster from 13b6b68, measured on a 40
 window of full-rate), so a ``#0`` at run time, or a computed delay of zero, stops the run
 with a ZERODLY error and no verdict. ``+progress_ms=N`` prints the simulated time every N
 ms.
+
+``top-full-block`` and ``top-full-rate`` run a second build, ``build/top/long/``, made with
+``-DTB_NO_FORCE``. Every signal that the testbench can force is read through a force
+multiplexer, which Verilator evaluates in its active region after each resumed process,
+together with much of the card behind it (193 active-region triggers, 56 of them from 14
+forced signals). The full-size scenarios force nothing, and in that build every
+``TB_FORCE`` or ``TB_RELEASE`` fails the run instead. On full-rate, started side by side
+with the normal build on 0b75f04's sources beside the thirty-block run (run record 18):
+
+=====================================  ==================  ==================  =====
+Window of simulated time               Normal build        Without forces      Gain
+=====================================  ==================  ==================  =====
+5 to 35 ms (start-up wipe)             210.8 us/s          269.5 us/s          1.28
+35 to 190 ms (block 1)                 192.1 us/s          269.2 us/s          1.40
+190 to 360 ms (block 2)                183.9 us/s          228.6 us/s          1.24
+35 to 360 ms                           187.7 us/s          246.3 us/s          1.31
+=====================================  ==================  ==================  =====
+
+The build without forces gave the same log as the normal build on top-start-up (four
+runs) and on the first two blocks of full-rate. Its own check was seen to fail: top-short
+in it stops with ``a force is not built in (TB_NO_FORCE)``.
 
 The SRAMs start with random contents and random parity, as after power-up, and a read of
 a word that was never written fails the run. ``SRAM_POWER_UP=zero`` starts them at zero,

@@ -55,6 +55,18 @@ $(TOP)/card/obj/tb_card: $(TOP_RTL) $(TOP_PRIMITIVES) $(TOP_BOARD) $(TOP_TB) $(T
 	  $(TOP_PRIMITIVES) $(TOP_RTL) $(TOP_BOARD) $(TOP_TB) > $(TOP)/card/build.log 2>&1 || \
 	  { tail -30 $(TOP)/card/build.log; echo "top: testbench does not build"; exit 1; }
 
+# The full-size runs use a build without the testbench's forces, which none of them uses
+# and which keep much of the card in the active region (TB_NO_FORCE in tb_card.sv).
+TOP_LONG_SCENARIOS := full-block full-rate
+top-binary = $(if $(filter $(1),$(TOP_LONG_SCENARIOS)),$(TOP)/long/obj/tb_card,$(TOP)/card/obj/tb_card)
+
+$(TOP)/long/obj/tb_card: $(TOP_RTL) $(TOP_PRIMITIVES) $(TOP_BOARD) $(TOP_TB) $(TOP_TB_INCLUDES) \
+    $(TOP)/probes/zeroize_probes.svh
+	@mkdir -p $(TOP)/long
+	@$(TOP_VERILATOR) $(TOP_CARD_FLAGS) -DTB_NO_FORCE -MAKEFLAGS OPT_GLOBAL=-O2 --Mdir $(TOP)/long/obj --top-module tb_card -o tb_card -Itests/top -I$(TOP)/probes \
+	  $(TOP_PRIMITIVES) $(TOP_RTL) $(TOP_BOARD) $(TOP_TB) > $(TOP)/long/build.log 2>&1 || \
+	  { tail -30 $(TOP)/long/build.log; echo "top: testbench without forces does not build"; exit 1; }
+
 # cases from the model tool, named nN_mM_pS or nN_mM_ones
 $(TOP)/cases/%.txt: $(MODEL_TOOL)
 	@mkdir -p $(@D)
@@ -82,9 +94,9 @@ $(TOP)/probes/zeroize_probes.svh: $(ZEROIZE_STORES) tests/top/store_probes.py
 
 define top-scenario
 .PHONY: top-$(1)
-top-$(1): $(TOP)/card/obj/tb_card $(addprefix $(TOP)/cases/,$(addsuffix .txt,$(call top-cases,$(1))))
+top-$(1): $(call top-binary,$(1)) $(addprefix $(TOP)/cases/,$(addsuffix .txt,$(call top-cases,$(1))))
 	@mkdir -p $(TOP)/$(1)
-	@timeout $(shell echo $$(( $(call top-limit,$(1)) * 20 ))) $(TOP)/card/obj/tb_card +scenario=$(1) +cases=$(TOP)/cases +limit_ms=$(call top-limit,$(1)) \
+	@timeout $(shell echo $$(( $(call top-limit,$(1)) * 20 ))) $(call top-binary,$(1)) +scenario=$(1) +cases=$(TOP)/cases +limit_ms=$(call top-limit,$(1)) \
 	  $$(TOP_RUN_OPTIONS) $(call top-start-wipe,$(1)) > $(TOP)/$(1)/run.log 2>&1; status=$$$$?; \
 	  grep -v '^- ' $(TOP)/$(1)/run.log | grep -v '^top-$(1): ' | tail -40; \
 	  $$(call top-verdict,$(TOP)/$(1),top-$(1))

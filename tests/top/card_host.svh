@@ -59,6 +59,7 @@
         message.link = payload[0];
         message.sequence_number = get_le(payload, 1, 4);
         message.code = payload[5];
+        log_report(1'b0, message.link, message.sequence_number, message.code);
         entry = find_block(message.link, message.sequence_number);
         if (entry == null) begin
           host_unmatched_reports++;

@@ -570,6 +570,7 @@
         int code = (fields.words.size() > 0) ? int'(fields.words[0][7:0]) : -1;
         if (fields.words.size() != 1 || fields.offset != 0 || fields.block_bits != 0 || fields.final_frame)
           fail($sformatf("report frame of (%0d, %0d) with a malformed header", fields.link, fields.sequence_number));
+        log_report(1'b1, fields.link, fields.sequence_number, code);
         if (entry == null) begin
           unmatched_port_a_reports++;
           port_a_report_log.push_back(code);

@@ -606,11 +606,11 @@
     host_seed(entry, slot, 64);
     while (usb.bytes_to_card < consumed + 1500)
       #100_000;
-    force `CARD_CLOCK_RESET.request_reset_usb = 1'b1;
+    `TB_FORCE(`CARD_CLOCK_RESET.request_reset_usb, 1'b1);
     while (`CARD_CLOCK_RESET.reset_usb !== 1'b1) @(`CARD_WATCHED);
     usb_reset_during();
     #2_000_000;
-    release `CARD_CLOCK_RESET.request_reset_usb;
+    `TB_RELEASE(`CARD_CLOCK_RESET.request_reset_usb);
     while (`CARD_CLOCK_RESET.reset_usb !== 1'b0) @(`CARD_WATCHED);
     if (usb.to_card.size() == 0)
       fail("no bytes were waiting when clk_usb left reset");
@@ -802,6 +802,12 @@
       "reconfiguration": scenario_reconfiguration();
       "zeroize-unlocked-held": scenario_memory_down(1'b0);
       "zeroize-reset-held": scenario_memory_down(1'b1);
+      "report-queue-held": scenario_report_queue_held();
+      "report-queue-overflow": scenario_report_queue_overflow();
+      "reports-host-lost": scenario_reports_host_lost();
+      "reports-port-a-lost": scenario_reports_port_a_lost();
+      "duplicate-emission-pulse": scenario_duplicate_emission_done(1'b1);
+      "duplicate-emission-done": scenario_duplicate_emission_done(1'b0);
 `endif
       "mdio": scenario_mdio();
       "credit-loss": scenario_credit_loss();

@@ -82,9 +82,9 @@
     no_emit_done = control_emit_done_time < frame_end;
     no_report = target.host_reports == 0 && target.port_a_reports == 0;
     arm_zeroize_check("clk_core reset request after an emission, before its report");
-    force `CARD_CLOCK_RESET.request_reset_core = 1'b1;
+    `TB_FORCE(`CARD_CLOCK_RESET.request_reset_core, 1'b1);
     #10_000_000;
-    release `CARD_CLOCK_RESET.request_reset_core;
+    `TB_RELEASE(`CARD_CLOCK_RESET.request_reset_core);
     wait (`CARD_CLOCK_RESET.reset_core === 1'b0);
 
     $display("block %s: last frame ended on port B at %.6f ms, clk_core reset %.3f us later (buffer clear %.3f us)",
@@ -136,7 +136,7 @@
     while (rgmii_a_tx_ctl !== 1'b0 || rgmii_b_tx_ctl !== 1'b0)
       #8_000;
     note("configuration of the FPGA starts");
-    force `CARD_CLOCK_RESET.power_on_count = '0;
+    `TB_FORCE(`CARD_CLOCK_RESET.power_on_count, '0);
     #2_000_000;
     ecp5_sim_control::set_pll_unlocked(125, 1'b1);
     ecp5_sim_control::set_pll_unlocked(90, 1'b1);
@@ -152,7 +152,7 @@
     card.control.epoch = '0;
     card.control.crc_clear_slot = '0;
     if (skip_start_wipe)
-      release `CARD_START_WIPE_REQUEST;
+      `TB_RELEASE(`CARD_START_WIPE_REQUEST);
     `CARD_START_WIPE_REQUEST = 1'b1;
     card.zeroization.reference_toggle = 1'b0;
     card.zeroization.watch_last = 1'b0;
@@ -216,7 +216,7 @@
     ecp5_sim_control::set_pll_stopped(90, 1'b0);
     ecp5_sim_control::set_pll_unlocked(125, 1'b0);
     ecp5_sim_control::set_pll_unlocked(90, 1'b0);
-    release `CARD_CLOCK_RESET.power_on_count;
+    `TB_RELEASE(`CARD_CLOCK_RESET.power_on_count);
 
     // The testbench's view of the card starts again. A packet cut on the USB is dropped,
     // and a first frame sent to the old configuration can no longer be acknowledged.

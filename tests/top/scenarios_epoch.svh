@@ -35,7 +35,7 @@
       return;
     end
     if (plant == "epoch-drop")
-      force card.control.d_other_epoch = 1'b0;
+      `TB_FORCE(card.control.d_other_epoch, 1'b0);
 
     probe = add_block(5, 102, load_case("n64_m33_p24"), EXPECT_NOT_EMITTED);
     block_frames(probe, default_options(), frames);
@@ -47,7 +47,7 @@
     wait_port_a_idle();
     #(2 * CREDIT_REFRESH + 64'd200_000_000);
     if (plant == "epoch-drop")
-      release card.control.d_other_epoch;
+      `TB_RELEASE(card.control.d_other_epoch);
 
     host_register_read(16'h1020, dropped);
     $display("block %s tagged with epoch %0d in epoch %0d: %0d host and %0d port A reports, link 5 %s, FRAMES_OTHER_EPOCH %0d",

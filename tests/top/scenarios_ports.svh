@@ -207,21 +207,21 @@
     bit offered = 1'b0;
     usb_bytes_at_reset = usb.bytes_to_card;
     if (plant == "usb_read_in_reset") begin
-      force usb_oe_n = 1'b0;
-      force usb_rd_n = 1'b0;
+      `TB_FORCE(usb_oe_n, 1'b0);
+      `TB_FORCE(usb_rd_n, 1'b0);
     end
     while (`PORTS_RESET(usb) === 1'b1) begin
       @(posedge usb_clk);
       offered |= (usb_rxf_n === 1'b0 && `PORTS_RESET(usb) === 1'b1);
       if (plant == "usb_read_in_reset" && usb.bytes_to_card > usb_bytes_at_reset + 2) begin
-        release usb_oe_n;
-        release usb_rd_n;
+        `TB_RELEASE(usb_oe_n);
+        `TB_RELEASE(usb_rd_n);
       end
     end
     usb_reset_end = longint'($time);
     if (plant == "usb_read_in_reset") begin
-      release usb_oe_n;
-      release usb_rd_n;
+      `TB_RELEASE(usb_oe_n);
+      `TB_RELEASE(usb_rd_n);
     end
     if (!offered)
       fail("no byte offered by the FIFO chip during the clk_usb reset");
@@ -258,16 +258,16 @@
     rx_a_probe = add_block(4, 82, load_case("n257_m200_p22"), EXPECT_NOT_EMITTED);
     block_frames(rx_a_probe, default_options(), frames);
     if (plant == "rx_a_in_reset") begin
-      force card.port_a_phy_rx.reset = 1'b0;
-      force card.key_receiver.rx_reset = 1'b0;
+      `TB_FORCE(card.port_a_phy_rx.reset, 1'b0);
+      `TB_FORCE(card.key_receiver.rx_reset, 1'b0);
     end
     foreach (frames[i])
       phy_a.send(frames[i]);
     wait_port_a_idle();
     #200_000;
     if (plant == "rx_a_in_reset") begin
-      release card.port_a_phy_rx.reset;
-      release card.key_receiver.rx_reset;
+      `TB_RELEASE(card.port_a_phy_rx.reset);
+      `TB_RELEASE(card.key_receiver.rx_reset);
     end
     if (`PORTS_RESET(rx_a) !== 1'b1)
       fail("clk_rx_a left reset before the block sent during it had ended");
@@ -303,11 +303,11 @@
     logic [7:0]      payload[$];
     longint unsigned taken = usb.bytes_to_card;
     longint unsigned checked = register_bus_checked + fifo_host_command_write_checked;
-    force `CARD_CLOCK_RESET.request_reset_core = 1'b1;
+    `TB_FORCE(`CARD_CLOCK_RESET.request_reset_core, 1'b1);
     if (plant == "register_in_reset")
-      force card.reg_ready = 1'b1;
+      `TB_FORCE(card.reg_ready, 1'b1);
     if (plant == "fifo_in_reset")
-      force card.host_bridge.command_crossing.write_ready = 1'b1;
+      `TB_FORCE(card.host_bridge.command_crossing.write_ready, 1'b1);
     core_statuses_before = status_queue.size();
     put_le(payload, 32'(REG_KEY_STATUS), 2);
     put_le(payload, 0, 2);
@@ -315,14 +315,14 @@
     core_probe_sent = longint'($time);
     #10_000_000;
     if (plant == "register_in_reset")
-      release card.reg_ready;
+      `TB_RELEASE(card.reg_ready);
     if (plant == "fifo_in_reset")
-      release card.host_bridge.command_crossing.write_ready;
+      `TB_RELEASE(card.host_bridge.command_crossing.write_ready);
     $display("%0d bytes of a register read taken from the FIFO chip during the clk_core reset",
              usb.bytes_to_card - taken);
     if (`PORTS_RESET(core) !== 1'b1 || register_queue.size() != 0)
       fail("clk_core left reset or a register answer came while the read was held in reset");
-    release `CARD_CLOCK_RESET.request_reset_core;
+    `TB_RELEASE(`CARD_CLOCK_RESET.request_reset_core);
     while (`PORTS_RESET(core) !== 1'b0) @(`CARD_WATCHED);
     core_reset_end = longint'($time);
     if (register_bus_checked + fifo_host_command_write_checked == checked)
@@ -359,13 +359,13 @@
     for (int i = 0; i < 200; i++)
       frame.bytes.push_back(8'(i));
     if (plant == "rx_b_in_reset")
-      force card.port_b_phy_rx.reset = 1'b0;
+      `TB_FORCE(card.port_b_phy_rx.reset, 1'b0);
     phy_b.send(frame);
     while (!phy_b.idle())
       #100_000;
     #200_000;
     if (plant == "rx_b_in_reset")
-      release card.port_b_phy_rx.reset;
+      `TB_RELEASE(card.port_b_phy_rx.reset);
     if (`PORTS_RESET(rx_b) !== 1'b1)
       fail("clk_rx_b left reset before the frame sent during it had ended");
     if (port_b_receive_checked == checked)
@@ -378,17 +378,17 @@
     longint unsigned offered_commands = 0;
     longint unsigned offered_reports = 0;
     longint unsigned checked = sram0_core_port_checked + mem_pins_checked + fifo_command0_write_checked;
-    force `CARD_CLOCK_RESET.request_reset_mem = 1'b1;
+    `TB_FORCE(`CARD_CLOCK_RESET.request_reset_mem, 1'b1);
     for (int i = 0; i < 1800; i++) begin
       @(posedge card.clk_core);
       offered_commands += (card.sram_cmd_valid != 2'b00);
       offered_reports += card.report_sender.report_valid;
       if (plant == "sram_in_reset" && i == 900)
-        force sram0_ce_n = 1'b0;
+        `TB_FORCE(sram0_ce_n, 1'b0);
       if (plant == "sram_in_reset" && i == 910)
-        release sram0_ce_n;
+        `TB_RELEASE(sram0_ce_n);
     end
-    release `CARD_CLOCK_RESET.request_reset_mem;
+    `TB_RELEASE(`CARD_CLOCK_RESET.request_reset_mem);
     $display("clk_mem reset: SRAM commands offered in %0d and port A reports in %0d of 1800 core clocks",
              offered_commands, offered_reports);
     if (offered_commands + offered_reports == 0)

@@ -40,9 +40,9 @@
     while (`CARD_CLOCK_RESET.reset_core !== 1'b1) @(`CARD_WATCHED);
     reset_time = longint'($time);
     arm_zeroize_check("clk_core reset request during an emission");
-    force `CARD_CLOCK_RESET.request_reset_core = 1'b1;
+    `TB_FORCE(`CARD_CLOCK_RESET.request_reset_core, 1'b1);
     #10_000_000;
-    release `CARD_CLOCK_RESET.request_reset_core;
+    `TB_RELEASE(`CARD_CLOCK_RESET.request_reset_core);
     while (`CARD_CLOCK_RESET.reset_core !== 1'b0) @(`CARD_WATCHED);
     reading = card.key_sender.emitter.more_bytes;
     if (!reading)

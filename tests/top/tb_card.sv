@@ -11,6 +11,18 @@
 `define CARD_REFERENCE_STALL card.zeroization.reference_stall
 `endif
 
+// The full-size runs are built with TB_NO_FORCE. A signal that the testbench can force is
+// read through a force multiplexer, which Verilator evaluates in the active region after
+// every resumed process, and so is much of the card behind it. A scenario that forces a
+// signal fails in that build.
+`ifdef TB_NO_FORCE
+`define TB_FORCE(signal, value) fail("a force is not built in (TB_NO_FORCE)")
+`define TB_RELEASE(signal) fail("a release is not built in (TB_NO_FORCE)")
+`else
+`define TB_FORCE(signal, value) force signal = value
+`define TB_RELEASE(signal) release signal
+`endif
+
 module tb_card;
   import board_pkg::*;
   import block_case_pkg::*;
@@ -179,7 +191,7 @@ module tb_card;
     skip_start_wipe = $test$plusargs("skip_start_wipe");
 `ifndef GATE_LEVEL
     if (skip_start_wipe)
-      force `CARD_START_WIPE_REQUEST = 1'b0;
+      `TB_FORCE(`CARD_START_WIPE_REQUEST, 1'b0);
 `else
     if (skip_start_wipe)
       force card.\zeroization.start_request_TRELLIS_FF_Q .Q = 1'b0;
@@ -213,6 +225,7 @@ module tb_card;
 `include "scenarios_zfix.svh"
 `include "scenarios_dup.svh"
 `include "scenarios_zhold.svh"
+`include "scenarios_reports.svh"
 
   // power-up: reference count, PLL lock and lock settling take about 14 us
   task automatic power_up();

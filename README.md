@@ -116,7 +116,7 @@ three runs of ten consecutive blocks (known issue 1). Figures below come from ru
    their asynchronous input from one net, and rgmii_b_rxc is not on a global clock net.
    Both causes are RTL changes, not made after the release. The release runs of `make
    full` other than `release-flow` do not depend on placement and were not repeated with
-   the regions, and the regions were not run from a clean checkout of their commit.
+   the regions; `release-flow` with them passed from a clean checkout of 631db10.
 5. The full-size runs are long: `top-full-block` about an hour, each run of ten
    consecutive full-size blocks about two and a half hours, the zeroization,
    duplicate-emission and reconfiguration scenarios three to five minutes each,
@@ -135,10 +135,15 @@ three runs of ten consecutive blocks (known issue 1). Figures below come from ru
    registers without either, and every RAM, keep their contents in it. The key frame
    carries only the low 8 bits of the epoch, which repeat every 256 clk_core resets.
 8. After a clk_core reset the host and the sender can disagree on whether a block has an
-   outcome, since the two report paths are flushed apart. A host that missed the report
-   holds a seed slot until the descriptor timeout, and a sender that missed it sends key
-   that times out for its seed. No wrong key results; neither case is tested. Only the first
-   part of the duplicate-emission window (before the emitter's done pulse) is tested.
+   outcome, since the two report paths are flushed apart. `top-reports-host-lost` and
+   `top-reports-port-a-lost` show the specification's outcome: the host's seed slot is
+   freed by the descriptor timeout (152.4 ms after the description with TIMEOUT 1), the
+   keys that the sender sends again time out for their seeds, and no key is emitted twice
+   or wrong. Both parts of the duplicate-emission window are tested
+   (`top-duplicate-emission`, `-pulse`, `-done`). `top-reports-host-lost` fails on the
+   RTL of release 1.0: a clk_core reset under the bridge's response builder sends the host
+   a stale packet (R44). Some checks of these scenarios were never seen to fail, since each
+   needs a run of 17 to 20 minutes (named in run record 16).
 9. The key_control testbench with LINK_COUNT = 12 fails its interleaved case: with 12
     links an idle link holds a credit on a shared key slot, and a busy link waits for the
     frame timeouts. Twelve links are for after the release.
@@ -176,7 +181,11 @@ three runs of ten consecutive blocks (known issue 1). Figures below come from ru
     `flow/check_crossings.py`, the read-fault injection of the two SRAM models of the
     sequencer testbench, and the controller and SRAM model hookup (about 65 lines) that
     `sram_tear_tb.sv` shares with `sram_controller_tb.sv`.
-18. Port A's report queue (64 reports on clk_core, R42) drops a report that finds it full,
-    which can happen only while clk_mem stays down; the host still gets every report, but
-    no register reads the count of reports dropped for port A, and no scenario fills the
-    queue.
+18. Port A's report queue cannot fill through the pins, since every hold of clk_mem is a
+    zeroization trigger and a zeroized card makes at most 32 reports (R46,
+    `top-report-queue-held`). Its drop path and count (`port_a_reports_dropped`, which no
+    register reads) run only with clk_mem held through clock_reset's request from the
+    testbench (`top-report-queue-overflow`: 64 sent in order, 16 counted). The host does not
+    get every report on the RTL of release 1.0: a burst of more than about 18 reports
+    overruns the bridge (R45, `top-report-queue-held` fails with 20 of 32), and the bridge's
+    own `reports_dropped` count is read by no register either.

@@ -66,3 +66,33 @@ a reset, the quiet window before the next job, scrubbed raised, and job_ready lo
 zeroized. Six checks were never seen to fail: "no abort began", "no done within the bound
 of the event", "busy before the next job", "not idle after the scrub", "the next job was
 not taken" and "the next block did not finish".
+
+## Report paths (known issues 8 and 18, R44 to R46)
+
+Six top-level scenarios (`tests/top/scenarios_reports.svh`), each run in a separate
+worktree with `runscn.sh` on a testbench build of 0b75f04 with the scenarios added; the
+full-suite ones take about 160 us of simulated time a second.
+
+| Scenario | Suite | Wall time | Result |
+|---|---|---|---|
+| report-queue-overflow | CI | 5 s | passed: clk_mem held through clock_reset's request from the testbench (no zeroization), 80 missing-frame reports, host 80 in order, port A the first 64 in order, `port_a_reports_dropped` 16, then a block equal |
+| report-queue-held | full | 284 s | failed (listed miss, R45): 16 keys and 16 descriptors, memory PLL out of lock for 3 ms, 32 reports queued for port A and delivered in order after, 0 dropped, wipe done 36.564 ms after the trigger, next block equal; the host received 20 of the 32 |
+| reports-host-lost | full | 1,062 s | failed (listed miss, R44): the descriptor timeout freed the seed slot 152.407 ms after the description (window 93.207 to 186.414 ms), the block was emitted once and a later block was equal, but the host received a second, well-formed descriptor result for (2, 20) in place of the held report |
+| reports-port-a-lost | full | 1,033 s | passed: 14 reports on both paths, 2 on the host's only; the sender sent those 2 again, their keys were discarded for seed timeout (0x85) 152.403 and 152.303 ms after acceptance, all 16 key slots free again, nothing emitted, next block run |
+| duplicate-emission-pulse | full | 232 s | passed: reset 4.184 us after the frame end, one clk_mem clock after the done pulse; no report, both blocks sent and described again, second copy equal |
+| duplicate-emission-done | full | 212 s | passed: reset 34.6 ns after the done pulse, after key_control registered it and before it retired the block; second copy equal |
+
+Causes, read from the RTL: `response_builder.sv` builds its packet from the message
+crossing's head without a copy and pops it after the last byte, and the clk_core reset's
+flush moves the crossing's read address to a stale word (R44); `command_executor.sv` holds
+one report beside the 16-entry message crossing and drops the others while the USB drains
+one every 0.25 us (R45). More than 64 reports cannot be made through the pins while clk_mem
+is down, since every hold of it is a zeroization trigger (R46).
+
+Each check was seen to fail with a `+plant=` argument (report order swapped, drop count off
+by one, hold ended early or by CONTROL, timeout window moved, reset moved out of its window,
+an extra report made, the case not reached). Not seen to fail, since each needs its own
+run of 17 to 20 minutes: the seed-timeout, key-slot and resend-count checks of
+reports-port-a-lost, the slot counts after the description in reports-host-lost, and the
+resend count of the two duplicate-emission scenarios. The forces of the new scenarios go
+through `TB_FORCE` (run record 18).

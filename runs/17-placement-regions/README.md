@@ -11,6 +11,7 @@ its inputs have the same content), four seeds side by side beside the thirty-blo
 | 1 (02:20, 1,600 s) | SRAM command reset synchronizers | every clock met on all four seeds; hold missed on seed 4 by 150 ps (4 violations); crossings and I/O paths met on all four |
 | 2 (03:10, stopped) | run 1 plus the port B receive clock divider in one tile (x 124, y 47) | seed 4 alone first: every clock and hold met; in the four-seed run seed 1 stayed in the placer's strict legalisation for 25 minutes and was stopped |
 | 3 (03:40, 2,318 s) | run 1 plus the divider in x 122 to 124, y 45 to 49 | release-flow passed: every clock, hold, crossing and I/O path met on all four seeds |
+| 4 (04:24, 2,549 s) | as run 3, clean checkout of 631db10 | the same figures |
 
 ## Run 1: the command reset synchronizers
 
@@ -78,5 +79,12 @@ matches no cell, nextpnr stopped with `ERROR: Error occurred while executing Pyt
 script` and exit status 125 before placement. The bitstream of the committed seed packed
 (`ecppack --compress`).
 
-Not run on this flow: the simulations of `make full`, which do not depend on placement,
-and a clean checkout of the commit that holds the script.
+## Run 4: a clean checkout of 631db10
+
+`make release-flow` in a fresh clone of 631db10 (the commit that holds the script) with an
+empty build folder, started 04:24, passed in 2,549 s with synthesis. The synthesized
+netlist has the same MD5 as that of runs 1 to 3, and every figure above came out the same
+(the routed netlist of seed 1 is identical byte for byte); the router took 506, 405, 1,285
+and 494 s for seeds 1 to 4.
+
+Not run on this flow: the simulations of `make full`, which do not depend on placement.
