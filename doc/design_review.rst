@@ -9,7 +9,8 @@ The revised plan was reviewed again in the same way, which gave R9 to R13. The c
 credits and the start-up wipe changed the architecture and were reviewed the same way,
 which gave R14 to R20. R21 to R42 came from tests, models and place and route runs, and every one of them has
 been fixed in the plan and in the RTL. R43 and later came from tests written after release
-1.0 on its RTL, and each row says whether it needed a change. Blocks are named by (link, sequence). The
+1.0 on its RTL, and each row says whether it needed a change. R44 and R45 were fixed in the
+RTL after the release. Blocks are named by (link, sequence). The
 Murphi models run with ``make model``, and the last column names the test or run that
 covers each row.
 
@@ -407,16 +408,24 @@ covers each row.
        flush of the crossing moves the read address to a stale word (an old descriptor
        result in place of the held report).
      - medium
-     - open on the RTL of release 1.0 (known issue 8).
-     - top-reports-host-lost (listed miss).
+     - The response builder copies the message when it takes it from the crossing and pops
+       the crossing in the same clock, so a message under way is sent whole and the flush
+       removes only those behind it.
+     - top-reports-host-lost (failed on the RTL of release 1.0 with a second descriptor
+       result in place of the held report, passes with the fix, run record 19).
    * - R45
      - A zeroization with more than about 18 blocks holding slots loses block reports to a
        host that reads at full speed: the command executor keeps one report beside the
        16-entry message crossing and drops the rest, while the USB drains one report every
        0.25 us. The host got 20 of the discard's 32 reports.
      - medium
-     - open on the RTL of release 1.0 (known issue 18).
-     - top-report-queue-held (listed miss).
+     - The command executor keeps block reports in a queue of 64 on clk_core ahead of the
+       message crossing, and counts in reports_dropped only a report that finds it full;
+       with the crossing and the builder 81 reports wait for a host that is not reading,
+       against the discard's 32 at most.
+     - top-report-queue-held (the host got 20 of 32 on the RTL of release 1.0 and gets 32
+       of 32 with the fix, run record 19), unit-usb (100 reports while the host reads
+       nothing, 19 dropped; 82 dropped with the old executor).
    * - R46
      - Port A's report queue of 64 (R42) cannot fill through the pins: every hold of clk_mem
        is a zeroization trigger, and a zeroized card makes at most 32 reports, one for each

@@ -235,8 +235,11 @@ cannot know which result packets it lost. PHY_CONTROL and the epoch keep their
 values through the reset, so the PHYs and the receive clocks are not
 disturbed.
 
-A reset of clk_core alone empties the packet buffer and the reservations, and
-flushes both crossings. A packet whose entries meet the crossing while it is
+A reset of clk_core alone empties the packet buffer, the report queue and the
+reservations, and flushes both crossings. The response builder copies a message
+when it takes it from the message crossing and pops the crossing in the same
+clock, so a message under way is sent whole and the flush removes only those
+behind it. A packet whose entries meet the crossing while it is
 flushing is dropped, and the bridge reports code 0xE4 in a status packet when
 the crossing refuses an entry. The ports to key_control accept nothing while
 clk_core is in reset.
@@ -276,9 +279,14 @@ is 467 ns after the previous rising edge, against the 300 ns within which the PH
 must drive it.
 
 Two counters sit on clk_core as outputs of the bridge for the core's register
-block: reports_dropped (block reports that found the upstream queue full
+block: reports_dropped (block reports that found the report queue of 64 full
 because the host was not reading) and packets_dropped (packets dropped at a
-full packet buffer).
+full packet buffer). The report queue is a LUT RAM FIFO in the command executor,
+and at the message crossing it gives way to descriptor results, seed reports
+and dropped-packet reports. Together with the 16 entries of the crossing and
+the message held by the response builder it keeps 81 reports for a host that
+is not reading. The discard of a zeroization makes at most 32 reports, one for
+each key slot and each seed slot.
 
 PHY set-up
 ----------
@@ -343,8 +351,10 @@ seed_abort                       out    this beat carries no data, key_control d
                                         seed of link, sequence and slot, and its block
 reg_read_valid                   in     one-clock answer to an accepted read, in the same
                                         clock as reg_ready or later
-report_valid/ready               in     always ready outside reset. Reports beyond the one
-                                        waiting are counted in reports_dropped
+report_valid/ready               in     always ready outside reset. Reports wait in a queue
+                                        of 64 on clk_core for the message crossing, and a
+                                        report that finds it full is counted in
+                                        reports_dropped
 usb_zeroize                      out    clk_usb pulse for zeroize_control
 usb_clear_zeroized               out    clk_usb pulse for zeroize_control
 ===============================  =====  ======================================================
@@ -399,7 +409,9 @@ key_control holds the seed port, and a clk_usb reset in the middle of a chunk
 that carries a whole zeroize packet among its words (the zeroize is not
 executed, both reservations are aborted, the register write after the chunk is
 not executed). It ends with a clk_core reset followed at once by a register
-access, and with reports while the host reads nothing. The make target then
+access, and with 100 reports while the host reads nothing, of which the report
+queue, the crossing and the response builder keep 81 and 19 must be counted in
+reports_dropped. The make target then
 runs the testbench again with the chip's outputs changed 9 ns after the edge, as
 a chip of the FT232H class may (+plant=late), which must pass. It then runs the
 planted faults of USB_PLANTS (a register write with a bad CRC expected to act, a
@@ -415,8 +427,9 @@ Run                                Result
 =================================  ==============================================
 make unit-usb                      passed, 54,326 bytes read, longest read pause
                                    9 clocks, zeroize on clk_core 193 ns after its
-                                   first byte, 23 reports dropped while the host
-                                   was away, the same with the chip's outputs at
+                                   first byte, 19 of 100 reports dropped while
+                                   the host was away, the same with the chip's
+                                   outputs at
                                    9 ns, all five planted faults caught
 =================================  ==============================================
 
@@ -463,14 +476,16 @@ are checked on the routed card (Pin and bank plan, section I/O register paths).
 ========  ========  ========  ===========  ===========  ======
 Clock     Target    Reached   LUT4+carry   Registers    EBR
 ========  ========  ========  ===========  ===========  ======
-usb_clk   80 MHz    111 MHz   3,421        2,005        4
-clk_core  120 MHz   135 MHz
+usb_clk   80 MHz    114 MHz   3,885        2,073        4
+clk_core  120 MHz   137 MHz
 ========  ========  ========  ===========  ===========  ======
 
-The clk_core figure is limited by the fill count of the packet buffer in the
-command executor (the fetch decision, the pointer increment and the subtraction
-that follows it). The bridge uses 3,421 LUT4 with carry and distributed RAM cells
-(2,469 LUT4, 246 CCU2C and 47 DPR16X4 in the synthesized netlist), against the
-plan's 2,600 LUTs for the bridge, register bus and queues. The largest parts are
-the command executor (about 1,500, with the packet buffer control, the seed slot
-table and the upstream messages) and the packet parser (about 700).
+The clk_core figure is limited by the write enable of the report queue, which
+follows the message crossing's full flag through the choice of the upstream
+message. The bridge uses 3,885 LUT4 with carry and distributed RAM cells
+(2,625 LUT4, 260 CCU2C and 91 DPR16X4 in the synthesized netlist), against the
+plan's 2,600 LUTs for the bridge, register bus and queues. The report queue and
+the response builder's copy of the message take 457 of them and 68 registers
+(44 DPR16X4). The largest parts are the command executor (about 1,950, with the
+packet buffer control, the seed slot table, the report queue and the upstream
+messages) and the packet parser (about 700).

@@ -4,7 +4,7 @@ NET_COMMON := rtl/card_pkg.sv rtl/crc32.sv rtl/cdc_sync.sv rtl/cdc_fifo_flush.sv
 NET_RGMII := $(NET_COMMON) rtl/rgmii_rx.sv rtl/rgmii_tx.sv rtl/key_frame_rx.sv \
   rtl/frame_serializer.sv rtl/key_frame_tx.sv
 NET_USB := $(NET_COMMON) rtl/usb_fifo_phy.sv rtl/command_parser.sv rtl/response_builder.sv \
-  rtl/mdio_master.sv rtl/command_executor.sv rtl/usb_bridge.sv
+  rtl/mdio_master.sv rtl/lutram_fifo.sv rtl/command_executor.sv rtl/usb_bridge.sv
 NET_VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style
 
 # the shared models come last, so that their timescale does not carry into the testbenches
@@ -99,7 +99,7 @@ FULL_TESTS += net-timing
 NETIO := $(BUILD)/netio
 NETIO_CASES := tests/cases/netio
 NETIO_SOURCES := $(NET_COMMON) rtl/clock_reset.sv rtl/rgmii_rx.sv rtl/rgmii_tx.sv rtl/usb_fifo_phy.sv \
-  rtl/command_parser.sv rtl/response_builder.sv rtl/mdio_master.sv rtl/command_executor.sv \
+  rtl/command_parser.sv rtl/response_builder.sv rtl/mdio_master.sv rtl/lutram_fifo.sv rtl/command_executor.sv \
   rtl/usb_bridge.sv rtl/sram_wipe.sv rtl/sram_port.sv rtl/sram_dq_pin.sv rtl/sram_pins.sv \
   rtl/sram_controller.sv $(NETIO_CASES)/net_io_top.sv
 NETIO_BAD := $(sort $(patsubst %/expect,%,$(wildcard $(NETIO_CASES)/*/expect)))

@@ -428,35 +428,40 @@ module command_executor
     end
   end
 
-  // block reports go upstream, and are dropped when the host does not read
-  logic                  report_hold_valid;
-  logic [LINK_WIDTH-1:0] report_hold_link;
-  logic [31:0]           report_hold_sequence;
-  logic [7:0]            report_hold_code;
-  logic                  report_taken;
+  // Block reports queue on clk_core for the message crossing, so that a zeroization's
+  // discard reaches a host that reads at full speed. A report that finds the queue full is
+  // counted in reports_dropped.
+  localparam int unsigned REPORT_QUEUE_DEPTH = 64;
+
+  logic [LINK_WIDTH+39:0]             report_head;
+  logic [$clog2(REPORT_QUEUE_DEPTH):0] report_count;
+  logic                               report_queue_valid;
+  logic                               report_push;
+  logic                               report_taken;
+
+  assign report_queue_valid = report_count != '0;
+  assign report_push = report_valid && report_ready &&
+                       (report_count != ($clog2(REPORT_QUEUE_DEPTH) + 1)'(REPORT_QUEUE_DEPTH) || report_taken);
+
+  lutram_fifo #(.WIDTH(LINK_WIDTH + 40), .DEPTH(REPORT_QUEUE_DEPTH)) report_queue (
+    .clk      (clk),
+    .reset    (reset),
+    .flush    (1'b0),
+    .push     (report_push),
+    .push_data({report_link, report_sequence, report_code}),
+    .pop      (report_taken),
+    .head     (report_head),
+    .count    (report_count)
+  );
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       report_ready <= 1'b0;
-      report_hold_valid <= 1'b0;
-      report_hold_link <= '0;
-      report_hold_sequence <= '0;
-      report_hold_code <= '0;
       reports_dropped <= '0;
     end else begin
       report_ready <= 1'b1;
-      if (report_taken)
-        report_hold_valid <= 1'b0;
-      if (report_valid && report_ready) begin
-        if (!report_hold_valid || report_taken) begin
-          report_hold_valid <= 1'b1;
-          report_hold_link <= report_link;
-          report_hold_sequence <= report_sequence;
-          report_hold_code <= report_code;
-        end else begin
-          reports_dropped <= reports_dropped + 1'b1;
-        end
-      end
+      if (report_valid && report_ready && !report_push)
+        reports_dropped <= reports_dropped + 1'b1;
     end
   end
 
@@ -467,14 +472,14 @@ module command_executor
   assign drop_message = drop_opcode == OP_SEED
                       ? {TYPE_SEED, 8'd8, 16'd0, SEED_QUEUE_FULL, drop_offset, drop_sequence, drop_link}
                       : {TYPE_DROPPED, 8'd3, 56'd0, drop_length, drop_opcode};
-  assign report_message = {TYPE_REPORT, 8'd6, 32'd0, report_hold_code, report_hold_sequence,
-                           8'(report_hold_link)};
-  assign message_valid = exec_message_valid || drop_message_valid || report_hold_valid;
+  assign report_message = {TYPE_REPORT, 8'd6, 32'd0, report_head[7:0], report_head[39:8],
+                           8'(report_head[LINK_WIDTH+39:40])};
+  assign message_valid = exec_message_valid || drop_message_valid || report_queue_valid;
   assign message_data = exec_message_valid ? exec_message
                       : drop_message_valid ? drop_message : report_message;
   assign exec_message_taken = message_ready && exec_message_valid;
   assign drop_message_taken = message_ready && !exec_message_valid && drop_message_valid;
-  assign report_taken = message_ready && !exec_message_valid && !drop_message_valid && report_hold_valid;
+  assign report_taken = message_ready && !exec_message_valid && !drop_message_valid && report_queue_valid;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin

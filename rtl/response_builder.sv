@@ -30,11 +30,15 @@ module response_builder (
 
   typedef enum logic [1:0] {FROM_NONE, FROM_STATUS, FROM_LOCAL, FROM_CORE} source_t;
 
-  // a source holds its message until the last byte has gone, so only the
-  // status, whose fields move, is copied.
+  // The local response is held until its last byte has gone. The status is copied,
+  // because its fields move, and so is the crossing's head, which is popped when it is
+  // taken, because a clk_core reset flushes the crossing under a message being sent.
   source_t     source;
   logic        status_pending;
   logic [31:0] status_copy;
+  logic [7:0]  core_type;
+  logic [79:0] core_payload;
+  logic        core_take;
   logic [4:0]  position;
   logic [4:0]  payload_end;
   logic [31:0] crc;
@@ -57,8 +61,8 @@ module response_builder (
         payload = {32'd0, local_data, local_address};
       end
       default: begin
-        message_type = message_data[95:88];
-        payload = message_data[79:0];
+        message_type = core_type;
+        payload = core_payload;
       end
     endcase
   end
@@ -92,7 +96,8 @@ module response_builder (
 
   logic done;
   assign done = load && position == payload_end + 5'd3;
-  assign message_ready = done && source == FROM_CORE;
+  assign core_take = source == FROM_NONE && !status_pending && !local_valid && message_valid;
+  assign message_ready = core_take;
   assign local_ready = done && source == FROM_LOCAL;
 
   always_ff @(posedge clk or posedge reset) begin
@@ -100,6 +105,8 @@ module response_builder (
       source <= FROM_NONE;
       status_pending <= 1'b0;
       status_copy <= '0;
+      core_type <= '0;
+      core_payload <= '0;
       position <= '0;
       payload_end <= '0;
       crc <= '1;
@@ -123,8 +130,10 @@ module response_builder (
         end else if (local_valid) begin
           source <= FROM_LOCAL;
           payload_end <= 5'd12;
-        end else if (message_valid) begin
+        end else if (core_take) begin
           source <= FROM_CORE;
+          core_type <= message_data[95:88];
+          core_payload <= message_data[79:0];
           payload_end <= 5'd5 + message_data[84:80];
         end
       end

@@ -481,13 +481,16 @@ module tb_usb_bridge;
       zeroize_core_time = $time;
     end
 
+  // The report is driven on the falling edge. Driven at the rising edge, the executor's
+  // registers saw it in the same edge and its combinational logic a clock later.
   task automatic send_report(input int link, input logic [31:0] sequence_number, input logic [7:0] code);
-    @(posedge clk);
+    @(negedge clk);
     report_valid <= 1'b1;
     report_link <= LINK_WIDTH'(link);
     report_sequence <= sequence_number;
     report_code <= code;
     do @(posedge clk); while (!report_ready);
+    @(negedge clk);
     report_valid <= 1'b0;
   endtask
 
@@ -886,12 +889,14 @@ module tb_usb_bridge;
     send_register_write(16'h0070, 32'h7777_7777, 1'b0);
     check_register(16'h0070, 32'h7777_7777);
 
-    // reports while the host reads nothing are dropped, not held
+    // reports while the host reads nothing
+    // The report queue (64), the message crossing (16) and the response builder (1) keep
+    // 81 reports, and the rest are dropped.
     host_reading = 1'b0;
-    repeat (40)
+    repeat (100)
       send_report(0, 32'd77, 8'h01);
-    if (reports_dropped == 0)
-      fail("reports were not dropped while the host was away");
+    if (reports_dropped != 16'd19)
+      fail($sformatf("%0d of 100 reports dropped while the host was away, 19 expected", reports_dropped));
     host_reading = 1'b1;
     drain_upstream();
 

@@ -46,9 +46,16 @@ build folder, beside `.ci/run` in a fresh clone, `make model` and `make model-pl
 block run in one simulation, which was stopped at block 16 of 30, every block so far
 equal, since it could not end within the time that a run may take here; the thirty cases passed from the same build as
 three runs of ten consecutive blocks (known issue 1). Figures below come from run record
-14 unless a row names another run. Later commits change documents and run records, and
-13b6b68 makes the card's testbench faster with the same checks and the same scenario logs
-(run record 15, no RTL change; CI on it 53 passed, 0 failed in 15 min 50 s).
+14 unless a row names another run.
+
+Since the release: 13b6b68 makes the card's testbench faster with the same checks and the
+same scenario logs (run record 15); 631db10 adds placement regions, with which every clock
+and hold is met on all four seeds (run record 17); later commits add tests on the
+release's RTL (run record 16) and a faster build for the full-size runs (run record 18).
+The tests found two faults on the host's report path (R44, R45), and the commit that fixes
+them changes `rtl/command_executor.sv` and `rtl/response_builder.sv` (run record 19), so
+the RTL of this commit is not that of release 1.0 and has not had the release runs of
+`make full`.
 
 | Requirement | State | Evidence |
 |---|---|---|
@@ -140,9 +147,10 @@ three runs of ten consecutive blocks (known issue 1). Figures below come from ru
    freed by the descriptor timeout (152.4 ms after the description with TIMEOUT 1), the
    keys that the sender sends again time out for their seeds, and no key is emitted twice
    or wrong. Both parts of the duplicate-emission window are tested
-   (`top-duplicate-emission`, `-pulse`, `-done`). `top-reports-host-lost` fails on the
-   RTL of release 1.0: a clk_core reset under the bridge's response builder sends the host
-   a stale packet (R44). Some checks of these scenarios were never seen to fail, since each
+   (`top-duplicate-emission`, `-pulse`, `-done`). `top-reports-host-lost` failed on the
+   RTL of release 1.0, where a clk_core reset under the bridge's response builder sent the
+   host a stale packet (R44), and passes since the builder copies the message (run record
+   19). Some checks of these scenarios were never seen to fail, since each
    needs a run of 17 to 20 minutes (named in run record 16).
 9. The key_control testbench with LINK_COUNT = 12 fails its interleaved case: with 12
     links an idle link holds a credit on a shared key slot, and a busy link waits for the
@@ -185,7 +193,8 @@ three runs of ten consecutive blocks (known issue 1). Figures below come from ru
     zeroization trigger and a zeroized card makes at most 32 reports (R46,
     `top-report-queue-held`). Its drop path and count (`port_a_reports_dropped`, which no
     register reads) run only with clk_mem held through clock_reset's request from the
-    testbench (`top-report-queue-overflow`: 64 sent in order, 16 counted). The host does not
-    get every report on the RTL of release 1.0: a burst of more than about 18 reports
-    overruns the bridge (R45, `top-report-queue-held` fails with 20 of 32), and the bridge's
-    own `reports_dropped` count is read by no register either.
+    testbench (`top-report-queue-overflow`: 64 sent in order, 16 counted). On the RTL of
+    release 1.0 a burst of more than about 18 reports overran the host's path (R45,
+    `top-report-queue-held` got 20 of 32); the bridge now queues 64 reports and the host
+    gets all 32 (run record 19). The bridge's `reports_dropped` count is read by no
+    register either, so a host that was away cannot learn how many reports it missed.
