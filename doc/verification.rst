@@ -322,7 +322,8 @@ gate-level cell models                  top-gate-cells: the run with ``+plant`` 
 Results
 -------
 
-The rows come from the release runs of 8d5649a (run record 14, ``runs/14-release``): the
+The rows come from the release runs of 8d5649a (run record 14, ``runs/14-release``),
+except the report-path rows at the end, which name their run: the
 CI rows from ``.ci/run`` in a fresh clone (18 min 28 s for the whole of ``make test``, 53
 passed, 0 failed, beside ``make full`` and ``make model`` on the same machine), the others
 from ``make full`` in a clean checkout, with Verilator 5.046, Icarus 13 and yosys 0.69.
@@ -330,55 +331,67 @@ Wall times are those of one core; a CI scenario's time includes its wait for the
 testbench build, which runs beside the other tests (about ten minutes), so the short ones
 show about 200 to 280 s. Every SRAM starts with random contents and parity.
 
-=========================  ==================================================================================
-Scenario                   Result
-=========================  ==================================================================================
-top-short                  passed, 8 of 8 blocks equal to the reference, 0.220 ms simulated
-top-segment                passed, 5 of 5 blocks, 1.837 ms
-top-mid                    passed, 2 of 2 blocks, 5.034 ms
-top-interleave             passed, 18 of 18 blocks, 0.878 ms
-top-errors                 passed, 29 blocks, 7 emitted and equal, 22 discarded with the expected codes,
-                           0.352 ms
-top-parity                 passed, last wipe write 33.585 ms after the fault, wipes and discard done at
-                           33.749 ms
-top-lost-clock             passed, last wipe write 33.564 ms after the clock stopped, 151 s
-top-host-zeroize           passed, last wipe write 33.614 ms after the command, wipes and discard reported
-                           done at 33.788 ms, 185 s
-top-reset-usb              passed, OE# low 3 clocks after the clk_usb reset ends, 2 s
-top-reset-rx-a             passed, a block sent during the reset neither acknowledged nor reported, 1 s
-top-reset-rx-b             passed, 17 s
-top-reset-core             passed, last wipe write 33.553 ms after the reset, 205 s
-top-reset-mem              passed, first SRAM write 92 ns after the first clk_mem reset ends, last wipe write
-                           34.925 ms after it, 203 s
-top-mdio                   passed, both PHYs set up and read back 2.279 ms after the PHY reset, 14 s
-top-credit-loss            passed, 256 of 256 blocks, 481 credit frames (160 dropped, 45 delayed, 54
-                           repeated, 42 replayed), 256 first frames acknowledged, none refused, 65 s
-top-models                 passed, the planted faults of the board models caught, 78 s
-top-gate-cells             passed, the three planted model faults caught, 69 s
-top-start-up               passed, every word of both SRAMs written 33.566 ms after the power-on reset, card
-                           cleared by itself at 33.7 ms
-top-zeroize-stores         passed, wipes, discard and scrub done 33.807 ms after the trigger, all 70 stores
-                           of ``tests/cases/zeroize/stores.txt`` zero
-top-zeroize-unlocked-held  passed, stores zero 50.010 ms after the trigger, failure on LED 3 at 49.999 ms,
-                           the host's reports (code 8a) of both blocks received with clk_mem down
-top-zeroize-reset-held     passed, the same with the memory reset held, failure at 49.999 ms
-top-reference-stall        passed, wipe done 36.118 ms after the trigger
-top-wipe-failure           passed, failure shown 50.001 ms after the trigger, every port closed to 51.053 ms
-top-reset-core-emission    passed, the reset 0.6 us into a 2^16-bit emission, the block emitted whole and
-                           equal
-top-duplicate-emission     passed, block (3, 20) emitted twice 36.195 ms apart, both copies equal
-top-reconfiguration        passed, five of five blocks emitted after the modelled reconfiguration
-top-gate                   passed, one block of N = 16 emitted and equal on the synthesized netlist
-top-four-state             passed, 0 unknown control output events, one block of N = 16
-top-coverage               passed, 92.6% of 4,581 lines of ``rtl/`` (lowest lane_twiddle 45.8%,
-                           drain_multiplier 77.1%, sram_wipe 81.8%, usb_bridge 83.3%)
-top-full-block             passed with the start-up wipe, 3 of 3 blocks equal, 493.882 ms simulated (table
-                           below)
-top-full-rate              stopped by hand at block 16 of 30, every block so far equal, 6.044 Mb/s, 2,776
-                           ms simulated in 15,559 s; the thirty cases passed as three runs of ten
-                           consecutive blocks (``RATE_FIRST=0, 10, 20``, ``RATE_COUNT=10``), 30 of 30
-                           equal, 6.069 Mb/s in each, longest block 152.675 ms from key to emission
-=========================  ==================================================================================
+============================  ==================================================================================
+Scenario                      Result
+============================  ==================================================================================
+top-short                     passed, 8 of 8 blocks equal to the reference, 0.220 ms simulated
+top-segment                   passed, 5 of 5 blocks, 1.837 ms
+top-mid                       passed, 2 of 2 blocks, 5.034 ms
+top-interleave                passed, 18 of 18 blocks, 0.878 ms
+top-errors                    passed, 29 blocks, 7 emitted and equal, 22 discarded with the expected codes,
+                              0.352 ms
+top-parity                    passed, last wipe write 33.585 ms after the fault, wipes and discard done at
+                              33.749 ms
+top-lost-clock                passed, last wipe write 33.564 ms after the clock stopped, 151 s
+top-host-zeroize              passed, last wipe write 33.614 ms after the command, wipes and discard reported
+                              done at 33.788 ms, 185 s
+top-reset-usb                 passed, OE# low 3 clocks after the clk_usb reset ends, 2 s
+top-reset-rx-a                passed, a block sent during the reset neither acknowledged nor reported, 1 s
+top-reset-rx-b                passed, 17 s
+top-reset-core                passed, last wipe write 33.553 ms after the reset, 205 s
+top-reset-mem                 passed, first SRAM write 92 ns after the first clk_mem reset ends, last wipe write
+                              34.925 ms after it, 203 s
+top-mdio                      passed, both PHYs set up and read back 2.279 ms after the PHY reset, 14 s
+top-credit-loss               passed, 256 of 256 blocks, 481 credit frames (160 dropped, 45 delayed, 54
+                              repeated, 42 replayed), 256 first frames acknowledged, none refused, 65 s
+top-models                    passed, the planted faults of the board models caught, 78 s
+top-gate-cells                passed, the three planted model faults caught, 69 s
+top-start-up                  passed, every word of both SRAMs written 33.566 ms after the power-on reset, card
+                              cleared by itself at 33.7 ms
+top-zeroize-stores            passed, wipes, discard and scrub done 33.807 ms after the trigger, all 70 stores
+                              of ``tests/cases/zeroize/stores.txt`` zero
+top-zeroize-unlocked-held     passed, stores zero 50.010 ms after the trigger, failure on LED 3 at 49.999 ms,
+                              the host's reports (code 8a) of both blocks received with clk_mem down
+top-zeroize-reset-held        passed, the same with the memory reset held, failure at 49.999 ms
+top-reference-stall           passed, wipe done 36.118 ms after the trigger
+top-wipe-failure              passed, failure shown 50.001 ms after the trigger, every port closed to 51.053 ms
+top-reset-core-emission       passed, the reset 0.6 us into a 2^16-bit emission, the block emitted whole and
+                              equal
+top-duplicate-emission        passed, block (3, 20) emitted twice 36.195 ms apart, both copies equal
+top-reconfiguration           passed, five of five blocks emitted after the modelled reconfiguration
+top-gate                      passed, one block of N = 16 emitted and equal on the synthesized netlist
+top-four-state                passed, 0 unknown control output events, one block of N = 16
+top-coverage                  passed, 92.6% of 4,581 lines of ``rtl/`` (lowest lane_twiddle 45.8%,
+                              drain_multiplier 77.1%, sram_wipe 81.8%, usb_bridge 83.3%)
+top-full-block                passed with the start-up wipe, 3 of 3 blocks equal, 493.882 ms simulated (table
+                              below)
+top-full-rate                 stopped by hand at block 16 of 30, every block so far equal, 6.044 Mb/s, 2,776
+                              ms simulated in 15,559 s; the thirty cases passed as three runs of ten
+                              consecutive blocks (``RATE_FIRST=0, 10, 20``, ``RATE_COUNT=10``), 30 of 30
+                              equal, 6.069 Mb/s in each, longest block 152.675 ms from key to emission
+top-report-queue-overflow     passed (run record 16), 80 reports, host 80 in order, port A the first 64, 16
+                              counted in port_a_reports_dropped, 5 s
+top-report-queue-held         failed on the RTL of 8d5649a (host 20 of 32, R45); passed with the fix (run
+                              record 19), 32 of 32 to the host and on port A in order, none dropped, 214 s
+top-reports-host-lost         failed on the RTL of 8d5649a (a stale descriptor result, R44); passed with the
+                              fix (run record 19), descriptor timeout 152.4 ms after the description, 908 s
+top-reports-port-a-lost       passed (run record 16), seed timeouts 152.403 and 152.303 ms after acceptance,
+                              1,033 s
+top-duplicate-emission-pulse  passed (run record 16), reset 4.184 us after the frame end, second copy equal,
+                              232 s
+top-duplicate-emission-done   passed (run record 16), reset 34.6 ns after the done pulse, second copy equal,
+                              212 s
+============================  ==================================================================================
 
 ======================  ======================  ============  ==========  ===================
 Block (top-full-block)  From ready to emission  Rate          Pins busy   Share at 6 Mb/s

@@ -77,29 +77,29 @@ the RTL of this commit is not that of release 1.0 and has not had the release ru
 | PHY management | met: the host's PHY set-up on both PHYs with read back, 2.279 ms after the PHY reset | `top-mdio` |
 | No unknown control output after reset (four-state) | met: 0 events, one block of N = 16 in Icarus | `top-four-state` |
 | 90% line coverage | met: 92.6% of 4,581 lines of `rtl/` over the CI scenarios (lowest: lane_twiddle 45.8%, drain_multiplier 77.1%, sram_wipe 81.8%, usb_bridge 83.3%) | `top-coverage` |
-| Review findings R1 to R42 | each has a row in `doc/design_review.rst` with its test, and each is fixed | |
+| Review findings R1 to R46 | each has a row in `doc/design_review.rst` with its test; R1 to R42 and R44 and R45 are fixed (R44 and R45 after release 1.0, run record 19), R43 and R46 needed no change | |
 | Block protocol model-checked | two Murphi models in seven runs, longest 159 s (messages_faults, 856,265 states) against the 300 s limit, beside `make full` and CI; 22 planted variants each found | `make model`, `make model-planted` |
 | Planted faults | 18 rows of `tests/mutants.csv`: 11 live and caught, 7 shown equivalent; 18 SRAM controller rows caught | `make mutants`, `make unit-sram-mutants` |
-| CI within twenty minutes | met: `.ci/run` in a fresh clone with an empty HOME ended 53 passed, 0 failed in 18 min 28 s on 8d5649a, beside `make full` and `make model` on the same machine (`mutants` 679 s), and in 15 min 50 s on 13b6b68 (run record 15) | `.ci/run` |
+| CI within twenty minutes | met on 8d5649a (18 min 28 s beside `make full`) and 13b6b68 (15 min 50 s); on 8b46ffc, with four more tests, `.ci/run` in a fresh clone with an empty HOME ended 57 passed, 0 failed in 21 min 4 s beside the four-seed `release-flow` and the thirty-block run (run record 19; known issue 5) | `.ci/run` |
 
 ## Known issues
 
-1. The thirty consecutive 2^20-bit blocks at 6 Mb/s were not run as one simulation on the
-   release RTL. The card's testbench simulates about 175 to 190 us a second on 8d5649a
-   (Verilator with timing; the active region's trigger evaluation and the timing scheduler
-   take about a third of the time), so the 5.24 s of the run take about 8 hours, and no
-   run here outlasts the eight hours of its session. Three attempts missed it: run 11
-   (da4ba20, stopped at the session's end), run 12 (7f73f74, with a 1.3 times faster
-   testbench, stopped at block 9) and run 14 (8d5649a, at raised priority on a quieter
-   machine, stopped at block 16 of 30, every block equal, 6.044 Mb/s). The thirty cases
-   passed on 8d5649a from the same build as three runs of ten consecutive blocks, each
-   from the start-up wipe with random SRAM contents: 30 of 30 emitted and equal, 6.069
-   Mb/s in each, longest block 152.675 ms from key to emission. All thirty in one run
-   passed once, on a389298 with SRAMs started at zero (6.025 Mb/s, run record 07). After
-   the release, the testbench was made about 1.15 to 1.2 times faster with the same checks
-   (commit 13b6b68, measured on a 40 ms window only), which makes about six hours for the
-   run on a quiet machine; profile-guided compilation (about 1.17 times on its own, not
-   combined) and fewer trigger schedulers are the next steps.
+1. The thirty consecutive 2^20-bit blocks at 6 Mb/s were not run as one simulation to
+   the end. At 175 to 190 us of simulated time a second the 5.24 s of the run take about
+   8 hours, and no run here outlasts the eight hours of its session. Four attempts missed
+   it: run 11 (da4ba20, stopped at the session's end), run 12 (7f73f74, stopped at block
+   9), run 14 (8d5649a, stopped at block 16 of 30, every block equal, 6.044 Mb/s) and run
+   18 (the RTL of 8d5649a with the testbench of 13b6b68, every block equal up to the last
+   one written before this commit, see run record 18). The thirty cases passed on
+   8d5649a as three runs of ten consecutive blocks, each from the start-up wipe with
+   random SRAM contents: 30 of 30 emitted and equal, 6.069 Mb/s in each, longest block
+   152.675 ms from key to emission. All thirty in one run passed once, on a389298 with
+   SRAMs started at zero (6.025 Mb/s, run record 07). The full-size runs now use a build
+   without the testbench's forces, 1.24 times faster on block 2 of full-rate (228.6 us/s,
+   run record 18), which makes about 6.4 hours plus a 14-minute build: a run started at
+   the beginning of a session on a quiet machine can end within it. Profile-guided
+   compilation on top of it was not tried. The RTL has changed since release 1.0 (run
+   record 19), so the run is due on the final RTL.
 2. Zeroization with clk_mem down for good: port B's word buffer (up to 512 words of final
    key) is walked only once clk_mem's reset ends, and the SRAM controllers' write buffer,
    write pipeline and response skid are cleared in the reset only while clk_mem's clock
@@ -125,12 +125,15 @@ the RTL of this commit is not that of release 1.0 and has not had the release ru
    full` other than `release-flow` do not depend on placement and were not repeated with
    the regions; `release-flow` with them passed from a clean checkout of 631db10.
 5. The full-size runs are long: `top-full-block` about an hour, each run of ten
-   consecutive full-size blocks about two and a half hours, the zeroization,
-   duplicate-emission and reconfiguration scenarios three to five minutes each,
-   `release-flow` 35 minutes on 8d5649a. CI took 18 min 28 s on 8d5649a beside `make
-   full` and `make model`, and 15 min 50 s on 13b6b68 beside the thirty-block run; its
-   long poles are `mutants` (634 to 679 s), `pack-check` (375 to 471 s) and the card's
-   testbench build (about ten minutes, beside the other tests).
+   consecutive full-size blocks about two and a half hours, the report-path scenarios of
+   the descriptor timeout 15 to 20 minutes each, the zeroization, duplicate-emission and
+   reconfiguration scenarios three to five minutes each, `release-flow` 38 to 43 minutes
+   with the regions. `make full` builds a second card testbench for the full-size runs
+   (about 14 minutes). CI took 18 min 28 s on 8d5649a beside `make full` and `make model`,
+   15 min 50 s on 13b6b68 beside the thirty-block run, and 21 min 4 s on 8b46ffc beside
+   `release-flow` and the thirty-block run, over its twenty minutes; its long poles are
+   `mutants` (633 s), `pack-check` (373 s) and the card's testbench build, which the
+   top-level scenarios wait for (the short ones showed 355 to 473 s).
 6. Margins that rest on assumed figures: the USB capture's 0.018 ns of hold, the SRAM
    capture's 85-tap delay (tap delay 25 ps plus or minus 15%, not timed by nextpnr, and
    zero in simulation), the SRAM, RGMII and USB chip figures marked assumed in the pin

@@ -23,10 +23,16 @@ full-rate progress: block 10 of 30 ((1, 1001)) emitted 1 times, 0 errors so far,
 | 3 | 03:01:53 | 504.388 ms | 999 |
 | 4 | 03:18:41 | 679.121 ms | 1,008 |
 | 10 | 04:51:33 | 1,727.647 ms | about 930 a block from block 4 |
+| 11 | 05:06:26 | 1,902.479 ms | 893 |
+| 12 | 05:21:34 | 2,077.172 ms | 908 |
+| 13 | 05:35:16 | 2,251.935 ms | 822 |
+| 14 | 05:49:17 | 2,426.517 ms | 841 |
+| 15 | 06:03:30 | 2,601.370 ms | 853 |
 
-Every block so far was emitted once and equal to the reference. At about 181 us of
-simulated time a second, the 5.24 s of the run need about 8 hours, more than a session
-allows, so this attempt also cannot end in its session.
+Every block so far was emitted once and equal to the reference (6.046 Mb/s of key since
+the start at block 15). At the 181 us of simulated time a second of its first ten blocks
+the 5.24 s of the run need about 8 hours, and at the 205 us/s of blocks 13 to 15 about
+7.4 hours, which would end it at about 09:40 UTC, 20 minutes before the session ends.
 
 ## A build without the testbench's forces
 
