@@ -52,10 +52,12 @@ Since the release: 13b6b68 makes the card's testbench faster with the same check
 same scenario logs (run record 15); 631db10 adds placement regions, with which every clock
 and hold is met on all four seeds (run record 17); later commits add tests on the
 release's RTL (run record 16) and a faster build for the full-size runs (run record 18).
-The tests found two faults on the host's report path (R44, R45), and the commit that fixes
-them changes `rtl/command_executor.sv` and `rtl/response_builder.sv` (run record 19), so
-the RTL of this commit is not that of release 1.0 and has not had the release runs of
-`make full`.
+The tests found two faults on the host's report path (R44, R45), and 8b46ffc fixes them in
+`rtl/command_executor.sv` and `rtl/response_builder.sv` (run record 19). The RTL of this
+commit is therefore not that of release 1.0. On it CI passes (57 passed, 0 failed) and
+three of the four release seeds meet every clock, hold, crossing and I/O path check, but
+the release runs of `make full` (the full-size simulations, the gate-level, four-state and
+coverage runs, and all four seeds) have not been run on it, so the next release needs them.
 
 | Requirement | State | Evidence |
 |---|---|---|
@@ -63,11 +65,11 @@ the RTL of this commit is not that of release 1.0 and has not had the release ru
 | 6 Mb/s on 2^20-bit blocks | met through the card with the start-up wipe and random SRAM contents: 152.545 ms a block, 6.874 Mb/s (all ones 152.684 ms, 6.868 Mb/s); n = m = 2^19 + 1 takes 149.437 ms, 3.508 Mb/s, since it needs the same 2^21-point transform | `top-full-block` |
 | SRAM share below 70% | 48.8% at n = 2^20 through the card, 48.9% derived | `top-full-block`, `make model-budget` |
 | Thirty consecutive 1-Mbit blocks at 6 Mb/s, every output equal to the model | not met as one run (known issue 1): the thirty-block run reached block 16 of 30, every block so far emitted once and equal, 6.044 Mb/s of key emitted since the start, 2,776 ms simulated in 4 h 19 min (178 us/s), when it was stopped by hand so that `make full` could end (`make full`: 32 passed, 1 failed). The thirty cases as three runs of ten consecutive blocks (p100 to p109, p110 to p119, p120 to p129) from the same build: 30 of 30 blocks emitted and equal, each run from the start-up wipe with random SRAM contents, 6.069 Mb/s from the first key frame to the last final key in each, longest block 152.675 ms from key to emission. The reference and transform models pass on all thirty (`model-full`) | `top-full-rate`, `make top-full-rate RATE_FIRST=k RATE_COUNT=10` |
-| Every clock, committed seed and one of three others | met on all four seeds with the placement regions of `flow/regions.py` (run record 17, the RTL of release 1.0): committed seed 1 clk_core 102.02 MHz (13.4% above 90), clk_mem 151.13 MHz (20.9% above 125); seeds 2 to 4 clk_core 102.31, 100.06 and 103.30 MHz, clk_mem 138.24, 141.32 and 159.34 MHz. On 8d5649a without regions (run record 14) seed 3 missed clk_mem at 122.29 MHz and the committed seed met clk_core by 7.4% | `make release-flow` |
-| Hold | met on all four seeds (worst +209 ps, the committed seed, run record 17; +45 ps worst on 8d5649a without regions) | `flow/check_hold_seeds.py` |
-| Clock crossings listed, synchronized and bounded | met on all four seeds (892 crossing inputs in 66 groups, run records 14 and 17) | `flow/check_crossings.py` |
-| Every I/O register path bounded | met on all four seeds: 330 I/O registers and 2,686 paths, worst margin 2.350 ns (committed seed, an SRAM1 read capture into the response skid; run record 17) | `flow/check_io_paths.py`, `doc/pin_plan.rst` |
-| Bitstream | packs for the committed seed | `make release-flow` |
+| Every clock, committed seed and one of three others | met on the RTL of release 1.0 with the placement regions of `flow/regions.py` on all four seeds (run record 17): committed seed 1 clk_core 102.02 MHz (13.4% above 90), clk_mem 151.13 MHz (20.9% above 125); seeds 2 to 4 clk_core 102.31, 100.06 and 103.30 MHz, clk_mem 138.24, 141.32 and 159.34 MHz. On 8b46ffc (report-path fixes, run record 19) seeds 1, 2 and 4 meet every clock (committed seed clk_core 101.93 MHz, 13.3% above 90, clk_mem 149.79 MHz), and seed 3 had not finished routing after 42 minutes, so it is not reported (known issue 4). On 8d5649a without regions (run record 14) seed 3 missed clk_mem at 122.29 MHz | `make release-flow` |
+| Hold | met on all four seeds of run record 17 (worst +209 ps, the committed seed; +45 ps worst on 8d5649a without regions) and on seeds 1, 2 and 4 of 8b46ffc (worst +317 ps, run record 19) | `flow/check_hold_seeds.py` |
+| Clock crossings listed, synchronized and bounded | met on all four seeds of run records 14 and 17, and on seeds 1, 2 and 4 of 8b46ffc (892 crossing inputs in 66 groups) | `flow/check_crossings.py` |
+| Every I/O register path bounded | met on all four seeds of run record 17 (330 I/O registers and 2,686 paths, worst margin 2.350 ns, an SRAM1 read capture into the response skid) and on seeds 1, 2 and 4 of 8b46ffc (2,470 paths, worst margin 2.179 ns on the committed seed) | `flow/check_io_paths.py`, `doc/pin_plan.rst` |
+| Bitstream | packs for the committed seed of 8b46ffc (run record 19) and of 8d5649a | `make bitstream`, `make release-flow` |
 | Frozen pin and bank plan, 173 pins | met and checked; clock targets and PLL dividers checked against the clock plan | `make pins-check`, `flow/check_clocks.py` |
 | USB capture for both FIFO chip classes | met on paper: rising-edge capture behind a 127-tap delay, worst slack 0.018 ns (hold) for both classes, with assumed figures | `doc/pin_plan.rst`, `make net-io-packing`, `make unit-usb` |
 | Zeroization of every key store within 50 ms | met at the top level for the 70 stores of `tests/cases/zeroize/stores.txt`: all zero after a memory PLL loss in an emission (wipes, discard and scrub done 33.807 ms after the trigger), and all zero 50.010 ms after a memory PLL loss or a held memory reset in the middle of a job with clk_mem kept down (R18), with the host's reports of the discarded blocks received while clk_mem stays down (R42); start-up wipe done 33.566 ms after the power-on reset; a clk_ref stall (wipe done 36.118 ms after the trigger) and a wipe that cannot finish (failure at 50.001 ms) reported; open: stores that need a running clk_mem (known issue 2) | `top-zeroize-stores`, `top-zeroize-unlocked-held`, `top-zeroize-reset-held`, `top-start-up`, `top-reference-stall`, `top-wipe-failure` |
@@ -80,7 +82,7 @@ the RTL of this commit is not that of release 1.0 and has not had the release ru
 | Review findings R1 to R46 | each has a row in `doc/design_review.rst` with its test; R1 to R42 and R44 and R45 are fixed (R44 and R45 after release 1.0, run record 19), R43 and R46 needed no change | |
 | Block protocol model-checked | two Murphi models in seven runs, longest 159 s (messages_faults, 856,265 states) against the 300 s limit, beside `make full` and CI; 22 planted variants each found | `make model`, `make model-planted` |
 | Planted faults | 18 rows of `tests/mutants.csv`: 11 live and caught, 7 shown equivalent; 18 SRAM controller rows caught | `make mutants`, `make unit-sram-mutants` |
-| CI within twenty minutes | met on 8d5649a (18 min 28 s beside `make full`) and 13b6b68 (15 min 50 s); on 8b46ffc, with four more tests, `.ci/run` in a fresh clone with an empty HOME ended 57 passed, 0 failed in 21 min 4 s beside the four-seed `release-flow` and the thirty-block run (run record 19; known issue 5) | `.ci/run` |
+| CI within twenty minutes | met on 8d5649a (18 min 28 s beside `make full`) and 13b6b68 (15 min 50 s); not met since, with four more tests: `.ci/run` in a fresh clone with an empty HOME ended 57 passed, 0 failed in 21 min 4 s on 8b46ffc beside its four-seed `release-flow` and the thirty-block run, and in 20 min 37 s on 79db87f beside one routing seed and the thirty-block run (run record 19; known issue 5) | `.ci/run` |
 
 ## Known issues
 
@@ -117,23 +119,27 @@ the RTL of this commit is not that of release 1.0 and has not had the release ru
    reset can issue one stray read or write at its edge, which the wipe that it triggers
    overwrites.
 4. Timing margin: since release 1.0 the flow keeps three small groups of cells in regions
-   (`flow/regions.py`, the floorplan manual), and every clock and hold is met on all four
-   seeds with the committed seed 13.4% above clk_core (run record 17). The regions hold
-   the symptoms, not the causes: both SRAM controllers' command reset synchronizers take
-   their asynchronous input from one net, and rgmii_b_rxc is not on a global clock net.
-   Both causes are RTL changes, not made after the release. The release runs of `make
-   full` other than `release-flow` do not depend on placement and were not repeated with
-   the regions; `release-flow` with them passed from a clean checkout of 631db10.
+   (`flow/regions.py`, the floorplan manual). On the RTL of release 1.0 every clock and hold
+   is then met on all four seeds, with the committed seed 13.4% above clk_core (run record
+   17, also from a clean checkout of 631db10). On 8b46ffc, whose RTL adds the report-path
+   fixes, seeds 1, 2 and 4 meet every clock and hold, but seed 3 was still routing after 42
+   minutes with no progress, so `release-flow` had not ended and seed 3 is not reported
+   (run record 19); seed 3 was also the slowest to route on 631db10 (1,380 s). The regions
+   hold the symptoms, not the causes: both SRAM controllers' command reset synchronizers
+   take their asynchronous input from one net, and rgmii_b_rxc is not on a global clock
+   net. Both causes are RTL changes. The simulations of `make full` do not depend on
+   placement and were not repeated with the regions.
 5. The full-size runs are long: `top-full-block` about an hour, each run of ten
    consecutive full-size blocks about two and a half hours, the report-path scenarios of
    the descriptor timeout 15 to 20 minutes each, the zeroization, duplicate-emission and
    reconfiguration scenarios three to five minutes each, `release-flow` 38 to 43 minutes
    with the regions. `make full` builds a second card testbench for the full-size runs
    (about 14 minutes). CI took 18 min 28 s on 8d5649a beside `make full` and `make model`,
-   15 min 50 s on 13b6b68 beside the thirty-block run, and 21 min 4 s on 8b46ffc beside
-   `release-flow` and the thirty-block run, over its twenty minutes; its long poles are
-   `mutants` (633 s), `pack-check` (373 s) and the card's testbench build, which the
-   top-level scenarios wait for (the short ones showed 355 to 473 s).
+   15 min 50 s on 13b6b68 beside the thirty-block run, and 21 min 4 s and 20 min 37 s on
+   8b46ffc and 79db87f beside place and route and the thirty-block run, over its twenty
+   minutes. The card's testbench build is the long pole (17 minutes into the second run;
+   one generated file of 8.5 MB), then `mutants` (633 to 760 s) and `pack-check` (373 to
+   419 s). CI was not run on a quiet machine after the four tests were added.
 6. Margins that rest on assumed figures: the USB capture's 0.018 ns of hold, the SRAM
    capture's 85-tap delay (tap delay 25 ps plus or minus 15%, not timed by nextpnr, and
    zero in simulation), the SRAM, RGMII and USB chip figures marked assumed in the pin

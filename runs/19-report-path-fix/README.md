@@ -37,3 +37,39 @@ queue keeps its contents while clk_core is stopped in reset, with nothing leavin
 the crossing's write side is held (read from the RTL, not proved); a report can wait behind
 up to 80 other messages. Other task-driven inputs of the usb_bridge testbench may race the
 same way; they were not examined.
+
+## CI and place and route of 8b46ffc
+
+`.ci/run` in a fresh clone with an empty HOME:
+
+| Commit | Result | Wall time | Beside |
+|---|---|---|---|
+| 8b46ffc | 57 passed, 0 failed | 21 min 4 s | `release-flow` of 8b46ffc (four seeds) and the thirty-block run |
+| 79db87f (documents only since 8b46ffc) | 57 passed, 0 failed | 20 min 37 s | seed 3 of that `release-flow` and the thirty-block run |
+
+The card's testbench build is the long pole: it ended 17 minutes into the second run
+(its largest generated file, `Vtb_card_tb_card__1.cpp`, is 8.5 MB), and the top-level
+scenarios waited for it. `mutants` took 760 s and `pack-check` 419 s beside it.
+
+`make release-flow` in a fresh clone of 8b46ffc with an empty build folder, started
+05:41. Seeds 1, 2 and 4 ended within 20 minutes; seed 3 was still in the router when this
+record was written (router1 at 2,537 s with 148,302 arcs left and no progress over the
+last 6,000 iterations), so the target had not ended and seed 3 is not reported. The checks
+were run by hand on the three routed seeds (`check_timing.py`, `check_hold.py`, `make
+crossings-release` and `make io-paths-release` with `RELEASE_SEEDS="1 2 4"`):
+
+```
+build/flow/report_1.json  clk_mem 149.79 MHz  clk_core 101.93 MHz  (clk_ref 106.91, clk_usb 106.89, clk_rx_a 180.21, clk_rx_b 711.24)
+build/flow/report_2.json  clk_mem 152.42 MHz  clk_core 103.64 MHz
+build/flow/report_4.json  clk_mem 156.76 MHz  clk_core 104.85 MHz
+committed seed meets every clock, 2 of 2 other seeds meet every clock
+hold worst slack: seed 1 +317 ps, seed 2 +359 ps, seed 4 +359 ps (134,958 register inputs)
+check_crossings: passed (892 crossing inputs in 66 groups), seeds 1, 2 and 4
+check_io_paths: passed (330 I/O registers, 2470 paths), seeds 1, 2 and 4
+  worst margin: seed 1 2.179 ns, seed 2 3.074 ns, seed 4 2.861 ns
+```
+
+The committed seed's bitstream packed (`make bitstream SEED=1`, `ecppack --compress`).
+Placement took 199 to 303 s a seed and routing 395 to 439 s for seeds 1, 2 and 4. On
+631db10 (the RTL of release 1.0 with the same regions) seed 3 was also the slowest to
+route (1,380 s against 384 to 495 s, run record 17).
