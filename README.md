@@ -137,9 +137,14 @@ coverage runs, and all four seeds) have not been run on it, so the next release 
    (about 14 minutes). CI took 18 min 28 s on 8d5649a beside `make full` and `make model`,
    15 min 50 s on 13b6b68 beside the thirty-block run, and 21 min 4 s and 20 min 37 s on
    8b46ffc and 79db87f beside place and route and the thirty-block run, over its twenty
-   minutes. The card's testbench build is the long pole (17 minutes into the second run;
-   one generated file of 8.5 MB), then `mutants` (633 to 760 s) and `pack-check` (373 to
-   419 s). CI was not run on a quiet machine after the four tests were added.
+   minutes. The card's testbench build is the long pole (17 minutes into the second run):
+   Verilator puts the testbench's initial process, with every scenario task inlined, into
+   one coroutine of 111,267 lines in one file of 8.5 MB, which one compiler process takes.
+   Next come `mutants` (633 to 760 s) and `pack-check` (373 to 419 s). Marking the scenario
+   tasks `/*verilator no_inline_task*/`, so that the coroutine would split, was tried and
+   does not build: the tasks that drive testbench signals or poke the card's registers with
+   blocking assignments then fail Verilator's BLKANDNBLK check. CI was not run on a quiet
+   machine after the four tests were added.
 6. Margins that rest on assumed figures: the USB capture's 0.018 ns of hold, the SRAM
    capture's 85-tap delay (tap delay 25 ps plus or minus 15%, not timed by nextpnr, and
    zero in simulation), the SRAM, RGMII and USB chip figures marked assumed in the pin

@@ -28,9 +28,13 @@ full-rate progress: block 10 of 30 ((1, 1001)) emitted 1 times, 0 errors so far,
 | 13 | 05:35:16 | 2,251.935 ms | 822 |
 | 14 | 05:49:17 | 2,426.517 ms | 841 |
 | 15 | 06:03:30 | 2,601.370 ms | 853 |
+| 16 | 06:18:12 | 2,776.043 ms | 882 |
+| 17 | 06:32:56 | 2,950.805 ms | 884 |
+| 18 | 06:44:46 | 3,125.568 ms | 710 |
 
-Every block so far was emitted once and equal to the reference (6.046 Mb/s of key since
-the start at block 15). At the 181 us of simulated time a second of its first ten blocks
+Every block so far was emitted once and equal to the reference (6.041 Mb/s of key since
+the start at block 17). The run passed block 16, where the attempt of run record 14 was
+stopped, at 06:18. At the 181 us of simulated time a second of its first ten blocks
 the 5.24 s of the run need about 8 hours, and at the 205 us/s of blocks 13 to 15 about
 7.4 hours, which would end it at about 09:40 UTC, 20 minutes before the session ends.
 
