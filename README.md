@@ -54,10 +54,11 @@ and hold is met on all four seeds (run record 17); later commits add tests on th
 release's RTL (run record 16) and a faster build for the full-size runs (run record 18).
 The tests found two faults on the host's report path (R44, R45), and 8b46ffc fixes them in
 `rtl/command_executor.sv` and `rtl/response_builder.sv` (run record 19). The RTL of this
-commit is therefore not that of release 1.0. On it CI passes (57 passed, 0 failed) and
-three of the four release seeds meet every clock, hold, crossing and I/O path check, but
-the release runs of `make full` (the full-size simulations, the gate-level, four-state and
-coverage runs, and all four seeds) have not been run on it, so the next release needs them.
+commit is therefore not that of release 1.0. On it CI passes (57 passed, 0 failed), the
+gate-level and four-state runs pass, and three of the four release seeds meet every clock,
+hold, crossing and I/O path check, but the rest of the release runs of `make full` (the
+full-size simulations, the coverage run and all four seeds) have not been run on it, so the
+next release needs them.
 
 | Requirement | State | Evidence |
 |---|---|---|

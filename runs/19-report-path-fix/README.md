@@ -48,8 +48,9 @@ same way; they were not examined.
 | 79db87f (documents only since 8b46ffc) | 57 passed, 0 failed | 20 min 37 s | seed 3 of that `release-flow` and the thirty-block run |
 
 The card's testbench build is the long pole: it ended 17 minutes into the second run
-(its largest generated file, `Vtb_card_tb_card__1.cpp`, is 8.5 MB), and the top-level
-scenarios waited for it. `mutants` took 760 s and `pack-check` 419 s beside it.
+(its largest generated file, `Vtb_card_tb_card__1.cpp`, is 8.5 MB and holds one
+coroutine of 111,267 lines, the testbench's initial process with the scenario tasks
+inlined), and the top-level scenarios waited for it. `mutants` took 760 s and `pack-check` 419 s beside it.
 
 `make release-flow` in a fresh clone of 8b46ffc with an empty build folder, started
 05:41. Seeds 1, 2 and 4 ended within 20 minutes; seed 3 was still in the router when this
@@ -73,3 +74,7 @@ The committed seed's bitstream packed (`make bitstream SEED=1`, `ecppack --compr
 Placement took 199 to 303 s a seed and routing 395 to 439 s for seeds 1, 2 and 4. On
 631db10 (the RTL of release 1.0 with the same regions) seed 3 was also the slowest to
 route (1,380 s against 384 to 495 s, run record 17).
+
+In the same clean checkout of 8b46ffc: `make top-four-state` passed (212 s, no unknown
+control output, one block of N = 16 in Icarus) and `make top-gate` passed (441 s, one block
+of N = 16 emitted and equal on the synthesized netlist of 8b46ffc).
