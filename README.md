@@ -55,10 +55,10 @@ release's RTL (run record 16) and a faster build for the full-size runs (run rec
 The tests found two faults on the host's report path (R44, R45), and 8b46ffc fixes them in
 `rtl/command_executor.sv` and `rtl/response_builder.sv` (run record 19). The RTL of this
 commit is therefore not that of release 1.0. On it CI passes (57 passed, 0 failed), the
-gate-level and four-state runs pass, and three of the four release seeds meet every clock,
-hold, crossing and I/O path check, but the rest of the release runs of `make full` (the
-full-size simulations, the coverage run and all four seeds) have not been run on it, so the
-next release needs them.
+gate-level and four-state runs pass, line coverage is 92.7% of 4,573 lines, and three of
+the four release seeds meet every clock, hold, crossing and I/O path check, but the rest of
+the release runs of `make full` (the full-size simulations and all four seeds) have not
+been run on it, so the next release needs them.
 
 | Requirement | State | Evidence |
 |---|---|---|
@@ -79,7 +79,7 @@ next release needs them.
 | Duplicate emission and reconfiguration | a block emitted again after a clk_core reset is identical to its first copy (R19); after a modelled reconfiguration the sender forgets its epoch on the host's word and five of five blocks are emitted (R15) | `top-duplicate-emission`, `top-reconfiguration` |
 | PHY management | met: the host's PHY set-up on both PHYs with read back, 2.279 ms after the PHY reset | `top-mdio` |
 | No unknown control output after reset (four-state) | met: 0 events, one block of N = 16 in Icarus | `top-four-state` |
-| 90% line coverage | met: 92.6% of 4,581 lines of `rtl/` over the CI scenarios (lowest: lane_twiddle 45.8%, drain_multiplier 77.1%, sram_wipe 81.8%, usb_bridge 83.3%) | `top-coverage` |
+| 90% line coverage | met: 92.6% of 4,581 lines of `rtl/` over the CI scenarios on 8d5649a, and 92.7% of 4,573 lines on 8b46ffc (run record 19; lowest on both: lane_twiddle 45.8%, drain_multiplier 77.1%, sram_wipe 81.8%, usb_bridge 83.3%) | `top-coverage` |
 | Review findings R1 to R46 | each has a row in `doc/design_review.rst` with its test; R1 to R42 and R44 and R45 are fixed (R44 and R45 after release 1.0, run record 19), R43 and R46 needed no change | |
 | Block protocol model-checked | two Murphi models in seven runs, longest 159 s (messages_faults, 856,265 states) against the 300 s limit, beside `make full` and CI; 22 planted variants each found | `make model`, `make model-planted` |
 | Planted faults | 18 rows of `tests/mutants.csv`: 11 live and caught, 7 shown equivalent; 18 SRAM controller rows caught | `make mutants`, `make unit-sram-mutants` |

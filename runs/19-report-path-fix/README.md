@@ -78,3 +78,6 @@ route (1,380 s against 384 to 495 s, run record 17).
 In the same clean checkout of 8b46ffc: `make top-four-state` passed (212 s, no unknown
 control output, one block of N = 16 in Icarus) and `make top-gate` passed (441 s, one block
 of N = 16 emitted and equal on the synthesized netlist of 8b46ffc).
+`make top-coverage` in the same checkout passed in 2,488 s: 92.7% of 4,573 lines of `rtl/`
+over the CI scenarios, target 90% (lowest: lane_twiddle 45.8%, drain_multiplier 77.1%,
+sram_wipe 81.8%, usb_bridge 83.3%; command_executor 87.7%, response_builder 100%).
