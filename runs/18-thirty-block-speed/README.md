@@ -31,9 +31,16 @@ full-rate progress: block 10 of 30 ((1, 1001)) emitted 1 times, 0 errors so far,
 | 16 | 06:18:12 | 2,776.043 ms | 882 |
 | 17 | 06:32:56 | 2,950.805 ms | 884 |
 | 18 | 06:44:46 | 3,125.568 ms | 710 |
+| 19 | 06:57:54 | 3,300.331 ms | 788 |
+| 20 | 07:12:02 | 3,475.093 ms | 848 |
+| 21 | 07:28:17 | 3,650.126 ms | 975 |
+| 22 | 07:41:34 | 3,824.749 ms | 797 |
+| 23 | 07:54:00 | 3,999.511 ms | 746 |
+| 24 | 08:08:20 | 4,174.274 ms | 860 |
+| 25 | 08:20:02 | 4,349.137 ms | 702 |
 
-Every block so far was emitted once and equal to the reference (6.041 Mb/s of key since
-the start at block 17). The run passed block 16, where the attempt of run record 14 was
+Every block so far was emitted once and equal to the reference (6.027 Mb/s of key since
+the start at block 25). The run passed block 16, where the attempt of run record 14 was
 stopped, at 06:18. At the 181 us of simulated time a second of its first ten blocks
 the 5.24 s of the run need about 8 hours, and at the 205 us/s of blocks 13 to 15 about
 7.4 hours, which would end it at about 09:40 UTC, 20 minutes before the session ends.
