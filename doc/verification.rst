@@ -378,7 +378,9 @@ top-full-block                passed with the start-up wipe, 3 of 3 blocks equal
 top-full-rate                 stopped by hand at block 16 of 30, every block so far equal, 6.044 Mb/s, 2,776
                               ms simulated in 15,559 s; the thirty cases passed as three runs of ten
                               consecutive blocks (``RATE_FIRST=0, 10, 20``, ``RATE_COUNT=10``), 30 of 30
-                              equal, 6.069 Mb/s in each, longest block 152.675 ms from key to emission
+                              equal, 6.069 Mb/s in each, longest block 152.675 ms from key to emission.
+                              A later run on the same RTL passed: 30 of 30 equal, 6.023 Mb/s, longest
+                              block 152.685 ms, 5,257.650 ms simulated (run record 18)
 top-report-queue-overflow     passed (run record 16), 80 reports, host 80 in order, port A the first 64, 16
                               counted in port_a_reports_dropped, 5 s
 top-report-queue-held         failed on the RTL of 8d5649a (host 20 of 32, R45); passed with the fix (run

@@ -65,7 +65,7 @@ been run on it, so the next release needs them.
 | Output equal to the GF(2) product | met through the card's pins on every CI scenario (N = 1 to 2^15, all-ones key and seed, interleaved links, errors, parity faults, a lost clock, host zeroization, each domain reset, credit loss), on three full-size blocks, on the thirty full-size cases, and on the gate-level netlist for N = 16 | `make test`, `top-full-block`, `top-full-rate`, `top-gate` |
 | 6 Mb/s on 2^20-bit blocks | met through the card with the start-up wipe and random SRAM contents: 152.545 ms a block, 6.874 Mb/s (all ones 152.684 ms, 6.868 Mb/s); n = m = 2^19 + 1 takes 149.437 ms, 3.508 Mb/s, since it needs the same 2^21-point transform | `top-full-block` |
 | SRAM share below 70% | 48.8% at n = 2^20 through the card, 48.9% derived | `top-full-block`, `make model-budget` |
-| Thirty consecutive 1-Mbit blocks at 6 Mb/s, every output equal to the model | not met as one run to its end (known issue 1): in `make full` of release 1.0 the thirty-block run reached block 16 of 30, every block so far emitted once and equal, 6.044 Mb/s of key emitted since the start, 2,776 ms simulated in 4 h 19 min (178 us/s), when it was stopped by hand so that `make full` could end (`make full`: 32 passed, 1 failed). A fourth run on the same RTL (run record 18) had reached block 25 of 30 at 08:20 UTC, every block equal, 6.027 Mb/s, and was still running at this commit. The thirty cases as three runs of ten consecutive blocks (p100 to p109, p110 to p119, p120 to p129) from the same build: 30 of 30 blocks emitted and equal, each run from the start-up wipe with random SRAM contents, 6.069 Mb/s from the first key frame to the last final key in each, longest block 152.675 ms from key to emission. The reference and transform models pass on all thirty (`model-full`) | `top-full-rate`, `make top-full-rate RATE_FIRST=k RATE_COUNT=10` |
+| Thirty consecutive 1-Mbit blocks at 6 Mb/s, every output equal to the model | met on the RTL of release 1.0, not yet on the RTL of 8b46ffc (known issue 1): in `make full` of release 1.0 the thirty-block run reached block 16 of 30, every block so far emitted once and equal, 6.044 Mb/s of key emitted since the start, 2,776 ms simulated in 4 h 19 min (178 us/s), when it was stopped by hand so that `make full` could end (`make full`: 32 passed, 1 failed). A fourth run on the same RTL (run record 18) passed: 30 of 30 blocks emitted once and equal, 6.023 Mb/s from the first key frame to the last final key, longest block 152.685 ms from key to emission, 5,257.650 ms simulated in 7 h 11 min (204 us/s). It is not yet repeated on the RTL of 8b46ffc. The thirty cases as three runs of ten consecutive blocks (p100 to p109, p110 to p119, p120 to p129) from the same build: 30 of 30 blocks emitted and equal, each run from the start-up wipe with random SRAM contents, 6.069 Mb/s from the first key frame to the last final key in each, longest block 152.675 ms from key to emission. The reference and transform models pass on all thirty (`model-full`) | `top-full-rate`, `make top-full-rate RATE_FIRST=k RATE_COUNT=10` |
 | Every clock, committed seed and one of three others | met on the RTL of release 1.0 with the placement regions of `flow/regions.py` on all four seeds (run record 17): committed seed 1 clk_core 102.02 MHz (13.4% above 90), clk_mem 151.13 MHz (20.9% above 125); seeds 2 to 4 clk_core 102.31, 100.06 and 103.30 MHz, clk_mem 138.24, 141.32 and 159.34 MHz. On 8b46ffc (report-path fixes, run record 19) seeds 1, 2 and 4 meet every clock (committed seed clk_core 101.93 MHz, 13.3% above 90, clk_mem 149.79 MHz), and seed 3 had not finished routing after 42 minutes, so it is not reported (known issue 4). On 8d5649a without regions (run record 14) seed 3 missed clk_mem at 122.29 MHz | `make release-flow` |
 | Hold | met on all four seeds of run record 17 (worst +209 ps, the committed seed; +45 ps worst on 8d5649a without regions) and on seeds 1, 2 and 4 of 8b46ffc (worst +317 ps, run record 19) | `flow/check_hold_seeds.py` |
 | Clock crossings listed, synchronized and bounded | met on all four seeds of run records 14 and 17, and on seeds 1, 2 and 4 of 8b46ffc (892 crossing inputs in 66 groups) | `flow/check_crossings.py` |
@@ -87,22 +87,15 @@ been run on it, so the next release needs them.
 
 ## Known issues
 
-1. The thirty consecutive 2^20-bit blocks at 6 Mb/s were not run as one simulation to
-   the end. At 175 to 190 us of simulated time a second the 5.24 s of the run take about
-   8 hours, and no run here outlasts the eight hours of its session. Four attempts missed
-   it: run 11 (da4ba20, stopped at the session's end), run 12 (7f73f74, stopped at block
-   9), run 14 (8d5649a, stopped at block 16 of 30, every block equal, 6.044 Mb/s) and run
-   18 (the RTL of 8d5649a with the testbench of 13b6b68, every block equal up to the last
-   one written before this commit, see run record 18). The thirty cases passed on
-   8d5649a as three runs of ten consecutive blocks, each from the start-up wipe with
-   random SRAM contents: 30 of 30 emitted and equal, 6.069 Mb/s in each, longest block
-   152.675 ms from key to emission. All thirty in one run passed once, on a389298 with
-   SRAMs started at zero (6.025 Mb/s, run record 07). The full-size runs now use a build
-   without the testbench's forces, 1.24 times faster on block 2 of full-rate (228.6 us/s,
-   run record 18), which makes about 6.4 hours plus a 14-minute build: a run started at
-   the beginning of a session on a quiet machine can end within it. Profile-guided
-   compilation on top of it was not tried. The RTL has changed since release 1.0 (run
-   record 19), so the run is due on the final RTL.
+1. The thirty consecutive 2^20-bit blocks at 6 Mb/s ran as one simulation on the RTL of
+   release 1.0 only: run 18 (the RTL of 8d5649a with the testbench of 13b6b68, random SRAM
+   contents, the start-up wipe) passed with 30 of 30 blocks equal, 6.023 Mb/s, longest
+   block 152.685 ms, in 7 h 11 min at 204 us/s. Three earlier attempts were stopped at the
+   end of their time (runs 11, 12 and 14). The RTL has changed since (run record 19), so
+   the run is due again on the final RTL. The full-size runs now use a build without the
+   testbench's forces, 1.24 times faster on block 2 of full-rate (run record 18), about
+   6.4 hours plus a 14-minute build, which must start at the beginning of a session on a
+   quiet machine to end within it. Profile-guided compilation on top of it was not tried.
 2. Zeroization with clk_mem down for good: port B's word buffer (up to 512 words of final
    key) is walked only once clk_mem's reset ends, and the SRAM controllers' write buffer,
    write pipeline and response skid are cleared in the reset only while clk_mem's clock

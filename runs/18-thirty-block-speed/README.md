@@ -38,9 +38,22 @@ full-rate progress: block 10 of 30 ((1, 1001)) emitted 1 times, 0 errors so far,
 | 23 | 07:54:00 | 3,999.511 ms | 746 |
 | 24 | 08:08:20 | 4,174.274 ms | 860 |
 | 25 | 08:20:02 | 4,349.137 ms | 702 |
+| 26 | 08:33:31 | 4,523.929 ms | 809 |
+| 27 | 08:46:02 | 4,698.692 ms | 751 |
+| 28 | 08:58:36 | 4,873.455 ms | 754 |
+| 29 | 09:10:34 | 5,048.217 ms | 718 |
+| 30 | about 09:24 | 5,222.900 ms | |
 
-Every block so far was emitted once and equal to the reference (6.027 Mb/s of key since
-the start at block 25). The run passed block 16, where the attempt of run record 14 was
+The run passed: all thirty blocks emitted once and equal to the reference.
+
+```
+30 blocks of 2^20 bits (cases p100 to p129): 6.023 Mb/s from the first key frame to the last final key, longest 152.685 ms from key to emission
+30 blocks offered, 30 emitted and equal to the reference, 5257.650 ms simulated
+top-full-rate: passed
+port A sender: 30 blocks started, 0 sent again, 30 first frames acknowledged (longest 7.0 us), 0 refused
+- Verilator: $finish at 5s; walltime 25831.974 s; speed 204.134 us/s
+```
+ The run passed block 16, where the attempt of run record 14 was
 stopped, at 06:18. At the 181 us of simulated time a second of its first ten blocks
 the 5.24 s of the run need about 8 hours, and at the 205 us/s of blocks 13 to 15 about
 7.4 hours, which would end it at about 09:40 UTC, 20 minutes before the session ends.
