@@ -55,7 +55,8 @@ inlined), and the top-level scenarios waited for it. `mutants` took 760 s and `p
 `make release-flow` in a fresh clone of 8b46ffc with an empty build folder, started
 05:41. Seeds 1, 2 and 4 ended within 20 minutes; seed 3 was still in the router when this
 record was written (router1 at 2,537 s with 148,302 arcs left and no progress over the
-last 6,000 iterations), so the target had not ended and seed 3 is not reported. The checks
+last 6,000 iterations), so the target had not ended and seed 3 is not reported. At 09:15
+its router was at 11,897 s with 119,073 arcs left, and the run was stopped at 09:26. The checks
 were run by hand on the three routed seeds (`check_timing.py`, `check_hold.py`, `make
 crossings-release` and `make io-paths-release` with `RELEASE_SEEDS="1 2 4"`):
 
