@@ -47,11 +47,14 @@ FULL_TESTS += $(addprefix top-,$(TOP_FULL_NAMES))
 # it evaluates most of the card in the active region. --no-sched-zero-delay leaves it in
 # the NBA region, and a #0 at run time stops the run with a ZERODLY error.
 TOP_CARD_FLAGS := -O2 --no-sched-zero-delay
+# The CI build compiles the generated file of the scenarios' coroutine without
+# optimisation (tests/top/slow_coroutine.mk); the full-size build keeps -Os throughout.
+TOP_CI_MAKEFLAGS := -MAKEFLAGS "-f $(abspath tests/top/slow_coroutine.mk)"
 
 $(TOP)/card/obj/tb_card: $(TOP_RTL) $(TOP_PRIMITIVES) $(TOP_BOARD) $(TOP_TB) $(TOP_TB_INCLUDES) \
-    $(TOP)/probes/zeroize_probes.svh
+    $(TOP)/probes/zeroize_probes.svh tests/top/slow_coroutine.mk
 	@mkdir -p $(TOP)/card
-	@$(TOP_VERILATOR) $(TOP_CARD_FLAGS) -MAKEFLAGS OPT_GLOBAL=-O2 --Mdir $(TOP)/card/obj --top-module tb_card -o tb_card -Itests/top -I$(TOP)/probes \
+	@$(TOP_VERILATOR) $(TOP_CARD_FLAGS) -MAKEFLAGS OPT_GLOBAL=-O2 $(TOP_CI_MAKEFLAGS) --Mdir $(TOP)/card/obj --top-module tb_card -o tb_card -Itests/top -I$(TOP)/probes \
 	  $(TOP_PRIMITIVES) $(TOP_RTL) $(TOP_BOARD) $(TOP_TB) > $(TOP)/card/build.log 2>&1 || \
 	  { tail -30 $(TOP)/card/build.log; echo "top: testbench does not build"; exit 1; }
 
