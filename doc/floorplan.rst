@@ -23,10 +23,11 @@ bit (8 cells)                                             its pin, two of its fl
                                                           150 ps on one seed (run record 17).
 =================================  =====================  ===========================================
 
-With the regions and the RTL of release 1.0 (run record 17), every clock, hold, the clock crossings and
-every I/O register path are met on all four release seeds. The table and the picture
-below describe where the placer puts each unit on the committed seed of that run, so that
-a later change can be judged against them.
+With the regions, every clock, hold, the clock crossings and every I/O register path are
+met on all four release seeds with the RTL of release 1.0 (run record 17), and on seeds 1,
+2 and 4 with that of release 1.1 (run record 20). The table and the picture below describe
+where the placer puts each unit on the committed seed of release 1.1, so that a later
+change can be judged against them.
 
 Units
 -----
@@ -39,34 +40,34 @@ routed netlist of the committed seed (``flow/floorplan_report.py``).
 ===============================  ======  =========  ========  =======  ===  ====
 Unit                             Cells   x          y         Centre   EBR  MULT
 ===============================  ======  =========  ========  =======  ===  ====
-butterfly lanes                  8,853   16 to 93   59 to 92  55, 73   0    32
-engine buffers and twiddles      14,161  18 to 92   60 to 92  52, 80   54   0
-drain multiplier                 3,508   18 to 59   21 to 56  40, 39   2    16
-pass sequencer and output stage  10,231  13 to 98   17 to 51  38, 35   70   0
-SRAM controller 0                3,422   2 to 20    15 to 55  8, 35    2    0
-SRAM controller 1                3,341   99 to 113  9 to 39   106, 25  2    0
-key ports                        8,151   81 to 119  41 to 77  103, 56  3    0
-USB bridge                       4,749   54 to 83   3 to 28   69, 15   4    0
-key control and zeroization      7,513   59 to 97   8 to 48   80, 28   0    0
-other                            2,324   19 to 111  7 to 88   67, 44   0    0
+butterfly lanes                  8,850   13 to 90   59 to 91  56, 71   0    32
+engine buffers and twiddles      14,188  18 to 81   60 to 92  49, 79   54   0
+drain multiplier                 3,492   19 to 52   15 to 56  33, 40   2    16
+pass sequencer and output stage  10,253  18 to 89   8 to 47   41, 27   70   0
+SRAM controller 0                3,445   2 to 16    18 to 49  10, 34   2    0
+SRAM controller 1                3,325   96 to 114  6 to 42   105, 24  2    0
+key ports                        8,134   81 to 121  47 to 77  103, 59  3    0
+USB bridge                       5,449   63 to 88   3 to 32   77, 17   4    0
+key control and zeroization      7,305   58 to 104  9 to 48   81, 34   0    0
+other                            2,385   18 to 110  9 to 80   67, 46   0    0
 ===============================  ======  =========  ========  =======  ===  ====
 
 SRAM controller 0 sits against the left edge beside banks 6 and 7, and SRAM controller 1
 against the right edge in the top right corner beside banks 1 and 2, so the pin-side logic
-of each controller, the crossing FIFO clears among it, stays next to its data balls. The USB bridge sits under bank 0 at the top. The
-key ports lie along the right edge toward bank 3, where both PHYs and the MDIO pins are.
-The butterfly lanes and the engine's buffers fill the lower half of the device between
-the SRAM sides, and the pass sequencer with the output stage lies above them, with the
-drain multiplier beside SRAM controller 0 and key_control with the zeroization logic
-between the sequencer and the key ports.
+of each controller, the crossing FIFO clears among it, stays next to its data balls. The
+USB bridge sits under bank 0 at the top. The key ports lie along the right edge toward
+bank 3, where both PHYs and the MDIO pins are. The butterfly lanes and the engine's
+buffers fill the lower half of the device between the SRAM sides, and the pass sequencer
+with the output stage lies above them, with the drain multiplier beside SRAM controller 0
+and key_control with the zeroization logic between the sequencer and the key ports. The
+USB bridge has 700 cells more than on release 1.0, the report queue of 64 entries (R45).
 
 Block RAM and multipliers
 -------------------------
 
 The device's 208 DP16KD and 156 MULT18X18D stand in rows of tiles across its width. The
 engine's 48 segment-buffer banks and twiddle tables take the block RAM of the lower half,
-and its 32 lane multipliers the DSP tiles among them, so a lane-to-bank crossbar spans at
-most about 70 columns. The output stage's 64 single-bit banks are the widest user of block
+and its 32 lane multipliers the DSP tiles among them, over the same columns (table below). The output stage's 64 single-bit banks are the widest user of block
 RAM and are spread over the whole width of the upper half, which is why the pass
 sequencer's range is wide. The drain multiplier's 16 multipliers take the DSP tiles of the
 left half, between SRAM controller 0 and the engine.
@@ -83,27 +84,27 @@ same report:
      - MULT18X18D columns
    * - butterfly lanes
      - none
-     - 9, 13, 14, 17, 18, 22, 23, 26, 27, 31, 32, 35, 36, 40, 49, 53, 58, 63, 70, 73, 74, 78, 79, 83, 87, 88, 91, 92, 96, 105, 106, 109
+     - 5, 8, 9, 13, 17, 18, 22, 26, 32, 35, 36, 41, 44, 49, 50, 59, 69, 70, 73, 74, 78, 79, 82, 83, 87, 88, 91, 92, 96, 97, 100, 105
    * - engine buffers and twiddles
-     - 4, 6, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40, 42, 44, 46, 49, 51, 53, 55, 58, 60, 62, 64, 69, 71, 73, 75, 78, 80, 82, 84, 87, 89, 91, 93, 96, 98, 100, 102, 105, 107, 109, 111
+     - 4, 6, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40, 42, 44, 46, 49, 51, 53, 55, 58, 60, 62, 64, 69, 71, 73, 75, 78, 80, 82, 84, 87, 89, 91, 93, 96
      - none
    * - drain multiplier
-     - 55, 58
-     - 17, 18, 22, 23, 26, 27, 31, 32, 45, 50, 53, 54, 58, 59, 62, 69
+     - 42, 51
+     - 14, 17, 18, 22, 23, 26, 27, 31, 40, 45, 53, 54, 58
    * - pass sequencer and output stage
-     - 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40, 42, 44, 46, 51, 53, 58, 60, 62, 64, 69, 71, 73, 75, 78, 80, 82, 84, 87, 89, 91, 93, 96, 98, 102, 105, 107, 109, 111, 114, 116, 118, 120
+     - 4, 6, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40, 42, 44, 46, 49, 51, 53, 55, 58, 60, 62, 64, 69, 71, 73, 75, 78, 80, 82, 84, 89, 91, 93, 96, 98, 100, 102, 105, 107, 111, 114
      - none
    * - SRAM controller 0
-     - 4
+     - 8
      - none
    * - SRAM controller 1
-     - 100, 111
+     - 100, 109
      - none
    * - key ports
-     - 91, 100, 107
+     - 87, 100, 109
      - none
    * - USB bridge
-     - 46, 49, 53, 55
+     - 71, 75, 87, 89
      - none
    * - key control and zeroization
      - none
@@ -115,7 +116,7 @@ same report:
 Placement picture
 -----------------
 
-``runs/17-placement-regions/placement.png`` shows the committed seed of run record 17, one
+``runs/20-release-1.1/placement.png`` shows the committed seed of release 1.1, one
 dot per placed cell, coloured by unit: lanes red, engine blue, drain multiplier orange,
 pass sequencer and output stage green, SRAM controllers purple, key ports cyan, USB
 bridge yellow, key_control and zeroization pink, other logic grey.

@@ -322,14 +322,14 @@ gate-level cell models                  top-gate-cells: the run with ``+plant`` 
 Results
 -------
 
-The rows come from the release runs of 8d5649a (run record 14, ``runs/14-release``),
-except the report-path rows at the end, which name their run: the
-CI rows from ``.ci/run`` in a fresh clone (18 min 28 s for the whole of ``make test``, 53
-passed, 0 failed, beside ``make full`` and ``make model`` on the same machine), the others
-from ``make full`` in a clean checkout, with Verilator 5.046, Icarus 13 and yosys 0.69.
-Wall times are those of one core; a CI scenario's time includes its wait for the
-testbench build, which runs beside the other tests (about ten minutes), so the short ones
-show about 200 to 280 s. Every SRAM starts with random contents and parity.
+The rows come from the release runs of release 1.1 (98aad64, run record 20,
+``runs/20-release-1.1``): the CI rows from ``.ci/run`` in a fresh clone (15 min 26 s for
+the whole of ``make test``, 57 passed, 0 failed), the others from ``make full`` in a clean
+checkout, with Verilator 5.046, Icarus 13 and yosys 0.69. Every figure that release 1.0
+(8d5649a, run record 14) also made came out the same, apart from wall times. Wall times
+are those of one core; a CI scenario's time includes its wait for the testbench build,
+which runs beside the other tests (about three minutes), so a short one can show up to 200
+s. Every SRAM starts with random contents and parity.
 
 ============================  ==================================================================================
 Scenario                      Result
@@ -342,20 +342,20 @@ top-errors                    passed, 29 blocks, 7 emitted and equal, 22 discard
                               0.352 ms
 top-parity                    passed, last wipe write 33.585 ms after the fault, wipes and discard done at
                               33.749 ms
-top-lost-clock                passed, last wipe write 33.564 ms after the clock stopped, 151 s
+top-lost-clock                passed, last wipe write 33.564 ms after the clock stopped, 154 s
 top-host-zeroize              passed, last wipe write 33.614 ms after the command, wipes and discard reported
-                              done at 33.788 ms, 185 s
+                              done at 33.788 ms, 178 s
 top-reset-usb                 passed, OE# low 3 clocks after the clk_usb reset ends, 2 s
 top-reset-rx-a                passed, a block sent during the reset neither acknowledged nor reported, 1 s
-top-reset-rx-b                passed, 17 s
-top-reset-core                passed, last wipe write 33.553 ms after the reset, 205 s
+top-reset-rx-b                passed, 16 s
+top-reset-core                passed, last wipe write 33.553 ms after the reset, 200 s
 top-reset-mem                 passed, first SRAM write 92 ns after the first clk_mem reset ends, last wipe write
-                              34.925 ms after it, 203 s
-top-mdio                      passed, both PHYs set up and read back 2.279 ms after the PHY reset, 14 s
+                              34.925 ms after it, 182 s
+top-mdio                      passed, both PHYs set up and read back 2.279 ms after the PHY reset, 15 s
 top-credit-loss               passed, 256 of 256 blocks, 481 credit frames (160 dropped, 45 delayed, 54
-                              repeated, 42 replayed), 256 first frames acknowledged, none refused, 65 s
-top-models                    passed, the planted faults of the board models caught, 78 s
-top-gate-cells                passed, the three planted model faults caught, 69 s
+                              repeated, 42 replayed), 256 first frames acknowledged, none refused, 70 s
+top-models                    passed, the planted faults of the board models caught, 93 s
+top-gate-cells                passed, the three planted model faults caught, 72 s
 top-start-up                  passed, every word of both SRAMs written 33.566 ms after the power-on reset, card
                               cleared by itself at 33.7 ms
 top-zeroize-stores            passed, wipes, discard and scrub done 33.807 ms after the trigger, all 70 stores
@@ -371,7 +371,7 @@ top-duplicate-emission        passed, block (3, 20) emitted twice 36.195 ms apar
 top-reconfiguration           passed, five of five blocks emitted after the modelled reconfiguration
 top-gate                      passed, one block of N = 16 emitted and equal on the synthesized netlist
 top-four-state                passed, 0 unknown control output events, one block of N = 16
-top-coverage                  passed, 92.6% of 4,581 lines of ``rtl/`` (lowest lane_twiddle 45.8%,
+top-coverage                  passed, 92.7% of 4,573 lines of ``rtl/`` (lowest lane_twiddle 45.8%,
                               drain_multiplier 77.1%, sram_wipe 81.8%, usb_bridge 83.3%)
 top-full-block                passed with the start-up wipe, 3 of 3 blocks equal, 493.882 ms simulated (table
                               below)
@@ -381,18 +381,15 @@ top-full-rate                 stopped by hand at block 16 of 30, every block so 
                               equal, 6.069 Mb/s in each, longest block 152.675 ms from key to emission.
                               A later run on the same RTL passed: 30 of 30 equal, 6.023 Mb/s, longest
                               block 152.685 ms, 5,257.650 ms simulated (run record 18)
-top-report-queue-overflow     passed (run record 16), 80 reports, host 80 in order, port A the first 64, 16
-                              counted in port_a_reports_dropped, 5 s
-top-report-queue-held         failed on the RTL of 8d5649a (host 20 of 32, R45); passed with the fix (run
-                              record 19), 32 of 32 to the host and on port A in order, none dropped, 214 s
-top-reports-host-lost         failed on the RTL of 8d5649a (a stale descriptor result, R44); passed with the
-                              fix (run record 19), descriptor timeout 152.4 ms after the description, 908 s
-top-reports-port-a-lost       passed (run record 16), seed timeouts 152.403 and 152.303 ms after acceptance,
-                              1,033 s
-top-duplicate-emission-pulse  passed (run record 16), reset 4.184 us after the frame end, second copy equal,
-                              232 s
-top-duplicate-emission-done   passed (run record 16), reset 34.6 ns after the done pulse, second copy equal,
-                              212 s
+top-report-queue-overflow     passed, 80 reports, host 80 in order, port A the first 64, 16 counted in
+                              port_a_reports_dropped, 5 s
+top-report-queue-held         passed, 32 of 32 to the host and on port A in order, none dropped, 221 s; the
+                              host got 20 of 32 on the RTL of 8d5649a (R45, run record 16)
+top-reports-host-lost         passed, descriptor timeout 152.407 ms after the description, 1,268 s; a stale
+                              descriptor result on the RTL of 8d5649a (R44, run record 16)
+top-reports-port-a-lost       passed, seed timeouts 152.403 and 152.303 ms after acceptance, 1,265 s
+top-duplicate-emission-pulse  passed, reset 4.184 us after the frame end, second copy equal, 224 s
+top-duplicate-emission-done   passed, reset 34.6 ns after the done pulse, second copy equal, 282 s
 ============================  ==================================================================================
 
 ======================  ======================  ============  ==========  ===================

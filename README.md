@@ -40,25 +40,17 @@ same sources reuses a kept result.
 
 ## Status
 
-Release 1.0 is commit 8d5649a. `make full` ran in a clean checkout of it with an empty
-build folder, beside `.ci/run` in a fresh clone, `make model` and `make model-planted`
-(run record 14, `runs/14-release`). Every part of `make full` passed except the thirty-
-block run in one simulation, which was stopped at block 16 of 30, every block so far
-equal, since it could not end within the time that a run may take here; the thirty cases passed from the same build as
-three runs of ten consecutive blocks (known issue 1). Figures below come from run record
-14 unless a row names another run.
-
-Since the release: 13b6b68 makes the card's testbench faster with the same checks and the
-same scenario logs (run record 15); 631db10 adds placement regions, with which every clock
-and hold is met on all four seeds (run record 17); later commits add tests on the
-release's RTL (run record 16) and a faster build for the full-size runs (run record 18).
-The tests found two faults on the host's report path (R44, R45), and 8b46ffc fixes them in
-`rtl/command_executor.sv` and `rtl/response_builder.sv` (run record 19). The RTL of this
-commit is therefore not that of release 1.0. On it CI passes (57 passed, 0 failed), the
-gate-level and four-state runs pass, line coverage is 92.7% of 4,573 lines, and three of
-the four release seeds meet every clock, hold, crossing and I/O path check, but the rest of
-the release runs of `make full` (the full-size simulations and all four seeds) have not
-been run on it, so the next release needs them.
+Release 1.1 is commit 98aad64. Its RTL is that of 8b46ffc, which is release 1.0 (8d5649a)
+with the two report-path fixes R44 and R45 (run record 19); 98aad64 adds only a faster CI
+build of the card's testbench. `make full` ran in a clean checkout of 98aad64 with an empty
+build folder, `.ci/run` in a fresh clone, and `make model` and `make model-planted` in a
+second clean checkout (run record 20, `runs/20-release-1.1`). The thirty-block run
+(`top-full-rate`) was left out of that `make full` and runs from a clean checkout of
+f52f90b, whose sources build the same full-size testbench; it was at block 7 of 30, every
+block equal, when this was written. Seed 3 of `release-flow` was still routing at the
+same time (known issue 4). Figures below come from run record 20 unless a row names
+another run; release 1.0's records are run record 14 and the later runs on its RTL are run
+records 15 to 18.
 
 | Requirement | State | Evidence |
 |---|---|---|
@@ -79,11 +71,11 @@ been run on it, so the next release needs them.
 | Duplicate emission and reconfiguration | a block emitted again after a clk_core reset is identical to its first copy (R19); after a modelled reconfiguration the sender forgets its epoch on the host's word and five of five blocks are emitted (R15) | `top-duplicate-emission`, `top-reconfiguration` |
 | PHY management | met: the host's PHY set-up on both PHYs with read back, 2.279 ms after the PHY reset | `top-mdio` |
 | No unknown control output after reset (four-state) | met: 0 events, one block of N = 16 in Icarus | `top-four-state` |
-| 90% line coverage | met: 92.6% of 4,581 lines of `rtl/` over the CI scenarios on 8d5649a, and 92.7% of 4,573 lines on 8b46ffc (run record 19; lowest on both: lane_twiddle 45.8%, drain_multiplier 77.1%, sram_wipe 81.8%, usb_bridge 83.3%) | `top-coverage` |
+| 90% line coverage | met: 92.7% of 4,573 lines of `rtl/` over the CI scenarios on release 1.1 (92.6% of 4,581 lines on 8d5649a; lowest on both: lane_twiddle 45.8%, drain_multiplier 77.1%, sram_wipe 81.8%, usb_bridge 83.3%) | `top-coverage` |
 | Review findings R1 to R46 | each has a row in `doc/design_review.rst` with its test; R1 to R42 and R44 and R45 are fixed (R44 and R45 after release 1.0, run record 19), R43 and R46 needed no change | |
-| Block protocol model-checked | two Murphi models in seven runs, longest 159 s (messages_faults, 856,265 states) against the 300 s limit, beside `make full` and CI; 22 planted variants each found | `make model`, `make model-planted` |
+| Block protocol model-checked | two Murphi models in seven runs, longest 137 s (messages_faults, 856,265 states) against the 300 s limit, on release 1.1 beside `make full`; 22 planted variants each found | `make model`, `make model-planted` |
 | Planted faults | 18 rows of `tests/mutants.csv`: 11 live and caught, 7 shown equivalent; 18 SRAM controller rows caught | `make mutants`, `make unit-sram-mutants` |
-| CI within twenty minutes | met on 8d5649a (18 min 28 s beside `make full`) and 13b6b68 (15 min 50 s); not met since, with four more tests: `.ci/run` in a fresh clone with an empty HOME ended 57 passed, 0 failed in 21 min 4 s on 8b46ffc beside its four-seed `release-flow` and the thirty-block run, and in 20 min 37 s on 79db87f beside one routing seed and the thirty-block run (run record 19; known issue 5) | `.ci/run` |
+| CI within twenty minutes | met on release 1.1: `.ci/run` in a fresh clone with an empty HOME ended 57 passed, 0 failed in 15 min 26 s beside the thirty-block run and other runs (run record 20). The card's testbench now builds in about three minutes, and `mutants` (757 s) is the long pole. 8b46ffc took 21 min 4 s (run record 19) | `.ci/run` |
 
 ## Known issues
 
@@ -123,22 +115,14 @@ been run on it, so the next release needs them.
    take their asynchronous input from one net, and rgmii_b_rxc is not on a global clock
    net. Both causes are RTL changes. The simulations of `make full` do not depend on
    placement and were not repeated with the regions.
-5. The full-size runs are long: `top-full-block` about an hour, each run of ten
-   consecutive full-size blocks about two and a half hours, the report-path scenarios of
-   the descriptor timeout 15 to 20 minutes each, the zeroization, duplicate-emission and
-   reconfiguration scenarios three to five minutes each, `release-flow` 38 to 43 minutes
-   with the regions. `make full` builds a second card testbench for the full-size runs
-   (about 14 minutes). CI took 18 min 28 s on 8d5649a beside `make full` and `make model`,
-   15 min 50 s on 13b6b68 beside the thirty-block run, and 21 min 4 s and 20 min 37 s on
-   8b46ffc and 79db87f beside place and route and the thirty-block run, over its twenty
-   minutes. The card's testbench build is the long pole (17 minutes into the second run):
-   Verilator puts the testbench's initial process, with every scenario task inlined, into
-   one coroutine of 111,267 lines in one file of 8.5 MB, which one compiler process takes.
-   Next come `mutants` (633 to 760 s) and `pack-check` (373 to 419 s). Marking the scenario
-   tasks `/*verilator no_inline_task*/`, so that the coroutine would split, was tried and
-   does not build: the tasks that drive testbench signals or poke the card's registers with
-   blocking assignments then fail Verilator's BLKANDNBLK check. CI was not run on a quiet
-   machine after the four tests were added.
+5. The full-size runs are long: the thirty-block run about six to seven hours,
+   `top-full-block` about 40 minutes, each run of ten consecutive full-size blocks about
+   two and a half hours, the report-path scenarios of the descriptor timeout about 20
+   minutes each, the zeroization, duplicate-emission and reconfiguration scenarios three
+   to five minutes each, and `release-flow` 25 minutes to over three hours depending on
+   seed 3 (known issue 4). `make full` builds a second card testbench at -Os for the
+   full-size runs (about 15 minutes), since the CI build compiles the scenarios' coroutine
+   without optimisation (run record 20).
 6. Margins that rest on assumed figures: the USB capture's 0.018 ns of hold, the SRAM
    capture's 85-tap delay (tap delay 25 ps plus or minus 15%, not timed by nextpnr, and
    zero in simulation), the SRAM, RGMII and USB chip figures marked assumed in the pin
