@@ -317,6 +317,17 @@ no ``#0`` at run time                   lost-clock with the PHY model's zero del
 gate-level cell models                  top-gate-cells: the run with ``+plant`` expects one RAM word off by
                                         one, a copy of the models swaps the halves of a 36-bit word, and
                                         another drops the same-edge read rule. Each must fail
+sequencer abort event cases             ``make unit-sequencer-abort-events-planted``: ten ``+plant_event``
+                                        faults of the stimulus and the SRAM models (no abort, a hung
+                                        abort, no reset, zeroize dropped, lowered early or held, ingest
+                                        at the scrub or before the next job, the job offered again, the
+                                        next block hung), each the first failure of its run
+seed timeout, key slots and resends     ``PLANT=timeout-kept``, ``timeout-report-lost``, ``key-extra`` and
+(top-reports-port-a-lost)               ``report-missed``
+slots after the description             ``PLANT=key-extra``
+(top-reports-host-lost)
+resend count (top-duplicate-emission-   ``PLANT=report-missed``
+pulse and -done)
 ======================================  ====================================================================
 
 Results

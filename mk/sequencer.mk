@@ -336,8 +336,23 @@ unit-sequencer-controller-abort-events: $(SEQUENCER_CONTROLLER_SIM)
 # The event cases on the sequencer that clears two of the engine's three buffers, where the
 # six cases with zeroize must fail, and on the copies with abort faults, where each fault
 # must be reported by its own check. The aborts in pass 3 of a one-segment job write the
-# output stage when the sink is planted.
-unit-sequencer-abort-events-planted: $(SEQUENCER_SCRUB_FAULT_SIM) $(SEQUENCER_PLANTED_SIM)
+# output stage when the sink is planted. Then the faults of the stimulus and the SRAM
+# models chosen by +plant_event (pass_sequencer_tb.sv), each of which must be the first
+# failure of its run and be reported by its own check.
+SEQUENCER_EVENT_PLANTS := 'abort_events_planted:abort_withheld:no abort began' \
+  'abort_events_planted:event_hung:no done within [0-9]* clocks of the event' \
+  'abort_events_planted:reset_withheld:1 done pulses for the aborted job' \
+  'abort_events_planted:zeroize_dropped:scrubbed not raised' \
+  'abort_events_planted:zeroize_early:job_ready while zeroize is asserted' \
+  'abort_events_planted:zeroize_held:the next job was not taken' \
+  'abort_events_planted:scrub_ingest:not idle after the scrub' \
+  'abort_events_planted:early_job:busy before the next job' \
+  'abort_events_planted:window_ingest:[1-9][0-9]* SRAM commands, .* before the next job' \
+  'abort_events_planted:next_hung:the next block did not finish' \
+  'abort_planted:scrub_ingest:not idle after the scrub' \
+  'abort_planted:next_hung:the next block did not finish'
+
+unit-sequencer-abort-events-planted: $(SEQUENCER_SCRUB_FAULT_SIM) $(SEQUENCER_PLANTED_SIM) $(SEQUENCER_SIM)
 	$(SEQUENCER_SCRUB_FAULT_SIM) +suite=abort_events_planted > $(SEQUENCER)/abort_events_scrub_fault.log 2>&1 || true
 	@grep '^unit-sequencer: ' $(SEQUENCER)/abort_events_scrub_fault.log
 	@grep -q '^unit-sequencer: failed (6 of 7 cases, .*after the scrub 0 sequencer words, [1-9][0-9]* bank rows' \
@@ -350,5 +365,18 @@ unit-sequencer-abort-events-planted: $(SEQUENCER_SCRUB_FAULT_SIM) $(SEQUENCER_PL
 	  grep '^unit-sequencer: ' $$log; \
 	  { grep -q '^unit-sequencer: failed (' $$log && grep -q "^  N = .*$$note" $$log; } || \
 	    { echo "unit-sequencer-abort-events-planted: failed (plant_$$name went unseen)"; exit 1; }; \
+	done
+	@for suite in abort_events_planted:7 abort_planted:3; do \
+	  $(SEQUENCER_SIM) +suite=$${suite%%:*} > $(SEQUENCER)/$${suite%%:*}_none.log 2>&1; \
+	  grep -q "^unit-sequencer: passed ($${suite#*:} cases)" $(SEQUENCER)/$${suite%%:*}_none.log || \
+	    { tail -5 $(SEQUENCER)/$${suite%%:*}_none.log; echo "unit-sequencer-abort-events-planted: failed ($${suite%%:*} fails unplanted)"; exit 1; }; \
+	done
+	@for plant in $(SEQUENCER_EVENT_PLANTS); do \
+	  suite=$${plant%%:*}; rest=$${plant#*:}; name=$${rest%%:*}; note=$${rest#*:}; \
+	  log=$(SEQUENCER)/$${suite}_$$name.log; \
+	  $(SEQUENCER_SIM) +suite=$$suite +plant_event=$$name > $$log 2>&1; \
+	  grep '^unit-sequencer: ' $$log; \
+	  grep -q "^unit-sequencer: failed ([0-9]* of [0-9]* cases, N = [^:]*: $$note" $$log || \
+	    { echo "unit-sequencer-abort-events-planted: failed (+plant_event=$$name went unseen)"; exit 1; }; \
 	done
 	@echo "unit-sequencer-abort-events-planted: passed"

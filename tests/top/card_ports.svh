@@ -346,9 +346,18 @@
       end
   endfunction
 
+  // PLANT=report-missed: the sender misses the first report that port A delivers, so that
+  // it sends that block again at the next epoch
+  bit report_missed = 1'b0;
+
   function automatic void take_report(input int unsigned link, input logic [31:0] sequence_number);
     if (link >= LINKS)
       return;
+    if (plant == "report-missed" && !report_missed) begin
+      report_missed = 1'b1;
+      note($sformatf("sender misses the report of (%0d, %0d)", link, sequence_number));
+      return;
+    end
     foreach (outstanding[link][i])
       if (outstanding[link][i].entry.sequence_number == sequence_number) begin
         outstanding[link].delete(i);
@@ -568,6 +577,9 @@
       TYPE_REPORT: begin
         block_entry entry = find_block(fields.link, fields.sequence_number);
         int code = (fields.words.size() > 0) ? int'(fields.words[0][7:0]) : -1;
+        // PLANT=timeout-report-lost loses every seed timeout report on port A
+        if (plant == "timeout-report-lost" && code == REPORT_SEED_TIMEOUT)
+          return;
         if (fields.words.size() != 1 || fields.offset != 0 || fields.block_bits != 0 || fields.final_frame)
           fail($sformatf("report frame of (%0d, %0d) with a malformed header", fields.link, fields.sequence_number));
         log_report(1'b1, fields.link, fields.sequence_number, code);

@@ -146,6 +146,21 @@
     return plant == "timeout-kept" ? 16 : 1;
   endfunction
 
+  // PLANT=key-extra: the sender sends the key of one more block, which the host never
+  // describes, so that it holds a key slot when the slots are counted
+  task automatic plant_extra_key(input int unsigned link, input int unsigned sequence_number);
+    block_entry extra;
+    longint unsigned deadline;
+    if (plant != "key-extra")
+      return;
+    extra = add_block(link, sequence_number, load_case("n64_m33_p24"), EXPECT_ANY);
+    send_block(extra, default_options());
+    deadline = longint'($time) + 64'd5_000_000_000;
+    while (extra.host_accepted == 0 && longint'($time) < deadline)
+      #100_000;
+    note($sformatf("key of %s sent and accepted %0d times, no description", extra.name(), extra.host_accepted));
+  endtask
+
   // Sixteen keys wait for their seeds and sixteen descriptors for their keys, two of each on
   // every link, when the memory PLL loses its lock for 3 ms. Every pin-level hold of clk_mem is a zeroization trigger, so
   // the card is zeroized for the whole hold and the only reports made meanwhile are those of
@@ -410,7 +425,8 @@
   // one, sends nothing again. The seed slot must be freed by the descriptor timeout, one to
   // two ticks after the description with TIMEOUT 1, and the block is not emitted again.
   // PLANT=host-reads keeps the host reading, so that both copies arrive before the reset.
-  // PLANT=timeout-kept leaves TIMEOUT at 16.
+  // PLANT=timeout-kept leaves TIMEOUT at 16, and PLANT=key-extra has one more key wait for
+  // its seed when the slots are counted.
   task automatic scenario_reports_host_lost();
     block_entry target;
     block_entry later;
@@ -463,6 +479,7 @@
     zeroize_and_clear(1'b0);
     host_describe_again();
     described = longint'($time);
+    plant_extra_key(0, 1);
     read_free_slots(free_keys, free_seeds);
     $display("block %s described again: %0d key slots and %0d seed slots free", target.name(), free_keys, free_seeds);
     if (free_seeds != 15 || free_keys != 16)
@@ -510,7 +527,9 @@
   // emitted.
   // PLANT=port-a-kept waits until port A has every report too before the reset.
   // PLANT=timeout-kept leaves TIMEOUT at 16, and PLANT=timeout-window checks each seed
-  // timeout against TIMEOUT 2 while the host writes 1.
+  // timeout against TIMEOUT 2 while the host writes 1. PLANT=report-missed has the sender
+  // send one more block again, PLANT=key-extra has one more key wait for its seed when the
+  // slots are counted, and PLANT=timeout-report-lost loses the seed timeouts on port A.
   task automatic scenario_reports_port_a_lost();
     block_entry keys[$];
     block_entry lost[$];
@@ -605,6 +624,15 @@
         #100_000_000;
       accepted_time.push_back(longint'($time));
     end
+    for (int unsigned link = 0; link < LINKS; link++) begin
+      bit used = 1'b0;
+      foreach (lost[i])
+        used |= lost[i].link == link;
+      if (!used) begin
+        plant_extra_key(link, 32);
+        break;
+      end
+    end
     read_free_slots(free_keys, free_seeds);
     $display("%0d blocks sent again, %0d keys accepted again, %0d key slots free", blocks_sent_again - sent_again,
              accepted_time.size(), free_keys);
@@ -661,7 +689,8 @@
   // until its second emission, a done from before the reset must not end a later emission,
   // and both copies must equal the reference.
   // PLANT=done-late places the reset after both reports, and PLANT=made-extra enters an
-  // emitted report of the block as made 10 us after the reset.
+  // emitted report of the block as made 10 us after the reset. PLANT=report-missed has the
+  // sender miss the first block's report and send that block again too.
   task automatic scenario_duplicate_emission_done(input bit at_pulse);
     block_entry reported;
     block_entry target;

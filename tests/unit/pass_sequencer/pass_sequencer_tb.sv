@@ -829,11 +829,53 @@ module pass_sequencer_tb #(
   int abort_limit = 30000;
   int plant_empty_range = 0;
   int plant_no_output_clear = 0;
+
+  // Faults of the stimulus and the SRAM models for the abort and event cases, chosen by
+  // +plant_event: abort_withheld, event_hung (responses withheld from the abort's first
+  // clock), reset_withheld (zeroize without the reset), zeroize_dropped (before the
+  // scrub), zeroize_early (as the scrub is checked), zeroize_held (past the scrub),
+  // scrub_ingest, early_job (the aborted job again), window_ingest (a key word before the
+  // next job) and next_hung (responses withheld from the next job).
+  string plant_event = "";
   initial begin
     void'($value$plusargs("abort_limit=%d", abort_limit));
     void'($value$plusargs("plant_empty_range=%d", plant_empty_range));
     void'($value$plusargs("plant_no_output_clear=%d", plant_no_output_clear));
+    void'($value$plusargs("plant_event=%s", plant_event));
   end
+
+  // planted port faults: device 0 refuses commands, both devices withhold their responses
+  task automatic hold_ports(input bit commands, input bit responses);
+`ifdef CONTROLLER_RTL
+    if (commands || responses)
+      note_failure("port faults are planted only on the SRAM core models");
+`else
+    sram0.ready_held = commands;
+    sram0.responses_held = responses;
+    sram1.responses_held = responses;
+`endif
+  endtask
+
+  // Plant scrub_ingest offers a key word to slot 15 as the scrub ends, which device 0
+  // does not take until the checks after the scrub are done.
+  task automatic plant_scrub_ingest();
+    if (plant_event != "scrub_ingest")
+      return;
+    hold_ports(1'b1, 1'b0);
+    ingest_valid = 1'b1;
+    ingest_seed  = 1'b0;
+    ingest_slot  = 4'd15;
+    ingest_word  = 16'd0;
+    ingest_data  = 32'h0;
+    wait_ready(ingest_ready);
+    ingest_valid = 1'b0;
+    fork
+      begin
+        repeat (4) @(negedge clk);
+        hold_ports(1'b0, 1'b0);
+      end
+    join_none
+  endtask
 
   // done pulses, output writes more than a clock into an abort, and activity while the
   // sequencer should be idle
@@ -1099,6 +1141,7 @@ module pass_sequencer_tb #(
       zeroize = 1'b1;
       while (!scrubbed && cycle - done_cycle < 100000)
         @(negedge clk);
+      plant_scrub_ingest();
       engine_residue(found);
       registers = found.bank_registers + found.lane_registers + found.path_registers;
       if (!scrubbed)
@@ -1129,6 +1172,8 @@ module pass_sequencer_tb #(
     wait_ready(job_ready);
     job_valid = 1'b0;
     window_open = 1'b0;
+    if (plant_event == "next_hung")
+      hold_ports(1'b0, 1'b1);
     if (done_pulses != pulses + 1)
       note_failure($sformatf("%s: %0d done pulses for the aborted job", point.name, done_pulses - pulses));
     if (window_commands != 0 || window_outputs != 0 || window_engine != 0)
@@ -1147,6 +1192,7 @@ module pass_sequencer_tb #(
     case_select(0);
     sram0.clear_faults();
     sram1.clear_faults();
+    hold_ports(1'b0, 1'b0);
 
     // a hung block is cleared by a reset, so that the cases after it still run
     if (busy) begin
@@ -1588,6 +1634,7 @@ module pass_sequencer_tb #(
   endfunction
 
   task automatic event_recover();
+    hold_ports(1'b0, 1'b0);
     job_valid = 1'b0;
     parity_watch = 1'b0;
     fresh_watch = 1'b0;
@@ -1663,11 +1710,12 @@ module pass_sequencer_tb #(
     repeat (point.delay) @(negedge clk);
     zeroize_cycle = cycle;
     if (point.cause == CAUSE_ZEROIZE) begin
-      zeroize = 1'b1;
+      zeroize = plant_event != "abort_withheld";
     end else begin
       parity_state = "";
       parity_watch = 1'b1;
-      arm_fault(point);
+      if (plant_event != "abort_withheld")
+        arm_fault(point);
     end
 
     // the event
@@ -1681,6 +1729,8 @@ module pass_sequencer_tb #(
       end
     end
     abort_first = cycle;
+    if (plant_event == "event_hung" && kind != EVENT_RESET)
+      hold_ports(1'b0, 1'b1);
     // the ingest task offers its first word a clock after it is called
     repeat (kind == EVENT_INGEST && delay > 0 ? delay - 1 : delay) @(negedge clk);
     if (!dut.aborting || done_valid || done_pulses != pulses) begin
@@ -1694,7 +1744,7 @@ module pass_sequencer_tb #(
       zeroize_cycle = cycle;
     end
     if (kind == EVENT_RESET) begin
-      reset = 1'b1;
+      reset = plant_event != "reset_withheld";
       repeat (8) @(negedge clk);
       reset = 1'b0;
       window_commands = 0;
@@ -1740,6 +1790,7 @@ module pass_sequencer_tb #(
         event_recover();
         return;
       end
+      hold_ports(1'b0, 1'b0);
       if (kind == EVENT_INGEST) begin
         error = done_valid ? done_error : last_done_error;
         faults = quiet_faults;
@@ -1793,9 +1844,17 @@ module pass_sequencer_tb #(
     if (zeroizing) begin
       engine_residue_t found;
       int registers;
+      if (plant_event == "zeroize_dropped")
+        zeroize = 1'b0;
       while (!scrubbed && cycle - zeroize_cycle < 100000)
         @(negedge clk);
+      plant_scrub_ingest();
       engine_residue(found);
+      // zeroize falls before scrubbed can, so that job_ready rises with scrubbed still high
+      if (plant_event == "zeroize_early") begin
+        zeroize = 1'b0;
+        #1;
+      end
       registers = found.bank_registers + found.lane_registers + found.path_registers;
       if (!scrubbed)
         note_failure($sformatf("%s: scrubbed not raised", name));
@@ -1815,13 +1874,21 @@ module pass_sequencer_tb #(
         $display("  %s: scrubbed %0d clocks after zeroize", name, cycle - zeroize_cycle);
       clear_output_window(point.n, point.m, name);
       repeat (10) @(negedge clk);
-      zeroize = 1'b0;
+      zeroize = plant_event == "zeroize_held";
       repeat (2) @(negedge clk);
     end else begin
       repeat (point.next_gap) @(negedge clk);
     end
 
     // the next block
+    if (plant_event == "early_job") begin
+      start_job(ABORT_KEY_SLOT, ABORT_SEED_SLOT, point.n, point.m);
+      @(negedge clk);
+    end
+    if (plant_event == "window_ingest") begin
+      ingest(1'b0, 4'd15, 1, 32);
+      repeat (20) @(negedge clk);
+    end
     if (busy)
       note_failure($sformatf("%s: busy before the next job", name));
     array_generation = array_generation + 1'b1;
@@ -1845,6 +1912,8 @@ module pass_sequencer_tb #(
     @(negedge clk);
     job_valid = 1'b0;
     window_open = 1'b0;
+    if (plant_event == "next_hung")
+      hold_ports(1'b0, 1'b1);
     if (done_pulses != expected_pulses)
       note_failure($sformatf("%s: %0d done pulses for the aborted job", name, done_pulses - pulses));
     if (window_commands != 0 || window_outputs != 0 || window_engine != 0)

@@ -109,8 +109,12 @@ module sram_core_model #(
   // handshake and forgets the reads it owes.
   logic response_due;
 
-  assign cmd_ready = !reset && !hold && !stall && in_flight < RESPONSE_DEPTH;
-  assign rsp_valid = response_due && !hold;
+  // planted faults: commands refused, or responses owed and not given
+  bit ready_held = 1'b0;
+  bit responses_held = 1'b0;
+
+  assign cmd_ready = !reset && !hold && !ready_held && !stall && in_flight < RESPONSE_DEPTH;
+  assign rsp_valid = response_due && !hold && !responses_held;
 
   always_ff @(posedge clk) begin
     if (reset || hold) begin

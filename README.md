@@ -142,8 +142,9 @@ records 15 to 18.
    (`top-duplicate-emission`, `-pulse`, `-done`). `top-reports-host-lost` failed on the
    RTL of release 1.0, where a clk_core reset under the bridge's response builder sent the
    host a stale packet (R44), and passes since the builder copies the message (run record
-   19). Some checks of these scenarios were never seen to fail, since each
-   needs a run of 17 to 20 minutes (named in run record 16).
+   19). Each check of these scenarios was seen to fail with a `PLANT` value
+   (run record 20), except the acceptance of a key sent again and the count of discarded
+   blocks emitted in `top-reports-port-a-lost`.
 9. The key_control testbench with LINK_COUNT = 12 fails its interleaved case: with 12
     links an idle link holds a credit on a shared key slot, and a busy link waits for the
     frame timeouts. Twelve links are for after the release.
@@ -156,8 +157,10 @@ records 15 to 18.
     the RTL, not run: a word offered then would be taken and lost; the card never offers
     one), and zeroize falling before the engine clear starts (the clear is then skipped;
     the host cannot clear so early on the card). The unit testbench's reset also resets
-    its SRAM model, unlike the card's clk_core reset. Six of the new checks were never seen
-    to fail on a bad input (named in run record 16). A PHY that stops RXC during its
+    its SRAM model, unlike the card's clk_core reset. Every check of the event cases is seen to fail in
+    `unit-sequencer-abort-events-planted` (run record 20); the job_ready check only by
+    lowering zeroize just before it is read, since the RTL cannot raise job_ready while
+    zeroize is high. A PHY that stops RXC during its
     set-up would trigger a lost-clock zeroization; the PHY model does not stop RXC.
 11. Counts above the requirements' estimates, kept as built: key_control (about 3,170
     LUT4 against 1,500), the key ports (key_frame_tx's credit table 1,137 LUT4 with

@@ -70,3 +70,82 @@ and `make model-planted` ran beside it in a second clean clone.
 | `make model-planted` (second clone) | passed, every planted variant found, 9 min 48 s |
 
 Every figure above that release 1.0 also made (run record 14) is the same.
+
+## Seed 3: why it routes slowly, and two attempts that did not help
+
+The card's netlist and the placement are the same on 8b46ffc and 98aad64, and nextpnr is
+deterministic, so seed 3 of run record 19 and of this release run place identically. In
+run record 19 its router was stopped at 12,611 s with 62,785 arcs left, while it was
+routing about 600 arcs net every 1,000 iterations; most of its time went into a few
+thousand-iteration stretches (iterations 60,000 to 70,000 took 2,532 s, 80,000 to 90,000
+5,180 s, 120,000 to 130,000 2,359 s), each a few arcs that searched a congested region.
+
+Placement of seeds 1 and 3 alone (`--no-route`), read with `flow/floorplan_report.py`:
+
+| | Seed 1 | Seed 3 |
+|---|---|---|
+| HPWL after the strict legalisation of the 522 block RAM, multiplier and I/O cells | 313,152 (+109,317) | 366,391 (+156,788) |
+| Wire length after the annealing refinement | 274,856 | 317,012 |
+| Pass sequencer and output stage (70 EBR), x and y range, centre | 18 to 89, 8 to 47, (41, 27) | 44 to 110, 24 to 62, (87, 43) |
+| Engine buffers and twiddles (54 EBR), x and y range | 18 to 81, 60 to 92 | 6 to 71, 51 to 84 |
+| Drain multiplier, centre | (33, 40) | (68, 49) |
+
+On seed 3 the legalisation of the block RAM moved the pass sequencer and its output stage
+to the right half, between the key ports and SRAM controller 1, and the engine to the
+left, so the sequencer's paths to SRAM controller 0 and to the engine cross the device,
+and the right half carries the sequencer, the key ports and SRAM controller 1 at once.
+
+Attempts, on the synthesized netlist of 98aad64 in a scratch folder:
+
+| Attempt | Result |
+|---|---|
+| `--router router2` on all four seeds | seeds 1, 2 and 4 routed in 211 to 278 s, but missed clk_mem on all three (122.68, 97.35 and 121.02 MHz) and clk_core on seed 1 (82.07 MHz); seed 3 was stopped at iteration 18 with 1,135 wires still overused. Not taken. |
+| Regions for the pass sequencer and output stage (x 2 to 104, y 2 to 56, 10,253 cells) and the engine (x 2 to 112, y 52 to 93, 23,038 cells) on top of `flow/regions.py` | HPWL after the block RAM legalisation of seed 3 326,527 against 366,391, and wire length 291,250 after five refinement iterations against 317,012 after 28; the refinement with 33,291 constrained cells then made no further iteration in 25 minutes at low priority beside the other runs, and all four were stopped. Not taken; the attempt would need a run on a quiet machine. |
+
+## Checks of run record 16 that had not been seen to fail
+
+Tests only, in a separate worktree of babea58 (the RTL of release 1.1), at most two
+simulations at a time on a machine with a load of about 16.
+
+The pass sequencer testbench takes `+plant_event=<name>`, a fault of its stimulus or of its
+SRAM models, and `make unit-sequencer-abort-events-planted` (full suite) runs each after
+the unplanted suites pass, and requires the planted check's message to be the run's first
+failure. It passed in 53 s with the simulators built; its own check failed with a plant name
+that does not exist (`failed (+plant_event=no_such_plant went unseen)`).
+
+| Check | Plant | First failure |
+|---|---|---|
+| no abort began | abort_withheld | `no abort began (state IDLE, pass 4)`, 7 of 7 cases |
+| no done within the bound of the event | event_hung (responses withheld from the abort's first clock) | `no done within 171072 clocks of the event`, the two parity aborts |
+| busy before the next job | early_job (the aborted job offered again) | `busy before the next job` |
+| not idle after the scrub | scrub_ingest (a key word as scrubbed rises, cmd_ready held 4 clocks) | `not idle after the scrub (busy 0): arbiters`, event and abort suites |
+| the next job was not taken | zeroize_held | `the next job was not taken` |
+| the next block did not finish | next_hung | `the next block did not finish`, 7 of 7 and 3 of 3 |
+| no done after a reset | reset_withheld (zeroize without the reset) | `1 done pulses for the aborted job` |
+| quiet window before the next job | window_ingest | `1 SRAM commands, 0 output writes, 0 engine transfers before the next job` |
+| scrubbed raised | zeroize_dropped | `scrubbed not raised` |
+| job_ready low while zeroized | zeroize_early (zeroize lowered 1 ps before the check) | `job_ready while zeroize is asserted` |
+
+`job_ready` is gated by zeroize in the RTL, so no input can raise it while zeroize is high,
+and the last plant shows only that the check reads it. scrub_ingest and window_ingest use
+ingest traffic after `scrubbed` rises, which the card may send. The CI targets
+unit-sequencer-abort-events (41 cases), unit-sequencer-parity-sources (30),
+unit-sequencer-controller (14), unit-sequencer-abort (118), unit-sequencer-scrub-fault and
+unit-sequencer passed afterwards.
+
+Top-level report-path checks, each in a run of its own with `+plant=`:
+
+| Scenario | Plant | Result | Wall time |
+|---|---|---|---|
+| reports-port-a-lost | timeout-kept | failed: `block (6, 31) sent again: 1 host reports, last 8a, a seed timeout expected within two ticks`, the same for (7, 31), and 14 key slots free after the seed timeouts | 1,407 s |
+| reports-port-a-lost | timeout-report-lost (port A's seed-timeout reports lost) | failed: `block (6, 31): 0 port A reports, last ffffffff, the seed timeout expected`, the same for (7, 31) | 1,246 s |
+| reports-port-a-lost | report-missed (the sender misses port A's first report) | failed: `3 blocks sent again, 2 expected` | 1,165 s |
+| reports-port-a-lost | key-extra (one key that the host never describes) | failed: `13 key slots free with 2 keys sent again` | 1,061 s |
+| reports-host-lost | key-extra | failed: `15 key and 15 seed slots free after the description, 16 and 15 expected` | 1,071 s |
+| duplicate-emission-pulse | report-missed | failed: `3 blocks sent again after the clk_core reset, 2 expected` | 311 s |
+| duplicate-emission-done | report-missed | failed: the same | 294 s |
+
+Unplanted on the same build, all passed: reports-host-lost (1,122 s), reports-port-a-lost
+twice (1,028 and 1,224 s), duplicate-emission-pulse (277 s), duplicate-emission-done
+(193 s), with the figures of `make full` above. Not planted: the acceptance of a key sent
+again and the count of discarded blocks emitted in reports-port-a-lost.
