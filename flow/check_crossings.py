@@ -6,6 +6,7 @@ import json
 import re
 import sys
 
+from rst_table import TableError, read_table
 from sdf_graph import SdfError, SdfGraph
 
 SYNCHRONIZERS = ("cdc_sync", "cdc_pulse", "cdc_async_fifo", "cdc_fifo_flush", "reset_sync")
@@ -64,24 +65,9 @@ def domain_of(labels):
 
 # listed crossings
 try:
-    lines = open(args.table).read().splitlines()
-except OSError as error:
-    give_up(f"cannot read {args.table}: {error}")
-start = next((i for i in range(len(lines) - 1) if lines[i].strip() == "Crossings"
-              and re.fullmatch(r"-{3,}", lines[i + 1].strip())), None)
-if start is None:
-    give_up(f"no Crossings section in {args.table}")
-borders = [i for i in range(start, len(lines)) if re.fullmatch(r"=+( +=+)+", lines[i].strip())][:3]
-if len(borders) < 3:
-    give_up(f"no complete table in the Crossings section of {args.table}")
-spans = [m.span() for m in re.finditer(r"=+", lines[borders[0]])]
-
-
-def cells_of(line):
-    return [line[a:(b if k < len(spans) - 1 else None)].strip() for k, (a, b) in enumerate(spans)]
-
-
-header = cells_of(lines[borders[0] + 1])
+    header, table_rows = read_table(args.table, "Crossings", r"-{3,}")
+except TableError as error:
+    give_up(error)
 if not {"From", "To", "Synchronizer"} <= set(header):
     give_up(f"the Crossings table has no From, To and Synchronizer columns ({header})")
 
@@ -93,10 +79,8 @@ def side(text, other):
 
 
 listed = []
-for line in lines[borders[1] + 1:borders[2]]:
-    if not line.strip():
-        continue
-    row = dict(zip(header, cells_of(line)))
+for _, cells in table_rows:
+    row = dict(zip(header, cells))
     sources = side(row["From"], set())
     targets = side(row["To"], sources)
     kinds = set(re.findall(r"\b(" + "|".join(SYNCHRONIZERS) + r")\b", row["Synchronizer"]))

@@ -5,6 +5,7 @@ import json
 import re
 import sys
 
+from rst_table import TableError, read_table
 from sdf_graph import SdfError, SdfGraph
 
 parser = argparse.ArgumentParser()
@@ -31,32 +32,14 @@ problems = []
 
 # budget table
 try:
-    lines = open(args.budget).read().splitlines()
-except OSError as error:
-    give_up(f"cannot read {args.budget}: {error}")
-start = next((i for i in range(len(lines) - 1) if lines[i].strip() == args.section
-              and re.fullmatch(r"[-~^=]{3,}", lines[i + 1].strip())), None)
-if start is None:
-    give_up(f"no {args.section} section in {args.budget}")
-borders = [i for i in range(start, len(lines)) if re.fullmatch(r"=+( +=+)+", lines[i].strip())][:3]
-if len(borders) < 3:
-    give_up(f"no complete table in the {args.section} section of {args.budget}")
-spans = [m.span() for m in re.finditer(r"=+", lines[borders[0]])]
-
-
-def cells_of(line):
-    return [line[a:(b if k < len(spans) - 1 else None)].strip() for k, (a, b) in enumerate(spans)]
-
-
-header = cells_of(lines[borders[0] + 1])
+    header, table_rows = read_table(args.budget, args.section)
+except TableError as error:
+    give_up(error)
 wanted = ("Clock", "Period", "D", "J", "S")
 if tuple(header[:5]) != wanted:
     give_up(f"the {args.section} table needs the columns {', '.join(wanted)}, has {', '.join(header)}")
 budget = {}
-for line in lines[borders[1] + 1:borders[2]]:
-    if not line.strip():
-        continue
-    row = cells_of(line)
+for line, row in table_rows:
     try:
         budget[row[0]] = tuple(float(v) for v in row[1:5])
     except ValueError:

@@ -41,7 +41,7 @@ sequencer-lint:
 
 $(SEQUENCER_SIM): $(SEQUENCER_RTL) $(SEQUENCER_PARTNERS) $(SEQUENCER_TB) $(SEQUENCER_CPP) model/cases.hpp model/toeplitz_ref.hpp
 	@mkdir -p $(SEQUENCER)/sim
-	verilator --binary --timing -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style --top-module pass_sequencer_tb \
+	verilator --binary --timing -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style --top-module pass_sequencer_tb -Itests/unit/pass_sequencer \
 	  -Mdir $(SEQUENCER)/sim -o pass_sequencer_tb $(SEQUENCER_RTL) $(SEQUENCER_PARTNERS) $(SEQUENCER_TB) \
 	  $(addprefix $(CURDIR)/,$(SEQUENCER_CPP)) -CFLAGS "-I$(CURDIR)/model -O2 -std=c++17" -LDFLAGS -pthread \
 	  > $(SEQUENCER)/sim_build.log 2>&1 || { tail -30 $(SEQUENCER)/sim_build.log; exit 1; }
@@ -65,7 +65,7 @@ $(SEQUENCER_CONTROLLER_SIM): $(SEQUENCER_RTL) $(SEQUENCER_PARTNERS) $(SEQUENCER_
     $(SEQUENCER_CPP) model/cases.hpp model/toeplitz_ref.hpp
 	@mkdir -p $(SEQUENCER)/controller_sim
 	verilator --binary --timing -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -DCONTROLLER_RTL \
-	  --top-module pass_sequencer_tb -Mdir $(SEQUENCER)/controller_sim -o pass_sequencer_tb $(SEQUENCER_RTL) \
+	  --top-module pass_sequencer_tb -Itests/unit/pass_sequencer -Mdir $(SEQUENCER)/controller_sim -o pass_sequencer_tb $(SEQUENCER_RTL) \
 	  $(SEQUENCER_PARTNERS) $(SEQUENCER_CONTROLLER) tests/unit/pass_sequencer/pass_sequencer_tb.sv \
 	  $(addprefix $(CURDIR)/,$(SEQUENCER_CPP)) -CFLAGS "-I$(CURDIR)/model -O2 -std=c++17" -LDFLAGS -pthread \
 	  > $(SEQUENCER)/controller_sim_build.log 2>&1 || { tail -30 $(SEQUENCER)/controller_sim_build.log; exit 1; }
@@ -83,7 +83,7 @@ $(SEQUENCER_SCRUB_FAULT_SIM): $(SEQUENCER_RTL) $(SEQUENCER_PARTNERS) $(SEQUENCER
     model/cases.hpp model/toeplitz_ref.hpp
 	@mkdir -p $(SEQUENCER)/scrub_fault_sim
 	verilator --binary --timing -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style -GENGINE_BUFFERS=2 \
-	  --top-module pass_sequencer_tb -Mdir $(SEQUENCER)/scrub_fault_sim -o pass_sequencer_tb $(SEQUENCER_RTL) \
+	  --top-module pass_sequencer_tb -Itests/unit/pass_sequencer -Mdir $(SEQUENCER)/scrub_fault_sim -o pass_sequencer_tb $(SEQUENCER_RTL) \
 	  $(SEQUENCER_PARTNERS) $(SEQUENCER_TB) \
 	  $(addprefix $(CURDIR)/,$(SEQUENCER_CPP)) -CFLAGS "-I$(CURDIR)/model -O2 -std=c++17" -LDFLAGS -pthread \
 	  > $(SEQUENCER)/scrub_fault_sim_build.log 2>&1 || { tail -30 $(SEQUENCER)/scrub_fault_sim_build.log; exit 1; }
@@ -195,12 +195,16 @@ $(SEQUENCER_PLANTED_SIM): $(SEQUENCER_RTL) $(SEQUENCER_PARTNERS) $(SEQUENCER_TB)
 	@test $$(grep -c 'plant_' $(SEQUENCER_PLANTED)/bit_unpack.sv) = 1 && \
 	  test $$(grep -c 'plant_' $(SEQUENCER_PLANTED)/pass_sequencer.sv) = 3 || \
 	  { echo "unit-sequencer-abort-planted: failed (a planted fault found no line)"; exit 1; }
-	verilator --binary --timing -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style --top-module pass_sequencer_tb \
+	verilator --binary --timing -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style --top-module pass_sequencer_tb -Itests/unit/pass_sequencer \
 	  -Mdir $(SEQUENCER_PLANTED)/sim -o pass_sequencer_tb \
 	  $(filter-out rtl/bit_unpack.sv rtl/pass_sequencer.sv,$(SEQUENCER_RTL)) $(SEQUENCER_PLANTED)/bit_unpack.sv \
 	  $(SEQUENCER_PLANTED)/pass_sequencer.sv $(SEQUENCER_PARTNERS) $(SEQUENCER_TB) \
 	  $(addprefix $(CURDIR)/,$(SEQUENCER_CPP)) -CFLAGS "-I$(CURDIR)/model -O2 -std=c++17" -LDFLAGS -pthread \
 	  > $(SEQUENCER_PLANTED)/sim_build.log 2>&1 || { tail -30 $(SEQUENCER_PLANTED)/sim_build.log; exit 1; }
+
+# read fault of both SRAM models
+$(SEQUENCER_SIM) $(SEQUENCER_CONTROLLER_SIM) $(SEQUENCER_SCRUB_FAULT_SIM) $(SEQUENCER_PLANTED_SIM): \
+    tests/unit/pass_sequencer/read_fault.svh
 
 unit-sequencer-abort-planted: $(SEQUENCER_PLANTED_SIM)
 	$(SEQUENCER_PLANTED_SIM) +suite=abort_planted > $(SEQUENCER_PLANTED)/none.log 2>&1 || true

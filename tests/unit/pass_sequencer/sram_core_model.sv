@@ -87,21 +87,7 @@ module sram_core_model #(
     read_fault_armed = 1'b0;
   endtask
 
-  // a parity error on the read that comes after skip others in [low, high)
-  bit          read_fault_armed = 1'b0;
-  logic [21:0] read_fault_low;
-  logic [21:0] read_fault_high;
-  int          read_fault_skip;
-  int          read_fault_hits = 0;
-  logic [21:0] read_fault_address;
-
-  task automatic arm_read_fault(input logic [21:0] low, input logic [21:0] high, input int skip);
-    read_fault_low   = low;
-    read_fault_high  = high;
-    read_fault_skip  = skip;
-    read_fault_hits  = 0;
-    read_fault_armed = 1'b1;
-  endtask
+  `include "read_fault.svh"
 
   // The queue is changed with blocking calls, so every output is a register and no
   // other process sees the queue in the middle of a clock edge.
@@ -146,16 +132,8 @@ module sram_core_model #(
           response_t r;
           r.data = memory[cmd_address];
           r.parity_error = fault.exists(int'(cmd_address)) || poisoned[cmd_address];
-          if (read_fault_armed && cmd_address >= read_fault_low && cmd_address < read_fault_high) begin
-            if (read_fault_skip == 0) begin
-              r.parity_error = 1'b1;
-              read_fault_armed = 1'b0;
-              read_fault_hits++;
-              read_fault_address = cmd_address;
-            end else begin
-              read_fault_skip--;
-            end
-          end
+          if (read_fault_due(cmd_address))
+            r.parity_error = 1'b1;
           r.due = now + LATENCY;
           pipeline.push_back(r);
           change++;

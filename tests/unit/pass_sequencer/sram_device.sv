@@ -90,35 +90,13 @@ module sram_device (
     read_fault_armed = 1'b0;
   endtask
 
-  // The word of the read that comes after skip others in [low, high) gets a flipped parity
-  // bit as the controller takes the read, well before the SRAM is read.
-  bit          read_fault_armed = 1'b0;
-  logic [21:0] read_fault_low;
-  logic [21:0] read_fault_high;
-  int          read_fault_skip;
-  int          read_fault_hits = 0;
-  logic [21:0] read_fault_address;
+  `include "read_fault.svh"
 
-  task automatic arm_read_fault(input logic [21:0] low, input logic [21:0] high, input int skip);
-    read_fault_low   = low;
-    read_fault_high  = high;
-    read_fault_skip  = skip;
-    read_fault_hits  = 0;
-    read_fault_armed = 1'b1;
-  endtask
-
+  // The word of the faulted read gets a flipped parity bit as the controller takes the
+  // read, well before the SRAM is read.
   always @(posedge clk)
-    if (read_fault_armed && cmd_valid && cmd_ready && !cmd_write && cmd_address >= read_fault_low
-        && cmd_address < read_fault_high) begin
-      if (read_fault_skip == 0) begin
-        plant_fault(cmd_address);
-        read_fault_armed = 1'b0;
-        read_fault_hits++;
-        read_fault_address = cmd_address;
-      end else begin
-        read_fault_skip--;
-      end
-    end
+    if (cmd_valid && cmd_ready && !cmd_write && read_fault_due(cmd_address))
+      plant_fault(cmd_address);
 
 endmodule
 

@@ -24,7 +24,7 @@ fi
 
 if ! verilator --binary --timing -O3 -CFLAGS -O2 --x-assign fast --x-initial fast \
     -Wno-fatal -Wno-lint -Wno-style --top-module sram_controller_tb -j 2 --Mdir obj \
-    $bench $pins $port > build.log 2>&1; then
+    -I"$here" $bench $pins $port > build.log 2>&1; then
   tail -20 build.log
   echo "unit-sram: failed (testbench does not build)"
   exit 1

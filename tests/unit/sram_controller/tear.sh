@@ -17,7 +17,7 @@ name=unit-sram-tear
 
 if ! verilator --binary --timing -O3 -CFLAGS -O1 --x-assign fast --x-initial fast \
     -Wno-fatal -Wno-lint -Wno-style --top-module sram_tear_tb -j 2 --Mdir obj \
-    $bench $pins $port > build.log 2>&1; then
+    -I"$here" $bench $pins $port > build.log 2>&1; then
   tail -20 build.log
   echo "$name: failed (testbench does not build)"
   exit 1

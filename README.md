@@ -180,10 +180,12 @@ records 15 to 18.
 16. The message model leaves out a clk_mem reset that cuts an emission and a host that
     describes a block again with another seed, and keeps a done from before a clk_core
     reset apart from a later emission only by the 33.6 ms wipe.
-17. Repeated code left as it is: the RST table reader in `flow/check_io_paths.py` and
-    `flow/check_crossings.py`, the read-fault injection of the two SRAM models of the
-    sequencer testbench, and the controller and SRAM model hookup (about 65 lines) that
-    `sram_tear_tb.sv` shares with `sram_controller_tb.sv`.
+17. Repeated code left as it is: the reading of the routed SDF with its checks, the
+    clock-domain file and the clock-root lookup in `flow/check_io_paths.py` and
+    `flow/check_crossings.py`, and the option header, error task, write-log loop and
+    stored-word count that `sram_tear_tb.sv` shares with `sram_controller_tb.sv` (each
+    under 15 lines). The RST table reader, the SRAM controller hookup and the sequencer
+    models' read-fault injection are each in one file since run record 20.
 18. Port A's report queue cannot fill through the pins, since every hold of clk_mem is a
     zeroization trigger and a zeroized card makes at most 32 reports (R46,
     `top-report-queue-held`). Its drop path and count (`port_a_reports_dropped`, which no
@@ -193,3 +195,8 @@ records 15 to 18.
     `top-report-queue-held` got 20 of 32); the bridge now queues 64 reports and the host
     gets all 32 (run record 19). The bridge's `reports_dropped` count is read by no
     register either, so a host that was away cannot learn how many reports it missed.
+19. The USB bridge's command executor resets asynchronously and its report queue
+    (`lutram_fifo`) synchronously, which `verilator -Wall` reports as SYNCASYNCNET; no CI
+    lint runs with that warning. The queue keeps its contents while clk_core is stopped in
+    reset, and nothing leaves it then since the crossing's write side is held (read from
+    the RTL, not proved). A report can wait behind up to 80 other messages (run record 19).

@@ -149,3 +149,19 @@ Unplanted on the same build, all passed: reports-host-lost (1,122 s), reports-po
 twice (1,028 and 1,224 s), duplicate-emission-pulse (277 s), duplicate-emission-done
 (193 s), with the figures of `make full` above. Not planted: the acceptance of a key sent
 again and the count of discarded blocks emitted in reports-port-a-lost.
+
+## Repeated test and flow code put in one place
+
+`flow/rst_table.py` holds the RST table reader of `flow/check_io_paths.py` and
+`flow/check_crossings.py`, `tests/unit/sram_controller/controller_hookup.svh` the
+controller and SRAM model hookup of the two SRAM controller testbenches, and
+`tests/unit/pass_sequencer/read_fault.svh` the read-fault injection of the sequencer
+testbench's two SRAM models. In a separate worktree of babea58, every target that uses them
+passed with logs identical, apart from host times and paths, to those of the CI run and
+`make full` above: io-paths-checks, crossings-checks (old and new scripts on all 12 of its
+calls and on 13 bad tables by hand, the same output and exit status), both scripts on
+seed 1 of run record 19 (330 I/O registers, 892 crossing inputs in 66 groups), unit-sram,
+unit-sram-tear, -tear-planted (21 plants), -tear-long, unit-sram-mutants (18 of 18 caught,
+52 logs identical), and the sequencer's CI, full, sweep and planted targets (31 logs
+identical). `crossings-release` and `io-paths-release` were not run as targets, since they
+need the four routed seeds.
