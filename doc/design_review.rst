@@ -435,3 +435,19 @@ covers each row.
      - None needed. The drop count, port_a_reports_dropped, is read by no register.
      - top-report-queue-held (32 reports queued and delivered in order, none dropped),
        top-report-queue-overflow (80 made, 64 sent in order, 16 counted).
+   * - R47
+     - A key frame that reaches port A while the card is zeroized is neither acknowledged
+       nor reported. key_frame_rx reads and drops every entry of its crossing while
+       zeroize is high, so key_control's zeroized row (acknowledge, retire a new block as
+       zeroized with 0x8A) is not reached. The specification (Zeroization, step 1) and the
+       key handling manual's header table and Reports section describe the
+       acknowledgement, while its Start-up section describes the drop.
+     - medium
+     - Open. Release 1.1 keeps the drop: no key is taken or lost, and the sender sends the
+       block again under the sender rule after the clear, as after a refused first frame.
+       Either the documents take the drop, or key_frame_rx passes headers and end entries
+       to key_control while zeroized and writes no words, with unit cases for frames that
+       overlap the clear walk. Both documents name this row meanwhile.
+     - top-abort-ingest (listed miss: the frame of the next block during each of three
+       parity aborts is not acknowledged; its descriptor and seed chunk are refused with
+       0x94 and 0xD4, and the block after the clear is equal).

@@ -79,7 +79,8 @@ Header                   Condition                                    At the end
 other epoch              the frame's epoch byte differs from bits     counted in
                          7:0 of the epoch                             FRAMES_OTHER_EPOCH
 zeroized                 the card is zeroized                         acknowledged, and a new block
-                                                                      is retired as zeroized
+                                                                      is retired as zeroized (not
+                                                                      reached in release 1.1, R47)
 dropped                  link at or above the link count              counted
 in order                 a key slot receiving this block, offset and  words kept, block complete at
                          length as expected                           the final frame
@@ -259,7 +260,8 @@ epoch that the card drops.
 
 A card that follows the grant rule never refuses a first frame sent under the sender
 rule. Such a frame finds a credit and a free key slot of its link, or, while the card is
-zeroized, is acknowledged and its block retired as zeroized. The one exception is a frame
+zeroized, is acknowledged and its block retired as zeroized (in release 1.1 it is dropped
+unacknowledged and sent again after the clear, R47). The one exception is a frame
 sent under an epoch that has ended before it arrives, which is dropped as described under
 Key frames, and whose block the sender sends again by the rule above. A lost, delayed or
 repeated credit frame can therefore only delay a sender. A refused first frame is never acknowledged, so

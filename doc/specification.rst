@@ -316,7 +316,8 @@ from the first trigger. A trigger during a zeroization in progress adds nothing.
 sequence is:
 
 1. Input stops. Frames on port A are acknowledged but bind no slot, and descriptors and
-   seed chunks are rejected with the zeroized code.
+   seed chunks are rejected with the zeroized code. Release 1.1 drops the frames without
+   an acknowledgement instead (design review R47).
 2. Every bound key slot, seed slot and descriptor on every link is discarded and reported,
    and every credit is withdrawn. A job in progress is abandoned.
 3. Both SRAMs are written with zero words, one a clk_mem clock each, in parallel. No other

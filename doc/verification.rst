@@ -328,6 +328,8 @@ slots after the description             ``PLANT=key-extra``
 (top-reports-host-lost)
 resend count (top-duplicate-emission-   ``PLANT=report-missed``
 pulse and -done)
+abort scenarios (top-abort-reset,       ``PLANT=abort-inverted`` turns every check around, ``abort-late``
+-zeroize, -ingest)                      puts the event after the abort, ``abort-no-event`` leaves it out
 ======================================  ====================================================================
 
 Results
@@ -401,6 +403,14 @@ top-reports-host-lost         passed, descriptor timeout 152.407 ms after the de
 top-reports-port-a-lost       passed, seed timeouts 152.403 and 152.303 ms after acceptance, 1,265 s
 top-duplicate-emission-pulse  passed, reset 4.184 us after the frame end, second copy equal, 224 s
 top-duplicate-emission-done   passed, reset 34.6 ns after the done pulse, second copy equal, 282 s
+top-abort-reset               passed (run record 20), a clk_core reset at 2%, 50% and 95% of a 3,536-clock
+                              parity abort, wipes done 33.76 ms after the parity error, the aborted block
+                              reported 0x8A and never emitted, the next block equal, 566 s
+top-abort-zeroize             passed (run record 20), the host's zeroize at 1%, 50% and 96% of the abort,
+                              543 s
+top-abort-ingest              failed, listed miss (R47): the next block's key frame during the abort is not
+                              acknowledged; descriptor and seed chunk refused, the block after the clear
+                              equal, 539 s
 ============================  ==================================================================================
 
 ======================  ======================  ============  ==========  ===================

@@ -808,6 +808,9 @@
       "reports-port-a-lost": scenario_reports_port_a_lost();
       "duplicate-emission-pulse": scenario_duplicate_emission_done(1'b1);
       "duplicate-emission-done": scenario_duplicate_emission_done(1'b0);
+      "abort-reset": scenario_abort("reset");
+      "abort-zeroize": scenario_abort("zeroize");
+      "abort-ingest": scenario_abort("ingest");
 `endif
       "mdio": scenario_mdio();
       "credit-loss": scenario_credit_loss();

@@ -226,6 +226,7 @@ module tb_card;
 `include "scenarios_dup.svh"
 `include "scenarios_zhold.svh"
 `include "scenarios_reports.svh"
+`include "scenarios_aborts.svh"
 
   // power-up: reference count, PLL lock and lock settling take about 14 us
   task automatic power_up();

@@ -72,7 +72,7 @@ records 15 to 18.
 | PHY management | met: the host's PHY set-up on both PHYs with read back, 2.279 ms after the PHY reset | `top-mdio` |
 | No unknown control output after reset (four-state) | met: 0 events, one block of N = 16 in Icarus | `top-four-state` |
 | 90% line coverage | met: 92.7% of 4,573 lines of `rtl/` over the CI scenarios on release 1.1 (92.6% of 4,581 lines on 8d5649a; lowest on both: lane_twiddle 45.8%, drain_multiplier 77.1%, sram_wipe 81.8%, usb_bridge 83.3%) | `top-coverage` |
-| Review findings R1 to R46 | each has a row in `doc/design_review.rst` with its test; R1 to R42 and R44 and R45 are fixed (R44 and R45 after release 1.0, run record 19), R43 and R46 needed no change | |
+| Review findings R1 to R47 | each has a row in `doc/design_review.rst` with its test; R1 to R42 and R44 and R45 are fixed (R44 and R45 after release 1.0, run record 19), R43 and R46 needed no change; R47 (a key frame while zeroized is dropped unacknowledged, against the specification) is open, and its test `top-abort-ingest` is a listed miss (known issue 10) | |
 | Block protocol model-checked | two Murphi models in seven runs, longest 137 s (messages_faults, 856,265 states) against the 300 s limit, on release 1.1 beside `make full`; 22 planted variants each found | `make model`, `make model-planted` |
 | Planted faults | 18 rows of `tests/mutants.csv`: 11 live and caught, 7 shown equivalent; 18 SRAM controller rows caught | `make mutants`, `make unit-sram-mutants` |
 | CI within twenty minutes | met on release 1.1: `.ci/run` in a fresh clone with an empty HOME ended 57 passed, 0 failed in 15 min 26 s beside the thirty-block run and other runs (run record 20). The card's testbench now builds in about three minutes, and `mutants` (757 s) is the long pole. 8b46ffc took 21 min 4 s (run record 19) | `.ci/run` |
@@ -150,18 +150,30 @@ records 15 to 18.
     frame timeouts. Twelve links are for after the release.
 10. Aborts met by a clk_core reset, by a zeroize during a parity abort and by the next
     block's ingest, and parity errors on the corner-turn and array-source reads, are tested
-    in the sequencer's unit testbench only (41 and 30 cases in CI, 454 and 342 in their
-    sweeps, 33 with the controller RTL; all pass, run record 16). Not tested: these events
-    through the card, a sequencer reset outside an abort or during the engine clear, the
-    controllers' wipe beside the sequencer, ingest during the sequencer's scrub (read from
-    the RTL, not run: a word offered then would be taken and lost; the card never offers
-    one), and zeroize falling before the engine clear starts (the clear is then skipped;
-    the host cannot clear so early on the card). The unit testbench's reset also resets
-    its SRAM model, unlike the card's clk_core reset. Every check of the event cases is seen to fail in
+    in the sequencer's unit testbench (41 and 30 cases in CI, 454 and 342 in their sweeps,
+    33 with the controller RTL; all pass, run record 16). Through the card, a parity fault
+    on array B aborts the inverse pass of a one-segment job (3,536 clk_core clocks), and
+    `top-abort-reset`, `top-abort-zeroize` and `top-abort-ingest` (full suite, about ten
+    minutes each, run record 20) put their event at the start, middle and end of it. The
+    reset and zeroize scenarios pass: wipes done 33.75 ms after the parity error, every
+    listed store zero, the aborted block discarded as zeroized and never emitted, the next
+    block equal. `top-abort-ingest` is a listed miss (R47): the next block's key frame,
+    which arrives while the card is zeroized, is neither acknowledged nor reported, against
+    the specification; its descriptor and seed chunk are refused and the block after the
+    clear is equal. Through the card every abort is also a zeroization, so the unit case of
+    the next block's ingest taken during an abort cannot happen there, and the end point
+    falls about 1.6 us before the abort's last clock. Not tested: parity on the corner-turn
+    and array-source reads through the card, a sequencer reset outside an abort or during
+    the engine clear, the controllers' wipe beside the sequencer, ingest during the
+    sequencer's scrub (read from the RTL, not run: a word offered then would be taken and
+    lost; the card never offers one), and zeroize falling before the engine clear starts
+    (the clear is then skipped; the host cannot clear so early on the card). The unit
+    testbench's reset also resets its SRAM model, unlike the card's clk_core reset. Every
+    check of the unit event cases is seen to fail in
     `unit-sequencer-abort-events-planted` (run record 20); the job_ready check only by
     lowering zeroize just before it is read, since the RTL cannot raise job_ready while
-    zeroize is high. A PHY that stops RXC during its
-    set-up would trigger a lost-clock zeroization; the PHY model does not stop RXC.
+    zeroize is high. A PHY that stops RXC during its set-up would trigger a lost-clock
+    zeroization; the PHY model does not stop RXC.
 11. Counts above the requirements' estimates, kept as built: key_control (about 3,170
     LUT4 against 1,500), the key ports (key_frame_tx's credit table 1,137 LUT4 with
     carry), pass_sequencer (about 4,360 LUT4 out of context against 4,500 with unpack and

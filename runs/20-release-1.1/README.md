@@ -165,3 +165,34 @@ unit-sram-tear, -tear-planted (21 plants), -tear-long, unit-sram-mutants (18 of 
 52 logs identical), and the sequencer's CI, full, sweep and planted targets (31 logs
 identical). `crossings-release` and `io-paths-release` were not run as targets, since they
 need the four routed seeds.
+
+## Parity aborts met by a reset, a zeroize and the next block, through the card
+
+Three full-suite scenarios (`tests/top/scenarios_aborts.svh`). A one-shot parity fault on
+array B aborts the inverse pass of a one-segment job (n = 700, m = 350); the abort lasts
+3,536 clk_core clocks (39.287 us) in every run. Each scenario puts its event at the start,
+middle and end of the abort in turn, each followed by the wipe, the host's clear and the
+next block. Run with `runscn.sh` on the card testbench of this commit's tests built in the
+main checkout (RTL of release 1.1):
+
+| Scenario | Event placed at | Result | Wall time |
+|---|---|---|---|
+| abort-reset | clk_core reset 2%, 50%, 95% into the abort | passed: wipes done 33.764 ms after the trigger, 0 done pulses, 0 output-stage writes and 0 ingest words until the clear, aborted block reported 0x8A on both paths and never emitted, next block equal | 566 s |
+| abort-zeroize | host zeroize 1%, 50%, 96% | passed: one done pulse with done_error, the same otherwise | 543 s |
+| abort-ingest | next block's descriptor, seed chunk and key frame 0 to 3%, 47 to 50%, 93 to 96% | failed, 3 errors, listed miss (R47): `link 2 after the clear: ACKNOWLEDGED 0, credit frame set 0`; descriptor and seed chunk refused with 0x94 and 0xD4, nothing bound, the block after the clear equal | 539 s |
+
+The frame of the next block reaches port A while the card is zeroized (every abort on the
+card is also a zeroization, about 15 clocks after it starts), and key_frame_rx drops every
+entry of its crossing while zeroize is high, so key_control's zeroized row is never
+reached. The specification's zeroization step 1 and the key handling manual's header table
+say the frame is acknowledged; the manual's Start-up section says it is dropped. The RTL
+stays as it is for this release, and both documents now name R47.
+
+Each check was seen to fail in a run with `+plant=abort-inverted +abort_point=start`
+(every check turned around: 10, 9 and 10 errors), `+plant=abort-late` (the event 88 us into
+a 39 us abort: outside its window) and, for abort-reset, `+plant=abort-no-event`. These
+plant runs were made on an earlier build of the same file, whose only later changes are in
+the ingest acknowledgement check and the no-event path. The end point falls about 1.6 us
+(150 clocks) before the abort's last clock, since the USB and CONTROL latencies vary; the
+event times rest on constants of the scenario, which an RTL change of the abort length
+would move.
