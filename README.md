@@ -75,7 +75,7 @@ records 15 to 18.
 | Review findings R1 to R47 | each has a row in `doc/design_review.rst` with its test; R1 to R42 and R44 and R45 are fixed (R44 and R45 after release 1.0, run record 19), R43 and R46 needed no change; R47 (a key frame while zeroized is dropped unacknowledged, against the specification) is open, and its test `top-abort-ingest` is a listed miss (known issue 10) | |
 | Block protocol model-checked | two Murphi models in seven runs, longest 137 s (messages_faults, 856,265 states) against the 300 s limit, on release 1.1 beside `make full`; 22 planted variants each found | `make model`, `make model-planted` |
 | Planted faults | 18 rows of `tests/mutants.csv`: 11 live and caught, 7 shown equivalent; 18 SRAM controller rows caught | `make mutants`, `make unit-sram-mutants` |
-| CI within twenty minutes | met on release 1.1: `.ci/run` in a fresh clone with an empty HOME ended 57 passed, 0 failed in 15 min 26 s beside the thirty-block run and other runs (run record 20). The card's testbench now builds in about three minutes, and `mutants` (757 s) is the long pole. 8b46ffc took 21 min 4 s (run record 19) | `.ci/run` |
+| CI within twenty minutes | met on release 1.1: `.ci/run` in a fresh clone with an empty HOME ended 57 passed, 0 failed in 15 min 26 s beside the thirty-block run and other runs, and in 15 min 52 s on ea3d991, whose testbench adds the tests of run record 20 (run record 20). The card's testbench now builds in about three minutes, and `mutants` (757 s) is the long pole. 8b46ffc took 21 min 4 s (run record 19) | `.ci/run` |
 
 ## Known issues
 

@@ -39,6 +39,13 @@ real	15m25.853s
 
 The testbench was built 189 s after the run started, and `mutants` is now the long pole.
 
+On ea3d991, whose card testbench also holds the three abort scenarios below and the plants
+of the report-path scenarios, `.ci/run` in a fresh clone with an empty HOME ended
+`57 passed, 0 failed` in 15 min 52 s, beside the thirty-block run and seed 3 of the
+release's `release-flow`. On 0cdb495 it had ended the same in 16 min 21 s, and
+`make unit-sequencer-abort-events-planted unit-sram-tear-planted` passed in the same clone
+after it.
+
 ## make full on 98aad64
 
 `make full` in a clean clone of 98aad64 with an empty build folder, started 10:30 UTC, with
