@@ -107,14 +107,19 @@ records 15 to 18.
 4. Timing margin: since release 1.0 the flow keeps three small groups of cells in regions
    (`flow/regions.py`, the floorplan manual). On the RTL of release 1.0 every clock and hold
    is then met on all four seeds, with the committed seed 13.4% above clk_core (run record
-   17, also from a clean checkout of 631db10). On 8b46ffc, whose RTL adds the report-path
-   fixes, seeds 1, 2 and 4 meet every clock and hold, but seed 3 was still routing after 42
-   minutes with no progress, so `release-flow` had not ended and seed 3 is not reported
-   (run record 19); seed 3 was also the slowest to route on 631db10 (1,380 s). The regions
-   hold the symptoms, not the causes: both SRAM controllers' command reset synchronizers
-   take their asynchronous input from one net, and rgmii_b_rxc is not on a global clock
-   net. Both causes are RTL changes. The simulations of `make full` do not depend on
-   placement and were not repeated with the regions.
+   17, also from a clean checkout of 631db10). On release 1.1 seeds 1, 2 and 4 meet every
+   clock and hold (run record 20, the same placements and figures as on 8b46ffc in run
+   record 19). Seed 3 places badly: the legalisation of its block RAM puts the pass
+   sequencer and output stage in the right half and the engine in the left (wire length
+   317,012 against 264,607 to 274,856 on the other seeds), and router1 spends hours on a
+   few arcs in the congestion (over 3.5 hours in run record 19). Two attempts did not help
+   (run record 20): router2 routes every seed in minutes but misses clk_mem on all of them,
+   and regions for the sequencer and the engine gave seed 3 a better legalisation but an
+   annealing refinement that made no progress beside the other runs. The regions hold the
+   symptoms of two earlier placements, not their causes: both SRAM controllers' command
+   reset synchronizers take their asynchronous input from one net, and rgmii_b_rxc is not
+   on a global clock net. Both causes are RTL changes. The simulations of `make full` do
+   not depend on placement.
 5. The full-size runs are long: the thirty-block run about six to seven hours,
    `top-full-block` about 40 minutes, each run of ten consecutive full-size blocks about
    two and a half hours, the report-path scenarios of the descriptor timeout about 20
