@@ -130,4 +130,13 @@ each controller's side of it would make the regions of the synchronizers unneede
 port B receive clock is not promoted to the global network by nextpnr (four loads) and
 stays on local routing, which a clock buffer in the RTL would change. Either change would
 be an RTL change after release 1.0.
-Seed 3 of run record 17 took 1,380 s to route against 384 to 495 s for the other seeds.
+
+Seed 3 took 1,380 s to route in run record 17 and 14,911 s on release 1.1 (run record 20),
+against 419 to 474 s for the other seeds of release 1.1, and met every clock both times.
+The strict legalisation of its block RAM and multipliers puts the pass sequencer and
+output stage in the right half (centre x 87, y 43) and the engine in the left (x 6 to 71),
+so the sequencer's paths to SRAM controller 0 and to the engine cross the device, and its
+wire length after placement is 317,012 against 264,607 to 274,856 on the other seeds.
+Regions for the sequencer (upper half) and the engine (lower half) improved its
+legalisation in a trial, but the annealing refinement with 33,291 constrained cells made
+no progress in 25 minutes, so they were not adopted.

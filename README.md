@@ -44,11 +44,12 @@ Release 1.1 is commit 98aad64. Its RTL is that of 8b46ffc, which is release 1.0 
 with the two report-path fixes R44 and R45 (run record 19); 98aad64 adds only a faster CI
 build of the card's testbench. `make full` ran in a clean checkout of 98aad64 with an empty
 build folder, `.ci/run` in a fresh clone, and `make model` and `make model-planted` in a
-second clean checkout (run record 20, `runs/20-release-1.1`). The thirty-block run
-(`top-full-rate`) was left out of that `make full` and runs from a clean checkout of
-f52f90b, whose sources build the same full-size testbench; it was at block 7 of 30, every
-block equal, when this was written. Seed 3 of `release-flow` was still routing at the
-same time (known issue 4). Figures below come from run record 20 unless a row names
+second clean checkout (run record 20, `runs/20-release-1.1`). `make full` passed, 43 of 43, in 4 h 35 min, with
+all four release seeds meeting every clock, hold, crossing and I/O path check. The
+thirty-block run (`top-full-rate`) was left out of that `make full` and runs from a clean
+checkout of f52f90b, whose sources build the same full-size testbench; it was at block 23
+of 30, every block emitted once and equal, when this was written (known issue 1). Later
+commits add tests and documents on the same RTL: one test found the open finding R47. Figures below come from run record 20 unless a row names
 another run; release 1.0's records are run record 14 and the later runs on its RTL are run
 records 15 to 18.
 
@@ -57,12 +58,12 @@ records 15 to 18.
 | Output equal to the GF(2) product | met through the card's pins on every CI scenario (N = 1 to 2^15, all-ones key and seed, interleaved links, errors, parity faults, a lost clock, host zeroization, each domain reset, credit loss), on three full-size blocks, on the thirty full-size cases, and on the gate-level netlist for N = 16 | `make test`, `top-full-block`, `top-full-rate`, `top-gate` |
 | 6 Mb/s on 2^20-bit blocks | met through the card with the start-up wipe and random SRAM contents: 152.545 ms a block, 6.874 Mb/s (all ones 152.684 ms, 6.868 Mb/s); n = m = 2^19 + 1 takes 149.437 ms, 3.508 Mb/s, since it needs the same 2^21-point transform | `top-full-block` |
 | SRAM share below 70% | 48.8% at n = 2^20 through the card, 48.9% derived | `top-full-block`, `make model-budget` |
-| Thirty consecutive 1-Mbit blocks at 6 Mb/s, every output equal to the model | met on the RTL of release 1.0, not yet on the RTL of 8b46ffc (known issue 1): in `make full` of release 1.0 the thirty-block run reached block 16 of 30, every block so far emitted once and equal, 6.044 Mb/s of key emitted since the start, 2,776 ms simulated in 4 h 19 min (178 us/s), when it was stopped by hand so that `make full` could end (`make full`: 32 passed, 1 failed). A fourth run on the same RTL (run record 18) passed: 30 of 30 blocks emitted once and equal, 6.023 Mb/s from the first key frame to the last final key, longest block 152.685 ms from key to emission, 5,257.650 ms simulated in 7 h 11 min (204 us/s). It is not yet repeated on the RTL of 8b46ffc. The thirty cases as three runs of ten consecutive blocks (p100 to p109, p110 to p119, p120 to p129) from the same build: 30 of 30 blocks emitted and equal, each run from the start-up wipe with random SRAM contents, 6.069 Mb/s from the first key frame to the last final key in each, longest block 152.675 ms from key to emission. The reference and transform models pass on all thirty (`model-full`) | `top-full-rate`, `make top-full-rate RATE_FIRST=k RATE_COUNT=10` |
-| Every clock, committed seed and one of three others | met on the RTL of release 1.0 with the placement regions of `flow/regions.py` on all four seeds (run record 17): committed seed 1 clk_core 102.02 MHz (13.4% above 90), clk_mem 151.13 MHz (20.9% above 125); seeds 2 to 4 clk_core 102.31, 100.06 and 103.30 MHz, clk_mem 138.24, 141.32 and 159.34 MHz. On 8b46ffc (report-path fixes, run record 19) seeds 1, 2 and 4 meet every clock (committed seed clk_core 101.93 MHz, 13.3% above 90, clk_mem 149.79 MHz), and seed 3 had not finished routing after 42 minutes, so it is not reported (known issue 4). On 8d5649a without regions (run record 14) seed 3 missed clk_mem at 122.29 MHz | `make release-flow` |
-| Hold | met on all four seeds of run record 17 (worst +209 ps, the committed seed; +45 ps worst on 8d5649a without regions) and on seeds 1, 2 and 4 of 8b46ffc (worst +317 ps, run record 19) | `flow/check_hold_seeds.py` |
-| Clock crossings listed, synchronized and bounded | met on all four seeds of run records 14 and 17, and on seeds 1, 2 and 4 of 8b46ffc (892 crossing inputs in 66 groups) | `flow/check_crossings.py` |
-| Every I/O register path bounded | met on all four seeds of run record 17 (330 I/O registers and 2,686 paths, worst margin 2.350 ns, an SRAM1 read capture into the response skid) and on seeds 1, 2 and 4 of 8b46ffc (2,470 paths, worst margin 2.179 ns on the committed seed) | `flow/check_io_paths.py`, `doc/pin_plan.rst` |
-| Bitstream | packs for the committed seed of 8b46ffc (run record 19) and of 8d5649a | `make bitstream`, `make release-flow` |
+| Thirty consecutive 1-Mbit blocks at 6 Mb/s, every output equal to the model | met on the RTL of release 1.0 (run record 18: 30 of 30 blocks emitted once and equal, 6.023 Mb/s from the first key frame to the last final key, longest block 152.685 ms from key to emission, 5,257.650 ms simulated in 7 h 11 min); on the RTL of release 1.1 in progress, 23 of 30 blocks emitted once and equal at 14:58 UTC, 6.030 Mb/s so far (known issue 1). The reference and transform models pass on all thirty (`model-full`, release 1.1) | `top-full-rate`, `make top-full-rate RATE_FIRST=k RATE_COUNT=10` |
+| Every clock, committed seed and one of three others | met on all four seeds of release 1.1 (run record 20): committed seed 1 clk_core 101.93 MHz (13.3% above 90), clk_mem 149.79 MHz (19.8% above 125), usb_clk 106.89 MHz (60), rx_a 180.21 MHz (125); seeds 2 to 4 clk_core 103.64, 106.61 and 104.85 MHz, clk_mem 152.42, 148.21 and 156.76 MHz. Seed 3 took 14,911 s in the router (known issue 4). On release 1.0 with the regions (run record 17) all four seeds also met | `make release-flow` |
+| Hold | met on all four seeds of release 1.1, 134,958 register inputs each, worst +317 ps on the committed seed and +359 ps on seeds 2 to 4 (run record 20) | `flow/check_hold_seeds.py` |
+| Clock crossings listed, synchronized and bounded | met on all four seeds of release 1.1 (892 crossing inputs in 66 groups, run record 20), and of run records 14 and 17 | `flow/check_crossings.py` |
+| Every I/O register path bounded | met on all four seeds of release 1.1: 330 I/O registers and 2,470 paths each, worst margin 2.179 ns on the committed seed (clk_mem), 3.074, 2.229 and 2.861 ns on seeds 2 to 4 (run record 20) | `flow/check_io_paths.py`, `doc/pin_plan.rst` |
+| Bitstream | packs for the committed seed of release 1.1 (run record 20) and of 8d5649a | `make bitstream`, `make release-flow` |
 | Frozen pin and bank plan, 173 pins | met and checked; clock targets and PLL dividers checked against the clock plan | `make pins-check`, `flow/check_clocks.py` |
 | USB capture for both FIFO chip classes | met on paper: rising-edge capture behind a 127-tap delay, worst slack 0.018 ns (hold) for both classes, with assumed figures | `doc/pin_plan.rst`, `make net-io-packing`, `make unit-usb` |
 | Zeroization of every key store within 50 ms | met at the top level for the 70 stores of `tests/cases/zeroize/stores.txt`: all zero after a memory PLL loss in an emission (wipes, discard and scrub done 33.807 ms after the trigger), and all zero 50.010 ms after a memory PLL loss or a held memory reset in the middle of a job with clk_mem kept down (R18), with the host's reports of the discarded blocks received while clk_mem stays down (R42); start-up wipe done 33.566 ms after the power-on reset; a clk_ref stall (wipe done 36.118 ms after the trigger) and a wipe that cannot finish (failure at 50.001 ms) reported; open: stores that need a running clk_mem (known issue 2) | `top-zeroize-stores`, `top-zeroize-unlocked-held`, `top-zeroize-reset-held`, `top-start-up`, `top-reference-stall`, `top-wipe-failure` |
@@ -79,15 +80,15 @@ records 15 to 18.
 
 ## Known issues
 
-1. The thirty consecutive 2^20-bit blocks at 6 Mb/s ran as one simulation on the RTL of
-   release 1.0 only: run 18 (the RTL of 8d5649a with the testbench of 13b6b68, random SRAM
-   contents, the start-up wipe) passed with 30 of 30 blocks equal, 6.023 Mb/s, longest
-   block 152.685 ms, in 7 h 11 min at 204 us/s. Three earlier attempts were stopped at the
-   end of their time (runs 11, 12 and 14). The RTL has changed since (run record 19), so
-   the run is due again on the final RTL. The full-size runs now use a build without the
-   testbench's forces, 1.24 times faster on block 2 of full-rate (run record 18), about
-   6.4 hours plus a 14-minute build, which must start at the beginning of a session on a
-   quiet machine to end within it. Profile-guided compilation on top of it was not tried.
+1. The thirty consecutive 2^20-bit blocks at 6 Mb/s in one simulation: on the RTL of
+   release 1.0, run 18 passed with 30 of 30 blocks equal, 6.023 Mb/s, longest block
+   152.685 ms, in 7 h 11 min at 204 us/s. On the RTL of release 1.1 the run started at
+   10:08 UTC from a clean checkout of f52f90b with the build without the testbench's forces
+   (run record 18), random SRAM contents and the start-up wipe, and had passed block 23 of
+   30 at 14:58 UTC, every block emitted once and equal, 3,999.511 ms simulated, 6.030 Mb/s
+   of key emitted since the start, at about 240 us/s beside the other release runs. Its end
+   is due at about 16:30 UTC and is recorded in run record 20 when it comes; until then
+   the requirement stands as shown on release 1.0 only.
 2. Zeroization with clk_mem down for good: port B's word buffer (up to 512 words of final
    key) is walked only once clk_mem's reset ends, and the SRAM controllers' write buffer,
    write pipeline and response skid are cleared in the reset only while clk_mem's clock
@@ -104,28 +105,28 @@ records 15 to 18.
    and the card-level order of the triggers, for which random ranges stand in. A clk_core
    reset can issue one stray read or write at its edge, which the wipe that it triggers
    overwrites.
-4. Timing margin: since release 1.0 the flow keeps three small groups of cells in regions
-   (`flow/regions.py`, the floorplan manual). On the RTL of release 1.0 every clock and hold
-   is then met on all four seeds, with the committed seed 13.4% above clk_core (run record
-   17, also from a clean checkout of 631db10). On release 1.1 seeds 1, 2 and 4 meet every
-   clock and hold (run record 20, the same placements and figures as on 8b46ffc in run
-   record 19). Seed 3 places badly: the legalisation of its block RAM puts the pass
-   sequencer and output stage in the right half and the engine in the left (wire length
-   317,012 against 264,607 to 274,856 on the other seeds), and router1 spends hours on a
-   few arcs in the congestion (over 3.5 hours in run record 19). Two attempts did not help
-   (run record 20): router2 routes every seed in minutes but misses clk_mem on all of them,
-   and regions for the sequencer and the engine gave seed 3 a better legalisation but an
-   annealing refinement that made no progress beside the other runs. The regions hold the
-   symptoms of two earlier placements, not their causes: both SRAM controllers' command
-   reset synchronizers take their asynchronous input from one net, and rgmii_b_rxc is not
-   on a global clock net. Both causes are RTL changes. The simulations of `make full` do
-   not depend on placement.
+4. Routing time of seed 3: since release 1.0 the flow keeps three small groups of cells in
+   regions (`flow/regions.py`, the floorplan manual), and every clock and hold is met on
+   all four seeds of release 1.0 (run record 17) and of release 1.1 (run record 20). Seed
+   3 places badly: the legalisation of its block RAM puts the pass sequencer and output
+   stage in the right half and the engine in the left (wire length 317,012 against 264,607
+   to 274,856 on the other seeds), and router1 spends hours on a few arcs in the
+   congestion: 14,911 s on release 1.1 against 419 to 474 s for the other seeds, so
+   `release-flow` takes over four hours. Its timing is met all the same (clk_core 106.61
+   MHz, clk_mem 148.21 MHz). Two attempts to shorten it did not help (run record 20):
+   router2 routes every seed in minutes but misses clk_mem on all of them, and regions
+   for the sequencer and the engine gave seed 3 a better legalisation but an annealing
+   refinement that made no progress beside the other runs. The regions hold the symptoms
+   of two earlier placements, not their causes: both SRAM controllers' command reset
+   synchronizers take their asynchronous input from one net, and rgmii_b_rxc is not on a
+   global clock net. Both causes are RTL changes. The simulations of `make full` do not
+   depend on placement.
 5. The full-size runs are long: the thirty-block run about six to seven hours,
    `top-full-block` about 40 minutes, each run of ten consecutive full-size blocks about
    two and a half hours, the report-path scenarios of the descriptor timeout about 20
    minutes each, the zeroization, duplicate-emission and reconfiguration scenarios three
-   to five minutes each, and `release-flow` 25 minutes to over three hours depending on
-   seed 3 (known issue 4). `make full` builds a second card testbench at -Os for the
+   to five minutes each, and `release-flow` over four hours for seed 3's routing (known
+   issue 4). `make full` builds a second card testbench at -Os for the
    full-size runs (about 15 minutes), since the CI build compiles the scenarios' coroutine
    without optimisation (run record 20).
 6. Margins that rest on assumed figures: the USB capture's 0.018 ns of hold, the SRAM

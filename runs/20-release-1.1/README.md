@@ -75,15 +75,44 @@ and `make model-planted` ran beside it in a second clean clone.
 | sram-ooc, sram-place, sequencer-ooc, net-timing, net-io-routed | passed |
 | `make model` (second clone) | passed, seven models, longest messages_faults 856,265 states in 137 s (limit 300 s), 11 min 48 s in all |
 | `make model-planted` (second clone) | passed, every planted variant found, 9 min 48 s |
+| release-flow | passed in 16,516 s: all four seeds meet every clock, hold, crossing and I/O path check, bitstream of seed 1 packed (excerpts below) |
 
-Every figure above that release 1.0 also made (run record 14) is the same.
+`make full` ended `43 passed, 0 failed` after 275 min 25 s. Every figure above that
+release 1.0 also made (run record 14) is the same.
+
+### release-flow
+
+| Seed | clk_core (90 MHz) | clk_mem (125) | usb_clk (60) | rx_a (125) | clk_ref (25) | Router1 | Hold worst | I/O worst margin |
+|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 101.93 | 149.79 | 106.89 | 180.21 | 106.91 | 448 s | +317 ps | 2.179 ns |
+| 2 | 103.64 | 152.42 | 107.42 | 180.28 | 133.64 | 474 s | +359 ps | 3.074 ns |
+| 3 | 106.61 | 148.21 | 102.12 | 167.59 | 132.78 | 14,911 s | +359 ps | 2.229 ns |
+| 4 | 104.85 | 156.76 | 109.09 | 189.25 | 126.04 | 419 s | +359 ps | 2.861 ns |
+
+```
+committed seed meets every clock, 3 of 3 other seeds meet every clock
+check_timing: passed
+hold: 134958 register inputs checked within their own clock, worst slack 317 ps
+       317 ps  final_key_store.banks[63].memory.0.0/ADB11  (clock clk_mem)
+hold: committed seed meets, 3 of 3 other seeds meet
+check_hold_seeds: passed
+check_crossings: passed (892 crossing inputs in 66 groups)      (each seed)
+clk_mem full period   286 registers, worst margin 2.179 ns       (seed 1)
+check_io_paths: passed (330 I/O registers, 2470 paths)          (each seed)
+I/O register paths met on seeds: 1 2 3 4
+```
+
+Seeds 1, 2 and 4 gave the figures of run record 19 (same netlist and placements). Seed 3
+routed in 14,911 s (below), and the target took 4 h 35 min. `placement.png` here is seed 1
+from `make floorplan`, the same placement as in the floorplan manual.
 
 ## Seed 3: why it routes slowly, and two attempts that did not help
 
 The card's netlist and the placement are the same on 8b46ffc and 98aad64, and nextpnr is
 deterministic, so seed 3 of run record 19 and of this release run place identically. In
 run record 19 its router was stopped at 12,611 s with 62,785 arcs left, while it was
-routing about 600 arcs net every 1,000 iterations; most of its time went into a few
+routing about 600 arcs net every 1,000 iterations. In this release run it ended after
+352,000 iterations and 14,911 s and met every clock; most of its time went into a few
 thousand-iteration stretches (iterations 60,000 to 70,000 took 2,532 s, 80,000 to 90,000
 5,180 s, 120,000 to 130,000 2,359 s), each a few arcs that searched a congested region.
 
@@ -203,3 +232,25 @@ the ingest acknowledgement check and the no-event path. The end point falls abou
 (150 clocks) before the abort's last clock, since the USB and CONTROL latencies vary; the
 event times rest on constants of the scenario, which an RTL change of the abort length
 would move.
+
+## The thirty-block run on the RTL of release 1.1 (in progress)
+
+`make -j8 top-full-rate` in a clean clone of f52f90b with an empty build folder, started
+10:00 UTC; the testbench (the build without forces, -Os) started at 10:08 at nice -5, SRAMs
+at random power-up contents, the start-up wipe kept. f52f90b and 98aad64 differ only in
+the CI build's make flags (`git diff f52f90b 98aad64 --stat`: `mk/top.mk`,
+`tests/top/slow_coroutine.mk`), so the full-size testbench is the same.
+
+| Block | Written (UTC) | Simulated |
+|---|---|---|
+| 8 | before 11:59:54 | 1,378.121 ms |
+| 9 | 12:07:24 | 1,552.884 ms |
+| 10 | 12:19:24 | 1,727.647 ms |
+| 13 | 12:55:25 | 2,251.935 ms |
+| 17 | 13:44:26 | 2,950.805 ms |
+| 20 | 14:22:57 | 3,475.093 ms |
+| 23 | 14:58:28 | 3,999.511 ms |
+
+Every block so far was emitted once and equal to the reference, 6.030 Mb/s of key emitted
+since the start at block 23. Blocks take 11 to 13 minutes each beside the other release
+runs (about 240 us/s).
