@@ -82,8 +82,8 @@ records 15 to 18.
 
 1. The thirty consecutive 2^20-bit blocks at 6 Mb/s in one simulation: on the RTL of
    release 1.0, run 18 passed with 30 of 30 blocks equal, 6.023 Mb/s, longest block
-   152.685 ms, in 7 h 11 min at 204 us/s. On the RTL of release 1.1 the run started at
-   10:08 UTC from a clean checkout of f52f90b with the build without the testbench's forces
+   152.685 ms, in 7 h 11 min at 204 us/s. On the RTL of release 1.1 the run's testbench
+   started at 10:08 UTC in a clean checkout of f52f90b with the build without the testbench's forces
    (run record 18), random SRAM contents and the start-up wipe, and had passed block 23 of
    30 at 14:58 UTC, every block emitted once and equal, 3,999.511 ms simulated, 6.030 Mb/s
    of key emitted since the start, at about 240 us/s beside the other release runs. Its end

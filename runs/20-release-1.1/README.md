@@ -236,7 +236,7 @@ would move.
 ## The thirty-block run on the RTL of release 1.1 (in progress)
 
 `make -j8 top-full-rate` in a clean clone of f52f90b with an empty build folder, started
-10:00 UTC; the testbench (the build without forces, -Os) started at 10:08 at nice -5, SRAMs
+09:53 UTC; the testbench (the build without forces, -Os) started at 10:08 at nice -5, SRAMs
 at random power-up contents, the start-up wipe kept. f52f90b and 98aad64 differ only in
 the CI build's make flags (`git diff f52f90b 98aad64 --stat`: `mk/top.mk`,
 `tests/top/slow_coroutine.mk`), so the full-size testbench is the same.
