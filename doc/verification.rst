@@ -388,12 +388,11 @@ top-coverage                  passed, 92.7% of 4,573 lines of ``rtl/`` (lowest l
                               drain_multiplier 77.1%, sram_wipe 81.8%, usb_bridge 83.3%)
 top-full-block                passed with the start-up wipe, 3 of 3 blocks equal, 493.882 ms simulated (table
                               below)
-top-full-rate                 stopped by hand at block 16 of 30, every block so far equal, 6.044 Mb/s, 2,776
-                              ms simulated in 15,559 s; the thirty cases passed as three runs of ten
-                              consecutive blocks (``RATE_FIRST=0, 10, 20``, ``RATE_COUNT=10``), 30 of 30
-                              equal, 6.069 Mb/s in each, longest block 152.675 ms from key to emission.
-                              A later run on the same RTL passed: 30 of 30 equal, 6.023 Mb/s, longest
-                              block 152.685 ms, 5,257.650 ms simulated (run record 18)
+top-full-rate                 passed, 30 of 30 blocks emitted once and equal, 6.023 Mb/s from the first key
+                              frame to the last final key, longest block 152.685 ms from key to emission,
+                              5,257.650 ms simulated in 21,743 s, from a clean checkout of f52f90b beside
+                              ``make full`` (the same full-size testbench; release 1.0 gave the same
+                              figures in run record 18)
 top-report-queue-overflow     passed, 80 reports, host 80 in order, port A the first 64, 16 counted in
                               port_a_reports_dropped, 5 s
 top-report-queue-held         passed, 32 of 32 to the host and on port A in order, none dropped, 221 s; the

@@ -46,9 +46,10 @@ build of the card's testbench. `make full` ran in a clean checkout of 98aad64 wi
 build folder, `.ci/run` in a fresh clone, and `make model` and `make model-planted` in a
 second clean checkout (run record 20, `runs/20-release-1.1`). `make full` passed, 43 of 43, in 4 h 35 min, with
 all four release seeds meeting every clock, hold, crossing and I/O path check. The
-thirty-block run (`top-full-rate`) was left out of that `make full` and runs from a clean
-checkout of f52f90b, whose sources build the same full-size testbench; it was at block 23
-of 30, every block emitted once and equal, when this was written (known issue 1). Later
+thirty-block run (`top-full-rate`) was left out of that `make full` and ran from a clean
+checkout of f52f90b, whose sources build the same full-size testbench, with an empty build
+folder: 30 of 30 blocks emitted once and equal to the reference, 6.023 Mb/s, in 6 h 2 min.
+Later
 commits add tests and documents on the same RTL: one test found the open finding R47. Figures below come from run record 20 unless a row names
 another run; release 1.0's records are run record 14 and the later runs on its RTL are run
 records 15 to 18.
@@ -58,7 +59,7 @@ records 15 to 18.
 | Output equal to the GF(2) product | met through the card's pins on every CI scenario (N = 1 to 2^15, all-ones key and seed, interleaved links, errors, parity faults, a lost clock, host zeroization, each domain reset, credit loss), on three full-size blocks, on the thirty full-size cases, and on the gate-level netlist for N = 16 | `make test`, `top-full-block`, `top-full-rate`, `top-gate` |
 | 6 Mb/s on 2^20-bit blocks | met through the card with the start-up wipe and random SRAM contents: 152.545 ms a block, 6.874 Mb/s (all ones 152.684 ms, 6.868 Mb/s); n = m = 2^19 + 1 takes 149.437 ms, 3.508 Mb/s, since it needs the same 2^21-point transform | `top-full-block` |
 | SRAM share below 70% | 48.8% at n = 2^20 through the card, 48.9% derived | `top-full-block`, `make model-budget` |
-| Thirty consecutive 1-Mbit blocks at 6 Mb/s, every output equal to the model | met on the RTL of release 1.0 (run record 18: 30 of 30 blocks emitted once and equal, 6.023 Mb/s from the first key frame to the last final key, longest block 152.685 ms from key to emission, 5,257.650 ms simulated in 7 h 11 min); on the RTL of release 1.1 in progress, 23 of 30 blocks emitted once and equal at 14:58 UTC, 6.030 Mb/s so far (known issue 1). The reference and transform models pass on all thirty (`model-full`, release 1.1) | `top-full-rate`, `make top-full-rate RATE_FIRST=k RATE_COUNT=10` |
+| Thirty consecutive 1-Mbit blocks at 6 Mb/s, every output equal to the model | met on release 1.1 (run record 20): thirty consecutive 2^20-bit blocks with a fresh key and seed each (cases p100 to p129), SRAMs at random power-up contents and the start-up wipe, 30 of 30 emitted once and equal to the reference, 6.023 Mb/s from the first key frame to the last final key, longest block 152.685 ms from key to emission, 5,257.650 ms simulated in 21,743 s; SRAM share 48.8% a block (`top-full-block`). The same figures on release 1.0 (run record 18). The reference and transform models pass on all thirty (`model-full`) | `top-full-rate` |
 | Every clock, committed seed and one of three others | met on all four seeds of release 1.1 (run record 20): committed seed 1 clk_core 101.93 MHz (13.3% above 90), clk_mem 149.79 MHz (19.8% above 125), usb_clk 106.89 MHz (60), rx_a 180.21 MHz (125); seeds 2 to 4 clk_core 103.64, 106.61 and 104.85 MHz, clk_mem 152.42, 148.21 and 156.76 MHz. Seed 3 took 14,911 s in the router (known issue 4). On release 1.0 with the regions (run record 17) all four seeds also met | `make release-flow` |
 | Hold | met on all four seeds of release 1.1, 134,958 register inputs each, worst +317 ps on the committed seed and +359 ps on seeds 2 to 4 (run record 20) | `flow/check_hold_seeds.py` |
 | Clock crossings listed, synchronized and bounded | met on all four seeds of release 1.1 (892 crossing inputs in 66 groups, run record 20), and of run records 14 and 17 | `flow/check_crossings.py` |
@@ -80,15 +81,10 @@ records 15 to 18.
 
 ## Known issues
 
-1. The thirty consecutive 2^20-bit blocks at 6 Mb/s in one simulation: on the RTL of
-   release 1.0, run 18 passed with 30 of 30 blocks equal, 6.023 Mb/s, longest block
-   152.685 ms, in 7 h 11 min at 204 us/s. On the RTL of release 1.1 the run's testbench
-   started at 10:08 UTC in a clean checkout of f52f90b with the build without the testbench's forces
-   (run record 18), random SRAM contents and the start-up wipe, and had passed block 23 of
-   30 at 14:58 UTC, every block emitted once and equal, 3,999.511 ms simulated, 6.030 Mb/s
-   of key emitted since the start, at about 240 us/s beside the other release runs. Its end
-   is due at about 16:30 UTC and is recorded in run record 20 when it comes; until then
-   the requirement stands as shown on release 1.0 only.
+1. The thirty-block run takes six hours in one simulation (6 h 2 min on release 1.1 at
+   243 us/s with the build without the testbench's forces, 7 h 11 min on release 1.0 with
+   forces), so it must start at the beginning of a session and was run beside `make full`
+   rather than inside it. Profile-guided compilation was not tried.
 2. Zeroization with clk_mem down for good: port B's word buffer (up to 512 words of final
    key) is walked only once clk_mem's reset ends, and the SRAM controllers' write buffer,
    write pipeline and response skid are cleared in the reset only while clk_mem's clock

@@ -233,7 +233,7 @@ the ingest acknowledgement check and the no-event path. The end point falls abou
 event times rest on constants of the scenario, which an RTL change of the abort length
 would move.
 
-## The thirty-block run on the RTL of release 1.1 (in progress)
+## The thirty-block run on the RTL of release 1.1
 
 `make -j8 top-full-rate` in a clean clone of f52f90b with an empty build folder, started
 09:53 UTC; the testbench (the build without forces, -Os) started at 10:08 at nice -5, SRAMs
@@ -251,6 +251,21 @@ the CI build's make flags (`git diff f52f90b 98aad64 --stat`: `mk/top.mk`,
 | 20 | 14:22:57 | 3,475.093 ms |
 | 23 | 14:58:28 | 3,999.511 ms |
 
-Every block so far was emitted once and equal to the reference, 6.030 Mb/s of key emitted
-since the start at block 23. Blocks take 11 to 13 minutes each beside the other release
-runs (about 240 us/s).
+| 26 | 15:30:29 | 4,523.929 ms |
+| 28 | 15:50:59 | 4,873.455 ms |
+| 30 | 16:10:30 | 5,222.900 ms |
+
+The run passed: all thirty blocks emitted once and equal to the reference. Blocks took 11
+to 13 minutes each beside the other release runs and 10.5 minutes after `make full` ended.
+
+```
+30 blocks of 2^20 bits (cases p100 to p129): 6.023 Mb/s from the first key frame to the last final key, longest 152.685 ms from key to emission
+30 blocks offered, 30 emitted and equal to the reference, 5257.650 ms simulated
+top-full-rate: passed
+port A sender: 30 blocks started, 0 sent again, 30 first frames acknowledged (longest 7.0 us), 0 refused
+- Verilator: $finish at 5s; walltime 21743.304 s; speed 243.082 us/s
+```
+
+The run prints no SRAM share; that of a 2^20-bit block is 48.8% at 6 Mb/s
+(`top-full-block` above). The figures equal those of release 1.0's run (run record 18),
+which took 25,832 s with the testbench's forces.
