@@ -42,17 +42,17 @@ same sources reuses a kept result.
 
 Release 1.1 is commit 98aad64. Its RTL is that of 8b46ffc, which is release 1.0 (8d5649a)
 with the two report-path fixes R44 and R45 (run record 19); 98aad64 adds only a faster CI
-build of the card's testbench. `make full` ran in a clean checkout of 98aad64 with an empty
-build folder, `.ci/run` in a fresh clone, and `make model` and `make model-planted` in a
-second clean checkout (run record 20, `runs/20-release-1.1`). `make full` passed, 43 of 43, in 4 h 35 min, with
-all four release seeds meeting every clock, hold, crossing and I/O path check. The
-thirty-block run (`top-full-rate`) was left out of that `make full` and ran from a clean
-checkout of f52f90b, whose sources build the same full-size testbench, with an empty build
-folder: 30 of 30 blocks emitted once and equal to the reference, 6.023 Mb/s, in 6 h 2 min.
-Later
-commits add tests and documents on the same RTL: one test found the open finding R47. Figures below come from run record 20 unless a row names
-another run; release 1.0's records are run record 14 and the later runs on its RTL are run
-records 15 to 18.
+build of the card's testbench. `make full` ran in a clean checkout of 98aad64 with an
+empty build folder, `.ci/run` in a fresh clone, and `make model` and `make model-planted`
+in a second clean checkout (run record 20, `runs/20-release-1.1`). `make full` passed, 43
+of 43, in 4 h 35 min, with all four release seeds meeting every clock, hold, crossing and
+I/O path check. The thirty-block run (`top-full-rate`) was left out of that `make full`
+and ran from a clean checkout of f52f90b, whose sources build the same full-size
+testbench, with an empty build folder: 30 of 30 blocks emitted once and equal to the
+reference, 6.023 Mb/s, in 6 h 2 min. Later commits add tests and documents on the same
+RTL: one test found the open finding R47. Figures below come from run record 20 unless a
+row names another run; release 1.0's records are run record 14 and the later runs on its
+RTL are run records 15 to 18.
 
 | Requirement | State | Evidence |
 |---|---|---|
