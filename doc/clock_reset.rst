@@ -97,6 +97,19 @@ clock is stopped, and released on the third edge of the domain's clock after all
 have gone. A receive domain whose RXC has stopped therefore stays in reset until the
 clock returns.
 
+The USB bridge resets asynchronously on both of its clocks, the command executor and its
+report queue included, so that none of its reset nets drives a synchronous reset as well.
+The report queue is a lutram_fifo built with ASYNC_RESET set, so its pointers and count
+clear as soon as reset_core is asserted, also while clk_core is stopped, and no report
+from before the reset can leave after it. Its LUT RAM keeps the old words, which no
+pointer reaches. The bridge's zeroize and clear pulses enter cdc_pulse with source_reset
+tied low, because the parser holds them low in reset. ``make usb-lint`` runs Verilator
+with SYNCASYNCNET over the bridge. On the whole card reset_core and reset_usb still drive
+both styles (among others card_top's report fan-out and port A report queue,
+key_control's report FIFO and the drain multiplier on reset_core, and card_top's command
+pulses to clk_ref on reset_usb), as does reset_mem through a simulation check in
+card_top, and no lint covers them.
+
 A PLL's LOCK output enters clk_ref through a reset_sync, which is set asynchronously, so a
 loss of lock shorter than a reference cycle is still seen. mem_locked and core_locked
 fall within five reference cycles of any loss of lock and rise again after 256 cycles
@@ -122,6 +135,7 @@ output stage contents                     clk_core            clk_mem           
 output stage clear level                  clk_core            clk_mem             cdc_sync, level
 host command bytes                        clk_usb             clk_core            cdc_async_fifo
 responses and reports to the host         clk_core            clk_usb             cdc_async_fifo
+drop counts of the bridge's registers     clk_core            clk_usb             cdc_sync, Gray counts
 wipe_request, one per SRAM                clk_ref             clk_mem             cdc_sync, level
 wipe active and wipe done, one per SRAM   clk_mem             clk_ref             cdc_sync, levels
 zeroize level                             clk_ref             every other domain  cdc_sync, level
@@ -223,7 +237,8 @@ commands that the core had queued, so no command of the interrupted pass is repl
 after the reset. The receive and USB sides see their FIFOs not ready until the flush
 completes, so received frames are lost. The bridge keeps reading bytes from the FIFO
 chip, drops a packet whose entries meet the flushing crossing and reports code 0xE4
-(USB interface, section Resets).
+(USB interface, section Resets). The drop counts that the host reads in the bridge's
+register page keep their values.
 A core reset is a zeroization trigger.
 
 clk_rx_a and clk_rx_b

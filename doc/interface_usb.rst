@@ -236,41 +236,51 @@ values through the reset, so the PHYs and the receive clocks are not
 disturbed.
 
 A reset of clk_core alone empties the packet buffer, the report queue and the
-reservations, and flushes both crossings. The response builder copies a message
-when it takes it from the message crossing and pops the crossing in the same
-clock, so a message under way is sent whole and the flush removes only those
-behind it. A packet whose entries meet the crossing while it is
-flushing is dropped, and the bridge reports code 0xE4 in a status packet when
-the crossing refuses an entry. The ports to key_control accept nothing while
-clk_core is in reset.
+reservations, and flushes both crossings. The drop counts keep their values
+through it. The response builder copies a message when it takes it from the
+message crossing and pops the crossing in the same clock, so a message under
+way is sent whole and the flush removes only those behind it. A packet whose
+entries meet the crossing while it is flushing is dropped, and the bridge
+reports code 0xE4 in a status packet when the crossing refuses an entry. The
+ports to key_control accept nothing while clk_core is in reset.
 
 Registers
 ---------
 
-==========  ===================  ====  ====================================================
-Address     Name                 Mode  Content
-==========  ===================  ====  ====================================================
-0xFF00      BRIDGE_STATUS        R     bits 15:0 epoch, bit 16 hunting, bits 31:24 last
-                                       error code
-0xFF04      PHY_CONTROL          RW    bit 0 drives phy_reset_n. It is 0 after
-                                       configuration, so the PHYs are held in reset until
-                                       the host sets it, and a clk_usb reset keeps it
-0xFF08      MDIO_COMMAND         RW    bits 15:0 write data, 20:16 register, 25:21 PHY
-                                       address, 26 read. A write starts a clause 22
-                                       transaction and is ignored while one runs
-0xFF0C      MDIO_STATUS          R     bits 15:0 data of the last read, bit 16 busy
-0xFF10      PACKETS_GOOD         R     packets with a good CRC, 16 bits
-0xFF14      PACKETS_BAD          R     packets that ended in the hunt state, 16 bits
-0xFF18      RESPONSES_DROPPED    R     bridge register reads whose answer was lost because
-                                       the previous answer had not left, 16 bits
-0x1004      ZEROIZE_STATUS       R     on the register bus (key_control's STATUS, bits
-                                       15:0): 5:0 causes, 6 and 7 wipe done of SRAM0 and
-                                       SRAM1, 8 failure, 9 zeroized, 10 reference stall,
-                                       11 discard done, 12 start-up cause. After
-                                       configuration it reads zeroized with the start-up
-                                       cause until the start-up wipe ends
-others      none                 R     0, writes are ignored
-==========  ===================  ====  ====================================================
+==========  ======================  ====  ====================================================
+Address     Name                    Mode  Content
+==========  ======================  ====  ====================================================
+0xFF00      BRIDGE_STATUS           R     bits 15:0 epoch, bit 16 hunting, bits 31:24 last
+                                          error code
+0xFF04      PHY_CONTROL             RW    bit 0 drives phy_reset_n. It is 0 after
+                                          configuration, so the PHYs are held in reset until
+                                          the host sets it, and a clk_usb reset keeps it
+0xFF08      MDIO_COMMAND            RW    bits 15:0 write data, 20:16 register, 25:21 PHY
+                                          address, 26 read. A write starts a clause 22
+                                          transaction and is ignored while one runs
+0xFF0C      MDIO_STATUS             R     bits 15:0 data of the last read, bit 16 busy
+0xFF10      PACKETS_GOOD            R     packets with a good CRC, 16 bits
+0xFF14      PACKETS_BAD             R     packets that ended in the hunt state, 16 bits
+0xFF18      RESPONSES_DROPPED       R     bridge register reads whose answer was lost because
+                                          the previous answer had not left, 16 bits
+0xFF1C      REPORTS_DROPPED         R     block reports that found the bridge's report queue
+                                          full (reports_dropped), 16 bits, wrapping, 0 after
+                                          configuration and kept through every reset
+0xFF20      PACKETS_DROPPED         R     packets dropped whole at a full packet buffer
+                                          (packets_dropped), 16 bits, wrapping, 0 after
+                                          configuration and kept through every reset
+0xFF24      PORT_A_REPORTS_DROPPED  R     block reports that found port A's report queue full
+                                          and were not sent on port A
+                                          (port_a_reports_dropped), 16 bits, wrapping, 0
+                                          after configuration and kept through every reset
+0x1004      ZEROIZE_STATUS          R     on the register bus (key_control's STATUS, bits
+                                          15:0): 5:0 causes, 6 and 7 wipe done of SRAM0 and
+                                          SRAM1, 8 failure, 9 zeroized, 10 reference stall,
+                                          11 discard done, 12 start-up cause. After
+                                          configuration it reads zeroized with the start-up
+                                          cause until the start-up wipe ends
+others      none                    R     0, writes are ignored
+==========  ======================  ====  ====================================================
 
 An MDIO transaction sends 32 preamble ones, start, opcode, addresses,
 turnaround and 16 data bits, 64 MDC periods or 34 us. Read data is taken from
@@ -278,15 +288,25 @@ the pin four usb_clk cycles (67 ns) before each rising MDC edge at the pin, whic
 is 467 ns after the previous rising edge, against the 300 ns within which the PHY
 must drive it.
 
-Two counters sit on clk_core as outputs of the bridge for the core's register
-block: reports_dropped (block reports that found the report queue of 64 full
-because the host was not reading) and packets_dropped (packets dropped at a
-full packet buffer). The report queue is a LUT RAM FIFO in the command executor,
-and at the message crossing it gives way to descriptor results, seed reports
-and dropped-packet reports. Together with the 16 entries of the crossing and
-the message held by the response builder it keeps 81 reports for a host that
-is not reading. The discard of a zeroization makes at most 32 reports, one for
-each key slot and each seed slot.
+The three drop counts at 0xFF1C to 0xFF24 are counted on clk_core, two in the
+command executor and one beside port A's report queue in card_top. They have no
+reset, so a host can tell from the difference between two reads how many
+reports or packets it missed, also across a zeroization or a domain reset.
+Each count reaches the register page as a Gray code through a two-stage
+cdc_sync and is converted back on clk_usb. A count moves by at most one a
+clk_core clock and is never cleared, so one bit of its Gray code changes at a
+time and a read returns a value that the count held at most one clk_core and
+three clk_usb cycles (about 61 ns) before the read. A snapshot handshake was
+not used, because it would capture the count in an enabled register outside
+any cdc_sync, which the crossing check rejects as unsynchronized (Clocks and
+resets, section Crossing check).
+
+The report queue is a LUT RAM FIFO in the command executor, and at the message
+crossing it gives way to descriptor results, seed reports and dropped-packet
+reports. Together with the 16 entries of the crossing and the message held by
+the response builder it keeps 81 reports for a host that is not reading. The
+discard of a zeroization makes at most 32 reports, one for each key slot and
+each seed slot.
 
 PHY set-up
 ----------
@@ -355,6 +375,8 @@ report_valid/ready               in     always ready outside reset. Reports wait
                                         of 64 on clk_core for the message crossing, and a
                                         report that finds it full is counted in
                                         reports_dropped
+port_a_reports_dropped           in     clk_core count of port A's queue, 16 bits, moving
+                                        by at most one a clock and never reset
 usb_zeroize                      out    clk_usb pulse for zeroize_control
 usb_clear_zeroized               out    clk_usb pulse for zeroize_control
 ===============================  =====  ======================================================
@@ -411,12 +433,19 @@ executed, both reservations are aborted, the register write after the chunk is
 not executed). It ends with a clk_core reset followed at once by a register
 access, and with 100 reports while the host reads nothing, of which the report
 queue, the crossing and the response builder keep 81 and 19 must be counted in
-reports_dropped. The make target then
+reports_dropped. PACKETS_DROPPED must read 2 after the zeroize case, and again
+after the clk_usb reset and after the clk_core reset, and REPORTS_DROPPED must
+read 19. Last, the testbench steps port_a_reports_dropped once a clk_core clock
+for 70,000 clocks, past its wrap, while the host reads PORT_A_REPORTS_DROPPED
+back to back. Every answer must lie between the count at the read's request and
+the count at its answer, and a read after the count stops must return it
+exactly. The make target then
 runs the testbench again with the chip's outputs changed 9 ns after the edge, as
 a chip of the FT232H class may (+plant=late), which must pass. It then runs the
 planted faults of USB_PLANTS (a register write with a bad CRC expected to act, a
 seed word changed on the way in, a resynchronization with the wrong epoch, the
-clk_usb reset left out, and a zeroize packet delayed by 3 us) and fails unless
+clk_usb reset left out, a zeroize packet delayed by 3 us, and every drop count
+read one word higher, which fails each drop count check) and fails unless
 each one makes the test fail. The bus check compares the chip's drive with the
 tristate registers of the data pins. The simulation models of the delay line and
 the I/O registers carry no delay, so the testbench checks the capture cycle, and
@@ -425,13 +454,28 @@ the capture timing is left to the pin budget.
 =================================  ==============================================
 Run                                Result
 =================================  ==============================================
-make unit-usb                      passed, 54,326 bytes read, longest read pause
-                                   9 clocks, zeroize on clk_core 193 ns after its
-                                   first byte, 19 of 100 reports dropped while
-                                   the host was away, the same with the chip's
-                                   outputs at
-                                   9 ns, all five planted faults caught
+make unit-usb                      passed, 65,207 bytes read, longest read pause
+                                   97 clocks (while the drop counts were read
+                                   back to back), zeroize on clk_core 193 ns
+                                   after its first byte, 19 of 100 reports
+                                   dropped while the host was away,
+                                   PORT_A_REPORTS_DROPPED read 832 times over
+                                   70,000 steps and 0x1170 at rest, the same
+                                   with the chip's outputs at 9 ns, all six
+                                   planted faults caught
+make usb-lint                      passed, Verilator -Wall with SYNCASYNCNET and
+                                   read_slang without warnings, the planted
+                                   synchronous reset of the report queue
+                                   rejected with SYNCASYNCNET on reset
 =================================  ==============================================
+
+``make usb-lint`` lints the bridge with ``verilator --lint-only -Wall``. Its
+waivers are listed in the target, each for one rule and, in the RTL, for one
+signal. The cell models are waived rule by rule, because a waiver of every rule
+in a model file also hid SYNCASYNCNET on the bridge's reset nets. The target
+then lints a copy of the command executor whose report queue is built with the
+synchronous reset again, and fails unless Verilator rejects it with
+SYNCASYNCNET.
 
 ``make top-mdio`` runs the PHY set-up above on the whole card, through the host
 model and the FIFO chip, against the MDIO model of both PHYs in
@@ -476,16 +520,22 @@ are checked on the routed card (Pin and bank plan, section I/O register paths).
 ========  ========  ========  ===========  ===========  ======
 Clock     Target    Reached   LUT4+carry   Registers    EBR
 ========  ========  ========  ===========  ===========  ======
-usb_clk   80 MHz    114 MHz   3,885        2,073        4
-clk_core  120 MHz   137 MHz
+usb_clk   80 MHz    116 MHz   3,998        2,259        4
+clk_core  120 MHz   130 MHz
 ========  ========  ========  ===========  ===========  ======
 
-The clk_core figure is limited by the write enable of the report queue, which
-follows the message crossing's full flag through the choice of the upstream
-message. The bridge uses 3,885 LUT4 with carry and distributed RAM cells
-(2,625 LUT4, 260 CCU2C and 91 DPR16X4 in the synthesized netlist), against the
-plan's 2,600 LUTs for the bridge, register bus and queues. The report queue and
-the response builder's copy of the message take 457 of them and 68 registers
-(44 DPR16X4). The largest parts are the command executor (about 1,950, with the
+The clk_core figure is limited by the packet buffer's occupancy, which is
+registered from the next fetch pointer (7.72 ns from fetch_pointer to used).
+The bridge uses 3,998 LUT4 with carry and distributed RAM cells (2,738 LUT4,
+260 CCU2C and 91 DPR16X4 in the synthesized netlist), against the plan's 2,600
+LUTs for the bridge, register bus and queues. The same steps on the RTL
+before the drop counts reached the register page gave 114 MHz on usb_clk and
+137 MHz on clk_core with 2,625 LUT4 and 2,073 registers, clk_core then limited
+by the write enable of the report queue, so the drop counts and the single
+reset style take 113 LUT4 and 186 registers. With NET_SEED=2 the bridge reached
+110 MHz on usb_clk and 139 MHz on clk_core, against 112 and 127 MHz before the
+drop counts, so the lower clk_core figure of seed 1 is a matter of placement. The report queue and the response
+builder's copy of the message take 457 LUT4 with carry and 68 registers (44
+DPR16X4), a figure from the run before the drop counts. The largest parts are the command executor (about 1,950, with the
 packet buffer control, the seed slot table, the report queue and the upstream
 messages) and the packet parser (about 700).

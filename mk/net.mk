@@ -12,7 +12,7 @@ NET_MODELS := tests/unit/rgmii/ecp5_io_models.sv tests/sim/ecp5_models.sv
 
 # each planted fault must make the testbench fail
 RGMII_PLANTS := stage wire payload fcs counter report zeroize residue grant incomplete epoch
-USB_PLANTS := crc seed resync abort pause
+USB_PLANTS := crc seed resync abort pause drop-address
 
 # the chip model changes its outputs 7 ns after each edge, and 9 ns with +plant=late,
 # which the rising-edge capture must also read
@@ -56,6 +56,45 @@ unit-usb: $(NET)/usb/obj/tb_usb_bridge
 	@echo "unit-usb: passed with the chip delays $(USB_CHIP_DELAYS), planted faults caught: $(USB_PLANTS)"
 
 CI_TESTS += unit-usb
+
+# Every reset net of the bridge drives either asynchronous or synchronous resets, never
+# both (SYNCASYNCNET). The planted copy builds the report queue with its synchronous reset
+# again and must be rejected. The cell models are waived rule by rule, because a waiver
+# of every rule in a model file also hid SYNCASYNCNET on the bridge's reset.
+USB_LINT := verilator --lint-only -Wall --timescale 1ns/1ps
+USB_LINT_PLANT := $(NET)/lint/command_executor.sv
+
+.PHONY: usb-lint
+
+usb-lint:
+	@mkdir -p $(NET)/lint
+	@printf '`verilator_config\n' > $(NET)/lint/lint.vlt
+	@printf 'lint_off -rule UNUSEDPARAM -file "*_pkg.sv"\n' >> $(NET)/lint/lint.vlt
+	@for rule in DECLFILENAME UNUSEDPARAM UNUSEDSIGNAL; do \
+	  printf 'lint_off -rule %s -file "*/ecp5_%s"\n' $$rule io_models.sv $$rule models.sv >> $(NET)/lint/lint.vlt; \
+	done
+	@printf 'lint_off -rule PROCASSINIT -file "*/command_parser.sv" -match "*epoch_count*"\n' >> $(NET)/lint/lint.vlt
+	@printf 'lint_off -rule UNUSEDSIGNAL -file "*/command_parser.sv" -match "*first_word*"\n' >> $(NET)/lint/lint.vlt
+	@printf 'lint_off -rule UNUSEDSIGNAL -file "*/command_parser.sv" -match "*word_shift*"\n' >> $(NET)/lint/lint.vlt
+	@printf 'lint_off -rule UNUSEDSIGNAL -file "*/command_executor.sv" -match "*product_low*"\n' >> $(NET)/lint/lint.vlt
+	@printf 'lint_off -rule UNUSEDSIGNAL -file "*/response_builder.sv" -match "*message_data*"\n' >> $(NET)/lint/lint.vlt
+	@printf 'lint_off -rule VARHIDDEN -file "*/mdio_master.sv" -match "*mdio*"\n' >> $(NET)/lint/lint.vlt
+	$(USB_LINT) $(NET)/lint/lint.vlt $(NET_USB) $(NET_MODELS) --top-module usb_bridge > $(NET)/lint/lint.log 2>&1 || \
+	  { cat $(NET)/lint/lint.log; echo "usb-lint: failed (verilator)"; exit 1; }
+	@TMPDIR=/tmp yosys -q -l $(NET)/lint/slang.log -p "read_slang -v $(NET_CELLS) -v flow/ecp5_io_cells.v \
+	  $(NET_USB) --top usb_bridge" > /dev/null || { echo "usb-lint: failed (read_slang)"; exit 1; }
+	@grep -q 'Build succeeded: 0 errors, 0 warnings' $(NET)/lint/slang.log || \
+	  { grep -iE 'warning|error' $(NET)/lint/slang.log; echo "usb-lint: failed (read_slang warnings)"; exit 1; }
+	@sed 's/, \.ASYNC_RESET(1.b1))/)/' rtl/command_executor.sv > $(USB_LINT_PLANT)
+	@! cmp -s rtl/command_executor.sv $(USB_LINT_PLANT) || { echo "usb-lint: failed (plant does not apply)"; exit 1; }
+	@if $(USB_LINT) $(NET)/lint/lint.vlt $(filter-out rtl/command_executor.sv,$(NET_USB)) $(USB_LINT_PLANT) \
+	    $(NET_MODELS) --top-module usb_bridge > $(NET)/lint/plant.log 2>&1; then \
+	  echo "usb-lint: failed (synchronous report queue reset not caught)"; exit 1; fi
+	@grep -q "Warning-SYNCASYNCNET: .*'reset'" $(NET)/lint/plant.log || \
+	  { cat $(NET)/lint/plant.log; echo "usb-lint: failed (planted copy rejected without SYNCASYNCNET)"; exit 1; }
+	@echo "usb-lint: passed, planted synchronous report queue reset rejected with SYNCASYNCNET"
+
+CI_TESTS += usb-lint
 
 # Out-of-context timing of each unit. An I/O cell register or input delay can only be
 # placed next to its pin, so the attribute is dropped here, the input delays are

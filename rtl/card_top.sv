@@ -181,8 +181,9 @@ module card_top
   // once, so that the host's copy never waits for port A's crossing. That crossing takes
   // nothing while clk_mem is in reset (or its PLL is out of lock), and the queue keeps
   // PORT_A_REPORTS reports for it meanwhile. A report that finds the queue full is not
-  // sent on port A and is counted in port_a_reports_dropped, which no register reads;
-  // the host still gets it.
+  // sent on port A and is counted in port_a_reports_dropped, which the host reads in the
+  // bridge's register page; the host still gets the report. The count has no reset, for
+  // the bridge's Gray crossing.
   localparam int unsigned PORT_A_REPORTS = 64;
 
   wire                                 port_a_report_valid, port_a_report_ready;
@@ -206,10 +207,10 @@ module card_top
     end
   end
 
+  initial port_a_reports_dropped = '0;
+
   always_ff @(posedge clk_core)
-    if (reset_core)
-      port_a_reports_dropped <= '0;
-    else if (report_valid && !report_port_taken && !port_a_report_push)
+    if (report_valid && !report_port_taken && !port_a_report_push)
       port_a_reports_dropped <= port_a_reports_dropped + 32'd1;
 
   lutram_fifo #(.WIDTH(LINK_WIDTH + 40), .DEPTH(PORT_A_REPORTS)) port_a_report_queue (
@@ -423,6 +424,7 @@ module card_top
     .report_link                (report_link),
     .report_sequence            (report_sequence),
     .report_code                (report_code),
+    .port_a_reports_dropped     (port_a_reports_dropped[15:0]),
     .reports_dropped            (reports_dropped),
     .packets_dropped            (packets_dropped)
   );

@@ -225,7 +225,6 @@ module command_executor
       drop_sequence <= '0;
       drop_offset <= '0;
       drop_message_valid <= 1'b0;
-      packets_dropped <= '0;
     end else begin
       if (drop_message_taken)
         drop_message_valid <= 1'b0;
@@ -258,10 +257,8 @@ module command_executor
           TAG_END: begin
             packet_open <= 1'b0;
             if (packet_open && entry_word[0]) begin
-              if (packet_dropped) begin
-                packets_dropped <= packets_dropped + 1'b1;
+              if (packet_dropped)
                 drop_message_valid <= 1'b1;
-              end
             end
           end
 
@@ -279,6 +276,26 @@ module command_executor
       commit_pointer <= commit_next;
       write_pointer <= write_next;
     end
+  end
+
+  // The drop counts have no reset, so that each moves by at most one a clock for the Gray
+  // crossing to the register page and a host that was away through a reset still learns
+  // what it missed.
+  logic packet_drop;
+  logic report_drop;
+
+  assign packet_drop = entry_held && entry_tag == TAG_END && packet_open && entry_word[0] && packet_dropped;
+
+  initial begin
+    packets_dropped = '0;
+    reports_dropped = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (packet_drop)
+      packets_dropped <= packets_dropped + 1'b1;
+    if (report_drop)
+      reports_dropped <= reports_dropped + 1'b1;
   end
 
   // read-ahead into a two-entry queue
@@ -443,7 +460,7 @@ module command_executor
   assign report_push = report_valid && report_ready &&
                        (report_count != ($clog2(REPORT_QUEUE_DEPTH) + 1)'(REPORT_QUEUE_DEPTH) || report_taken);
 
-  lutram_fifo #(.WIDTH(LINK_WIDTH + 40), .DEPTH(REPORT_QUEUE_DEPTH)) report_queue (
+  lutram_fifo #(.WIDTH(LINK_WIDTH + 40), .DEPTH(REPORT_QUEUE_DEPTH), .ASYNC_RESET(1'b1)) report_queue (
     .clk      (clk),
     .reset    (reset),
     .flush    (1'b0),
@@ -454,16 +471,13 @@ module command_executor
     .count    (report_count)
   );
 
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
+  assign report_drop = report_valid && report_ready && !report_push;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
       report_ready <= 1'b0;
-      reports_dropped <= '0;
-    end else begin
+    else
       report_ready <= 1'b1;
-      if (report_valid && report_ready && !report_push)
-        reports_dropped <= reports_dropped + 1'b1;
-    end
-  end
 
   // upstream messages, executor first
   logic [95:0] drop_message;

@@ -2,7 +2,8 @@
 
 module lutram_fifo #(
   parameter int unsigned WIDTH = 8,
-  parameter int unsigned DEPTH = 16
+  parameter int unsigned DEPTH = 16,
+  parameter bit          ASYNC_RESET = 1'b0
 ) (
   input  logic                   clk,
   input  logic                   reset,
@@ -26,25 +27,48 @@ module lutram_fifo #(
 
   assign head = storage[read_pointer];
 
-  always_ff @(posedge clk)
-    if (reset || flush) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      count <= '0;
-    end else begin
-      if (push)
-        write_pointer <= write_pointer + 1'b1;
-      if (pop)
-        read_pointer <= read_pointer + 1'b1;
-      if (push && !pop)
-        count <= count + 1'b1;
-      else if (pop && !push)
-        count <= count - 1'b1;
+  logic [POINTER_BITS-1:0] write_next;
+  logic [POINTER_BITS-1:0] read_next;
+  logic [$clog2(DEPTH):0]  count_next;
+
+  always_comb begin
+    write_next = write_pointer + POINTER_BITS'(push);
+    read_next = read_pointer + POINTER_BITS'(pop);
+    count_next = count;
+    if (push && !pop)
+      count_next = count + 1'b1;
+    else if (pop && !push)
+      count_next = count - 1'b1;
+    if (flush) begin
+      write_next = '0;
+      read_next = '0;
+      count_next = '0;
     end
+  end
+
+  // reset in the style of the surrounding domain
+  if (ASYNC_RESET) begin : async_pointers
+    always_ff @(posedge clk or posedge reset)
+      if (reset) {write_pointer, read_pointer, count} <= '0;
+      else {write_pointer, read_pointer, count} <= {write_next, read_next, count_next};
+  end else begin : sync_pointers
+    always_ff @(posedge clk)
+      if (reset) {write_pointer, read_pointer, count} <= '0;
+      else {write_pointer, read_pointer, count} <= {write_next, read_next, count_next};
+  end
 
 `ifndef SYNTHESIS
+  // an asynchronous reset holds the count at zero, so its checks leave reset out
+  logic checked;
+
+  if (ASYNC_RESET) begin : async_checks
+    assign checked = !flush;
+  end else begin : sync_checks
+    assign checked = !reset && !flush;
+  end
+
   always @(posedge clk)
-    if (!reset && !flush) begin
+    if (checked) begin
       assert (!(push && !pop && count == ($clog2(DEPTH) + 1)'(DEPTH)))
         else $error("lutram_fifo: push when full");
       assert (!(pop && count == '0))

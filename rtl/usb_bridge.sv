@@ -67,6 +67,7 @@ module usb_bridge
   input  wire  [LINK_WIDTH-1:0]    report_link,
   input  wire  [31:0]              report_sequence,
   input  wire  [7:0]               report_code,
+  input  wire  [COUNTER_WIDTH-1:0] port_a_reports_dropped,
 
   output logic [COUNTER_WIDTH-1:0] reports_dropped,
   output logic [COUNTER_WIDTH-1:0] packets_dropped
@@ -137,10 +138,12 @@ module usb_bridge
     .packets_bad   (packets_bad)
   );
 
-  // zeroization commands bypass every queue
+  // Zeroization commands bypass every queue. The parser holds both pulses low while
+  // usb_reset is high, so source_reset is tied low and usb_reset stays an asynchronous
+  // reset alone.
   cdc_pulse zeroize_crossing (
     .source_clk  (usb_clk),
-    .source_reset(usb_reset),
+    .source_reset(1'b0),
     .source_pulse(usb_zeroize),
     .dest_clk    (clk),
     .dest_reset  (reset),
@@ -149,7 +152,7 @@ module usb_bridge
 
   cdc_pulse clear_crossing (
     .source_clk  (usb_clk),
-    .source_reset(usb_reset),
+    .source_reset(1'b0),
     .source_pulse(usb_clear_zeroized),
     .dest_clk    (clk),
     .dest_reset  (reset),
@@ -167,10 +170,13 @@ module usb_bridge
   logic [31:0] local_response_data;
   logic [31:0] local_read_value;
   logic [COUNTER_WIDTH-1:0] responses_dropped;
+  logic [COUNTER_WIDTH-1:0] drop_counts [3];
 
   // the PHY reset keeps its value through a clk_usb reset, so that a reset of
   // this domain alone does not stop the receive clocks.
-  logic phy_control = 1'b0;
+  logic phy_control;
+
+  initial phy_control = 1'b0;
 
   always_ff @(posedge usb_clk)
     if (local_write && local_address == 16'hFF04)
@@ -188,6 +194,9 @@ module usb_bridge
       16'hFF10: local_read_value = 32'(packets_good);
       16'hFF14: local_read_value = 32'(packets_bad);
       16'hFF18: local_read_value = 32'(responses_dropped);
+      16'hFF1C: local_read_value = 32'(drop_counts[0]);
+      16'hFF20: local_read_value = 32'(drop_counts[1]);
+      16'hFF24: local_read_value = 32'(drop_counts[2]);
       default:  local_read_value = 32'd0;
     endcase
   end
@@ -271,6 +280,34 @@ module usb_bridge
     .read_ready (usb_message_ready),
     .read_data  (usb_message_data)
   );
+
+  // drop counts from clk_core
+  // Each count steps by at most one a clk_core clock and has no reset, so its Gray code
+  // changes one bit at a time and the synchronizer output is always a value that the
+  // count held.
+  logic [3*COUNTER_WIDTH-1:0] drop_binary_core;
+  logic [3*COUNTER_WIDTH-1:0] drop_gray_core;
+  logic [3*COUNTER_WIDTH-1:0] drop_gray_usb;
+
+  assign drop_binary_core = {port_a_reports_dropped, packets_dropped, reports_dropped};
+
+  initial drop_gray_core = '0;
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < 3; i++)
+      drop_gray_core[i*COUNTER_WIDTH +: COUNTER_WIDTH] <= drop_binary_core[i*COUNTER_WIDTH +: COUNTER_WIDTH]
+        ^ (drop_binary_core[i*COUNTER_WIDTH +: COUNTER_WIDTH] >> 1);
+
+  cdc_sync #(.WIDTH(3 * COUNTER_WIDTH), .STAGES(2)) drop_sync (
+    .clk(usb_clk),
+    .in (drop_gray_core),
+    .out(drop_gray_usb)
+  );
+
+  always_ff @(posedge usb_clk)
+    for (int i = 0; i < 3; i++)
+      for (int b = 0; b < COUNTER_WIDTH; b++)
+        drop_counts[i][b] <= ^(drop_gray_usb[i*COUNTER_WIDTH +: COUNTER_WIDTH] >> b);
 
   // upstream packets
   response_builder builder (

@@ -83,6 +83,7 @@ module tb_usb_bridge;
   logic [LINK_WIDTH-1:0]   report_link = '0;
   logic [31:0]             report_sequence = '0;
   logic [7:0]              report_code = '0;
+  logic [15:0]             port_a_reports_dropped = '0;
   logic [15:0]             reports_dropped;
   logic [15:0]             packets_dropped;
 
@@ -143,6 +144,7 @@ module tb_usb_bridge;
     .report_link               (report_link),
     .report_sequence           (report_sequence),
     .report_code               (report_code),
+    .port_a_reports_dropped    (port_a_reports_dropped),
     .reports_dropped           (reports_dropped),
     .packets_dropped           (packets_dropped)
   );
@@ -591,6 +593,53 @@ module tb_usb_bridge;
                      get_le(message.payload, 2, 4), message.payload[6], value));
   endtask
 
+  // the drop counts of the register page, +plant=drop-address reads each one word higher
+  task automatic check_drop_count(input logic [15:0] address, input logic [15:0] value, input string when);
+    Upstream message;
+    logic [15:0] shown = plant == "drop-address" ? address + 16'd4 : address;
+    send_register_read(shown);
+    wait_for(8'h81, message, 200);
+    if (message != null && (get_le(message.payload, 0, 2) != 32'(shown)
+                            || get_le(message.payload, 2, 4) != 32'(value) || message.payload[6] != 8'd0))
+      fail($sformatf("%s: register %04x reads %08x status %0d, expected %08x", when, address,
+                     get_le(message.payload, 2, 4), message.payload[6], 32'(value)));
+  endtask
+
+  // Port A's count steps once a clk_core clock. Every read must return a value that the
+  // count held between the read's request and its answer.
+  int unsigned port_a_steps = 0;
+
+  always @(posedge clk)
+    if (port_a_steps != 0) begin
+      port_a_reports_dropped <= port_a_reports_dropped + 1'b1;
+      port_a_steps <= port_a_steps - 1;
+    end
+
+  task automatic check_port_a_count(input int unsigned steps, output int reads);
+    Upstream message;
+    logic [15:0] shown = plant == "drop-address" ? 16'hFF28 : 16'hFF24;
+    logic [15:0] start;
+    logic [15:0] value;
+    reads = 0;
+    port_a_steps = steps;
+    while (port_a_steps != 0) begin
+      start = port_a_reports_dropped;
+      send_register_read(shown);
+      wait_for(8'h81, message, 200);
+      if (message == null)
+        return;
+      reads++;
+      value = 16'(get_le(message.payload, 2, 4));
+      if (get_le(message.payload, 2, 4) > 32'hFFFF || 16'(value - start) > 16'(port_a_reports_dropped - start)) begin
+        fail($sformatf("PORT_A_REPORTS_DROPPED reads %08x while the count went from %04x to %04x",
+                       get_le(message.payload, 2, 4), start, port_a_reports_dropped));
+        wait (port_a_steps == 0);
+        break;
+      end
+    end
+    check_drop_count(16'hFF24, port_a_reports_dropped, "port A count at rest");
+  endtask
+
   task automatic reserve(input int link, input logic [31:0] sequence_number, input int n,
                          input logic [31:0] factor, input int slot, input logic [7:0] expect_result,
                          input int expect_m);
@@ -812,6 +861,7 @@ module tb_usb_bridge;
     settle();
     if (packets_dropped != 2)
       fail($sformatf("%0d packets dropped, expected 2", packets_dropped));
+    check_drop_count(16'hFF20, 16'd2, "packets dropped");
     zeroize = 1'b0;
     send_empty(OP_CLEAR);
     settle();
@@ -881,6 +931,7 @@ module tb_usb_bridge;
     resynchronize("usb reset", 8'hE3);
     send_register_write(16'h0060, 32'h6666_6666, 1'b0);
     check_register(16'h0060, 32'h6666_6666);
+    check_drop_count(16'hFF20, 16'd2, "packets dropped after the clk_usb reset");
 
     // a core reset alone, then a command right after it
     core_reset_in = 1'b1;
@@ -888,6 +939,7 @@ module tb_usb_bridge;
     core_reset_in = 1'b0;
     send_register_write(16'h0070, 32'h7777_7777, 1'b0);
     check_register(16'h0070, 32'h7777_7777);
+    check_drop_count(16'hFF20, 16'd2, "packets dropped after the clk_core reset");
 
     // reports while the host reads nothing
     // The report queue (64), the message crossing (16) and the response builder (1) keep
@@ -899,6 +951,17 @@ module tb_usb_bridge;
       fail($sformatf("%0d of 100 reports dropped while the host was away, 19 expected", reports_dropped));
     host_reading = 1'b1;
     drain_upstream();
+    check_drop_count(16'hFF1C, 16'd19, "reports dropped");
+
+    // port A's count through 70,000 steps, past its wrap
+    begin
+      int reads;
+      check_port_a_count(70000, reads);
+      $display("usb bridge: PORT_A_REPORTS_DROPPED read %0d times over 70,000 steps, %04x at rest",
+               reads, port_a_reports_dropped);
+      if (reads < 20)
+        fail($sformatf("only %0d reads of PORT_A_REPORTS_DROPPED while it counted", reads));
+    end
 
     $display("usb bridge: %0d bytes read, longest pause %0d clocks, %0d reports dropped, zeroize at clk_core %0t ps after its first byte",
              bytes_read, longest_pause, reports_dropped, zeroize_latency);
