@@ -48,6 +48,15 @@ clk_usb   60 MHz            FIFO chip clock on B11 (PCLKT0_0)  usb_bridge pin si
 clk_mem and clk_core come from different PLLs and are treated as unrelated, like every
 other pair of domains.
 
+Every clock reaches its flip-flops and I/O registers on a global network. nextpnr
+promotes a clock net with five clock loads or more to a global network through a DCCA of
+its own, which covers the PLL outputs, clk_ref and clk_usb. The two receive clocks pass
+through a DCCA each in card_top (rx_a_clock_buffer and rx_b_clock_buffer) instead. Port
+B's received frames are not used, so synthesis removes its receive logic, and clk_rx_b
+clocks only the four flip-flops of the receive clock monitor's divider, too few to be
+promoted. On local routing their clock skew cost hold margin. nextpnr places each DCCA at
+a DCC site of the right edge that the clock's PCLK ball reaches on dedicated routing.
+
 clock_reset ports
 -----------------
 
@@ -55,7 +64,7 @@ clock_reset ports
 Port                                    Dir  Meaning
 ======================================  ===  ===============================================================================
 clk_ref                                 in   reference clock from its pin
-clk_rx_a, clk_rx_b, clk_usb             in   clocks from their pins, used to release their domain resets
+clk_rx_a, clk_rx_b, clk_usb             in   clocks from their pins (receive clocks after their DCCA), used to release their domain resets
 request_reset_mem                       in   clk_ref level, holds clk_mem in reset while high
 request_reset_core                      in   clk_ref level, holds clk_core in reset while high
 request_reset_rx_a, request_reset_rx_b  in   clk_ref levels, hold the receive domains in reset while high
@@ -64,6 +73,7 @@ clk_mem, clk_core                       out  PLL outputs
 mem_locked, core_locked                 out  clk_ref levels, PLL locked for 256 reference cycles since its last loss of lock
 reset_ref                               out  clk_ref power-on reset, high for the first 16 cycles after configuration
 reset_mem, reset_core                   out  domain resets, active high, released on their own clock
+reset_mem_sram0, reset_mem_sram1        out  clk_mem resets of SRAM controllers 0 and 1, from synchronizers of their own
 reset_rx_a, reset_rx_b, reset_usb       out  domain resets, active high, released on their own clock
 ======================================  ===  ===============================================================================
 
@@ -109,6 +119,16 @@ both styles (among others card_top's report fan-out and port A report queue,
 key_control's report FIFO and the drain multiplier on reset_core, and card_top's command
 pulses to clk_ref on reset_usb), as does reset_mem through a simulation check in
 card_top, and no lint covers them.
+
+clk_mem's reset has three synchronizers with the same input: reset_mem for the logic
+outside the SRAM controllers, and reset_mem_sram0 and reset_mem_sram1 for controllers 0
+and 1. Each controller's command reset synchronizer takes the OR of reset_core and its own
+copy (SRAM controller, section Resets), so the synchronizers of the two controllers,
+which are placed on opposite edges of the die, share no net. With a single reset_mem,
+synthesis merged the two OR gates into one LUT, whose net drew both synchronizers
+together in placement. A cause that falls close to a clk_mem edge can release the copies
+one edge apart. This is harmless, because an SRAM controller exchanges signals with the
+other clk_mem logic only through synchronizers.
 
 A PLL's LOCK output enters clk_ref through a reset_sync, which is set asynchronously, so a
 loss of lock shorter than a reference cycle is still seen. mem_locked and core_locked

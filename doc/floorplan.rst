@@ -124,12 +124,15 @@ bridge yellow, key_control and zeroization pink, other logic grey.
 Open points
 -----------
 
-The regions hold the symptoms of two placements, not their causes. The shared reset net
-comes from synthesis merging the two controllers' identical OR gates, and a register on
-each controller's side of it would make the regions of the synchronizers unneeded. The
-port B receive clock is not promoted to the global network by nextpnr (four loads) and
-stays on local routing, which a clock buffer in the RTL would change. Either change would
-be an RTL change after release 1.0.
+The regions hold the symptoms of two placements, not their causes. In the RTL of
+release 1.1 the shared reset net came from synthesis merging the two controllers'
+identical OR gates, and the port B receive clock was not promoted to the global network
+by nextpnr (four loads) and stayed on local routing. Both causes have since been removed
+from the RTL. Each SRAM controller takes clk_mem's reset from a synchronizer of its own,
+so its command reset synchronizer has an input net of its own, and both receive clocks
+pass through a DCCA in card_top (Clocks and resets, sections Clocks and Resets). The
+regions are kept in the flow until a placement without them has been run on every
+release seed.
 
 Seed 3 took 1,380 s to route in run record 17 and 14,911 s on release 1.1 (run record 20),
 against 419 to 474 s for the other seeds of release 1.1, and met every clock both times.

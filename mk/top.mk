@@ -203,6 +203,13 @@ TEST_BACKGROUND += $(TOP)/card/obj/tb_card $(sort $(foreach name,$(filter-out fu
   $(TOP_CI_NAMES) $(TOP_FULL_NAMES)),$(addprefix $(TOP)/cases/,$(addsuffix .txt,$(call top-cases,$(name))))))
 TEST_AFTER_BACKGROUND += $(addprefix top-,$(TOP_CI_NAMES) $(TOP_FULL_NAMES))
 
+# In a full run the background build also makes the build without forces and the cases
+# that full-block and full-rate share, once for both. top-coverage, top-gate and
+# top-four-state use cases and store probes that the background build makes, so they wait.
+FULL_BACKGROUND += $(TOP)/long/obj/tb_card $(addprefix $(TOP)/cases/,$(addsuffix .txt,\
+  $(filter $(call top-cases,full-block),$(call top-cases,full-rate))))
+TEST_AFTER_BACKGROUND += top-coverage top-gate top-four-state
+
 # The cell models through a netlist of memories written as the card's units write them,
 # compared clock by clock with the same memories in RTL. The run must fail with a planted
 # wrong value, and with each of two planted copies of the models: one swaps the halves of

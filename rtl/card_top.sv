@@ -52,6 +52,7 @@ module card_top
   // clocks and resets
   wire clk_mem, clk_core, clk_rx_a, clk_rx_b;
   wire reset_ref, reset_mem, reset_core, reset_rx_a, reset_rx_b, reset_usb;
+  wire reset_mem_sram0, reset_mem_sram1;
   wire mem_locked, core_locked;
   wire request_reset_rx_a, request_reset_rx_b;
   wire request_reset_mem, request_reset_core, request_reset_usb;
@@ -72,6 +73,8 @@ module card_top
     .core_locked        (core_locked),
     .reset_ref          (reset_ref),
     .reset_mem          (reset_mem),
+    .reset_mem_sram0    (reset_mem_sram0),
+    .reset_mem_sram1    (reset_mem_sram1),
     .reset_core         (reset_core),
     .reset_rx_a         (reset_rx_a),
     .reset_rx_b         (reset_rx_b),
@@ -97,12 +100,21 @@ module card_top
   end
 `endif
 
+  // receive clocks on global networks
+  // Each RXC pin drives its logic through a clock buffer of its own. Port B's receive
+  // path is left out by synthesis, so its clock reaches only the lost-clock divider, too
+  // few loads for the placer to promote, and on local routing its skew missed hold.
+  wire rgmii_a_rxc_global, rgmii_b_rxc_global;
+
+  DCCA rx_a_clock_buffer (.CLKI(rgmii_a_rxc), .CE(1'b1), .CLKO(rgmii_a_rxc_global));
+  DCCA rx_b_clock_buffer (.CLKI(rgmii_b_rxc), .CE(1'b1), .CLKO(rgmii_b_rxc_global));
+
   // port a receive, key frames
   wire [7:0] gmii_a_rxd;
   wire       gmii_a_rx_dv, gmii_a_rx_er;
 
   rgmii_rx port_a_phy_rx (
-    .rgmii_rxc    (rgmii_a_rxc),
+    .rgmii_rxc    (rgmii_a_rxc_global),
     .rgmii_rx_ctl (rgmii_a_rx_ctl),
     .rgmii_rxd    (rgmii_a_rxd),
     .reset        (reset_rx_a),
@@ -159,7 +171,7 @@ module card_top
   wire       gmii_b_rx_dv, gmii_b_rx_er;
 
   rgmii_rx port_b_phy_rx (
-    .rgmii_rxc    (rgmii_b_rxc),
+    .rgmii_rxc    (rgmii_b_rxc_global),
     .rgmii_rx_ctl (rgmii_b_rx_ctl),
     .rgmii_rxd    (rgmii_b_rxd),
     .reset        (reset_rx_b),
@@ -616,7 +628,7 @@ module card_top
     .rsp_parity_error      (sram_rsp_parity_error[0]),
     .dropping              (sram_dropping[0]),
     .clk_mem               (clk_mem),
-    .reset_mem             (reset_mem),
+    .reset_mem             (reset_mem_sram0),
     .zeroize               (zeroize_ref),
     .wipe_request          (wipe_request[0]),
     .wipe_resume_address   (wipe_resume_address[0]),
@@ -647,7 +659,7 @@ module card_top
     .rsp_parity_error      (sram_rsp_parity_error[1]),
     .dropping              (sram_dropping[1]),
     .clk_mem               (clk_mem),
-    .reset_mem             (reset_mem),
+    .reset_mem             (reset_mem_sram1),
     .zeroize               (zeroize_ref),
     .wipe_request          (wipe_request[1]),
     .wipe_resume_address   (wipe_resume_address[1]),

@@ -19,6 +19,8 @@ module clock_reset (
 
   output logic reset_ref,
   output logic reset_mem,
+  output logic reset_mem_sram0,
+  output logic reset_mem_sram1,
   output logic reset_core,
   output logic reset_rx_a,
   output logic reset_rx_b,
@@ -163,10 +165,28 @@ module clock_reset (
   assign core_locked = core_settle_count[8];
 
   // domain resets
+  wire mem_reset_cause = mem_unlocked || !mem_locked || request_reset_mem;
+
   reset_sync mem_reset_sync (
     .clk           (clk_mem),
-    .async_reset_in(mem_unlocked || !mem_locked || request_reset_mem),
+    .async_reset_in(mem_reset_cause),
     .reset_out     (reset_mem)
+  );
+
+  // Each SRAM controller takes clk_mem's reset from a synchronizer of its own, so that
+  // the two controllers on opposite edges of the die share no reset net. A copy can
+  // release one clk_mem edge apart from reset_mem, which is harmless because a controller
+  // exchanges signals with the rest of the card only through synchronizers.
+  reset_sync sram0_reset_sync (
+    .clk           (clk_mem),
+    .async_reset_in(mem_reset_cause),
+    .reset_out     (reset_mem_sram0)
+  );
+
+  reset_sync sram1_reset_sync (
+    .clk           (clk_mem),
+    .async_reset_in(mem_reset_cause),
+    .reset_out     (reset_mem_sram1)
   );
 
   reset_sync core_reset_sync (

@@ -176,6 +176,15 @@ module BB (
   assign O = B;
 endmodule
 
+// Global clock buffer, without its insertion delay.
+module DCCA (
+  input  wire CLKI,
+  input  wire CE,
+  output wire CLKO
+);
+  assign CLKO = CLKI & CE;
+endmodule
+
 // The fixed delay matches the clock insertion, which these models do not have either.
 module DELAYG #(
   parameter DEL_MODE = "USER_DEFINED",
