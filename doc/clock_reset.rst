@@ -74,6 +74,7 @@ mem_locked, core_locked                 out  clk_ref levels, PLL locked for 256 
 reset_ref                               out  clk_ref power-on reset, high for the first 16 cycles after configuration
 reset_mem, reset_core                   out  domain resets, active high, released on their own clock
 reset_mem_sram0, reset_mem_sram1        out  clk_mem resets of SRAM controllers 0 and 1, from synchronizers of their own
+reset_mem_ports                         out  clk_mem reset of the transmit side of key ports A and B, from a synchronizer of its own
 reset_rx_a, reset_rx_b, reset_usb       out  domain resets, active high, released on their own clock
 ======================================  ===  ===============================================================================
 
@@ -107,28 +108,110 @@ clock is stopped, and released on the third edge of the domain's clock after all
 have gone. A receive domain whose RXC has stopped therefore stays in reset until the
 clock returns.
 
-The USB bridge resets asynchronously on both of its clocks, the command executor and its
-report queue included, so that none of its reset nets drives a synchronous reset as well.
-The report queue is a lutram_fifo built with ASYNC_RESET set, so its pointers and count
-clear as soon as reset_core is asserted, also while clk_core is stopped, and no report
-from before the reset can leave after it. Its LUT RAM keeps the old words, which no
-pointer reaches. The bridge's zeroize and clear pulses enter cdc_pulse with source_reset
-tied low, because the parser holds them low in reset. ``make usb-lint`` runs Verilator
-with SYNCASYNCNET over the bridge. On the whole card reset_core and reset_usb still drive
-both styles (among others card_top's report fan-out and port A report queue,
-key_control's report FIFO and the drain multiplier on reset_core, and card_top's command
-pulses to clk_ref on reset_usb), as does reset_mem through a simulation check in
-card_top, and no lint covers them.
+Each domain reset drives only asynchronous reset and set inputs, so that no reset net
+drives a synchronous reset as well. Logic that resets synchronously takes a copy of its
+domain reset from a flip-flop of its own, which the domain reset sets asynchronously and
+which falls on the first clock edge after the domain reset has fallen. The copy is
+asserted together with the domain reset and released one clock after it, and it drives
+only synchronous resets. Each unit's copy is kept apart in synthesis so that it can be
+placed beside the unit.
 
-clk_mem's reset has three synchronizers with the same input: reset_mem for the logic
-outside the SRAM controllers, and reset_mem_sram0 and reset_mem_sram1 for controllers 0
-and 1. Each controller's command reset synchronizer takes the OR of reset_core and its own
+===============================  ========  ==========  ==========================================
+Copy                             Clock     Set by      Drives
+===============================  ========  ==========  ==========================================
+control_reset (card_top)         clk_core  reset_core  key_control
+engine_reset (card_top)          clk_core  reset_core  ntt_engine
+stage_reset (card_top)           clk_core  reset_core  output_stage write side
+stage_reset_mem (card_top)       clk_mem   reset_mem   output_stage read registers
+core_reset (pass_sequencer)      clk_core  reset_core  pass_sequencer
+device_reset (pass_sequencer)    clk_core  reset_core  both SRAM arbiters
+===============================  ========  ==========  ==========================================
+
+All clk_core copies fall on the same edge, one clk_core clock after reset_core, so
+key_control, the engine, the output stage and the pass sequencer leave reset together.
+Their ports stay closed in that clock. The logic on reset_core itself (the crossings, the
+bridge's core side, the core sides of key_frame_rx and key_frame_tx, the drain multiplier
+and card_top's report fan-out) leaves reset when reset_core falls, a clock earlier, and
+its handshakes wait. The one event that is not held, port B's emit_done, is dropped in that
+clock, and it can only end an emission from before the reset, which key_control ignores
+after a reset in any case.
+
+A lutram_fifo on a domain reset is built with ASYNC_RESET set, so its pointers and count
+clear as soon as the reset is asserted, also while the clock is stopped, and no entry
+from before the reset can leave after it. Its LUT RAM keeps the old words, which no
+pointer reaches. This holds for the bridge's report queue, port A's report queue in
+card_top and the drain multiplier's twiddle and result queues. key_control's report
+FIFO resets synchronously on control_reset. The USB bridge resets asynchronously on
+both of its clocks, the command executor included.
+
+cdc_pulse drops the events that its source offers in reset. source_reset clears a
+flip-flop (source_open) asynchronously and drives nothing else, and source_open enables
+the toggle, so an event in the first source clock after the reset is dropped as well.
+The bridge's zeroize and clear pulses enter cdc_pulse with source_reset tied low, because
+the parser holds them low in reset. A simulation check that must stay quiet in reset reads
+the reset only in a block that also waits on it, as an asynchronous reset does (card_top's
+check of zeroize against reset_mem, the drain multiplier's check of its pass settings).
+
+``make card-lint`` runs ``verilator --lint-only -Wall`` over every file of ``rtl/`` with
+the cell models and no named top, so card_top must be the only top. SYNCASYNCNET is never
+waived in the lint's configuration. The other rules are waived by rule (PINCONNECTEMPTY,
+PROCASSINIT, UNUSEDPARAM, UNUSEDSIGNAL), by rule in the model files (BLKSEQ, DECLFILENAME,
+ZERODLY) and by rule and signal in single files (PINMISSING in clock_reset and for
+emit_busy in card_top, WIDTHTRUNC for the drop counts in card_top, VARHIDDEN in
+mdio_master). Two planted copies must be rejected. The drain copy resets result_credit
+synchronously again, and the pulse copy reads source_reset in cdc_pulse's toggle again.
+``make usb-lint`` runs the same rule over the bridge alone, with read_slang.
+
+The results below are those of one ``make card-lint`` run on this RTL, and of the same
+target on copies of the tree for the last three rows.
+
+==========================================  =========================================================
+Input                                       card-lint result
+==========================================  =========================================================
+rtl/ as described here                      passes, no warning
+drain copy                                  fails, SYNCASYNCNET on reset_core at result_credit
+pulse copy                                  fails, SYNCASYNCNET on reset_core, reset_usb and
+                                            reset_mem_ports at cdc_pulse's toggle
+rtl/ of 5b2de58                             fails, SYNCASYNCNET on reset_mem, reset_core and
+                                            reset_usb, no other warning
+rtl/ with a third SYNCASYNCNET waiver       fails before Verilator runs
+rtl/ with a module that card_top lacks      fails, MULTITOP
+==========================================  =========================================================
+
+The whole target took 41 s on the twelve-link RTL (run record 22), and the rows of the
+plants and of 5b2de58 come from the run before the twelve-link merge. The lint has the
+following limits.
+
+* Verilator reports a net when one flip-flop's block reads it directly as a
+  synchronous condition or data while another block has it in its sensitivity list.
+  A reset that passes through logic first is another net to it. key_control's key and
+  seed clears (wipe and crc_clear, each control_reset OR zeroize) are such nets, and
+  nothing checks their style.
+* Verilator names one synchronous and one asynchronous use per net, so a net with
+  several synchronous uses is fixed one finding at a time.
+* The zeroize levels are not domain resets. sram_port's zeroize_core clears the SRAM
+  crossings through a reset_sync and is read as data, and zeroize_ref is taken into
+  synchronizers and also sets key_frame_rx's receive-domain synchronizer and clears port
+  A's crossing, because a receive clock may be absent. Their findings are waived at their
+  declarations in sram_port.sv and card_top.sv, the only waivers that card-lint accepts.
+  Verilator 5.046 reported zeroize_ref only once key_frame_rx set a synchronizer from it
+  directly.
+
+clk_mem's reset has four synchronizers with the same input: reset_mem for the output
+stage's read side, reset_mem_sram0 and reset_mem_sram1 for controllers 0 and 1, and
+reset_mem_ports for both key ports' transmit logic (key_frame_tx and rgmii_tx of ports A
+and B). Each controller's command reset synchronizer takes the OR of reset_core and its own
 copy (SRAM controller, section Resets), so the synchronizers of the two controllers,
 which are placed on opposite edges of the die, share no net. With a single reset_mem,
 synthesis merged the two OR gates into one LUT, whose net drew both synchronizers
 together in placement. A cause that falls close to a clk_mem edge can release the copies
 one edge apart. This is harmless, because an SRAM controller exchanges signals with the
-other clk_mem logic only through synchronizers.
+other clk_mem logic only through synchronizers, and port B's emitter, the only clk_mem
+logic that reads the output stage directly, clears its word buffer for 512 clocks after
+its reset before it issues a read. reset_mem_ports was split from reset_mem because one
+synchronizer placed between the output stage and the key ports' I/O registers left 6.66
+ns of routing to port B's transmit data registers on seed 3 of the first placement of
+the twelve-link card (run record 22).
 
 A PLL's LOCK output enters clk_ref through a reset_sync, which is set asynchronously, so a
 loss of lock shorter than a reference cycle is still seen. mem_locked and core_locked

@@ -10,7 +10,10 @@ credits and the start-up wipe changed the architecture and were reviewed the sam
 which gave R14 to R20. R21 to R42 came from tests, models and place and route runs, and every one of them has
 been fixed in the plan and in the RTL. R43 and later came from tests written after release
 1.0 on its RTL, and each row says whether it needed a change. R44 and R45 were fixed in the
-RTL after the release. Blocks are named by (link, sequence). The
+RTL after the release. The change to twelve links (the grant policy with withdrawal, the
+credit generation and its tag) was reviewed by working cases through it in the same way,
+and with the Murphi models and unit testbenches, which gave R48 to R64 together with the
+fixes of the findings that release 1.1 left open. Blocks are named by (link, sequence). The
 Murphi models run with ``make model``, and the last column names the test or run that
 covers each row.
 
@@ -432,9 +435,11 @@ covers each row.
        bound key slot and seed slot. Its drop path is reached only with clk_mem held through
        clock_reset's request from the testbench.
      - low
-     - None needed. The drop count, port_a_reports_dropped, is read by no register.
+     - None needed. With twelve links and R47 a zeroized card makes at most 44 reports (16
+       key slots, 16 seed slots and one new block a link), still below 64. The drop count is
+       read as PORT_A_REPORTS_DROPPED since R60.
      - top-report-queue-held (32 reports queued and delivered in order, none dropped),
-       top-report-queue-overflow (80 made, 64 sent in order, 16 counted).
+       top-report-queue-overflow (80 made, 64 sent in order, 16 counted), top-drop-port-a.
    * - R47
      - A key frame that reaches port A while the card is zeroized is neither acknowledged
        nor reported. key_frame_rx reads and drops every entry of its crossing while
@@ -443,11 +448,163 @@ covers each row.
        key handling manual's header table and Reports section describe the
        acknowledgement, while its Start-up section describes the drop.
      - medium
-     - Open. Release 1.1 keeps the drop: no key is taken or lost, and the sender sends the
-       block again under the sender rule after the clear, as after a refused first frame.
-       Either the documents take the drop, or key_frame_rx passes headers and end entries
-       to key_control while zeroized and writes no words, with unit cases for frames that
-       overlap the clear walk. Both documents name this row meanwhile.
-     - top-abort-ingest (listed miss: the frame of the next block during each of three
-       parity aborts is not acknowledged; its descriptor and seed chunk are refused with
-       0x94 and 0xD4, and the block after the clear is equal).
+     - key_frame_rx passes the header and end entries of every good frame to key_control
+       while zeroized and writes no payload word (R54 gives how), so key_control
+       acknowledges a first frame and retires its block as zeroized.
+     - top-abort-ingest (failed on release 1.1 with the frame of the next block during each
+       of three parity aborts not acknowledged, passes with the fix), top-zeroized-ingest,
+       unit-port-a-zeroized.
+   * - R48
+     - Twelve links share four key slots. A link that binds a block gets a shared credit at
+       once and keeps it however long it stays unused, so links 0 and 1, each holding two
+       blocks that wait for their seeds, hold all four shared slots while links 2 and 3
+       wait for the frame timeouts (the interleaved unit case at twelve links: 16 errors,
+       three of eight jobs started).
+     - high
+     - Grant policy of the key handling manual (Credits): an own credit for a link that
+       holds no key slot, shared credits counted with the shared slots bound, and an unused
+       shared credit withdrawn at the second tick after it was given, with the link's
+       generation advanced.
+     - unit-key-control interleaved, shared_grants, withdrawal, busy_link and all_links at
+       twelve links; top-twelve-limit, top-twelve-one-busy, top-twelve-idle-grants.
+   * - R49
+     - The grant pass starts at link 0 every time, so with links 0 to 3 and 11 each holding
+       a slot, link 0 gets 39 of 40 freed shared slots and link 11 none.
+     - medium
+     - The pass starts after the link that was given the last credit.
+     - unit-key-control shared_grants (plant grant_order).
+   * - R50
+     - A link whose shared credit was just withdrawn is offered one again in its turn, so a
+       busy link waits about ceil(k / 4) x 2 ticks behind k links that hold slots and send
+       nothing.
+     - medium
+     - A link whose credit was withdrawn is passed over until one of its key slots is
+       freed.
+     - unit-key-control passed_over_idle (plants passed_idle, passed_kept), generation_tag
+       (plant passed_over); top-credit-withdrawal.
+   * - R51
+     - The tick withdraws a link's credit while a first frame of that link, classified as
+       binding, waits for its end beat, which leaves the shared count one below the tables
+       (shared count 1, tables 2), or loses the withdrawal when that end beat fails.
+     - medium
+     - The withdrawal waits for the frame. It is made at the next tick if the frame does not
+       bind.
+     - unit-key-control withdrawal_under_frame (plant frame_withdrawal),
+       withdrawal_after_bad_end (plant skip_forgotten).
+   * - R52
+     - The first frame of (5, 46), sent under a shared credit, arrives just after the credit
+       is withdrawn. Without a tag it could bind on a later credit of the link while the
+       sender, told of the withdrawal, sends the block again, so two first frames of one
+       block would meet a bound slot.
+     - high
+     - A 14-bit generation per link in the credit frame, its low 7 bits in the flags of every
+       key frame, a first frame bound only under the link's generation, and the sender rule's
+       generation paragraph.
+     - unit-key-control generation_tag (plant tag), generation_wrap; top-credit-withdrawal;
+       make model messages_withdraw_* (planted tag check removed, generation not advanced).
+   * - R53
+     - M7: the first frame of a block sent again after a withdrawal is lost, and its later
+       frame is dropped as the rest of the refused block, so the block is never acknowledged
+       or reported and the link's grant cannot pass it.
+     - high
+     - The refused sequence keeps the refused frame's tag, and only later frames under that
+       tag are dropped. A later frame under another tag retires the block as a missing
+       frame.
+     - unit-key-control m7_refused_tag (plant refused_tag); model-planted-refused-tag.
+   * - R54
+     - R47 built by releasing port A's crossing clear while zeroized would pass the headers
+       and also the payload words of a frame that arrives during a zeroization, and leave 12
+       of its 20 key words in the crossing's flip-flops after the wipe.
+     - high
+     - While zeroized no payload word enters the crossing, the clear is released only once
+       that holds, and sixteen zero words follow every end entry written while zeroized.
+     - unit-rgmii (plants header_only, zeroized_words, fill, overlap),
+       unit-port-a-zeroized.
+   * - R55
+     - Link 2's block is being emitted when the host zeroizes, so it keeps its key slot after
+       the discard. A shared credit given to it then would let the sender start a block that
+       is retired as zeroized.
+     - medium
+     - No credit is given while zeroized. The pending grant pass waits for the clear.
+     - unit-key-control zeroize_emission_credit (plant zeroize_credit).
+   * - R56
+     - M8: after a clk_core reset the sender sends block 0 again on the unset credit, and a
+       zeroization refuses it by its tag. Block 0's outcome from the earlier epoch then
+       arrives, and a sender that sends again only blocks without an outcome never sends
+       block 0, so the unset grant allows no block.
+     - medium
+     - Sender rule: at a newer generation the sender sends again every block that it
+       started in the current epoch and that the frame does not show acknowledged, and
+       checks the newest words before each first frame.
+     - model-planted-resend-reported, model-planted-resend-all; top-zeroized-ingest.
+   * - R57
+     - A one-frame block of link 5, sent under its own credit, is lost to a bad frame check.
+       Nothing binds, the own credit is never withdrawn and the generation never advances,
+       so the sender never sends the block again and the link stalls until a zeroization or
+       a clk_core reset.
+     - medium
+     - Open: the sender rule needs a time-out after which a started block that the credit
+       frames do not show acknowledged is sent again, with the latency of port A derived.
+     - None yet (known issue).
+   * - R58
+     - After a reconfiguration the sender keeps link 6's old generation 900, so it ignores the
+       card's words of generation 1 and starts a block on its old credit, which the start-up
+       wipe's zeroized row acknowledges and retires as zeroized.
+     - medium
+     - The host's word after a reconfiguration makes the sender forget its generations as
+       well as its epoch (Key handling, Sender rule). A frame that arrives before that word
+       still retires its block as zeroized, which is open.
+     - None yet with a raised generation (known issue).
+   * - R59
+     - Seed 1 of the twelve-link card missed clk_mem at 124.38 MHz: port B's emitter went from
+       the request crossing's read flags through five LUT levels to read_address's clock
+       enable, with 6.74 ns of routing.
+     - medium
+     - The emitter copies the request on every idle clock and loads its block registers one
+       clock later (EMIT_LOAD), and emit_busy covers that clock.
+     - Run record 22 (all four seeds), unit-rgmii, unit-zeroize-stores.
+   * - R60
+     - A host that was away while the bridge's queue dropped 19 of 100 reports, or port A
+       dropped 16 of 80 with clk_mem held, cannot learn how many it missed, since no
+       register reads the drop counts.
+     - medium
+     - REPORTS_DROPPED (0xFF1C), PACKETS_DROPPED (0xFF20) and PORT_A_REPORTS_DROPPED (0xFF24)
+       on the bridge's register page, 16-bit, wrapping, never reset, Gray code through a
+       cdc_sync.
+     - top-drop-reports (19 of 100), top-drop-port-a (16 of 80), top-drop-packets (5 of 7),
+       top-drop-planted, unit-usb.
+   * - R61
+     - reset_core drives asynchronous resets in the bridge and the key ports and synchronous
+       ones in key_control, the engine, the output stage and the drain multiplier, and
+       reset_usb and reset_mem are mixed the same way (SYNCASYNCNET). Nothing checks it.
+     - low
+     - Domain resets drive asynchronous resets only, each unit that resets synchronously
+       takes a copy of its own, and cdc_pulse's source reset clears an enable flip-flop.
+     - card-lint (fails on 5b2de58 and on two plants), usb-lint, top-reset-core,
+       top-reset-mem, top-reset-usb, unit-cdc.
+   * - R62
+     - Synthesis merged both SRAM controllers' command reset gates into one LUT, whose net
+       pulled controller 0's synchronizer toward controller 1 (seed 3 of 8d5649a missed
+       clk_mem at 122.29 MHz), and one reset_mem synchronizer drove the output stage and
+       port B's I/O cells (6.66 ns of routing to rgmii_b_txd[2] on the early twelve-link
+       seed 3).
+     - medium
+     - Each controller takes clk_mem's reset from a synchronizer of its own, and the transmit
+       side of both key ports from reset_mem_ports.
+     - Run record 22, top-reset-mem, top-reset-core, unit-sram.
+   * - R63
+     - rgmii_b_rxc clocks only four flip-flops once port B's receive path is removed, below
+       nextpnr's promotion threshold, so it stayed on local routing, and two divider
+       flip-flops missed hold by 150 ps on one seed (run record 17).
+     - medium
+     - A DCCA on each receive clock.
+     - Run record 22 (both receive clocks on global networks on every seed),
+       top-lost-clock, top-reset-rx-a, top-reset-rx-b.
+   * - R64
+     - make full ran top-full-block and top-full-rate at once, and each built
+       build/top/long/obj/tb_card in one folder, so the C++ compiler was killed and both
+       failed.
+     - low
+     - make full builds every testbench that more than one full test uses once, before
+       those tests, and full-shared checks the lists.
+     - make full-shared (lists 28 targets built twice on release 1.1's tree).

@@ -1,33 +1,73 @@
 Floorplan
 =========
 
-The card is placed by nextpnr-ecp5 with its static placer. Besides the pins and the I/O
-registers of the frozen pin plan, a pre-place script (``flow/regions.py``) constrains three
-small groups of cells to regions, and nothing else is constrained:
+The card is placed by nextpnr-ecp5 with its static placer. Only the pins and the I/O
+registers of the frozen pin plan are fixed, and no cell is constrained to a region. On
+the twelve-link RTL every clock, hold, the clock crossings and every I/O register path
+are met on all four release seeds, and each seed is placed and routed in well under an
+hour (``make pnr-seeds``, four seeds side by side, run record 22):
 
-=================================  =====================  ===========================================
-Cells                              Region (tile x, y)     Reason
-=================================  =====================  ===========================================
-SRAM controller 0's command reset  2 to 20, 14 to 56      Both command reset synchronizers take their
-synchronizer (3 flip-flops)                               asynchronous input from one net (reset_core
-                                                          or reset_mem). Without the regions the placer
-                                                          put controller 0's beside controller 1's,
-                                                          4.66 ns of routing from the command FIFO
-                                                          that it gates, and seed 3 of 8d5649a missed
-                                                          clk_mem at 122.29 MHz (run record 14).
-SRAM controller 1's command reset  96 to 118, 6 to 42     The same net, kept beside controller 1.
-synchronizer (3 flip-flops)
-port B receive clock divider and   122 to 124, 45 to 49   rgmii_b_rxc drives only these cells and is
-the lost-clock monitor's activity                         left on local routing. Placed 30 tiles from
-bit (8 cells)                                             its pin, two of its flip-flops missed hold by
-                                                          150 ps on one seed (run record 17).
-=================================  =====================  ===========================================
+====  ===============  ===============  =======  ========  ============  ==========  ==============
+Seed  clk_core (MHz)   clk_mem (MHz)    usb_clk  clk_rx_a  Annealing     Router1     Whole run
+====  ===============  ===============  =======  ========  ============  ==========  ==============
+1     100.76           142.27           106.27   169.41    311 s         420 s       15 min 56 s
+2     105.60           148.17           104.42   151.35    225 s         631 s       17 min 40 s
+3     91.84            151.61           108.00   167.70    279 s         416 s       15 min 3 s
+4     97.19            156.47           104.83   175.99    387 s         404 s       16 min 52 s
+====  ===============  ===============  =======  ========  ============  ==========  ==============
 
-With the regions, every clock, hold, the clock crossings and every I/O register path are
-met on all four release seeds with the RTL of release 1.0 (run record 17), and on seeds 1,
-2 and 4 with that of release 1.1 (run record 20). The table and the picture below describe
-where the placer puts each unit on the committed seed of release 1.1, so that a later
-change can be judged against them.
+The committed seed is 12.0% above the clk_core target of 90 MHz and 13.8% above the
+clk_mem target of 125 MHz. The router puts clk_rx_a and clk_rx_b on global networks on
+every seed.
+
+Regions
+-------
+
+Releases 1.0 and 1.1 kept three small groups of cells in regions through a pre-place
+script. Each region held the symptom of an RTL cause, and both causes have been removed
+from the RTL, so the script is no longer part of the flow:
+
+=====================================  ==============================================  ==============================================
+Former region                          Cause                                           Fix in the RTL
+=====================================  ==============================================  ==============================================
+command reset synchronizers of SRAM    Both took their asynchronous input from one     Each controller takes clk_mem's reset from a
+controllers 0 and 1 (3 flip-flops      net, because synthesis merged the two           synchronizer of its own (Clocks and resets,
+each)                                  controllers' OR gates of reset_core and         section Resets).
+                                       reset_mem, and the placer drew controller 0's
+                                       synchronizer to controller 1's edge (run
+                                       record 14).
+port B receive clock divider and the   rgmii_b_rxc clocked only these cells and was    Both receive clocks pass a DCCA onto a global
+lost-clock monitor's activity bit      left on local routing, whose skew missed hold   network (Clocks and resets, section Clocks).
+(8 cells)                              by 150 ps on one seed (run record 17).
+=====================================  ==============================================  ==============================================
+
+The first four-seed run of the twelve-link RTL, still with the regions, missed clk_mem on
+seed 1 (124.38 MHz), and seed 4 had about 110,000 arcs left to route after 1,100 s of
+router1. Without the regions and with the same RTL, seed 1 missed clk_mem at 123.89 MHz,
+seeds 2 and 3 met every clock, and seed 4 still had 13,091 arcs to route after 800 s of
+router1, when it was stopped (run record 22).
+
+Twelve-link timing
+------------------
+
+Two clk_mem paths of the twelve-link RTL crossed a large part of the die. Both are now
+registered near their loads:
+
+* Port B's emitter took the valid flag of its request crossing through five LUT levels
+  to the clock enables of its block registers (read_address among them), with 6.7 ns of
+  routing, which missed clk_mem on seed 1 in both runs above. The emitter now copies the
+  request in every idle clock and loads its block registers from the copy one clock
+  later (state EMIT_LOAD), so the crossing's flags drive only the state register.
+  emit_busy includes that clock, so it still rises one clock after the request leaves
+  the crossing.
+* reset_mem reset both the output stage's read registers at the top of the die and the
+  key ports' transmit logic, whose I/O registers are at the bottom right, and its
+  synchronizer was placed between them (6.66 ns of routing to rgmii_b_txd[2] on seed 3
+  of the first run). The transmit side of both key ports now takes reset_mem_ports from
+  a synchronizer of its own (Clocks and resets, section Resets).
+
+The table and the picture below describe where the placer put each unit on the committed
+seed of release 1.1, so that a later change can be judged against them.
 
 Units
 -----
@@ -124,22 +164,20 @@ bridge yellow, key_control and zeroization pink, other logic grey.
 Open points
 -----------
 
-The regions hold the symptoms of two placements, not their causes. In the RTL of
-release 1.1 the shared reset net came from synthesis merging the two controllers'
-identical OR gates, and the port B receive clock was not promoted to the global network
-by nextpnr (four loads) and stayed on local routing. Both causes have since been removed
-from the RTL. Each SRAM controller takes clk_mem's reset from a synchronizer of its own,
-so its command reset synchronizer has an input net of its own, and both receive clocks
-pass through a DCCA in card_top (Clocks and resets, sections Clocks and Resets). The
-regions are kept in the flow until a placement without them has been run on every
-release seed.
+Both SRAM controllers and card_top take zeroize into clk_mem through cdc_sync instances
+with the same input, and synthesis merges them into one flip-flop, so the zeroize level of
+both controllers comes from one place on the die. It is the critical clk_mem path of
+seeds 1 and 3 in run record 22 (4.48 ns of routing from x 9 to x 116 on seed 1, 142.27
+MHz) and is met. A register copy in each controller does not separate them, because
+synthesis takes the copy into the synchronizer's two-entry array as its output register
+and then merges the arrays. A synchronizer whose stages are one vector in a kept process,
+as in reset_sync, stays one per instance in a trial synthesis, and cdc_sync has not been
+changed yet.
 
-Seed 3 took 1,380 s to route in run record 17 and 14,911 s on release 1.1 (run record 20),
-against 419 to 474 s for the other seeds of release 1.1, and met every clock both times.
-The strict legalisation of its block RAM and multipliers puts the pass sequencer and
-output stage in the right half (centre x 87, y 43) and the engine in the left (x 6 to 71),
-so the sequencer's paths to SRAM controller 0 and to the engine cross the device, and its
-wire length after placement is 317,012 against 264,607 to 274,856 on the other seeds.
-Regions for the sequencer (upper half) and the engine (lower half) improved its
-legalisation in a trial, but the annealing refinement with 33,291 constrained cells made
-no progress in 25 minutes, so they were not adopted.
+clk_core on seed 3 is 91.84 MHz, 2% above its target. Its critical path runs from port
+A's receive crossing into key_control's frame slice (control.slice_next) through eight
+LUT levels and 8.87 ns of routing.
+
+Release 1.1's seed 3 took 14,911 s in router1 (run record 20). No seed of run record 22
+took more than 631 s, and seed 3 placed with a wire length of 266,272, the shortest of the
+four.

@@ -55,7 +55,7 @@ Offset   Size   Field                Value
 20       3      offset               bit offset of the first payload word, a multiple of 32
 23       3      length               block length in bits (n for key, m for final key)
 26       2      count                payload words in this frame, 1 to 368
-28       1      flags                bit 0: last frame of the block, bits 7:1 zero
+28       1      flags                bit 0 last frame of the block, bits 7:1 the low 7 bits of the generation under which a key block's first frame was last sent (zero on frames the card sends)
 29       1      epoch                key data: low 8 bits of the epoch under which the block was started, zero on frames the card sends
 30       4 w    payload              count words, bit j of word w is bit 32 w + j
 30+4w    4      block CRC            last frame of a key or final-key block only
@@ -82,10 +82,11 @@ A block report carries the link and sequence of the block it concerns, and
 offset, length and flags zero. The report codes are those of key_control (0x00
 key accepted, 0x01 block emitted, 0x80 and above discard reasons). A credit
 frame carries link 0, a sequence that counts credit frames, offset and length
-zero, and count equal to twice the link count. Words 2i and 2i + 1 hold the
-state of link i as key_control last reported it. The grant, the set bit, the
-credit and the epoch are defined in Key handling, section Credits, which also
-gives the rule by which a sender uses them.
+zero, and count equal to twice the link count (24 words with twelve links).
+Words 2i and 2i + 1 hold the state of link i as key_control last reported it.
+The grant, the set bit, the credit, the generation and the epoch are defined in
+Key handling, section Credits, which also gives the rule by which a sender uses
+them.
 
 ==========  ======  ============================================================
 Word        Bits    Content
@@ -94,7 +95,7 @@ Word        Bits    Content
 2i + 1      0       set: a sequence of link i has been acknowledged since the
                     last initialization of key_control
 2i + 1      1       credit of link i, 0 or 1
-2i + 1      15:2    zero
+2i + 1      15:2    generation of link i (14 bits)
 2i + 1      31:16   epoch, the same in every word of the frame
 ==========  ======  ============================================================
 
@@ -124,18 +125,23 @@ frame check sequence                                     frames_fcs_error
 EtherType 0x88B5                                         frames_header_error
 type 0x01, link below the link count, length 1 to 2^20,  frames_header_error
 offset a multiple of 32 and below the length, count 1
-to 368, flags bits 7:1 zero, the frame inside the
-block, and the last-frame flag set
-exactly on the frame that ends at ceil(length / 32)
-words
+to 368, the frame inside the block, and the last-frame
+flag set exactly on the frame that ends at
+ceil(length / 32) words
 frame long enough for the count and the block CRC        frames_length_error
 room in the frame buffer                                 frames_overflow
 =======================================================  =====================
 
+A link of 12 to 15 is at or above the link count, so such a frame is counted in
+frames_header_error. The third header entry keeps bits 19:0 of the length, which
+are all zero only for a length of 2^20, and flags bits 7:1 in the bits this frees.
+
 Each delivered frame becomes a header beat, one data beat per payload word and
-an end beat on the kf stream. The header beat carries the epoch byte as kf_epoch,
-which key_frame_rx does not check. key_control drops a frame whose epoch byte is
-not that of its own epoch (Key handling, section Key frames). The end beat of a
+an end beat on the kf stream. The header beat carries the epoch byte as kf_epoch
+and flags bits 7:1 as kf_generation, neither of which key_frame_rx checks.
+key_control drops a frame whose epoch byte is not that of its own epoch, and
+refuses a first frame whose generation tag is not that of its link (Key
+handling, section Key frames). The end beat of a
 last frame carries the block CRC from the frame, and that of any other frame
 carries zero. Frames of different
 links may interleave, and the frames of one block must be sent in offset order.
@@ -145,20 +151,44 @@ compares each frame's offset with the next word of the slot it writes.
 key_frame_rx keeps no state per link.
 
 A frame that meets a full buffer is dropped whole and counted in
-frames_overflow, and the reader never sees part of a frame. When zeroize is asserted, key_frame_rx stops taking entries from the
-crossing, removes the kf beat it is offering, and overwrites all 1,024 buffer
-words with zeros, which takes 1,024 clk_core cycles (11.4 us). It delivers
-nothing until zeroize is low and the clear has finished. Frames that were
-complete in the buffer are never delivered and stay counted as good. A frame
-that is being delivered when zeroize rises is cut, and its end beat never
-comes.
+frames_overflow, and the reader never sees part of a frame.
+
+When zeroize is asserted, key_frame_rx removes the kf beat it is offering, drops
+the frames in the buffer, and overwrites all 1,024 buffer words with zeros, which
+takes 1,024 clk_core cycles (11.4 us). Frames that were complete in the buffer
+are never delivered and stay counted as good, so their blocks are not
+acknowledged. A frame that is being delivered when zeroize rises is cut, and its
+end beat never comes.
+
+While zeroize is high, no payload word is written into the crossing or the
+buffer, and no data beat is sent. Each frame that passes every check and whose
+three header entries and end entry reach the core while zeroize is high there is
+passed on as its header beat followed by an end beat with kf_frame_ok 1 and
+kf_block_crc zero, so that key_control acknowledges a first frame and retires its
+block as zeroized (Key handling, section Key frames). The header entries are
+written together just before the end entry, so this also holds for a frame that
+began before zeroize rose. Such a frame is counted as good, and every other frame
+in the counter of its first failing check. A delivery that has begun is finished
+after zeroize falls, and no further entry is taken meanwhile.
+A frame whose reception overlaps the fall of zeroize in the receive domain has
+lost its payload words. It is passed on as a header beat and an end beat when it
+reaches the core while zeroize is still high there, and is otherwise counted in
+frames_overflow and not delivered.
 
 The crossing keeps its 16 entries in flip-flops, which zeroize_async (zeroize_ref
-on the card) clears asynchronously, also while clk_rx is stopped. The clear is
-released on the third clk_rx edge after zeroize_async falls. An entry written
-before the release reads as a zero word, which is dropped outside an open frame,
-so a frame received meanwhile is never delivered. The parser clears its word
-assembly register and its running check sequence at the end of every frame.
+on the card) clears asynchronously, also while clk_rx is stopped. A reset
+synchronizer on clk_rx is set by zeroize_async at once and released three clk_rx
+edges after it falls, and while it is set no payload word of any frame enters the
+crossing. The clear is released once that holds, a few clk_rx edges after
+zeroize_async rises, so that the header
+and end entries of frames received while zeroized reach the core. An entry
+written before the release reads as a zero word and is dropped. After each end
+entry written while zeroized, sixteen zero words are written, which overwrite
+the whole crossing, so no header stays in it. A receive reset while zeroized
+does not raise the clear again, because a clear that met a header entry being
+read would pass on part of it. The crossing then holds no payload word to clear.
+The parser clears its word assembly register and its running check sequence at
+the end of every frame.
 
 A reset of the receive domain alone clears the parser asynchronously and flushes
 both sides of the crossing. The frame in progress is never delivered, because
@@ -175,9 +205,10 @@ Port A transmit
 key_frame_tx with MODE 0 takes reports and credit beats on clk_core, carries
 them to clk_mem through asynchronous FIFOs of four entries each, and sends one
 report frame per report. A credit beat (link, credit, acknowledged sequence, set
-bit and epoch) is registered once on clk_mem and then written into the link's
-entry of a table that holds its grant, set bit, credit and epoch, with the grant
-formed as the acknowledged sequence plus the credit, or zero when unset. Each
+bit, epoch and generation) is registered once on clk_mem and then written into
+the link's entry of a table that holds its grant, set bit, credit, generation and
+epoch, with the grant formed as the acknowledged sequence plus the credit, or
+zero when unset. Each
 write marks the table for sending. The next credit frame sends a copy of the
 whole table taken when the frame starts, and a frame is also sent every 2^17
 clk_mem cycles (1.05 ms) when nothing has changed, so that a lost credit frame
@@ -189,8 +220,7 @@ card, reports reach it from a queue of 64 reports on clk_core, which takes each
 report in the clock in which key_control offers it, so that port A never holds
 the host's copy, also while clk_mem is in reset or out of lock. A report that
 finds that queue full is not sent on port A; the host still gets it. A report
-frame takes 0.67 us on the line, and a credit frame 0.94 us with eight links
-(1.2 us with twelve).
+frame takes 0.67 us on the line, and a credit frame 1.2 us with twelve links.
 
 A credit frame starts only when every link's entry has been written since the
 last clk_mem reset and all entries carry the same epoch. A beat whose epoch
@@ -237,11 +267,13 @@ credit_link, credit_free    in     clk_core     link and its credit (8 bits, 0 o
 credit_sequence             in     clk_core     the link's acknowledged sequence (32 bits)
 credit_sequence_valid       in     clk_core     the link is set
 credit_epoch                in     clk_core     key_control's epoch (16 bits)
+credit_generation           in     clk_core     the link's credit generation (14 bits)
 stage_read                  out    clk_mem      key_frame_tx MODE 1: read the output stage
 stage_address[16:0]         out    clk_mem      byte address, data expected two clocks after stage_read
 stage_data[7:0]             in     clk_mem      bit j is bit address 8 a + j
 frames_sent, underruns      out    clk_mem      32-bit counters
 frames_* (six counters)     out    clk_core     key_frame_rx, 32-bit counters of the table above
+kf_generation               out    clk_core     key_frame_rx: flags bits 7:1, with the header beat
 zeroize                     in     clk_core     key_frame_rx: level from zeroize_control
 zeroize_async               in     any          key_frame_rx: zeroize level taken asynchronously, clears the crossing
 ACCEPT_TYPE                 param               key_frame_rx: the frame type taken, 0x01 on port A
@@ -250,46 +282,102 @@ ACCEPT_TYPE                 param               key_frame_rx: the frame type tak
 Verification
 ------------
 
-``make unit-rgmii`` builds tests/unit/rgmii with Verilator 5.046 and runs it.
-Port A receives blocks of five links with their frames interleaved, then frames
-with each fault of the table above between good ones, a block whose middle frame
-fails its check sequence, five 368-word frames while key_control holds kf_ready
-low (two are delivered and three counted as overflow), a zeroization with a
-frame in the buffer (every buffer word is read back as zero and the frame never
-appears), and a receive-domain reset in the middle of a frame. Port B emits nine
-blocks from a random output stage, among them n = m = 1, n = m = 2^20 (first bit
-2^20 - 1, so the read wraps at once), n = 2^20 - 3 with m = 400, and unaligned
-starts, and its frames are looped back through a PHY model whose receive clock
-sweeps between -100 and +100 ppm into a second key_frame_rx. Every delivered
-frame is compared with the model, every transmitted frame is checked on the pins
-for preamble, check sequence, header and a gap of at least 12 bytes, and port
-A's report and credit frames are decoded, with the credit refresh set to 2^12
-clk_mem cycles. Credit beats are sent first for seven of the eight links, and no credit
-frame may appear in three refresh periods. Then the last link (acknowledged sequence
-2^32 - 1 with a credit, so its grant wraps to zero), an unset link with a credit and
-further changes are sent, and the last credit frame must equal the testbench's table of
-grants and states. A beat of a new epoch follows, after which at most one credit frame
-(one already started) may appear in three refresh periods, and then every link in the
-new epoch. Every credit frame must show one epoch in all its words, bits 15:2 of each
-state word zero and a zero grant for every unset link. After each block the emitter's
-word buffer is read back as zero.
-The make target then runs the test with each planted fault of RGMII_PLANTS (a
-flipped output-stage bit after the model has read it, a corrupted captured
-frame, a payload bit changed with a valid check sequence, a bad frame expected
-as good, a miscounted header error, a wrong report code, zeroization left out,
-a residue in the emitter, a grant expected without its credit, and the table held
-complete so that frames are sent before every link is written) and fails unless every one
-of them makes the test fail. At its start the testbench also feeds its wire checks a frame with a
-changed byte, a frame with a bad preamble and two frames 11 idle bytes apart,
-and fails unless each is rejected.
+``make unit-rgmii`` builds tests/unit/rgmii with Verilator 5.046 and runs it,
+with card_pkg's twelve links. Port A receives blocks of nine links (among them
+links 8 to 11) with their frames interleaved, the first and last frames of a
+2^20-bit block and the first frame of a (2^20 - 1)-bit block, then frames with
+each fault of the table above between good ones (a link equal to the link count
+and link 15 among them), a block whose middle frame fails its check sequence,
+five 368-word frames while key_control holds kf_ready low (two are delivered and
+three counted as overflow), a zeroization with a frame in the buffer (every
+buffer word is read back as zero and the frame never appears), six frames while
+zeroized, ten frames across the fall of zeroize, five across its rise, and a
+receive-domain reset in the middle of a frame. Every key frame
+carries a generation tag in flags bits 7:1, which must reach kf_generation. Of
+the six frames received while zeroized, the four good ones must arrive as a
+header beat and an end beat alone (block CRC zero on the last frame of a block),
+one with a bad check sequence and one for link 15 are counted and not delivered,
+no payload word may enter the crossing meanwhile, and afterwards every entry of
+the crossing and every buffer word must read as zero. A data beat while zeroize
+is high fails the test. Each frame across the fall may arrive whole, as its
+header and end beats alone, or not at all (counted in frames_overflow), and
+nothing else. zeroize falls from 3 us before to 13 us after the start of a
+368-word frame in steps of 2 us, which gave two frames whole, six lost and one
+as header and end beats. In the tenth, the receive domain sees the fall 1 us
+after the core, so that the core opens the frame while its first words are still
+stopped, and the frame is lost. When zeroize rises 2, 4, 6, 8 or 10 us into a
+368-word frame, the frame must arrive as its header and end beats. These five
+cases fail with the earlier key_frame_rx that passed on only frames whose start
+entry came while zeroized (run once, outside the make target).
+
+Port B emits nine blocks from a random output stage, among them n = m = 1,
+n = m = 2^20 (first bit 2^20 - 1, so the read wraps at once), n = 2^20 - 3 with
+m = 400, unaligned starts and link 11, and its frames are looped back through a
+PHY model whose receive clock sweeps between -100 and +100 ppm into a second
+key_frame_rx. Every delivered frame is compared with the model, every
+transmitted frame is checked on the pins for preamble, check sequence, header and
+a gap of at least 12 bytes, and port A's report and credit frames are decoded,
+with the credit refresh set to 2^12 clk_mem cycles. Credit beats are sent first
+for eleven of the twelve links, and no credit frame may appear in three refresh
+periods. Then the last link (acknowledged sequence 2^32 - 1 with a credit, so its
+grant wraps to zero, and generation 0x3FFF), an unset link with a credit and
+further changes are sent, and the last credit frame must equal the testbench's
+table of grants and states, the generation in bits 15:2 included. A beat of a
+new epoch follows, after which at most one credit frame (one already started)
+may appear in three refresh periods, and then every link in the new epoch. Every
+credit frame must show one epoch in all its words and a zero grant for every
+unset link. After each block the emitter's word buffer is read back as zero.
+
+The make target then runs the test with each planted fault of RGMII_PLANTS and
+fails unless every one of them makes the test fail. At its start the testbench
+also feeds its wire checks a frame with a changed byte, a frame with a bad
+preamble and two frames 11 idle bytes apart, and fails unless each is rejected.
+
+===============  =======================================================  =====================================
+Plant            Fault                                                    Caught by
+===============  =======================================================  =====================================
+stage            an output-stage bit flipped after the model read it      port B word and block CRC
+wire             a captured port B frame corrupted                        wire check
+payload          a payload bit changed with a valid check sequence        port A word
+fcs              a frame with a bad check sequence expected as delivered  port A frame comparison
+counter          one header error left out of the expected counts         port A counters
+report           a wrong report code expected                             report frame
+zeroize          the zeroization left out                                 buffer read back
+residue          a residue in the emitter                                 emitter read back
+grant            a grant expected without its credit                      credit table
+incomplete       the table held complete                                  credit frames before every link
+epoch            another epoch byte expected on link 3                    port A header
+tag              another generation tag expected on link 5                port A header, also while zeroized
+generation       another generation expected in link 9's state word       credit table
+header_only      no delivery while zeroized                               frames not delivered
+zeroized_words   payload words let into the crossing while zeroized       crossing write watch
+fill             no zero words after an end entry while zeroized          crossing read back
+overlap          a frame's word stop kept only while zeroize is high      port A frames after the tenth frame
+                 (frame_zeroized held at 0)                               across the fall
+===============  =======================================================  =====================================
 
 =================================  ==============================================
 Run                                Result
 =================================  ==============================================
-make unit-rgmii                    passed, 24 frames on port A, 9 blocks and 99
-                                   frames looped back on port B, 34 credit frames,
-                                   all ten planted faults caught
+make unit-rgmii                    passed, 46 frames on port A (10 of them as
+                                   header and end beats while zeroized), 9 blocks
+                                   and 99 frames looped back on port B, 34 credit
+                                   frames, all 17 planted faults caught, 112 s
+                                   from a clean build on 2 cores
+make unit-port-a-zeroized          passed, reports (3, 0) 0x00, (3, 0) 0x8A,
+                                   (4, 10) 0x8A, (5, 20) 0x8A, (4, 11) 0x00 and 5
+                                   good frames, plant drop caught
 =================================  ==============================================
+
+``make unit-port-a-zeroized`` runs tests/unit/rgmii/tb_port_a_zeroized.sv, in
+which key_frame_rx feeds key_control (TICK_LOG2 = 12) and the testbench tags each
+frame with the epoch and the link's generation from the last credit beats. Block
+(3, 0) is accepted and then discarded at a zeroization. While zeroized, block
+(4, 10) in one frame and the first two frames of block (5, 20) must each be
+retired as zeroized once, and the credit beats must show links 4 and 5 set with
+10 and 20 acknowledged, with no word ingested and no data beat meanwhile. After
+the clear, block (4, 11) under link 4's new generation must be accepted. The run
+with ``+plant=drop`` holds key_frame_rx's header-only delivery off and must fail.
 
 I/O cells
 ---------
@@ -401,32 +489,46 @@ routed with ``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context
 its target. The I/O cells of rgmii_rx and rgmii_tx are not included, as their
 timing belongs to the pin budget.
 
-======================  ========  ========  ========  ===========  ===========  ======
-Unit                    Clock     Target    Reached   LUT4+carry   Registers    EBR
-======================  ========  ========  ========  ===========  ===========  ======
-key_frame_rx            clk_rx    166 MHz   180 MHz   1,948        1,644        2
-key_frame_rx            clk_core  120 MHz   162 MHz
-key_frame_tx MODE 0     clk_mem   166 MHz   198 MHz   1,137        1,248        0
-key_frame_tx MODE 0     clk_core  120 MHz   244 MHz
-key_frame_tx MODE 1     clk_mem   166 MHz   181 MHz   1,817        1,154        1
-key_frame_tx MODE 1     clk_core  120 MHz   252 MHz
-======================  ========  ========  ========  ===========  ===========  ======
+======================  ========  ========  ==========  ==========  ===========  ===========  ======
+Unit                    Clock     Target    Seed 1      Seed 2      LUT4+carry   Registers    EBR
+======================  ========  ========  ==========  ==========  ===========  ===========  ======
+key_frame_rx            clk_rx    166 MHz   177.94 MHz  173.79 MHz  2,109        1,668        2
+key_frame_rx            clk_core  120 MHz   158.00 MHz  161.34 MHz
+key_frame_tx MODE 0     clk_mem   166 MHz   186.81 MHz  206.06 MHz  1,468        1,925        0
+key_frame_tx MODE 0     clk_core  120 MHz   246.31 MHz  221.88 MHz
+key_frame_tx MODE 1     clk_mem   166 MHz   183.42 MHz  170.85 MHz  1,815        1,156        1
+key_frame_tx MODE 1     clk_core  120 MHz   258.60 MHz  228.94 MHz
+======================  ========  ========  ==========  ==========  ===========  ===========  ======
 
-The figures are those of ``make net-timing`` with NET_SEED=1 on the current
-sources (TRELLIS_COMB and TRELLIS_FF from the nextpnr utilization report). The MODE 0
-rows come from the same yosys and nextpnr commands run for that unit alone, on seeds 1
-and 2. The two-word credit table and its copy took MODE 0 from 763 to 1,137 LUT4 with
-carry cells, from 673 to 1,248 registers and from 213 to 198 MHz on clk_mem (seed 2:
-207 to 202 MHz). With twelve links (LINKS set to 12 in a copy of the package) it takes
-1,304 LUT4 with carry cells and 1,528 registers and reaches 189 and 177 MHz on seeds 1
-and 2. In
-earlier runs of the same target, seeds 2 and 3 gave 196 and 202 MHz for MODE 0
-on clk_mem, and with 8-entry and 16-entry crossings MODE 0 had reached 148 to
-162 MHz, limited by the read side of cdc_async_fifo (gray compare, read pointer
-increment and the distributed RAM read into read_data), which is why its
-crossings hold four entries. Port A's crossing keeps its 16 entries in
-flip-flops so that zeroization can clear them, which took key_frame_rx from
-1,403 to 1,948 LUT4 with carry cells and from 1,050 to 1,644 registers, and
-from 190 to 180 MHz on clk_rx. Seed 2 of the same steps gave 189 MHz on clk_rx
-and 157 MHz on clk_core. The two ports together use about 4,500 LUT4 with
-carry cells and 3 EBR, against the plan's 4,400 LUTs and 24 EBR.
+The figures are those of the steps of ``make net-timing`` run for the three
+units with NET_SEED=1 and NET_SEED=2 on the twelve-link sources, with TRELLIS_COMB
+and TRELLIS_FF from the nextpnr utilization report. The same steps on the
+eight-link sources before the generation fields and the zeroized delivery gave
+the figures below (seed 1). The LUT4 and carry columns are synth_ecp5's counts.
+
+======================  ==================  ==================  ==================
+Unit                    Figure              Eight links         Twelve links
+======================  ==================  ==================  ==================
+key_frame_rx            LUT4, CCU2C         1,318, 268          1,427, 272
+key_frame_rx            registers           1,647               1,668
+key_frame_rx            clk_rx, clk_core    174.67, 156.03 MHz  177.94, 158.00 MHz
+key_frame_tx MODE 0     LUT4, CCU2C         815, 71             1,110, 76
+key_frame_tx MODE 0     registers           1,248               1,925
+key_frame_tx MODE 0     clk_mem, clk_core   186.57, 242.31 MHz  186.81, 246.31 MHz
+======================  ==================  ==================  ==================
+
+MODE 0 with twelve links but without the generation (the eight-link sources with
+LINKS set to 12) takes 974 LUT4, 76 CCU2C and 1,528 registers and reaches
+190.95 MHz on clk_mem. The generation table and its copy add 336 registers. A
+first run with the generation reached only 165.10 MHz on clk_mem, with its worst
+path from the table's word selection (a 12:1 multiplexer) into the serializer's
+byte register. With the payload word registered one clock after its index, the
+next run reached 171.35 MHz, limited by the all-links-written test on the clock
+enable of the table's copy. That test is now a register formed from the next
+value of the written bits, which gave the figures above. With 8-entry and 16-entry crossings MODE 0
+had reached 148 to 162 MHz, limited by the read side of cdc_async_fifo (gray
+compare, read pointer increment and the distributed RAM read into read_data),
+which is why its crossings hold four entries. Port A's crossing keeps its 16
+entries in flip-flops so that zeroization can clear them. The two ports together
+use about 5,400 LUT4 with carry cells and 3 EBR, against the plan's 4,400 LUTs
+and 24 EBR.

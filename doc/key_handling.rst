@@ -9,9 +9,9 @@ and owns the zeroization request, the wipe of both SRAMs and its timer.
 A block is identified by its link and its 32-bit sequence number. Its key occupies a key
 slot and its seed a seed slot. The pool has 16 key slots and 16 seed slots whatever the
 link count, and the slot tables are indexed by slot. Only the per-link tables (last
-retired sequence, acknowledged sequence, refused sequence, credit, slot counts and
-counters) grow with the link count, which is the parameter ``LINK_COUNT`` (8 now, 12
-later).
+retired sequence, acknowledged sequence, refused sequence, credit, credit age,
+withdrawal count, slot counts and counters) grow with the link count, which is the
+parameter ``LINK_COUNT`` (12 on the card, and the RTL builds with 8 as well).
 
 Design
 ------
@@ -26,7 +26,7 @@ writes them. Every table has one write port at those addresses, except the seed 
 table (next word and CRC of each seed slot), which is written at the slot of the seed
 beat in hand.
 A scan over the 16 slots compares one key slot and one seed slot a clock, so a header,
-a frame end or a descriptor takes about 20 clocks, a retirement 4 and a tick about 115.
+a frame end or a descriptor takes about 20 clocks, a retirement 4 and a tick about 140.
 
 The key data path takes the data beats of a frame. The header decides in advance whether
 the frame's words are written and into which slot. Each word goes to the ingest
@@ -79,8 +79,7 @@ Header                   Condition                                    At the end
 other epoch              the frame's epoch byte differs from bits     counted in
                          7:0 of the epoch                             FRAMES_OTHER_EPOCH
 zeroized                 the card is zeroized                         acknowledged, and a new block
-                                                                      is retired as zeroized (not
-                                                                      reached in release 1.1, R47)
+                                                                      is retired as zeroized
 dropped                  link at or above the link count              counted
 in order                 a key slot receiving this block, offset and  words kept, block complete at
                          length as expected                           the final frame
@@ -92,10 +91,12 @@ stale                    no slot holds the block and it is at or      acknowledg
 new, not first           offset above 0                               acknowledged, block retired
                                                                       as a missing frame, unless
                                                                       the block was refused
+                                                                      under the frame's tag
 new, bad length          n is 0 or above 2^20                         acknowledged, retired for
                                                                       length
-refused                  first frame, no credit or no free slot       nothing reported and nothing
-                                                                      acknowledged
+refused                  first frame, no credit, a generation tag     nothing reported and nothing
+                         other than bits 6:0 of the link's            acknowledged
+                         generation, or no free slot
 new                      first frame with a credit                    slot bound and paired with
                                                                       the block's seed slot
 =======================  ===========================================  =============================
@@ -109,9 +110,13 @@ blocks that the sender sends again in the new epoch (finding M4 under Protocol m
 The tag repeats every 256 initializations, so a frame held back across 256 clk_core resets
 would be taken.
 
-A block whose first frame is refused is remembered as the link's refused sequence, and
-its later frames are dropped without a report. The sender sends the block again when the
-sender rule of section Credits allows it.
+A block whose first frame is refused is remembered as the link's refused sequence with
+the frame's generation tag, and its later frames under that tag are dropped without a
+report. The sender sends the block again when the sender rule of section Credits allows
+it. A later frame of the block under another tag follows a first frame that was sent
+again and lost, so it is taken as a new block that is not first and the block is retired
+as a missing frame, which the sender learns from its report (finding M7 under Protocol
+models).
 
 At the final frame the block CRC is the CRC-32 of the microarchitecture over the words
 kept. The block is complete when the CRC matches, the words end exactly at ceil(n/32) and
@@ -174,14 +179,55 @@ Credits
 -------
 
 Every link has one key slot and one seed slot of its own, and the remaining 16 minus the
-link count of each pool are shared (eight each with eight links, four each with twelve).
-A link with many late seeds therefore holds at most 1 + (16 - links) slots of each pool.
+link count of each pool are shared (four each with twelve links, eight each with eight).
+A credit lets a link start one block, and a link has at most one credit outstanding. The
+first frame of a block binds a key slot only with the link's credit, and uses it.
 
-A credit lets a link start one block. key_control gives a link its credit when the link
-holds no key slot, or when a shared key slot is free. A link has at most one credit
-outstanding. A block bound at its first frame uses the credit, and the link gets a new
-one at once if a shared slot is free, or else when one of its own slots is freed. The
-credits given and the key slots bound never exceed 16.
+A credit given to a link that holds no key slot is the link's own, backed by its own
+slot. A credit given to a link that already holds a key slot is shared, and so is every
+key slot that a link binds beyond its first. The shared count is the number of shared key
+slots bound plus the shared credits outstanding. It never exceeds 16 - LINK_COUNT, so the
+credits given and the key slots bound never exceed 16. key_control gives and withdraws
+credits by these rules:
+
+1. Own credit. A link that holds no key slot has its credit whenever the card is not
+   zeroized and the initialization has ended. Only a zeroization withdraws it.
+2. Shared credit. A link that holds a key slot and no credit gets a credit when the shared
+   count is below 16 - LINK_COUNT. A grant pass offers the links one a clock in round-robin
+   order, starting after the link that was last given a credit. A pass follows the
+   initialization, the clear of a zeroization, every bound block, every freed key slot and
+   every withdrawal.
+3. Withdrawal. A shared credit that no first frame has used when the second timer tick
+   after it was given passes is withdrawn, so it stays unused for between 93 ms and 186 ms.
+   The link's credit becomes 0, its generation advances, the shared count falls by one and
+   the link is marked for a credit beat. A 2-bit age per link counts the ticks since the
+   grant, and the tick event decides for each link in turn, in two clocks. A first frame
+   of the link that has been classified as new and whose end beat has not yet been taken
+   holds the withdrawal off until the next tick, so a credit never vanishes under a
+   binding frame.
+   When the last key slot of a link is freed while the link holds a credit, that credit
+   becomes the link's own and is no longer withdrawn. A link whose credit has been
+   withdrawn is passed over by rule 2 until one of its key slots is freed, so that the
+   links that send get the shared slots first.
+4. Generation. Each link has a 14-bit credit generation, 0 after each initialization. It
+   advances by one, modulo 2^14, at every withdrawal by rule 3 and at every zeroization.
+   A zeroization advances the generation of every link, also of one whose credit is 0.
+   key_control keeps the generation as the count of zeroizations since the initialization
+   plus the link's own count of withdrawals, so a zeroization changes one register.
+   Within one generation a link's grant does not fall, except when its credit is used by a
+   block at or behind ACKNOWLEDGED, which a sender that keeps the rule below does not send.
+5. Tag check. A first frame binds a slot only when the link has a credit and the frame's
+   generation tag (kf_generation) equals bits 6:0 of the link's generation. Otherwise it is
+   refused (Key frames, the refused row). Frames of a block that is already bound are not
+   checked against the tag.
+6. Seed slots. A descriptor takes the link's own seed slot or a shared one, and is rejected
+   with 0x92 when the link holds a seed slot and no shared one is free. Seed slots need no
+   credit. They are freed when the block retires, when its job ends or when they time out,
+   so a link with late seeds holds at most 1 + (16 - LINK_COUNT) of them.
+
+A link's generation advances at most once in two ticks (186 ms) apart from zeroizations,
+so the 7-bit tag repeats after 23.9 s at the earliest. A first frame held back that long
+on its way could be taken under a later generation.
 
 Grant
 ~~~~~
@@ -199,23 +245,23 @@ set         a sequence of the link has been acknowledged since the last
             initialization of key_control
 credit      the link's outstanding credit, 0 or 1
 grant       ACKNOWLEDGED + credit (modulo 2^32) when set, zero when unset
+generation  the link's 14-bit credit generation
 epoch       16-bit count of key_control initializations since configuration
 ==========  ==================================================================
 
 Every clk_core reset, the power-on one included, initializes key_control, so the epoch is
 1 after power-on and goes up by one, modulo 2^16, at the end of each initialization. It is
 a register with an initial value of 0 and no reset. The initialization clears every
-link's set bit and credit, and a zeroization withdraws every credit but leaves the set
-bits and ACKNOWLEDGED as they are. Within one epoch a link's grant falls only when its
-credit is withdrawn at a zeroization, or is used by a block at or behind ACKNOWLEDGED,
-which a sender that keeps the rule below does not send.
+link's set bit, credit and generation. A zeroization withdraws every credit and advances
+every generation, but leaves the set bits and ACKNOWLEDGED as they are.
 
-Every change of a link's credit, set bit or acknowledged sequence marks the link, and the
-link's state is then sent as a credit beat to key_frame_tx of port A. The changes are a
-credit given, a credit used by a bound block, an acknowledgement (also of a block that
-binds no slot, and while zeroized), the withdrawal at a zeroization and the
-initialization. Every link is also marked at each timer tick and in every clock in which
-the crossing to port A is not ready. No beat is sent while the initialization runs.
+Every change of a link's credit, set bit, acknowledged sequence or generation marks the
+link, and the link's state is then sent as a credit beat to key_frame_tx of port A. The
+changes are a credit given, a credit used by a bound block, an acknowledgement (also of a
+block that binds no slot, and while zeroized), a withdrawal by rule 3, the withdrawal at
+a zeroization and the initialization. Every link is also marked at each timer tick and in
+every clock in which the crossing to port A is not ready. No beat is sent while the
+initialization runs.
 
 =======================  ====================================================================
 Field                    Meaning
@@ -225,6 +271,7 @@ credit_free              the link's credit, 0 or 1
 credit_sequence          ACKNOWLEDGED of the link
 credit_sequence_valid    the link is set
 credit_epoch             the epoch
+credit_generation        the link's generation
 =======================  ====================================================================
 
 Sender rule
@@ -232,8 +279,9 @@ Sender rule
 
 A sender (the reconciliation board) numbers the new blocks of a link consecutively, and a
 block sent again keeps its number. It may send the first frame of block s of link i
-only when words 2i and 2i + 1 of the newest credit frame that it has taken (the last to
-arrive, except one of an older epoch, which is ignored as below)
+only when words 2i and 2i + 1 of the newest credit frame that it has taken for the link
+(the last to arrive, except one of an older epoch or an older generation, which are
+ignored as below)
 
 1. show the link set, and s - grant, taken as a signed 32-bit difference, is zero or
    below, or
@@ -241,32 +289,97 @@ arrive, except one of an older epoch, which is ignored as below)
    grant of that frame's epoch. Sending the first frame of that same block again is not
    starting another.
 
-Every key frame of a block carries in its epoch byte the low 8 bits of the epoch of the
-credit frame under which the block's first frame was sent. The sender compares the epoch
-of each credit frame with the newest that it has received, as a signed 16-bit
-difference. A frame of an older epoch was held back on its way and is ignored. A
-frame of a newer epoch shows that key_control was initialized. The sender then stops the
-block under way and sends again, in order of sequence and from its first frame, every
-block that it started and for which it has not received an outcome (0x01 or a discard
-code), each tagged with the new epoch and each under the rule above. Its next new block
-takes the next number. Frames of the old epoch still in flight are dropped by the card
-without an acknowledgement, so they cannot retire a block that is sent again.
+Every key frame of a block carries in its epoch byte the low 8 bits of the epoch, and in
+flags bits 7:1 the low 7 bits of the link's generation, of the credit frame under which
+the block's first frame was last sent.
+
+The sender compares the epoch of each credit frame with the newest that it has received,
+as a signed 16-bit difference. A frame of an older epoch was held back on its way and is
+ignored. A frame of a newer epoch shows that key_control was initialized. The sender then
+stops the block under way and sends again, in order of sequence and from its first frame,
+every block that it started and for which it has not received an outcome (0x01 or a
+discard code), each tagged with the new epoch and each under the rule above. Its next new
+block takes the next number. Frames of the old epoch still in flight are dropped by the
+card without an acknowledgement, so they cannot retire a block that is sent again.
+
+Within one epoch the sender keeps for each link the newest generation that it has taken.
+It takes a link's word pair from a credit frame only when the pair's generation minus the
+kept one, as a signed 14-bit difference, is zero or above, and otherwise ignores that
+link's words of that frame. A frame of a newer epoch resets this, and each of its
+generations is taken as new. When the generation taken for a link advances, the sender
+stops the link's block under way unless the new words show it acknowledged, and sends
+again, in order of sequence, from its first frame and under the rule above, every block of
+the link that it started in the current epoch and that the new words do not show
+acknowledged, also one whose outcome from an earlier epoch arrives meanwhile (M8). Before
+each such first frame it checks the newest words again, and a block that they show
+acknowledged, or whose outcome has arrived in the current epoch, is not sent again. Block
+s is shown acknowledged when the link is set and s - (grant - credit), as a signed 32-bit
+difference, is zero or below.
 
 The epoch starts again at 1 when the FPGA is configured again. After a reconfiguration
-the host therefore tells the sender to forget its epoch, so that it takes the next credit
-frame as new whatever its epoch. A sender that keeps an epoch above the card's would
+the host therefore tells the sender to forget its epoch and its generations, so that it
+takes the next credit frame as new whatever its epoch and generations (R58). A sender that keeps an epoch above the card's would
 ignore every credit frame, and one that keeps a lower epoch would tag its frames with an
 epoch that the card drops.
 
-A card that follows the grant rule never refuses a first frame sent under the sender
-rule. Such a frame finds a credit and a free key slot of its link, or, while the card is
-zeroized, is acknowledged and its block retired as zeroized (in release 1.1 it is dropped
-unacknowledged and sent again after the clear, R47). The one exception is a frame
-sent under an epoch that has ended before it arrives, which is dropped as described under
-Key frames, and whose block the sender sends again by the rule above. A lost, delayed or
-repeated credit frame can therefore only delay a sender. A refused first frame is never acknowledged, so
-in the credit frames that follow, the link stays unset or its grant minus its credit
-stays below s, until the block is sent again.
+A card that follows the grant rule refuses a first frame sent under the sender rule in
+two cases only. A frame sent under an epoch that has ended before it arrives is dropped
+as described under Key frames. A first frame sent under a shared credit that is
+withdrawn before key_control classifies its header is refused, for lack of a credit or by
+its tag when the link has been given a new credit meanwhile. In both cases the next credit
+frame shows the new epoch or generation, and the sender sends the block again by the rule
+above. Credit frames are sent on every change and every 2^17 clk_mem cycles. Every other
+first frame sent under the rule finds a credit, a free key slot and its link's generation,
+or, while the card is zeroized, is acknowledged and its block retired as zeroized. A lost,
+delayed or repeated credit frame can therefore only delay a sender. A refused first frame
+is never acknowledged, so in the credit frames that follow, the link stays unset or its
+grant minus its credit stays below s, until the block is sent again.
+
+Credit cases
+~~~~~~~~~~~~
+
+The cases are given for twelve links, so four key slots are shared.
+
+=======================  =========================================================================
+Case                     Course
+=======================  =========================================================================
+all twelve links at      Every link holds its own slot and four links hold one more each, so the
+their limit              shared count is 4 and no link holding a slot has a credit. A link that
+                         frees one of two slots brings the count to 3, and the next grant pass
+                         gives a shared credit to the first link after the last one granted that
+                         holds a slot and no credit. A link that frees its last slot gets its own
+                         credit, and the count does not change.
+one link busy, eleven    The eleven idle links hold their own credits, which are not counted.
+idle                     Link 0 binds its own slot and gets a shared credit at once, which its
+                         next block uses within milliseconds, until it holds five slots and the
+                         count is 4. Every block that retires gives link 0 a shared credit
+                         again, so one block runs while up to four are received or wait for
+                         their seeds, and the link runs at 6 Mb/s.
+links idle with a        Links 0 to 3 each hold one slot, waiting for seeds, and have the four
+shared credit            shared credits. They send nothing more. Link 5 binds its own slot and
+                         waits. At the second tick after the grants the four credits are
+                         withdrawn, the four generations advance, the count falls to 0 and the
+                         four links are sent in credit beats. The grant pass that follows gives
+                         link 5 a credit. Links 0 to 3 are passed over until one of their slots
+                         is freed, so the other three shared slots wait for a link that sends.
+a link starting after    A link that holds no slot has kept its own credit all along, so it
+a long idle              sends its first block at once, tagged with the generation of its last
+                         credit beat.
+first frame in flight    Link 2 holds a slot and a shared credit of generation 5, and sends
+at a withdrawal          block 40 tagged 5 just before the second tick. If key_control has
+                         classified the header as new, the withdrawal waits for the next tick and
+                         the frame binds at its end beat. Otherwise the generation becomes 6, the
+                         header finds no credit, or a new credit and a tag 5 that is not 6, and
+                         the frame and its later frames are refused. The next credit frame shows
+                         generation 6 and block 40 not acknowledged, so the sender sends block 40
+                         again from its first frame, tagged 6, once its grant allows.
+zeroization with twelve  The discard scan retires every bound block as zeroized (0x8A), every
+links bound              credit is withdrawn and every link's generation advances by one. Credit
+                         frames show credit 0 for every link until the clear. After the clear no
+                         link holds a slot (a block under emission has ended by then), and each
+                         gets its own credit under its new generation. The bound blocks had been acknowledged, so the sender does
+                         not send them again and learns of the discard from their outcomes.
+=======================  =========================================================================
 
 Scheduling and emission
 -----------------------
@@ -357,7 +470,7 @@ The sequence is:
 1. zeroize rises one clk_ref clock after the trigger reaches clk_ref, and the timer
    starts.
 2. key_control stops both data paths on the zeroize input, withdraws every credit,
-   refuses descriptors, drops seed beats and acknowledges frames without binding. Its
+   advances every link's generation, refuses descriptors, drops seed beats and acknowledges frames without binding. Its
    discard scan retires every bound key slot except one that is emitting, and discards
    every remaining seed slot. A running job is abandoned, and its done pulse is ignored.
 3. Each SRAM controller wipes its device from the resume address, one word a clk_mem
@@ -406,8 +519,9 @@ Meanwhile the host sees the following:
 * Register accesses work. ZEROIZE_STATUS (STATUS at 0x1004) reads zeroized (bit 9) with
   the start-up cause (bit 12), and each wipe-done bit (6 and 7) as its SRAM finishes.
 * Descriptors are rejected with 0x94 (zeroized), and seed chunks are refused.
-* Key frames on port A are dropped by key_frame_rx, which delivers nothing while zeroize
-  is high, so they are neither acknowledged nor reported, as in any zeroization.
+* Key frames on port A are passed to key_control as header and end beats without their
+  words, so a first frame is acknowledged and its block retired as zeroized, as in any
+  zeroization.
 * Credit frames on port A show every link with credit 0.
 
 When both wipes are done and key_control reports discard done, and start-up is the only
@@ -435,11 +549,12 @@ Key words cross from clk_rx_a to clk_core through the 16-entry crossing of key_f
 cleared once the receive clock has stopped, so this crossing is built with
 ``CLEARABLE`` and keeps its words in flip-flops. zeroize_ref clears them asynchronously,
 through a reset synchronizer on clk_rx_a inside the crossing, so every word is zero as
-soon as zeroize rises, whether clk_rx_a runs or not. The clear is released on the third
-clk_rx_a edge after zeroize falls, which is after the host's clear. Entries written before
-the release are read on clk_core as zero words and dropped, because key_frame_rx discards
-every entry while zeroize is high and every word outside an open frame, so a frame that
-the clear cut never reaches key_control.
+soon as zeroize rises, whether clk_rx_a runs or not. The clear is released about six
+clk_rx_a edges later, once zeroize has reached clk_rx_a and stopped the payload words, so
+that the header and end entries of frames received while zeroized reach key_control and
+no key word enters the crossing until zeroize falls. After each end entry written while
+zeroized, sixteen zero words overwrite the whole crossing (Key ports, section Port A
+receive). A frame that the clear cut never reaches key_control.
 
 The frame buffer and the beat registers on clk_core are cleared by key_frame_rx when
 zeroize reaches clk_core (Key ports, section Port A receive). In the receive domain the
@@ -488,7 +603,7 @@ zeroization failure.
    * - port_a_crossing_words, port_a_crossing_stage
      - key_receiver.crossing.clearable.storage (16 x 34), .staged_data
      - clk_rx_a
-     - asynchronous clear from zeroize, held while zeroize is high
+     - asynchronous clear from zeroize, then no payload word written while zeroize is high
      - T + one clk_ref clock, also without clk_rx_a (unit-cdc)
    * - port_a_crossing_read
      - key_receiver.crossing.read_data
@@ -693,6 +808,8 @@ apt package rumur. The pipeline model was later brought in line with the RTL's s
 register, which found P5 below, and with the key frame input register. The message model
 was brought up to the cumulative credits and the start-up wipe, which found M4 to M6,
 and later to port B's emitter, which finishes a block across a clk_core reset (M5).
+Both were then given the grant policy for more links than shared key slots (own and
+shared credits, withdrawal, generation and tag), which found M7 and M8.
 ``make model`` builds each model with rumur
 (``--deadlock-detection off --threads 2 --pack-state off --scalarset-schedules off``),
 compiles the verifier with ``gcc -O2 -mcx16``, runs it with a 300 s limit and passes only
@@ -706,10 +823,14 @@ zeroization, the clear) interleave freely. A message that its state does not exp
 error. Slots and links are scalarsets.
 
 The card's credit frame carries for each link its word pair (grant, set bit, credit bit,
-epoch), formed from key_control's acknowledged sequence and credit when the frame is
-sent. The sender keeps the newest frame that it has received, ignores one of an older
-epoch (M6), and starts a block only as the sender rule allows. It numbers its blocks
-consecutively. A lost frame leaves the sender on an older one. One frame in a run can be
+generation, epoch), formed from key_control's acknowledged sequence, credit and
+generation when the frame is sent. The sender keeps the newest frame that it has
+received, ignores one of an older epoch (M6) or, within an epoch, of an older
+generation, and starts a block only as the sender rule allows. When it takes a newer
+generation it stops the block under way unless the frame shows it acknowledged, and
+sends again every block that it started in the epoch and that the frame does not show
+acknowledged (M8). Every frame of a block carries the generation under which its first
+frame was sent. It numbers its blocks consecutively. A lost frame leaves the sender on an older one. One frame in a run can be
 held back and then arrive late, any number of times, or never. Port A carries each
 outcome to the sender, and a report can be lost. After configuration the card is zeroized
 with the start-up cause and grants no credit. It clears itself when both wipes are done
@@ -721,6 +842,24 @@ report of, and the host describes again every block of which it has no outcome. 
 frame carries the epoch of the credit frame under which its block was started, and
 key_control drops a frame of another epoch without acknowledging it (M4), as the RTL does
 with the epoch byte. The model compares whole epochs, with no wrap.
+
+The card gives a link that holds no key slot its own credit at once. After each event
+it offers a shared credit to each link that holds a key slot and no credit, while the
+shared slots bound and the shared credits given are fewer than the shared slots (key
+slots minus links), the link granted last coming last. With two links that is the
+card's round-robin order. A timer tick can come at any time while a shared credit
+stands. The first tick after a shared credit was given marks it, and the second
+withdraws it if it is still unused: the credit falls to 0 and the link's generation goes
+up by one. A zeroization withdraws every credit and raises every generation. A first
+frame binds a slot only when the link has a credit and the frame's tag equals the link's
+generation, and is refused otherwise. The zeroized row of the header table comes before
+this check, so a first frame of an older generation that arrives while the card is
+zeroized retires its block as zeroized. One first frame in a run can be held on its way
+through port A while credit frames, ticks and the card's other events go on, so that a
+withdrawal meets it in flight. The model compares whole generations. A run has at most
+two withdrawals and one zeroization, so no generation wraps, and the 7-bit tag of the
+RTL names the generation exactly until a link has had 128 withdrawals with a frame in
+flight, which at two ticks each takes at least 11.9 s.
 
 Port B's emitter is apart from key_control, as it is in clk_mem. It takes a requested
 block whatever the zeroize level, and a clk_core reset neither stops it nor takes back a
@@ -743,19 +882,47 @@ pass_sequencer's ingest_ready and key_frame_rx's next beat are inputs of each cl
 has two links with one block each, one data word a frame, two seed words, two key slots
 and two seed slots. The SRAM holds for each slot word the block that last wrote it.
 
+Its credit configuration (``CREDITS``) adds the link table's credit, credit age and
+generation, the shared count register, the grant event and the tick's credit steps. The
+grant event looks at one link a clock, from the link after the one granted last, and
+each decision reads the register as the one before left it. The tick takes one step a
+link after its slot steps, and skips the withdrawal of a link whose first frame is
+between its header and its end beat and classified as new. That credit stays marked
+and is withdrawn at the next tick if the frame does not bind. The header compares the
+frame's tag with the link's generation, and the end beat of a new block uses the
+credit, so the count register holds the frame's credit until its slot is bound. The
+sender takes the card's credit state (credit, generation, blocks acknowledged) any
+number of clocks late, a state overtaken by a later one being lost. It starts the block
+after the last one acknowledged when its view shows a credit, tags the frame with the
+view's generation, and sends the block again when a newer generation does not show it
+acknowledged. This configuration has two links, three key slots (one shared), two seed
+slots, two blocks on link 0 and one on link 1, one seed word, one withdrawal, no host and
+no zeroization. Its slots time out from the third tick on, and ticks go on after that.
+
 Both check ownership (a block holds at most one key slot and one seed slot, pairs agree,
 no slot is freed twice), data (a job starts only on a key and seed written by its own
 block and not wiped, which is review finding R1), order (one outcome per block in an epoch, an
 emission only of a block whose key and seed the host completed and that has no outcome,
 no block emitted twice except as below, and in the pipeline model the ready-first start
-order), credits and reservations (a
-first frame sent by the sender rule is never refused for lack of a credit or a slot,
-credits never exceed free slots, every link keeps its own slot, no credit while
-zeroized) and deadlock as a liveness property (from every state a state is reachable
-where every slot is free and every block has been sent, which covers review finding R3).
+order), credits and reservations (a first frame sent by the sender rule is never
+refused except by its tag, and then its tag is older than its link's generation, credits
+never exceed free slots, the shared slots bound and the shared credits given never
+exceed the shared slots, every link keeps its own slot, no credit while zeroized) and
+deadlock as a liveness property (from every state a state is reachable where every slot
+is free and every block has been sent, which covers review finding R3). In the message
+model that state also has an outcome, of the epoch or an earlier one, for every block
+that the sender started, so a block refused by its tag must be sent again, and a frame is
+discarded as missing only after a frame was lost. In its credit configuration the
+pipeline model checks that the shared count register equals the count formed from the
+slot and link tables, that a first frame binds only with a credit of the generation it
+was sent under (so no withdrawal comes between its header and its end beat), that a
+link without a slot or a credit has a grant pending, and that every block retires.
 The pipeline model also checks the input register: a header never waits in it, no beat
 is taken while it is full, the end beat is on offer when the engine takes it, and no key
 word stays in it while zeroized or reaches the ingest register after its clear.
+
+Cover properties make the runs with withdrawals fail unless a first frame is refused by
+its tag, and the pipeline's unless a withdrawal is held back by a first frame.
 
 The message model also checks port B. A block is emitted a second time only after a
 clk_core reset that came between its first emission and its report. Every copy is read
@@ -764,24 +931,38 @@ key and seed of that block, so two copies are identical. A block begun on port B
 cut. Two cover properties make the runs with a clk_core reset fail unless an emission
 outlives the reset and a block is then emitted a second time.
 
-======================  ==================================================  ==========  =====
-Run (``make model``)    Configuration                                       States      Time
-======================  ==================================================  ==========  =====
-messages_faults         one fault, no zeroization, no late frame            856,265     113 s
-messages_zeroize        one zeroization, no fault, no late frame            764,768     82 s
-messages_one_block      one block a link, one fault, one zeroization, one   246,506     22 s
-                        late frame
-messages_epoch_faults   one link, two key and two seed slots, one           625,984     27 s
-                        clk_core reset, one fault, one late frame
-messages_epoch_zeroize  as above with one zeroization instead of the fault  1,292,396   52 s
-pipeline_tick           one timer tick, no zeroization                      1,112,630   41 s
-pipeline_zeroize        one zeroization, no tick                            1,797,285   51 s
-======================  ==================================================  ==========  =====
+==========================  ==================================================  ==========  =====
+Run (``make model``)        Configuration                                       States      Time
+==========================  ==================================================  ==========  =====
+messages_faults             one fault, no zeroization, no late frame            1,026,624   162 s
+messages_zeroize            one zeroization, no fault, no late frame            1,477,112   176 s
+messages_one_block          one block a link, one fault, one zeroization, one   886,777     83 s
+                            late frame
+messages_epoch_faults       one link, two key and two seed slots, one           833,884     35 s
+                            clk_core reset, one fault, one late frame
+messages_epoch_zeroize      as above with one zeroization instead of the fault  2,478,332   96 s
+pipeline_tick               one timer tick, no zeroization                      1,112,630   47 s
+pipeline_zeroize            one zeroization, no tick                            1,797,285   57 s
+messages_withdraw_late      one withdrawal, one held first frame, one late      207,522     23 s
+                            frame, no host, no fault, no zeroization
+messages_withdraw_zeroize   one withdrawal, one held first frame, one           112,172     9 s
+                            zeroization, no host, no fault, no late frame
+messages_withdraw_faults    one withdrawal, one held first frame, one fault,    50,676      6 s
+                            no host, no zeroization, no late frame
+messages_withdraw_twice     two withdrawals, one held first frame, one          387,693     36 s
+                            zeroization, no host, no fault, no late frame
+pipeline_credit             the credit configuration, no zeroization            850,819     52 s
+==========================  ==================================================  ==========  =====
 
 The faults are one of a lost frame, a bad block CRC, a descriptor of the wrong length, a
-clk_usb reset and a parity error. States and times are the verifiers' own figures from
-one ``make model`` run (526 s of wall time in all, builds included, with the machine's
-15 cores loaded by other runs).
+clk_usb reset and a parity error (in the runs without a host, a lost frame or a bad
+block CRC). States and times are the verifiers' own figures from one ``make model`` run
+(17 min 21 s of wall time in all, builds included, with the machine's 15 cores at a load
+average of 11 to 13 from other runs). The generation made the runs with a zeroization
+about twice as large as before (messages_zeroize had 764,768 states in 82 s), because a
+sender still on a credit frame from before the zeroization now has its first frame
+refused by its tag and sends the block again. messages_zeroize is the longest run and
+has the least margin to the 300 s limit.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -789,15 +970,38 @@ What the models leave out
 With two blocks a link, a zeroization and a late frame the message model took more than
 four million states and did not end within five minutes, and with the late frame alone
 more than 1.9 million states in 280 s, so a fault, a zeroization and a late frame meet
-only with one block a link. Within one epoch a late frame only takes the sender back to
-an older frame, whose grant is never above the newest one's except for a credit withdrawn
-at a zeroization, and the sender's lost frames already cover that. The clk_core reset
+only with one block a link. Within one epoch a late frame of an older generation is
+ignored, and one of the same generation only takes the sender back to a grant that is
+not above the newest one's, which the sender's lost frames already cover. The clk_core reset
 runs with one link, two key slots and two seed slots, and with a fault or a zeroization
 besides, because with both it took 5.35 million states (246 s). Reports to the sender are
 lost only in these runs, since the sender acts on reports only at a new epoch. Frames
 with a bad frame check are left out because port A delivers only good frames. Lost
 descriptor results, the wrap of sequences and of the epoch, and more than one clk_core
 reset are left out.
+
+The runs with withdrawals have no host, so their blocks end only by timeouts, faults
+and zeroizations. With the host, one withdrawal and a held first frame the message model
+took more than 2.7 million states in 300 s without ending. Descriptors, seeds, jobs and
+emissions therefore meet a generation change only at a zeroization. A withdrawal meets
+a late credit frame only in a run with one withdrawal and no zeroization, and two
+withdrawals run without a late frame, which keeps each run short. With three
+links, four key slots and two blocks a link the withdrawal run took more than 2.4
+million states in 300 s, so the round-robin order among more than two waiting links is
+not checked. Only a first frame can be held on port A, one in a run, and the withdrawal
+runs have no clk_core reset, so a withdrawal never meets a new epoch. The initialization's
+own zeroization does not raise the generations in the model, because after an
+initialization the sender takes the new epoch's frames as new whatever their
+generation. Tags that repeat after 128 withdrawals and the wrap of the 14-bit
+generation are left out. An own credit is given again in the step that would withdraw
+it, so the models do not check that an own credit is never withdrawn outside a
+zeroization (a tick that also withdraws own credits was not caught).
+
+The pipeline model's credit configuration has no host, no zeroization, no fault and one
+frame a block, so the grant event, the tick's credit steps and the tag check meet
+neither the seed path's stalls nor the zeroization's scan. Its sender sees the card's
+credit state in order, and reordered credit frames are left to the message model. The
+other pipeline configurations have no credits.
 
 Two blocks a link cannot place a reported block between two blocks that are sent again
 after a new epoch, so this case is not checked. The grant is the acknowledged sequence
@@ -829,8 +1033,10 @@ The tick and the zeroization are in separate runs, because together they took mo
 24 million states and did not end within ten minutes. The model has one frame a block, so
 the drop of a frame context by a freed slot is not reached (the directed test
 frame_in_progress covers it, and fails with the drop removed), and a header after a lost
-end beat, which the RTL closes as a failed frame, does not arise. It has no credits,
-report queue or link tables, and no clk_core reset, and port B is only its emit_done input. It takes the seed CRC stage as part of the check clock. Its
+end beat, which the RTL closes as a failed frame, does not arise. It has no report
+queue and no clk_core reset, its link tables hold only the credits of the credit
+configuration, and port B is only its emit_done input. It takes the seed CRC stage as
+part of the check clock. Its
 engine takes fewer clocks than the RTL's (a header three instead of 20, an end beat four
 instead of 23, a retirement one instead of four, a tick step one instead of two), so in
 the RTL the data paths have longer windows in which they may still write a slot that is
@@ -887,7 +1093,37 @@ M6  A held-back frame of the old epoch arrived after    The sender ignores a fra
     complete on the card received frames after its
     final frame (a block still receiving is discarded
     as a missing frame).
+M7  Block 0's first frame, sent under the generation    The link keeps the refused frame's tag with   model-planted-refused-tag
+    before a zeroization, was refused by its tag. The   its refused sequence and drops a later frame
+    sender sent the block again under the new           of that sequence only when it carries the
+    generation, that first frame was lost, and the      same tag. A later frame with another tag is
+    second frame was dropped as the rest of the         the rest of the block sent again and
+    refused block. Nothing was acknowledged or          discards it as a missing frame.
+    reported, and the link's grant could not pass
+    block 0 (messages_one_block).
+M8  After a clk_core reset the sender sent block 0      At a newer generation the sender sends again  model-planted-resend-
+    again on the unset credit, and after a zeroization  every block that it started in the current    reported, model-planted-
+    it was refused by its tag. Block 0's outcome from   epoch and that the frame does not show        resend-all
+    the earlier epoch then reached the sender, which    acknowledged, also one whose earlier outcome
+    sent again only blocks without an outcome, so       has arrived meanwhile, and no block of an
+    block 0 was not sent and the unset grant allowed    earlier epoch that it has not started again.
+    no other block. A sender that sent again every
+    block below its next one sent a block reported
+    before the reset, which the card reported stale
+    (messages_epoch_zeroize).
 ==  ==================================================  ============================================  ==========================
+
+The models take these decisions as well. The zeroized row of the header table comes
+ahead of the tag check, so a first frame of an older generation that arrives while
+zeroized is acknowledged and retires its block. A withdrawn shared credit is offered
+again at once, under the new generation, when no other link waits, where key_control
+passes the link over until one of its slots is freed (Credits, rule 3). The model's grant
+is the looser one, and every property that it checks holds under both. A withdrawal skipped
+under a first frame stays due and comes at the next tick if the frame does not bind.
+A block whose held first frame arrives while zeroized is retired as zeroized, and the
+sender may already have decided to send it again, in which case the card reports the
+block stale (0xB0) after the clear. A run of the messages_withdraw_zeroize configuration
+with every stale report made an error reached this after 500 states.
 
 The seed path's stall while the engine writes the seed tables changes no property in the
 pipeline model. It is kept because each table has a single write port. Taking an end beat
@@ -914,12 +1150,22 @@ and a job start with a word in the ingest register as a job on data that is not 
 no second scan at the end beat as an unpaired key and seed, kf_ready for a header a clock
 before the engine takes it as a header waiting in the input register, kf_ready for an
 end beat while the register is full as a beat taken over it, and a register that keeps
-its word while zeroize is high as a key word left in it.
+its word while zeroize is high as a key word left in it. For the grant policy, a
+withdrawal that leaves the generation as it was is caught as a refused first frame, a
+first frame bound whatever its tag as a refused first frame or a missing frame, a
+sender that does not send again at a newer generation as a liveness failure, a shared
+count without the shared credits as credits above the free slots, later frames of a refused block
+dropped whatever their tag (M7) as a liveness failure, and the two senders of M8 as a
+liveness failure and as a stale report of a block that has no outcome. In the pipeline
+model a withdrawal between the header and the end beat of a new block is caught as a
+first frame bound without the credit of its generation, a header without the tag
+check as the same or as a refused first frame, and a withdrawal that leaves the count
+register as it was as a register that differs from the tables.
 
 Ports
 -----
 
-key_control has the parameters LINK_COUNT (8), TICK_LOG2 (23, the timer tick period),
+key_control has the parameters LINK_COUNT (12), TICK_LOG2 (23, the timer tick period),
 TIMEOUT_TICKS (16, the timeout after reset) and EMIT_WAIT_LOG2 (18, the wait for a cut
 emission). Its ports (clk_core, synchronous reset):
 
@@ -931,6 +1177,8 @@ discard_done                              out     discard scan done and output s
 output_clear_request/done                 out/in  clear of the output stage, to output_stage
 emitter_busy                              in      port B reads the output stage or sends, from clk_mem
 kf_*                                      in      key frame stream of the microarchitecture
+kf_generation                             in      header: the frame's generation tag, flags bits 7:1
+                                                  (0 when left unconnected)
 descriptor_*, descriptor_result_*         in/out  descriptor stream and its result
 seed_valid/ready, seed_link, seed_slot,   in      seed beats as the bridge sends them, with seed_abort beats
 seed_sequence, seed_word, seed_data,
@@ -941,7 +1189,8 @@ emit_*, emit_done                         out/in  emission request to port B and
 report_valid/ready, link, sequence, code  out     one report stream, fanned out to port A and the bridge
 credit_valid/ready, credit_link,          out     credit beats
 credit_free, credit_sequence,
-credit_sequence_valid, credit_epoch
+credit_sequence_valid, credit_epoch,
+credit_generation
 status_word, conflict_stalls,             in      values shown in the registers
 perf_job_clocks
 control_word                              out     CONTROL register bits 7:0 (domain reset requests)
@@ -1002,11 +1251,12 @@ Address            Name                  Mode  Content
 0x1210 + 0x20 l    DESCRIPTORS_REJECTED  R     link l: descriptors rejected
 0x1214 + 0x20 l    LAST_RETIRED          R     link l: last retired sequence
 0x1218 + 0x20 l    LINK_STATE            R     link l: bit 0 last retired set, 1 credit, 6:2 key slots,
-                                               11:7 seed slots
+                                               11:7 seed slots, 25:12 generation
 0x121C + 0x20 l    ACKNOWLEDGED          R     link l: newest sequence taken
 =================  ====================  ====  ==============================================================
 
-Counters are 32 bits and wrap. They are cleared by a clk_core reset. No register reads a
+The per-link registers of links at or above the link count (0x1380 to 0x13FF with twelve
+links) read as 0. Counters are 32 bits and wrap. They are cleared by a clk_core reset. No register reads a
 key slot, a seed slot or the output stage.
 
 .. register map ends
@@ -1121,22 +1371,40 @@ start-up request forced to 0                    failed, not zeroized after the p
 start-up cause forced to 0                      failed, card not cleared by itself
 ==============================================  ==================================================
 
-``make timing-key-control`` times key_control alone with LINK_COUNT 8 (yosys synth_ecp5
+``make timing-key-control`` times key_control alone with LINK_COUNT 12 (yosys synth_ecp5
 -nowidelut, then nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context
 --placer static --freq 120 on seeds 1 and 2). It fails unless both seeds reach 120 MHz.
+The table gives the target's steps on the grant policy of section Credits (12 links, and
+8 links with ``-G LINK_COUNT=8`` added to read_slang) and on the sources of release 1.1,
+all run with Yosys 0.69 and nextpnr 0.11.1.
 
-==========================  ===============  ===============
-Figure                      seed 1           seed 2
-==========================  ===============  ===============
-clk after routing           127.98 MHz       130.82 MHz
-LUT4 (synth_ecp5)           3,172
-carry cells (CCU2C)         338
-LUT RAM (TRELLIS_DPR16X4)   186
-flip-flops                  1,351
-EBR                         0
-==========================  ===============  ===============
+==========================  ============  ============  ============  ============
+Figure                      1.1, 8 links  1.1, 12       12 links      8 links
+==========================  ============  ============  ============  ============
+clk after routing, seed 1   123.32 MHz    122.46 MHz    127.40 MHz    125.44 MHz
+clk after routing, seed 2   125.98 MHz    131.20 MHz    127.05 MHz    122.04 MHz
+LUT4 (synth_ecp5)           3,148         3,231         3,316         3,271
+carry cells (CCU2C)         338           338           370           370
+LUT RAM (TRELLIS_DPR16X4)   186           187           195           194
+flip-flops                  1,351         1,373         1,445         1,406
+EBR                         0             0             0             0
+==========================  ============  ============  ============  ============
 
-The same steps on the sources before the cumulative credits gave 127.70 and 121.60 MHz.
+A first version of the policy kept each link's generation in flip-flops, each with its own
+incrementer for the zeroization, and took the withdrawal decision and its writes in one
+clock. It reached 117.32 and 111.01 MHz with 4,062 LUT4 and 1,650 flip-flops, with the
+worst path from the engine's link address through the link table and the withdrawal
+decision to the clock enables of the generation registers. The generation is now the
+zeroization count plus a withdrawal count per link in LUT RAM, and the decision is
+registered a clock before its writes. Neither worst path of the 12-link run passes through
+the credit logic. Seed 1 ends at the seed path's check (from the hold register's slot
+through the seed slot table), and seed 2 at the scan's seed match (from the engine's seed
+slot address through the sequence table), both with seven logic levels, the LUT RAM
+read included.
+
+The figures given for release 1.1 before, 127.98 and 130.82 MHz with 3,172 LUT4, were
+measured before the output stage clear waited for emitter_busy. The same steps on the sources before the cumulative credits gave 127.70 and
+121.60 MHz.
 With the epoch and the new marks, seed 1 reached 127.60 MHz, limited by the shared-slot
 decision of a retirement (an 8:1 credit multiplexer into a 6-bit sum and compare), and
 seed 2 133.30 MHz. That decision is now a test of the key count bits and the credit,
@@ -1146,10 +1414,10 @@ changes the run gave 126.25 and 129.58 MHz, with its worst path on seed 1 from t
 engine's step register through the seed table write enable to the clear of the seed
 path's check (six LUT levels, 5.1 ns of 7.9 ns in routing).
 
-The table gives the run on the sources with the key frame's epoch byte and
+Release 1.1's run was on the sources with the key frame's epoch byte and
 FRAMES_OTHER_EPOCH. The same steps on the sources just before them gave 116.14 MHz on
 seed 1, below the target, and 120.34 MHz on seed 2, with 3,118 LUT4, 322 CCU2C and 1,317
-flip-flops. Neither worst path of the run in the table passes through the epoch
+flip-flops. Neither worst path of release 1.1's run passes through the epoch
 comparison or the new counter. Seed 1 ends in the link table's write data (from the
 engine's step register through a retirement's shared-slot decision), and seed 2 in the
 seed path's check (from the hold register's slot through the key slot table). Both

@@ -306,6 +306,8 @@ kf_offset         header: 21-bit bit offset of the first word, a multiple of 32
 kf_block_bits     header: 21-bit block length n
 kf_final          header: this frame is the last of its block
 kf_epoch          header: the frame's epoch byte, bits 7:0 of the epoch of its block's start
+kf_generation     header: flags bits 7:1, bits 6:0 of the link's credit generation at its
+                  block's start
 kf_data           data: 32 packed key bits, stream bit 32w + j in bit j
 kf_frame_ok       end: frame check sequence and lengths good
 kf_block_crc      end of a final frame: the block CRC carried by the frame
@@ -336,8 +338,9 @@ m > n.
 Reports (``key_control`` to ``key_frame_tx`` of port A and to ``usb_bridge``). One beat per
 event: link, sequence, 8-bit code. Codes: 0x00 key accepted, 0x01 block emitted, and
 0x80 and above are discard reasons (listed in the interface manual). Credits go to port
-A as credit beats, one per link whose credit, acknowledged sequence or set bit changed,
-with link, credit, acknowledged sequence, set bit and the 16-bit epoch, and port A sends
+A as credit beats, one per link whose credit, acknowledged sequence, set bit or
+generation changed, with link, credit, acknowledged sequence, set bit, the 16-bit epoch
+and the link's 14-bit credit generation, and port A sends
 every link's grant in its credit frame (key handling manual, section Credits).
 
 Emission (``key_control`` to ``key_frame_tx`` of port B, crossing to clk_mem): emit

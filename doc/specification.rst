@@ -9,8 +9,8 @@ convolution c = s * x with a number-theoretic transform, and y[i] is bit 0 of c[
 for 0 <= i < m. Every output bit must equal the GF(2) matrix product, which the reference
 model computes directly from the matrix definition.
 
-The card serves eight links (twelve after the link count is raised) and holds at most 16
-key blocks and 16 seeds at a time, whatever the link count. The final key never crosses
+The card serves twelve links and holds at most 16 key blocks and 16 seeds at a time,
+whatever the link count. The final key never crosses
 the host bus, and no register or command can read a key slot, an array or the output
 stage.
 
@@ -20,7 +20,7 @@ Block parameters
 =============  ================================  ==========================================
 Parameter      Range                             Given by
 =============  ================================  ==========================================
-link           0 to 7 (0 to 11 with 12 links)    key frames and descriptor
+link           0 to 11                           key frames and descriptor
 sequence       32 bits                           key frames and descriptor
 n              1 to 2^20                         key frames and descriptor, which must agree
 f              32 bits, unsigned, 31 fraction    descriptor
@@ -237,11 +237,21 @@ seed is complete. Ready blocks are started one at a time, oldest first. A late s
 only its own block.
 
 Every link can always bind one key slot and one seed slot, and the remaining 16 minus the
-link count of each pool are shared (eight each with eight links, four each with twelve). A
-link with many late seeds therefore holds at most 1 + (16 - links) key slots, and every
-other link keeps its own. Port A returns an acknowledgement for each block and a credit
-frame whenever a link's grant changes, and a sender starts a new block only within its
-link's grant.
+link count of each pool are shared (four each with twelve links). A link with many late
+seeds therefore holds at most 1 + (16 - links) key slots, and every other link keeps its
+own. Port A returns an acknowledgement for each block and a credit frame whenever a link's
+grant changes, and a sender starts a new block only within its link's grant.
+
+A link that holds no key slot always has the credit of its own slot. A link that holds one
+is given a shared credit, in round-robin order, while the shared key slots bound plus the
+shared credits outstanding are fewer than 16 minus the link count. A shared credit left
+unused for two timer ticks (between 93 ms and 186 ms) is withdrawn, so that links that stop
+sending cannot hold the shared slots while a busy link waits. Every withdrawal, and every
+zeroization, advances the link's credit generation, which the credit frames carry. The
+frames of a block carry the low bits of the generation under which its first frame was
+sent, and a first frame of another generation is refused, so a block started under a
+withdrawn credit is sent again rather than bound. The rules are given in the key handling
+manual, section Credits.
 
 Each link keeps the sequence number of its last retired block. A descriptor or a first
 key frame at or behind it is rejected and reported as stale, unless a slot of the same
@@ -316,8 +326,7 @@ from the first trigger. A trigger during a zeroization in progress adds nothing.
 sequence is:
 
 1. Input stops. Frames on port A are acknowledged but bind no slot, and descriptors and
-   seed chunks are rejected with the zeroized code. Release 1.1 drops the frames without
-   an acknowledgement instead (design review R47).
+   seed chunks are rejected with the zeroized code.
 2. Every bound key slot, seed slot and descriptor on every link is discarded and reported,
    and every credit is withdrawn. A job in progress is abandoned.
 3. Both SRAMs are written with zero words, one a clk_mem clock each, in parallel. No other
@@ -375,7 +384,7 @@ counted from the release of the power-on reset in clk_ref. The wipes start once 
 memory PLL has locked and resume across memory resets and losses of lock like any other
 wipe. Meanwhile register accesses work, ZEROIZE_STATUS shows zeroized with the start-up
 cause and each wipe-done bit as its SRAM finishes, descriptors are rejected with 0x94
-(zeroized), key frames are dropped by port A without an acknowledgement or a report, and
+(zeroized), key frames are acknowledged and a new block is retired as zeroized, and
 credit frames show every link with credit 0. When both wipes are done and
 the discard is reported, and start-up is the only cause, the card clears itself and
 grants credits. If any other trigger came meanwhile, the card stays zeroized until the

@@ -112,9 +112,10 @@ segment                   CI     N = 2^11 (n = m = 1,024 and n = 1,025, m = 1,02
                                  four-step size N = 2^12 (n = m = 1,025, random and all ones) and
                                  n = m = 2,048 all ones
 mid                       CI     n = 20,000 with m = 9,000 (N = 2^15), and n = m = 2^14 all ones      four-step passes
-interleave                CI     frames of four links interleaved in 8-word frames with the receive   interleaved links, late
-                                 clock sweeping from -100 to +100 ppm, descriptors before and after   seeds, R9, R13
-                                 the keys, the late seed of block (2, 20) taken after (2, 21)
+interleave                CI     frames of all twelve links interleaved in 8-word frames, then of     interleaved links, late
+                                 four links, with the receive clock sweeping from -100 to +100 ppm,   seeds, R9, R13
+                                 descriptors before and after the keys, the late seed of block
+                                 (2, 20) taken after (2, 21)
                                  retired, a descriptor after a later block retired while its key
                                  is bound, and one link holding 1 + (16 - links) slots while every
                                  other link keeps its credit
@@ -216,6 +217,42 @@ duplicate-emission-pulse  full   clk_core is reset through the reference-clock r
                                  equals the first
 duplicate-emission-done   full   as duplicate-emission-pulse, with the reset after key_control has    R19
                                  registered the done and before it retires the block
+twelve-limit              CI     all twelve links at their limit, each with more blocks waiting than  R48, interleaved links
+                                 it has credit: every block emitted once and equal, no link starved
+twelve-one-busy           CI     one link busy and eleven idle: the busy link holds its own key slot  R48
+                                 and the four shared ones (LINK_STATE), every block equal
+twelve-late-seeds         CI     late seeds on several links at once, 0x92 when a link's own and the  late seeds
+                                 four shared seed slots are taken, later blocks emitted ahead of the
+                                 late ones
+twelve-wrap               CI     sequences crossing 2^32 - 1 to 0 on links 8 to 11, stale rule        sequence wrap
+                                 across the wrap
+twelve-bad-link           CI     a key frame and a descriptor for each of links 12 to 15:             links above the count
+                                 frames_header_error counts them, the descriptor is answered 0xC0, a
+                                 seed chunk is refused, registers 0x1380 to 0x13FC read zero, link
+                                 11 works
+twelve-zeroize            full   a host zeroize with all twelve links bound: every bound block        R1, R48
+                                 discarded (0x8A), credits withdrawn and every generation advanced,
+                                 blocks after the clear equal
+twelve-idle-grants        full   links take shared credits and go idle: at the second tick their      R48, R50
+                                 credits are withdrawn (generation advanced) and a busy link gets
+                                 the shared slots (186 ms simulated, no short tick)
+twelve-long-idle          full   a link idle for two ticks keeps its own credit and starts at once    R48
+credit-withdrawal         full   a first frame sent under a shared credit arrives after the           R50, R52
+                                 withdrawal: refused by its tag, sent again under the new
+                                 generation, emitted once; the link is passed over until one of its
+                                 slots is freed
+drop-port-a               CI     80 reports with clk_mem held through clock_reset's request:          R60
+                                 PORT_A_REPORTS_DROPPED reads 16, unchanged across a clk_usb and a
+                                 clk_core reset
+drop-reports              CI     100 reports while the host does not read: REPORTS_DROPPED reads 19,  R60
+                                 unchanged across both resets
+drop-packets              CI     seed chunks that the bridge's packet buffer cannot take while the    R60
+                                 seed path is held: PACKETS_DROPPED reads 5, unchanged across both
+                                 resets
+zeroized-ingest           CI     a first and a later frame of a new block reach port A while the      R47, R56
+                                 card is zeroized: acknowledged, retired as zeroized (0x8A) on both
+                                 report paths, no slot bound, not sent again after the clear, the
+                                 next block equal
 ========================  =====  ===================================================================  ===========================
 
 Every reset scenario also makes an access during its reset (a byte offered by the FIFO

@@ -39,13 +39,24 @@ NO_ZEROIZATION := s/^  ZEROIZATIONS: 1;/  ZEROIZATIONS: 0;/
 PIPELINE_TICK := s/^  ZEROIZATIONS: 1;/  ZEROIZATIONS: 0;/
 PIPELINE_ZEROIZE := s/^  TICKS: 1;/  TICKS: 0;/
 
+# fewer shared key slots than links, with withdrawals of unused shared credits
+MESSAGES_WITHDRAW := s/^  FAULTS: 1;/  FAULTS: 0;/;s/^  DESCRIPTORS: 1;/  DESCRIPTORS: 0;/;s/^  WITHDRAWALS: 0;/  WITHDRAWALS: 1;/;s/^  HOLDS: 0;/  HOLDS: 1;/
+WITHDRAW_TWICE := s/^  WITHDRAWALS: 1;/  WITHDRAWALS: 2;/
+NO_DELAY := s/^  DELAYS: 1;/  DELAYS: 0;/
+WITH_FAULT := s/^  FAULTS: 0;/  FAULTS: 1;/
+PIPELINE_CREDIT := s/^  KEY_SLOTS: 2;/  KEY_SLOTS: 3;/;s/^  WORDS: 2;/  WORDS: 1;/;s/^  TICKS: 1;/  TICKS: 3;/;s/^  BLOCKS: 1;/  BLOCKS: 2;/;s/^  CREDITS: 0;/  CREDITS: 1;/;s/^  WITHDRAWALS: 0;/  WITHDRAWALS: 1;/;s/^  TIMEOUT_TICK: 1;/  TIMEOUT_TICK: 3;/;s/^  REPEAT_TICKS: 0;/  REPEAT_TICKS: 1;/;s/^  DESCRIPTORS: 1;/  DESCRIPTORS: 0;/
+
 PLANTED := model-planted-r1 model-planted-late-seed model-planted-reservation model-planted-stale-rule \
            model-planted-no-timeout model-planted-credit-bit model-planted-grant model-planted-start-wipe \
            model-planted-epoch-tag model-planted-epoch-order model-planted-reset-cut model-planted-stage-clear \
            model-planted-emit-replay model-planted-describe-again model-planted-reset-flush \
            model-planted-no-describe model-planted-zeroize-start \
            model-planted-ingest-stall model-planted-end-scan model-planted-header-early \
-           model-planted-end-open model-planted-input-clear
+           model-planted-end-open model-planted-input-clear \
+           model-planted-withdraw-generation model-planted-tag-check model-planted-no-resend \
+           model-planted-shared-count model-planted-withdraw-under-frame \
+           model-planted-header-tag model-planted-shared-register model-planted-refused-tag \
+           model-planted-resend-reported model-planted-resend-all
 
 .PHONY: model model-planted $(PLANTED)
 
@@ -57,6 +68,11 @@ model:
 	$(call murphi_pass,messages_epoch_zeroize,$(MESSAGES),$(MESSAGES_EPOCH);$(NO_FAULT))
 	$(call murphi_pass,pipeline_tick,$(PIPELINE),$(PIPELINE_TICK))
 	$(call murphi_pass,pipeline_zeroize,$(PIPELINE),$(PIPELINE_ZEROIZE))
+	$(call murphi_pass,messages_withdraw_late,$(MESSAGES),$(MESSAGES_WITHDRAW);$(NO_ZEROIZATION))
+	$(call murphi_pass,messages_withdraw_zeroize,$(MESSAGES),$(MESSAGES_WITHDRAW);$(NO_DELAY))
+	$(call murphi_pass,messages_withdraw_faults,$(MESSAGES),$(MESSAGES_WITHDRAW);$(NO_DELAY);$(NO_ZEROIZATION);$(WITH_FAULT))
+	$(call murphi_pass,messages_withdraw_twice,$(MESSAGES),$(MESSAGES_WITHDRAW);$(WITHDRAW_TWICE);$(NO_DELAY))
+	$(call murphi_pass,pipeline_credit,$(PIPELINE),$(PIPELINE_CREDIT);$(PIPELINE_TICK))
 	@echo "model: passed"
 
 model-planted-r1:
@@ -66,7 +82,7 @@ model-planted-late-seed:
 	$(call murphi_planted,planted_late_seed,$(MESSAGES),$(MESSAGES_FAULTS);s/if !newer(s, last_retired\[l\]) & !key_bound(l, s) then/if !newer(s, last_retired[l]) then/,descriptor of a live block rejected as stale)
 
 model-planted-reservation:
-	$(call murphi_planted,planted_reservation,$(MESSAGES),$(MESSAGES_FAULTS);s/(key_count(l) = 0 | key_shared_used() < KEY_SLOTS - LINKS)/free_keys() > credits_outstanding()/,every link keeps its reserved key slot)
+	$(call murphi_planted,planted_reservation,$(MESSAGES),$(MESSAGES_FAULTS);s/credit\[l\] = 0 & key_count(l) = 0 then/credit[l] = 0 \& free_keys() > credits_outstanding() then/;s/key_count(l) > 0 & key_shared_used() < KEY_SLOTS - LINKS;/free_keys() > credits_outstanding();/,every link keeps its reserved key slot)
 
 model-planted-stale-rule:
 	$(call murphi_planted,planted_stale_rule,$(MESSAGES),$(MESSAGES_FAULTS);s/if !newer(s, last_retired\[l\]) & !key_bound(l, s) then/if false then/,Assertion failed)
@@ -89,11 +105,12 @@ model-planted-start-wipe:
 # key frames without the epoch, as the credit interface stands. Which symptom the verifier
 # meets first depends on its threads.
 model-planted-epoch-tag:
-	$(call murphi_planted,planted_epoch_tag,$(MESSAGES),$(MESSAGES_EPOCH);$(NO_FAULT);$(NO_ZEROIZATION);s/^  EPOCH_TAG: 1;/  EPOCH_TAG: 0;/,stale key of a block that is not retired\|never refused\|frame after the final frame)
+	$(call murphi_planted,planted_epoch_tag,$(MESSAGES),$(MESSAGES_EPOCH);$(NO_FAULT);$(NO_ZEROIZATION);s/^  EPOCH_TAG: 1;/  EPOCH_TAG: 0;/,stale key of a block that is not retired\|never refused\|frame after the final frame\|missing frame of a block)
 
-# a sender that takes a late frame of an older epoch for a new epoch
+# a sender that takes a late frame of an older epoch for a new epoch. A block complete on
+# the card meets a frame after its final frame, one still receiving a missing frame.
 model-planted-epoch-order:
-	$(call murphi_planted,planted_epoch_order,$(MESSAGES),$(MESSAGES_EPOCH);$(NO_FAULT);$(NO_ZEROIZATION);s/^  if f.epoch < sender\[l\].view.epoch then return; endif;//,frame after the final frame)
+	$(call murphi_planted,planted_epoch_order,$(MESSAGES),$(MESSAGES_EPOCH);$(NO_FAULT);$(NO_ZEROIZATION);s/^  if f.epoch < sender\[l\].view.epoch then return; endif;//,frame after the final frame\|missing frame of a block)
 
 # a clk_core reset that cuts port B's emission
 model-planted-reset-cut:
@@ -140,6 +157,47 @@ model-planted-end-open:
 model-planted-input-clear:
 	$(call murphi_planted,planted_input_clear,$(PIPELINE),$(PIPELINE_ZEROIZE);s/^    if zeroize_level then slice_tag := T_NONE; endif;//,no key word left in the input register)
 
+# a withdrawal that leaves the generation as it was
+model-planted-withdraw-generation:
+	$(call murphi_planted,planted_withdraw_generation,$(MESSAGES),$(MESSAGES_WITHDRAW);$(NO_DELAY);$(NO_ZEROIZATION);s/^        withdraw(l);/        credit[l] := 0; credit_age[l] := 0;/,never refused)
+
+# a first frame bound whatever its generation tag. Which symptom comes first depends on
+# the verifier's threads.
+model-planted-tag-check:
+	$(call murphi_planted,planted_tag_check,$(MESSAGES),$(MESSAGES_WITHDRAW);$(NO_DELAY);$(NO_ZEROIZATION);s/^  if tag != generation\[l\] then/  if false then/,never refused\|missing frame of a block\|frame after the final frame)
+
+# a sender that does not send again after a newer generation
+model-planted-no-resend:
+	$(call murphi_planted,planted_no_resend,$(MESSAGES),$(MESSAGES_WITHDRAW);$(NO_DELAY);$(NO_ZEROIZATION);s/^    if f.generation > sender\[l\].view.generation then/    if false then/,liveness)
+
+# a shared grant that counts the shared slots bound but not the shared credits given
+model-planted-shared-count:
+	$(call murphi_planted,planted_shared_count,$(MESSAGES),$(MESSAGES_WITHDRAW);$(NO_DELAY);$(NO_ZEROIZATION);s/^    if key_count(l) + credit\[l\] > 1 then n := n + key_count(l) + credit\[l\] - 1; endif;/    if key_count(l) > 1 then n := n + key_count(l) - 1; endif;/,outstanding credits have free key slots)
+
+# a withdrawal between the header and the end beat of a first frame that binds
+model-planted-withdraw-under-frame:
+	$(call murphi_planted,planted_withdraw_under_frame,$(PIPELINE),$(PIPELINE_CREDIT);$(PIPELINE_TICK);s/ & !(frame_active & frame_case = F_WRITE_NEW & frame_link = l) then/ then/,binds without the credit of its generation)
+
+# a header that takes a first frame of an older generation
+model-planted-header-tag:
+	$(call murphi_planted,planted_header_tag,$(PIPELINE),$(PIPELINE_CREDIT);$(PIPELINE_TICK);s/^  elsif CREDITS > 0 & kf_generation != generation\[kf_link\] then/  elsif false then/,binds without the credit of its generation\|sent by the rule refused)
+
+# a withdrawal that leaves the shared count register as it was
+model-planted-shared-register:
+	$(call murphi_planted,planted_shared_register,$(PIPELINE),$(PIPELINE_CREDIT);$(PIPELINE_TICK);s/^        shared_used := shared_used - 1;$$//,shared count register follows the tables)
+
+# later frames of a refused block dropped whatever their tag (M7)
+model-planted-refused-tag:
+	$(call murphi_planted,planted_refused_tag,$(MESSAGES),$(MESSAGES_ONE_BLOCK);s/ & tag = refused_tag\[l\] then return; endif;/ then return; endif;/,liveness)
+
+# a sender that at a newer generation skips a block whose earlier outcome arrived late (M8)
+model-planted-resend-reported:
+	$(call murphi_planted,planted_resend_reported,$(MESSAGES),$(MESSAGES_EPOCH);$(NO_FAULT);s/^        if sender\[l\].current\[s\] & !shown_acknowledged(f, s) then/        if sender[l].current[s] \& !sender[l].reported[s] \& !shown_acknowledged(f, s) then/,liveness)
+
+# a sender that at a newer generation sends again blocks of an earlier epoch (M8)
+model-planted-resend-all:
+	$(call murphi_planted,planted_resend_all,$(MESSAGES),$(MESSAGES_EPOCH);$(NO_FAULT);s/^        if sender\[l\].current\[s\] & !shown_acknowledged(f, s) then/        if s < sender[l].next \& !shown_acknowledged(f, s) then/,stale key of a block that is not retired)
+
 model-planted: $(PLANTED)
 	@echo "model-planted: passed"
 
@@ -149,34 +207,68 @@ CONTROL_VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTHTRUNC
 KEY_CONTROL_RTL := rtl/card_pkg.sv rtl/lutram_fifo.sv rtl/key_control.sv
 ZEROIZE_RTL := rtl/cdc_sync.sv rtl/sram_wipe.sv rtl/receive_clock_monitor.sv rtl/zeroize_control.sv
 
-CI_TESTS += unit-key-control unit-zeroize
+CI_TESTS += unit-key-control unit-key-control-8 unit-zeroize
 FULL_TESTS += unit-zeroize-full unit-zeroize-planted
 
-.PHONY: unit-key-control unit-zeroize unit-zeroize-full unit-zeroize-planted timing-key-control
+.PHONY: unit-key-control unit-key-control-8 unit-zeroize unit-zeroize-full unit-zeroize-planted timing-key-control
 
-$(CONTROL_BUILD)/key_control/Vkey_control_tb: $(KEY_CONTROL_RTL) tests/unit/key_control/key_control_tb.sv \
-                                              tests/unit/key_control/key_control_cases.svh
+# The testbench runs at the card's twelve links and again at eight. Its C++ is compiled
+# without optimization, which halves the build and keeps the target inside two minutes.
+KEY_CONTROL_TB := tests/unit/key_control/key_control_tb.sv
+KEY_CONTROL_TB_SOURCES := $(KEY_CONTROL_TB) $(wildcard tests/unit/key_control/*.svh)
+
+$(CONTROL_BUILD)/key_control/Vkey_control_tb: $(KEY_CONTROL_RTL) $(KEY_CONTROL_TB_SOURCES)
 	@mkdir -p $(CONTROL_BUILD)/key_control
-	$(CONTROL_VERILATOR) --top-module key_control_tb -Itests/unit/key_control -Mdir $(CONTROL_BUILD)/key_control \
-	  $(KEY_CONTROL_RTL) tests/unit/key_control/key_control_tb.sv
+	$(CONTROL_VERILATOR) -CFLAGS -O0 --top-module key_control_tb -Itests/unit/key_control \
+	  -Mdir $(CONTROL_BUILD)/key_control $(KEY_CONTROL_RTL) $(KEY_CONTROL_TB)
 
-# the planted run flips one ingested key bit and must fail, and each credit plant (an epoch
-# that does not count, a link set after an initialization, a credit kept while zeroized, a
-# lost acknowledgement beat, a key frame of the old epoch taken) must fail too
-KEY_CONTROL_CREDIT_PLANTS := epoch unset withdrawal ack_beat epoch_drop
+$(CONTROL_BUILD)/key_control_8/Vkey_control_tb: $(KEY_CONTROL_RTL) $(KEY_CONTROL_TB_SOURCES)
+	@mkdir -p $(CONTROL_BUILD)/key_control_8
+	$(CONTROL_VERILATOR) -CFLAGS -O0 -GLINK_COUNT=8 --top-module key_control_tb -Itests/unit/key_control \
+	  -Mdir $(CONTROL_BUILD)/key_control_8 $(KEY_CONTROL_RTL) $(KEY_CONTROL_TB)
+
+# Each planted run must fail, on the whole run or on the one case named after the colon:
+# one ingested key bit flipped, an epoch that does not count, a link set after an
+# initialization, a credit kept while zeroized, a lost acknowledgement beat, a key frame of
+# the old epoch taken, generations that never advance, a shared count held at 0, link 0's
+# credits never aging, grant passes that always start at link 0, a link whose credit was
+# withdrawn offered another at once, a credit beyond the shared slots, a withdrawal lost,
+# an own credit withdrawn, a tag that always matches, a busy link granted at its limit, a
+# generation kept at a zeroization, a generation advanced under a first frame, a sender
+# that tags a block with the wrong low bits, ticks counted 200 clocks before key_control's,
+# a refused block remembered under the new tag, frames of an old tag held back until after
+# the clear, a skipped withdrawal forgotten, a withdrawn link never passed over or passed
+# over after its slot is freed, a credit set while zeroized.
+KEY_CONTROL_PLANTS := data:all epoch:all unset:all withdrawal:zeroize_ready ack_beat:credit_grant \
+                      epoch_drop:epoch_tag generation_stuck:all shared_count:all withdrawal_stuck:all \
+                      grant_order:shared_grants passed_over:generation_tag shared_limit:shared_grants \
+                      withdrawal_hidden:withdrawal own_withdrawn:withdrawal tag:generation_tag \
+                      busy_credit:busy_link zeroize_generation:all_links \
+                      frame_withdrawal:withdrawal_under_frame tag_bits:generation_wrap tick_phase:in_order \
+                      refused_tag:m7_refused_tag zeroized_tag:zeroized_old_tag \
+                      skip_forgotten:withdrawal_after_bad_end passed_idle:passed_over_idle \
+                      passed_kept:passed_over_idle zeroize_credit:zeroize_emission_credit
+
+# $(1) testbench, $(2) log name, $(3) planted runs
+define key_control_run
+	$(1) > $(CONTROL_BUILD)/$(2).log
+	cat $(CONTROL_BUILD)/$(2).log
+	grep -q '^key_control: passed' $(CONTROL_BUILD)/$(2).log
+	for run in $(3); do \
+	  plant=$${run%%:*}; only=$${run#*:}; \
+	  $(1) +plant=$$plant `test $$only = all || echo +case=$$only` > $(CONTROL_BUILD)/$(2)_plant_$$plant.log; \
+	  grep -q '^key_control: failed' $(CONTROL_BUILD)/$(2)_plant_$$plant.log || \
+	    { echo "$(2): failed (planted fault $$plant not caught)"; exit 1; }; \
+	done
+endef
 
 unit-key-control: $(CONTROL_BUILD)/key_control/Vkey_control_tb
-	$< > $(CONTROL_BUILD)/key_control.log
-	cat $(CONTROL_BUILD)/key_control.log
-	grep -q '^key_control: passed' $(CONTROL_BUILD)/key_control.log
-	$< +plant=data > $(CONTROL_BUILD)/key_control_planted.log
-	grep -q '^key_control: failed' $(CONTROL_BUILD)/key_control_planted.log
-	for plant in $(KEY_CONTROL_CREDIT_PLANTS); do \
-	  $< +plant=$$plant > $(CONTROL_BUILD)/key_control_plant_$$plant.log; \
-	  grep -q '^key_control: failed' $(CONTROL_BUILD)/key_control_plant_$$plant.log || \
-	    { echo "unit-key-control: failed (planted fault $$plant not caught)"; exit 1; }; \
-	done
+	$(call key_control_run,$<,key_control,$(KEY_CONTROL_PLANTS))
 	@echo "unit-key-control: passed"
+
+unit-key-control-8: $(CONTROL_BUILD)/key_control_8/Vkey_control_tb
+	$(call key_control_run,$<,key_control_8,data:all)
+	@echo "unit-key-control-8: passed"
 
 $(CONTROL_BUILD)/zeroize/Vzeroize_tb: $(ZEROIZE_RTL) tests/unit/zeroize/zeroize_tb.sv
 	@mkdir -p $(CONTROL_BUILD)/zeroize

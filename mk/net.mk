@@ -20,6 +20,9 @@ USB_CHIP_DELAYS := late
 
 .PHONY: unit-rgmii unit-usb net-timing
 
+# the generation fields and the frames received while zeroized
+RGMII_PLANTS += tag generation header_only zeroized_words fill overlap
+
 $(NET)/rgmii/obj/tb_rgmii: $(NET_RGMII) tests/unit/rgmii/tb_rgmii.sv $(NET_MODELS)
 	@mkdir -p $(NET)/rgmii
 	$(NET_VERILATOR) --timescale 1ns/1fs --top-module tb_rgmii -Mdir $(NET)/rgmii/obj -o tb_rgmii $^
@@ -35,6 +38,24 @@ unit-rgmii: $(NET)/rgmii/obj/tb_rgmii
 	@echo "unit-rgmii: planted faults caught: $(RGMII_PLANTS)"
 
 CI_TESTS += unit-rgmii
+
+# key_frame_rx into key_control while zeroized; the run without the delivery must fail
+.PHONY: unit-port-a-zeroized
+
+$(NET)/zeroized/obj/tb_port_a_zeroized: $(NET_COMMON) rtl/lutram_fifo.sv rtl/key_frame_rx.sv rtl/key_control.sv \
+    tests/unit/rgmii/tb_port_a_zeroized.sv
+	@mkdir -p $(NET)/zeroized
+	$(NET_VERILATOR) --timescale 1ns/1ps --top-module tb_port_a_zeroized -Mdir $(NET)/zeroized/obj -o tb_port_a_zeroized $^
+
+unit-port-a-zeroized: $(NET)/zeroized/obj/tb_port_a_zeroized
+	timeout 300 $< > $(NET)/zeroized/run.log
+	@grep -x 'unit-port-a-zeroized: passed' $(NET)/zeroized/run.log
+	@timeout 300 $< +plant=drop > $(NET)/zeroized/plant_drop.log; \
+	  grep -q '^unit-port-a-zeroized: failed' $(NET)/zeroized/plant_drop.log \
+	    || { echo "unit-port-a-zeroized: failed (planted fault drop not caught)"; exit 1; }
+	@echo "unit-port-a-zeroized: planted fault caught: drop"
+
+CI_TESTS += unit-port-a-zeroized
 
 $(NET)/usb/obj/tb_usb_bridge: $(NET_USB) tests/unit/usb_bridge/tb_usb_bridge.sv $(NET_MODELS)
 	@mkdir -p $(NET)/usb
@@ -95,6 +116,62 @@ usb-lint:
 	@echo "usb-lint: passed, planted synchronous report queue reset rejected with SYNCASYNCNET"
 
 CI_TESTS += usb-lint
+
+# The same rule over the whole card. Every file of rtl/ is read and no top is named, so a
+# module that card_top does not reach is a second top (MULTITOP) and fails the lint. The
+# two plants put back a synchronous reset on reset_core (drain multiplier) and the
+# synchronous read of source_reset in cdc_pulse (reset_usb and reset_mem_ports), and each
+# must be rejected with SYNCASYNCNET on those nets. sram_port's zeroize_core and card_top's
+# zeroize_ref, levels and not domain resets, are the nets whose findings are waived in
+# their sources.
+CARD_LINT_RTL = rtl/card_pkg.sv $(filter-out rtl/card_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv))) \
+  $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CARD_LINT_WORK := $(NET)/card_lint
+CARD_LINT := verilator --lint-only -Wall --timescale 1ns/1ps $(CARD_LINT_WORK)/lint.vlt
+CARD_LINT_WAIVED := rtl/card_top.sv rtl/sram_port.sv
+CARD_LINT_DRAIN := $(CARD_LINT_WORK)/drain/drain_multiplier.sv
+CARD_LINT_PULSE := $(CARD_LINT_WORK)/pulse/cdc_pulse.sv
+
+# $(1) plant name, $(2) log; passes only if every net of $(3) is reported
+card-lint-caught = for net in $(3); do grep -q "Warning-SYNCASYNCNET: .*'card_top.$$net'" $(2) || \
+  { cat $(2); echo "card-lint: failed (plant $(1) not rejected with SYNCASYNCNET on $$net)"; exit 1; }; done
+
+.PHONY: card-lint
+
+card-lint:
+	@mkdir -p $(CARD_LINT_WORK)/drain $(CARD_LINT_WORK)/pulse
+	@printf '`verilator_config\n' > $(CARD_LINT_WORK)/lint.vlt
+	@for rule in PINCONNECTEMPTY PROCASSINIT UNUSEDPARAM UNUSEDSIGNAL; do \
+	  printf 'lint_off -rule %s\n' $$rule >> $(CARD_LINT_WORK)/lint.vlt; \
+	done
+	@for rule in BLKSEQ DECLFILENAME ZERODLY; do \
+	  printf 'lint_off -rule %s -file "*/ecp5_%s"\n' $$rule io_models.sv $$rule models.sv >> $(CARD_LINT_WORK)/lint.vlt; \
+	done
+	@printf 'lint_off -rule PINMISSING -file "*/clock_reset.sv"\n' >> $(CARD_LINT_WORK)/lint.vlt
+	@printf 'lint_off -rule PINMISSING -file "*/card_top.sv" -match "*emit_busy*"\n' >> $(CARD_LINT_WORK)/lint.vlt
+	@printf 'lint_off -rule WIDTHTRUNC -file "*/card_top.sv" -match "*_dropped*"\n' >> $(CARD_LINT_WORK)/lint.vlt
+	@printf 'lint_off -rule VARHIDDEN -file "*/mdio_master.sv" -match "*mdio*"\n' >> $(CARD_LINT_WORK)/lint.vlt
+	@waived=$$(grep -l 'lint_off SYNCASYNCNET' $(CARD_LINT_RTL) | tr '\n' ' '); \
+	  [ "$$waived" = "$(CARD_LINT_WAIVED) " ] || \
+	  { echo "card-lint: failed (SYNCASYNCNET waived in $${waived:-no file}, expected $(CARD_LINT_WAIVED))"; exit 1; }
+	@$(CARD_LINT) $(CARD_LINT_RTL) $(NET_MODELS) > $(CARD_LINT_WORK)/lint.log 2>&1 || \
+	  { cat $(CARD_LINT_WORK)/lint.log; echo "card-lint: failed (verilator)"; exit 1; }
+	@grep -q 'Verilator: Built from' $(CARD_LINT_WORK)/lint.log || \
+	  { cat $(CARD_LINT_WORK)/lint.log; echo "card-lint: failed (no verilator report)"; exit 1; }
+	@perl -0pe 's/posedge clk or posedge reset\)(\n    if \(reset\)\n      result_credit)/posedge clk)$$1/' \
+	  rtl/drain_multiplier.sv > $(CARD_LINT_DRAIN)
+	@sed 's/^    if (source_pulse && source_open)$$/    if (source_pulse \&\& !source_reset)/' rtl/cdc_pulse.sv > $(CARD_LINT_PULSE)
+	@! cmp -s rtl/drain_multiplier.sv $(CARD_LINT_DRAIN) || { echo "card-lint: failed (plant drain does not apply)"; exit 1; }
+	@! cmp -s rtl/cdc_pulse.sv $(CARD_LINT_PULSE) || { echo "card-lint: failed (plant pulse does not apply)"; exit 1; }
+	@! $(CARD_LINT) $(subst rtl/drain_multiplier.sv,$(CARD_LINT_DRAIN),$(CARD_LINT_RTL)) $(NET_MODELS) \
+	  > $(CARD_LINT_WORK)/plant_drain.log 2>&1 || { echo "card-lint: failed (plant drain not caught)"; exit 1; }
+	@$(call card-lint-caught,drain,$(CARD_LINT_WORK)/plant_drain.log,reset_core)
+	@! $(CARD_LINT) $(subst rtl/cdc_pulse.sv,$(CARD_LINT_PULSE),$(CARD_LINT_RTL)) $(NET_MODELS) \
+	  > $(CARD_LINT_WORK)/plant_pulse.log 2>&1 || { echo "card-lint: failed (plant pulse not caught)"; exit 1; }
+	@$(call card-lint-caught,pulse,$(CARD_LINT_WORK)/plant_pulse.log,reset_usb reset_mem_ports)
+	@echo "card-lint: passed, planted synchronous resets rejected with SYNCASYNCNET on reset_core, reset_usb and reset_mem_ports"
+
+CI_TESTS += card-lint
 
 # Out-of-context timing of each unit. An I/O cell register or input delay can only be
 # placed next to its pin, so the attribute is dropped here, the input delays are

@@ -107,6 +107,33 @@ endef
 
 $(foreach name,$(TOP_CI_NAMES) $(TOP_FULL_NAMES),$(eval $(call top-scenario,$(name))))
 
+# The drop count scenarios must fail with each planted bad input (tests/top/scenarios_drops.svh):
+# every count expected one higher, every count read one register further, the overflow left out,
+# one report or packet more taken as made, and the first two reports of each path swapped. A run
+# that ends on the time limit or without a verdict is not a catch.
+.PHONY: top-drop-planted
+FULL_TESTS += top-drop-planted
+TEST_AFTER_BACKGROUND += top-drop-planted
+TOP_DROP_SCENARIOS := drop-port-a drop-reports drop-packets
+TOP_DROP_PLANTS := off-by-one drop-address drop-no-hold drop-made report-swap
+
+top-drop-planted: $(TOP)/card/obj/tb_card $(TOP)/cases/n64_m33_p24.txt
+	@mkdir -p $(TOP)/drop_planted
+	@for name in $(TOP_DROP_SCENARIOS); do for plant in $(TOP_DROP_PLANTS); do \
+	  [ $$name = drop-packets ] && [ $$plant = report-swap ] && continue; \
+	  limit=$$(awk -v n=$$name '$$1 == n {print $$3}' $(TOP_SCENARIOS)); \
+	  log=$(TOP)/drop_planted/$$name-$$plant.log; \
+	  timeout $$((limit * 20)) $(TOP)/card/obj/tb_card +scenario=$$name +cases=$(TOP)/cases +limit_ms=$$limit \
+	    +skip_start_wipe +plant=$$plant > $$log 2>&1; \
+	  verdict=$$(grep -h "^top-$$name: " $$log | tail -1); \
+	  echo "$$name with $$plant: $${verdict:-no verdict}"; \
+	  case "$$verdict" in "top-$$name: failed ("*) ;; *) \
+	    echo "top-drop-planted: failed ($$name not failed by $$plant)"; exit 1;; esac; \
+	  ! grep -q "error: time-out" $$log || \
+	    { echo "top-drop-planted: failed ($$name with $$plant ended on its time limit)"; exit 1; }; \
+	done; done
+	@echo "top-drop-planted: passed"
+
 # line coverage of the RTL over the CI scenarios
 .PHONY: top-coverage
 FULL_TESTS += top-coverage

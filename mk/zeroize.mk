@@ -25,7 +25,7 @@ unit-zeroize-stores: $(CONTROL_BUILD)/zeroize/Vzeroize_tb
 	timeout 300 $(ZEROIZE_BUILD)/planted/emitter/Vemitter_clear_tb > $(ZEROIZE_BUILD)/planted/emitter.log; true
 	grep -m1 'error' $(ZEROIZE_BUILD)/planted/emitter.log
 	grep -q '^emitter_clear: failed' $(ZEROIZE_BUILD)/planted/emitter.log
-	sed 's/^        emit_busy <= state == EMIT_RUN;$$/        emit_busy <= 1'"'"'b0;/' rtl/key_frame_tx.sv \
+	sed 's/^        emit_busy <= state == EMIT_LOAD || state == EMIT_RUN;$$/        emit_busy <= 1'"'"'b0;/' rtl/key_frame_tx.sv \
 	  > $(ZEROIZE_BUILD)/planted/idle/key_frame_tx.sv
 	! cmp -s rtl/key_frame_tx.sv $(ZEROIZE_BUILD)/planted/idle/key_frame_tx.sv
 	$(EMITTER_VERILATOR) --top-module emitter_clear_tb -Mdir $(ZEROIZE_BUILD)/planted/idle/emitter \

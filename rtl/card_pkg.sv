@@ -11,7 +11,7 @@ package card_pkg;
   // blocks
   localparam int unsigned MAX_BLOCK_BITS = 1 << 20;
   localparam int unsigned LENGTH_WIDTH = 21;
-  localparam int unsigned LINKS = 8;
+  localparam int unsigned LINKS = 12;
   localparam int unsigned LINK_WIDTH = 4;
   localparam int unsigned KEY_SLOTS = 16;
   localparam int unsigned SEED_SLOTS = 16;

@@ -52,7 +52,7 @@ module card_top
   // clocks and resets
   wire clk_mem, clk_core, clk_rx_a, clk_rx_b;
   wire reset_ref, reset_mem, reset_core, reset_rx_a, reset_rx_b, reset_usb;
-  wire reset_mem_sram0, reset_mem_sram1;
+  wire reset_mem_sram0, reset_mem_sram1, reset_mem_ports;
   wire mem_locked, core_locked;
   wire request_reset_rx_a, request_reset_rx_b;
   wire request_reset_mem, request_reset_core, request_reset_usb;
@@ -75,14 +75,53 @@ module card_top
     .reset_mem          (reset_mem),
     .reset_mem_sram0    (reset_mem_sram0),
     .reset_mem_sram1    (reset_mem_sram1),
+    .reset_mem_ports    (reset_mem_ports),
     .reset_core         (reset_core),
     .reset_rx_a         (reset_rx_a),
     .reset_rx_b         (reset_rx_b),
     .reset_usb          (reset_usb)
   );
 
+  // Each domain reset drives only asynchronous resets. A unit whose flip-flops reset
+  // synchronously takes a copy that the domain reset sets at once and that falls on the
+  // first clock after it, which is also when pass_sequencer's own copies fall. Each unit
+  // has its own copy beside it, kept apart in synthesis.
+  logic control_reset, engine_reset, stage_reset, stage_reset_mem;
+
+  (* keep *)
+  always_ff @(posedge clk_core or posedge reset_core)
+    if (reset_core)
+      control_reset <= 1'b1;
+    else
+      control_reset <= 1'b0;
+
+  (* keep *)
+  always_ff @(posedge clk_core or posedge reset_core)
+    if (reset_core)
+      engine_reset <= 1'b1;
+    else
+      engine_reset <= 1'b0;
+
+  (* keep *)
+  always_ff @(posedge clk_core or posedge reset_core)
+    if (reset_core)
+      stage_reset <= 1'b1;
+    else
+      stage_reset <= 1'b0;
+
+  (* keep *)
+  always_ff @(posedge clk_mem or posedge reset_mem)
+    if (reset_mem)
+      stage_reset_mem <= 1'b1;
+    else
+      stage_reset_mem <= 1'b0;
+
   // zeroization state seen by each domain
+  // zeroize_ref is a level taken into synchronizers and, in the receive domains and the
+  // port A crossing, an asynchronous set or clear, since a receive clock may be absent
+  /* verilator lint_off SYNCASYNCNET */
   wire zeroize_ref;
+  /* verilator lint_on SYNCASYNCNET */
   wire zeroize_core, zeroize_mem;
 
   cdc_sync zeroize_to_core (.clk(clk_core), .in(zeroize_ref), .out(zeroize_core));
@@ -91,9 +130,10 @@ module card_top
 `ifndef SYNTHESIS
   // A memory reset is itself a cause, and its reset is released within three clk_mem
   // clocks of the cause, so zeroize never falls while clk_mem's domain is in reset.
+  // reset_mem is read only where it is an event, as at every asynchronous reset.
   logic zeroize_previous = 1'b0;
 
-  always @(zeroize_ref) begin
+  always @(zeroize_ref or reset_mem) begin
     if (zeroize_previous === 1'b1 && zeroize_ref === 1'b0 && reset_mem === 1'b1)
       $error("card_top: zeroize fell while clk_mem's domain was in reset");
     zeroize_previous = zeroize_ref;
@@ -131,6 +171,7 @@ module card_top
   wire [LENGTH_WIDTH-1:0] kf_offset, kf_block_bits;
   wire                    kf_final;
   wire [7:0]              kf_epoch;
+  wire [6:0]              kf_generation;
   wire [31:0]             kf_data;
   wire                    kf_frame_ok;
   wire [31:0]             kf_block_crc;
@@ -155,6 +196,7 @@ module card_top
     .kf_block_bits        (kf_block_bits),
     .kf_final             (kf_final),
     .kf_epoch             (kf_epoch),
+    .kf_generation        (kf_generation),
     .kf_data              (kf_data),
     .kf_frame_ok          (kf_frame_ok),
     .kf_block_crc         (kf_block_crc),
@@ -209,8 +251,11 @@ module card_top
   assign port_a_report_push = report_valid && !report_port_taken &&
                               port_a_report_count != ($clog2(PORT_A_REPORTS) + 1)'(PORT_A_REPORTS);
 
-  always_ff @(posedge clk_core) begin
-    if (reset_core || (report_valid && report_ready)) begin
+  always_ff @(posedge clk_core or posedge reset_core) begin
+    if (reset_core) begin
+      report_port_taken <= 1'b0;
+      report_host_taken <= 1'b0;
+    end else if (report_valid && report_ready) begin
       report_port_taken <= 1'b0;
       report_host_taken <= 1'b0;
     end else if (report_valid) begin
@@ -225,7 +270,7 @@ module card_top
     if (report_valid && !report_port_taken && !port_a_report_push)
       port_a_reports_dropped <= port_a_reports_dropped + 32'd1;
 
-  lutram_fifo #(.WIDTH(LINK_WIDTH + 40), .DEPTH(PORT_A_REPORTS)) port_a_report_queue (
+  lutram_fifo #(.WIDTH(LINK_WIDTH + 40), .DEPTH(PORT_A_REPORTS), .ASYNC_RESET(1'b1)) port_a_report_queue (
     .clk      (clk_core),
     .reset    (reset_core),
     .flush    (1'b0),
@@ -245,6 +290,7 @@ module card_top
   wire [31:0]           credit_sequence;
   wire                  credit_sequence_valid;
   wire [15:0]           credit_epoch;
+  wire [13:0]           credit_generation;
   wire [7:0]            gmii_a_txd;
   wire                  gmii_a_tx_en, gmii_a_tx_er;
   wire [31:0]           port_a_frames_sent, port_a_underruns;
@@ -264,6 +310,7 @@ module card_top
     .credit_sequence (credit_sequence),
     .credit_sequence_valid(credit_sequence_valid),
     .credit_epoch    (credit_epoch),
+    .credit_generation(credit_generation),
     .emit_valid      (1'b0),
     .emit_ready      (),
     .emit_link       ('0),
@@ -272,7 +319,7 @@ module card_top
     .emit_m          ('0),
     .emit_done       (),
     .clk             (clk_mem),
-    .reset           (reset_mem),
+    .reset           (reset_mem_ports),
     .stage_read      (),
     .stage_address   (),
     .stage_data      (8'h00),
@@ -285,7 +332,7 @@ module card_top
 
   rgmii_tx port_a_phy_tx (
     .clk          (clk_mem),
-    .reset        (reset_mem),
+    .reset        (reset_mem_ports),
     .gmii_txd     (gmii_a_txd),
     .gmii_tx_en   (gmii_a_tx_en),
     .gmii_tx_er   (gmii_a_tx_er),
@@ -322,6 +369,7 @@ module card_top
     .credit_sequence ('0),
     .credit_sequence_valid(1'b0),
     .credit_epoch    ('0),
+    .credit_generation('0),
     .emit_valid      (emit_valid),
     .emit_ready      (emit_ready),
     .emit_link       (emit_link),
@@ -331,7 +379,7 @@ module card_top
     .emit_done       (emit_done),
     .emit_busy       (port_b_busy),
     .clk             (clk_mem),
-    .reset           (reset_mem),
+    .reset           (reset_mem_ports),
     .stage_read      (stage_read),
     .stage_address   (stage_address),
     .stage_data      (stage_data),
@@ -346,7 +394,7 @@ module card_top
 
   rgmii_tx port_b_phy_tx (
     .clk          (clk_mem),
-    .reset        (reset_mem),
+    .reset        (reset_mem_ports),
     .gmii_txd     (gmii_b_txd),
     .gmii_tx_en   (gmii_b_tx_en),
     .gmii_tx_er   (gmii_b_tx_er),
@@ -551,7 +599,7 @@ module card_top
 
   ntt_engine engine (
     .clk             (clk_core),
-    .reset           (reset_core),
+    .reset           (engine_reset),
     .in_valid        (engine_in_valid),
     .in_ready        (engine_in_ready),
     .in_data         (engine_in_data),
@@ -593,7 +641,7 @@ module card_top
 
   output_stage final_key_store (
     .clk_core      (clk_core),
-    .reset         (reset_core),
+    .reset         (stage_reset),
     .write_valid   (output_write_valid),
     .write_address (output_write_address),
     .write_data    (output_write_data),
@@ -601,7 +649,7 @@ module card_top
     .clear_done    (output_clear_done),
     .clear_active  (output_clear_active),
     .clk_mem       (clk_mem),
-    .reset_mem     (reset_mem),
+    .reset_mem     (stage_reset_mem),
     .read_enable   (stage_read),
     .read_address  (stage_address),
     .clear_mem     (output_clear_mem),
@@ -686,7 +734,7 @@ module card_top
 
   key_control control (
     .clk                        (clk_core),
-    .reset                      (reset_core),
+    .reset                      (control_reset),
     .zeroize                    (zeroize_core),
     .discard_done               (discard_done),
     .output_clear_request       (output_clear_request),
@@ -701,6 +749,7 @@ module card_top
     .kf_block_bits              (kf_block_bits),
     .kf_final                   (kf_final),
     .kf_epoch                   (kf_epoch),
+    .kf_generation              (kf_generation),
     .kf_data                    (kf_data),
     .kf_frame_ok                (kf_frame_ok),
     .kf_block_crc               (kf_block_crc),
@@ -770,6 +819,7 @@ module card_top
     .credit_sequence            (credit_sequence),
     .credit_sequence_valid      (credit_sequence_valid),
     .credit_epoch               (credit_epoch),
+    .credit_generation          (credit_generation),
     .block_active               (block_active)
   );
 

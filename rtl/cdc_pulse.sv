@@ -20,8 +20,18 @@ module cdc_pulse (
     dest_seen = 1'b0;
   end
 
+  // The source reset clears source_open asynchronously and drives nothing else, so an
+  // event in the first clock after the reset is dropped as well.
+  logic source_open;
+
+  always_ff @(posedge source_clk or posedge source_reset)
+    if (source_reset)
+      source_open <= 1'b0;
+    else
+      source_open <= 1'b1;
+
   always_ff @(posedge source_clk)
-    if (source_pulse && !source_reset)
+    if (source_pulse && source_open)
       source_toggle <= !source_toggle;
 
   cdc_sync #(.WIDTH(1), .STAGES(2)) toggle_sync (

@@ -21,6 +21,7 @@ module clock_reset (
   output logic reset_mem,
   output logic reset_mem_sram0,
   output logic reset_mem_sram1,
+  output logic reset_mem_ports,
   output logic reset_core,
   output logic reset_rx_a,
   output logic reset_rx_b,
@@ -187,6 +188,15 @@ module clock_reset (
     .clk           (clk_mem),
     .async_reset_in(mem_reset_cause),
     .reset_out     (reset_mem_sram1)
+  );
+
+  // The transmit side of both key ports takes a copy of its own as well. Its I/O
+  // registers at the bottom right of the die were 6.7 ns of routing away from
+  // reset_mem, which also resets the output stage's read registers at the top.
+  reset_sync ports_reset_sync (
+    .clk           (clk_mem),
+    .async_reset_in(mem_reset_cause),
+    .reset_out     (reset_mem_ports)
   );
 
   reset_sync core_reset_sync (

@@ -117,7 +117,7 @@ module drain_multiplier
   logic [24:0] loop_even;
   logic [24:0] loop_odd;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk or posedge reset)
     if (reset) begin
       generating <= 1'b0;
       priming <= 1'b0;
@@ -222,8 +222,9 @@ module drain_multiplier
   assign twiddle_empty = twiddle_count == '0;
 
   lutram_fifo #(
-    .WIDTH (50),
-    .DEPTH (TWIDDLE_DEPTH)
+    .WIDTH       (50),
+    .DEPTH       (TWIDDLE_DEPTH),
+    .ASYNC_RESET (1'b1)
   ) twiddles (
     .clk       (clk),
     .reset     (reset),
@@ -279,10 +280,14 @@ module drain_multiplier
   logic [MONT_LATENCY-1:0] flight_valid;
   logic [MONT_LATENCY-1:0] flight_last;
 
-  always_ff @(posedge clk) begin
-    flight_valid <= reset ? '0 : {flight_valid[MONT_LATENCY-2:0], accept};
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
+      flight_valid <= '0;
+    else
+      flight_valid <= {flight_valid[MONT_LATENCY-2:0], accept};
+
+  always_ff @(posedge clk)
     flight_last <= {flight_last[MONT_LATENCY-2:0], in_last};
-  end
 
   // result queue, with room reserved for every beat in flight
   logic [RESULT_COUNT_BITS-1:0] result_count;
@@ -291,8 +296,9 @@ module drain_multiplier
   assign pop = out_valid && out_ready;
 
   lutram_fifo #(
-    .WIDTH (51),
-    .DEPTH (RESULT_DEPTH)
+    .WIDTH       (51),
+    .DEPTH       (RESULT_DEPTH),
+    .ASYNC_RESET (1'b1)
   ) results (
     .clk       (clk),
     .reset     (reset),
@@ -306,7 +312,7 @@ module drain_multiplier
 
   assign out_valid = result_count != '0;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk or posedge reset)
     if (reset)
       result_credit <= '0;
     else if (accept && !pop)
@@ -315,7 +321,7 @@ module drain_multiplier
       result_credit <= result_credit - 1'b1;
 
 `ifndef SYNTHESIS
-  always @(posedge clk)
+  always @(posedge clk or posedge reset)
     if (!reset && op_first_segment && op == OP_TWIDDLE)
       assert (op_log_length >= 5'd12 && op_log_length <= 5'd21 && op_log_segment <= 4'd11
               && (11'd1 << (op_log_segment - 4'd1)) >= 11'(SEEDS))

@@ -25,6 +25,7 @@ module key_control
   input  wire  [LENGTH_WIDTH-1:0] kf_block_bits,
   input  wire                     kf_final,
   input  wire  [7:0]              kf_epoch,
+  input  wire  [6:0]              kf_generation,
   input  wire  [31:0]             kf_data,
   input  wire                     kf_frame_ok,
   input  wire  [31:0]             kf_block_crc,
@@ -90,6 +91,7 @@ module key_control
   output logic [31:0]             credit_sequence,
   output logic                    credit_sequence_valid,
   output logic [15:0]             credit_epoch,
+  output logic [13:0]             credit_generation,
 
   input  wire  [31:0]             status_word,
   input  wire  [31:0]             conflict_stalls,
@@ -235,6 +237,7 @@ module key_control
   logic [31:0]             link_last [LINK_TABLE];
   logic [31:0]             link_ack [LINK_TABLE];
   logic [31:0]             link_refused [LINK_TABLE];
+  logic [6:0]              link_refused_tag [LINK_TABLE];
   logic [31:0]             count_accepted [LINK_TABLE];
   logic [31:0]             count_emitted [LINK_TABLE];
   logic [31:0]             count_discarded [LINK_TABLE];
@@ -242,6 +245,9 @@ module key_control
   logic [31:0]             count_rejected [LINK_TABLE];
   logic [LINK_TABLE-1:0]   link_credit;
   logic [LINK_TABLE-1:0]   link_dirty;
+  logic [13:0]             link_withdrawals [LINK_TABLE];
+  logic [1:0]              credit_age [LINK_TABLE];
+  logic [LINK_TABLE-1:0]   link_passed;
 
   // engine
   op_t                     op;
@@ -301,6 +307,11 @@ module key_control
   logic [15:0]             epoch;
   initial epoch = '0;
 
+  // A link's generation is the zeroizations since the initialization plus the link's own
+  // withdrawals, so a zeroization advances every link by one register.
+  logic [13:0]             zeroize_generation;
+
+  // shared key slots bound plus shared credits outstanding
   logic [5:0]              key_shared_used;
   logic [5:0]              seed_shared_used;
   logic [4:0]              keys_free;
@@ -341,6 +352,7 @@ module key_control
   logic                    d_raise_last;
   logic                    d_key_shared;
   logic                    d_seed_shared;
+  logic                    d_withdraw;
   logic                    best_valid;
   logic [SLOT_WIDTH-1:0]   best_slot;
   logic [23:0]             best_age;
@@ -355,6 +367,8 @@ module key_control
   // header and frame context
   logic [LINK_WIDTH-1:0]   header_link;
   logic [31:0]             header_sequence;
+  logic [6:0]              header_generation;  // tag less the zeroization count
+  logic [6:0]              header_tag;
   logic [LENGTH_WIDTH-1:0] header_offset;
   logic [LENGTH_WIDTH-1:0] header_bits;
   logic                    header_final;
@@ -466,7 +480,7 @@ module key_control
   assign beat_block_crc = slice_full ? slice_word : kf_block_crc;
   assign slice_next = beat_valid && !beat_ready;
 
-  always_ff @(posedge clk or posedge reset) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       slice_full <= 1'b0;
       data_open <= 1'b0;
@@ -522,9 +536,11 @@ module key_control
   logic                    tick_key_step;
   logic                    tick_seed_step;
   logic                    retire_go;
+  logic                    withdraw_go;
   logic                    end_act;
 
   assign retire_go = op == OP_RETIRE && step == 6'd3 && report_room;
+  assign withdraw_go = op == OP_TICK && step == 6'd9 && d_withdraw;
   assign end_act = op == OP_END && step == 6'd18;
 
   always_comb begin
@@ -694,8 +710,12 @@ module key_control
          (frame_case == FRAME_NEW_MISSING || frame_case == FRAME_STALE || frame_case == FRAME_ZEROIZED)) ||
         (op == OP_END && step == 6'd19 && d_ack_newer))
       link_ack[la] <= header_sequence;
-    if (end_act && end_ok && frame_case == FRAME_REFUSED)
+    if (end_act && end_ok && frame_case == FRAME_REFUSED) begin
       link_refused[la] <= header_sequence;
+      link_refused_tag[la] <= header_tag;
+    end
+    if (op == OP_INIT || withdraw_go)
+      link_withdrawals[la] <= op == OP_INIT ? '0 : link_withdrawals[la] + 1'b1;
   end
 
   // counters
@@ -878,6 +898,10 @@ module key_control
       refuse_slot <= '0;
       link_credit <= '0;
       link_dirty <= '1;
+      link_passed <= '0;
+      zeroize_generation <= '0;
+      for (int l = 0; l < LINK_TABLE; l++)
+        credit_age[l] <= '0;
       seed_fresh <= '0;
       d_stale <= 1'b0;
       d_refused <= 1'b0;
@@ -907,6 +931,7 @@ module key_control
       d_raise_last <= 1'b0;
       d_key_shared <= 1'b0;
       d_seed_shared <= 1'b0;
+      d_withdraw <= 1'b0;
       best_valid <= 1'b0;
       best_slot <= '0;
       best_age <= '0;
@@ -919,6 +944,8 @@ module key_control
       result_code <= '0;
       header_link <= '0;
       header_sequence <= '0;
+      header_generation <= '0;
+      header_tag <= '0;
       header_offset <= '0;
       header_bits <= '0;
       header_final <= 1'b0;
@@ -1086,6 +1113,10 @@ module key_control
             zeroize_seen <= 1'b1;
             link_credit <= '0;
             link_dirty <= '1;
+            link_passed <= '0;
+            zeroize_generation <= zeroize_generation + 1'b1;
+            for (int l = 0; l < LINK_TABLE; l++)
+              credit_age[l] <= '0;
             if (frame_case == FRAME_WRITE_BOUND || frame_case == FRAME_MISMATCH)
               frame_case <= FRAME_DROP;
             else if (frame_case == FRAME_WRITE_NEW || frame_case == FRAME_NEW_MISSING ||
@@ -1220,7 +1251,7 @@ module key_control
           end
 
         // key slots: 1 evaluates, 2 acts, 3 moves on. Seed slots: 4 reads the pair, 5
-        // evaluates, 6 acts, 7 moves on
+        // evaluates, 6 acts, 7 moves on. Credits: 8 evaluates and 9 acts, link by link
         OP_TICK:
           case (step)
             6'd0: begin
@@ -1270,11 +1301,37 @@ module key_control
                             sm.paired ? CODE_SEED_TIMEOUT : CODE_SEED_TIMEOUT | CODE_DESCRIPTOR_BIT,
                             sm.paired, sm.pair, 1'b1, sa, OP_TICK, 6'd7);
             end
-            default: begin
+            6'd7: begin
               index <= index + 1'b1;
               sa <= 4'(index + 1'b1);
               step <= 6'd4;
               if (index == 5'd15) begin
+                la <= '0;
+                step <= 6'd8;
+              end
+            end
+
+            // A shared credit is withdrawn at the second tick after its grant, but never
+            // under a first frame that its header has classified as binding. Such a credit
+            // stays due and is used at the frame's end beat or withdrawn at the next tick.
+            6'd8: begin
+              d_withdraw <= link_credit[la] && lm.keys != '0 && credit_age[la] != '0 &&
+                            !(frame_active && frame_case == FRAME_WRITE_NEW &&
+                              header_link[LINK_BITS-1:0] == la);
+              step <= 6'd9;
+            end
+            default: begin
+              if (withdraw_go) begin
+                link_credit[la] <= 1'b0;
+                link_dirty[la] <= 1'b1;
+                link_passed[la] <= 1'b1;
+                key_shared_used <= key_shared_used - 1'b1;
+                grant_pending <= 1'b1;
+              end else if (link_credit[la] && credit_age[la] != 2'd2)
+                credit_age[la] <= credit_age[la] + 1'b1;
+              la <= la + 1'b1;
+              step <= 6'd8;
+              if (la == LINK_BITS'(LINK_COUNT - 1)) begin
                 tick_pending <= 1'b0;
                 op <= OP_IDLE;
               end
@@ -1285,6 +1342,8 @@ module key_control
           if (step == 6'd0) begin
             header_link <= kf_link;
             header_sequence <= kf_sequence;
+            header_generation <= kf_generation - zeroize_generation[6:0];
+            header_tag <= kf_generation;
             header_offset <= kf_offset;
             header_bits <= kf_block_bits;
             header_final <= kf_final;
@@ -1312,8 +1371,12 @@ module key_control
           end else if (step == 6'd17) begin
             ka <= found_key_slot;
             d_stale <= lm.last_valid && !newer_last && !found_seed;
-            d_refused <= lm.refused_valid && link_refused[la] == header_sequence;
-            d_credit <= link_credit[la];
+            // Only the refused transmission's own frames are dropped. A later frame of the block
+            // under another tag follows a first frame sent again and lost, so the block is
+            // retired as a missing frame and the sender learns of it.
+            d_refused <= lm.refused_valid && link_refused[la] == header_sequence &&
+                         link_refused_tag[la] == header_tag;
+            d_credit <= link_credit[la] && header_generation == link_withdrawals[la][6:0];
             step <= 6'd18;
           end else if (step == 6'd18) begin
             d_receiving <= km.state == KEY_RECEIVING;
@@ -1642,16 +1705,20 @@ module key_control
             end
           endcase
 
-        // one link a clock, and the shared count is a register, so each decision sees the last grant
+        // One link a clock, and the shared count is a register, so each decision sees the
+        // last grant. A link whose shared credit was withdrawn is passed over until one of its
+        // key slots is freed, so that the links that send get the shared slots first.
         OP_GRANT: begin
-          if (!link_credit[la] && !zeroize_seen && (lm.keys == '0 || key_shared_used < 6'(SHARED_KEY))) begin
+          if (!link_credit[la] && !zeroize_seen &&
+              (lm.keys == '0 || (key_shared_used < 6'(SHARED_KEY) && !link_passed[la]))) begin
             link_credit[la] <= 1'b1;
             link_dirty[la] <= 1'b1;
+            credit_age[la] <= '0;
+            grant_link <= la == LINK_BITS'(LINK_COUNT - 1) ? '0 : la + 1'b1;
             if (lm.keys != '0)
               key_shared_used <= key_shared_used + 1'b1;
           end
           la <= la == LINK_BITS'(LINK_COUNT - 1) ? '0 : la + 1'b1;
-          grant_link <= la == LINK_BITS'(LINK_COUNT - 1) ? '0 : la + 1'b1;
           step <= step + 1'b1;
           if (step == 6'(LINK_COUNT - 1))
             op <= OP_IDLE;
@@ -1727,7 +1794,8 @@ module key_control
                   3'd3: reg_read_data <= count_bits[la];
                   3'd4: reg_read_data <= count_rejected[la];
                   3'd5: reg_read_data <= link_last[la];
-                  3'd6: reg_read_data <= {20'd0, lm.seeds, lm.keys, link_credit[la], lm.last_valid};
+                  3'd6: reg_read_data <= {6'd0, zeroize_generation + link_withdrawals[la], lm.seeds, lm.keys,
+                                          link_credit[la], lm.last_valid};
                   default: reg_read_data <= link_ack[la];
                 endcase
               else
@@ -1768,6 +1836,7 @@ module key_control
                   if (retire_key_valid) begin
                     keys_free <= keys_free + 1'b1;
                     grant_pending <= 1'b1;
+                    link_passed[la] <= 1'b0;
                     if (d_key_shared)
                       key_shared_used <= key_shared_used - 1'b1;
                     if (running && running_slot == retire_key_slot) begin
@@ -1808,6 +1877,7 @@ module key_control
       credit_sequence <= '0;
       credit_sequence_valid <= 1'b0;
       credit_epoch <= '0;
+      credit_generation <= '0;
     end else if (credit_valid) begin
       if (credit_ready)
         credit_valid <= 1'b0;
@@ -1820,6 +1890,7 @@ module key_control
         credit_sequence <= link_ack[credit_pointer];
         credit_sequence_valid <= credit_meta.ack_valid;
         credit_epoch <= epoch;
+        credit_generation <= zeroize_generation + link_withdrawals[credit_pointer];
       end
     end
   end

@@ -26,6 +26,7 @@ module key_frame_rx
   output logic [LENGTH_WIDTH-1:0]  kf_block_bits,
   output logic                     kf_final,
   output logic [7:0]               kf_epoch,
+  output logic [6:0]               kf_generation,
   output logic [31:0]              kf_data,
   output logic                     kf_frame_ok,
   output logic [31:0]              kf_block_crc,
@@ -52,6 +53,7 @@ module key_frame_rx
   localparam logic [3:0] STATUS_ETHERTYPE = 4'd6;
   localparam logic [3:0] STATUS_HEADER = 4'd7;
   localparam logic [3:0] STATUS_OVERFLOW = 4'd8;
+  localparam logic [3:0] STATUS_ZEROIZED = 4'd9;
 
   localparam logic [31:0] CRC_RESIDUE = 32'hDEBB20E3;
   localparam int MAX_FRAME_BYTES = 1518;
@@ -79,6 +81,25 @@ module key_frame_rx
     end
   end
 
+  // zeroize in the receive domain
+  // While zeroized no payload word enters the crossing, and its clear is released once
+  // that holds, so that the header and end entries of frames received meanwhile reach
+  // the core. clear_done keeps no reset: a receive reset must not raise the clear again
+  // while the core reads an entry, which could then be read part cleared.
+  logic zeroize_rx;
+  logic clear_done = 1'b0;
+  logic words_blocked;
+  logic crossing_clear;
+
+  // set asynchronously, so that zeroize_async stays an asynchronous input alone
+  reset_sync zeroize_to_rx (.clk(clk_rx), .async_reset_in(zeroize_async), .reset_out(zeroize_rx));
+
+  always_ff @(posedge clk_rx)
+    clear_done <= zeroize_rx;
+
+  assign words_blocked = zeroize_rx || clear_done;
+  assign crossing_clear = zeroize_async && !clear_done;
+
   // receive parser
   typedef enum logic [1:0] {RX_IDLE, RX_PREAMBLE, RX_BODY, RX_BAD} rx_state_t;
 
@@ -88,6 +109,7 @@ module key_frame_rx
   logic [31:0]  crc_next;
   logic         receive_error;
   logic         frame_lost;
+  logic         frame_zeroized;
   logic [143:0] header;
   logic [31:0]  word_shift;
   logic [1:0]   word_lane;
@@ -134,6 +156,9 @@ module key_frame_rx
   logic       end_crc_ok;
   logic       end_receive_error;
   logic       end_lost;
+  logic       end_zeroized;
+  logic       end_headers;
+  logic [4:0] fill_left;
 
   always_ff @(posedge clk_rx or posedge rx_reset) begin
     if (rx_reset) begin
@@ -142,6 +167,7 @@ module key_frame_rx
       crc <= '1;
       receive_error <= 1'b0;
       frame_lost <= 1'b0;
+      frame_zeroized <= 1'b0;
       header <= '0;
       word_shift <= '0;
       word_lane <= '0;
@@ -163,6 +189,11 @@ module key_frame_rx
         frame_lost <= 1'b1;
       if (start_pending && !word_push && !end_pending && write_ready)
         start_pending <= 1'b0;
+
+      if (rx_state == RX_IDLE)
+        frame_zeroized <= words_blocked;
+      else if (words_blocked)
+        frame_zeroized <= 1'b1;
 
       case (rx_state)
         RX_IDLE:
@@ -215,7 +246,7 @@ module key_frame_rx
                 word_index <= word_index + 1'b1;
                 if (frame_lost || start_pending || end_pending)
                   frame_lost <= 1'b1;
-                else
+                else if (!frame_zeroized && !words_blocked)
                   word_push <= 1'b1;
               end
             end
@@ -246,8 +277,7 @@ module key_frame_rx
                  && field_block_bits <= 24'(MAX_BLOCK_BITS)
                  && field_offset[4:0] == 5'd0
                  && field_count != 16'd0
-                 && field_count <= 16'(MAX_WORDS)
-                 && field_flags[7:1] == 7'd0;
+                 && field_count <= 16'(MAX_WORDS);
     words_in_block <= 20'((field_block_bits + 24'd31) >> 5);
     end_word <= 20'(field_offset[23:5]) + 20'(field_count);
     offset_in_block <= field_offset < field_block_bits;
@@ -267,6 +297,7 @@ module key_frame_rx
       end_crc_ok <= 1'b0;
       end_receive_error <= 1'b0;
       end_lost <= 1'b0;
+      end_zeroized <= 1'b0;
     end else begin
       end_evaluate <= 1'b0;
 
@@ -276,6 +307,7 @@ module key_frame_rx
         end_crc_ok <= crc == CRC_RESIDUE;
         end_receive_error <= receive_error || finish_bad_preamble;
         end_lost <= frame_lost || (word_push && !write_ready);
+        end_zeroized <= frame_zeroized || words_blocked;
       end
 
       if (end_evaluate && !end_pending) begin
@@ -296,21 +328,41 @@ module key_frame_rx
           end_status <= STATUS_SHORT;
         else if (end_lost)
           end_status <= STATUS_OVERFLOW;
+        else if (end_zeroized)
+          end_status <= STATUS_ZEROIZED;
         else
           end_status <= STATUS_GOOD;
         end_step <= '0;
       end
 
       if (end_pending && !word_push && write_ready) begin
-        if (end_status != STATUS_GOOD || end_step == 2'd3)
+        if (!end_headers || end_step == 2'd3)
           end_pending <= 1'b0;
         end_step <= end_step + 1'b1;
       end
     end
   end
 
+  // a frame received while zeroized keeps its header entries
+  assign end_headers = end_status == STATUS_GOOD || end_status == STATUS_ZEROIZED;
+
+  // Sixteen zero words follow every end entry written while zeroized. They overwrite the
+  // whole ring of the crossing, so that no header of such a frame stays in it.
+  always_ff @(posedge clk_rx or posedge rx_reset) begin
+    if (rx_reset)
+      fill_left <= '0;
+    else if (!words_blocked)
+      fill_left <= '0;
+    else if (end_pending && !word_push && write_ready && (!end_headers || end_step == 2'd3))
+      fill_left <= 5'd16;
+    else if (fill_left != '0 && !word_push && !end_pending && !start_pending && write_ready)
+      fill_left <= fill_left - 1'b1;
+  end
+
   // A delivered offset is below 2^20 and a multiple of 32, so the first header entry keeps
-  // only bits 19:5 of it, which leaves room for the epoch byte.
+  // only bits 19:5 of it, which leaves room for the epoch byte. A delivered length is 1 to
+  // 2^20, so the third keeps its bits 19:0 (all zero only for 2^20), which leaves room for
+  // the generation tag in flags bits 7:1.
   always_comb begin
     write_valid = 1'b0;
     write_data = '0;
@@ -319,17 +371,19 @@ module key_frame_rx
       write_data = {ENTRY_WORD, word_shift};
     end else if (end_pending) begin
       write_valid = 1'b1;
-      if (end_status != STATUS_GOOD || end_step == 2'd3)
+      if (!end_headers || end_step == 2'd3)
         write_data = {ENTRY_END, 28'd0, end_status};
       else if (end_step == 2'd0)
         write_data = {ENTRY_HEADER, field_epoch, field_count[8:0], field_offset[19:5]};
       else if (end_step == 2'd1)
         write_data = {ENTRY_HEADER, field_sequence};
       else
-        write_data = {ENTRY_HEADER, 6'd0, field_flags[0], field_link[LINK_WIDTH-1:0], field_block_bits[20:0]};
+        write_data = {ENTRY_HEADER, field_flags, field_link[LINK_WIDTH-1:0], field_block_bits[19:0]};
     end else if (start_pending) begin
       write_valid = 1'b1;
       write_data = {ENTRY_START, 32'd0};
+    end else if (fill_left != '0) begin
+      write_valid = 1'b1;
     end
   end
 
@@ -351,7 +405,7 @@ module key_frame_rx
     .read_valid   (read_valid),
     .read_ready   (read_ready),
     .read_data    (read_data),
-    .storage_clear(zeroize_async)
+    .storage_clear(crossing_clear)
   );
 
   // frame buffer
@@ -381,12 +435,20 @@ module key_frame_rx
   logic [1:0]   entry_tag;
   logic [31:0]  entry_data;
   logic         entry_fire;
+  logic         entry_zeroized;
   logic         word_room;
   logic [P:0]   start_room;
 
+  // header-only frames while zeroized
+  logic [1:0]   header_only_index;
+  logic         header_only_busy;
+  logic         header_only_end;
+  logic         header_only_deliver;
+
   assign running = !zeroize && !clearing;
-  assign read_ready = 1'b1;
-  assign entry_fire = read_valid && running;
+  assign read_ready = !header_only_busy;
+  assign entry_fire = read_valid && read_ready && running;
+  assign entry_zeroized = read_valid && read_ready && zeroize;
   assign entry_tag = read_data[33:32];
   assign entry_data = read_data[31:0];
   assign word_room = (write_pointer - fetch_pointer) < (P+1)'(DEPTH);
@@ -487,7 +549,38 @@ module key_frame_rx
           default: ;
         endcase
       end
+
+      if (header_only_end) begin
+        count_event <= 1'b1;
+        count_status <= entry_data[3:0];
+        if (entry_data[3:0] == STATUS_ZEROIZED || entry_data[3:0] == STATUS_GOOD)
+          count_status <= header_only_deliver ? STATUS_GOOD : STATUS_OVERFLOW;
+      end
     end
+  end
+
+  // While zeroized, the header and end entries of each frame are taken and its words
+  // dropped. The frame buffer is not written, and a good frame is passed on as a header
+  // beat and an end beat, so that key_control can answer it as zeroized. No start entry is
+  // needed, because the header entries are written together just before the end entry,
+  // so a frame that began before the zeroization is passed on as well.
+  assign header_only_end = entry_zeroized && entry_tag == ENTRY_END;
+  assign header_only_deliver = header_only_index == 2'd3 &&
+                               (entry_data[3:0] == STATUS_ZEROIZED || entry_data[3:0] == STATUS_GOOD);
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset)
+      header_only_index <= '0;
+    else if (!zeroize)
+      header_only_index <= '0;
+    else if (entry_zeroized)
+      case (entry_tag)
+        ENTRY_START, ENTRY_END: header_only_index <= '0;
+        ENTRY_HEADER:
+          if (header_only_index != 2'd3)
+            header_only_index <= header_only_index + 1'b1;
+        default: ;
+      endcase
   end
 
   // frame counters
@@ -612,9 +705,49 @@ module key_frame_rx
       kf_block_bits <= '0;
       kf_final <= 1'b0;
       kf_epoch <= '0;
+      kf_generation <= '0;
       kf_data <= '0;
       kf_frame_ok <= 1'b0;
       kf_block_crc <= '0;
+      header_only_busy <= 1'b0;
+    end else if (zeroize || header_only_busy) begin
+      read_state <= READ_FIRST;
+      kf_data <= '0;
+      if (!header_only_busy)
+        kf_valid <= 1'b0;
+
+      // header entries straight into the beat fields
+      if (entry_zeroized && entry_tag == ENTRY_HEADER)
+        case (header_only_index)
+          2'd0: begin
+            kf_epoch <= entry_data[31:24];
+            kf_offset <= {1'b0, entry_data[14:0], 5'd0};
+          end
+          2'd1: kf_sequence <= entry_data;
+          2'd2: begin
+            kf_generation <= entry_data[31:25];
+            kf_final <= entry_data[24];
+            kf_link <= entry_data[20 +: LINK_WIDTH];
+            kf_block_bits <= {entry_data[19:0] == '0, entry_data[19:0]};
+          end
+          default: ;
+        endcase
+
+      // header beat, then end beat; a started delivery ends also after zeroize falls
+      if (header_only_end && header_only_deliver) begin
+        header_only_busy <= 1'b1;
+        kf_valid <= 1'b1;
+        kf_kind <= 2'd0;
+      end else if (header_only_busy && kf_ready) begin
+        if (kf_kind == 2'd0) begin
+          kf_kind <= 2'd2;
+          kf_frame_ok <= 1'b1;
+          kf_block_crc <= '0;
+        end else begin
+          kf_valid <= 1'b0;
+          header_only_busy <= 1'b0;
+        end
+      end
     end else if (!running) begin
       read_state <= READ_FIRST;
       kf_valid <= 1'b0;
@@ -642,13 +775,14 @@ module key_frame_rx
           if (pop) begin
             kf_valid <= 1'b1;
             kf_kind <= 2'd0;
-            kf_final <= queue_head[25];
+            kf_final <= queue_head[24];
             kf_epoch <= frame_epoch;
+            kf_generation <= queue_head[31:25];
             kf_offset <= frame_offset;
             kf_sequence <= frame_sequence;
-            frame_final <= queue_head[25];
-            kf_link <= queue_head[21 +: LINK_WIDTH];
-            kf_block_bits <= queue_head[20:0];
+            frame_final <= queue_head[24];
+            kf_link <= queue_head[20 +: LINK_WIDTH];
+            kf_block_bits <= {queue_head[19:0] == '0, queue_head[19:0]};
             read_state <= READ_DATA;
           end
 

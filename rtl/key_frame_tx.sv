@@ -25,6 +25,7 @@ module key_frame_tx
   input  wire  [31:0]              credit_sequence,
   input  wire                      credit_sequence_valid,
   input  wire  [15:0]              credit_epoch,
+  input  wire  [13:0]              credit_generation,
 
   input  wire                      emit_valid,
   output logic                     emit_ready,
@@ -107,7 +108,7 @@ module key_frame_tx
     end
   end
 
-  typedef enum logic [1:0] {EMIT_IDLE, EMIT_RUN, EMIT_CLEAR, EMIT_DONE} emit_state_t;
+  typedef enum logic [2:0] {EMIT_IDLE, EMIT_RUN, EMIT_CLEAR, EMIT_DONE, EMIT_LOAD} emit_state_t;
 
   if (MODE == 0) begin : reports
 
@@ -122,7 +123,7 @@ module key_frame_tx
     logic                  report_out_ready;
     logic [LINK_WIDTH+39:0] report_out;
     logic                  credit_out_valid;
-    logic [LINK_WIDTH+49:0] credit_out;
+    logic [LINK_WIDTH+63:0] credit_out;
 
     cdc_async_fifo #(.WIDTH(LINK_WIDTH + 40), .DEPTH_LOG2(2)) report_crossing (
       .write_clk  (clk_core),
@@ -137,12 +138,13 @@ module key_frame_tx
       .read_data  (report_out)
     );
 
-    cdc_async_fifo #(.WIDTH(LINK_WIDTH + 50), .DEPTH_LOG2(2)) credit_crossing (
+    cdc_async_fifo #(.WIDTH(LINK_WIDTH + 64), .DEPTH_LOG2(2)) credit_crossing (
       .write_clk  (clk_core),
       .write_reset(core_reset),
       .write_valid(credit_valid),
       .write_ready(credit_ready),
-      .write_data ({credit_link, credit_free != '0, credit_sequence_valid, credit_sequence, credit_epoch}),
+      .write_data ({credit_link, credit_free != '0, credit_sequence_valid, credit_sequence, credit_epoch,
+                    credit_generation}),
       .read_clk   (clk),
       .read_reset (reset),
       .read_valid (credit_out_valid),
@@ -160,6 +162,7 @@ module key_frame_tx
     logic                  beat_set;
     logic [31:0]           beat_sequence;
     logic [15:0]           beat_epoch;
+    logic [13:0]           beat_generation;
 
     always_ff @(posedge clk or posedge reset) begin
       if (reset) begin
@@ -169,22 +172,26 @@ module key_frame_tx
         beat_set <= 1'b0;
         beat_sequence <= '0;
         beat_epoch <= '0;
+        beat_generation <= '0;
       end else begin
-        beat_valid <= credit_out_valid && 32'(credit_out[LINK_WIDTH+49:50]) < LINKS;
-        beat_link <= INDEX_WIDTH'(credit_out[LINK_WIDTH+49:50]);
-        {beat_credit, beat_set, beat_sequence, beat_epoch} <= credit_out[49:0];
+        beat_valid <= credit_out_valid && 32'(credit_out[LINK_WIDTH+63:64]) < LINKS;
+        beat_link <= INDEX_WIDTH'(credit_out[LINK_WIDTH+63:64]);
+        {beat_credit, beat_set, beat_sequence, beat_epoch, beat_generation} <= credit_out[63:0];
       end
     end
 
-    // credit table: grant, set and credit per link, one epoch for every written entry
+    // credit table: grant, set, credit and generation per link, one epoch for all written entries
     logic [31:0]      grant_table [LINKS];
     logic [LINKS-1:0] set_table;
     logic [LINKS-1:0] credit_table;
+    logic [13:0]      generation_table [LINKS];
     logic [LINKS-1:0] written;
+    logic             table_complete;
     logic [15:0]      table_epoch;
     logic [31:0]      grant_snapshot [LINKS];
     logic [LINKS-1:0] set_snapshot;
     logic [LINKS-1:0] credit_snapshot;
+    logic [13:0]      generation_snapshot [LINKS];
     logic [15:0]      epoch_snapshot;
     logic             credit_dirty;
     logic [CREDIT_REFRESH_LOG2-1:0] refresh_timer;
@@ -204,7 +211,7 @@ module key_frame_tx
 
     assign report_out_ready = !report_held;
     assign start_report = frame_ready && report_held;
-    assign start_credit = frame_ready && !report_held && credit_dirty && &written;
+    assign start_credit = frame_ready && !report_held && credit_dirty && table_complete;
 
     assign frame_valid = start_report || start_credit;
     assign frame_type = start_report ? 8'h21 : 8'h22;
@@ -217,10 +224,15 @@ module key_frame_tx
     assign frame_append_crc = 1'b0;
     assign frame_block_crc = '0;
 
+    // The word is registered, one clock after its index. The serializer takes a word every
+    // fourth clock and the first one long after the frame starts, so it never sees a stale one.
+    logic [31:0] word_next;
+
     assign word_valid = 1'b1;
     assign word_link = INDEX_WIDTH'(word_index >> 1);
-    assign word_data = sending_report ? {24'd0, report_code_held} :
-                       word_index[0] ? {epoch_snapshot, 14'd0, credit_snapshot[word_link], set_snapshot[word_link]} :
+    assign word_next = sending_report ? {24'd0, report_code_held} :
+                       word_index[0] ? {epoch_snapshot, generation_snapshot[word_link], credit_snapshot[word_link],
+                                        set_snapshot[word_link]} :
                                        grant_snapshot[word_link];
 
     always_ff @(posedge clk or posedge reset) begin
@@ -228,10 +240,13 @@ module key_frame_tx
         for (int i = 0; i < LINKS; i++) begin
           grant_table[i] <= '0;
           grant_snapshot[i] <= '0;
+          generation_table[i] <= '0;
+          generation_snapshot[i] <= '0;
         end
         set_table <= '0;
         credit_table <= '0;
         written <= '0;
+        table_complete <= 1'b0;
         table_epoch <= '0;
         set_snapshot <= '0;
         credit_snapshot <= '0;
@@ -242,9 +257,12 @@ module key_frame_tx
         sending_report <= 1'b0;
         report_code_held <= '0;
         word_index <= '0;
+        word_data <= '0;
         report_held <= 1'b0;
         report <= '0;
       end else begin
+        word_data <= word_next;
+
         if (report_out_valid && report_out_ready) begin
           report_held <= 1'b1;
           report <= report_out;
@@ -262,8 +280,10 @@ module key_frame_tx
           word_index <= '0;
         end else if (start_credit) begin
           sending_report <= 1'b0;
-          for (int i = 0; i < LINKS; i++)
+          for (int i = 0; i < LINKS; i++) begin
             grant_snapshot[i] <= grant_table[i];
+            generation_snapshot[i] <= generation_table[i];
+          end
           set_snapshot <= set_table;
           credit_snapshot <= credit_table;
           epoch_snapshot <= table_epoch;
@@ -280,11 +300,14 @@ module key_frame_tx
           grant_table[beat_link] <= beat_set ? beat_sequence + 32'(beat_credit) : '0;
           set_table[beat_link] <= beat_set;
           credit_table[beat_link] <= beat_credit;
+          generation_table[beat_link] <= beat_generation;
           table_epoch <= beat_epoch;
           if (beat_epoch != table_epoch)
             written <= LINKS'(1) << beat_link;
           else
             written[beat_link] <= 1'b1;
+          // every link written, from the next value of written
+          table_complete <= beat_epoch == table_epoch && &(written | LINKS'(1) << beat_link);
           credit_dirty <= 1'b1;
         end
       end
@@ -341,8 +364,19 @@ module key_frame_tx
     logic        clear_only;
 
     logic [19:0] start_bit;
-    assign start_bit = 20'(request[41:21] - 1'b1);
+    logic [LINK_WIDTH+73:0] request_taken;
+
+    assign start_bit = 20'(request_taken[41:21] - 1'b1);
     assign request_ready = state == EMIT_IDLE;
+
+    // The request is copied in every idle clock and the block registers load from the
+    // copy one clock after it leaves the crossing, so that the crossing's flags drive the
+    // state register alone and not the clock enables of the block registers.
+    always_ff @(posedge clk or posedge reset)
+      if (reset)
+        request_taken <= '0;
+      else if (state == EMIT_IDLE)
+        request_taken <= request;
 
     // output stage reads
     logic        issue;
@@ -590,24 +624,27 @@ module key_frame_tx
         done_pulse <= 1'b0;
         case (state)
           EMIT_IDLE:
-            if (request_valid) begin
-              state <= EMIT_RUN;
-              block_link <= request[LINK_WIDTH+73:74];
-              block_sequence <= request[73:42];
-              block_m <= request[20:0];
-              words_total <= 16'((request[20:0] + 21'd31) >> 5);
-              bytes_left <= 18'(((request[20:0] + 21'd31) >> 5) + 21'd1) << 2;
-              more_bytes <= 1'b1;
-              byte_lane <= '0;
-              skip <= start_bit[2:0];
-              read_address <= start_bit[19:3];
-              last_mask <= request[4:0] == 5'd0 ? 32'hFFFF_FFFF : (32'd1 << request[4:0]) - 1'b1;
-              reserved_words <= '0;
-              reserve_ok <= 1'b1;
-              group_issued <= 1'b0;
-              popped <= 1'b0;
-              words_framed <= '0;
-            end
+            if (request_valid)
+              state <= EMIT_LOAD;
+
+          EMIT_LOAD: begin
+            state <= EMIT_RUN;
+            block_link <= request_taken[LINK_WIDTH+73:74];
+            block_sequence <= request_taken[73:42];
+            block_m <= request_taken[20:0];
+            words_total <= 16'((request_taken[20:0] + 21'd31) >> 5);
+            bytes_left <= 18'(((request_taken[20:0] + 21'd31) >> 5) + 21'd1) << 2;
+            more_bytes <= 1'b1;
+            byte_lane <= '0;
+            skip <= start_bit[2:0];
+            read_address <= start_bit[19:3];
+            last_mask <= request_taken[4:0] == 5'd0 ? 32'hFFFF_FFFF : (32'd1 << request_taken[4:0]) - 1'b1;
+            reserved_words <= '0;
+            reserve_ok <= 1'b1;
+            group_issued <= 1'b0;
+            popped <= 1'b0;
+            words_framed <= '0;
+          end
 
           EMIT_RUN: begin
             if (issue) begin
@@ -655,7 +692,7 @@ module key_frame_tx
       if (reset)
         emit_busy <= 1'b0;
       else
-        emit_busy <= state == EMIT_RUN;
+        emit_busy <= state == EMIT_LOAD || state == EMIT_RUN;
 
   end
 

@@ -58,11 +58,12 @@ module lutram_fifo #(
   end
 
 `ifndef SYNTHESIS
-  // an asynchronous reset holds the count at zero, so its checks leave reset out
+  // An asynchronous reset holds the count at zero, so its checks leave reset out. They
+  // wait for a known count, which a four-state simulator lacks until the reset clears it.
   logic checked;
 
   if (ASYNC_RESET) begin : async_checks
-    assign checked = !flush;
+    assign checked = !flush && !$isunknown(count);
   end else begin : sync_checks
     assign checked = !reset && !flush;
   end

@@ -10,6 +10,9 @@ const
   DELAYS: 1;
   RESETS: 0;
   EPOCH_TAG: 1;
+  WITHDRAWALS: 0;
+  HOLDS: 0;
+  DESCRIPTORS: 1;
 
 type
   link_t: scalarset(LINKS);
@@ -21,6 +24,7 @@ type
   word_t: 0..WORDS-1;
   grant_t: 0..BLOCKS;
   epoch_t: 0..RESETS+1;
+  generation_t: 0..WITHDRAWALS+ZEROIZATIONS;
 
   key_state_t: enum { K_FREE, K_RECEIVING, K_COMPLETE, K_READY, K_RUNNING, K_EMITTING };
   key_slot_t: record
@@ -57,6 +61,7 @@ type
     grant: grant_t;
     credit: 0..1;
     epoch: epoch_t;
+    generation: generation_t;
   end;
 
   late_frame_t: record
@@ -64,14 +69,24 @@ type
     frame: credit_frame_t;
   end;
 
+  -- a first frame on its way through port A, taken by the card in a later step
+  held_frame_t: record
+    valid: boolean;
+    block: seq_t;
+    epoch: epoch_t;
+    tag: generation_t;
+  end;
+
   sender_t: record
     next: 0..BLOCKS;
     frame: frame_t;
     block: seq_t;
     view: credit_frame_t;
-    unset_used: boolean;
+    tag: generation_t;
+    unset_block: last_t;
     resend: array [seq_t] of boolean;
     reported: array [seq_t] of boolean;
+    current: array [seq_t] of boolean;
   end;
 
   desc_state_t: enum { D_NONE, D_ACCEPTED, D_CUT };
@@ -97,9 +112,16 @@ var
   last_retired: array [link_t] of last_t;
   ack: array [link_t] of last_t;
   refused: array [link_t] of last_t;
+  refused_tag: array [link_t] of generation_t;
   credit: array [link_t] of 0..1;
+  credit_age: array [link_t] of 0..1;
+  generation: array [link_t] of generation_t;
+  last_granted: link_t;
+  withdrawals: 0..WITHDRAWALS;
   epoch: epoch_t;
   refusal: boolean;
+  tag_refused: boolean;
+  frame_lost: boolean;
 
   job: job_state_t;
   job_slot: key_t;
@@ -127,6 +149,8 @@ var
 
   sender: array [link_t] of sender_t;
   late: array [link_t] of late_frame_t;
+  held: array [link_t] of held_frame_t;
+  holds: 0..HOLDS;
   host: array [link_t] of array [seq_t] of host_block_t;
 
 -- helpers
@@ -211,14 +235,47 @@ end;
 
 -- credits
 
+function shared_credit(l: link_t): boolean;
+begin
+  return credit[l] = 1 & key_count(l) > 0;
+end;
+
+function shared_grant_allowed(l: link_t): boolean;
+begin
+  return !zeroize_seen & credit[l] = 0 & key_count(l) > 0 & key_shared_used() < KEY_SLOTS - LINKS;
+end;
+
+-- Own credits first, then shared ones with the link granted last offered last, which
+-- for two links is the card's round-robin order. Only a shared credit has an age.
 procedure grant_credits();
 begin
-  if zeroize_seen then return; endif;
   for l: link_t do
-    if credit[l] = 0 & (key_count(l) = 0 | key_shared_used() < KEY_SLOTS - LINKS) then
+    if !zeroize_seen & credit[l] = 0 & key_count(l) = 0 then
       credit[l] := 1;
     endif;
   end;
+  for l: link_t do
+    if shared_grant_allowed(l) & (isundefined(last_granted) | l != last_granted) then
+      credit[l] := 1;
+      last_granted := l;
+    endif;
+  end;
+  for l: link_t do
+    if shared_grant_allowed(l) then
+      credit[l] := 1;
+      last_granted := l;
+    endif;
+  end;
+  for l: link_t do
+    if !shared_credit(l) then credit_age[l] := 0; endif;
+  end;
+end;
+
+procedure withdraw(l: link_t);
+begin
+  credit[l] := 0;
+  credit_age[l] := 0;
+  generation[l] := generation[l] + 1;
 end;
 
 procedure acknowledge(l: link_t; s: seq_t);
@@ -240,12 +297,14 @@ begin
   f.grant := grant_of(l);
   f.credit := credit[l];
   f.epoch := epoch;
+  f.generation := generation[l];
   return f;
 end;
 
 function same_frame(a: credit_frame_t; b: credit_frame_t): boolean;
 begin
-  return a.set = b.set & a.grant = b.grant & a.credit = b.credit & a.epoch = b.epoch;
+  return a.set = b.set & a.grant = b.grant & a.credit = b.credit & a.epoch = b.epoch
+         & a.generation = b.generation;
 end;
 
 -- slots
@@ -308,6 +367,12 @@ begin
   endif;
 end;
 
+procedure clear_refused(l: link_t);
+begin
+  refused[l] := -1;
+  undefine refused_tag[l];
+end;
+
 procedure retire(l: link_t; s: seq_t; code: code_t);
 begin
   for k: key_t do
@@ -320,6 +385,10 @@ begin
     if seed[j].state != S_FREE & seed[j].link = l & seed[j].seq = s then free_seed(j); endif;
   end;
   if newer(s, last_retired[l]) then last_retired[l] := s; endif;
+  -- a refused sequence at or behind the last retired one is stale anyway
+  if refused[l] >= 0 then
+    if !newer(refused[l], last_retired[l]) then clear_refused(l); endif;
+  endif;
   report(l, s, code);
   grant_credits();
 end;
@@ -371,6 +440,7 @@ begin
     if !ok then
       if f = key[k].frames then retire(l, s, C_FRAME_ERROR); endif;
     elsif f != key[k].frames then
+      assert frame_lost "missing frame of a block whose frames were all delivered";
       retire(l, s, C_MISSING_FRAME);
     else
       key[k].frames := key[k].frames + 1;
@@ -392,7 +462,7 @@ begin
   endswitch;
 end;
 
-procedure frame_new(l: link_t; s: seq_t; f: frame_t; ok: boolean; crc_bad: boolean);
+procedure frame_new(l: link_t; s: seq_t; f: frame_t; ok: boolean; crc_bad: boolean; tag: generation_t);
 var found: boolean; k: key_t; j: seed_t; paired: boolean;
 begin
   if !ok then return; endif;
@@ -403,28 +473,41 @@ begin
     return;
   endif;
 
-  -- the rest of a block whose first frame found no credit
-  if f != 0 & refused[l] = s then return; endif;
+  -- The rest of a block whose first frame was refused, sent under the same tag. A later
+  -- frame with another tag belongs to the block sent again, whose first frame was lost.
+  if f != 0 & refused[l] = s & tag = refused_tag[l] then return; endif;
 
   if f != 0 then
+    assert frame_lost "missing frame of a block whose frames were all delivered";
     acknowledge(l, s);
     retire(l, s, C_MISSING_FRAME);
     return;
   endif;
 
-  -- refused without an acknowledgement, which a sender that keeps the rule never meets
+  -- Refused without an acknowledgement. A sender that keeps the rule meets this only
+  -- with a tag of a generation that has since been withdrawn.
   found := false;
   for i: key_t do
     if !found & key[i].state = K_FREE then found := true; k := i; endif;
   end;
+  if tag != generation[l] then
+    assert tag < generation[l] "first frame tagged with a generation not yet given";
+    tag_refused := true;
+    refused[l] := s;
+    refused_tag[l] := tag;
+    return;
+  endif;
   if credit[l] = 0 | !found then
     refusal := true;
     refused[l] := s;
+    refused_tag[l] := tag;
     return;
   endif;
 
   acknowledge(l, s);
 
+  -- the refused sequence no longer matters once its block holds a slot
+  if refused[l] = s then clear_refused(l); endif;
   credit[l] := 0;
   key[k].state := K_RECEIVING;
   key[k].link := l;
@@ -452,7 +535,8 @@ end;
 
 -- A frame carries the epoch of the credit frame under which its block was started, and
 -- a frame of another epoch is dropped without an acknowledgement.
-procedure key_frame(l: link_t; s: seq_t; f: frame_t; ok: boolean; crc_bad: boolean; e: epoch_t);
+procedure key_frame(l: link_t; s: seq_t; f: frame_t; ok: boolean; crc_bad: boolean; e: epoch_t;
+                    tag: generation_t);
 var found: boolean; k: key_t;
 begin
   if EPOCH_TAG > 0 & e != epoch then return; endif;
@@ -468,7 +552,7 @@ begin
   if found then
     frame_bound(l, s, f, ok, crc_bad, k);
   else
-    frame_new(l, s, f, ok, crc_bad);
+    frame_new(l, s, f, ok, crc_bad, tag);
   endif;
 end;
 
@@ -566,6 +650,14 @@ begin
   undefine late[l].frame;
 end;
 
+procedure clear_held(l: link_t);
+begin
+  held[l].valid := false;
+  undefine held[l].block;
+  undefine held[l].epoch;
+  undefine held[l].tag;
+end;
+
 -- after configuration the card is zeroized for the start-up wipe, and key_control's
 -- discard scan has found nothing
 startstate
@@ -581,20 +673,26 @@ begin
   for l: link_t do
     last_retired[l] := -1;
     ack[l] := -1;
-    refused[l] := -1;
+    clear_refused(l);
     credit[l] := 0;
+    credit_age[l] := 0;
+    generation[l] := 0;
     sender[l].next := 0;
+    undefine sender[l].tag;
     sender[l].frame := 0;
     undefine sender[l].block;
     sender[l].view.set := false;
     sender[l].view.grant := 0;
     sender[l].view.credit := 0;
     sender[l].view.epoch := 0;
-    sender[l].unset_used := false;
+    sender[l].view.generation := 0;
+    sender[l].unset_block := -1;
     clear_late(l);
+    clear_held(l);
     for s: seq_t do
       sender[l].resend[s] := false;
       sender[l].reported[s] := false;
+      sender[l].current[s] := false;
       host[l][s].desc := D_NONE;
       host[l][s].words := 0;
       host[l][s].key_seen := false;
@@ -606,7 +704,12 @@ begin
     end;
   end;
   epoch := 1;
+  undefine last_granted;
+  withdrawals := 0;
+  holds := 0;
   refusal := false;
+  tag_refused := false;
+  frame_lost := false;
   job := J_IDLE;
   undefine job_slot;
   emit := E_IDLE;
@@ -646,7 +749,7 @@ begin
   for j: seed_t do
     if seed[j].state != S_FREE then discard_descriptor(j, C_DESCRIPTOR_ZEROIZED); endif;
   end;
-  for l: link_t do credit[l] := 0; end;
+  for l: link_t do withdraw(l); end;
 end;
 
 rule "credits after the clear"
@@ -654,6 +757,25 @@ rule "credits after the clear"
 ==>
 begin
   zeroize_seen := false;
+  grant_credits();
+end;
+
+-- A shared credit still unused at the second tick after it was given is withdrawn. The
+-- tick is counted only while a shared credit stands, since timeouts are free events here.
+rule "timer tick"
+  settled() & !zeroize_seen & withdrawals < WITHDRAWALS & exists l: link_t do shared_credit(l) end
+==>
+begin
+  for l: link_t do
+    if shared_credit(l) then
+      if credit_age[l] = 0 then
+        credit_age[l] := 1;
+      elsif withdrawals < WITHDRAWALS then
+        withdrawals := withdrawals + 1;
+        withdraw(l);
+      endif;
+    endif;
+  end;
   grant_credits();
 end;
 
@@ -851,18 +973,34 @@ end;
 function may_start(l: link_t; s: seq_t): boolean;
 begin
   if sender[l].view.set then return s <= sender[l].view.grant; endif;
-  return sender[l].view.credit = 1 & !sender[l].unset_used;
+  return sender[l].view.credit = 1 & (sender[l].unset_block = -1 | sender[l].unset_block = s);
 end;
 
+-- frames of a link leave in order, so none passes a held first frame
 function may_send(l: link_t): boolean;
 begin
-  return !sender_done(l) & (sender[l].frame != 0 | may_start(l, sender_block(l)));
+  return !sender_done(l) & !held[l].valid & (sender[l].frame != 0 | may_start(l, sender_block(l)));
+end;
+
+-- block s is shown acknowledged when s - (grant - credit) <= 0
+function shown_acknowledged(f: credit_frame_t; s: seq_t): boolean;
+begin
+  return f.set & s + f.credit <= f.grant;
+end;
+
+-- every frame of a block carries the generation under which its first frame was sent
+function frame_tag(l: link_t): generation_t;
+begin
+  if sender[l].frame = 0 then return sender[l].view.generation; endif;
+  return sender[l].tag;
 end;
 
 procedure frame_sent(l: link_t; b: seq_t);
 begin
   if sender[l].frame = 0 then
-    if !sender[l].view.set then sender[l].unset_used := true; endif;
+    sender[l].tag := sender[l].view.generation;
+    sender[l].current[b] := true;
+    if !sender[l].view.set then sender[l].unset_block := b; endif;
     if b = sender[l].next then
       sender[l].next := sender[l].next + 1;
     else
@@ -872,6 +1010,7 @@ begin
   if sender[l].frame = FRAMES - 1 then
     sender[l].frame := 0;
     undefine sender[l].block;
+    undefine sender[l].tag;
   else
     sender[l].frame := sender[l].frame + 1;
     sender[l].block := b;
@@ -880,16 +1019,37 @@ end;
 
 -- A frame of an older epoch is ignored. A frame of a new epoch means that the card's
 -- tables were initialized, so every block started and not reported is sent again.
+-- Within an epoch a frame of an older generation is ignored, and a newer generation
+-- sends again every block started in the epoch that the frame does not show
+-- acknowledged, also one whose outcome from an earlier epoch has arrived since.
 procedure receive_credit(l: link_t; f: credit_frame_t);
 begin
   if f.epoch < sender[l].view.epoch then return; endif;
   if f.epoch != sender[l].view.epoch then
-    sender[l].unset_used := false;
+    sender[l].unset_block := -1;
     for s: seq_t do
       if s < sender[l].next & !sender[l].reported[s] then sender[l].resend[s] := true; endif;
+      sender[l].current[s] := false;
     end;
     sender[l].frame := 0;
     undefine sender[l].block;
+    undefine sender[l].tag;
+  else
+    if f.generation < sender[l].view.generation then return; endif;
+    if f.generation > sender[l].view.generation then
+      for s: seq_t do
+        if sender[l].current[s] & !shown_acknowledged(f, s) then
+          sender[l].resend[s] := true;
+        endif;
+      end;
+      if sender[l].frame != 0 then
+        if !shown_acknowledged(f, sender[l].block) then
+          sender[l].frame := 0;
+          undefine sender[l].block;
+          undefine sender[l].tag;
+        endif;
+      endif;
+    endif;
   endif;
   sender[l].view := f;
 end;
@@ -933,8 +1093,30 @@ ruleset l: link_t do
   var b: seq_t;
   begin
     b := sender_block(l);
-    key_frame(l, b, sender[l].frame, true, false, sender[l].view.epoch);
+    key_frame(l, b, sender[l].frame, true, false, sender[l].view.epoch, frame_tag(l));
     frame_sent(l, b);
+  end;
+
+  rule "first frame held back"
+    settled() & may_send(l) & sender[l].frame = 0 & holds < HOLDS
+  ==>
+  var b: seq_t;
+  begin
+    holds := holds + 1;
+    b := sender_block(l);
+    held[l].valid := true;
+    held[l].block := b;
+    held[l].epoch := sender[l].view.epoch;
+    held[l].tag := sender[l].view.generation;
+    frame_sent(l, b);
+  end;
+
+  rule "held first frame arrives"
+    settled() & held[l].valid
+  ==>
+  begin
+    key_frame(l, held[l].block, 0, true, false, held[l].epoch, held[l].tag);
+    clear_held(l);
   end;
 
   rule "send final frame with a bad block crc"
@@ -944,7 +1126,7 @@ ruleset l: link_t do
   begin
     faults := faults + 1;
     b := sender_block(l);
-    key_frame(l, b, sender[l].frame, true, true, sender[l].view.epoch);
+    key_frame(l, b, sender[l].frame, true, true, sender[l].view.epoch, frame_tag(l));
     frame_sent(l, b);
   end;
 
@@ -953,6 +1135,7 @@ ruleset l: link_t do
   ==>
   begin
     faults := faults + 1;
+    frame_lost := true;
     frame_sent(l, sender_block(l));
   end;
 
@@ -980,7 +1163,8 @@ ruleset l: link_t do
   ruleset s: seq_t do
     ruleset bad_length: boolean do
       rule "send descriptor"
-        settled() & host[l][s].desc = D_NONE & !host[l][s].earlier & (!bad_length | faults < FAULTS)
+        settled() & DESCRIPTORS > 0 & host[l][s].desc = D_NONE & !host[l][s].earlier
+        & (!bad_length | faults < FAULTS)
       ==>
       begin
         if bad_length then faults := faults + 1; endif;
@@ -1063,8 +1247,10 @@ begin
   for l: link_t do
     last_retired[l] := -1;
     ack[l] := -1;
-    refused[l] := -1;
+    clear_refused(l);
     credit[l] := 0;
+    credit_age[l] := 0;
+    generation[l] := 0;
     for s: seq_t do
       host[l][s].repeat := host[l][s].repeat | (host[l][s].emitted & !host[l][s].retired);
       host[l][s].earlier := host[l][s].earlier | host[l][s].retired;
@@ -1074,6 +1260,7 @@ begin
       host[l][s].words := 0;
     end;
   end;
+  undefine last_granted;
   abort_pending := false;
   other_cause := true;
   if !zeroize_level then
@@ -1156,11 +1343,18 @@ invariant "every link keeps its reserved key slot"
 invariant "no credit while zeroized"
   !zeroize_seen | credits_outstanding() = 0;
 
+invariant "shared credits and shared slots within the shared pool"
+  key_shared_used() <= KEY_SLOTS - LINKS;
+
 invariant "seed slots within the reservation"
   seed_shared_used() <= SEED_SLOTS - LINKS;
 
 invariant "a block begun on port B is never cut"
   line_open -> port_b = B_SENDING;
+
+-- reached in every run with a withdrawal
+cover "a first frame refused by its tag"
+  WITHDRAWALS = 0 | tag_refused;
 
 -- reached in every run with a clk_core reset
 cover "an emission outlives a clk_core reset"
@@ -1169,7 +1363,11 @@ cover "an emission outlives a clk_core reset"
 cover "a block emitted again after a clk_core reset"
   RESETS = 0 | (port_b = B_SENDING & emit = E_SENDING & host[port_b_link][port_b_seq].repeat);
 
+-- a block refused by its tag reaches its outcome only when it is sent again
 liveness "every slot is freed and every block is sent"
   (forall k: key_t do key[k].state = K_FREE end)
   & (forall j: seed_t do seed[j].state = S_FREE end)
-  & (forall l: link_t do sender_done(l) end);
+  & (forall l: link_t do sender_done(l) end)
+  & (forall l: link_t do forall s: seq_t do
+       s < sender[l].next -> (host[l][s].retired | host[l][s].earlier)
+     end end);

@@ -14,6 +14,20 @@
       frames[i].bytes[29] = epoch;
   endfunction
 
+  // Bits 7:1 of byte 28 carry the low 7 bits of the link's credit generation under which the
+  // block's first frame was last sent. PLANT=generation-tag tags them one generation ahead.
+  bit generation_tag_ahead = 1'b0;
+
+  initial begin
+    #1;
+    generation_tag_ahead = plant == "generation-tag";
+  end
+
+  function automatic void tag_generation(input ether_frame frames[$], input logic [6:0] generation);
+    foreach (frames[i])
+      frames[i].bytes[28][7:1] = generation;
+  endfunction
+
   // frames of one block in offset order
   function automatic void block_frames(input block_entry entry, input send_options options,
                                        ref ether_frame frames[$]);
@@ -51,6 +65,7 @@
       index++;
     end
     tag_frames(frames, sender_epoch_tag());
+    tag_generation(frames, sender_generation_tag(entry.link));
   endfunction
 
   class port_a_group;
@@ -73,6 +88,7 @@
     int unsigned link;
     logic [31:0] sequence_number;
     logic [15:0] epoch;
+    logic [GENERATION_WIDTH-1:0] generation;
     ether_frame  frame;
     block_entry  entry;
     int          reports;
@@ -86,19 +102,40 @@
   longint unsigned credit_frames_while_zeroized = 0;
   bit              expect_no_credit = 1'b0;
 
+  // the card's credit frames: when each generation of a link was first shown, and when the
+  // link's present credit was given
+  longint unsigned generation_seen[longint unsigned];
+  longint unsigned credit_given_time[LINKS];
+  int unsigned     credit_losses[LINKS];
+  credit_view      last_zeroized_credits;
+
+  function automatic longint unsigned generation_key(input int unsigned link,
+                                                     input logic [GENERATION_WIDTH-1:0] generation);
+    return {32'(link), 32'(generation)};
+  endfunction
+
   function automatic logic [7:0] sender_epoch_tag();
     return (sender_credits == null) ? 8'd0 : sender_credits.epoch[7:0];
   endfunction
 
-  // sender state per link
-  port_a_block     waiting[LINKS][$];
-  port_a_block     active[LINKS];
-  port_a_block     outstanding[LINKS][$];
+  function automatic logic [6:0] sender_generation_tag(input int unsigned link);
+    return (sender_credits == null || link >= LINKS) ? 7'd0
+                                                     : sender_credits.generation[link][6:0] + 7'(generation_tag_ahead);
+  endfunction
+
+  // Sender state per link. The queues are kept for all sixteen link numbers, because a
+  // push or pop on an element of an array of queues whose size is not a power of two is
+  // lost in Verilator 5.046 (it works on a cleared copy of the element).
+  localparam int unsigned QUEUE_LINKS = 16;
+  port_a_block     waiting[QUEUE_LINKS][$];
+  port_a_block     active[QUEUE_LINKS];
+  port_a_block     outstanding[QUEUE_LINKS][$];
   port_a_block     finishing[$];
   bit              numbered[LINKS];
   logic [31:0]     last_number[LINKS];
   bit              unset_started[LINKS];
   logic [15:0]     unset_epoch[LINKS];
+  logic [31:0]     unset_sequence[LINKS];
   int unsigned     next_link = 0;
   longint unsigned blocks_started = 0;
   longint unsigned blocks_sent_again = 0;
@@ -111,6 +148,9 @@
   longint unsigned first_frames_acknowledged = 0;
   longint unsigned longest_acknowledgement = 0;
   longint unsigned refused_first_frames = 0;
+  longint unsigned refused_left_generation = 0;
+  longint unsigned generation_sends_again = 0;
+  longint unsigned older_generation_words = 0;
 
   // the sender rule, or with PLANT=credit-bit a sender that looks at the credit bit alone
   function automatic bit sender_may_start(input int unsigned link, input logic [31:0] s,
@@ -119,7 +159,8 @@
       return 1'b0;
     if (plant == "credit-bit")
       return view.credit[link];
-    return credit_allows(view, link, s, unset_started[link] && unset_epoch[link] == view.epoch);
+    return credit_allows(view, link, s, unset_started[link] && unset_epoch[link] == view.epoch &&
+                                        unset_sequence[link] != s);
   endfunction
 
   // time from the first card frame that allowed a link's next block to its start, checked
@@ -127,6 +168,11 @@
   longint unsigned permitted_since[LINKS];
   longint unsigned longest_wait[LINKS];
   longint unsigned wait_limit = 0;
+
+  // time from a block reaching the head of its link's queue to its start, and whether the
+  // link ever had a block held back by its credit
+  longint unsigned longest_start_wait[LINKS];
+  bit              credit_limited[LINKS];
 
   function automatic port_a_block next_block(input int unsigned link);
     if (active[link] != null || waiting[link].size() == 0)
@@ -158,10 +204,14 @@
     block_entry  entry = block.entry;
     int unsigned link = entry.link;
     tag_frames(block.frames, sender_epoch_tag());
+    tag_generation(block.frames, sender_generation_tag(link));
     if (!sender_credits.set[link]) begin
       unset_started[link] = 1'b1;
       unset_epoch[link] = sender_credits.epoch;
+      unset_sequence[link] = entry.sequence_number;
     end
+    if (longint'($time) - block.queued_time > longest_start_wait[link])
+      longest_start_wait[link] = longint'($time) - block.queued_time;
     if (permitted_since[link] != 0) begin
       longint unsigned waited = longint'($time) - permitted_since[link];
       if (waited > longest_wait[link])
@@ -186,6 +236,7 @@
         expected.link = link;
         expected.sequence_number = entry.sequence_number;
         expected.epoch = sender_credits.epoch;
+        expected.generation = sender_credits.generation[link];
         expected.frame = block.frames[i];
         expected.entry = entry;
         expected.reports = entry.port_a_accepted + entry.port_a_reports;
@@ -199,6 +250,15 @@
   // rule starts the next block of the link only after such a frame, so a refused block can
   // be passed over only by a sender that does not. The frame counts as refused when neither
   // has come by the first credit frame that the card began more than the window after it.
+  // A refusal is expected when the card's credit frames had left the frame's generation
+  // before the window after it ended, since the frame then carries a tag that the card no
+  // longer takes.
+  function automatic bit generation_left(input int unsigned link, input logic [GENERATION_WIDTH-1:0] generation,
+                                         input longint unsigned sent);
+    longint unsigned key = generation_key(link, generation + 1'b1);
+    return generation_seen.exists(key) && generation_seen[key] <= sent + ACKNOWLEDGE_WINDOW;
+  endfunction
+
   function automatic void check_acknowledgements(input credit_view view);
     acknowledgement kept[$];
     foreach (awaited[i]) begin
@@ -215,6 +275,11 @@
         first_frames_acknowledged++;
         if (view.start_time - sent > longest_acknowledgement)
           longest_acknowledgement = view.start_time - sent;
+      end else if (view.start_time - sent > ACKNOWLEDGE_WINDOW &&
+                   generation_left(link, expected.generation, sent)) begin
+        refused_left_generation++;
+        note($sformatf("first frame of %s under generation %0d refused, the card in generation %0d",
+                       expected.entry.name(), expected.generation, view.generation[link]));
       end else if (view.start_time - sent > ACKNOWLEDGE_WINDOW) begin
         refused_first_frames++;
         fail($sformatf("first frame of %s refused: no report of the block, and the credit frame %.3f ms after it shows %s",
@@ -312,38 +377,108 @@
     sender_credits = null;
   endfunction
 
+  // While sender_deaf is set the credit frames wait, and reach the sender in order when it
+  // is cleared.
+  bit              sender_deaf = 1'b0;
+  credit_view      unheard_views[$];
+
+  function automatic void sender_hear();
+    credit_view views[$] = unheard_views;
+    sender_deaf = 1'b0;
+    unheard_views.delete();
+    foreach (views[i])
+      deliver_credits(views[i]);
+  endfunction
+
+  // Blocks of a link that the new words do not show acknowledged are sent again, in order,
+  // from their first frame. The block under way stops unless it is shown acknowledged.
+  function automatic void send_again_unacknowledged(input int unsigned link, input credit_view view);
+    port_a_block kept[$];
+    port_a_block again[$];
+    foreach (outstanding[link][i])
+      if (view.shows_acknowledged(link, outstanding[link][i].entry.sequence_number))
+        kept.push_back(outstanding[link][i]);
+      else
+        again.push_back(outstanding[link][i]);
+    outstanding[link] = kept;
+    if (active[link] != null) begin
+      port_a_block current = active[link];
+      if (!view.shows_acknowledged(link, current.entry.sequence_number))
+        active[link] = null;
+    end
+    for (int i = again.size() - 1; i >= 0; i--) begin
+      ether_frame frames[$];
+      block_frames(again[i].entry, again[i].options, frames);
+      again[i].frames = frames;
+      again[i].next_frame = 0;
+      again[i].again = 1'b1;
+      again[i].queued_time = longint'($time);
+      waiting[link].push_front(again[i]);
+      blocks_sent_again++;
+      generation_sends_again++;
+      note($sformatf("link %0d generation %0d: block %s sent again", link, view.generation[link],
+                     again[i].entry.name()));
+    end
+  endfunction
+
   // A frame of a newer epoch means the card's tables were initialized: every block started
   // and not reported is sent again, in order, tagged with the new epoch when it starts. A
   // frame of an older epoch is ignored, or with PLANT=epoch-older taken as a new one.
+  // Within an epoch a link's words are ignored when their generation is older than the
+  // newest taken (PLANT=generation-older takes them), and a newer generation sends the
+  // link's unacknowledged blocks again (PLANT=generation-stay does not).
   function automatic void deliver_credits(input credit_view view);
     logic [15:0] step = (sender_credits == null) ? 16'd0 : view.epoch - sender_credits.epoch;
     bit          renewed = sender_epoch_forgotten;
+    credit_view  taken;
+    if (sender_deaf) begin
+      unheard_views.push_back(view);
+      return;
+    end
     if ($signed(step) < 0 && !renewed && plant != "epoch-older") begin
       older_epoch_frames++;
       return;
     end
-    sender_credits = view;
     sender_epoch_forgotten = 1'b0;
     if (renewed)
       note($sformatf("sender takes the credit frame of epoch %0d as a new epoch", view.epoch));
-    if (step != 0 || renewed)
-      for (int unsigned link = 0; link < LINKS; link++) begin
-        port_a_block lost[$] = outstanding[link];
-        outstanding[link].delete();
-        active[link] = null;
-        unset_started[link] = 1'b0;
-        for (int i = lost.size() - 1; i >= 0; i--) begin
-          ether_frame frames[$];
-          block_frames(lost[i].entry, lost[i].options, frames);
-          lost[i].frames = frames;
-          lost[i].next_frame = 0;
-          lost[i].again = 1'b1;
-          lost[i].queued_time = longint'($time);
-          waiting[link].push_front(lost[i]);
-          blocks_sent_again++;
-          note($sformatf("epoch %0d: block %s sent again", view.epoch, lost[i].entry.name()));
+    if (sender_credits == null || step != 0 || renewed) begin
+      sender_credits = view.copy();
+      if (step != 0 || renewed)
+        for (int unsigned link = 0; link < LINKS; link++) begin
+          port_a_block lost[$] = outstanding[link];
+          outstanding[link].delete();
+          active[link] = null;
+          unset_started[link] = 1'b0;
+          for (int i = lost.size() - 1; i >= 0; i--) begin
+            ether_frame frames[$];
+            block_frames(lost[i].entry, lost[i].options, frames);
+            lost[i].frames = frames;
+            lost[i].next_frame = 0;
+            lost[i].again = 1'b1;
+            lost[i].queued_time = longint'($time);
+            waiting[link].push_front(lost[i]);
+            blocks_sent_again++;
+            note($sformatf("epoch %0d: block %s sent again", view.epoch, lost[i].entry.name()));
+          end
         end
+      return;
+    end
+
+    taken = sender_credits.copy();
+    taken.start_time = view.start_time;
+    taken.number = view.number;
+    for (int unsigned link = 0; link < LINKS; link++) begin
+      int advance = generation_step(view.generation[link], sender_credits.generation[link]);
+      if (advance < 0 && plant != "generation-older") begin
+        older_generation_words++;
+        continue;
       end
+      taken.take_link(view, link);
+      if (advance > 0 && plant != "generation-stay")
+        send_again_unacknowledged(link, taken);
+    end
+    sender_credits = taken;
   endfunction
 
   // PLANT=report-missed: the sender misses the first report that port A delivers, so that
@@ -409,7 +544,10 @@
       queue_block(item.entries[i], item.options, group);
   endfunction
 
-  // one frame of the next link in turn that has a block under way or may start one
+  // one frame of the next link in turn that has a block under way or may start one; the
+  // first frame of a block of held_link waits once the block has started
+  int held_link = -1;
+
   function automatic void send_next_frame();
     for (int unsigned k = 0; k < LINKS; k++) begin
       int unsigned link = (next_link + k) % LINKS;
@@ -422,6 +560,10 @@
         if (waiting[link].size() != 0)
           waiting[link][0].queued_time = longint'($time);
       end
+      if (block == null && waiting[link].size() != 0)
+        credit_limited[link] = 1'b1;
+      if (block != null && int'(link) == held_link && block.next_frame == 0)
+        continue;
       if (block != null) begin
         phy_a.send(block.frames[block.next_frame++]);
         if (block.next_frame == block.frames.size()) begin
@@ -434,22 +576,31 @@
     end
   endfunction
 
-  // a zeroized card withholds every credit, so the wait starts again at its clear
+  // A zeroized card withholds every credit, so the wait starts again at its clear. An
+  // unused shared credit is held for up to two timer ticks, and a scenario that leaves one
+  // unused raises the limit.
+  longint unsigned waiting_limit = 64'd20_000_000_000;
+
   function automatic void check_waiting();
-    for (int unsigned link = 0; link < LINKS; link++)
-      if (waiting[link].size() != 0 && expect_no_credit)
-        waiting[link][0].queued_time = longint'($time);
-      else if (waiting[link].size() != 0 && active[link] == null &&
-               longint'($time) > waiting[link][0].queued_time + 64'd20_000_000_000) begin
-        fail($sformatf("no credit for block %s within 20 ms", waiting[link][0].entry.name()));
-        waiting[link][0].queued_time = longint'($time);
+    for (int unsigned link = 0; link < LINKS; link++) begin
+      port_a_block head = (waiting[link].size() != 0) ? waiting[link][0] : null;
+      if (head == null)
+        continue;
+      if (expect_no_credit)
+        head.queued_time = longint'($time);
+      else if (active[link] == null && longint'($time) > head.queued_time + waiting_limit) begin
+        fail($sformatf("no credit for block %s within %.1f ms", head.entry.name(),
+                       real'(waiting_limit) * 1.0e-9));
+        head.queued_time = longint'($time);
       end
+    end
   endfunction
 
   final
-    $display("port A sender: %0d blocks started, %0d sent again, %0d first frames acknowledged (longest %.1f us), %0d refused",
-             blocks_started, blocks_sent_again, first_frames_acknowledged,
-             real'(longest_acknowledgement) * 1.0e-6, refused_first_frames);
+    $display("port A sender: %0d blocks started, %0d sent again (%0d for a new generation), %0d first frames acknowledged (longest %.1f us), %0d refused, %0d refused under a generation the card had left, %0d link words of an older generation ignored",
+             blocks_started, blocks_sent_again, generation_sends_again, first_frames_acknowledged,
+             real'(longest_acknowledgement) * 1.0e-6, refused_first_frames, refused_left_generation,
+             older_generation_words);
 
   task automatic port_driver();
     forever begin
@@ -529,15 +680,25 @@
 
   // port A from the card: reports and credits
 
-  // Within an epoch a link stays set once set and its acknowledged sequence never goes
-  // back. A new epoch is one more than the last, and the power-on initialization is the
-  // first.
+  // Within an epoch a link stays set once set, its acknowledged sequence never goes back,
+  // its generation never goes back and advances by at most one from frame to frame, and
+  // within one generation its grant never falls. A new epoch is one more than the last, the
+  // power-on initialization is the first, and its generations start at 0 (1 after the
+  // withdrawal of a zeroization that the initialization meets).
+  function automatic void check_first_generations(input credit_view view);
+    for (int unsigned link = 0; link < LINKS; link++)
+      if (view.generation[link] > 1)
+        fail($sformatf("link %0d generation %0d in the first credit frame of epoch %0d", link,
+                       view.generation[link], view.epoch));
+  endfunction
+
   function automatic void check_credit_order(input credit_view view);
     logic [15:0] step;
     if (card_credits == null) begin
       note($sformatf("first credit frame, epoch %0d", view.epoch));
       if (view.epoch != 16'd1)
         fail($sformatf("first credit frame of epoch %0d, 1 expected", view.epoch));
+      check_first_generations(view);
       return;
     end
     step = view.epoch - card_credits.epoch;
@@ -545,9 +706,21 @@
       note($sformatf("credit frames of epoch %0d", view.epoch));
       if (step != 16'd1)
         fail($sformatf("credit frame of epoch %0d after epoch %0d", view.epoch, card_credits.epoch));
+      check_first_generations(view);
       return;
     end
-    for (int unsigned link = 0; link < LINKS; link++)
+    for (int unsigned link = 0; link < LINKS; link++) begin
+      int          advance = generation_step(view.generation[link], card_credits.generation[link]);
+      logic [31:0] rise = view.grant[link] - card_credits.grant[link];
+      if (advance < 0)
+        fail($sformatf("link %0d generation %0d after %0d within epoch %0d", link, view.generation[link],
+                       card_credits.generation[link], view.epoch));
+      else if (advance > 1)
+        fail($sformatf("link %0d generation %0d after %0d in the next credit frame", link,
+                       view.generation[link], card_credits.generation[link]));
+      else if (advance == 0 && card_credits.set[link] && view.set[link] && $signed(rise) < 0)
+        fail($sformatf("link %0d grant %0d after %0d within generation %0d", link, view.grant[link],
+                       card_credits.grant[link], view.generation[link]));
       if (card_credits.set[link]) begin
         logic [31:0] back = card_credits.acknowledged(link) - view.acknowledged(link);
         if (!view.set[link])
@@ -556,6 +729,32 @@
           fail($sformatf("link %0d acknowledged %0d after %0d", link, view.acknowledged(link),
                          card_credits.acknowledged(link)));
       end
+    end
+  endfunction
+
+  // Conditions that read card_credits are nested, since a condition with a call or a
+  // handle is not always cut short in the simulator.
+  function automatic void note_generations(input credit_view view);
+    bit new_epoch = 1'b1;
+    if (card_credits != null)
+      new_epoch = card_credits.epoch != view.epoch;
+    if (new_epoch)
+      generation_seen.delete();
+    for (int unsigned link = 0; link < LINKS; link++) begin
+      longint unsigned key = generation_key(link, view.generation[link]);
+      if (!generation_seen.exists(key))
+        generation_seen[key] = view.start_time;
+      if (new_epoch) begin
+        if (view.credit[link])
+          credit_given_time[link] = view.start_time;
+      end else begin
+        if (view.credit[link] && (!card_credits.credit[link] || card_credits.grant[link] != view.grant[link] ||
+                                  card_credits.generation[link] != view.generation[link]))
+          credit_given_time[link] = view.start_time;
+        if (card_credits.credit[link] && !view.credit[link])
+          credit_losses[link]++;
+      end
+    end
   endfunction
 
   int unsigned unmatched_port_a_reports = 0;
@@ -618,14 +817,19 @@
         view = parse_credits(fields, frame.start_time, problem);
         if (problem != "")
           fail($sformatf("credit frame %0d: %s", fields.sequence_number, problem));
+        // PLANT=generation-back shows link 0 one generation back in the fortieth credit frame
+        if (view != null && plant == "generation-back" && credit_frames == 40)
+          view.generation[0] = view.generation[0] - 1'b1;
         if (view != null) begin
           check_credit_order(view);
+          note_generations(view);
           card_credits = view;
           credit_frames++;
           foreach (credit_table[i])
             credit_table[i] = view.credit[i];
           if (expect_no_credit) begin
             credit_frames_while_zeroized++;
+            last_zeroized_credits = view;
             foreach (credit_table[i])
               if (credit_table[i] != 0)
                 fail($sformatf("credit %0d for link %0d while zeroized", credit_table[i], i));

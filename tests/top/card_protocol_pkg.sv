@@ -6,7 +6,8 @@ package card_protocol_pkg;
   import board_pkg::*;
   import protocol_types_pkg::*;
 
-  localparam int unsigned LINKS = 8;
+  localparam int unsigned LINKS = 12;
+  localparam int unsigned GENERATION_WIDTH = 14;
   localparam int unsigned FRAME_WORDS_MAX = 368;
 
   // frame types
@@ -157,22 +158,55 @@ package card_protocol_pkg;
   endfunction
 
   // Credit frame: for link i, word 2i is the grant and word 2i + 1 holds set (bit 0), the
-  // credit (bit 1) and the epoch (bits 31:16).
+  // credit (bit 1), the link's credit generation (bits 15:2) and the epoch (bits 31:16).
   localparam int CREDIT_SET = 0;
   localparam int CREDIT_BIT = 1;
 
   class credit_view;
-    longint unsigned start_time;
-    int unsigned     number;
-    logic [15:0]     epoch;
-    bit              set[LINKS];
-    bit              credit[LINKS];
-    logic [31:0]     grant[LINKS];
+    longint unsigned             start_time;
+    int unsigned                 number;
+    logic [15:0]                 epoch;
+    bit                          set[LINKS];
+    bit                          credit[LINKS];
+    logic [31:0]                 grant[LINKS];
+    logic [GENERATION_WIDTH-1:0] generation[LINKS];
 
     function automatic logic [31:0] acknowledged(input int unsigned link);
       return grant[link] - 32'(credit[link]);
     endfunction
+
+    // block s is shown acknowledged when the link is set and s - ACKNOWLEDGED <= 0
+    function automatic bit shows_acknowledged(input int unsigned link, input logic [31:0] s);
+      logic [31:0] ahead = s - acknowledged(link);
+      return set[link] && $signed(ahead) <= 0;
+    endfunction
+
+    function automatic credit_view copy();
+      credit_view view = new;
+      view.start_time = start_time;
+      view.number = number;
+      view.epoch = epoch;
+      view.set = set;
+      view.credit = credit;
+      view.grant = grant;
+      view.generation = generation;
+      return view;
+    endfunction
+
+    function automatic void take_link(input credit_view other, input int unsigned link);
+      set[link] = other.set[link];
+      credit[link] = other.credit[link];
+      grant[link] = other.grant[link];
+      generation[link] = other.generation[link];
+    endfunction
   endclass
+
+  // signed difference of two generations, modulo 2^14
+  function automatic int generation_step(input logic [GENERATION_WIDTH-1:0] newer,
+                                         input logic [GENERATION_WIDTH-1:0] older);
+    logic [GENERATION_WIDTH-1:0] step = newer - older;
+    return int'($signed(step));
+  endfunction
 
   function automatic credit_view parse_credits(input key_frame fields, input longint unsigned start_time,
                                                output string problem);
@@ -192,8 +226,7 @@ package card_protocol_pkg;
       view.grant[i] = fields.words[2 * i];
       view.set[i] = status[CREDIT_SET];
       view.credit[i] = status[CREDIT_BIT];
-      if (status[15:2] != 0)
-        problem = $sformatf("link %0d status %h with bits 15:2 set", i, status);
+      view.generation[i] = status[15:2];
       if (status[31:16] != view.epoch)
         problem = $sformatf("link %0d epoch %0d, link 0 epoch %0d", i, status[31:16], view.epoch);
       if (!status[CREDIT_SET] && view.grant[i] != 0)

@@ -181,7 +181,8 @@
                      zeroize_status));
   endtask
 
-  // four links with their frames interleaved, descriptors before and after the keys
+  // every link with its frames interleaved, descriptors before and after the keys; links 4
+  // and 5 number on to the blocks of the cases below
   task automatic scenario_interleave();
     string names[$] = '{"n700_m350_p21", "n257_m200_p22", "n1000_m999_p23", "n64_m33_p24"};
     block_entry group[$];
@@ -195,8 +196,8 @@
     phy_a.ppm_step = 2.0;
     phy_a.step_cycles = 500;
     options.frame_words = 8;
-    foreach (names[i]) begin
-      block_entry entry = add_block(i, 10, load_case(names[i]), EXPECT_EMIT);
+    for (int i = 0; i < LINKS; i++) begin
+      block_entry entry = add_block(i, i < 4 ? 10 : 10 * i - 1, load_case(names[i % names.size()]), EXPECT_EMIT);
       apply_output_plant(entry, i);
       group.push_back(entry);
       if (i % 2 == 0)
@@ -241,7 +242,8 @@
     end
     wait_acknowledged(3, 10 + (17 - LINKS), 64'd2_000_000_000);
     if (credit_table[3] != 0)
-      fail($sformatf("link 3 still has %0d credits with 9 blocks waiting for seeds", credit_table[3]));
+      fail($sformatf("link 3 still has %0d credits with %0d blocks waiting for seeds", credit_table[3],
+                     17 - LINKS));
     foreach (credit_table[i])
       if (i != 3 && credit_table[i] != 1)
         fail($sformatf("link %0d has %0d credits, its own slot expected", i, credit_table[i]));
@@ -513,8 +515,8 @@
     $fflush;
   endtask
 
-  // thirty 2^20-bit blocks offered at 6 Mb/s, one every 2^20 / 6e6 s; +rate_first and
-  // +rate_count run a consecutive part of the thirty
+  // thirty 2^20-bit blocks offered at 6 Mb/s, one every 2^20 / 6e6 s, on the links in turn;
+  // +rate_first and +rate_count run a consecutive part of the thirty
   task automatic scenario_full_rate();
     longint unsigned period = 64'd174_762_666_667;
     longint unsigned start = longint'($time);
@@ -804,6 +806,10 @@
       "zeroize-reset-held": scenario_memory_down(1'b1);
       "report-queue-held": scenario_report_queue_held();
       "report-queue-overflow": scenario_report_queue_overflow();
+      "drop-port-a": scenario_drop_port_a();
+      "drop-reports": scenario_drop_reports();
+      "drop-packets": scenario_drop_packets();
+      "zeroized-ingest": scenario_zeroized_ingest();
       "reports-host-lost": scenario_reports_host_lost();
       "reports-port-a-lost": scenario_reports_port_a_lost();
       "duplicate-emission-pulse": scenario_duplicate_emission_done(1'b1);
@@ -811,6 +817,15 @@
       "abort-reset": scenario_abort("reset");
       "abort-zeroize": scenario_abort("zeroize");
       "abort-ingest": scenario_abort("ingest");
+      "twelve-limit": scenario_twelve_limit();
+      "twelve-one-busy": scenario_twelve_one_busy();
+      "twelve-idle-grants": scenario_twelve_idle_grants();
+      "twelve-long-idle": scenario_twelve_long_idle();
+      "twelve-late-seeds": scenario_twelve_late_seeds();
+      "twelve-zeroize": scenario_twelve_zeroize();
+      "twelve-wrap": scenario_twelve_wrap();
+      "twelve-bad-link": scenario_twelve_bad_link();
+      "credit-withdrawal": scenario_credit_withdrawal();
 `endif
       "mdio": scenario_mdio();
       "credit-loss": scenario_credit_loss();

@@ -1,11 +1,11 @@
-  // Eight links send at their limit, each with its next block ready, while the credit frames
+  // Every link sends at its limit, each with its next block ready, while the credit frames
   // reach the sender late, twice, out of order or not at all. No first frame may be refused,
   // and no link may wait for a credit longer than a refresh period and the longest delay.
   // The host describes a block once the card has acknowledged it, so that a refused block
   // shows only as a refusal.
   task automatic scenario_credit_loss();
     string names[$] = '{"n64_m64_p14", "n257_m200_p22", "n64_m33_p24", "n64_m64_ones"};
-    int unsigned per_link = 32;
+    int unsigned per_link = 24;
     send_options options = default_options();
     longint unsigned deadline;
     block_entry blocks[$];
@@ -16,7 +16,7 @@
     wait_limit = CREDIT_REFRESH + LONGEST_CREDIT_DELAY + 64'd20_000_000;
     options.frame_words = 4;
 
-    // Link 7 numbers through the wrap of the 32-bit sequence. PLANT=numbering leaves a
+    // The last link numbers through the wrap of the 32-bit sequence. PLANT=numbering leaves a
     // number out on link 3.
     for (int unsigned k = 0; k < per_link; k++)
       for (int unsigned link = 0; link < LINKS; link++) begin

@@ -226,7 +226,9 @@ module tb_card;
 `include "scenarios_dup.svh"
 `include "scenarios_zhold.svh"
 `include "scenarios_reports.svh"
+`include "scenarios_drops.svh"
 `include "scenarios_aborts.svh"
+`include "scenarios_twelve.svh"
 
   // power-up: reference count, PLL lock and lock settling take about 14 us
   task automatic power_up();

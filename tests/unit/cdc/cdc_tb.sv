@@ -119,10 +119,14 @@ module cdc_tb #(
     end
   endtask
 
+  // the release of the start-up reset, after which cdc_pulse may drop one event too
+  longint start_release = 0;
+
   initial begin
     #(20 * slow_period());
     write_reset_raw = 1'b0;
     read_reset_raw = 1'b0;
+    start_release = $time;
     while (!traffic_done) begin
       // mostly long gaps, sometimes a reset during the previous flush
       if ($urandom_range(0, 3) < short_gaps)
@@ -259,6 +263,8 @@ module cdc_tb #(
   );
 
   function automatic bit reset_near(input longint at);
+    if (at <= start_release + 8 * slow_period())
+      return 1'b1;
     foreach (reset_times[i])
       if (reset_times[i] <= at + 8 * slow_period() &&
           (i >= reset_ends.size() || reset_ends[i] + 8 * slow_period() >= at))

@@ -17,7 +17,7 @@ miss() { echo "$*"; status=1; }
 mkdir -p mutant_stale mutant_pulse mutant_clear mutant_release
 sed 's/^  assign request = pending && !draining;$/  assign request = pending;/' \
   "$rtl/cdc_fifo_flush.sv" > mutant_stale/cdc_fifo_flush.sv
-sed "s/^    if (source_pulse && !source_reset)\$/    if (source_reset) source_toggle <= 1'b0; else if (source_pulse)/" \
+sed "s/^    if (source_pulse && source_open)\$/    if (source_reset) source_toggle <= 1'b0; else if (source_pulse)/" \
   "$rtl/cdc_pulse.sv" > mutant_pulse/cdc_pulse.sv
 sed 's/\.async_reset_in(storage_clear)/.async_reset_in(1'"'"'b0)/' \
   "$rtl/cdc_async_fifo.sv" > mutant_clear/cdc_async_fifo.sv

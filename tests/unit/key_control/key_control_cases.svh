@@ -29,14 +29,18 @@ endtask
 // frames of four links interleaved, descriptors in another order
 task automatic case_interleaved();
   int order [8] = '{5, 2, 7, 0, 3, 6, 1, 4};
+  int tag [4][2];
   $display("case interleaved");
   do_reset();
   ingest_stall_percent = 30;
   for (int w = 0; w < 8; w += 2)
     for (int l = 0; l < 4; l++)
       for (int s = 0; s < 2; s++) begin
-        if (w == 0) wait_credit(l, s);
-        send_frame(l, s, 250, w, 2, w + 2 >= 8);
+        if (w == 0) begin
+          wait_credit(l, s);
+          tag[l][s] = credit_generation_seen[l];
+        end
+        send_frame(l, s, 250, w, 2, w + 2 >= 8, 32'h0, 1'b0, -1, tag[l][s]);
       end
   foreach (order[i])
     describe(order[i] / 2, order[i] % 2, 250, 200);
@@ -614,20 +618,39 @@ task automatic case_zeroize_descriptor_only();
   check_single_outcomes();
 endtask
 
+// a run with +case=<name> runs that case alone
+function automatic bit selected(string name);
+  if (only_case != "" && only_case != name) return 1'b0;
+  cases_run++;
+  return 1'b1;
+endfunction
+
 task automatic run_cases();
-  case_in_order();
-  case_interleaved();
-  case_late_seed();
-  case_stale_after_discard();
-  case_reservation();
-  case_zeroize_ready();
-  case_refused_resend();
-  case_discards();
-  case_seed_abort();
-  case_model_counterexamples();
-  case_emission_cut();
-  case_frame_in_progress();
-  case_credit_grant();
-  case_epoch_tag();
-  case_zeroize_descriptor_only();
+  if (selected("in_order")) case_in_order();
+  if (selected("interleaved")) case_interleaved();
+  if (selected("late_seed")) case_late_seed();
+  if (selected("stale_after_discard")) case_stale_after_discard();
+  if (selected("reservation")) case_reservation();
+  if (selected("zeroize_ready")) case_zeroize_ready();
+  if (selected("refused_resend")) case_refused_resend();
+  if (selected("discards")) case_discards();
+  if (selected("seed_abort")) case_seed_abort();
+  if (selected("model_counterexamples")) case_model_counterexamples();
+  if (selected("emission_cut")) case_emission_cut();
+  if (selected("frame_in_progress")) case_frame_in_progress();
+  if (selected("credit_grant")) case_credit_grant();
+  if (selected("epoch_tag")) case_epoch_tag();
+  if (selected("zeroize_descriptor_only")) case_zeroize_descriptor_only();
+  if (selected("shared_grants")) case_shared_grants();
+  if (selected("withdrawal")) case_withdrawal();
+  if (selected("generation_tag")) case_generation_tag();
+  if (selected("busy_link")) case_busy_link();
+  if (selected("all_links")) case_all_links();
+  if (selected("withdrawal_under_frame")) case_withdrawal_under_frame();
+  if (selected("generation_wrap")) case_generation_wrap();
+  if (selected("m7_refused_tag")) case_m7_refused_tag();
+  if (selected("zeroized_old_tag")) case_zeroized_old_tag();
+  if (selected("withdrawal_after_bad_end")) case_withdrawal_after_bad_end();
+  if (selected("passed_over_idle")) case_passed_over_idle();
+  if (selected("zeroize_emission_credit")) case_zeroize_emission_credit();
 endtask

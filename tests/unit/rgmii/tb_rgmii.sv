@@ -93,6 +93,7 @@ module tb_rgmii;
   );
 
   logic                    zeroize = 1'b0;
+  logic                    zeroize_async_held = 1'b0;
   logic                    kf_valid_a;
   logic                    kf_ready_a = 1'b1;
   logic [1:0]              kf_kind_a;
@@ -102,6 +103,7 @@ module tb_rgmii;
   logic [LENGTH_WIDTH-1:0] kf_block_bits_a;
   logic                    kf_final_a;
   logic [7:0]              kf_epoch_a;
+  logic [6:0]              kf_generation_a;
   logic [31:0]             kf_data_a;
   logic                    kf_frame_ok_a;
   logic [31:0]             kf_block_crc_a;
@@ -121,6 +123,7 @@ module tb_rgmii;
     .clk                 (clk_core),
     .reset               (core_reset),
     .zeroize             (zeroize),
+    .zeroize_async       (zeroize || zeroize_async_held),
     .kf_valid            (kf_valid_a),
     .kf_ready            (kf_ready_a),
     .kf_kind             (kf_kind_a),
@@ -130,6 +133,7 @@ module tb_rgmii;
     .kf_block_bits       (kf_block_bits_a),
     .kf_final            (kf_final_a),
     .kf_epoch            (kf_epoch_a),
+    .kf_generation       (kf_generation_a),
     .kf_data             (kf_data_a),
     .kf_frame_ok         (kf_frame_ok_a),
     .kf_block_crc        (kf_block_crc_a),
@@ -154,6 +158,7 @@ module tb_rgmii;
   logic [31:0]           credit_sequence = '0;
   logic                  credit_sequence_valid = 1'b0;
   logic [15:0]           credit_epoch = '0;
+  logic [13:0]           credit_generation = '0;
   logic [7:0]            gmii_txd_a;
   logic                  gmii_tx_en_a;
   logic                  gmii_tx_er_a;
@@ -182,6 +187,7 @@ module tb_rgmii;
     .credit_sequence(credit_sequence),
     .credit_sequence_valid(credit_sequence_valid),
     .credit_epoch   (credit_epoch),
+    .credit_generation(credit_generation),
     .emit_valid     (1'b0),
     .emit_ready     (),
     .emit_link      ('0),
@@ -261,6 +267,7 @@ module tb_rgmii;
     .credit_sequence('0),
     .credit_sequence_valid(1'b0),
     .credit_epoch   ('0),
+    .credit_generation('0),
     .emit_valid     (emit_valid),
     .emit_ready     (emit_ready),
     .emit_link      (emit_link),
@@ -318,6 +325,7 @@ module tb_rgmii;
   logic [LENGTH_WIDTH-1:0] kf_block_bits_b;
   logic                    kf_final_b;
   logic [7:0]              kf_epoch_b;
+  logic [6:0]              kf_generation_b;
   logic [31:0]             kf_data_b;
   logic                    kf_frame_ok_b;
   logic [31:0]             kf_block_crc_b;
@@ -337,6 +345,7 @@ module tb_rgmii;
     .clk                 (clk_core),
     .reset               (core_reset),
     .zeroize             (1'b0),
+    .zeroize_async       (1'b0),
     .kf_valid            (kf_valid_b),
     .kf_ready            (kf_ready_b),
     .kf_kind             (kf_kind_b),
@@ -346,6 +355,7 @@ module tb_rgmii;
     .kf_block_bits       (kf_block_bits_b),
     .kf_final            (kf_final_b),
     .kf_epoch            (kf_epoch_b),
+    .kf_generation       (kf_generation_b),
     .kf_data             (kf_data_b),
     .kf_frame_ok         (kf_frame_ok_b),
     .kf_block_crc        (kf_block_crc_b),
@@ -404,7 +414,7 @@ module tb_rgmii;
 
   typedef enum int {
     FAULT_NONE, FAULT_FCS, FAULT_RUNT, FAULT_OVERSIZE, FAULT_ETHERTYPE, FAULT_LINK,
-    FAULT_OFFSET, FAULT_COUNT, FAULT_SHORT, FAULT_RX_ER, FAULT_PREAMBLE, FAULT_TYPE
+    FAULT_OFFSET, FAULT_COUNT, FAULT_SHORT, FAULT_RX_ER, FAULT_PREAMBLE, FAULT_TYPE, FAULT_TOP_LINK
   } fault_t;
 
   function automatic void put_le(ref logic [7:0] bytes[$], input logic [31:0] value, input int count);
@@ -416,7 +426,8 @@ module tb_rgmii;
                                       input int link, input logic [31:0] sequence_number, input int offset,
                                       input int block_bits, input logic [31:0] words[$],
                                       input bit final_frame, input logic [31:0] block_crc,
-                                      input fault_t fault, input logic [7:0] epoch = 8'd0);
+                                      input fault_t fault, input logic [7:0] epoch = 8'd0,
+                                      input logic [6:0] generation = 7'd0);
     logic [7:0] body[$];
     logic [31:0] fcs;
     int count;
@@ -428,12 +439,12 @@ module tb_rgmii;
     body.push_back(fault == FAULT_ETHERTYPE ? 8'h08 : 8'h88);
     body.push_back(fault == FAULT_ETHERTYPE ? 8'h00 : 8'hB5);
     body.push_back(fault == FAULT_TYPE ? 8'h21 : frame_type);
-    body.push_back(fault == FAULT_LINK ? 8'(LINKS) : 8'(link));
+    body.push_back(fault == FAULT_LINK ? 8'(LINKS) : fault == FAULT_TOP_LINK ? 8'd15 : 8'(link));
     put_le(body, sequence_number, 4);
     put_le(body, fault == FAULT_OFFSET ? offset + 8 : offset, 3);
     put_le(body, block_bits, 3);
     put_le(body, fault == FAULT_COUNT ? 369 : count, 2);
-    body.push_back({7'd0, final_frame});
+    body.push_back({generation, final_frame});
     body.push_back(epoch);
     foreach (words[i])
       put_le(body, words[i], 4);
@@ -470,8 +481,10 @@ module tb_rgmii;
     int          block_bits;
     bit          final_frame;
     logic [7:0]  epoch;
+    logic [6:0]  generation;
     logic [31:0] words[$];
     logic [31:0] block_crc;
+    bit          either;
   endclass
 
   KeyFrame expected_a[$];
@@ -487,13 +500,18 @@ module tb_rgmii;
       return;
     end
     want = expected.pop_front();
+    // a frame across the fall of zeroize may arrive as header and end beats alone
+    if (want.either && got.words.size() == 0 && got.block_crc == 32'd0) begin
+      want.words.delete();
+      want.block_crc = 32'd0;
+    end
     if (got.link != want.link || got.sequence_number != want.sequence_number || got.offset != want.offset
         || got.block_bits != want.block_bits || got.final_frame != want.final_frame
-        || got.epoch != want.epoch || got.words.size() != want.words.size())
-      fail($sformatf("%s: frame header link %0d/%0d sequence_number %0d/%0d offset %0d/%0d n %0d/%0d final %0d/%0d epoch %0d/%0d words %0d/%0d",
+        || got.epoch != want.epoch || got.generation != want.generation || got.words.size() != want.words.size())
+      fail($sformatf("%s: frame header link %0d/%0d sequence_number %0d/%0d offset %0d/%0d n %0d/%0d final %0d/%0d epoch %0d/%0d generation %0d/%0d words %0d/%0d",
                      port, got.link, want.link, got.sequence_number, want.sequence_number, got.offset, want.offset,
                      got.block_bits, want.block_bits, got.final_frame, want.final_frame, got.epoch, want.epoch,
-                     got.words.size(), want.words.size()));
+                     got.generation, want.generation, got.words.size(), want.words.size()));
     else begin
       foreach (want.words[i])
         if (got.words[i] !== want.words[i]) begin
@@ -508,6 +526,7 @@ module tb_rgmii;
 
   // kf collectors
   KeyFrame collecting_a;
+  int      last_words_a = 0;
   KeyFrame collecting_b;
 
   always @(posedge clk_core) begin
@@ -523,12 +542,16 @@ module tb_rgmii;
           collecting_a.block_bits = int'(kf_block_bits_a);
           collecting_a.final_frame = kf_final_a;
           collecting_a.epoch = kf_epoch_a;
+          collecting_a.generation = kf_generation_a;
         end
         2'd1:
           if (collecting_a == null)
             fail("A: data beat outside a frame");
-          else
+          else begin
+            if (zeroize)
+              fail($sformatf("A: data beat %08x while zeroized", kf_data_a));
             collecting_a.words.push_back(kf_data_a);
+          end
         2'd2:
           if (collecting_a == null)
             fail("A: end beat outside a frame");
@@ -536,6 +559,7 @@ module tb_rgmii;
             if (!kf_frame_ok_a)
               fail("A: end beat without frame_ok");
             collecting_a.block_crc = kf_block_crc_a;
+            last_words_a = collecting_a.words.size();
             compare_frame("A", expected_a, collecting_a);
             delivered_a++;
             collecting_a = null;
@@ -558,6 +582,7 @@ module tb_rgmii;
           collecting_b.block_bits = int'(kf_block_bits_b);
           collecting_b.final_frame = kf_final_b;
           collecting_b.epoch = kf_epoch_b;
+          collecting_b.generation = kf_generation_b;
         end
         2'd1:
           if (collecting_b == null)
@@ -734,13 +759,14 @@ module tb_rgmii;
   task automatic send_key_frame(input int link, input logic [31:0] sequence_number, input int word_offset,
                                 input int block_bits, input logic [31:0] words[$],
                                 input bit final_frame, input logic [31:0] block_crc,
-                                input fault_t fault, input bit expect_delivery);
+                                input fault_t fault, input bit expect_delivery, input bit header_only = 1'b0);
     logic [7:0] bytes[$];
     KeyFrame frame;
-    // the epoch byte is passed on, never checked
+    // the epoch byte and the generation tag are passed on, never checked
     logic [7:0] epoch = 8'(sequence_number * 37 + word_offset);
+    logic [6:0] generation = 7'(sequence_number * 13 + 32'(link) * 5 + 1);
     build_frame(bytes, 8'h01, link, sequence_number, 32 * word_offset, block_bits, words, final_frame,
-                block_crc, fault, epoch);
+                block_crc, fault, epoch, generation);
     if (plant == "payload" && fault == FAULT_NONE && word_offset == 0 && link == 3) begin
       bytes[40] = bytes[40] ^ 8'h10;
       repeat (4)
@@ -756,15 +782,19 @@ module tb_rgmii;
       frame.block_bits = block_bits;
       frame.final_frame = final_frame;
       frame.epoch = (plant == "epoch" && link == 3) ? epoch ^ 8'h40 : epoch;
-      frame.words = words;
-      frame.block_crc = final_frame ? block_crc : 32'd0;
+      frame.generation = (plant == "tag" && link == 5) ? generation ^ 7'h40 : generation;
+      if (!header_only)
+        frame.words = words;
+      frame.block_crc = final_frame && !header_only ? block_crc : 32'd0;
+      frame.either = either_expected;
       expected_a.push_back(frame);
-      expect_good++;
+      if (!either_expected)
+        expect_good++;
     end
     case (fault)
       FAULT_FCS: expect_fcs++;
       FAULT_RUNT, FAULT_OVERSIZE, FAULT_SHORT: expect_length++;
-      FAULT_ETHERTYPE, FAULT_LINK, FAULT_OFFSET, FAULT_COUNT, FAULT_TYPE:
+      FAULT_ETHERTYPE, FAULT_LINK, FAULT_OFFSET, FAULT_COUNT, FAULT_TYPE, FAULT_TOP_LINK:
         if (!(plant == "counter" && fault == FAULT_LINK))
           expect_header++;
       FAULT_RX_ER, FAULT_PREAMBLE: expect_receive++;
@@ -797,7 +827,8 @@ module tb_rgmii;
     return block;
   endfunction
 
-  task automatic send_next_frame(input Block block, input fault_t fault, input bit expect_delivery);
+  task automatic send_next_frame(input Block block, input fault_t fault, input bit expect_delivery,
+                                 input bit header_only = 1'b0);
     logic [31:0] words[$];
     int count;
     bit final_frame;
@@ -808,7 +839,7 @@ module tb_rgmii;
     for (int i = 0; i < count; i++)
       words.push_back(block.words[block.next_word + i]);
     send_key_frame(block.link, block.sequence_number, block.next_word, block.block_bits, words,
-                   final_frame, block.crc, fault, expect_delivery);
+                   final_frame, block.crc, fault, expect_delivery, header_only);
     block.next_word += count;
   endtask
 
@@ -818,6 +849,20 @@ module tb_rgmii;
     repeat (200)
       @(posedge clk_core);
   endtask
+
+  // a frame sent while this is set may arrive whole, as header and end beats alone, or not at all
+  bit either_expected = 1'b0;
+
+  // payload words written into the crossing while zeroized
+  bit zeroized_watch = 1'b0;
+  int zeroized_words = 0;
+
+  always @(posedge clk_rx_a)
+    if (zeroized_watch && frame_rx_a.crossing.write_valid && frame_rx_a.crossing.write_ready &&
+        frame_rx_a.crossing.write_data[33:32] == 2'd0 && frame_rx_a.crossing.write_data[31:0] != 32'd0)
+      zeroized_words++;
+
+  string straddle_outcomes[$];
 
   task automatic port_a_receive();
     Block blocks[$];
@@ -831,6 +876,10 @@ module tb_rgmii;
     blocks.push_back(make_block(7, 32'hFFFF_FFF0, 12000));
     blocks.push_back(make_block(5, 32'd1, 1));
     blocks.push_back(make_block(2, 32'd9, 11776));
+    blocks.push_back(make_block(8, 32'd3, 12000));
+    blocks.push_back(make_block(9, 32'h7FFF_FFFF, 40));
+    blocks.push_back(make_block(10, 32'd0, 368 * 32));
+    blocks.push_back(make_block(LINKS - 1, 32'd12, 700));
     do begin
       busy = 1'b0;
       foreach (blocks[i])
@@ -841,12 +890,23 @@ module tb_rgmii;
     end while (busy);
     wait_symbols_a();
 
+    // a block of 2^20 bits keeps its length through the header entries
+    for (int i = 0; i < 368; i++)
+      words.push_back($urandom());
+    send_key_frame(6, 32'd77, 0, 1 << 20, words, 1'b0, 32'd0, FAULT_NONE, 1'b1);
+    words.delete();
+    for (int i = 0; i < 16; i++)
+      words.push_back($urandom());
+    send_key_frame(6, 32'd77, (1 << 15) - 16, 1 << 20, words, 1'b1, 32'h89AB_CDEF, FAULT_NONE, 1'b1);
+    send_key_frame(4, 32'd78, 0, (1 << 20) - 1, words, 1'b0, 32'd0, FAULT_NONE, 1'b1);
+    wait_symbols_a();
+
     // damaged frames between good ones; the middle frame of a block goes missing
     block = make_block(4, 32'd55, 3 * 368 * 32);
     send_next_frame(block, FAULT_NONE, 1'b1);
     send_next_frame(block, FAULT_FCS, 1'b0);
     send_next_frame(block, FAULT_NONE, 1'b1);
-    for (int f = FAULT_RUNT; f <= FAULT_TYPE; f++) begin
+    for (int f = FAULT_RUNT; f <= FAULT_TOP_LINK; f++) begin
       block = make_block(6, 32'(1000 + f), 700);
       send_next_frame(block, fault_t'(f), 1'b0);
       block = make_block(1, 32'(2000 + f), 64);
@@ -893,6 +953,129 @@ module tb_rgmii;
     block = make_block(3, 32'd401, 64);
     send_next_frame(block, FAULT_NONE, 1'b1);
     wait_symbols_a();
+
+    // frames received while zeroized reach key_control as a header beat and an end beat,
+    // and no payload word enters the crossing or the buffer
+    @(posedge clk_core);
+    zeroize = 1'b1;
+    repeat (100)
+      @(posedge clk_core);
+    zeroized_watch = 1'b1;
+    block = make_block(9, 32'd700, 3 * 368 * 32);
+    send_next_frame(block, FAULT_NONE, 1'b1, 1'b1);
+    send_next_frame(block, FAULT_NONE, 1'b1, 1'b1);
+    block = make_block(10, 32'd701, 40);
+    send_next_frame(block, FAULT_FCS, 1'b0);
+    block = make_block(5, 32'd702, 40);
+    send_next_frame(block, FAULT_NONE, 1'b1, 1'b1);
+    block = make_block(6, 32'd703, 64);
+    send_next_frame(block, FAULT_TOP_LINK, 1'b0);
+    block = make_block(11, 32'hFFFF_FFFF, 1 << 20);
+    send_next_frame(block, FAULT_NONE, 1'b1, 1'b1);
+    wait_symbols_a();
+    zeroized_watch = 1'b0;
+    begin
+      int stored = 0;
+      int buffered = 0;
+      for (int i = 0; i < 16; i++)
+        if (frame_rx_a.crossing.clearable.storage[i] != '0)
+          stored++;
+      for (int i = 0; i < 1024; i++)
+        if (frame_rx_a.memory[i] != 32'd0)
+          buffered++;
+      if (zeroized_words != 0 || stored != 0 || buffered != 0)
+        fail($sformatf("A: while zeroized %0d payload words entered the crossing, %0d crossing entries and %0d buffer words not zero",
+                       zeroized_words, stored, buffered));
+    end
+    zeroize = 1'b0;
+    repeat (20)
+      @(posedge clk_core);
+    block = make_block(9, 32'd704, 3000);
+    send_next_frame(block, FAULT_NONE, 1'b1);
+    wait_symbols_a();
+
+    // zeroize falls from 3 us before to 13 us after the start of a 368-word frame, which
+    // takes 12.2 us on the line
+    either_expected = 1'b1;
+    for (int k = 0; k < 9; k++) begin
+      int delivered_before = delivered_a;
+      real fall = 2000.0 * k - 3000.0;
+      zeroize = 1'b1;
+      repeat (1100)
+        @(posedge clk_core);
+      block = make_block(7, 32'(800 + k), 368 * 32);
+      if (fall < 0.0) begin
+        zeroize = 1'b0;
+        #(-fall);
+      end
+      fork
+        send_next_frame(block, FAULT_NONE, 1'b1);
+        begin
+          #(fall < 0.0 ? 0.0 : fall);
+          zeroize = 1'b0;
+        end
+      join
+      wait_symbols_a();
+      repeat (1000)
+        @(posedge clk_core);
+      if (delivered_a == delivered_before) begin
+        void'(expected_a.pop_back());
+        expect_overflow++;
+      end else
+        expect_good++;
+      straddle_outcomes.push_back(delivered_a == delivered_before ? "lost" :
+                                  last_words_a == 0 ? "header only" : "whole");
+    end
+
+    // The receive domain sees the fall 1 us after the core, far later than on the card,
+    // so that the frame's first words are stopped after the core has opened it.
+    begin
+      int delivered_before = delivered_a;
+      zeroize = 1'b1;
+      zeroize_async_held = 1'b1;
+      repeat (1100)
+        @(posedge clk_core);
+      zeroize = 1'b0;
+      block = make_block(7, 32'd809, 368 * 32);
+      fork
+        send_next_frame(block, FAULT_NONE, 1'b1);
+        begin
+          #1000.0;
+          zeroize_async_held = 1'b0;
+        end
+      join
+      wait_symbols_a();
+      repeat (1000)
+        @(posedge clk_core);
+      if (delivered_a == delivered_before) begin
+        void'(expected_a.pop_back());
+        expect_overflow++;
+      end else
+        expect_good++;
+      straddle_outcomes.push_back(delivered_a == delivered_before ? "lost" :
+                                  last_words_a == 0 ? "header only" : "whole");
+    end
+    either_expected = 1'b0;
+    $display("frames across the fall of zeroize: %p", straddle_outcomes);
+
+    // zeroize rises 2 to 10 us into a 368-word frame, which then ends while zeroized and
+    // must arrive as its header and end beats
+    for (int k = 1; k <= 5; k++) begin
+      block = make_block(8, 32'(820 + k), 368 * 32);
+      fork
+        send_next_frame(block, FAULT_NONE, 1'b1, 1'b1);
+        begin
+          #(2000.0 * k);
+          zeroize = 1'b1;
+        end
+      join
+      wait_symbols_a();
+      repeat (1100)
+        @(posedge clk_core);
+      zeroize = 1'b0;
+      repeat (100)
+        @(posedge clk_core);
+    end
 
     // receive reset across a frame
     block = make_block(0, 32'd500, 368 * 32);
@@ -995,7 +1178,7 @@ module tb_rgmii;
     emit_block(6, 32'd15, 65, 64);
     emit_block(7, 32'd16, 12345, 9999);
     emit_block(0, 32'd17, 200000, 11777);
-    emit_block(1, 32'd18, 8, 9 - 1);
+    emit_block(LINKS - 1, 32'd18, 8, 9 - 1);
     repeat (3000)
       @(posedge clk_core);
   endtask
@@ -1025,7 +1208,7 @@ module tb_rgmii;
 
   // the grant a link must show: acknowledged sequence plus credit when set, zero when unset
   task automatic send_credit(input int link, input bit credit, input bit set, input logic [31:0] acknowledged,
-                             input logic [15:0] epoch);
+                             input logic [15:0] epoch, input logic [13:0] generation);
     @(posedge clk_core);
     credit_valid <= 1'b1;
     credit_link <= LINK_WIDTH'(link);
@@ -1033,10 +1216,11 @@ module tb_rgmii;
     credit_sequence <= acknowledged;
     credit_sequence_valid <= set;
     credit_epoch <= epoch;
+    credit_generation <= generation;
     do @(posedge clk_core); while (!credit_ready);
     credit_valid <= 1'b0;
     grant_expected[link] = set ? acknowledged + (plant == "grant" ? 32'd0 : 32'(credit)) : 32'd0;
-    state_expected[link] = {epoch, 14'd0, credit, set};
+    state_expected[link] = {epoch, plant == "generation" && link == 9 ? generation ^ 14'h2000 : generation, credit, set};
   endtask
 
   task automatic compare_credit_table(input string phase);
@@ -1051,17 +1235,17 @@ module tb_rgmii;
     send_report(2, 32'd40, 8'h00);
     send_report(7, 32'hDEAD_BEEF, 8'h81);
     for (int i = 0; i < LINKS - 1; i++)
-      send_credit(i, i % 2 == 1, i != 2, 32'd1000 * i + 7, 16'd1);
+      send_credit(i, i % 2 == 1, i != 2, 32'd1000 * i + 7, 16'd1, 14'(32'd1237 * i + 32'h2001));
     repeat (3 << 12)
       @(posedge clk_mem);
     check_port_a_frames();
     if (credit_frames != 0)
       fail($sformatf("A transmit: %0d credit frames before every link was written", credit_frames));
 
-    send_credit(LINKS - 1, 1'b1, 1'b1, 32'hFFFF_FFFF, 16'd1);
+    send_credit(LINKS - 1, 1'b1, 1'b1, 32'hFFFF_FFFF, 16'd1, 14'h3FFF);
     send_report(0, 32'd1, 8'h01);
-    send_credit(1, 1'b0, 1'b1, 32'd5000, 16'd1);
-    send_credit(2, 1'b1, 1'b0, 32'd77, 16'd1);
+    send_credit(1, 1'b0, 1'b1, 32'd5000, 16'd1, 14'd1);
+    send_credit(2, 1'b1, 1'b0, 32'd77, 16'd1, 14'd0);
     repeat (12000)
       @(posedge clk_mem);
     check_port_a_frames();
@@ -1071,7 +1255,7 @@ module tb_rgmii;
 
     // a new epoch: nothing is sent until every link has its new state
     frames_before = credit_frames;
-    send_credit(3, 1'b1, 1'b0, 32'd123, 16'd2);
+    send_credit(3, 1'b1, 1'b0, 32'd123, 16'd2, 14'd0);
     repeat (3 << 12)
       @(posedge clk_mem);
     check_port_a_frames();
@@ -1079,7 +1263,7 @@ module tb_rgmii;
       fail($sformatf("A transmit: %0d credit frames with the table in two epochs", credit_frames - frames_before));
     for (int i = 0; i < LINKS; i++)
       if (i != 3)
-        send_credit(i, 1'b1, i > 3, 32'h8000_0000 + 32'(i), 16'd2);
+        send_credit(i, 1'b1, i > 3, 32'h8000_0000 + 32'(i), 16'd2, 14'(32'h1555 << (i % 2)));
     repeat (12000)
       @(posedge clk_mem);
     check_port_a_frames();
@@ -1119,8 +1303,6 @@ module tb_rgmii;
         for (int i = 0; i < LINKS; i++) begin
           last_grant[i] = field(bytes, 30 + 8 * i, 4);
           last_state[i] = field(bytes, 34 + 8 * i, 4);
-          if (last_state[i][15:2] != '0)
-            fail($sformatf("A transmit: credit state of link %0d %08x", i, last_state[i]));
           if (last_state[i][31:16] != last_state[0][31:16])
             fail($sformatf("A transmit: link %0d in epoch %0d, link 0 in %0d", i, last_state[i][31:16],
                            last_state[0][31:16]));
@@ -1154,7 +1336,20 @@ module tb_rgmii;
   initial begin
     wait (started);
     if (plant == "incomplete")
-      force frame_tx_a.reports.written = '1;
+      force frame_tx_a.reports.table_complete = 1'b1;
+  end
+
+  // the zeroized path with its delivery, its word block or its fill taken out
+  initial begin
+    wait (started);
+    if (plant == "header_only")
+      force frame_rx_a.header_only_deliver = 1'b0;
+    if (plant == "zeroized_words")
+      force frame_rx_a.words_blocked = 1'b0;
+    if (plant == "fill")
+      force frame_rx_a.fill_left = '0;
+    if (plant == "overlap")
+      force frame_rx_a.frame_zeroized = 1'b0;
   end
 
   initial begin

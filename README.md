@@ -40,51 +40,52 @@ same sources reuses a kept result.
 
 ## Status
 
-Release 1.1 is commit 98aad64. Its RTL is that of 8b46ffc, which is release 1.0 (8d5649a)
-with the two report-path fixes R44 and R45 (run record 19); 98aad64 adds only a faster CI
-build of the card's testbench. `make full` ran in a clean checkout of 98aad64 with an
-empty build folder, `.ci/run` in a fresh clone, and `make model` and `make model-planted`
-in a second clean checkout (run record 20, `runs/20-release-1.1`). `make full` passed, 43
-of 43, in 4 h 35 min, with all four release seeds meeting every clock, hold, crossing and
-I/O path check. The thirty-block run (`top-full-rate`) was left out of that `make full`
-and ran from a clean checkout of f52f90b, whose sources build the same full-size
-testbench, with an empty build folder: 30 of 30 blocks emitted once and equal to the
-reference, 6.023 Mb/s, in 6 h 2 min. Later commits add tests and documents on the same
-RTL: one test found the open finding R47. Figures below come from run record 20 unless a
-row names another run; release 1.0's records are run record 14 and the later runs on its
-RTL are run records 15 to 18.
+The card now serves twelve links (run record 22, `runs/22-twelve-links`): LINK_COUNT is 12
+in every table that it sizes, unused shared key credits are withdrawn and reissued under a
+per-link credit generation that every key frame carries, and the findings that release
+1.1 left open are fixed except those listed below. Release 1.1 is commit 98aad64, with
+eight links (run record 20). On the twelve-link RTL, this repository's `make test`, the
+full-suite scenarios named in the table, `make model`, `make model-planted` and the four
+placement seeds have been run (run record 22). The full-size runs of `make full` (the
+thirty-block run with its blocks on all twelve links, `top-full-block`, the gate-level,
+four-state and coverage runs) have not been run on it, and no release has been made of
+it: rows that give release 1.1's figures say so. Figures come from run record 22 unless a
+row names another run.
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Output equal to the GF(2) product | met through the card's pins on every CI scenario (N = 1 to 2^15, all-ones key and seed, interleaved links, errors, parity faults, a lost clock, host zeroization, each domain reset, credit loss), on three full-size blocks, on the thirty full-size cases, and on the gate-level netlist for N = 16 | `make test`, `top-full-block`, `top-full-rate`, `top-gate` |
-| 6 Mb/s on 2^20-bit blocks | met through the card with the start-up wipe and random SRAM contents: 152.545 ms a block, 6.874 Mb/s (all ones 152.684 ms, 6.868 Mb/s); n = m = 2^19 + 1 takes 149.437 ms, 3.508 Mb/s, since it needs the same 2^21-point transform | `top-full-block` |
-| SRAM share below 70% | 48.8% at n = 2^20 through the card, 48.9% derived | `top-full-block`, `make model-budget` |
-| Thirty consecutive 1-Mbit blocks at 6 Mb/s, every output equal to the model | met on release 1.1 (run record 20): thirty consecutive 2^20-bit blocks with a fresh key and seed each (cases p100 to p129), SRAMs at random power-up contents and the start-up wipe, 30 of 30 emitted once and equal to the reference, 6.023 Mb/s from the first key frame to the last final key, longest block 152.685 ms from key to emission, 5,257.650 ms simulated in 21,743 s; SRAM share 48.8% a block (`top-full-block`). The same figures on release 1.0 (run record 18). The reference and transform models pass on all thirty (`model-full`) | `top-full-rate` |
-| Every clock, committed seed and one of three others | met on all four seeds of release 1.1 (run record 20): committed seed 1 clk_core 101.93 MHz (13.3% above 90), clk_mem 149.79 MHz (19.8% above 125), usb_clk 106.89 MHz (60), rx_a 180.21 MHz (125); seeds 2 to 4 clk_core 103.64, 106.61 and 104.85 MHz, clk_mem 152.42, 148.21 and 156.76 MHz. Seed 3 took 14,911 s in the router (known issue 4). On release 1.0 with the regions (run record 17) all four seeds also met | `make release-flow` |
-| Hold | met on all four seeds of release 1.1, 134,958 register inputs each, worst +317 ps on the committed seed and +359 ps on seeds 2 to 4 (run record 20) | `flow/check_hold_seeds.py` |
-| Clock crossings listed, synchronized and bounded | met on all four seeds of release 1.1 (892 crossing inputs in 66 groups, run record 20), and of run records 14 and 17 | `flow/check_crossings.py` |
-| Every I/O register path bounded | met on all four seeds of release 1.1: 330 I/O registers and 2,470 paths each, worst margin 2.179 ns on the committed seed (clk_mem), 3.074, 2.229 and 2.861 ns on seeds 2 to 4 (run record 20) | `flow/check_io_paths.py`, `doc/pin_plan.rst` |
-| Bitstream | packs for the committed seed of release 1.1 (run record 20) and of 8d5649a | `make bitstream`, `make release-flow` |
+| Output equal to the GF(2) product | met through the card's pins on every CI scenario at twelve links (N = 1 to 2^15, all-ones key and seed, interleaved links on all twelve, errors, parity faults, a lost clock, host zeroization, each domain reset, credit loss with 288 blocks on twelve links); on release 1.1 also on three full-size blocks, the thirty full-size cases and the gate-level netlist for N = 16 (run record 20), not yet rerun on twelve links | `make test`, `top-full-block`, `top-full-rate`, `top-gate` |
+| 6 Mb/s on 2^20-bit blocks | met on release 1.1 through the card with the start-up wipe and random SRAM contents: 152.545 ms a block, 6.874 Mb/s (all ones 152.684 ms, 6.868 Mb/s); n = m = 2^19 + 1 takes 149.437 ms, 3.508 Mb/s, since it needs the same 2^21-point transform (run record 20). On twelve links one full-size block on link 11 took 152.417 ms from key to emission (a trial of the thirty-block run's first block there, CI build, run record 22); the full-size runs are not yet rerun | `top-full-block` |
+| SRAM share below 70% | 48.8% at n = 2^20 through the card on release 1.1, 48.9% derived; the twelve-link change leaves the transform path as it was | `top-full-block`, `make model-budget` |
+| Thirty consecutive 1-Mbit blocks at 6 Mb/s, every output equal to the model | met on release 1.1 (run record 20): thirty consecutive 2^20-bit blocks with a fresh key and seed each (cases p100 to p129), SRAMs at random power-up contents and the start-up wipe, 30 of 30 emitted once and equal to the reference, 6.023 Mb/s from the first key frame to the last final key, longest block 152.685 ms from key to emission, 5,257.650 ms simulated in 21,743 s; SRAM share 48.8% a block (`top-full-block`). The run now puts its blocks on all twelve links in turn; open on the twelve-link RTL (known issue 1). The reference and transform models pass on all thirty (`model-full`) | `top-full-rate` |
+| Every clock, committed seed and one of three others | met at twelve links on seeds 1 to 3 (run record 22): committed seed 1 clk_core 103.25 MHz (14.7% above 90), clk_mem 149.84 MHz (19.9% above 125), usb_clk 106.71 MHz (60), rx_a 169.55 MHz (125); seeds 2 and 3 clk_core 107.74 and 99.37 MHz, clk_mem 147.86 and 150.72 MHz. Seed 4 had not finished routing (known issue 4). Release 1.1 met on all four (run record 20) | `make release-flow` |
+| Hold | met at twelve links on seeds 1 to 3, 141,690 register inputs each, worst +359 ps (run record 22); seed 4 not routed yet | `flow/check_hold_seeds.py` |
+| Clock crossings listed, synchronized and bounded | met at twelve links on seeds 1 to 3, 968 crossing inputs in 71 groups each (run record 22) | `flow/check_crossings.py` |
+| Every I/O register path bounded | met at twelve links on seeds 1 to 3: 330 I/O registers and 2,470 paths each, worst margin 3.013 ns on the committed seed (clk_mem), 3.126 and 2.951 ns on seeds 2 and 3 (run record 22) | `flow/check_io_paths.py`, `doc/pin_plan.rst` |
+| Bitstream | packs for the committed seed at twelve links (run record 22), and for release 1.1 (run record 20) | `make bitstream`, `make release-flow` |
 | Frozen pin and bank plan, 173 pins | met and checked; clock targets and PLL dividers checked against the clock plan | `make pins-check`, `flow/check_clocks.py` |
-| USB capture for both FIFO chip classes | met on paper: rising-edge capture behind a 127-tap delay, worst slack 0.018 ns (hold) for both classes, with assumed figures | `doc/pin_plan.rst`, `make net-io-packing`, `make unit-usb` |
-| Zeroization of every key store within 50 ms | met at the top level for the 70 stores of `tests/cases/zeroize/stores.txt`: all zero after a memory PLL loss in an emission (wipes, discard and scrub done 33.807 ms after the trigger), and all zero 50.010 ms after a memory PLL loss or a held memory reset in the middle of a job with clk_mem kept down (R18), with the host's reports of the discarded blocks received while clk_mem stays down (R42); start-up wipe done 33.566 ms after the power-on reset; a clk_ref stall (wipe done 36.118 ms after the trigger) and a wipe that cannot finish (failure at 50.001 ms) reported; open: stores that need a running clk_mem (known issue 2) | `top-zeroize-stores`, `top-zeroize-unlocked-held`, `top-zeroize-reset-held`, `top-start-up`, `top-reference-stall`, `top-wipe-failure` |
+| USB capture for both FIFO chip classes | met on paper: rising-edge capture behind a 127-tap delay, worst slack 0.018 ns (hold) for both classes and 0.376 ns output setup, with assumed figures; a PLL on usb_clk fed back through the I/O cells' clock network would give 1.357 ns (run record 21), not adopted (known issue 24) | `doc/pin_plan.rst`, `make net-io-packing`, `make unit-usb` |
+| Zeroization of every key store within 50 ms | met on release 1.1 (run record 20; the full-suite zeroization scenarios are not yet rerun on twelve links, where `top-host-zeroize`, `top-lost-clock` and `top-twelve-zeroize` pass) at the top level for the 70 stores of `tests/cases/zeroize/stores.txt`: all zero after a memory PLL loss in an emission (wipes, discard and scrub done 33.807 ms after the trigger), and all zero 50.010 ms after a memory PLL loss or a held memory reset in the middle of a job with clk_mem kept down (R18), with the host's reports of the discarded blocks received while clk_mem stays down (R42); start-up wipe done 33.566 ms after the power-on reset; a clk_ref stall (wipe done 36.118 ms after the trigger) and a wipe that cannot finish (failure at 50.001 ms) reported; open: stores that need a running clk_mem (known issue 2) | `top-zeroize-stores`, `top-zeroize-unlocked-held`, `top-zeroize-reset-held`, `top-start-up`, `top-reference-stall`, `top-wipe-failure` |
 | No port accepts a transfer while the logic behind it is in reset | met in every top-level scenario: both sides of all ten crossing FIFOs, both SRAM core ports and the register bus checked at each clock, and an access made during each domain reset | `top-reset-*` |
-| Cumulative credits | met: 256 blocks on eight links with 481 credit frames, 160 dropped, 45 delayed, 54 repeated and 42 replayed, none refused | `top-credit-loss` |
-| Duplicate emission and reconfiguration | a block emitted again after a clk_core reset is identical to its first copy (R19); after a modelled reconfiguration the sender forgets its epoch on the host's word and five of five blocks are emitted (R15) | `top-duplicate-emission`, `top-reconfiguration` |
+| Cumulative credits | met at twelve links: 288 blocks with 554 credit frames, 184 dropped, 53 delayed, 62 repeated and 48 replayed, none refused; a first frame that meets a withdrawal is refused by its generation tag, sent again and emitted once (`top-credit-withdrawal`, full suite) | `top-credit-loss`, `top-credit-withdrawal` |
+| Duplicate emission and reconfiguration | on release 1.1 (run record 20): a block emitted again after a clk_core reset is identical to its first copy (R19); after a modelled reconfiguration the sender forgets its epoch on the host's word and five of five blocks are emitted (R15) | `top-duplicate-emission`, `top-reconfiguration` |
 | PHY management | met: the host's PHY set-up on both PHYs with read back, 2.279 ms after the PHY reset | `top-mdio` |
-| No unknown control output after reset (four-state) | met: 0 events, one block of N = 16 in Icarus | `top-four-state` |
-| 90% line coverage | met: 92.7% of 4,573 lines of `rtl/` over the CI scenarios on release 1.1 (92.6% of 4,581 lines on 8d5649a; lowest on both: lane_twiddle 45.8%, drain_multiplier 77.1%, sram_wipe 81.8%, usb_bridge 83.3%) | `top-coverage` |
-| Review findings R1 to R47 | each has a row in `doc/design_review.rst` with its test; R1 to R42 and R44 and R45 are fixed (R44 and R45 after release 1.0, run record 19), R43 and R46 needed no change; R47 (a key frame while zeroized is dropped unacknowledged, against the specification) is open, and its test `top-abort-ingest` is a listed miss (known issue 10) | |
-| Block protocol model-checked | two Murphi models in seven runs, longest 137 s (messages_faults, 856,265 states) against the 300 s limit, on release 1.1 beside `make full`; 22 planted variants each found | `make model`, `make model-planted` |
+| No unknown control output after reset (four-state) | met on release 1.1 (run record 20): 0 events, one block of N = 16 in Icarus | `top-four-state` |
+| 90% line coverage | met on release 1.1 (run record 20), not yet rerun on twelve links: 92.7% of 4,573 lines of `rtl/` over the CI scenarios on release 1.1 (92.6% of 4,581 lines on 8d5649a; lowest on both: lane_twiddle 45.8%, drain_multiplier 77.1%, sram_wipe 81.8%, usb_bridge 83.3%) | `top-coverage` |
+| Review findings R1 to R64 | each has a row in `doc/design_review.rst` with its test. R47 and R48 to R56 and R59 to R64 are fixed in the twelve-link RTL and its tests; R57 (a block lost under its own credit stalls its link) and R58 (a reconfiguration meeting a sender with a raised generation) are open (known issues 20 and 21) | |
+| Block protocol model-checked | two Murphi models in twelve runs, with a configuration of two links and one shared slot for the withdrawal, generation and tag; longest 176 s (messages_zeroize, 1,477,112 states) against the 300 s limit; 32 planted variants each found; two counterexamples (M7, M8) fixed in the RTL and the sender rule | `make model`, `make model-planted` |
 | Planted faults | 18 rows of `tests/mutants.csv`: 11 live and caught, 7 shown equivalent; 18 SRAM controller rows caught | `make mutants`, `make unit-sram-mutants` |
-| CI within twenty minutes | met on release 1.1: `.ci/run` in a fresh clone with an empty HOME ended 57 passed, 0 failed in 15 min 26 s beside the thirty-block run and other runs, and in 15 min 52 s on ea3d991, whose testbench adds the tests of run record 20 (run record 20). The card's testbench now builds in about three minutes, and `mutants` (757 s) is the long pole. 8b46ffc took 21 min 4 s (run record 19) | `.ci/run` |
+| CI within twenty minutes | `make test` at twelve links ran in about 15 minutes on 5 jobs beside the four seeds, 67 passed and 3 failed before the fixes in run record 22; `.ci/run` in a fresh clone is in run record 22. Release 1.1: 57 passed, 0 failed in 15 min 26 s (run record 20) | `.ci/run` |
 
 ## Known issues
 
 1. The thirty-block run takes six hours in one simulation (6 h 2 min on release 1.1 at
-   243 us/s with the build without the testbench's forces, 7 h 11 min on release 1.0 with
-   forces), so it must start at the beginning of a session and was run beside `make full`
-   rather than inside it. Profile-guided compilation was not tried.
+   243 us/s with the build without the testbench's forces), so it must start at the
+   beginning of a session. It has not been run on the twelve-link RTL: it now puts its
+   blocks on all twelve links in turn, and only its first block on link 11 was tried
+   (152.417 ms from key to emission, run record 22). `make full` now runs it, with the
+   other full-size runs, and builds their shared testbench once (`make full-shared`
+   checks that no two tests build one target), but has not been run as committed.
 2. Zeroization with clk_mem down for good: port B's word buffer (up to 512 words of final
    key) is walked only once clk_mem's reset ends, and the SRAM controllers' write buffer,
    write pipeline and response skid are cleared in the reset only while clk_mem's clock
@@ -101,28 +102,21 @@ RTL are run records 15 to 18.
    and the card-level order of the triggers, for which random ranges stand in. A clk_core
    reset can issue one stray read or write at its edge, which the wipe that it triggers
    overwrites.
-4. Routing time of seed 3: since release 1.0 the flow keeps three small groups of cells in
-   regions (`flow/regions.py`, the floorplan manual), and every clock and hold is met on
-   all four seeds of release 1.0 (run record 17) and of release 1.1 (run record 20). Seed
-   3 places badly: the legalisation of its block RAM puts the pass sequencer and output
-   stage in the right half and the engine in the left (wire length 317,012 against 264,607
-   to 274,856 on the other seeds), and router1 spends hours on a few arcs in the
-   congestion: 14,911 s on release 1.1 against 419 to 474 s for the other seeds, so
-   `release-flow` takes over four hours. Its timing is met all the same (clk_core 106.61
-   MHz, clk_mem 148.21 MHz). Two attempts to shorten it did not help (run record 20):
-   router2 routes every seed in minutes but misses clk_mem on all of them, and regions
-   for the sequencer and the engine gave seed 3 a better legalisation but an annealing
-   refinement that made no progress beside the other runs. The regions hold the symptoms
-   of two earlier placements, not their causes: both SRAM controllers' command reset
-   synchronizers take their asynchronous input from one net, and rgmii_b_rxc is not on a
-   global clock net. Both causes are RTL changes. The simulations of `make full` do not
-   depend on placement.
+4. Routing time: the flow places without regions since the two RTL causes that they
+   held were fixed (R62, R63). On the twelve-link RTL seeds 1 to 3 placed and routed in
+   about 15 minutes each (router1 324 to 378 s), but seed 4 placed the sequencer and
+   output stage in the right half with the bridge and drain multiplier beside them, the
+   pattern of release 1.1's seed 3, and its router1 still had about 127,000 overused
+   wires after 884 s (run record 22). An earlier build of the same change routed seed 4 in
+   404 s, so the pattern follows small netlist changes and has no RTL cause found yet. The
+   flow does not stop a seed at an hour. Release 1.1's seed 3 took 14,911 s.
 5. The full-size runs are long: the thirty-block run about six to seven hours,
    `top-full-block` about 40 minutes, each run of ten consecutive full-size blocks about
    two and a half hours, the report-path scenarios of the descriptor timeout about 20
    minutes each, the zeroization, duplicate-emission and reconfiguration scenarios three
-   to five minutes each, and `release-flow` over four hours for seed 3's routing (known
-   issue 4). `make full` builds a second card testbench at -Os for the
+   to five minutes each, the withdrawal scenarios about 17 minutes each, and
+   `release-flow` as long as its slowest seed's routing (known issue 4). `make full`
+   builds a second card testbench at -Os for the
    full-size runs (about 15 minutes), since the CI build compiles the scenarios' coroutine
    without optimisation (run record 20).
 6. Margins that rest on assumed figures: the USB capture's 0.018 ns of hold, the SRAM
@@ -147,9 +141,10 @@ RTL are run records 15 to 18.
    19). Each check of these scenarios was seen to fail with a `PLANT` value
    (run record 20), except the acceptance of a key sent again and the count of discarded
    blocks emitted in `top-reports-port-a-lost`.
-9. The key_control testbench with LINK_COUNT = 12 fails its interleaved case: with 12
-    links an idle link holds a credit on a shared key slot, and a busy link waits for the
-    frame timeouts. Twelve links are for after the release.
+9. The key_control unit testbench runs at twelve links with the card's timeout of 16
+    ticks. With its earlier 4 ticks the interleaved case fails even under the new grant
+    policy, since a shared credit is withdrawn only at the second tick and the blocks of
+    the links that hold it time out first.
 10. Aborts met by a clk_core reset, by a zeroize during a parity abort and by the next
     block's ingest, and parity errors on the corner-turn and array-source reads, are tested
     in the sequencer's unit testbench (41 and 30 cases in CI, 454 and 342 in their sweeps,
@@ -159,10 +154,9 @@ RTL are run records 15 to 18.
     minutes each, run record 20) put their event at the start, middle and end of it. The
     reset and zeroize scenarios pass: wipes done 33.75 ms after the parity error, every
     listed store zero, the aborted block discarded as zeroized and never emitted, the next
-    block equal. `top-abort-ingest` is a listed miss (R47): the next block's key frame,
-    which arrives while the card is zeroized, is neither acknowledged nor reported, against
-    the specification; its descriptor and seed chunk are refused and the block after the
-    clear is equal. Through the card every abort is also a zeroization, so the unit case of
+    block equal. `top-abort-ingest` failed on release 1.1 (R47): the next block's key
+    frame, which arrives while the card is zeroized, was neither acknowledged nor reported;
+    port A now passes its header and end beats while zeroized (R47, R54). Through the card every abort is also a zeroization, so the unit case of
     the next block's ingest taken during an abort cannot happen there, and the end point
     falls about 1.6 us before the abort's last clock. Not tested: parity on the corner-turn
     and array-source reads through the card, a sequencer reset outside an abort or during
@@ -176,11 +170,12 @@ RTL are run records 15 to 18.
     lowering zeroize just before it is read, since the RTL cannot raise job_ready while
     zeroize is high. A PHY that stops RXC during its set-up would trigger a lost-clock
     zeroization; the PHY model does not stop RXC.
-11. Counts above the requirements' estimates, kept as built: key_control (about 3,170
-    LUT4 against 1,500), the key ports (key_frame_tx's credit table 1,137 LUT4 with
-    carry), pass_sequencer (about 4,360 LUT4 out of context against 4,500 with unpack and
-    repack, plus the output stage), drain multiplier (16 MULT18X18D against 9), twiddle
-    storage (8 EBR against 6), USB bridge (about 3,420 LUT4 against 2,600), and each SRAM
+11. Counts above the requirements' estimates, kept as built: key_control (3,316 LUT4 out
+    of context at twelve links against 1,500), the key ports (key_frame_tx's credit table
+    1,468 LUT4 with carry at twelve links), pass_sequencer (about 4,360 LUT4 out of
+    context against 4,500 with unpack and repack, plus the output stage), drain
+    multiplier (16 MULT18X18D against 9), twiddle storage (8 EBR against 6), USB bridge
+    (3,998 LUT4 with carry and LUT RAM out of context against 2,600), and each SRAM
     controller since the FIFO clears (1,840 LUT4 and 1,631 flip-flops in sram-pack against
     1,600).
 12. `conflict_stalls` of the engine is held at zero, because the bank map leaves no clock
@@ -196,21 +191,72 @@ RTL are run records 15 to 18.
     reset apart from a later emission only by the 33.6 ms wipe.
 17. Repeated code left as it is: the reading of the routed SDF with its checks, the
     clock-domain file and the clock-root lookup in `flow/check_io_paths.py` and
-    `flow/check_crossings.py`, and the option header, error task, write-log loop and
-    stored-word count that `sram_tear_tb.sv` shares with `sram_controller_tb.sv` (each
-    under 15 lines). The RST table reader, the SRAM controller hookup and the sequencer
-    models' read-fault injection are each in one file since run record 20.
+    `flow/check_crossings.py`, the option header, error task, write-log loop and
+    stored-word count that `sram_tear_tb.sv` shares with `sram_controller_tb.sv`, the
+    instance wiring and option header that `tb_port_a_zeroized.sv` shares with
+    `card_top.sv` and `tb_rgmii.sv`, card_top's four reset copies, and the rules that the
+    two Murphi models each state (a Murphi model is one file). Each run is under 20
+    lines.
 18. Port A's report queue cannot fill through the pins, since every hold of clk_mem is a
-    zeroization trigger and a zeroized card makes at most 32 reports (R46,
-    `top-report-queue-held`). Its drop path and count (`port_a_reports_dropped`, which no
-    register reads) run only with clk_mem held through clock_reset's request from the
-    testbench (`top-report-queue-overflow`: 64 sent in order, 16 counted). On the RTL of
-    release 1.0 a burst of more than about 18 reports overran the host's path (R45,
-    `top-report-queue-held` got 20 of 32); the bridge now queues 64 reports and the host
-    gets all 32 (run record 19). The bridge's `reports_dropped` count is read by no
-    register either, so a host that was away cannot learn how many reports it missed.
-19. The USB bridge's command executor resets asynchronously and its report queue
-    (`lutram_fifo`) synchronously, which `verilator -Wall` reports as SYNCASYNCNET; no CI
-    lint runs with that warning. The queue keeps its contents while clk_core is stopped in
-    reset, and nothing leaves it then since the crossing's write side is held (read from
-    the RTL, not proved). A report can wait behind up to 80 other messages (run record 19).
+    zeroization trigger and a zeroized card makes at most 44 reports with twelve links
+    (R46). Its drop path runs only with clk_mem held through clock_reset's request from
+    the testbench (`top-drop-port-a`: 80 made, PORT_A_REPORTS_DROPPED 16). The three drop
+    counts are 16-bit, wrap and are never reset, so a host reads a difference.
+19. `card-lint` checks that each domain reset drives one reset style, with Verilator's
+    SYNCASYNCNET, which sees only a reset that a flip-flop's block reads directly: a reset
+    passed through logic first (key_control's key and seed clears, each a reset copy OR
+    zeroize) is not checked. zeroize_ref and sram_port's zeroize_core are levels used both
+    ways on purpose, and their findings are waived at their declarations. cdc_pulse now
+    drops an event in the first source clock after its reset, and the units with
+    synchronous resets leave reset one clock after their domain reset (R61); no user
+    makes an event in that clock.
+20. A block whose every frame is lost on port A under the link's own credit (R57) binds
+    nothing, and an own credit is never withdrawn, so the generation does not advance and
+    the sender never sends the block again: the link stalls until a zeroization or a
+    clk_core reset. The sender rule needs a time-out with the latency of port A derived.
+21. After a reconfiguration the host's word makes the sender forget its generations as
+    well as its epoch (R58). A key frame that reaches the card before that word, during the
+    start-up wipe, is acknowledged and retired as zeroized, where release 1.1 dropped it
+    and the sender sent it again. No scenario runs a reconfiguration with a raised
+    generation.
+22. A shared credit is withdrawn only at the second tick (93 to 186 ms), so the scenarios
+    of a withdrawal (`top-twelve-idle-grants`, `top-twelve-long-idle`,
+    `top-credit-withdrawal`) simulate about 190 ms and run in the full suite, about 17
+    minutes each; CI reaches a withdrawal only in the unit testbench, whose tick is 1,024
+    clocks. The card has no short-tick setting.
+23. A link whose shared credit was withdrawn is passed over until one of its key slots is
+    freed (R50), so a link that went idle for two ticks with a block waiting for its seed
+    cannot start another block until one of its blocks retires. The message model grants
+    more loosely (a withdrawn credit is offered again when no other link waits); every
+    property it checks holds under both.
+24. The USB capture rests on 0.018 ns of hold and 0.376 ns of output setup, with assumed
+    figures. A PLL on usb_clk, fed from B11's dedicated input of the upper-left PLL and
+    back through the I/O cells' clock network, gives 1.357 ns on every edge on assumed PLL
+    figures, and a prototype met every check on two seeds (run record 21), but it is not
+    adopted: it moves mem_pll, needs a PLL model with phase in the testbench and a routed
+    check of its reference and feedback paths.
+25. zeroize_mem is one flip-flop for both SRAM controllers, since synthesis merges the
+    identical cdc_sync instances, and its net across the die is the critical clk_mem path
+    on some seeds (met). Keeping the instances apart needs a kept cdc_sync for those users.
+26. Port A while zeroized: a frame already complete in the frame buffer when zeroize
+    rises is dropped without an acknowledgement, as is one cut by the crossing's clear or
+    received across the fall of zeroize (counted as overflow); the sender sends each again.
+    A zeroize that rises again within three receive clocks of its fall would find the
+    crossing's clear held released; the words that entered meanwhile would stay in it
+    (read from the RTL, not run).
+27. Test limits: `top-four-state` passes with the lutram_fifo checks' error lines in its
+    log, since its verdict reads the control outputs only; two of the key_control unit
+    plants for the findings (zeroized_tag, zeroize_credit) change the testbench or force a
+    register rather than plant an RTL fault, the 8-link unit build runs only the data
+    plant, and several unit cases read key_control's internal names. The Murphi models
+    check two links: three links waiting at once and a withdrawal beside a host did not
+    finish within five minutes, and messages_zeroize takes 176 s of the 300 s limit.
+28. Listed misses (`tests/known_misses.txt`): `top-zeroized-ingest`, where the card
+    acknowledges and retires the block as specified but the port A sender model sends it
+    again after the clear (R56); `top-twelve-bad-link`, whose check expected 0x95 for a
+    descriptor of links 12 to 15 where the USB interface manual gives 0xC0; and
+    `top-credit-withdrawal`, whose check expected a withdrawn link to get a credit in the
+    next grant pass, against rule 3 of Credits (R50).
+29. Release 2.0 is not made: `make full`, the thirty-block run on twelve links, the
+    gate-level, four-state and coverage runs and a `.ci/run` from a clean checkout have
+    not been run on the twelve-link RTL as one release.

@@ -1,0 +1,85 @@
+# Twelve links: CI, models and four placement seeds
+
+The RTL raises LINK_COUNT to 12 and replaces the grant policy of the key slots: an own
+credit for a link that holds no key slot, shared credits counted with the shared slots
+bound, an unused shared credit withdrawn at the second tick with the link's 14-bit
+generation advanced, the generation's low 7 bits in every key frame's flags, and a first
+frame bound only under its link's generation (R48 to R53). It also fixes R47 (port A while
+zeroized), the drop counts (R60), the reset style (R61), the two causes of the placement
+regions (R62, R63) and port B's emitter path (R59). The figures below are from the RTL of
+the commit that adds this record.
+
+## CI
+
+`make test` in the working tree (5 jobs, beside the four seeds below and other
+simulations): 67 passed, 3 failed, in about 15 minutes. The failures and what followed:
+
+| Test | Failure | Fix |
+|---|---|---|
+| card-lint | the pulse plant was flagged on reset_mem_ports, no longer on reset_mem, after port B's emitter moved to its own reset | the plant's expected nets; passes, 41 s |
+| top-twelve-bad-link | expected 0x95 for a descriptor of link 12, where the USB interface manual gives 0xC0 | listed miss, check to the manual |
+| top-zeroized-ingest | the card acknowledged and retired the block; the sender model sent it again after the clear | listed miss (R56), sender model |
+
+Excerpts:
+
+```
+top-credit-loss: 288 blocks offered, 288 emitted and equal to the reference, 9.031 ms simulated
+  credit frames: 554 from the card, 184 dropped, 53 delayed, 62 repeated, 48 replayed
+  port A sender: 288 blocks started, 288 first frames acknowledged (longest 5.4 us), 0 refused
+top-twelve-limit: 60 blocks offered, 60 emitted and equal to the reference, 1.491 ms simulated
+top-twelve-wrap: 22 blocks offered, 22 emitted and equal to the reference, 10.771 ms simulated
+top-drop-reports: REPORTS_DROPPED 19 after 100 reports; top-drop-port-a: 16 after 80
+unit-key-control: passed (79 s); unit-key-control-8: passed (63 s); mutants: passed (535 s)
+```
+
+## Models
+
+`make model`: twelve runs, all passed; `make model-planted`: 32 of 32 planted variants
+found (16 min 50 s). The new configurations have two links and one shared key slot, with
+the withdrawal, the generation and the tag. Longest run messages_zeroize, 1,477,112 states
+in 176 s, against the 300 s limit. They found M7 (a block sent again after a refusal by its
+tag, whose first frame is then lost, stalls its link), fixed in key_control with the
+refused frame's tag kept, and M8 (which blocks the sender sends again), fixed in the sender
+rule.
+
+## Place and route
+
+An early run of the twelve-link RTL with the flow's regions: seed 1 missed clk_mem at
+124.38 MHz on port B's emitter (the request crossing's flags through five LUT levels to
+read_address's enable, 6.74 ns of routing), seeds 2 and 3 met, and seed 4's router1 still
+had about 111,500 overused wires after 3,800 s, when it was stopped. Its clk_mem paths on
+seeds 2 and 3 were reset_mem and zeroize_mem across the die. The fixes: the emitter loads a
+registered copy of the request (R59), port A and B's transmit side takes reset_mem_ports
+(R62), and the regions were dropped.
+
+Final run, `make release-flow` in a copy of the tree, `--placer static`, no regions:
+
+| Seed | clk_core (90) | clk_mem (125) | usb_clk (60) | clk_rx_a (125) | Router1 | Hold worst |
+|---|---|---|---|---|---|---|
+| 1 | 103.25 | 149.84 | 106.71 | 169.55 | 324 s | +359 ps |
+| 2 | 107.74 | 147.86 | 105.93 | 156.91 | 378 s | +359 ps |
+| 3 | 99.37 | 150.72 | 102.23 | 156.18 | 365 s | +359 ps |
+| 4 | see below | | | | | |
+
+Seed 1 is 14.7% above the clk_core target and 19.9% above clk_mem. Seeds 1 to 3 each placed
+and routed in about 14 minutes after a synthesis of 5 minutes.
+
+```
+check_timing: passed                       (seeds 1, 2, 3)
+hold: 141690 register inputs checked within their own clock, worst slack 359 ps
+check_hold_seeds: passed                    (committed seed and 2 of 2 others)
+check_crossings: passed (968 crossing inputs in 71 groups)        each of seeds 1 to 3
+check_io_paths: passed (330 I/O registers, 2470 paths)            worst 3.013, 3.126, 2.951 ns
+ecppack --compress build/flow/card_1.config build/flow/card_1.bit  packed
+TRELLIS_COMB 41398/83640, TRELLIS_FF 26818, DP16KD 137/208, MULT18X18D 48/156, DCCA 6/56
+```
+
+Both receive clocks are on global networks on every seed, and each SRAM controller's
+command reset synchronizer sits beside its controller. `placement.png` is seed 1.
+
+Seed 4 placed with a placer estimate of 71.78 MHz on clk_core and 81.47 MHz on clk_mem (the
+other seeds' estimates were 82.8 to 90.3 and 94.8 to 103.9 MHz), with the pass sequencer,
+output stage, bridge and drain multiplier crowded into the right half as on release 1.1's
+seed 3, and its router1 still had about 127,000 overused wires after 1,337 s. No RTL cause
+has been found: the timing fixes' own run, on the RTL before the reset-style change and
+M7, routed seed 4 in 404 s and met every clock (clk_core 97.19 MHz, clk_mem 156.47 MHz).
