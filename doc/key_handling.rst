@@ -1318,6 +1318,50 @@ initialization, the testbench fails. With every link left unmarked after an
 initialization it passes, because the grants that follow every initialization (or the
 withdrawal, when zeroize is high) mark every link anyway.
 
+The testbench runs at LINK_COUNT = 12 with the card's timeout of 16 ticks, and
+``make unit-key-control-8`` (CI) builds it again at eight links with the data plant. Its
+sender tags every frame with the generation of its block's first frame and sends a block
+again when the generation moves before the block is acknowledged. On every clock it also
+checks that no generation goes back, that a grant falls only with a generation advance,
+that every zeroization advances every generation, that no credit is withdrawn before the
+second tick after it was given and every unused shared credit is by 400 clocks after it,
+and that the shared slots bound plus the shared credits stay at or below 16 - LINK_COUNT
+and equal key_control's own count. The cases for the grant policy are shared_grants,
+withdrawal, generation_tag, busy_link, all_links (every link at its limit, late seeds,
+a zeroization with twelve links bound, sequence wrap on links 8 to 11, links 12 to 15),
+withdrawal_under_frame and generation_wrap, and for the findings m7_refused_tag,
+zeroized_old_tag, withdrawal_after_bad_end, passed_over_idle and
+zeroize_emission_credit. Each of these plants makes its case fail (run record 22):
+
+==================  ===========================================================================
+Plant               Fault
+==================  ===========================================================================
+generation_stuck    the generation not advanced at a withdrawal
+shared_count        the shared count held at 0
+withdrawal_stuck    link 0's credits never aging, so never withdrawn
+grant_order         the grant pass started at link 0 every time
+passed_over         a withdrawn link offered a credit in its next turn
+shared_limit        a credit beyond the shared slots (testbench side)
+withdrawal_hidden   a withdrawal lost (testbench side)
+own_withdrawn       an own credit withdrawn (testbench side)
+tag                 the first frame's tag not checked
+busy_credit         a credit given to a link at its limit (testbench side)
+zeroize_generation  a zeroization that does not advance the generation (testbench side)
+frame_withdrawal    a generation advanced under a first frame (testbench side)
+tag_bits            a sender that tags a block with the wrong low bits (testbench side)
+tick_phase          ticks counted 200 clocks before key_control's
+refused_tag         the refused frame's tag forced to the new one
+zeroized_tag        the old-tag frames held back until after the clear (testbench input)
+skip_forgotten      the withdrawal skipped under a frame forgotten at its bad end beat
+passed_idle         the passed-over flag held clear
+passed_kept         the passed-over flag kept after a slot is freed
+zeroize_credit      a credit forced on while zeroized
+==================  ===========================================================================
+
+Plants marked as on the testbench side switch off the comparison of the beats with
+key_control's tables or change what the testbench sends, since a real fault would agree
+with key_control's own tables. make unit-key-control took 79 s in run record 22's CI run.
+
 ``make unit-zeroize`` (CI) runs tests/unit/zeroize with zeroize_control, the wipe engines
 of sram_wipe and a write pipeline of six clocks, at 2^22 words a device. It records every
 word written on a good clock. ``make unit-zeroize-full`` runs each trigger with its own

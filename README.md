@@ -156,7 +156,8 @@ row names another run.
     listed store zero, the aborted block discarded as zeroized and never emitted, the next
     block equal. `top-abort-ingest` failed on release 1.1 (R47): the next block's key
     frame, which arrives while the card is zeroized, was neither acknowledged nor reported;
-    port A now passes its header and end beats while zeroized (R47, R54). Through the card every abort is also a zeroization, so the unit case of
+    port A now passes its header and end beats while zeroized (R47, R54), and it passes
+    (run record 22). Through the card every abort is also a zeroization, so the unit case of
     the next block's ingest taken during an abort cannot happen there, and the end point
     falls about 1.6 us before the abort's last clock. Not tested: parity on the corner-turn
     and array-source reads through the card, a sequencer reset outside an abort or during

@@ -83,3 +83,10 @@ output stage, bridge and drain multiplier crowded into the right half as on rele
 seed 3, and its router1 still had about 127,000 overused wires after 1,337 s. No RTL cause
 has been found: the timing fixes' own run, on the RTL before the reset-style change and
 M7, routed seed 4 in 404 s and met every clock (clk_core 97.19 MHz, clk_mem 156.47 MHz).
+
+## Full-suite scenarios on this RTL
+
+`top-abort-ingest`, a listed miss on release 1.1 (R47), passed in 505 s: the next block's
+frame during each of the three parity aborts was acknowledged and retired as zeroized,
+every listed store read zero, and 3 of 12 blocks were emitted and equal (the rest are
+discarded by design). It left the list of misses.
