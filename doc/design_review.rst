@@ -12,7 +12,7 @@ been fixed in the plan and in the RTL. R43 and later came from tests written aft
 1.0 on its RTL, and each row says whether it needed a change. R44 and R45 were fixed in the
 RTL after the release. The change to twelve links (the grant policy with withdrawal, the
 credit generation and its tag) was reviewed by working cases through it in the same way,
-and with the Murphi models and unit testbenches, which gave R48 to R64 together with the
+and with the Murphi models and unit testbenches, which gave R48 to R65 together with the
 fixes of the findings that release 1.1 left open. Blocks are named by (link, sequence). The
 Murphi models run with ``make model``, and the last column names the test or run that
 covers each row.
@@ -608,3 +608,11 @@ covers each row.
      - make full builds every testbench that more than one full test uses once, before
        those tests, and full-shared checks the lists.
      - make full-shared (lists 28 targets built twice on release 1.1's tree).
+   * - R65
+     - A descriptor for link 12 is answered 0xC0 by the bridge's command executor, which
+       checks the link against the link count, while the twelve-link plan and the key
+       handling manual's result table gave 0x95 (bad link) from key_control.
+     - low
+     - The interface manual's 0xC0 stands. The key handling manual notes that the host never
+       sees key_control's 0x95.
+     - top-twelve-bad-link (0xC0 for links 12 to 15; fails with ``+plant=bad-link-code``).

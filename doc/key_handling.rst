@@ -138,7 +138,8 @@ Code    Result             Condition
 ======  =================  ==========================================================
 0x00    accepted           none below applies, the result names the slot
 0x94    zeroized           the card is zeroized
-0x95    bad link           the link is at or above the link count
+0x95    bad link           the link is at or above the link count (the bridge answers
+                           0xC0 first, so the host never sees 0x95)
 0x93    bad factor         bad_factor, or m is 0 or above n
 0x96    length             n is 0 or above 2^20, or n differs from the bound key's
 0x91    duplicate          a seed slot already holds the block, or its key has run
@@ -312,7 +313,8 @@ again, in order of sequence, from its first frame and under the rule above, ever
 the link that it started in the current epoch and that the new words do not show
 acknowledged, also one whose outcome from an earlier epoch arrives meanwhile (M8). Before
 each such first frame it checks the newest words again, and a block that they show
-acknowledged, or whose outcome has arrived in the current epoch, is not sent again. Block
+acknowledged is not sent again. An outcome alone does not cancel it, because a report
+carries no epoch and one from before a clk_core reset would then stall the link (M8). Block
 s is shown acknowledged when the link is set and s - (grant - credit), as a signed 32-bit
 difference, is zero or below.
 

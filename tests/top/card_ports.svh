@@ -79,6 +79,8 @@
     ether_frame      frames[$];
     int unsigned     next_frame;
     bit              again;
+    bit              again_generation;
+    bit              reported;
     bit              sent_whole;
     port_a_group     group;
     longint unsigned queued_time;
@@ -139,6 +141,7 @@
   int unsigned     next_link = 0;
   longint unsigned blocks_started = 0;
   longint unsigned blocks_sent_again = 0;
+  longint unsigned resends_cancelled = 0;
 
   // first frames that the card must acknowledge
   localparam longint unsigned ACKNOWLEDGE_WINDOW = 64'd1_000_000_000;
@@ -412,6 +415,7 @@
       again[i].frames = frames;
       again[i].next_frame = 0;
       again[i].again = 1'b1;
+      again[i].again_generation = 1'b1;
       again[i].queued_time = longint'($time);
       waiting[link].push_front(again[i]);
       blocks_sent_again++;
@@ -446,7 +450,10 @@
       sender_credits = view.copy();
       if (step != 0 || renewed)
         for (int unsigned link = 0; link < LINKS; link++) begin
-          port_a_block lost[$] = outstanding[link];
+          port_a_block lost[$];
+          foreach (outstanding[link][i])
+            if (!outstanding[link][i].reported)
+              lost.push_back(outstanding[link][i]);
           outstanding[link].delete();
           active[link] = null;
           unset_started[link] = 1'b0;
@@ -456,6 +463,7 @@
             lost[i].frames = frames;
             lost[i].next_frame = 0;
             lost[i].again = 1'b1;
+            lost[i].again_generation = 1'b0;
             lost[i].queued_time = longint'($time);
             waiting[link].push_front(lost[i]);
             blocks_sent_again++;
@@ -479,6 +487,54 @@
         send_again_unacknowledged(link, taken);
     end
     sender_credits = taken;
+    for (int unsigned link = 0; link < LINKS; link++)
+      forget_finished(link);
+  endfunction
+
+  // A started block stays listed after its outcome until the words show it acknowledged.
+  // An outcome alone may be one of an earlier epoch that arrived late, and the block is then
+  // still sent again at a newer generation (finding M8).
+  function automatic void forget_finished(input int unsigned link);
+    port_a_block kept[$];
+    foreach (outstanding[link][i])
+      if (!outstanding[link][i].reported ||
+          !sender_credits.shows_acknowledged(link, outstanding[link][i].entry.sequence_number))
+        kept.push_back(outstanding[link][i]);
+    outstanding[link] = kept;
+  endfunction
+
+  function automatic void list_outstanding(input port_a_block block);
+    int unsigned link = block.entry.link;
+    int          place = outstanding[link].size();
+    foreach (outstanding[link][i]) begin
+      logic [31:0] ahead = outstanding[link][i].entry.sequence_number - block.entry.sequence_number;
+      if ($signed(ahead) > 0) begin
+        place = i;
+        break;
+      end
+    end
+    outstanding[link].insert(place, block);
+  endfunction
+
+  // Blocks waiting to be sent again are checked against the newest words before their first
+  // frame. One shown acknowledged by then is not sent again, and waits for its outcome
+  // unless that has come. PLANT=resend-unchecked sends it all the same.
+  function automatic void cancel_acknowledged_resends(input int unsigned link);
+    if (sender_credits == null || plant == "resend-unchecked")
+      return;
+    while (waiting[link].size() != 0 && waiting[link][0].again &&
+           sender_credits.shows_acknowledged(link, waiting[link][0].entry.sequence_number)) begin
+      port_a_block block = waiting[link].pop_front();
+      block.again = 1'b0;
+      blocks_sent_again--;
+      if (block.again_generation)
+        generation_sends_again--;
+      resends_cancelled++;
+      note($sformatf("block %s shown acknowledged (grant %0d), not sent again", block.entry.name(),
+                     sender_credits.grant[link]));
+      if (!block.reported)
+        list_outstanding(block);
+    end
   endfunction
 
   // PLANT=report-missed: the sender misses the first report that port A delivers, so that
@@ -495,9 +551,14 @@
     end
     foreach (outstanding[link][i])
       if (outstanding[link][i].entry.sequence_number == sequence_number) begin
-        outstanding[link].delete(i);
+        outstanding[link][i].reported = 1'b1;
+        if (sender_credits != null)
+          forget_finished(link);
         return;
       end
+    foreach (waiting[link][i])
+      if (waiting[link][i].again && waiting[link][i].entry.sequence_number == sequence_number)
+        waiting[link][i].reported = 1'b1;
   endfunction
 
   // blocks and groups whose last frame has left
@@ -552,6 +613,8 @@
     for (int unsigned k = 0; k < LINKS; k++) begin
       int unsigned link = (next_link + k) % LINKS;
       port_a_block block = active[link];
+      if (block == null)
+        cancel_acknowledged_resends(link);
       if (block == null && waiting[link].size() != 0 &&
           sender_may_start(link, waiting[link][0].entry.sequence_number, sender_credits)) begin
         block = waiting[link].pop_front();
@@ -597,8 +660,8 @@
   endfunction
 
   final
-    $display("port A sender: %0d blocks started, %0d sent again (%0d for a new generation), %0d first frames acknowledged (longest %.1f us), %0d refused, %0d refused under a generation the card had left, %0d link words of an older generation ignored",
-             blocks_started, blocks_sent_again, generation_sends_again, first_frames_acknowledged,
+    $display("port A sender: %0d blocks started, %0d sent again (%0d for a new generation, %0d more not sent again, shown acknowledged), %0d first frames acknowledged (longest %.1f us), %0d refused, %0d refused under a generation the card had left, %0d link words of an older generation ignored",
+             blocks_started, blocks_sent_again, generation_sends_again, resends_cancelled, first_frames_acknowledged,
              real'(longest_acknowledgement) * 1.0e-6, refused_first_frames, refused_left_generation,
              older_generation_words);
 

@@ -33,7 +33,7 @@
     longint unsigned frame_end;
     longint unsigned reset_time;
     longint unsigned sent_again;
-    logic [1:0] emitter_state;
+    logic [2:0] emitter_state;
     bit copy_complete;
     bit no_emit_done;
     bit no_report;

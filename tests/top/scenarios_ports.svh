@@ -146,9 +146,9 @@
   `define PORTS_RESET(DOMAIN) `CARD_CLOCK_RESET.reset_``DOMAIN
 
   `PORTS_FIFO_CHECK(fifo_port_a, card.key_receiver.crossing, `PORTS_RESET(rx_a), `PORTS_RESET(core))
-  `PORTS_FIFO_CHECK(fifo_reports, card.report_sender.reports.report_crossing, `PORTS_RESET(core), `PORTS_RESET(mem))
-  `PORTS_FIFO_CHECK(fifo_credits, card.report_sender.reports.credit_crossing, `PORTS_RESET(core), `PORTS_RESET(mem))
-  `PORTS_FIFO_CHECK(fifo_emit, card.key_sender.emitter.request_crossing, `PORTS_RESET(core), `PORTS_RESET(mem))
+  `PORTS_FIFO_CHECK(fifo_reports, card.report_sender.reports.report_crossing, `PORTS_RESET(core), `PORTS_RESET(mem_ports))
+  `PORTS_FIFO_CHECK(fifo_credits, card.report_sender.reports.credit_crossing, `PORTS_RESET(core), `PORTS_RESET(mem_ports))
+  `PORTS_FIFO_CHECK(fifo_emit, card.key_sender.emitter.request_crossing, `PORTS_RESET(core), `PORTS_RESET(mem_ports))
   `PORTS_FIFO_CHECK(fifo_command0, card.sram0.port.command_fifo, `PORTS_RESET(core), `PORTS_RESET(mem))
   `PORTS_FIFO_CHECK(fifo_response0, card.sram0.port.response_fifo, `PORTS_RESET(mem), `PORTS_RESET(core))
   `PORTS_FIFO_CHECK(fifo_command1, card.sram1.port.command_fifo, `PORTS_RESET(core), `PORTS_RESET(mem))

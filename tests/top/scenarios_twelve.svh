@@ -479,10 +479,13 @@
       fail($sformatf("frames_header_error rose by %0d for %0d frames of links %0d to 15",
                      card.key_receiver.frames_header_error - header_errors, frames_sent, LINKS));
 
+    // The command executor answers a link outside the count itself, ahead of key_control.
+    // +plant=bad-link-code expects key_control's 0x95 instead.
     foreach (probes[i]) begin
+      int expected = plant == "bad-link-code" ? RESULT_BAD_LINK : 8'hC0;
       host_descriptor(probes[i], factor_for(probes[i].source.n, probes[i].source.m), code, slot);
-      if (code != RESULT_BAD_LINK)
-        fail($sformatf("descriptor of %s answered %02h, %02h expected", probes[i].name(), code, RESULT_BAD_LINK));
+      if (code != expected)
+        fail($sformatf("descriptor of %s answered %02h, %02h expected", probes[i].name(), code, expected));
     end
     seed_reports = seed_report_queue.size();
     foreach (probes[i])
@@ -600,18 +603,25 @@
   // Link 5 holds a block waiting for its seed and starts its next block on a shared credit,
   // whose first frame is held back until the card has withdrawn that credit, while credit
   // frames are lost, delayed and repeated on their way to the sender. The sender hears of
-  // the new generation only after the frame has left. The frame is refused by its tag, and
-  // the block is sent again and emitted once.
+  // the new generation only after the frame has left. The frame is refused by its tag. The
+  // link gets no credit while it holds its slot, and its own credit once the waiting block
+  // is described, emitted and its slot freed. The refused block is then sent again and
+  // emitted once. PLANT=withdrawal-regrant expects a shared credit in the next grant pass.
+  localparam longint unsigned PASSED_OVER_TIME = 64'd20_000_000_000;
+
   task automatic scenario_credit_withdrawal();
     int unsigned                 link = 5;
     int unsigned                 links[$] = '{5};
     block_entry                  blocks[$];
     block_entry                  held;
+    block_entry                  waited_on[$];
     logic [GENERATION_WIDTH-1:0] generation[LINKS];
     longint unsigned             given[LINKS];
     longint unsigned             withdrawn;
     longint unsigned             deadline;
+    longint unsigned             freed;
     bit                          credit_again;
+    bit                          regranted;
 
     credit_loss = 1'b1;
     waiting_limit = 2 * TIMER_TICK + 64'd20_000_000_000;
@@ -636,8 +646,6 @@
     credit_again = card_credits.credit[link];
     $display("first frame of %s sent under generation %0d at %.3f ms, the card in generation %0d with credit %0d",
              held.name(), generation[link], now_ms(), card_credits.generation[link], credit_again);
-    if (!credit_again)
-      fail($sformatf("link %0d holds a key slot with the shared slots free and has no credit", link));
     held_link = -1;
     #1_000_000;
     wait_port_a_idle();
@@ -648,6 +656,36 @@
                      held.name(), card_credits.acknowledged(link)));
     if (refused_left_generation != 1)
       fail($sformatf("%0d first frames refused under a left generation, 1 expected", refused_left_generation));
+
+    // passed over while it holds its slot
+    while (longint'($time) < withdrawn + PASSED_OVER_TIME)
+      #1_000_000;
+    regranted = card_credits.credit[link] || credit_given_time[link] >= withdrawn;
+    $display("link %0d %.3f ms after the withdrawal: credit %0d, generation %0d, last credit given at %.3f ms",
+             link, real'(longint'($time) - withdrawn) * 1.0e-9, card_credits.credit[link],
+             card_credits.generation[link], real'(credit_given_time[link]) * 1.0e-9);
+    if (plant == "withdrawal-regrant" ? !regranted : regranted)
+      fail($sformatf("link %0d %0s a credit after its withdrawal while it holds its key slot and none is freed",
+                     link, regranted ? "given" : "not given"));
+
+    // its own credit once the waiting block has retired
+    waited_on.push_back(blocks[0]);
+    describe_acknowledged(waited_on, 20.0);
+    deadline = longint'($time) + 64'd20_000_000_000;
+    while (blocks[0].port_a_reports + blocks[0].host_reports == 0 && longint'($time) < deadline)
+      #100_000;
+    freed = longint'($time);
+    if (blocks[0].emitted != 1)
+      fail($sformatf("block %s emitted %0d times before the credit check", blocks[0].name(), blocks[0].emitted));
+    deadline = freed + 2 * CREDIT_REFRESH + 64'd1_000_000_000;
+    while (!card_credits.credit[link] && longint'($time) < deadline)
+      #100_000;
+    $display("block %s reported at %.3f ms, link %0d credit %0d at %.3f ms (generation %0d)", blocks[0].name(),
+             real'(freed) * 1.0e-9, link, card_credits.credit[link], real'(credit_given_time[link]) * 1.0e-9,
+             card_credits.generation[link]);
+    if (!card_credits.credit[link])
+      fail($sformatf("link %0d has no credit %.3f ms after its key slot was freed", link,
+                     real'(longint'($time) - freed) * 1.0e-9));
 
     sender_hear();
     wait_acknowledged(link, 46, 64'd10_000_000_000);
@@ -663,5 +701,7 @@
       fail("the credit frames were not all dropped, delayed, repeated and replayed at least once");
     if (awaited.size() != 0)
       fail($sformatf("%0d first frames not acknowledged", awaited.size()));
+    if (held.emitted != 1)
+      fail($sformatf("block %s emitted %0d times, once expected", held.name(), held.emitted));
   endtask
 `endif

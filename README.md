@@ -67,12 +67,12 @@ row names another run.
 | USB capture for both FIFO chip classes | met on paper: rising-edge capture behind a 127-tap delay, worst slack 0.018 ns (hold) for both classes and 0.376 ns output setup, with assumed figures; a PLL on usb_clk fed back through the I/O cells' clock network would give 1.357 ns (run record 21), not adopted (known issue 24) | `doc/pin_plan.rst`, `make net-io-packing`, `make unit-usb` |
 | Zeroization of every key store within 50 ms | met on release 1.1 (run record 20; the full-suite zeroization scenarios are not yet rerun on twelve links, where `top-host-zeroize`, `top-lost-clock` and `top-twelve-zeroize` pass) at the top level for the 70 stores of `tests/cases/zeroize/stores.txt`: all zero after a memory PLL loss in an emission (wipes, discard and scrub done 33.807 ms after the trigger), and all zero 50.010 ms after a memory PLL loss or a held memory reset in the middle of a job with clk_mem kept down (R18), with the host's reports of the discarded blocks received while clk_mem stays down (R42); start-up wipe done 33.566 ms after the power-on reset; a clk_ref stall (wipe done 36.118 ms after the trigger) and a wipe that cannot finish (failure at 50.001 ms) reported; open: stores that need a running clk_mem (known issue 2) | `top-zeroize-stores`, `top-zeroize-unlocked-held`, `top-zeroize-reset-held`, `top-start-up`, `top-reference-stall`, `top-wipe-failure` |
 | No port accepts a transfer while the logic behind it is in reset | met in every top-level scenario: both sides of all ten crossing FIFOs, both SRAM core ports and the register bus checked at each clock, and an access made during each domain reset | `top-reset-*` |
-| Cumulative credits | met at twelve links: 288 blocks with 554 credit frames, 184 dropped, 53 delayed, 62 repeated and 48 replayed, none refused; a first frame that meets a withdrawal is refused by its generation tag, sent again and emitted once (`top-credit-withdrawal`, full suite) | `top-credit-loss`, `top-credit-withdrawal` |
+| Cumulative credits | met at twelve links: 288 blocks with 554 credit frames, 184 dropped, 53 delayed, 62 repeated and 48 replayed, none refused (`top-credit-loss`); a first frame that meets a withdrawal (186.383 ms after the credit was given) is refused by its generation tag, the link is passed over until its waiting block retires 20 ms later, and the block is sent again and emitted once (`top-credit-withdrawal`, full suite, 993 s) | `top-credit-loss`, `top-credit-withdrawal` |
 | Duplicate emission and reconfiguration | on release 1.1 (run record 20): a block emitted again after a clk_core reset is identical to its first copy (R19); after a modelled reconfiguration the sender forgets its epoch on the host's word and five of five blocks are emitted (R15) | `top-duplicate-emission`, `top-reconfiguration` |
 | PHY management | met: the host's PHY set-up on both PHYs with read back, 2.279 ms after the PHY reset | `top-mdio` |
 | No unknown control output after reset (four-state) | met on release 1.1 (run record 20): 0 events, one block of N = 16 in Icarus | `top-four-state` |
 | 90% line coverage | met on release 1.1 (run record 20), not yet rerun on twelve links: 92.7% of 4,573 lines of `rtl/` over the CI scenarios on release 1.1 (92.6% of 4,581 lines on 8d5649a; lowest on both: lane_twiddle 45.8%, drain_multiplier 77.1%, sram_wipe 81.8%, usb_bridge 83.3%) | `top-coverage` |
-| Review findings R1 to R64 | each has a row in `doc/design_review.rst` with its test. R47 and R48 to R56 and R59 to R64 are fixed in the twelve-link RTL and its tests; R57 (a block lost under its own credit stalls its link) and R58 (a reconfiguration meeting a sender with a raised generation) are open (known issues 20 and 21) | |
+| Review findings R1 to R65 | each has a row in `doc/design_review.rst` with its test. R47, R48 to R56 and R59 to R65 are fixed in the twelve-link RTL and its tests; R57 (a block lost under its own credit stalls its link) and R58 (a reconfiguration meeting a sender with a raised generation) are open (known issues 20 and 21) | |
 | Block protocol model-checked | two Murphi models in twelve runs, with a configuration of two links and one shared slot for the withdrawal, generation and tag; longest 176 s (messages_zeroize, 1,477,112 states) against the 300 s limit; 32 planted variants each found; two counterexamples (M7, M8) fixed in the RTL and the sender rule | `make model`, `make model-planted` |
 | Planted faults | 18 rows of `tests/mutants.csv`: 11 live and caught, 7 shown equivalent; 18 SRAM controller rows caught | `make mutants`, `make unit-sram-mutants` |
 | CI within twenty minutes | `make test` at twelve links ran in about 15 minutes on 5 jobs beside the four seeds, 67 passed and 3 failed before the fixes in run record 22; `.ci/run` in a fresh clone is in run record 22. Release 1.1: 57 passed, 0 failed in 15 min 26 s (run record 20) | `.ci/run` |
@@ -252,12 +252,11 @@ row names another run.
     plant, and several unit cases read key_control's internal names. The Murphi models
     check two links: three links waiting at once and a withdrawal beside a host did not
     finish within five minutes, and messages_zeroize takes 176 s of the 300 s limit.
-28. Listed misses (`tests/known_misses.txt`): `top-zeroized-ingest`, where the card
-    acknowledges and retires the block as specified but the port A sender model sends it
-    again after the clear (R56); `top-twelve-bad-link`, whose check expected 0x95 for a
-    descriptor of links 12 to 15 where the USB interface manual gives 0xC0; and
-    `top-credit-withdrawal`, whose check expected a withdrawn link to get a credit in the
-    next grant pass, against rule 3 of Credits (R50).
+28. No test is a listed miss. The sender model of the card testbench cancels a block
+    queued to be sent again only when the newest credit words show it acknowledged, not
+    on its outcome report alone, since a report carries no epoch (M8). Two port checks of
+    the top level still read the card's reset_mem where the SRAM controllers now take
+    their own copies, one clk_mem edge apart at most.
 29. Release 2.0 is not made: `make full`, the thirty-block run on twelve links, the
     gate-level, four-state and coverage runs and a `.ci/run` from a clean checkout have
     not been run on the twelve-link RTL as one release.

@@ -90,3 +90,16 @@ M7, routed seed 4 in 404 s and met every clock (clk_core 97.19 MHz, clk_mem 156.
 frame during each of the three parity aborts was acknowledged and retired as zeroized,
 every listed store read zero, and 3 of 12 blocks were emitted and equal (the rest are
 discarded by design). It left the list of misses.
+
+Three top-level checks were brought to the specification after the CI run above: the
+descriptor code of links 12 to 15 (0xC0, the USB interface manual's), the passed-over rule in
+`top-credit-withdrawal`, and the sender model, which now checks a block queued to be sent
+again against the newest credit words before its first frame. On the final testbench every
+CI top-level scenario passed (25 of 25; longest top-reset-mem 181 s, top-zeroized-ingest
+166 s, three at a time), and of the full suite `top-credit-withdrawal` (993 s; withdrawn
+186.383 ms after the grant, link 5 without credit for 20 ms until its waiting block
+retired, the refused block sent again and emitted once), `top-twelve-idle-grants` (982 s),
+`top-twelve-zeroize` (209 s), `top-duplicate-emission` (187 s),
+`top-duplicate-emission-done` (215 s), `top-reconfiguration` (284 s) and
+`top-reports-port-a-lost` (962 s) passed. Each changed check failed once on its plant
+(bad-link-code, withdrawal-regrant, resend-unchecked).
