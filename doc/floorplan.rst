@@ -4,21 +4,23 @@ Floorplan
 The card is placed by nextpnr-ecp5 with its static placer. Only the pins and the I/O
 registers of the frozen pin plan are fixed, and no cell is constrained to a region. On
 the twelve-link RTL every clock, hold, the clock crossings and every I/O register path
-are met on all four release seeds, and each seed is placed and routed in well under an
-hour (``make pnr-seeds``, four seeds side by side, run record 22):
+are met on all four release seeds (``make release-flow``, four seeds side by side, run
+record 22):
 
-====  ===============  ===============  =======  ========  ============  ==========  ==============
-Seed  clk_core (MHz)   clk_mem (MHz)    usb_clk  clk_rx_a  Annealing     Router1     Whole run
-====  ===============  ===============  =======  ========  ============  ==========  ==============
-1     100.76           142.27           106.27   169.41    311 s         420 s       15 min 56 s
-2     105.60           148.17           104.42   151.35    225 s         631 s       17 min 40 s
-3     91.84            151.61           108.00   167.70    279 s         416 s       15 min 3 s
-4     97.19            156.47           104.83   175.99    387 s         404 s       16 min 52 s
-====  ===============  ===============  =======  ========  ============  ==========  ==============
+====  ===============  ===============  =======  ========  ==========  ==============
+Seed  clk_core (MHz)   clk_mem (MHz)    usb_clk  clk_rx_a  Router1     Whole run
+====  ===============  ===============  =======  ========  ==========  ==============
+1     103.25           149.84           106.71   169.55    324 s       about 14 min
+2     107.74           147.86           105.93   156.91    378 s       about 14 min
+3     99.37            150.72           102.23   156.18    365 s       about 14 min
+4     99.22            126.74           101.98   149.54    3,054 s     59 min 59 s
+====  ===============  ===============  =======  ========  ==========  ==============
 
-The committed seed is 12.0% above the clk_core target of 90 MHz and 13.8% above the
+The committed seed is 14.7% above the clk_core target of 90 MHz and 19.9% above the
 clk_mem target of 125 MHz. The router puts clk_rx_a and clk_rx_b on global networks on
-every seed.
+every seed. Seed 4 places the pass sequencer, output stage, USB bridge and drain
+multiplier together in the right half, as release 1.1's seed 3 did, and its router works
+through about 127,000 overused wires. The flow stops a seed at PNR_LIMIT (3600 s).
 
 Regions
 -------
@@ -67,7 +69,7 @@ registered near their loads:
   a synchronizer of its own (Clocks and resets, section Resets).
 
 The table and the picture below describe where the placer put each unit on the committed
-seed of release 1.1, so that a later change can be judged against them.
+seed of run record 22, so that a later change can be judged against them.
 
 Units
 -----
@@ -80,16 +82,16 @@ routed netlist of the committed seed (``flow/floorplan_report.py``).
 ===============================  ======  =========  ========  =======  ===  ====
 Unit                             Cells   x          y         Centre   EBR  MULT
 ===============================  ======  =========  ========  =======  ===  ====
-butterfly lanes                  8,850   13 to 90   59 to 91  56, 71   0    32
-engine buffers and twiddles      14,188  18 to 81   60 to 92  49, 79   54   0
-drain multiplier                 3,492   19 to 52   15 to 56  33, 40   2    16
-pass sequencer and output stage  10,253  18 to 89   8 to 47   41, 27   70   0
-SRAM controller 0                3,445   2 to 16    18 to 49  10, 34   2    0
-SRAM controller 1                3,325   96 to 114  6 to 42   105, 24  2    0
-key ports                        8,134   81 to 121  47 to 77  103, 59  3    0
-USB bridge                       5,449   63 to 88   3 to 32   77, 17   4    0
-key control and zeroization      7,305   58 to 104  9 to 48   81, 34   0    0
-other                            2,385   18 to 110  9 to 80   67, 46   0    0
+butterfly lanes                  8,853   28 to 94   53 to 90  60, 68   0    32
+engine buffers and twiddles      14,177  26 to 87   49 to 91  59, 72   54   0
+drain multiplier                 3,465   15 to 32   19 to 56  22, 40   2    16
+pass sequencer and output stage  10,270  11 to 88   15 to 48  36, 31   70   0
+SRAM controller 0                3,421   2 to 12    17 to 56  7, 38    2    0
+SRAM controller 1                3,346   92 to 115  6 to 32   103, 20  2    0
+key ports                        9,372   74 to 121  37 to 83  105, 57  3    0
+USB bridge                       5,736   56 to 88   3 to 28   72, 14   4    0
+key control and zeroization      7,952   53 to 103  14 to 45  79, 33   0    0
+other                            2,448   19 to 113  8 to 87   69, 43   0    0
 ===============================  ======  =========  ========  =======  ===  ====
 
 SRAM controller 0 sits against the left edge beside banks 6 and 7, and SRAM controller 1
@@ -100,7 +102,8 @@ bank 3, where both PHYs and the MDIO pins are. The butterfly lanes and the engin
 buffers fill the lower half of the device between the SRAM sides, and the pass sequencer
 with the output stage lies above them, with the drain multiplier beside SRAM controller 0
 and key_control with the zeroization logic between the sequencer and the key ports. The
-USB bridge has 700 cells more than on release 1.0, the report queue of 64 entries (R45).
+USB bridge has about 1,000 cells more than on release 1.0, the report queue of 64
+entries (R45) and the drop counts' crossing (R60).
 
 Block RAM and multipliers
 -------------------------
@@ -124,27 +127,27 @@ same report:
      - MULT18X18D columns
    * - butterfly lanes
      - none
-     - 5, 8, 9, 13, 17, 18, 22, 26, 32, 35, 36, 41, 44, 49, 50, 59, 69, 70, 73, 74, 78, 79, 82, 83, 87, 88, 91, 92, 96, 97, 100, 105
+     - 4, 8, 9, 13, 17, 18, 32, 35, 36, 40, 44, 45, 49, 50, 53, 54, 63, 69, 70, 73, 74, 82, 83, 87, 88, 91, 92, 96, 97, 100, 105, 114
    * - engine buffers and twiddles
-     - 4, 6, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40, 42, 44, 46, 49, 51, 53, 55, 58, 60, 62, 64, 69, 71, 73, 75, 78, 80, 82, 84, 87, 89, 91, 93, 96
+     - 22, 24, 26, 28, 31, 42, 44, 46, 49, 51, 53, 55, 58, 60, 62, 64, 69, 71, 73, 75, 78, 80, 82, 84, 87, 89, 91, 93, 96
      - none
    * - drain multiplier
-     - 42, 51
-     - 14, 17, 18, 22, 23, 26, 27, 31, 40, 45, 53, 54, 58
+     - 19, 24
+     - 5, 14, 17, 18, 22, 23, 26, 27, 31, 32, 41
    * - pass sequencer and output stage
-     - 4, 6, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40, 42, 44, 46, 49, 51, 53, 55, 58, 60, 62, 64, 69, 71, 73, 75, 78, 80, 82, 84, 89, 91, 93, 96, 98, 100, 102, 105, 107, 111, 114
+     - 4, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40, 42, 44, 46, 49, 51, 53, 55, 58, 62, 64, 69, 71, 73, 75, 78, 80, 82, 84, 87, 89, 91, 93, 96, 98, 100, 102, 105, 107, 109
      - none
    * - SRAM controller 0
-     - 8
+     - 4, 6
      - none
    * - SRAM controller 1
-     - 100, 109
+     - 96, 107
      - none
    * - key ports
-     - 87, 100, 109
+     - 82, 89, 107
      - none
    * - USB bridge
-     - 71, 75, 87, 89
+     - 44, 46, 58, 60
      - none
    * - key control and zeroization
      - none
@@ -156,7 +159,7 @@ same report:
 Placement picture
 -----------------
 
-``runs/20-release-1.1/placement.png`` shows the committed seed of release 1.1, one
+``runs/22-twelve-links/placement.png`` shows the committed seed of run record 22, one
 dot per placed cell, coloured by unit: lanes red, engine blue, drain multiplier orange,
 pass sequencer and output stage green, SRAM controllers purple, key ports cyan, USB
 bridge yellow, key_control and zeroization pink, other logic grey.
@@ -166,18 +169,14 @@ Open points
 
 Both SRAM controllers and card_top take zeroize into clk_mem through cdc_sync instances
 with the same input, and synthesis merges them into one flip-flop, so the zeroize level of
-both controllers comes from one place on the die. It is the critical clk_mem path of
-seeds 1 and 3 in run record 22 (4.48 ns of routing from x 9 to x 116 on seed 1, 142.27
-MHz) and is met. A register copy in each controller does not separate them, because
-synthesis takes the copy into the synchronizer's two-entry array as its output register
-and then merges the arrays. A synchronizer whose stages are one vector in a kept process,
-as in reset_sync, stays one per instance in a trial synthesis, and cdc_sync has not been
-changed yet.
+both controllers comes from one place on the die, and its net is among the longest clk_mem
+paths (met). A register copy in each controller does not separate them, because synthesis
+takes the copy into the synchronizer's two-entry array as its output register and then
+merges the arrays. A synchronizer whose stages are one vector in a kept process, as in
+reset_sync, stays one per instance in a trial synthesis, and cdc_sync has not been changed
+yet.
 
-clk_core on seed 3 is 91.84 MHz, 2% above its target. Its critical path runs from port
-A's receive crossing into key_control's frame slice (control.slice_next) through eight
-LUT levels and 8.87 ns of routing.
-
-Release 1.1's seed 3 took 14,911 s in router1 (run record 20). No seed of run record 22
-took more than 631 s, and seed 3 placed with a wire length of 266,272, the shortest of the
-four.
+Seed 4's placement has no RTL cause found. An earlier build of the twelve-link change,
+before the reset-style change and M7, routed seed 4 in 404 s and the same seed now takes
+3,054 s, so the pattern follows small changes of the netlist, and seed 4 meets clk_mem by
+only 1.4%.

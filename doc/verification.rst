@@ -501,6 +501,37 @@ gives 65 of the card's 137 block RAMs. The model was rewritten (6f65b60). Before
 corner-turn fix, the scenarios with four-step blocks passed only with
 ``SRAM_POWER_UP=zero``.
 
+Results at twelve links
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The twelve-link RTL (run record 22, ``runs/22-twelve-links``) has been run through CI and
+the full-suite scenarios below, not yet through the other full-size runs, so the rows
+above stay those of release 1.1. Wall times are with three scenarios at a time on a loaded
+machine.
+
+============================  ==================================================================================
+Scenario                      Result
+============================  ==================================================================================
+top-twelve-limit              passed, 60 of 60 blocks equal, every link held back by its credit, 1.491 ms
+top-twelve-one-busy           passed, the busy link holds five key slots (LINK_STATE), 6 of 6 equal
+top-twelve-late-seeds         passed, 17 of 17 equal, 0x92 once the link's own and the four shared seed slots
+                              are taken
+top-twelve-wrap               passed, 22 of 22 equal across 2^32 - 1 to 0 on links 8 to 11, 10.771 ms
+top-twelve-bad-link           passed, 0xC0 for links 12 to 15, four frames counted in frames_header_error
+top-credit-loss               passed, 288 of 288 equal, 554 credit frames (184 dropped, 53 delayed, 62
+                              repeated, 48 replayed), none refused, 9.031 ms
+top-drop-port-a               passed, PORT_A_REPORTS_DROPPED 16 after 80 reports
+top-drop-reports              passed, REPORTS_DROPPED 19 after 100 reports
+top-drop-packets              passed, PACKETS_DROPPED 5 after 7 chunks
+top-zeroized-ingest           passed, the frames acknowledged and the block retired as zeroized, 166 s
+top-abort-ingest              passed, each frame during the three parity aborts retired as zeroized, 505 s
+top-credit-withdrawal         passed, refused by its tag 186.383 ms after the grant, sent again once, 993 s
+top-twelve-idle-grants        passed, 982 s
+top-twelve-zeroize            passed, 209 s
+top-reconfiguration           passed, 284 s
+top-reports-port-a-lost       passed, 962 s
+============================  ==================================================================================
+
 Limits
 ------
 

@@ -22,10 +22,14 @@ pack-check: synth
 	  --log $(FLOW)/pack.log
 	python3 flow/check_pack.py $(FLOW)/pack.log $(FLOW)/card_top.json
 
+# A seed that has not placed and routed within PNR_LIMIT seconds is stopped and fails, so
+# that a congested placement ends the flow rather than holding it for hours.
+PNR_LIMIT ?= 3600
+
 pnr: synth
 	python3 scripts/stage.py $(FLOW)/pnr_$(SEED).stamp --in $(FLOW)/card_top.json $(LPF) \
 	  --out $(FLOW)/card_$(SEED).config $(FLOW)/report_$(SEED).json -- \
-	  nextpnr-ecp5 $(ECP5_DEVICE) --json $(FLOW)/card_top.json --lpf $(LPF) --placer static --seed $(SEED) \
+	  timeout $(PNR_LIMIT) nextpnr-ecp5 $(ECP5_DEVICE) --json $(FLOW)/card_top.json --lpf $(LPF) --placer static --seed $(SEED) \
 	    --textcfg $(FLOW)/card_$(SEED).config --sdf $(FLOW)/card_$(SEED).sdf --report $(FLOW)/report_$(SEED).json --detailed-timing-report \
 	    --write $(FLOW)/routed_$(SEED).json --log $(FLOW)/pnr_$(SEED).log
 

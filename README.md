@@ -58,10 +58,10 @@ row names another run.
 | 6 Mb/s on 2^20-bit blocks | met on release 1.1 through the card with the start-up wipe and random SRAM contents: 152.545 ms a block, 6.874 Mb/s (all ones 152.684 ms, 6.868 Mb/s); n = m = 2^19 + 1 takes 149.437 ms, 3.508 Mb/s, since it needs the same 2^21-point transform (run record 20). On twelve links one full-size block on link 11 took 152.417 ms from key to emission (a trial of the thirty-block run's first block there, CI build, run record 22); the full-size runs are not yet rerun | `top-full-block` |
 | SRAM share below 70% | 48.8% at n = 2^20 through the card on release 1.1, 48.9% derived; the twelve-link change leaves the transform path as it was | `top-full-block`, `make model-budget` |
 | Thirty consecutive 1-Mbit blocks at 6 Mb/s, every output equal to the model | met on release 1.1 (run record 20): thirty consecutive 2^20-bit blocks with a fresh key and seed each (cases p100 to p129), SRAMs at random power-up contents and the start-up wipe, 30 of 30 emitted once and equal to the reference, 6.023 Mb/s from the first key frame to the last final key, longest block 152.685 ms from key to emission, 5,257.650 ms simulated in 21,743 s; SRAM share 48.8% a block (`top-full-block`). The run now puts its blocks on all twelve links in turn; open on the twelve-link RTL (known issue 1). The reference and transform models pass on all thirty (`model-full`) | `top-full-rate` |
-| Every clock, committed seed and one of three others | met at twelve links on seeds 1 to 3 (run record 22): committed seed 1 clk_core 103.25 MHz (14.7% above 90), clk_mem 149.84 MHz (19.9% above 125), usb_clk 106.71 MHz (60), rx_a 169.55 MHz (125); seeds 2 and 3 clk_core 107.74 and 99.37 MHz, clk_mem 147.86 and 150.72 MHz. Seed 4 had not finished routing (known issue 4). Release 1.1 met on all four (run record 20) | `make release-flow` |
-| Hold | met at twelve links on seeds 1 to 3, 141,690 register inputs each, worst +359 ps (run record 22); seed 4 not routed yet | `flow/check_hold_seeds.py` |
-| Clock crossings listed, synchronized and bounded | met at twelve links on seeds 1 to 3, 968 crossing inputs in 71 groups each (run record 22) | `flow/check_crossings.py` |
-| Every I/O register path bounded | met at twelve links on seeds 1 to 3: 330 I/O registers and 2,470 paths each, worst margin 3.013 ns on the committed seed (clk_mem), 3.126 and 2.951 ns on seeds 2 and 3 (run record 22) | `flow/check_io_paths.py`, `doc/pin_plan.rst` |
+| Every clock, committed seed and one of three others | met at twelve links on all four seeds (run record 22): committed seed 1 clk_core 103.25 MHz (14.7% above 90), clk_mem 149.84 MHz (19.9% above 125), usb_clk 106.71 MHz (60), rx_a 169.55 MHz (125); seeds 2 to 4 clk_core 107.74, 99.37 and 99.22 MHz, clk_mem 147.86, 150.72 and 126.74 MHz. Seed 4 took 59 min 59 s (known issue 4) | `make release-flow` |
+| Hold | met at twelve links on all four seeds, 141,690 register inputs each, worst +359 ps (run record 22) | `flow/check_hold_seeds.py` |
+| Clock crossings listed, synchronized and bounded | met at twelve links on all four seeds, 968 crossing inputs in 71 groups each (run record 22) | `flow/check_crossings.py` |
+| Every I/O register path bounded | met at twelve links on all four seeds: 330 I/O registers and 2,470 paths each, worst margin 3.013 ns on the committed seed (clk_mem), 3.126, 2.951 and 2.871 ns on seeds 2 to 4 (run record 22) | `flow/check_io_paths.py`, `doc/pin_plan.rst` |
 | Bitstream | packs for the committed seed at twelve links (run record 22), and for release 1.1 (run record 20) | `make bitstream`, `make release-flow` |
 | Frozen pin and bank plan, 173 pins | met and checked; clock targets and PLL dividers checked against the clock plan | `make pins-check`, `flow/check_clocks.py` |
 | USB capture for both FIFO chip classes | met on paper: rising-edge capture behind a 127-tap delay, worst slack 0.018 ns (hold) for both classes and 0.376 ns output setup, with assumed figures; a PLL on usb_clk fed back through the I/O cells' clock network would give 1.357 ns (run record 21), not adopted (known issue 24) | `doc/pin_plan.rst`, `make net-io-packing`, `make unit-usb` |
@@ -75,7 +75,7 @@ row names another run.
 | Review findings R1 to R65 | each has a row in `doc/design_review.rst` with its test. R47, R48 to R56 and R59 to R65 are fixed in the twelve-link RTL and its tests; R57 (a block lost under its own credit stalls its link) and R58 (a reconfiguration meeting a sender with a raised generation) are open (known issues 20 and 21) | |
 | Block protocol model-checked | two Murphi models in twelve runs, with a configuration of two links and one shared slot for the withdrawal, generation and tag; longest 176 s (messages_zeroize, 1,477,112 states) against the 300 s limit; 32 planted variants each found; two counterexamples (M7, M8) fixed in the RTL and the sender rule | `make model`, `make model-planted` |
 | Planted faults | 18 rows of `tests/mutants.csv`: 11 live and caught, 7 shown equivalent; 18 SRAM controller rows caught | `make mutants`, `make unit-sram-mutants` |
-| CI within twenty minutes | `make test` at twelve links ran in about 15 minutes on 5 jobs beside the four seeds, 67 passed and 3 failed before the fixes in run record 22; `.ci/run` in a fresh clone is in run record 22. Release 1.1: 57 passed, 0 failed in 15 min 26 s (run record 20) | `.ci/run` |
+| CI within twenty minutes | met at twelve links: `.ci/run` in a fresh clone of 873c4d2 with an empty HOME ended 70 passed, 0 failed in 18 min 32 s, beside a routing seed and five full-suite scenarios; `mutants` (783 s) is the long pole (run record 22) | `.ci/run` |
 
 ## Known issues
 
@@ -103,13 +103,13 @@ row names another run.
    reset can issue one stray read or write at its edge, which the wipe that it triggers
    overwrites.
 4. Routing time: the flow places without regions since the two RTL causes that they
-   held were fixed (R62, R63). On the twelve-link RTL seeds 1 to 3 placed and routed in
-   about 15 minutes each (router1 324 to 378 s), but seed 4 placed the sequencer and
-   output stage in the right half with the bridge and drain multiplier beside them, the
-   pattern of release 1.1's seed 3, and its router1 still had about 127,000 overused
-   wires after 884 s (run record 22). An earlier build of the same change routed seed 4 in
-   404 s, so the pattern follows small netlist changes and has no RTL cause found yet. The
-   flow does not stop a seed at an hour. Release 1.1's seed 3 took 14,911 s.
+   held were fixed (R62, R63), and stops a seed at PNR_LIMIT (3600 s). On the twelve-link
+   RTL seeds 1 to 3 placed and routed in about 14 minutes each (router1 324 to 378 s), and
+   seed 4 in 59 min 59 s: its placement crowds the pass sequencer, output stage, bridge and
+   drain multiplier into the right half, the pattern of release 1.1's seed 3 (14,911 s),
+   router1 took 3,054 s and clk_mem is met by 1.4% (run record 22). An earlier build of the
+   same change routed seed 4 in 404 s, so the pattern follows small netlist changes and has
+   no RTL cause found yet; the one-hour aim is met by one second on a loaded machine.
 5. The full-size runs are long: the thirty-block run about six to seven hours,
    `top-full-block` about 40 minutes, each run of ten consecutive full-size blocks about
    two and a half hours, the report-path scenarios of the descriptor timeout about 20

@@ -32,6 +32,17 @@ top-drop-reports: REPORTS_DROPPED 19 after 100 reports; top-drop-port-a: 16 afte
 unit-key-control: passed (79 s); unit-key-control-8: passed (63 s); mutants: passed (535 s)
 ```
 
+`.ci/run` in a fresh clone of 873c4d2 with an empty HOME, beside seed 4 above, a fifth
+seed and five full-suite scenarios:
+
+```
+mutants: passed (783 s)
+pack-check: passed (523 s)
+unit-sequencer-controller: passed (402 s)
+70 passed, 0 failed
+real 1112.49 s
+```
+
 ## Models
 
 `make model`: twelve runs, all passed; `make model-planted`: 32 of 32 planted variants
@@ -50,7 +61,10 @@ read_address's enable, 6.74 ns of routing), seeds 2 and 3 met, and seed 4's rout
 had about 111,500 overused wires after 3,800 s, when it was stopped. Its clk_mem paths on
 seeds 2 and 3 were reset_mem and zeroize_mem across the die. The fixes: the emitter loads a
 registered copy of the request (R59), port A and B's transmit side takes reset_mem_ports
-(R62), and the regions were dropped.
+(R62), and the regions were dropped. With these fixes alone, before the reset-style change
+and M7, the four seeds met every clock, hold, crossing and I/O check: clk_core 100.76,
+105.60, 91.84 and 97.19 MHz, clk_mem 142.27, 148.17, 151.61 and 156.47 MHz, router1 420,
+631, 416 and 404 s.
 
 Final run, `make release-flow` in a copy of the tree, `--placer static`, no regions:
 
@@ -59,30 +73,38 @@ Final run, `make release-flow` in a copy of the tree, `--placer static`, no regi
 | 1 | 103.25 | 149.84 | 106.71 | 169.55 | 324 s | +359 ps |
 | 2 | 107.74 | 147.86 | 105.93 | 156.91 | 378 s | +359 ps |
 | 3 | 99.37 | 150.72 | 102.23 | 156.18 | 365 s | +359 ps |
-| 4 | see below | | | | | |
+| 4 | 99.22 | 126.74 | 101.98 | 149.54 | 3,054 s | +359 ps |
 
 Seed 1 is 14.7% above the clk_core target and 19.9% above clk_mem. Seeds 1 to 3 each placed
-and routed in about 14 minutes after a synthesis of 5 minutes.
+and routed in about 14 minutes after a synthesis of 5 minutes. Seed 4 took 59 min 59 s:
+it placed with an estimate of 71.78 MHz on clk_core and 81.47 MHz on clk_mem (82.8 to
+90.3 and 94.8 to 103.9 MHz on the other seeds), with the pass sequencer, output stage,
+bridge and drain multiplier crowded into the right half as on release 1.1's seed 3, and
+router1 worked through about 127,000 overused wires for 3,054 s. It meets every clock, but
+clk_mem by only 1.4%. No RTL cause has been found: the timing fixes' own run, on the RTL
+before the reset-style change and M7, routed seed 4 in 404 s (clk_core 97.19 MHz, clk_mem
+156.47 MHz). A fifth placement, seed 9, run once more by hand, met every clock in about 20
+minutes (clk_core 100.05 MHz, clk_mem 147.93 MHz).
 
 ```
-check_timing: passed                       (seeds 1, 2, 3)
-hold: 141690 register inputs checked within their own clock, worst slack 359 ps
-check_hold_seeds: passed                    (committed seed and 2 of 2 others)
-check_crossings: passed (968 crossing inputs in 71 groups)        each of seeds 1 to 3
-check_io_paths: passed (330 I/O registers, 2470 paths)            worst 3.013, 3.126, 2.951 ns
-ecppack --compress build/flow/card_1.config build/flow/card_1.bit  packed
+committed seed meets every clock, 3 of 3 other seeds meet every clock
+check_timing: passed
+hold: 141690 register inputs checked within their own clock, worst slack 359 ps   (each seed)
+hold: committed seed meets, 3 of 3 other seeds meet
+check_crossings: passed (968 crossing inputs in 71 groups)                         (each seed)
+check_io_paths: passed (330 I/O registers, 2470 paths)   worst 3.013, 3.126, 2.951, 2.871 ns
+I/O register paths met on seeds: 1 2 3 4
+ecppack --compress build/flow/card_1.config build/flow/card_1.bit                  packed
 TRELLIS_COMB 41398/83640, TRELLIS_FF 26818, DP16KD 137/208, MULT18X18D 48/156, DCCA 6/56
 ```
 
+Since this run, the flow stops a seed that has not placed and routed within PNR_LIMIT
+(3600 s): `make pnr SEED=8 PNR_LIMIT=20` ended with make's error 124 and no report, and
+`check_timing` fails a seed without a report. Seed 4 of this run would have been within the
+limit by one second, on a machine loaded with other runs.
+
 Both receive clocks are on global networks on every seed, and each SRAM controller's
 command reset synchronizer sits beside its controller. `placement.png` is seed 1.
-
-Seed 4 placed with a placer estimate of 71.78 MHz on clk_core and 81.47 MHz on clk_mem (the
-other seeds' estimates were 82.8 to 90.3 and 94.8 to 103.9 MHz), with the pass sequencer,
-output stage, bridge and drain multiplier crowded into the right half as on release 1.1's
-seed 3, and its router1 still had about 127,000 overused wires after 1,337 s. No RTL cause
-has been found: the timing fixes' own run, on the RTL before the reset-style change and
-M7, routed seed 4 in 404 s and met every clock (clk_core 97.19 MHz, clk_mem 156.47 MHz).
 
 ## Full-suite scenarios on this RTL
 
