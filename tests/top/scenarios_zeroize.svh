@@ -149,7 +149,7 @@
         first_status[ZEROIZE_STATUS_CAUSES-1:0] != '0 || first_status[ZEROIZE_STATUS_FAILURE])
       fail($sformatf("card not zeroized for start-up alone after configuration, status %h", first_status));
 
-    // a descriptor is refused, and port A drops a key frame unacknowledged and unreported
+    // a descriptor is refused, and a key frame is acknowledged and its block retired as zeroized
     expect_descriptor_refused(7, 900);
     early = add_block(3, 500, load_case("n64_m33_p24"), EXPECT_NOT_EMITTED);
     send_without_credit(early);
@@ -191,9 +191,10 @@
     sram0.forbid_nonzero = 1'b0;
     sram1.forbid_nonzero = 1'b0;
     check_not_bound(early);
-    if (early.host_reports != 0 || early.port_a_reports != 0)
-      fail($sformatf("block %s sent during the start-up wipe was reported (%02h, %02h)", early.name(),
-                     early.host_code, early.port_a_code));
+    if (early.host_reports != 1 || early.port_a_reports != 1 || early.host_code != 8'h8A ||
+        early.port_a_code != 8'h8A)
+      fail($sformatf("block %s sent during the start-up wipe: %0d host and %0d port A reports (%02h, %02h), one 8a each expected",
+                     early.name(), early.host_reports, early.port_a_reports, early.host_code, early.port_a_code));
 
     entry = add_block(0, 1, load_case("n257_m200_p22"), EXPECT_EMIT);
     apply_output_plant(entry, 0);

@@ -125,3 +125,13 @@ retired, the refused block sent again and emitted once), `top-twelve-idle-grants
 `top-duplicate-emission-done` (215 s), `top-reconfiguration` (284 s) and
 `top-reports-port-a-lost` (962 s) passed. Each changed check failed once on its plant
 (bad-link-code, withdrawal-regrant, resend-unchecked).
+
+`top-start-up` failed once on this RTL: the block that it sends during the start-up wipe was
+acknowledged and reported as zeroized (0x8A on both paths), where the check still expected
+release 1.1's drop. The specification gives the acknowledgement for every zeroization, the
+start-up wipe's included, so the check now requires one 0x8A on each path, and the
+scenario passes (start-up wipe done 33.566 ms after the power-on reset, card cleared at
+33.7 ms). The new form of the check has not been run against an RTL that drops the frame.
+Also passed on this RTL: `top-zeroize-stores` (wipes, discard and scrub done 33.807 ms after
+the trigger, 70 listed stores, none not zero), `top-gate` (one block of N = 16 equal on the
+synthesized netlist) and `top-four-state` (0 unknown control output events).
