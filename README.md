@@ -46,15 +46,16 @@ per-link credit generation that every key frame carries, and the findings that r
 1.1 left open are fixed except those listed below. Release 1.1 is commit 98aad64, with
 eight links (run record 20). On the twelve-link RTL, this repository's `make test`, the
 full-suite scenarios named in the table, `make model`, `make model-planted` and the four
-placement seeds have been run (run record 22). The full-size runs of `make full` (the
-thirty-block run with its blocks on all twelve links, `top-full-block`, the gate-level,
-four-state and coverage runs) have not been run on it, and no release has been made of
+placement seeds have been run (run record 22). Of the full-size runs of `make full`, the
+gate-level, four-state, start-up and zeroization-store runs have been run on it; the
+thirty-block run with its blocks on all twelve links, `top-full-block` and the coverage
+run have not, and no release has been made of
 it: rows that give release 1.1's figures say so. Figures come from run record 22 unless a
 row names another run.
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Output equal to the GF(2) product | met through the card's pins on every CI scenario at twelve links (N = 1 to 2^15, all-ones key and seed, interleaved links on all twelve, errors, parity faults, a lost clock, host zeroization, each domain reset, credit loss with 288 blocks on twelve links); on release 1.1 also on three full-size blocks, the thirty full-size cases and the gate-level netlist for N = 16 (run record 20), not yet rerun on twelve links | `make test`, `top-full-block`, `top-full-rate`, `top-gate` |
+| Output equal to the GF(2) product | met through the card's pins on every CI scenario at twelve links (N = 1 to 2^15, all-ones key and seed, interleaved links on all twelve, errors, parity faults, a lost clock, host zeroization, each domain reset, credit loss with 288 blocks on twelve links); on the gate-level netlist for N = 16 at twelve links (run record 22); on release 1.1 also on three full-size blocks and the thirty full-size cases (run record 20), not yet rerun on twelve links | `make test`, `top-full-block`, `top-full-rate`, `top-gate` |
 | 6 Mb/s on 2^20-bit blocks | met on release 1.1 through the card with the start-up wipe and random SRAM contents: 152.545 ms a block, 6.874 Mb/s (all ones 152.684 ms, 6.868 Mb/s); n = m = 2^19 + 1 takes 149.437 ms, 3.508 Mb/s, since it needs the same 2^21-point transform (run record 20). On twelve links one full-size block on link 11 took 152.417 ms from key to emission (a trial of the thirty-block run's first block there, CI build, run record 22); the full-size runs are not yet rerun | `top-full-block` |
 | SRAM share below 70% | 48.8% at n = 2^20 through the card on release 1.1, 48.9% derived; the twelve-link change leaves the transform path as it was | `top-full-block`, `make model-budget` |
 | Thirty consecutive 1-Mbit blocks at 6 Mb/s, every output equal to the model | met on release 1.1 (run record 20): thirty consecutive 2^20-bit blocks with a fresh key and seed each (cases p100 to p129), SRAMs at random power-up contents and the start-up wipe, 30 of 30 emitted once and equal to the reference, 6.023 Mb/s from the first key frame to the last final key, longest block 152.685 ms from key to emission, 5,257.650 ms simulated in 21,743 s; SRAM share 48.8% a block (`top-full-block`). The run now puts its blocks on all twelve links in turn; open on the twelve-link RTL (known issue 1). The reference and transform models pass on all thirty (`model-full`) | `top-full-rate` |
@@ -65,12 +66,12 @@ row names another run.
 | Bitstream | packs for the committed seed at twelve links (run record 22), and for release 1.1 (run record 20) | `make bitstream`, `make release-flow` |
 | Frozen pin and bank plan, 173 pins | met and checked; clock targets and PLL dividers checked against the clock plan | `make pins-check`, `flow/check_clocks.py` |
 | USB capture for both FIFO chip classes | met on paper: rising-edge capture behind a 127-tap delay, worst slack 0.018 ns (hold) for both classes and 0.376 ns output setup, with assumed figures; a PLL on usb_clk fed back through the I/O cells' clock network would give 1.357 ns (run record 21), not adopted (known issue 24) | `doc/pin_plan.rst`, `make net-io-packing`, `make unit-usb` |
-| Zeroization of every key store within 50 ms | met on release 1.1 (run record 20; the full-suite zeroization scenarios are not yet rerun on twelve links, where `top-host-zeroize`, `top-lost-clock` and `top-twelve-zeroize` pass) at the top level for the 70 stores of `tests/cases/zeroize/stores.txt`: all zero after a memory PLL loss in an emission (wipes, discard and scrub done 33.807 ms after the trigger), and all zero 50.010 ms after a memory PLL loss or a held memory reset in the middle of a job with clk_mem kept down (R18), with the host's reports of the discarded blocks received while clk_mem stays down (R42); start-up wipe done 33.566 ms after the power-on reset; a clk_ref stall (wipe done 36.118 ms after the trigger) and a wipe that cannot finish (failure at 50.001 ms) reported; open: stores that need a running clk_mem (known issue 2) | `top-zeroize-stores`, `top-zeroize-unlocked-held`, `top-zeroize-reset-held`, `top-start-up`, `top-reference-stall`, `top-wipe-failure` |
+| Zeroization of every key store within 50 ms | met at twelve links for the 70 stores of `tests/cases/zeroize/stores.txt` after a memory PLL loss in an emission (wipes, discard and scrub done 33.807 ms after the trigger, `top-zeroize-stores`), for the start-up wipe (done 33.566 ms after the power-on reset) and in `top-host-zeroize`, `top-lost-clock` and `top-twelve-zeroize` (run record 22); the other figures are release 1.1's (run record 20) at the top level for the 70 stores of `tests/cases/zeroize/stores.txt`: all zero after a memory PLL loss in an emission (wipes, discard and scrub done 33.807 ms after the trigger), and all zero 50.010 ms after a memory PLL loss or a held memory reset in the middle of a job with clk_mem kept down (R18), with the host's reports of the discarded blocks received while clk_mem stays down (R42); start-up wipe done 33.566 ms after the power-on reset; a clk_ref stall (wipe done 36.118 ms after the trigger) and a wipe that cannot finish (failure at 50.001 ms) reported; open: stores that need a running clk_mem (known issue 2) | `top-zeroize-stores`, `top-zeroize-unlocked-held`, `top-zeroize-reset-held`, `top-start-up`, `top-reference-stall`, `top-wipe-failure` |
 | No port accepts a transfer while the logic behind it is in reset | met in every top-level scenario: both sides of all ten crossing FIFOs, both SRAM core ports and the register bus checked at each clock, and an access made during each domain reset | `top-reset-*` |
 | Cumulative credits | met at twelve links: 288 blocks with 554 credit frames, 184 dropped, 53 delayed, 62 repeated and 48 replayed, none refused (`top-credit-loss`); a first frame that meets a withdrawal (186.383 ms after the credit was given) is refused by its generation tag, the link is passed over until its waiting block retires 20 ms later, and the block is sent again and emitted once (`top-credit-withdrawal`, full suite, 993 s) | `top-credit-loss`, `top-credit-withdrawal` |
 | Duplicate emission and reconfiguration | on release 1.1 (run record 20): a block emitted again after a clk_core reset is identical to its first copy (R19); after a modelled reconfiguration the sender forgets its epoch on the host's word and five of five blocks are emitted (R15) | `top-duplicate-emission`, `top-reconfiguration` |
 | PHY management | met: the host's PHY set-up on both PHYs with read back, 2.279 ms after the PHY reset | `top-mdio` |
-| No unknown control output after reset (four-state) | met on release 1.1 (run record 20): 0 events, one block of N = 16 in Icarus | `top-four-state` |
+| No unknown control output after reset (four-state) | met at twelve links (run record 22) and on release 1.1: 0 events, one block of N = 16 in Icarus | `top-four-state` |
 | 90% line coverage | met on release 1.1 (run record 20), not yet rerun on twelve links: 92.7% of 4,573 lines of `rtl/` over the CI scenarios on release 1.1 (92.6% of 4,581 lines on 8d5649a; lowest on both: lane_twiddle 45.8%, drain_multiplier 77.1%, sram_wipe 81.8%, usb_bridge 83.3%) | `top-coverage` |
 | Review findings R1 to R65 | each has a row in `doc/design_review.rst` with its test. R47, R48 to R56 and R59 to R65 are fixed in the twelve-link RTL and its tests; R57 (a block lost under its own credit stalls its link) and R58 (a reconfiguration meeting a sender with a raised generation) are open (known issues 20 and 21) | |
 | Block protocol model-checked | two Murphi models in twelve runs, with a configuration of two links and one shared slot for the withdrawal, generation and tag; longest 176 s (messages_zeroize, 1,477,112 states) against the 300 s limit; 32 planted variants each found; two counterexamples (M7, M8) fixed in the RTL and the sender rule | `make model`, `make model-planted` |
@@ -257,6 +258,7 @@ row names another run.
     on its outcome report alone, since a report carries no epoch (M8). Two port checks of
     the top level still read the card's reset_mem where the SRAM controllers now take
     their own copies, one clk_mem edge apart at most.
-29. Release 2.0 is not made: `make full`, the thirty-block run on twelve links, the
-    gate-level, four-state and coverage runs and a `.ci/run` from a clean checkout have
-    not been run on the twelve-link RTL as one release.
+29. Release 2.0 is not made: `make full` as committed, with the thirty-block run on
+    twelve links, `top-full-block` and the coverage run, has not been run on the
+    twelve-link RTL from a clean checkout, and the USB PLL scheme (known issue 24) is not
+    decided.
