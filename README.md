@@ -51,7 +51,7 @@ gate-level, four-state, start-up and zeroization-store runs have been run on it;
 thirty-block run with its blocks on all twelve links, `top-full-block` and the coverage
 run have not, and no release has been made of
 it: rows that give release 1.1's figures say so. Figures come from run record 22 unless a
-row names another run.
+row names another run; its RTL is that of a3ba635, unchanged since.
 
 | Requirement | State | Evidence |
 |---|---|---|

@@ -7,7 +7,8 @@ generation advanced, the generation's low 7 bits in every key frame's flags, and
 frame bound only under its link's generation (R48 to R53). It also fixes R47 (port A while
 zeroized), the drop counts (R60), the reset style (R61), the two causes of the placement
 regions (R62, R63) and port B's emitter path (R59). The figures below are from the RTL of
-the commit that adds this record.
+a3ba635, which the later commits of this record leave unchanged (they change tests,
+documents and the flow's PNR_LIMIT); the CI run in a fresh clone is of 873c4d2.
 
 ## CI
 
