@@ -780,6 +780,17 @@ reference stall when clk_ref shows no edge for 60,000 of its clocks (1 ms) durin
 zeroization. The stall is shown at once on reference_stall and becomes a failure when
 clk_ref returns.
 
+A memory PLL that does not lock again leaves the SRAMs without a clock, so the rest of
+their wipe cannot run, and the stores of clk_mem that are cleared only while it runs
+(port B's word buffer and the SRAM controllers' write buffer, write pipeline and response
+skid) keep their words, a known issue. The card then reports the failure
+in ZEROIZE_STATUS at 50 ms after the first trigger, with the wipe-done bit of each SRAM
+that was not finished clear, and refuses the host's clear. The operator must then remove
+power from the card, which is the only way that the SRAMs and those stores lose their
+contents, and must treat every block that was bound or in transmission when the trigger
+came as exposed to the card's hardware (not to any port: the card sends no key while
+zeroized, and no register reads a key store).
+
 Resets of one domain
 --------------------
 

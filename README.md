@@ -93,7 +93,10 @@ row names another run; its RTL is that of a3ba635, unchanged since.
    runs, which an unlocked PLL need not keep doing. The SRAMs cannot be wiped either. The
    failure is reported at 50 ms. The top-level PLL model keeps its clock running out of
    lock, and the held scenarios have no emission in flight, so the top level reads all 70
-   stores zero; unit-sram stops clk_mem and counts the stores that stay.
+   stores zero; unit-sram stops clk_mem and counts the stores that stay. The key handling
+   manual (Zeroization) says what the card reports then and that the operator must remove
+   power. Clearing the stores from the device's internal oscillator behind a DCSC clock
+   select (nextpnr-ecp5 has both cells) was not tried.
 3. Torn commands at the zeroization clear and at the resets are simulated by
    `unit-sram-tear`, which tears the SRAM controller's command read register, response read
    register, queue and queue control at the clk_mem edge at which each clear lands: in
