@@ -82,7 +82,7 @@ row names another run; its RTL is that of a3ba635, unchanged since.
 
 1. The thirty-block run takes six hours in one simulation (6 h 2 min on release 1.1 at
    243 us/s with the build without the testbench's forces), so it must start at the
-   beginning of a session. It has not been run on the twelve-link RTL: it now puts its
+   beginning of a working day. It has not been run on the twelve-link RTL: it now puts its
    blocks on all twelve links in turn, and only its first block on link 11 was tried
    (152.417 ms from key to emission, run record 22). `make full` now runs it, with the
    other full-size runs, and builds their shared testbench once (`make full-shared`
