@@ -120,9 +120,11 @@ row names another run; its RTL is that of a3ba635, unchanged since.
    minutes each, the zeroization, duplicate-emission and reconfiguration scenarios three
    to five minutes each, the withdrawal scenarios about 17 minutes each, and
    `release-flow` as long as its slowest seed's routing (known issue 4). `make full`
-   builds a second card testbench at -Os for the
-   full-size runs (about 15 minutes), since the CI build compiles the scenarios' coroutine
-   without optimisation (run record 20).
+   builds a second card testbench at -Os for the full-size runs, since the CI build
+   compiles the scenarios' coroutine without optimisation (run record 20). With the
+   twelve-link scenarios that coroutine file grew from 8.5 MB to 14.6 MB, and its -Os
+   compile (about 15 minutes on release 1.1) had not ended after 54 minutes, beside the
+   coverage build's (run record 22).
 6. Margins that rest on assumed figures: the USB capture's 0.018 ns of hold, the SRAM
    capture's 85-tap delay (tap delay 25 ps plus or minus 15%, not timed by nextpnr, and
    zero in simulation), the SRAM, RGMII and USB chip figures marked assumed in the pin

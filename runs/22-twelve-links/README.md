@@ -136,3 +136,8 @@ scenario passes (start-up wipe done 33.566 ms after the power-on reset, card cle
 Also passed on this RTL: `top-zeroize-stores` (wipes, discard and scrub done 33.807 ms after
 the trigger, 70 listed stores, none not zero), `top-gate` (one block of N = 16 equal on the
 synthesized netlist) and `top-four-state` (0 unknown control output events).
+
+`top-full-block` and `top-coverage` were started on this RTL and did not end before this
+record was written: the card testbench's coroutine file is now 14.6 MB (8.5 MB on release
+1.1), and its compiles at -Os for the full-size build and with coverage had both run for
+54 minutes without ending. CI compiles that file without optimisation and is not affected.
