@@ -258,10 +258,13 @@ both of its clocks, the command executor included.
 cdc_pulse drops the events that its source offers in reset. source_reset clears a
 flip-flop (source_open) asynchronously and drives nothing else, and source_open enables
 the toggle, so an event in the first source clock after the reset is dropped as well.
-The bridge's zeroize and clear pulses enter cdc_pulse with source_reset tied low, because
-the parser holds them low in reset. A simulation check that must stay quiet in reset reads
-the reset only in a block that also waits on it, as an asynchronous reset does (card_top's
-check of zeroize against reset_mem, the drain multiplier's check of its pass settings).
+The bridge's zeroize and clear pulses (usb_zeroize, usb_clear_zeroized) reach clk_ref
+through card_top's cdc_pulse instances, whose source_reset is reset_usb. The bridge's own
+copies of them to clk_core tie source_reset low, because the parser holds both pulses low
+in reset, and card_top does not use their outputs. A simulation check that must stay quiet
+in reset reads the reset only in a block that also waits on it, as an asynchronous reset
+does (card_top's check of zeroize against reset_mem, the drain multiplier's check of its
+pass settings).
 
 ``make card-lint`` runs ``verilator --lint-only -Wall`` over every file of ``rtl/`` with
 the cell models and no named top, so card_top must be the only top. SYNCASYNCNET is never
@@ -373,7 +376,8 @@ wipe hold of the core port, one per SRAM  clk_mem             clk_core          
 memory reset of the core port, per SRAM   clk_mem             clk_core            cdc_sync, level
 reference watchdog inputs                 clk_ref             clk_usb             cdc_sync, levels
 reference stall flag                      clk_usb             clk_ref             cdc_sync, level
-SRAM parity error, one per SRAM           clk_core            clk_ref             cdc_pulse
+SRAM parity error of either SRAM          clk_core            clk_ref             cdc_sync, held level
+clk_usb reset, ends CONTROL's request     clk_usb             clk_core            cdc_sync, level
 receive clock activity, one per port      clk_rx_a, clk_rx_b  clk_ref             cdc_sync of a divided toggle
 PLL lock of mem_pll, core_pll, usb_pll    PLL                 clk_ref             reset_sync, then cdc_sync
 domain reset requests                     clk_ref             each domain         reset_sync
@@ -381,6 +385,14 @@ domain reset requests                     clk_ref             each domain       
 
 Port B's receive side crosses nothing into the core, because its frames are not used and only
 its clock is watched.
+
+The SRAM parity error crosses as a level (parity_pending in card_top), because the
+sequencer flags every failing response of either SRAM for one clk_core clock and
+responses can fail in consecutive clocks. Any flag sets the level, and it is held until
+clk_core sees zeroize together with the parity cause of ZEROIZE_STATUS, so any number of
+failing responses make the same zeroization as one. The level has no reset, and a clk_core
+reset does not lose it. It has fallen long before the host can clear
+the card.
 
 The routed delay of every crossing, from the source register to the first synchronizer
 flip-flop, must stay below the period of the faster of its two clocks (8.0 ns for
@@ -555,7 +567,7 @@ RAM cells are placed by their cell name, which yosys takes from the memory.
 ``make crossings-checks`` synthesizes ``tests/cases/crossings/crossing_top.sv`` and
 places and routes it with nextpnr-ecp5 (static placer, seed 1) on the card's device and
 clock pins. The design contains clock_reset with its three PLLs, a cdc_async_fifo from
-clk_usb (usb_pll's output) to clk_core, a cdc_pulse from clk_core to clk_ref, a level
+clk_usb (usb_pll's output) to clk_core, a cdc_pulse from clk_usb to clk_ref, a level
 cdc_sync from clk_ref to clk_mem, one cdc_sync per receive clock in a generate loop, and
 an output_stage written in clk_core and read in clk_mem. Defining UNSYNCHRONIZED adds a clk_mem register that
 samples a clk_core value and a clk_mem register that reset_core clears asynchronously.
@@ -566,7 +578,7 @@ fault planted. The results below are those of the crossings-checks run.
 Case            Input                                         Result
 ==============  ============================================  =================================================
 good            crossing_top                                  passes with 134 inputs in the 16 groups of
-                                                              ``good_groups.txt``, worst arrival 3.47 ns
+                                                              ``good_groups.txt``, worst arrival 3.62 ns
 bad             crossing_top with UNSYNCHRONIZED              fails, 8 inputs of checksum_mem and the LSR input
                                                               of the reset_core register unsynchronized
 tiny_good       hand-written SDF with one cdc_sync            passes, arrival 2.66 ns against 8.0 ns

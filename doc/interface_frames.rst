@@ -153,6 +153,16 @@ key_frame_rx keeps no state per link.
 A frame that meets a full buffer is dropped whole and counted in
 frames_overflow, and the reader never sees part of a frame.
 
+The three header entries and the end entry of a frame are written into the
+crossing after the frame has ended, from a copy of its header taken at its end,
+so the next frame's bytes cannot change them while they wait. A frame that
+starts, or whose payload words arrive, while an end entry is still waiting has
+lost its words and is not delivered. When such a frame ends before the waiting
+end entry has been written, its end is held in the receive domain and written
+after it, with the status of the first failing check, or of frames_overflow
+when every other check passes. Up to 255 held ends per counter are kept, and an
+end beyond that is not counted.
+
 When zeroize is asserted, key_frame_rx removes the kf beat it is offering, drops
 the frames in the buffer, and overwrites all 1,024 buffer words with zeros, which
 takes 1,024 clk_core cycles (11.4 us). Frames that were complete in the buffer
@@ -197,7 +207,8 @@ buffer. When the reset ends before that frame does, its remainder is counted as
 a receive error. A reset of clk_core empties the buffer without clearing it. A
 frame whose entries meet the crossing while it is flushing loses its end entry
 and is discarded by the next start entry. Frames lost while the core domain is
-in reset are not counted.
+in reset are not counted, except those whose end entries wait in the receive
+domain until the crossing runs again, which are counted then.
 
 Port A transmit
 ---------------

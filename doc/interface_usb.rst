@@ -172,7 +172,10 @@ block reach key_control, which refuses them.
 The packet buffer holds 2,048 words (four EBR). A packet takes one word for its
 header and one for each four payload bytes, and room is tested for every word
 as it arrives, keeping one word free. A packet that meets a full buffer is
-dropped whole and reported (0xD3 for a seed chunk, 0xB1 for others). Seed words
+dropped whole and reported (0xD3 for a seed chunk, 0xB1 for others). The report
+is formed when the packet's end entry arrives. A packet dropped while the report
+of an earlier drop still waits for the message crossing is counted in
+PACKETS_DROPPED and not reported. Seed words
 leave the buffer at the pace of seed_ready. key_control must take them at the
 USB rate or faster (15 M words/s on average), and then the buffer holds at most
 about one chunk.
@@ -226,8 +229,10 @@ Resets
 
 A reset of clk_usb alone clears the parser and the pin side, flushes both
 crossings, and enters the hunt state. The first entry sent to the core after
-the reset is a mark. On clk_core the mark drops any packet that was arriving,
-and is executed in order after the packets already complete in the buffer: for
+the reset is a mark. Until the crossing has taken it, every entry of a packet is
+refused, so such a packet is dropped and reported with 0xE4 as below. On
+clk_core the mark drops any packet that was arriving, and is executed in order
+after the packets already complete in the buffer: for
 every reserved slot the bridge sends a seed beat with seed_abort set (link,
 sequence and slot of the reservation) so that key_control discards that block,
 sends a seed report with code 0xD2, and ends the reservation. The bridge
@@ -251,8 +256,9 @@ through it. The response builder copies a message when it takes it from the
 message crossing and pops the crossing in the same clock, so a message under
 way is sent whole and the flush removes only those behind it. A packet whose
 entries meet the crossing while it is flushing is dropped, and the bridge
-reports code 0xE4 in a status packet when the crossing refuses an entry. The
-ports to key_control accept nothing while clk_core is in reset.
+reports code 0xE4 in a status packet when the crossing refuses an entry, the
+end entry included. The ports to key_control accept nothing while clk_core is in
+reset.
 
 Registers
 ---------

@@ -1383,6 +1383,8 @@ credit_generation
 status_word, conflict_stalls,             in      values shown in the registers
 perf_job_clocks
 control_word                              out     CONTROL register bits 7:0 (domain reset requests)
+usb_reset_seen                            in      clk_usb's reset synchronized to clk_core, clears bit 4 of
+                                                  control_word
 block_active                              out     a job runs or an emission is pending
 reg_*                                     in/out  register bus
 ========================================  ======  =============================================================
@@ -1393,7 +1395,9 @@ zeroize_control (clk_ref, power-on reset only, clk_watch without a reset):
 Port                                      Dir     Meaning
 ========================================  ======  =============================================================
 rx_a_activity, rx_b_activity              in      bit 3 of a counter on each RXC
-parity_error, host_zeroize, host_clear    in      clk_ref pulses
+parity_error                              in      clk_ref level, held until clk_core sees zeroize with the
+                                                  parity cause
+host_zeroize, host_clear                  in      clk_ref pulses
 mem_locked, core_locked                   in      clk_ref levels
 mem_fallback                              in      clk_ref level, clk_mem on the oscillator or being switched
 mem_running                               in      clk_ref level, clk_mem's domain released by the clocking
@@ -1422,7 +1426,7 @@ byte addresses of 32-bit registers. Other addresses read as 0 and ignore writes.
 =================  ====================  ====  ==============================================================
 Address            Name                  Mode  Content
 =================  ====================  ====  ==============================================================
-0x1000             CONTROL               RW    bits 7:0 to control_word (domain reset requests)
+0x1000             CONTROL               RW    bits 7:0 to control_word, the domain reset requests below
 0x1004             STATUS                R     status_word: bits 15:0 ZEROIZE_STATUS (zeroize_control's
                                                status), bit 16 sequencer scrubbed
 0x1008             KEY_STATUS            R     bit 0 zeroized, 1 discard scanned, 2 output stage cleared,
@@ -1449,6 +1453,24 @@ Address            Name                  Mode  Content
 The per-link registers of links at or above the link count (0x1380 to 0x13FF with twelve
 links) read as 0. Counters are 32 bits and wrap. They are cleared by a clk_core reset. No register reads a
 key slot, a seed slot or the output stage.
+
+CONTROL requests a reset of one clock domain with each of its bits 4:0. A request never
+needs a later write through the domain that it resets, because the host reaches CONTROL
+only through clk_usb and clk_core.
+
+====  ========  ==============================================================================
+Bit   Domain    Request
+====  ========  ==============================================================================
+0     clk_mem   held while the bit is set, a zeroization trigger
+1     clk_core  one reset, a zeroization trigger. The reset clears the register.
+2     clk_rx_a  held while the bit is set
+3     clk_rx_b  held while the bit is set
+4     clk_usb   one reset. The bit clears once clk_core sees the clk_usb reset asserted.
+7:5   none      no effect
+====  ========  ==============================================================================
+
+clk_usb is released 3 clk_usb edges after bit 4 has fallen with usb_locked high. The bridge
+then hunts and sends a status with the hunt bit and code 0xE3, as after every clk_usb reset.
 
 .. register map ends
 

@@ -318,8 +318,11 @@ Module                                   Behaviour
                                          detector on dest_clk. The toggle and its copy are
                                          not reset, so a reset of either side creates no
                                          event. Pulses must be at least three dest_clk
-                                         periods plus one source_clk period apart. An event
-                                         sent while either side is in reset may be lost
+                                         periods plus one source_clk period apart, and a
+                                         simulation check reports an error when a pulse
+                                         comes before the previous event has reached
+                                         dest_seen. An event sent while either side is in
+                                         reset may be lost
 ``cdc_async_fifo #(WIDTH, DEPTH_LOG2)``  Gray pointers through two-flop synchronizers,
                                          first-word-fall-through read, the flush handshake
                                          below. The empty flag is registered, so a write
@@ -417,7 +420,11 @@ its own pointer on its own reset, without the handshake), a flush controller tha
 its request again while draining (stale acknowledge), a pulse crossing whose toggle is
 reset, a CLEARABLE FIFO whose storage_clear is left unconnected, and one whose words
 take storage_clear directly, so that the clear is released without write_clk. The last
-two must each fail the clear test on all four clock pairs.
+two must each fail the clear test on all four clock pairs. With ``+close_pulses`` the
+testbench offers two events in consecutive source clocks once, away from any reset.
+cdc_pulse's simulation check must stop the run where one source period is shorter than
+three destination periods, and on the fourth pair (6,800 and 2,000 ps half periods),
+where the toggle carries both events, the run must pass without it.
 
 ==============================================  ==========================================
 Run (``make unit-cdc``, 68 s)                   Result

@@ -128,6 +128,17 @@ parity                    CI     a parity fault planted in the seed slot that th
                                  waiting block is discarded as zeroized, both SRAMs are wiped within
                                  50 ms, credits are withheld, an early clear is refused, and a block
                                  after the clear is emitted
+parity-consecutive        CI     two consecutive reads of SRAM0 return a flipped data bit, so the     two parity errors in
+                                 arbiter flags parity in two consecutive clk_core clocks: zeroized    consecutive clocks
+                                 with the parity cause 100 us later, both wipes running, credits
+                                 withdrawn, both blocks reported and never emitted
+parity-consecutive-three  CI     as parity-consecutive with three failing reads of SRAM1
+parity-consecutive-wipe   full   both cases, each followed by a host zeroize and clear: both wipes    50 ms after two and
+                                 done within 50 ms of the first failing read, every word zero, a      three parity errors
+                                 block emitted after the clear
+control-reset-usb         CI     the host writes CONTROL = 0x10 through the bridge: one clk_usb       reset of clk_usb through
+                                 reset that ends, no byte taken during it, the hunt status with       CONTROL
+                                 0xE3, 64 bytes read, resynchronization, CONTROL bit 4 read as 0
 lost-clock                CI     port A's receive clock stops in the middle of a block while another  lost receive clock, R1
                                  waits for its seed: both discarded, nothing partial on port B, wipe
                                  within 50 ms, credits withheld, early clear refused, then a new
@@ -635,11 +646,9 @@ Limits
   between k + 1 and k + 2, which is the rising edge of clk_mem at which the card samples.
   The input delays are zero in simulation, so the nanosecond margins of the pin plan are
   not simulated. The FIFO chip uses one clock-to-output of 7.15 ns at the top level.
-* The domain resets are observed inside the card (``card.clocks``). The clk_usb reset is
-  made by holding clock_reset's request from the testbench, because a reset requested
-  through CONTROL cannot be released: the host reaches CONTROL only through clk_usb. The
-  register map names the CONTROL bits only as domain reset requests, and their order
-  (memory, core, receive A, receive B, USB) is taken from clock_reset's ports.
+* The domain resets are observed inside the card (``card.clocks``). top-reset-usb makes
+  the clk_usb reset by holding clock_reset's request from the testbench, and
+  top-control-reset-usb requests it through CONTROL.
 * Slot timeouts (1.49 s and more) and a reference clock that never returns are not reached
   in the top-level runs.
 * The zeroization time is measured from the earliest moment the testbench can name: the

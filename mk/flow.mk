@@ -9,6 +9,7 @@ RELEASE_SEEDS := 1 2 3 4
 
 .PHONY: synth pack-check pnr pnr-seeds bitstream release-timing floorplan release-flow
 
+# yosys only warns when an ABC process dies, and keeps the unmapped logic
 synth:
 	@mkdir -p $(FLOW)
 	python3 scripts/stage.py $(FLOW)/synth.stamp --in $(RTL_SOURCES) --out $(FLOW)/card_top.json -- \
@@ -16,6 +17,8 @@ synth:
 	    $(RTL_SOURCES) --top card_top; \
 	    synth_ecp5 -nowidelut -top card_top -json $(FLOW)/card_top.json; \
 	    tee -q -o $(FLOW)/utilization.txt stat"
+	@! grep -n "ABC: execution of command.*failed" $(FLOW)/synth.log || \
+	  { echo "synth: failed (an ABC run crashed, and yosys went on without its mapping)"; exit 1; }
 
 pack-check: synth
 	nextpnr-ecp5 $(ECP5_DEVICE) --json $(FLOW)/card_top.json --lpf $(LPF) --pack-only \

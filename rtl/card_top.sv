@@ -306,7 +306,7 @@ module card_top
   wire                  gmii_a_tx_en, gmii_a_tx_er;
   wire [31:0]           port_a_frames_sent, port_a_underruns;
 
-  key_frame_tx #(.MODE(0)) report_sender (
+  key_frame_tx #(.MODE(0), .SOURCE_ADDRESS(48'h02_00_00_00_00_0A)) report_sender (
     .clk_core        (clk_core),
     .core_reset      (reset_core),
     .report_valid    (port_a_report_valid),
@@ -365,7 +365,7 @@ module card_top
   wire [31:0]             port_b_frames_sent, port_b_underruns;
   wire                    port_b_busy, port_b_busy_core;
 
-  key_frame_tx #(.MODE(1)) key_sender (
+  key_frame_tx #(.MODE(1), .SOURCE_ADDRESS(48'h02_00_00_00_00_0B)) key_sender (
     .clk_core        (clk_core),
     .core_reset      (reset_core),
     .report_valid    (1'b0),
@@ -741,6 +741,18 @@ module card_top
   wire [7:0]  control_word;
   wire [15:0] zeroize_status_core;
 
+  // clk_usb's reset seen in clk_core, which ends CONTROL's request for it
+  logic usb_reset_copy;
+  wire  usb_reset_core;
+
+  always_ff @(posedge clk_usb or posedge reset_usb)
+    if (reset_usb)
+      usb_reset_copy <= 1'b1;
+    else
+      usb_reset_copy <= 1'b0;
+
+  cdc_sync usb_reset_to_core (.clk(clk_core), .in(usb_reset_copy), .out(usb_reset_core));
+
   cdc_sync #(.WIDTH(16)) status_to_core (.clk(clk_core), .in(zeroize_status_ref), .out(zeroize_status_core));
 
   key_control control (
@@ -797,6 +809,7 @@ module card_top
     .conflict_stalls            (conflict_stalls),
     .perf_job_clocks            (perf_job_clocks),
     .control_word               (control_word),
+    .usb_reset_seen             (usb_reset_core),
     .job_valid                  (job_valid),
     .job_ready                  (job_ready),
     .job_key_slot               (job_key_slot),
@@ -846,14 +859,26 @@ module card_top
   wire rx_a_lost, rx_b_lost;
   wire reference_stall;
 
-  cdc_pulse parity_to_ref (
-    .source_clk   (clk_core),
-    .source_reset (reset_core),
-    .source_pulse (sequencer_parity_error),
-    .dest_clk     (clk_ref),
-    .dest_reset   (reset_ref),
-    .dest_pulse   (parity_ref)
-  );
+  // The parity event crosses as a level, because failing responses can come in
+  // consecutive clocks, faster than a toggle can carry them. The level has no reset and
+  // is held until clk_core sees zeroize with the parity cause, so that a clk_core reset
+  // cannot lose it and it has fallen long before the host can clear. parity_open keeps
+  // the sequencer's output out while reset_core is asserted, as cdc_pulse's source_open
+  // does.
+  logic parity_open;
+  logic parity_pending = 1'b0;
+
+  always_ff @(posedge clk_core or posedge reset_core)
+    if (reset_core)
+      parity_open <= 1'b0;
+    else
+      parity_open <= 1'b1;
+
+  always_ff @(posedge clk_core)
+    parity_pending <= (sequencer_parity_error && parity_open) ||
+                      (parity_pending && !(zeroize_core && zeroize_status_core[2]));
+
+  cdc_sync parity_to_ref (.clk(clk_ref), .in(parity_pending), .out(parity_ref));
 
   cdc_pulse zeroize_command_to_ref (
     .source_clk   (clk_usb),

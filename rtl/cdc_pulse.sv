@@ -46,6 +46,14 @@ module cdc_pulse (
 
   assign dest_pulse = (dest_toggle != dest_seen) && !dest_reset;
 
+`ifndef SYNTHESIS
+  // The toggle carries one event at a time. A second flip before dest_seen has taken the
+  // first can return the toggle before dest_clk samples it, and both events are lost.
+  always @(posedge source_clk)
+    if (source_pulse === 1'b1 && source_open === 1'b1 && source_toggle !== dest_seen)
+      $error("cdc_pulse %m: source pulse before the previous event reached dest_clk");
+`endif
+
 endmodule
 
 `default_nettype wire

@@ -112,6 +112,8 @@ module command_executor
   logic [15:0]  drop_offset;
   logic         drop_message_valid;
   logic         drop_message_taken;
+  logic [95:0]  drop_message;
+  logic         packet_drop;
 
   logic [3:0]   entry_tag;
   logic [31:0]  entry_word;
@@ -225,6 +227,7 @@ module command_executor
       drop_sequence <= '0;
       drop_offset <= '0;
       drop_message_valid <= 1'b0;
+      drop_message <= '0;
     end else begin
       if (drop_message_taken)
         drop_message_valid <= 1'b0;
@@ -254,13 +257,8 @@ module command_executor
                 drop_offset <= entry_word[15:0];
             end
 
-          TAG_END: begin
+          TAG_END:
             packet_open <= 1'b0;
-            if (packet_open && entry_word[0]) begin
-              if (packet_dropped)
-                drop_message_valid <= 1'b1;
-            end
-          end
 
           TAG_MARK: begin
             packet_open <= 1'b0;
@@ -275,13 +273,21 @@ module command_executor
       end
       commit_pointer <= commit_next;
       write_pointer <= write_next;
+
+      // The report is formed when the packet ends, because the next packet's entries
+      // overwrite the fields while it waits. A drop while a report waits is counted only.
+      if (packet_drop && (!drop_message_valid || drop_message_taken)) begin
+        drop_message_valid <= 1'b1;
+        drop_message <= drop_opcode == OP_SEED
+                      ? {TYPE_SEED, 8'd8, 16'd0, SEED_QUEUE_FULL, drop_offset, drop_sequence, drop_link}
+                      : {TYPE_DROPPED, 8'd3, 56'd0, drop_length, drop_opcode};
+      end
     end
   end
 
   // The drop counts have no reset, so that each moves by at most one a clock for the Gray
   // crossing to the register page and a host that was away through a reset still learns
   // what it missed.
-  logic packet_drop;
   logic report_drop;
 
   assign packet_drop = entry_held && entry_tag == TAG_END && packet_open && entry_word[0] && packet_dropped;
@@ -480,12 +486,8 @@ module command_executor
       report_ready <= 1'b1;
 
   // upstream messages, executor first
-  logic [95:0] drop_message;
   logic [95:0] report_message;
 
-  assign drop_message = drop_opcode == OP_SEED
-                      ? {TYPE_SEED, 8'd8, 16'd0, SEED_QUEUE_FULL, drop_offset, drop_sequence, drop_link}
-                      : {TYPE_DROPPED, 8'd3, 56'd0, drop_length, drop_opcode};
   assign report_message = {TYPE_REPORT, 8'd6, 32'd0, report_head[7:0], report_head[39:8],
                            8'(report_head[LINK_WIDTH+39:40])};
   assign message_valid = exec_message_valid || drop_message_valid || report_queue_valid;

@@ -82,6 +82,9 @@ module command_parser #(
   logic        push_end;
   logic        push_good;
   logic [31:0] push_word_data;
+  logic        push_offered;
+
+  assign push_offered = (push_header || push_word || push_end) && !forward_lost;
 
   crc32 #(.DATA_WIDTH(8)) packet_crc (
     .crc_in (crc),
@@ -219,10 +222,18 @@ module command_parser #(
         status_soon <= 1'b1;
       end
 
-      if (entry_valid && !entry_ready && !mark_pending)
+      // a push is lost also while the mark holds the entry
+      if (push_offered && (mark_pending || !entry_ready))
         forward_lost <= 1'b1;
       if (mark_pending && entry_ready)
         mark_pending <= 1'b0;
+
+      // The packet was already passed as good when its end entry is refused, so the
+      // loss is reported here.
+      if (push_end && push_good && !forward_lost && (mark_pending || !entry_ready)) begin
+        error_code <= ERROR_QUEUE;
+        status_soon <= 1'b1;
+      end
 
       // status repeats while hunting
       if (hunting) begin

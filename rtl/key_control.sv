@@ -97,6 +97,7 @@ module key_control
   input  wire  [31:0]             conflict_stalls,
   input  wire  [31:0]             perf_job_clocks,
   output logic [7:0]              control_word,
+  input  wire                     usb_reset_seen,
   output logic                    block_active,
 
   input  wire                     reg_valid,
@@ -1864,6 +1865,11 @@ module key_control
         default:
           op <= OP_IDLE;
       endcase
+
+      // The clk_usb reset request ends as soon as that reset is seen here, because the
+      // host can reach CONTROL only through clk_usb.
+      if (usb_reset_seen)
+        control_word[4] <= 1'b0;
     end
   end
 

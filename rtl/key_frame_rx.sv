@@ -158,7 +158,23 @@ module key_frame_rx
   logic       end_lost;
   logic       end_zeroized;
   logic       end_headers;
+  logic [3:0] frame_status;
+  logic [31:0] end_header_first;
+  logic [31:0] end_header_second;
+  logic [31:0] end_header_third;
   logic [4:0] fill_left;
+
+  // held ends, one count per frame counter
+  localparam int HELD_KINDS = 5;
+  localparam int HELD_WIDTH = 8;
+
+  logic [HELD_WIDTH-1:0] held_count [HELD_KINDS];
+  logic [HELD_KINDS-1:0] held_waiting;
+  logic                  held_any;
+  logic [2:0]            held_kind_in;
+  logic [2:0]            held_kind_out;
+  logic [3:0]            held_status;
+  logic                  held_write;
 
   always_ff @(posedge clk_rx or posedge rx_reset) begin
     if (rx_reset) begin
@@ -187,7 +203,7 @@ module key_frame_rx
 
       if (word_push && !write_ready)
         frame_lost <= 1'b1;
-      if (start_pending && !word_push && !end_pending && write_ready)
+      if (start_pending && !word_push && !end_pending && !held_any && write_ready)
         start_pending <= 1'b0;
 
       if (rx_state == RX_IDLE)
@@ -201,7 +217,7 @@ module key_frame_rx
             byte_index <= '0;
             crc <= '1;
             receive_error <= rx_error;
-            frame_lost <= end_pending;
+            frame_lost <= end_pending || held_any;
             word_lane <= '0;
             word_index <= '0;
             if (rx_byte == 8'h55) begin
@@ -286,7 +302,33 @@ module key_frame_rx
                 && (field_flags[0] ? end_word == words_in_block : end_word < words_in_block);
   end
 
+  // status in the order of the checks
+  always_comb begin
+    if (end_receive_error)
+      frame_status = STATUS_RECEIVE;
+    else if (end_length > 11'(MAX_FRAME_BYTES))
+      frame_status = STATUS_OVERSIZE;
+    else if (end_length < 11'(MIN_FRAME_BYTES))
+      frame_status = STATUS_RUNT;
+    else if (!end_crc_ok)
+      frame_status = STATUS_FCS;
+    else if (!check_ethertype)
+      frame_status = STATUS_ETHERTYPE;
+    else if (!header_good)
+      frame_status = STATUS_HEADER;
+    else if (19'(end_length) < 19'd34 + {words_expected, 2'b00})
+      frame_status = STATUS_SHORT;
+    else if (end_lost)
+      frame_status = STATUS_OVERFLOW;
+    else if (end_zeroized)
+      frame_status = STATUS_ZEROIZED;
+    else
+      frame_status = STATUS_GOOD;
+  end
+
   // status, then three header entries and the end entry
+  // The header entries are copied when the frame ends, because the next frame shifts its
+  // own header in while they wait for the crossing.
   always_ff @(posedge clk_rx or posedge rx_reset) begin
     if (rx_reset) begin
       end_pending <= 1'b0;
@@ -298,6 +340,9 @@ module key_frame_rx
       end_receive_error <= 1'b0;
       end_lost <= 1'b0;
       end_zeroized <= 1'b0;
+      end_header_first <= '0;
+      end_header_second <= '0;
+      end_header_third <= '0;
     end else begin
       end_evaluate <= 1'b0;
 
@@ -312,27 +357,11 @@ module key_frame_rx
 
       if (end_evaluate && !end_pending) begin
         end_pending <= 1'b1;
-        if (end_receive_error)
-          end_status <= STATUS_RECEIVE;
-        else if (end_length > 11'(MAX_FRAME_BYTES))
-          end_status <= STATUS_OVERSIZE;
-        else if (end_length < 11'(MIN_FRAME_BYTES))
-          end_status <= STATUS_RUNT;
-        else if (!end_crc_ok)
-          end_status <= STATUS_FCS;
-        else if (!check_ethertype)
-          end_status <= STATUS_ETHERTYPE;
-        else if (!header_good)
-          end_status <= STATUS_HEADER;
-        else if (19'(end_length) < 19'd34 + {words_expected, 2'b00})
-          end_status <= STATUS_SHORT;
-        else if (end_lost)
-          end_status <= STATUS_OVERFLOW;
-        else if (end_zeroized)
-          end_status <= STATUS_ZEROIZED;
-        else
-          end_status <= STATUS_GOOD;
+        end_status <= frame_status;
         end_step <= '0;
+        end_header_first <= {field_epoch, field_count[8:0], field_offset[19:5]};
+        end_header_second <= field_sequence;
+        end_header_third <= {field_flags, field_link[LINK_WIDTH-1:0], field_block_bits[19:0]};
       end
 
       if (end_pending && !word_push && write_ready) begin
@@ -341,6 +370,46 @@ module key_frame_rx
         end_step <= end_step + 1'b1;
       end
     end
+  end
+
+  // A frame that ends while an earlier end entry still waits has lost its words, so it
+  // is never delivered. Its end entry follows later with the status of its counter, and
+  // an end without a failed check counts as an overflow. A count stops at its maximum.
+  always_comb begin
+    case (frame_status)
+      STATUS_RECEIVE: held_kind_in = 3'd0;
+      STATUS_RUNT, STATUS_OVERSIZE, STATUS_SHORT: held_kind_in = 3'd1;
+      STATUS_FCS: held_kind_in = 3'd2;
+      STATUS_ETHERTYPE, STATUS_HEADER: held_kind_in = 3'd3;
+      default: held_kind_in = 3'd4;
+    endcase
+  end
+
+  always_comb begin
+    for (int k = 0; k < HELD_KINDS; k++)
+      held_waiting[k] = held_count[k] != '0;
+    held_any = |held_waiting;
+    held_kind_out = held_waiting[0] ? 3'd0 : held_waiting[1] ? 3'd1 : held_waiting[2] ? 3'd2 :
+                    held_waiting[3] ? 3'd3 : 3'd4;
+    case (held_kind_out)
+      3'd0: held_status = STATUS_RECEIVE;
+      3'd1: held_status = STATUS_RUNT;
+      3'd2: held_status = STATUS_FCS;
+      3'd3: held_status = STATUS_HEADER;
+      default: held_status = STATUS_OVERFLOW;
+    endcase
+  end
+
+  assign held_write = held_any && !end_pending && !word_push && write_ready;
+
+  for (genvar k = 0; k < HELD_KINDS; k++) begin : held
+    always_ff @(posedge clk_rx or posedge rx_reset)
+      if (rx_reset)
+        held_count[k] <= '0;
+      else if (end_evaluate && end_pending && held_kind_in == 3'(k) && !(&held_count[k]))
+        held_count[k] <= held_count[k] + 1'b1;
+      else if (held_write && held_kind_out == 3'(k))
+        held_count[k] <= held_count[k] - 1'b1;
   end
 
   // a frame received while zeroized keeps its header entries
@@ -353,9 +422,9 @@ module key_frame_rx
       fill_left <= '0;
     else if (!words_blocked)
       fill_left <= '0;
-    else if (end_pending && !word_push && write_ready && (!end_headers || end_step == 2'd3))
+    else if ((end_pending && !word_push && write_ready && (!end_headers || end_step == 2'd3)) || held_write)
       fill_left <= 5'd16;
-    else if (fill_left != '0 && !word_push && !end_pending && !start_pending && write_ready)
+    else if (fill_left != '0 && !word_push && !end_pending && !held_any && !start_pending && write_ready)
       fill_left <= fill_left - 1'b1;
   end
 
@@ -374,11 +443,14 @@ module key_frame_rx
       if (!end_headers || end_step == 2'd3)
         write_data = {ENTRY_END, 28'd0, end_status};
       else if (end_step == 2'd0)
-        write_data = {ENTRY_HEADER, field_epoch, field_count[8:0], field_offset[19:5]};
+        write_data = {ENTRY_HEADER, end_header_first};
       else if (end_step == 2'd1)
-        write_data = {ENTRY_HEADER, field_sequence};
+        write_data = {ENTRY_HEADER, end_header_second};
       else
-        write_data = {ENTRY_HEADER, field_flags, field_link[LINK_WIDTH-1:0], field_block_bits[19:0]};
+        write_data = {ENTRY_HEADER, end_header_third};
+    end else if (held_any) begin
+      write_valid = 1'b1;
+      write_data = {ENTRY_END, 28'd0, held_status};
     end else if (start_pending) begin
       write_valid = 1'b1;
       write_data = {ENTRY_START, 32'd0};

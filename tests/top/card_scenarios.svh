@@ -839,6 +839,10 @@
       "own-credit-loss": scenario_own_credit_loss();
       "own-credit-ack-loss": scenario_own_credit_ack_loss();
       "reconfiguration-generation": scenario_reconfiguration_generation();
+      "parity-consecutive": scenario_parity_consecutive(2, 0);
+      "parity-consecutive-three": scenario_parity_consecutive(3, 1);
+      "parity-consecutive-wipe": scenario_parity_consecutive_wipe();
+      "control-reset-usb": scenario_control_reset_usb();
 `endif
       "mdio": scenario_mdio();
       "credit-loss": scenario_credit_loss();

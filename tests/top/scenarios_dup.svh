@@ -161,8 +161,7 @@
     card.zeroization.reference_stall = 1'b0;
     card.host_bridge.phy_control = 1'b0;
     card.host_bridge.parser.epoch_count = '0;
-    card.parity_to_ref.source_toggle = 1'b0;
-    card.parity_to_ref.dest_seen = 1'b0;
+    card.parity_pending = 1'b0;
     card.zeroize_command_to_ref.source_toggle = 1'b0;
     card.zeroize_command_to_ref.dest_seen = 1'b0;
     card.clear_command_to_ref.source_toggle = 1'b0;

@@ -74,6 +74,17 @@ module sram_model #(
   logic [21:0]     fault_address;
   longint unsigned fault_time = 0;
 
+  // Parity faults on the bus: after the arm time and a number of skipped reads, the next
+  // reads are driven with one data bit flipped, the first only where another read follows
+  // at the next edge. The stored words stay good.
+  int unsigned     read_fault_count = 0;
+  int unsigned     read_fault_skip = 0;
+  int unsigned     read_fault_bit;
+  longint unsigned read_fault_after;
+  longint unsigned read_fault_edges[$];
+  longint unsigned read_fault_times[$];
+  logic [21:0]     read_fault_addresses[$];
+
   function automatic void error(input string message);
     errors++;
     if (errors <= 20)
@@ -200,6 +211,17 @@ module sram_model #(
     fault_bit = bit_index;
     fault_after = after;
     fault_time = 0;
+  endfunction
+
+  function automatic void arm_read_fault(input int unsigned count, input int unsigned skip,
+                                         input int unsigned bit_index, input longint unsigned after);
+    read_fault_count = count;
+    read_fault_skip = skip;
+    read_fault_bit = bit_index;
+    read_fault_after = after;
+    read_fault_edges.delete();
+    read_fault_times.delete();
+    read_fault_addresses.delete();
   endfunction
 
   function automatic void arm_wipe_check();
@@ -365,6 +387,17 @@ module sram_model #(
           $display("[%0t] %s: read of %h, never written", $time, NAME, issued.address);
       end
       pending_data = peek(issued.address);
+      if (read_fault_count != 0 && longint'($time) >= read_fault_after) begin
+        if (read_fault_skip != 0)
+          read_fault_skip--;
+        else if (read_fault_edges.size() != 0 || (now_op.valid && !now_op.write)) begin
+          pending_data[read_fault_bit] = !pending_data[read_fault_bit];
+          read_fault_edges.push_back(edges);
+          read_fault_times.push_back(longint'($time));
+          read_fault_addresses.push_back(issued.address);
+          read_fault_count--;
+        end
+      end
       if (!drive_enable) begin
 `ifdef FOUR_STATE
         if (!oe_n && dq !== 'z) begin

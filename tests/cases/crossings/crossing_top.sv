@@ -113,14 +113,21 @@ module crossing_top (
 
   assign led[3] = ^checksum;
 
-  // marker event, clk_core to clk_ref
+  // marker event, clk_usb to clk_ref
+  logic usb_marker;
   logic marker_seen;
   logic marker_toggle;
 
+  always_ff @(posedge clk_usb)
+    if (reset_usb)
+      usb_marker <= 1'b0;
+    else
+      usb_marker <= !usb_rxf_n && usb_data == 8'ha5;
+
   cdc_pulse marker_pulse (
-    .source_clk  (clk_core),
-    .source_reset(reset_core),
-    .source_pulse(marker),
+    .source_clk  (clk_usb),
+    .source_reset(reset_usb),
+    .source_pulse(usb_marker),
     .dest_clk    (clk_ref),
     .dest_reset  (reset_ref),
     .dest_pulse  (marker_seen)

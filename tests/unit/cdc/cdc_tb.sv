@@ -272,14 +272,31 @@ module cdc_tb #(
     return 1'b0;
   endfunction
 
+  // +close_pulses offers two events in consecutive source clocks once, away from resets,
+  // which cdc_pulse's simulation check must report
+  bit close_pulses = 1'b0;
+  int close_state = 0;
+
+  initial close_pulses = $test$plusargs("close_pulses") != 0;
+
   always @(posedge write_clk) begin
     if (source_pulse && !write_reset) begin
       pulses_sent++;
       pulse_times.push_back($time);
     end
     pulse_gap <= source_pulse ? 0 : pulse_gap + 1;
-    source_pulse <= !source_pulse && pulse_gap * write_half_period >= 4 * slow_period() &&
-                    $urandom_range(0, 3) == 0;
+    if (close_state == 1) begin
+      source_pulse <= 1'b1;
+      close_state <= 2;
+    end else if (close_pulses && close_state == 0 && start_release != 0 &&
+                 $time > start_release + 40 * slow_period() && !near_reset() && !source_pulse &&
+                 pulse_gap * write_half_period >= 4 * slow_period()) begin
+      source_pulse <= 1'b1;
+      close_state <= 1;
+    end else begin
+      source_pulse <= !source_pulse && pulse_gap * write_half_period >= 4 * slow_period() &&
+                      $urandom_range(0, 3) == 0;
+    end
   end
 
   // each dest_pulse matches the oldest event sent within the crossing latency

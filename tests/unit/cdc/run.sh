@@ -101,6 +101,29 @@ for name in local stale pulse; do
   if [ $caught = 1 ]; then note "mutant $name caught"; else miss "mutant $name not caught"; fi
 done
 
+# Two events one source clock apart must be reported by cdc_pulse's own check wherever
+# that clock is shorter than the three destination periods the toggle needs, and must
+# otherwise pass unreported (6800/2000 ps).
+for pair in $clocks; do
+  w=${pair%:*}; r=${pair#*:}
+  log=close_pulses_${w}_${r}.log
+  run real $log +seed=7 +write_half=$w +read_half=$r +reads=4000 +close_pulses
+  passed=$?
+  reported=1
+  grep -q 'source pulse before the previous event reached dest_clk' $log || reported=0
+  if [ $w -lt $((3 * r)) ]; then
+    if [ $reported = 1 ] && [ $passed != 0 ]; then
+      note "close pulses $w/$r ps: reported"
+    else
+      miss "close pulses $w/$r ps: not reported"
+    fi
+  elif [ $reported = 0 ] && [ $passed = 0 ]; then
+    note "close pulses $w/$r ps: carried, not reported"
+  else
+    miss "close pulses $w/$r ps: $(grep -E '^cdc_tb|cdc_pulse' $log | head -2)"
+  fi
+done
+
 # the clear left unconnected, and the clear released without write_clk, must each fail
 # every clock pair
 for name in clear_cut clear_release; do

@@ -130,7 +130,7 @@ module key_control_tb #(parameter int LINK_COUNT = 12);
     .credit_sequence_valid(credit_sequence_valid), .credit_epoch(credit_epoch),
     .credit_generation(credit_generation),
     .status_word(32'h1234_5678), .conflict_stalls(32'd7), .perf_job_clocks(32'd9),
-    .control_word(control_word), .block_active(block_active),
+    .control_word(control_word), .usb_reset_seen(1'b0), .block_active(block_active),
     .reg_valid(reg_valid), .reg_ready(reg_ready), .reg_write(reg_write),
     .reg_address(reg_address), .reg_write_data(reg_write_data),
     .reg_read_valid(reg_read_valid), .reg_read_data(reg_read_data)

@@ -192,6 +192,7 @@ module tb_port_a_zeroized;
     .conflict_stalls           ('0),
     .perf_job_clocks           ('0),
     .control_word              (),
+    .usb_reset_seen            (1'b0),
     .block_active              (),
     .reg_valid                 (1'b0),
     .reg_ready                 (),
