@@ -199,24 +199,28 @@ Budget
 ------
 
 The SRAM traffic of one block, in 32-bit words, with K = ceil(n / 32) key words,
-S = ceil((n + m - 1) / 32) seed words and N = 2^L, is listed below for L >= 12.
+S = ceil((n + m - 1) / 32) seed words, G = Gk + Gs slot groups of 1,024 words with
+Gk = ceil(n / 32768) and Gs = ceil((n + m - 1) / 32768), and N = 2^L, is listed below for
+L >= 12. The corner turn reads only the words inside the slots but writes whole groups,
+padding included, and the column passes read the whole groups back.
 
 ===================  ==========  ==========  ===========================
 Step                 Reads       Writes      Segments (size)
 ===================  ==========  ==========  ===========================
 Ingest               0           K + S
-Transpose            K + S       K + S
-X forward 1          K           N           N2 (N1)
+Transpose            K + S       1,024 G
+X forward 1          1,024 Gk    N           N2 (N1)
 X forward 2          N           N           N1 (N2)
-S forward 1          S           N           N2 (N1)
+S forward 1          1,024 Gs    N           N2 (N1)
 S forward 2          2N          N           N1 (N2)
 Inverse 1            N           N           N1 (N2)
 Inverse 2            N           0           N2 (N1)
 ===================  ==========  ==========  ===========================
 
-The total is 4 (K + S) + 10 N words. For L <= 11 the block runs as one segment from the
-slots, and the traffic is the ingest and one read of K + S. The SRAM share at 6 Mb/s is the
-traffic times 6e6 / n blocks per second, against 2 x 125M = 250M words/s.
+The total is 2 (K + S) + 2,048 G + 10 N words, which equals 4 (K + S) + 10 N only when
+both slots fill their groups, as at n = 2^20. For L <= 11 the block runs as three one-segment steps from the slots, which read K,
+S + N and N and write N, N and nothing, so the traffic is 2 (K + S) + 4 N. The SRAM share
+at 6 Mb/s is the traffic times 6e6 / n blocks per second, against 2 x 125M = 250M words/s.
 
 A segment of 2^l points takes l 2^(l-1) / 8 lane clocks, so a pass of N points takes
 N l / 16 clocks and a block 3 N L / 16. Each pass takes the longest of its lane time, its
@@ -235,12 +239,12 @@ n       m       N     SRAM words  share at 6 Mb/s  lane clocks  lane ms  block m
 ======  ======  ====  ==========  ===============  ===========  =======  ========  =========
 2^20    2^20    2^21  21,364,736  48.9%            8,257,536    91.75    131.25    7.99
 2^20    2^18    2^21  21,266,432  48.7%            8,257,536    91.75    130.84    8.01
-2^19+1  2^19+1  2^21  21,168,136  96.9%            8,257,536    91.75    130.43    4.02
-2^16    2^14    2^17  1,329,152   48.7%            417,792      4.64     7.63      8.59
-2^11    2^11    2^12  41,728      48.9%            9,216        0.10     0.23      8.83
-2^10    2^10    2^11  192         0.4%             4,224        0.05     0.05      21.57
-2^3+1   2^3     2^4   4           1.1%             12           0.00     0.00      32.40
-2^0     2^0     2^0   4           9.6%             0            0.00     0.00      22.50
+2^19+1  2^19+1  2^21  21,172,228  96.9%            8,257,536    91.75    130.45    4.02
+2^16    2^14    2^17  1,330,176   48.7%            417,792      4.64     7.63      8.58
+2^11    2^11    2^12  45,440      53.2%            9,216        0.10     0.25      8.11
+2^10    2^10    2^11  8,384       19.7%            4,224        0.05     0.05      18.64
+2^3+1   2^3     2^4   68          18.1%            12           0.00     0.00      23.82
+2^0     2^0     2^0   8           19.2%            0            0.00     0.00      20.00
 ======  ======  ====  ==========  ===============  ===========  =======  ========  =========
 
 At n = 2^20 the traffic is 48.9% of the SRAM bandwidth against the specification's 70%, and

@@ -32,7 +32,11 @@ USB FIFO           usb_clk, usb_data, usb_rxf_n,     clk_usb   3.3 V  command pa
 SRAM0 and SRAM1    clock, address, data, ce_n,       clk_mem   2.5 V  slots and arrays, never visible to
                    we_n, adv_ld_n and oe_n of each                    the host
 reference          clk_ref                           clk_ref   3.3 V  25 MHz, both PLLs and the monitors
-status             led[3:0]                                    3.3 V  see the register map
+status             led[3:0]                                    3.3 V  led0 mem_pll and core_pll locked,
+                                                                      led1 zeroized, led2 a job running
+                                                                      or an emission pending or under
+                                                                      way, led3 zeroization failure or
+                                                                      reference stall
 =================  ================================  ========  =====  ===================================
 
 The timing at every pin is budgeted in Pin and bank plan, section Timing budgets. The
@@ -90,9 +94,15 @@ slot is free to its link                   acknowledged, and the sender sends th
                                            Credits, allows it. A frame sent under that rule
                                            finds a slot, unless it was sent under an epoch
                                            that ended before it arrived.
-A first frame and a zeroization that       The frame binds no slot and is acknowledged. Its
-withdraws the link's credit                block is retired as zeroized, and the link's grant
-                                           in later credit frames is its new ACKNOWLEDGED.
+A first frame and a zeroization that       A first frame that key_control takes while
+withdraws the link's credit                zeroized binds no slot and is acknowledged. Its
+                                           block is retired as zeroized, and the link's grant
+                                           in later credit frames is its new ACKNOWLEDGED. A
+                                           frame complete in port A's frame buffer or under
+                                           delivery when zeroize rises, or received across
+                                           its fall and reaching the core after it, is
+                                           dropped without an acknowledgement or a report,
+                                           and the sender sends it again after the clear.
 Credit frames and an initialization of     The epoch goes up by one and every link becomes
 key_control (clk_core reset)               unset. Port A sends no credit frame until every
                                            link's new state has reached it, and never mixes
@@ -108,11 +118,15 @@ before a clk_core reset and whose report   when the host describes it again with
 was lost in the reset                      seed. The appliance keeps the first copy of a
                                            (link, sequence) that ends with a good block CRC
                                            and discards any later one.
-A seed chunk for a slot that has timed     Rejected with the no-slot code and its words
-out                                        dropped. The block was already reported (seed
-                                           timeout, or descriptor timeout when no key had
-                                           arrived, in which case the host may send the
-                                           descriptor again).
+A seed chunk for a slot that has timed     The bridge still holds the reservation and passes
+out                                        the words, and key_control refuses them and
+                                           reports 0xB1 (seed refused) as a block report to
+                                           the host and on port A. The block was already
+                                           reported (seed timeout, or descriptor timeout when
+                                           no key had arrived, in which case the host may
+                                           send the descriptor again). Once the slot has been
+                                           reserved for another block, the bridge rejects
+                                           the chunk with the no-slot code.
 A seed chunk and a clk_usb reset           Every seed slot that is described or filling is
                                            aborted and reported. A chunk cut by the reset is
                                            lost, and a later chunk for an aborted slot is

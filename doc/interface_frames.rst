@@ -62,7 +62,9 @@ Offset   Size   Field                Value
 =======  =====  ===================  =====================================================
 
 The longest frame (368 words and the block CRC) is 1,510 bytes with the check
-sequence, within the 1,518-byte maximum.
+sequence, within the 1,518-byte maximum. On receive, bytes between the payload
+(and the block CRC on a last frame) and the check sequence, such as the padding
+to the 64-byte minimum, are ignored.
 
 ==========  ========================  ========  ================================================
 Type        Name                      Port      Payload
@@ -81,12 +83,12 @@ It is sent as a 32-bit field like the others.
 A block report carries the link and sequence of the block it concerns, and
 offset, length and flags zero. The report codes are those of key_control (0x00
 key accepted, 0x01 block emitted, 0x80 and above discard reasons). A credit
-frame carries link 0, a sequence that counts credit frames, offset and length
-zero, and count equal to twice the link count (24 words with twelve links).
-Words 2i and 2i + 1 hold the state of link i as key_control last reported it.
-The grant, the set bit, the credit, the generation and the epoch are defined in
-Key handling, section Credits, which also gives the rule by which a sender uses
-them.
+frame carries link 0, a sequence that counts credit frames from 0 after each
+clk_mem reset, offset and length zero, and count equal to twice the link count
+(24 words with twelve links). Words 2i and 2i + 1 hold the state of link i as
+key_control last reported it. The grant, the set bit, the credit, the
+generation and the epoch are defined in Key handling, section Credits, which
+also gives the rule by which a sender uses them.
 
 ==========  ======  ============================================================
 Word        Bits    Content

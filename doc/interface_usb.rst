@@ -100,6 +100,11 @@ Opcode  Name                Length       Payload                                
 0x30    resynchronize       4            epoch (2), zero (2)                              status
 ======  ==================  ===========  ===============================================  ==================
 
+Status requests that arrive while a status packet waits to leave are answered
+by that one packet and are not counted as dropped. Errors also share a waiting
+status packet, which carries the last code, so one status with 0xE4 reports
+every packet that was dropped before it leaves.
+
 Register addresses 0xFF00 to 0xFFFF belong to the bridge and are handled on
 clk_usb. All other addresses go to the register bus on clk_core, in order with
 the descriptors and seed chunks before them.
@@ -152,9 +157,10 @@ Descriptors and seeds
 The bridge computes m = floor(n f / 2^31) with a shift-and-add multiplier
 (33 clk_core cycles), sets bad_factor when m = 0 or m > n, and passes the
 descriptor to key_control with m = 0 in that case. The result packet reports
-key_control's answer and m. An accepted descriptor reserves the seed slot that
-the result names, and the bridge records the link and sequence of that slot
-and the next word of its seed, which starts at 0.
+key_control's answer and m, and m is 0 in a result with 0x93 or 0xC0. An
+accepted descriptor reserves the seed slot that the result names, and the
+bridge records the link and sequence of that slot and the next word of its
+seed, which starts at 0.
 
 A seed is sent as chunks that name the reserved slot and follow each other in
 word order. A chunk is passed to key_control only when its slot is reserved for
@@ -162,12 +168,13 @@ its link and sequence, its word offset is the next word of the seed, and the
 card is not being zeroized. Its words then leave on the seed stream, word index
 offset + i, with seed_last on the last word of a chunk flagged as last, and the
 reservation ends with that chunk. Any other chunk is read to its end and
-dropped, and a seed report gives the reason. A refused chunk leaves the
-reservation as it was, so the host can send the right chunk again. The bridge
-learns of reservations only from descriptor results. When key_control frees a
-slot for a reason of its own (a discard or a time-out), the reservation stays in
-the bridge until the slot is reserved again, and chunks sent for the freed
-block reach key_control, which refuses them.
+dropped, and a seed report gives the reason. A chunk is tested in the order
+0xD4, 0xD0, 0xD1, 0xD5 and gets the first code that applies. A refused chunk
+leaves the reservation as it was, so the host can send the right chunk again.
+The bridge learns of reservations only from descriptor results. When
+key_control frees a slot for a reason of its own (a discard or a time-out), the
+reservation stays in the bridge until the slot is reserved again, and chunks
+sent for the freed block reach key_control, which refuses them (0xB1).
 
 The packet buffer holds 2,048 words (four EBR). A packet takes one word for its
 header and one for each four payload bytes, and room is tested for every word
@@ -185,8 +192,9 @@ Zeroization
 
 A zeroize or clear-zeroized packet acts as soon as its CRC has passed. The
 bridge pulses usb_zeroize or usb_clear_zeroized on clk_usb for zeroize_control,
-and command_zeroize or command_clear_zeroized on clk_core through cdc_pulse for
-key_control. Nothing queued for the core delays them. A zeroize packet that
+which zeroizes key_control. The bridge's clk_core copies of the two pulses
+(command_zeroize and command_clear_zeroized) are not used on the card. Nothing
+queued for the core delays them. A zeroize packet that
 follows a 1,024-word chunk is acted on 193 ns after its first byte is read from
 the chip (unit-usb), and it is read at most 69 us after the first byte of that
 chunk, plus any read pause for upstream bytes. Bytes that wait in the chip or in
@@ -267,7 +275,8 @@ Registers
 Address     Name                    Mode  Content
 ==========  ======================  ====  ====================================================
 0xFF00      BRIDGE_STATUS           R     bits 15:0 epoch, bit 16 hunting, bits 31:24 last
-                                          error code
+                                          error code, 0x00 from the end of the hunt until
+                                          the next error
 0xFF04      PHY_CONTROL             RW    bit 0 drives phy_reset_n. It is 0 after
                                           configuration, so the PHYs are held in reset until
                                           the host sets it, and a clk_usb reset keeps it

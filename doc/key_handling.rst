@@ -168,13 +168,15 @@ is bound (descriptor abort).
 The stale rule
 ~~~~~~~~~~~~~~
 
-Each link keeps the highest sequence of a retired block. A descriptor, or a key frame of
-a block that holds no slot, at or behind it is stale. The rule applies only when no slot
-holds the block, because blocks of one link retire out of order. Block 11 can be emitted
-while block 10 waits for its seed, and block 10's descriptor is then accepted because its
-key slot is bound. A discard of a descriptor alone (a seed slot without a key) leaves the
-last retired sequence as it is, so the block's key can still bind a slot and the host
-can describe the block again.
+Each link keeps the highest sequence of a retired block. A descriptor, or a key frame of a
+block that holds no slot, at or behind it is stale. Sequences are compared by their
+difference taken as a signed 32-bit number, as in the sender rule, so the order holds
+across the wrap at 2^32, and a block behind the kept sequence never moves it back. The
+rule applies only when no slot holds the block, because blocks of one link retire out of
+order. Block 11 can be emitted while block 10 waits for its seed, and block 10's
+descriptor is then accepted because its key slot is bound. A discard of a descriptor alone
+(a seed slot without a key) leaves the last retired sequence as it is, so the block's key
+can still bind a slot and the host can describe the block again.
 
 Credits
 -------
@@ -489,10 +491,12 @@ emission is pending and the ingest register is empty. job_valid is raised only i
 clock where job_ready is high, so no request is ever left waiting when zeroization
 comes.
 
-At done_valid the seed slot is freed and, without a parity error, the block's emission
-is requested on port B. emit_done retires the block as emitted. A parity error retires
-it as a parity discard. No job starts while an emission is pending, so the output stage
-is not written while the emitter reads it. A job that ends while the zeroize input is high
+At done_valid the seed slot is freed and, without a parity error, the block's emission is
+requested on port B. emit_done retires the block as emitted. A parity error is also a
+zeroization trigger, so the block is retired as zeroized (0x8A) when that zeroization
+reaches key_control before done_valid, and as a parity discard (0x89) otherwise. It is
+never emitted. No job starts while an emission is pending, so the output stage is not
+written while the emitter reads it. A job that ends while the zeroize input is high
 retires its block as zeroized and requests no emission.
 
 Timeouts
@@ -1433,7 +1437,10 @@ Address            Name                  Mode  Content
                                                3 job running, 4 emission pending, 12:8 free key slots,
                                                20:16 free seed slots
 0x100C             TIMEOUT               RW    bits 4:0 timeout in ticks, 1 to 31 (16 after reset)
-0x1010             FRAMES_DROPPED        R     frames counted as dropped
+0x1010             FRAMES_DROPPED        R     frames counted as dropped. A refused first frame is not
+                                               counted, each later frame under its refused tag is, and so is
+                                               a frame whose delivery to key_control a zeroization cuts,
+                                               at the next frame's header
 0x1014             SEEDS_REFUSED         R     seed beats refused
 0x1018             CONFLICT_STALLS       R     the engine's bank conflict stalls
 0x101C             JOB_CLOCKS            R     clocks of the last job
@@ -1441,13 +1448,17 @@ Address            Name                  Mode  Content
                                                epoch
 0x1200 + 0x20 l    KEYS_ACCEPTED         R     link l: keys accepted
 0x1204 + 0x20 l    BLOCKS_EMITTED        R     link l: blocks emitted
-0x1208 + 0x20 l    BLOCKS_DISCARDED      R     link l: blocks discarded
+0x1208 + 0x20 l    BLOCKS_DISCARDED      R     link l: blocks retired with a code other than emitted (0x80
+                                               to 0x8A). Descriptor discards (0xA5 to 0xAA) and the reports
+                                               0xB0 and 0xB1 are not counted
 0x120C + 0x20 l    BITS_EMITTED          R     link l: final key bits emitted
 0x1210 + 0x20 l    DESCRIPTORS_REJECTED  R     link l: descriptors rejected
 0x1214 + 0x20 l    LAST_RETIRED          R     link l: last retired sequence
 0x1218 + 0x20 l    LINK_STATE            R     link l: bit 0 last retired set, 1 credit, 6:2 key slots,
                                                11:7 seed slots, 25:12 generation
-0x121C + 0x20 l    ACKNOWLEDGED          R     link l: newest sequence taken
+0x121C + 0x20 l    ACKNOWLEDGED          R     link l: newest sequence taken, by the signed 32-bit
+                                               difference of the stale rule. A frame behind it never moves
+                                               it back
 =================  ====================  ====  ==============================================================
 
 The per-link registers of links at or above the link count (0x1380 to 0x13FF with twelve
@@ -1465,7 +1476,9 @@ Bit   Domain    Request
 1     clk_core  one reset, a zeroization trigger. The reset clears the register.
 2     clk_rx_a  held while the bit is set
 3     clk_rx_b  held while the bit is set
-4     clk_usb   one reset. The bit clears once clk_core sees the clk_usb reset asserted.
+4     clk_usb   one reset. The bit clears once clk_core sees the clk_usb reset asserted, and
+                clk_usb is released 3 clk_usb edges later with usb_locked high. The bridge then
+                hunts (status with the hunt bit and 0xE3).
 7:5   none      no effect
 ====  ========  ==============================================================================
 

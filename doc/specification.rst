@@ -169,11 +169,13 @@ Throughput and SRAM share
 The cost of a block follows N rather than n. With K = ceil(n / 32) key words and
 S = ceil((n + m - 1) / 32) seed words, a four-step block moves
 
-   W(n, m) = 4 (K + S) + 10 N
+   W(n, m) = 2 (K + S) + 2,048 (ceil(n / 32,768) + ceil((n + m - 1) / 32,768)) + 10 N
 
-words through SRAM: K + S for ingest, 2 (K + S) for the transpose, K + S for the
-unpacking reads and 10 N for the six passes (Arithmetic, Models and Budget, section
-Budget, lists them by step). A single-segment block (L <= 11) moves 2 (K + S) + 4 N words.
+words through SRAM: K + S for ingest, K + S read by the transpose, the slots' whole groups
+of 1,024 words written by the transpose and read by the unpacking, and 10 N for the six
+passes (Arithmetic, Models and Budget, section Budget, lists them by step). At n = 2^20
+both slots fill their groups and W = 4 (K + S) + 10 N. A single-segment block (L <= 11)
+moves 2 (K + S) + 4 N words.
 The SRAM share at a key rate of r bits a second is W r / n against the 2 x 32 bits x
 125 MHz = 250M words/s of the two devices, which is about 0.24 N / n at 6 Mb/s. The 70%
 limit therefore holds for n >= 0.35 N.
@@ -219,12 +221,12 @@ issue 125M commands a second to each device, which one command per clk_core cloc
 allow.
 
 A block of n = m = 2^19 + 1 needs the same N = 2^21 and nearly the same traffic
-(21,168,136 words) and time (130.43 ms), so it runs at 4.02 Mb/s. At 6 Mb/s its traffic
+(21,172,228 words) and time (130.45 ms), so it runs at 4.02 Mb/s. At 6 Mb/s its traffic
 would be 96.9% of the SRAM bandwidth, which the card cannot give. Over a block the SRAM
-devices carry 21,168,136 words in 130.43 ms, 162M words/s, which is 65% of the pins and 90%
+devices carry 21,172,228 words in 130.45 ms, 162M words/s, which is 65% of the pins and 90%
 of the command ports. At the pin rate the same shape would run at about 4.9 Mb/s. With
-N = 2^21 and m = n the card reaches 6 Mb/s from n = 785,054 (about 0.37 N) upwards
-(``python3 model/budget.py --n 785054``). The full-size runs report the n = m = 2^19 + 1
+N = 2^21 and m = n the card reaches 6 Mb/s from n = 785,059 (about 0.37 N) upwards
+(``python3 model/budget.py --n 785059``). The full-size runs report the n = m = 2^19 + 1
 shape next to the 2^20-bit blocks.
 
 Blocks and slots
@@ -325,8 +327,12 @@ The request is held in the clk_ref domain, which only power-on resets, and time 
 from the first trigger. A trigger during a zeroization in progress adds nothing. The
 sequence is:
 
-1. Input stops. Frames on port A are acknowledged but bind no slot, and descriptors and
-   seed chunks are rejected with the zeroized code.
+1. Input stops. A first key frame that key_control takes while zeroized binds no slot, is
+   acknowledged and its block is retired as zeroized. A frame complete in port A's frame
+   buffer or under delivery when zeroize rises, or received across its fall and reaching
+   the core after it, is dropped without an acknowledgement or a report, and the sender
+   sends it again after the clear. Descriptors and seed chunks are rejected with the
+   zeroized code.
 2. Every bound key slot, seed slot and descriptor on every link is discarded and reported,
    and every credit is withdrawn. A job in progress is abandoned.
 3. Both SRAMs are written with zero words, one a clk_mem clock each, in parallel. No other

@@ -12,6 +12,8 @@ PIN_WORDS = DEVICES * PIN_WORDS_PER_DEVICE
 TARGET_RATE = 6e6
 SHARE_LIMIT = 0.70
 MAX_SEGMENT = 11
+GROUP_WORDS = 1024
+GROUP_BITS = 32 * GROUP_WORDS
 
 
 def log_length(n, m):
@@ -31,16 +33,22 @@ def passes(n, m):
     if L <= MAX_SEGMENT:
         return [
             ("ingest", None, key + seed, 0),
-            ("single segment", L, key + seed, 3),
+            ("step 1", L, key + N, 1),
+            ("step 2", L, seed + 2 * N, 1),
+            ("step 3", L, N, 1),
         ]
     rows = (L + 1) // 2
     columns = L // 2
+
+    # the corner turn writes whole groups, and the column passes read them back
+    key_group_words = GROUP_WORDS * math.ceil(n / GROUP_BITS)
+    seed_group_words = GROUP_WORDS * math.ceil((n + m - 1) / GROUP_BITS)
     return [
         ("ingest", None, key + seed, 0),
-        ("transpose", None, 2 * (key + seed), 0),
-        ("X forward 1", rows, key + N, N >> rows),
+        ("transpose", None, key + seed + key_group_words + seed_group_words, 0),
+        ("X forward 1", rows, key_group_words + N, N >> rows),
         ("X forward 2", columns, 2 * N, N >> columns),
-        ("S forward 1", rows, seed + N, N >> rows),
+        ("S forward 1", rows, seed_group_words + N, N >> rows),
         ("S forward 2", columns, 3 * N, N >> columns),
         ("inverse 1", columns, 2 * N, N >> columns),
         ("inverse 2", rows, N, N >> rows),
