@@ -125,8 +125,9 @@ module tb_four_state;
     .sram1_oe_n(sram1_oe_n)
   );
 
-  // The start-up wipe would take 34 ms of simulated time, far beyond this run, so it is
-  // skipped through +skip_start_wipe, which holds its request inactive from time zero.
+  // The start-up wipe takes 34 ms of simulated time, too long for Icarus in the full suite,
+  // so make skips it through +skip_start_wipe, which holds its request inactive from time zero.
+  // Without the plusarg the host waits for the wipe to clear itself.
   initial
     if ($test$plusargs("skip_start_wipe"))
       force card.zeroization.start_request = 1'b0;
@@ -362,6 +363,12 @@ module tb_four_state;
     usb.checks_enabled = 1'b1;
     phy_a.checks_enabled = 1'b1;
     phy_b.checks_enabled = 1'b1;
+
+    // end of the start-up wipe
+    if (!$test$plusargs("skip_start_wipe")) begin
+      wait (card.zeroization.zeroize === 1'b0);
+      last_status_hunting = -1;
+    end
 
     // resynchronization
     wait_status();

@@ -71,12 +71,12 @@ issue 29): the thirty-block run and `top-full-block` have not been run on this R
 | Cumulative credits | met at twelve links: 288 blocks with 554 credit frames, 184 dropped, 53 delayed, 62 repeated and 48 replayed, none refused (`top-credit-loss`); a first frame that meets a withdrawal (186.383 ms after the credit was given) is refused by its generation tag, the link is passed over until its waiting block retires 20 ms later, and the block is sent again and emitted once (`top-credit-withdrawal`, full suite, 993 s) | `top-credit-loss`, `top-credit-withdrawal` |
 | Duplicate emission and reconfiguration | on release 1.1 (run record 20): a block emitted again after a clk_core reset is identical to its first copy (R19); after a modelled reconfiguration the sender forgets its epoch on the host's word and five of five blocks are emitted (R15). A reconfiguration with a sender that keeps generation 2 passes on 69c2720 (`top-reconfiguration-generation`, R58) | `top-duplicate-emission`, `top-reconfiguration`, `top-reconfiguration-generation` |
 | PHY management | met: the host's PHY set-up on both PHYs with read back, 2.279 ms after the PHY reset | `top-mdio` |
-| No unknown control output after reset (four-state) | met on 69c2720 (run record 24), at twelve links before it (run record 22) and on release 1.1: 0 events, one block of N = 16 in Icarus | `top-four-state` |
+| No unknown control output after reset (four-state) | not met through the start-up wipe. With the wipe skipped (`+skip_start_wipe`) `top-four-state` passes on 688c70a and 69c2720: 0 events, one block of N = 16 in Icarus. The real power-up on 69c2720 ran four-state to 2.92 ms of its 34 ms wipe with 0 events, through both clk_mem switches; the self-clear at the end of the wipe and the block after it have not been run (known issue 15) | `top-four-state` |
 | 90% line coverage | met on 69c2720: 93.3% of 4,788 lines of `rtl/` over the CI scenarios (lowest lane_twiddle 45.8%, drain_multiplier 77.7%, sram_wipe 81.8%, key_control 86.9%; clock_reset 100%), and 93.1% of 4,745 lines on f3d4d9c (run record 24) | `top-coverage` |
 | Review findings R1 to R86 | each has a row in `doc/design_review.rst` with its test or run. R66 to R86 come from a review of the fallback and USB PLL plan before the merge and from their tests. R70, R71, R75 and R81 are not built (known issues 2 and 24), and the tests of R69, R72 and R84 are listed misses (known issues 25 and 28) | |
 | Block protocol model-checked | two Murphi models in sixteen runs, with a configuration of two links and one shared slot for the withdrawal, generation and tag, and four runs with the sender's time-out (R57); `make model` passed on 3b5f761 (run record 24), longest 187 s (messages_zeroize, 1,477,112 states) against the 300 s limit, messages_timeout_faults 170 s; `make model-planted` passed, each of 33 planted variants found; counterexamples M7 and M8 fixed in the RTL and the sender rule, and the time-out's liveness counterexample (R57) in the sender rule | `make model`, `make model-planted` |
 | Planted faults | 18 rows of `tests/mutants.csv`: 11 live and caught, 7 shown equivalent; 18 SRAM controller rows caught | `make mutants`, `make unit-sram-mutants` |
-| CI within twenty minutes | met: `.ci/run` in a fresh clone of e385db0 with an empty HOME ended 75 passed, 0 failed in 17 min 58 s, beside the thirty-block run, the Murphi models and two full-suite runs; `mutants` (678 s) and `pack-check` (435 s) are the long poles (run record 24). Later commits change only README.md, doc/ and runs/, and `make docs-check` passes on them | `.ci/run` |
+| CI within twenty minutes | met: `.ci/run` in a fresh clone of e385db0 with an empty HOME ended 75 passed, 0 failed in 17 min 58 s, beside the thirty-block run, the Murphi models and two full-suite runs; `mutants` (678 s) and `pack-check` (435 s) are the long poles (run record 24). Later commits change only README.md, doc/, runs/ and the budget script `model/budget.py`, and `make docs-check` and `make model-budget` pass on them | `.ci/run` |
 
 ## Known issues
 
@@ -194,8 +194,17 @@ issue 29): the thirty-block run and `top-full-block` have not been run on this R
     is why a block takes about 150 ms rather than 133 ms with an ideal memory.
 14. The gate-level DP16KD model follows yosys's ECP5 library for the 36-bit pseudo-dual
     port (low half on DOA). The vendor's memory guide could not be read here.
-15. The four-state run covers one block of N = 16 and checks control outputs from 30 us
-    after power-up.
+15. `top-four-state` covers one block of N = 16 and checks control outputs from 30 us
+    after configuration, with the start-up wipe skipped by `+skip_start_wipe`. Icarus
+    simulates the card at about 0.5 us per second of wall time, so the 34 ms wipe would
+    take about 18 hours on one core. Without the plusarg the testbench waits for the wipe
+    to clear itself before the block (`vvp -n build/top/four_state/tb.vvp
+    +case=build/top/cases/n9_m8_p13.txt` after `make top-four-state`). Such a run on the
+    RTL of 69c2720 took clk_mem to the oscillator at 1.3 us and back to mem_pll at
+    13.7 us, had every control output known from 1.431 us on (prints added to a copy of
+    the testbench), and had reached 2.92 ms
+    with 0 unknown control output events after 1 h 32 min of wall time. The self-clear at the
+    end of the wipe and the block after it have not been run four-state.
 16. The message model leaves out a clk_mem reset that cuts an emission and a host that
     describes a block again with another seed, and keeps a done from before a clk_core
     reset apart from a later emission only by the 33.6 ms wipe.
