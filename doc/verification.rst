@@ -300,6 +300,18 @@ The scenarios of the memory clock fallback, the USB PLL and the sender time-out:
      - full
      - a FIFO chip that always holds host bytes: answers still go up after each 256-byte read burst
      - R82
+   * - header-hold
+     - CI
+     - twelve one-frame blocks, one a link, sent back to back. In the crossing-hold case the testbench shows port A's crossing full from the end of the second frame until bytes 12 to 20 of the third are in key_frame_rx's header register, so the third frame is lost to the overflow check. In the zeroize-train case a host zeroize is taken while later frames arrive, so that frame ends wait while the next header comes in. Every header that key_control takes is that of a frame sent, FRAMES_OTHER_EPOCH is unchanged, FRAMES_DROPPED rises by the frames that the zeroize cut, and each link's ACKNOWLEDGED, LAST_RETIRED and 0x8A reports follow the frames delivered
+     - Key ports, Frame format
+   * - source-address
+     - CI
+     - power-up and one block: every frame on port A carries 02:00:00:00:00:0A and every final-key frame on port B 02:00:00:00:00:0B
+     - Key ports, Frame format
+   * - read-after-resync
+     - CI
+     - four register reads right behind the first resynchronization at power-up, then one read at each offset from -1 to 24 clk_usb clocks after the resynchronization packet that follows each of 26 clk_usb resets. Each read is answered with the right data, or a status with 0xE4 reaches the host after the read has been sent and before the wait ends (one status can cover several reads), and no read that the parser's crossing dropped is answered
+     - USB host interface, 0xE4
    * - fallback-emission
      - full
      - mem_pll stopped mid-emission on port B: bit 13 set, the wipes and every store cleared on the oscillator within 50 ms, the clear refused until the PLL is back, then a block emitted equal; every switch of clk_mem lands inside its domain resets

@@ -1114,11 +1114,13 @@
       while (phy_a.received.size() != 0) begin
         ether_frame frame = phy_a.received.pop_front();
         check_gap(frame, "A", last_port_a_end);
+        note_source_address(0, frame);
         take_port_a(frame);
       end
       while (phy_b.received.size() != 0) begin
         ether_frame frame = phy_b.received.pop_front();
         check_gap(frame, "B", last_port_b_end);
+        note_source_address(1, frame);
         take_port_b(frame);
       end
     end

@@ -843,6 +843,9 @@
       "parity-consecutive-three": scenario_parity_consecutive(3, 1);
       "parity-consecutive-wipe": scenario_parity_consecutive_wipe();
       "control-reset-usb": scenario_control_reset_usb();
+      "header-hold": scenario_header_hold();
+      "source-address": scenario_source_address();
+      "read-after-resync": scenario_read_after_resync();
 `endif
       "mdio": scenario_mdio();
       "credit-loss": scenario_credit_loss();

@@ -235,6 +235,7 @@ module tb_card;
 
 `include "scenarios_fallback_review.svh"
 `include "scenarios_defects_zeroize.svh"
+`include "scenarios_defects_ports.svh"
 
   // power-up: reference count, PLL lock and lock settling take about 14 us
   task automatic power_up();

@@ -282,7 +282,8 @@ issue 29): the thirty-block run and `top-full-block` have not been run on this R
 28. Listed misses (`tests/known_misses.txt`): `top-fallback-slow-oscillator` (R84),
     `top-fallback-transmit-quiet` (R72) and `top-fallback-flapping-lock` (R69: the test
     expects clk_mem to stay on the oscillator until the wipes are done, the RTL returns
-    once within a zeroization, and the wipes end 40.994 ms after the trigger). The sender model of the card testbench cancels a
+    once within a zeroization, and the wipes end 40.994 ms after the trigger) and
+    `top-header-hold` (known issue 31). The sender model of the card testbench cancels a
     block queued to be sent again only when the newest credit words show it acknowledged,
     not on its outcome report alone, since a report carries no epoch (M8). Two port checks
     of the top level still read the card's reset_mem where the SRAM controllers now take
@@ -295,3 +296,9 @@ issue 29): the thirty-block run and `top-full-block` have not been run on this R
     checkout.
 30. The OSCG model slows the top-level simulations by about 4 to 12%, and the fallback
     scenarios run only in the full suite.
+31. `top-header-hold` fails on 688c70a in its crossing-hold case. Every header that
+    key_control takes is that of a frame sent, FRAMES_OTHER_EPOCH stays 0 and every link's
+    ACKNOWLEDGED, LAST_RETIRED and reports are right, but FRAMES_DROPPED rises by 1 while
+    the testbench sees no frame cut by the zeroize. Whether the testbench's count of cut
+    frames or key_control's count is wrong is not known. On the RTL before 688c70a the
+    scenario failed on a header that no frame carried.
