@@ -40,6 +40,8 @@ same sources reuses a kept result.
 
 ## Status
 
+The present RTL (688c70a) mends five defects: two SRAM parity errors in consecutive clocks now zeroize the card, CONTROL bit 4's clk_usb reset ends by itself, a key frame's header entries can no longer come from the next frame, port A and port B send their own source addresses, and a register read that meets the parser's reset mark is answered or reported with 0xE4. On this RTL clk_rx_a misses 125 MHz on all four seeds (known issue 32, run record 25), so the image is not closed on the present RTL. Hold (worst +317 ps) and the crossing check (971 inputs in 73 groups) pass on all four of its seeds; the I/O path check and the bitstream have not been run on it. `make test` on the tree of 688c70a ended 77 passed, 1 failed before its crossings fixture was changed in the same commit, and the changed fixture passes (run record 25); the tests of 7c6d098 add `top-header-hold`, a listed miss (known issue 31). The rows below give the figures of 69c2720 (run record 24) unless they name 688c70a.
+
 The card serves twelve links (run record 22). Since then clk_mem falls back to the
 device's internal oscillator during a zeroization while the memory PLL is out of lock, so
 the wipes and every on-chip store clear without the PLL (known issue 2, narrowed); the USB
@@ -56,10 +58,10 @@ issue 29): the thirty-block run and `top-full-block` have not been run on this R
 | Requirement | State | Evidence |
 |---|---|---|
 | Output equal to the GF(2) product | met through the card's pins on every CI scenario at twelve links (N = 1 to 2^15, all-ones key and seed, interleaved links on all twelve, errors, parity faults, a lost clock, host zeroization, each domain reset, credit loss with 288 blocks on twelve links); on the gate-level netlist for N = 16 (`top-gate` on 69c2720); on three full-size blocks at twelve links before the clocking changes (`top-full-block` on f3d4d9c, run record 24) and on release 1.1 on the thirty full-size cases (run record 20) | `make test`, `top-full-block`, `top-full-rate`, `top-gate` |
-| 6 Mb/s on 2^20-bit blocks | met at twelve links on f3d4d9c, before the clocking changes, through the card with the start-up wipe and random SRAM contents: 152.545 ms a block, 6.874 Mb/s (all ones 152.684 ms, 6.868 Mb/s); n = m = 2^19 + 1 takes 149.437 ms, 3.508 Mb/s, since it needs the same 2^21-point transform (run record 24, the same figures as release 1.1). Not run on 69c2720, whose changes leave the transform path as it was | `top-full-block` |
+| 6 Mb/s on 2^20-bit blocks | met on 688c70a: 152.494 ms a block, 6.876 Mb/s (all ones 6.883 Mb/s), n = m = 2^19 + 1 149.325 ms, 3.511 Mb/s, SRAM share 48.8% (`top-full-block`, run record 25). Met at twelve links on f3d4d9c, before the clocking changes, through the card with the start-up wipe and random SRAM contents: 152.545 ms a block, 6.874 Mb/s (all ones 152.684 ms, 6.868 Mb/s); n = m = 2^19 + 1 takes 149.437 ms, 3.508 Mb/s, since it needs the same 2^21-point transform (run record 24, the same figures as release 1.1). Not run on 69c2720, whose changes leave the transform path as it was | `top-full-block` |
 | SRAM share below 70% | 48.8% at n = 2^20 through the card on f3d4d9c (run record 24) and on release 1.1, 48.9% derived | `top-full-block`, `make model-budget` |
-| Thirty consecutive 1-Mbit blocks at 6 Mb/s, every output equal to the model | met on release 1.1 (run record 20): 30 of 30 emitted once and equal to the reference, 6.023 Mb/s from the first key frame to the last final key, longest block 152.685 ms, 5,257.650 ms simulated in 21,743 s. On twelve links, with the blocks on all twelve links in turn, the run on f3d4d9c (before the clocking changes) had emitted 21 of 30 blocks, each equal to the reference, at 6.033 Mb/s of key since its start when this commit was made (run record 24); open on 69c2720 (known issue 1) | `top-full-rate` |
-| Every clock, committed seed and one of three others | met on all four seeds on 69c2720 (run record 24): committed seed 1 clk_core 102.06 MHz (13.4% above 90), clk_mem 143.49 MHz (14.8% above 125), clk_usb 110.34 MHz (60), clk_rx_a 155.52 MHz (125); seeds 2 to 4 clk_core 99.93, 93.37 and 101.48 MHz, clk_mem 133.28, 133.42 and 129.48 MHz; router1 304 to 381 s on every seed | `make release-flow` |
+| Thirty consecutive 1-Mbit blocks at 6 Mb/s, every output equal to the model | met on release 1.1 (run record 20): 30 of 30 emitted once and equal to the reference, 6.023 Mb/s from the first key frame to the last final key, longest block 152.685 ms, 5,257.650 ms simulated in 21,743 s. On twelve links, with the blocks on all twelve links in turn, the run on f3d4d9c (before the clocking changes) had emitted 21 of 30 blocks, each equal to the reference, at 6.033 Mb/s of key since its start when this commit was made (run record 24); on 69c2720 in a clean clone of 7c90e76, 27 of 30 blocks emitted once and equal to the reference at 6.026 Mb/s when run record 25 was written, its end not recorded; not run on 688c70a (known issue 1) | `top-full-rate` |
+| Every clock, committed seed and one of three others | not met on 688c70a: clk_rx_a 115.55 (committed seed), 117.86, 119.10 and 124.19 MHz against 125 MHz, every other clock met (run record 25, known issue 32). Met on all four seeds on 69c2720 (run record 24): committed seed 1 clk_core 102.06 MHz (13.4% above 90), clk_mem 143.49 MHz (14.8% above 125), clk_usb 110.34 MHz (60), clk_rx_a 155.52 MHz (125); seeds 2 to 4 clk_core 99.93, 93.37 and 101.48 MHz, clk_mem 133.28, 133.42 and 129.48 MHz; router1 304 to 381 s on every seed | `make release-flow` |
 | Hold | met on all four seeds on 69c2720, 141,818 register inputs each, worst +317 ps on the committed seed and +359 ps on the others (run record 24) | `flow/check_hold_seeds.py` |
 | Clock crossings listed, synchronized and bounded | met on all four seeds on 69c2720, 970 crossing inputs in 72 groups each, with clk_mem rooted at the DCSC and clk_usb at usb_pll (run record 24) | `flow/check_crossings.py` |
 | Every I/O register path bounded | met on all four seeds on 69c2720: 330 I/O registers and 2,493 paths each, worst clk_mem margin 2.487, 2.982, 2.492 and 2.536 ns, clk_usb 6.584, 6.565, 7.068 and 6.024 ns (run record 24); usb_pll's reference on B11's dedicated input and its feedback from the clock network on every seed (`check_usb_pll`) | `flow/check_io_paths.py`, `flow/check_usb_pll.py`, `doc/pin_plan.rst` |
@@ -302,3 +304,17 @@ issue 29): the thirty-block run and `top-full-block` have not been run on this R
     the testbench sees no frame cut by the zeroize. Whether the testbench's count of cut
     frames or key_control's count is wrong is not known. On the RTL before 688c70a the
     scenario failed on a header that no frame carried.
+32. clk_rx_a misses 125 MHz on all four seeds of 688c70a (115.55 to 124.19 MHz, run
+    record 25). The short-frame compare of key_frame_rx's frame_status, a carry chain on
+    words_expected, now drives the held-end counters and the crossing's write data in the
+    clock of the frame's end; before, only the registered end_status did. Registering the
+    held kind one clock later is the intended fix and has not been built or laid out, so
+    release-timing stopped at check_timing; hold and crossings, run by hand, pass on all
+    four seeds, while I/O paths, check_usb_pll and the bitstream were not run on 688c70a.
+33. Limits of the mends of 688c70a: a count of held frame ends stops at 255 in one stall;
+    a framing error right after a packet whose end entry was refused replaces 0xE4 by 0xE0
+    in the status; a drop that ends while an earlier drop's 0xB1 or 0xD3 report waits is
+    counted in PACKETS_DROPPED but not reported; the host zeroize and clear pulses reach
+    clk_ref through cdc_pulse at 9 clk_usb clocks apart at the closest, 13 ns more than the
+    crossing needs at the nominal clock rates. The parser's reset mark was met only at
+    power-up in `top-read-after-resync`, never after a clk_usb reset alone.
