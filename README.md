@@ -78,7 +78,7 @@ issue 29): the thirty-block run and `top-full-block` have not been run on this R
 | Review findings R1 to R86 | each has a row in `doc/design_review.rst` with its test or run. R66 to R86 come from a review of the fallback and USB PLL plan before the merge and from their tests. R70, R71, R75 and R81 are not built (known issues 2 and 24), and the tests of R69, R72 and R84 are listed misses (known issues 25 and 28) | |
 | Block protocol model-checked | two Murphi models in sixteen runs, with a configuration of two links and one shared slot for the withdrawal, generation and tag, and four runs with the sender's time-out (R57); `make model` passed on 3b5f761 (run record 24), longest 187 s (messages_zeroize, 1,477,112 states) against the 300 s limit, messages_timeout_faults 170 s; `make model-planted` passed, each of 33 planted variants found; counterexamples M7 and M8 fixed in the RTL and the sender rule, and the time-out's liveness counterexample (R57) in the sender rule | `make model`, `make model-planted` |
 | Planted faults | 18 rows of `tests/mutants.csv`: 11 live and caught, 7 shown equivalent; 18 SRAM controller rows caught | `make mutants`, `make unit-sram-mutants` |
-| CI within twenty minutes | met: `.ci/run` in a fresh clone of e385db0 with an empty HOME ended 75 passed, 0 failed in 17 min 58 s, beside the thirty-block run, the Murphi models and two full-suite runs; `mutants` (678 s) and `pack-check` (435 s) are the long poles (run record 24). Later commits change only README.md, doc/, runs/ and the budget script `model/budget.py`, and `make docs-check` and `make model-budget` pass on them | `.ci/run` |
+| CI within twenty minutes | met: `.ci/run` in a fresh clone of 2d6b7f9 with an empty HOME ended 80 passed, 1 failed (`top-header-hold`, a listed miss) in about 16 minutes, beside the thirty-block run (run record 25). Before it, `.ci/run` in a fresh clone of e385db0 with an empty HOME ended 75 passed, 0 failed in 17 min 58 s, beside the thirty-block run, the Murphi models and two full-suite runs; `mutants` (678 s) and `pack-check` (435 s) are the long poles (run record 24). Later commits change only README.md, doc/, runs/ and the budget script `model/budget.py`, and `make docs-check` and `make model-budget` pass on them | `.ci/run` |
 
 ## Known issues
 
