@@ -152,6 +152,8 @@ module key_frame_rx
   logic [1:0] end_step;
   logic [3:0] end_status;
   logic       end_evaluate;
+  logic       end_decide;
+  logic [3:0] decided_status;
   logic [10:0] end_length;
   logic       end_crc_ok;
   logic       end_receive_error;
@@ -284,6 +286,7 @@ module key_frame_rx
   logic [19:0] end_word;
   logic        offset_in_block;
   logic        header_good;
+  logic [18:0] short_limit;
 
   always_ff @(posedge clk_rx) begin
     check_ethertype <= field_ethertype == 16'h88B5;
@@ -298,6 +301,7 @@ module key_frame_rx
     end_word <= 20'(field_offset[23:5]) + 20'(field_count);
     offset_in_block <= field_offset < field_block_bits;
     words_expected <= 17'(field_count) + 17'(field_flags[0]);
+    short_limit <= 19'd34 + {words_expected, 2'b00};
     header_good <= check_fields && offset_in_block
                 && (field_flags[0] ? end_word == words_in_block : end_word < words_in_block);
   end
@@ -316,7 +320,7 @@ module key_frame_rx
       frame_status = STATUS_ETHERTYPE;
     else if (!header_good)
       frame_status = STATUS_HEADER;
-    else if (19'(end_length) < 19'd34 + {words_expected, 2'b00})
+    else if (19'(end_length) < short_limit)
       frame_status = STATUS_SHORT;
     else if (end_lost)
       frame_status = STATUS_OVERFLOW;
@@ -327,14 +331,18 @@ module key_frame_rx
   end
 
   // status, then three header entries and the end entry
-  // The header entries are copied when the frame ends, because the next frame shifts its
-  // own header in while they wait for the crossing.
+  // The status is registered one clock after the frame's end (decided_status), and only
+  // that register feeds the end entry and the held-end counters. The header entries are
+  // copied in the same clock, because the next frame shifts its own header in while they
+  // wait for the crossing; its byte 12 comes at least 13 clocks after this frame's end.
   always_ff @(posedge clk_rx or posedge rx_reset) begin
     if (rx_reset) begin
       end_pending <= 1'b0;
       end_step <= '0;
       end_status <= STATUS_GOOD;
       end_evaluate <= 1'b0;
+      end_decide <= 1'b0;
+      decided_status <= STATUS_GOOD;
       end_length <= '0;
       end_crc_ok <= 1'b0;
       end_receive_error <= 1'b0;
@@ -345,6 +353,9 @@ module key_frame_rx
       end_header_third <= '0;
     end else begin
       end_evaluate <= 1'b0;
+      end_decide <= end_evaluate;
+      if (end_evaluate)
+        decided_status <= frame_status;
 
       if (finish || finish_bad_preamble) begin
         end_evaluate <= 1'b1;
@@ -355,9 +366,9 @@ module key_frame_rx
         end_zeroized <= frame_zeroized || words_blocked;
       end
 
-      if (end_evaluate && !end_pending) begin
+      if (end_decide && !end_pending) begin
         end_pending <= 1'b1;
-        end_status <= frame_status;
+        end_status <= decided_status;
         end_step <= '0;
         end_header_first <= {field_epoch, field_count[8:0], field_offset[19:5]};
         end_header_second <= field_sequence;
@@ -376,7 +387,7 @@ module key_frame_rx
   // is never delivered. Its end entry follows later with the status of its counter, and
   // an end without a failed check counts as an overflow. A count stops at its maximum.
   always_comb begin
-    case (frame_status)
+    case (decided_status)
       STATUS_RECEIVE: held_kind_in = 3'd0;
       STATUS_RUNT, STATUS_OVERSIZE, STATUS_SHORT: held_kind_in = 3'd1;
       STATUS_FCS: held_kind_in = 3'd2;
@@ -406,7 +417,7 @@ module key_frame_rx
     always_ff @(posedge clk_rx or posedge rx_reset)
       if (rx_reset)
         held_count[k] <= '0;
-      else if (end_evaluate && end_pending && held_kind_in == 3'(k) && !(&held_count[k]))
+      else if (end_decide && end_pending && held_kind_in == 3'(k) && !(&held_count[k]))
         held_count[k] <= held_count[k] + 1'b1;
       else if (held_write && held_kind_out == 3'(k))
         held_count[k] <= held_count[k] - 1'b1;
