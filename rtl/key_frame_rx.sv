@@ -115,6 +115,7 @@ module key_frame_rx
   logic [1:0]   word_lane;
   logic [16:0]  word_index;
   logic [16:0]  words_expected;
+  logic         words_open;
   logic         word_push;
   logic         start_pending;
   logic         finish;
@@ -260,7 +261,7 @@ module key_frame_rx
             if (byte_index >= 11'd30 && byte_index <= 11'(MAX_FRAME_BYTES)) begin
               word_shift <= {rx_byte, word_shift[31:8]};
               word_lane <= word_lane + 1'b1;
-              if (word_lane == 2'd3 && word_index < words_expected) begin
+              if (word_lane == 2'd3 && words_open) begin
                 word_index <= word_index + 1'b1;
                 if (frame_lost || start_pending || end_pending)
                   frame_lost <= 1'b1;
@@ -286,6 +287,8 @@ module key_frame_rx
   logic [19:0] end_word;
   logic        offset_in_block;
   logic        header_good;
+  logic        words_match;
+  logic        words_below;
   logic [18:0] short_limit;
 
   always_ff @(posedge clk_rx) begin
@@ -302,9 +305,14 @@ module key_frame_rx
     offset_in_block <= field_offset < field_block_bits;
     words_expected <= 17'(field_count) + 17'(field_flags[0]);
     short_limit <= 19'd34 + {words_expected, 2'b00};
-    header_good <= check_fields && offset_in_block
-                && (field_flags[0] ? end_word == words_in_block : end_word < words_in_block);
+    words_match <= end_word == words_in_block;
+    words_below <= end_word < words_in_block;
+    header_good <= check_fields && offset_in_block && (field_flags[0] ? words_match : words_below);
   end
+
+  // word_index moves only on lane 3, so its compare may lag by a clock
+  always_ff @(posedge clk_rx)
+    words_open <= word_index < words_expected;
 
   // status in the order of the checks
   always_comb begin
@@ -397,8 +405,6 @@ module key_frame_rx
   end
 
   always_comb begin
-    for (int k = 0; k < HELD_KINDS; k++)
-      held_waiting[k] = held_count[k] != '0;
     held_any = |held_waiting;
     held_kind_out = held_waiting[0] ? 3'd0 : held_waiting[1] ? 3'd1 : held_waiting[2] ? 3'd2 :
                     held_waiting[3] ? 3'd3 : 3'd4;
@@ -413,14 +419,27 @@ module key_frame_rx
 
   assign held_write = held_any && !end_pending && !word_push && write_ready;
 
+  // held_waiting[k] is kept as a register equal to held_count[k] != 0, because the
+  // crossing's write path cannot take the wide compare in the same clock
   for (genvar k = 0; k < HELD_KINDS; k++) begin : held
     always_ff @(posedge clk_rx or posedge rx_reset)
-      if (rx_reset)
+      if (rx_reset) begin
         held_count[k] <= '0;
-      else if (end_decide && end_pending && held_kind_in == 3'(k) && !(&held_count[k]))
-        held_count[k] <= held_count[k] + 1'b1;
-      else if (held_write && held_kind_out == 3'(k))
+        held_waiting[k] <= 1'b0;
+      end else if (end_decide && end_pending && held_kind_in == 3'(k)) begin
+        if (!(&held_count[k]))
+          held_count[k] <= held_count[k] + 1'b1;
+        held_waiting[k] <= 1'b1;
+      end else if (held_write && held_kind_out == 3'(k)) begin
         held_count[k] <= held_count[k] - 1'b1;
+        held_waiting[k] <= held_count[k] != HELD_WIDTH'(1);
+      end
+
+`ifndef SYNTHESIS
+    always @(posedge clk_rx)
+      if (held_waiting[k] != (held_count[k] != '0))
+        $error("key_frame_rx: held_waiting[%0d] %0d with held_count %0d", k, held_waiting[k], held_count[k]);
+`endif
   end
 
   // a frame received while zeroized keeps its header entries

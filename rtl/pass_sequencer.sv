@@ -1001,13 +1001,13 @@ module pass_sequencer
   // performance counters
   logic [31:0]      job_clocks;
   logic [1:0][31:0] busy_clocks;
+  logic [1:0][31:0] busy_clocks_last;
+  logic             perf_capture;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      job_clocks       <= '0;
-      busy_clocks      <= '0;
-      perf_job_clocks  <= '0;
-      perf_busy_clocks <= '0;
+      job_clocks  <= '0;
+      busy_clocks <= '0;
     end else if (idle && !job_taken) begin
       job_clocks  <= '0;
       busy_clocks <= '0;
@@ -1015,9 +1015,23 @@ module pass_sequencer
       job_clocks <= job_clocks + 1'b1;
       for (int d = 0; d < 2; d++)
         busy_clocks[d] <= busy_clocks[d] + 32'(command_accepted[d]);
-      if ((state == FINISH && finish_wait == 2'd3) || (state == ABORT && quiet)) begin
-        perf_job_clocks  <= job_clocks + 1'b1;
-        perf_busy_clocks <= busy_clocks;
+    end
+  end
+
+  // The job's end is registered and the counters are published a clock later, which keeps
+  // the abort's quiet decode off their 64 enables. job_clocks then holds the count of
+  // the end clock plus one, and busy_clocks_last the busy counts before it.
+  always_ff @(posedge clk) begin
+    busy_clocks_last <= busy_clocks;
+    if (core_reset) begin
+      perf_capture     <= 1'b0;
+      perf_job_clocks  <= '0;
+      perf_busy_clocks <= '0;
+    end else begin
+      perf_capture <= (state == FINISH && finish_wait == 2'd3) || (state == ABORT && quiet);
+      if (perf_capture) begin
+        perf_job_clocks  <= job_clocks;
+        perf_busy_clocks <= busy_clocks_last;
       end
     end
   end
