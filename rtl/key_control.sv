@@ -490,7 +490,7 @@ module key_control
     end else begin
       slice_full <= slice_next;
       data_open <= op != OP_INIT && !slice_next;
-      header_open <= op == OP_HEADER && step == 6'd18 && !slice_next;
+      header_open <= op == OP_HEADER && step == 6'd18 && !slice_next && !(zeroize && !zeroize_seen);
       end_open <= op == OP_IDLE && !slice_next;
     end
   end
@@ -1385,6 +1385,10 @@ module key_control
             d_offset_match <= header_offset[4:0] == '0 && 16'(header_offset >> 5) == key_words[ka];
             frame_word <= key_words[ka];
             step <= 6'd19;
+          end else if (!beat_valid) begin
+            // A zeroization that rose during the header's steps has withdrawn the header beat
+            // and may offer another frame's in its place, so neither is taken and no frame opens.
+            op <= OP_IDLE;
           end else begin
             frame_active <= 1'b1;
             frame_overflow <= 1'b0;
