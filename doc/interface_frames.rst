@@ -323,6 +323,24 @@ stopped, and the frame is lost. When zeroize rises 2, 4, 6, 8 or 10 us into a
 cases fail with the earlier key_frame_rx that passed on only frames whose start
 entry came while zeroized (run once, outside the make target).
 
+The held frame ends are tested after the overflow case by a force on the
+crossing's full flag, set at the end of a good frame and released once every
+frame behind it has been received, so that the good frame's end entry waits
+across all of them. No entry may leave the crossing while it is held. In the
+first case 19 frames are held: three good ones, two with a bad check sequence,
+two runts, one oversized, one short, two with another EtherType, the link equal
+to the link count, link 15, an unaligned offset, a count of 369, type 0x21, two
+with RX_ER and one with a bad preamble. After the release the crossing must
+pass the good frame's three header entries and exactly one end entry per held
+frame, and no payload word. Only the good frame may be delivered. Each held
+frame must raise the counter of its first failing check by one, the good ones
+frames_overflow, and two frames sent after the release must be delivered and
+counted as good. The second case holds 257 runts, 256 good frames and two with
+a bad check sequence, so frames_length_error and frames_overflow must each rise
+by exactly 255 and frames_fcs_error by 2. In the third, a 368-word good frame
+starts while the end entry waits and the crossing is released 3 us later, inside
+its payload. That frame must not be delivered and is counted in frames_overflow.
+
 Port B emits nine blocks from a random output stage, among them n = m = 1,
 n = m = 2^20 (first bit 2^20 - 1, so the read wraps at once), n = 2^20 - 3 with
 m = 400, unaligned starts and link 11, and its frames are looped back through a
@@ -342,7 +360,12 @@ credit frame must show one epoch in all its words and a zero grant for every
 unset link. After each block the emitter's word buffer is read back as zero.
 
 The make target then runs the test with each planted fault of RGMII_PLANTS and
-fails unless every one of them makes the test fail. At its start the testbench
+fails unless every one of them makes the test fail. The faults of
+RGMII_HELD_PLANTS are planted by sed in copies of rtl/key_frame_rx.sv, each
+built into a testbench of its own, and each must fail a held-end check.
+key_frame_rx's own check of held_waiting against held_count stops a simulation
+at its first message, so these runs raise Verilator's error limit to let the
+testbench's checks decide. At its start the testbench
 also feeds its wire checks a frame with a changed byte, a frame with a bad
 preamble and two frames 11 idle bytes apart, and fails unless each is rejected.
 
@@ -367,16 +390,23 @@ zeroized_words   payload words let into the crossing while zeroized       crossi
 fill             no zero words after an end entry while zeroized          crossing read back
 overlap          a frame's word stop kept only while zeroize is high      port A frames after the tenth frame
                  (frame_zeroized held at 0)                               across the fall
+held_waiting     held_waiting[k] cleared by the first held end written    held-end entries and counters
+                 of its kind
+held_fcs_kind    a held end with a bad check sequence counted as a        held-end counters, and the end
+                 length error                                             entries in the 255 case
 ===============  =======================================================  =====================================
 
 =================================  ==============================================
 Run                                Result
 =================================  ==============================================
-make unit-rgmii                    passed, 46 frames on port A (10 of them as
-                                   header and end beats while zeroized), 9 blocks
-                                   and 99 frames looped back on port B, 34 credit
-                                   frames, all 17 planted faults caught, 112 s
-                                   from a clean build on 2 cores
+make unit-rgmii                    passed on the RTL of 197ce25, 54 frames on
+                                   port A (10 of them as header and end beats
+                                   while zeroized), 534 frames held behind a
+                                   waiting end entry and counted as above, 9
+                                   blocks and 99 frames looped back on port B,
+                                   38 credit frames, all 19 planted
+                                   faults caught, 175 s from a clean build of
+                                   the three testbenches on 2 cores
 make unit-port-a-zeroized          passed, reports (3, 0) 0x00, (3, 0) 0x8A,
                                    (4, 10) 0x8A, (5, 20) 0x8A, (4, 11) 0x00 and 5
                                    good frames, plant drop caught

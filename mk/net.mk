@@ -23,11 +23,30 @@ USB_CHIP_DELAYS := late
 # the generation fields and the frames received while zeroized
 RGMII_PLANTS += tag generation header_only zeroized_words fill overlap
 
+# Faults in the held frame ends, planted in copies of key_frame_rx. Each must fail one of
+# the held-end cases. The raised error limit lets a run go past key_frame_rx's own check
+# of held_waiting, which the first plant trips in every clock, so that the testbench's
+# checks decide. Only the first ten of those messages are logged.
+RGMII_HELD_PLANTS := waiting fcs_kind
+RGMII_HELD_waiting := s/held_waiting\[k\] <= held_count\[k\] != HELD_WIDTH'(1);/held_waiting[k] <= 1'b0;/
+RGMII_HELD_fcs_kind := s/STATUS_FCS: held_kind_in = 3'd2;/STATUS_FCS: held_kind_in = 3'd1;/
+
 $(NET)/rgmii/obj/tb_rgmii: $(NET_RGMII) tests/unit/rgmii/tb_rgmii.sv $(NET_MODELS)
 	@mkdir -p $(NET)/rgmii
 	$(NET_VERILATOR) --timescale 1ns/1fs --top-module tb_rgmii -Mdir $(NET)/rgmii/obj -o tb_rgmii $^
 
-unit-rgmii: $(NET)/rgmii/obj/tb_rgmii
+.PRECIOUS: $(NET)/rgmii/held_%/key_frame_rx.sv
+
+$(NET)/rgmii/held_%/key_frame_rx.sv: rtl/key_frame_rx.sv mk/net.mk
+	@mkdir -p $(@D)
+	sed -e "$(RGMII_HELD_$*)" $< > $@
+	@! cmp -s $< $@ || { rm -f $@; echo "unit-rgmii: failed (plant held_$* does not apply)"; exit 1; }
+
+$(NET)/rgmii/held_%/obj/tb_rgmii: $(subst rtl/key_frame_rx.sv,$(NET)/rgmii/held_%/key_frame_rx.sv,$(NET_RGMII)) \
+    tests/unit/rgmii/tb_rgmii.sv $(NET_MODELS)
+	$(NET_VERILATOR) --timescale 1ns/1fs --top-module tb_rgmii -Mdir $(@D) -o tb_rgmii $^
+
+unit-rgmii: $(NET)/rgmii/obj/tb_rgmii $(foreach plant,$(RGMII_HELD_PLANTS),$(NET)/rgmii/held_$(plant)/obj/tb_rgmii)
 	timeout 300 $< > $(NET)/rgmii/run.log
 	@grep -x 'unit-rgmii: passed' $(NET)/rgmii/run.log
 	@for plant in $(RGMII_PLANTS); do \
@@ -35,7 +54,15 @@ unit-rgmii: $(NET)/rgmii/obj/tb_rgmii
 	  grep -q '^unit-rgmii: failed' $(NET)/rgmii/plant_$$plant.log \
 	    || { echo "unit-rgmii: failed (planted fault $$plant not caught)"; exit 1; }; \
 	done
-	@echo "unit-rgmii: planted faults caught: $(RGMII_PLANTS)"
+	@for plant in $(RGMII_HELD_PLANTS); do \
+	  timeout 300 $(NET)/rgmii/held_$$plant/obj/tb_rgmii +verilator+error+limit+1000000 2>&1 \
+	    | awk '!/Assertion failed|stop, ignored/ || ++shown <= 10' > $(NET)/rgmii/plant_held_$$plant.log; \
+	  grep -q '^unit-rgmii: failed' $(NET)/rgmii/plant_held_$$plant.log \
+	    && grep -q 'error: held ends' $(NET)/rgmii/plant_held_$$plant.log \
+	    || { echo "unit-rgmii: failed (planted fault held_$$plant not caught by the held-end cases)"; exit 1; }; \
+	  grep -m 3 'error: held ends' $(NET)/rgmii/plant_held_$$plant.log; \
+	done
+	@echo "unit-rgmii: planted faults caught: $(RGMII_PLANTS) $(addprefix held_,$(RGMII_HELD_PLANTS))"
 
 CI_TESTS += unit-rgmii
 

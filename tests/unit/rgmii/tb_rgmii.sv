@@ -864,6 +864,189 @@ module tb_rgmii;
 
   string straddle_outcomes[$];
 
+  // held frame ends
+  // Port A's crossing is shown full from the end of a good frame, so that its end entry
+  // waits while the frames behind it arrive. The force is released in every case.
+  localparam logic [1:0] ENTRY_WORD = 2'd0;
+  localparam logic [1:0] ENTRY_HEADER = 2'd1;
+  localparam logic [1:0] ENTRY_END = 2'd2;
+
+  bit         entry_watch = 1'b0;
+  logic [1:0] entries_seen[$];
+  bit         crossing_held = 1'b0;
+
+  always @(posedge clk_core)
+    if (entry_watch && frame_rx_a.entry_fire)
+      entries_seen.push_back(frame_rx_a.entry_tag);
+
+  typedef int counts_t [6];
+
+  localparam string COUNTER_NAMES [6] = '{"good", "fcs", "length", "header", "receive", "overflow"};
+
+  function automatic counts_t counts_a();
+    counts_t counts = '{int'(good_a), int'(fcs_error_a), int'(length_error_a), int'(header_error_a),
+                        int'(receive_error_a), int'(overflow_a)};
+    return counts;
+  endfunction
+
+  // the counter of a frame that loses its words, in the order above
+  function automatic int held_counter(input fault_t fault);
+    case (fault)
+      FAULT_NONE: return 5;
+      FAULT_FCS: return 1;
+      FAULT_RUNT, FAULT_OVERSIZE, FAULT_SHORT: return 2;
+      FAULT_RX_ER, FAULT_PREAMBLE: return 4;
+      default: return 3;
+    endcase
+  endfunction
+
+  function automatic int entries_tagged(input logic [1:0] tag);
+    int count = 0;
+    foreach (entries_seen[i])
+      if (entries_seen[i] == tag)
+        count++;
+    return count;
+  endfunction
+
+  // the force goes on at the next frame end, seen between clk_rx edges
+  task automatic hold_crossing_at_end();
+    crossing_held = 1'b0;
+    fork
+      begin
+        do @(negedge clk_rx_a); while (frame_rx_a.finish !== 1'b1);
+        force frame_rx_a.crossing.full = 1'b1;
+        crossing_held = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic check_counts(input string name, input counts_t counts_before, input counts_t rise);
+    counts_t counts_after = counts_a();
+    for (int c = 0; c < 6; c++)
+      if (counts_after[c] - counts_before[c] != rise[c])
+        fail($sformatf("held ends (%s): frames_%s rose by %0d, expected %0d", name, COUNTER_NAMES[c],
+                       counts_after[c] - counts_before[c], rise[c]));
+  endtask
+
+  // A good frame, then the frames of faults while its end entry waits, then two good
+  // frames after the release. Up to 255 held ends are counted per counter.
+  task automatic held_ends(input string name, input fault_t faults[$], input int block_bits);
+    Block    block;
+    counts_t counts_before;
+    counts_t counts_after;
+    counts_t rise = '{default: 0};
+    int      sent [6] = '{default: 0};
+    int      delivered_before;
+    int      ends = 1;
+
+    counts_before = counts_a();
+    delivered_before = delivered_a;
+    entries_seen.delete();
+    hold_crossing_at_end();
+    block = make_block(4, 32'd600, 64);
+    send_next_frame(block, FAULT_NONE, 1'b1);
+    foreach (faults[i]) begin
+      block = make_block(faults[i] == FAULT_NONE ? i % 3 : 6, 32'(610 + i), block_bits);
+      send_next_frame(block, faults[i], 1'b0);
+      sent[held_counter(faults[i])]++;
+    end
+
+    // count limit, with the run's expected totals moved to match
+    for (int c = 1; c < 6; c++) begin
+      rise[c] = sent[c] > 255 ? 255 : sent[c];
+      ends += rise[c];
+    end
+    rise[0] = 1;
+    expect_overflow += rise[5];
+    expect_fcs -= sent[1] - rise[1];
+    expect_length -= sent[2] - rise[2];
+    expect_header -= sent[3] - rise[3];
+    expect_receive -= sent[4] - rise[4];
+
+    // nothing leaves the crossing while the first end entry waits
+    wait (crossing_held);
+    repeat (100)
+      @(posedge clk_core);
+    entry_watch = 1'b1;
+    wait_symbols_a();
+    if (entries_seen.size() != 0 || delivered_a != delivered_before)
+      fail($sformatf("held ends (%s): %0d entries and %0d frames passed the held crossing", name,
+                     entries_seen.size(), delivered_a - delivered_before));
+
+    release frame_rx_a.crossing.full;
+    repeat (3000)
+      @(posedge clk_core);
+    entry_watch = 1'b0;
+    if (entries_tagged(ENTRY_HEADER) != 3 || entries_tagged(ENTRY_WORD) != 0
+        || entries_tagged(ENTRY_END) != ends)
+      fail($sformatf("held ends (%s): %0d header, %0d word and %0d end entries after the release, expected 3, 0 and %0d",
+                     name, entries_tagged(ENTRY_HEADER), entries_tagged(ENTRY_WORD),
+                     entries_tagged(ENTRY_END), ends));
+    if (delivered_a - delivered_before != 1)
+      fail($sformatf("held ends (%s): %0d frames delivered, expected the first alone", name,
+                     delivered_a - delivered_before));
+    check_counts(name, counts_before, rise);
+
+    // normal delivery after the release
+    block = make_block(5, 32'd620, 20000);
+    send_next_frame(block, FAULT_NONE, 1'b1);
+    send_next_frame(block, FAULT_NONE, 1'b1);
+    wait_symbols_a();
+    repeat (1000)
+      @(posedge clk_core);
+    if (delivered_a - delivered_before != 3)
+      fail($sformatf("held ends (%s): %0d of 2 frames delivered after the release", name,
+                     delivered_a - delivered_before - 1));
+    rise[0] = 3;
+    check_counts(name, counts_before, rise);
+    counts_after = counts_a();
+    $display("held ends (%s): %0d frames held, %0d end entries after the release, counters rose by good %0d fcs %0d length %0d header %0d receive %0d overflow %0d",
+             name, faults.size(), entries_tagged(ENTRY_END), counts_after[0] - counts_before[0],
+             counts_after[1] - counts_before[1], counts_after[2] - counts_before[2], counts_after[3] - counts_before[3],
+             counts_after[4] - counts_before[4], counts_after[5] - counts_before[5]);
+  endtask
+
+  // A 368-word frame that starts while an end entry waits, released 3 us later, has lost
+  // its words and ends after the waiting entry is written, so it is counted as an overflow.
+  task automatic held_end_straddle();
+    Block    block;
+    counts_t counts_before;
+    int      delivered_before;
+
+    counts_before = counts_a();
+    delivered_before = delivered_a;
+    entries_seen.delete();
+    hold_crossing_at_end();
+    block = make_block(4, 32'd630, 64);
+    send_next_frame(block, FAULT_NONE, 1'b1);
+    block = make_block(7, 32'd631, 368 * 32);
+    send_next_frame(block, FAULT_NONE, 1'b0);
+    expect_overflow++;
+    wait (crossing_held);
+    repeat (20)
+      @(posedge clk_core);
+    entry_watch = 1'b1;
+    #3000.0;
+    if (frame_rx_a.byte_index < 11'd200 || frame_rx_a.byte_index > 11'd1400)
+      fail($sformatf("held ends (straddle): released at byte %0d, not inside the long frame", frame_rx_a.byte_index));
+    release frame_rx_a.crossing.full;
+    wait_symbols_a();
+    entry_watch = 1'b0;
+    if (entries_tagged(ENTRY_HEADER) != 3 || entries_tagged(ENTRY_WORD) != 0
+        || entries_tagged(ENTRY_END) != 2)
+      fail($sformatf("held ends (straddle): %0d header, %0d word and %0d end entries, expected 3, 0 and 2",
+                     entries_tagged(ENTRY_HEADER), entries_tagged(ENTRY_WORD),
+                     entries_tagged(ENTRY_END)));
+    if (delivered_a - delivered_before != 1)
+      fail($sformatf("held ends (straddle): %0d frames delivered, expected the first alone",
+                     delivered_a - delivered_before));
+    check_counts("straddle", counts_before, '{1, 0, 0, 0, 0, 1});
+    block = make_block(5, 32'd632, 64);
+    send_next_frame(block, FAULT_NONE, 1'b1);
+    wait_symbols_a();
+    check_counts("straddle", counts_before, '{2, 0, 0, 0, 0, 1});
+  endtask
+
   task automatic port_a_receive();
     Block blocks[$];
     Block block;
@@ -925,6 +1108,24 @@ module tb_rgmii;
     kf_ready_a = 1'b1;
     repeat (2000)
       @(posedge clk_core);
+
+    // held frame ends: every fault, several of them twice, then more than 255 of two
+    // kinds, then a frame across the release
+    held_ends("mixed", '{FAULT_NONE, FAULT_FCS, FAULT_RUNT, FAULT_ETHERTYPE, FAULT_NONE, FAULT_RX_ER,
+                         FAULT_FCS, FAULT_OVERSIZE, FAULT_LINK, FAULT_RUNT, FAULT_PREAMBLE, FAULT_SHORT,
+                         FAULT_ETHERTYPE, FAULT_NONE, FAULT_TOP_LINK, FAULT_RX_ER, FAULT_OFFSET, FAULT_COUNT,
+                         FAULT_TYPE}, 700);
+    begin
+      fault_t faults[$];
+      repeat (257)
+        faults.push_back(FAULT_RUNT);
+      repeat (256)
+        faults.push_back(FAULT_NONE);
+      repeat (2)
+        faults.push_back(FAULT_FCS);
+      held_ends("limit", faults, 64);
+    end
+    held_end_straddle();
 
     // zeroization clears committed frames
     kf_ready_a = 1'b0;
