@@ -908,8 +908,14 @@ module tb_rgmii;
     return count;
   endfunction
 
-  // the force goes on at the next frame end, seen between clk_rx edges
-  task automatic hold_crossing_at_end();
+  // A good frame whose end entry then waits. The force goes on at its end, seen between
+  // clk_rx edges.
+  task automatic hold_behind_good_frame(input logic [31:0] sequence_number, output counts_t counts_before,
+                                        output int delivered_before);
+    Block block;
+    counts_before = counts_a();
+    delivered_before = delivered_a;
+    entries_seen.delete();
     crossing_held = 1'b0;
     fork
       begin
@@ -918,6 +924,8 @@ module tb_rgmii;
         crossing_held = 1'b1;
       end
     join_none
+    block = make_block(4, sequence_number, 64);
+    send_next_frame(block, FAULT_NONE, 1'b1);
   endtask
 
   task automatic check_counts(input string name, input counts_t counts_before, input counts_t rise);
@@ -939,12 +947,7 @@ module tb_rgmii;
     int      delivered_before;
     int      ends = 1;
 
-    counts_before = counts_a();
-    delivered_before = delivered_a;
-    entries_seen.delete();
-    hold_crossing_at_end();
-    block = make_block(4, 32'd600, 64);
-    send_next_frame(block, FAULT_NONE, 1'b1);
+    hold_behind_good_frame(32'd600, counts_before, delivered_before);
     foreach (faults[i]) begin
       block = make_block(faults[i] == FAULT_NONE ? i % 3 : 6, 32'(610 + i), block_bits);
       send_next_frame(block, faults[i], 1'b0);
@@ -1013,12 +1016,7 @@ module tb_rgmii;
     counts_t counts_before;
     int      delivered_before;
 
-    counts_before = counts_a();
-    delivered_before = delivered_a;
-    entries_seen.delete();
-    hold_crossing_at_end();
-    block = make_block(4, 32'd630, 64);
-    send_next_frame(block, FAULT_NONE, 1'b1);
+    hold_behind_good_frame(32'd630, counts_before, delivered_before);
     block = make_block(7, 32'd631, 368 * 32);
     send_next_frame(block, FAULT_NONE, 1'b0);
     expect_overflow++;
