@@ -127,6 +127,12 @@ A frame end whose frame check failed discards a bound block whose words it wrote
 error), and is otherwise counted. key_frame_rx delivers only good frames, so on the card
 this case does not arise.
 
+The header fields are read when the header beat is first offered, and the beat is taken
+once the classification is done. A header beat that key_frame_rx withdraws meanwhile,
+because zeroize has reached it, opens no frame. No header beat is taken while zeroize is
+up and not yet seen, because another frame's header-only beat may then be on offer under
+the fields already read.
+
 Descriptors and seeds
 ---------------------
 
@@ -1439,8 +1445,8 @@ Address            Name                  Mode  Content
 0x100C             TIMEOUT               RW    bits 4:0 timeout in ticks, 1 to 31 (16 after reset)
 0x1010             FRAMES_DROPPED        R     frames counted as dropped. A refused first frame is not
                                                counted, each later frame under its refused tag is, and so is
-                                               a frame whose delivery to key_control a zeroization cuts,
-                                               at the next frame's header
+                                               a frame whose header beat key_control has taken and whose
+                                               delivery a zeroization then cuts, at the next frame's header
 0x1014             SEEDS_REFUSED         R     seed beats refused
 0x1018             CONFLICT_STALLS       R     the engine's bank conflict stalls
 0x101C             JOB_CLOCKS            R     clocks of the last job
