@@ -40,7 +40,7 @@ same sources reuses a kept result.
 
 ## Status
 
-The present RTL (688c70a) mends five defects: two SRAM parity errors in consecutive clocks now zeroize the card, CONTROL bit 4's clk_usb reset ends by itself, a key frame's header entries can no longer come from the next frame, port A and port B send their own source addresses, and a register read that meets the parser's reset mark is answered or reported with 0xE4. On this RTL clk_rx_a misses 125 MHz on all four seeds (known issue 32, run record 25), so the image is not closed on the present RTL. Hold (worst +317 ps) and the crossing check (971 inputs in 73 groups) pass on all four of its seeds; the I/O path check and the bitstream have not been run on it. `make test` on the tree of 688c70a ended 77 passed, 1 failed before its crossings fixture was changed in the same commit, and the changed fixture passes (run record 25); the tests of 7c6d098 add `top-header-hold`, a listed miss (known issue 31). The rows below give the figures of 69c2720 (run record 24) unless they name 688c70a.
+The present RTL (8d66ca8) mends five defects: two SRAM parity errors in consecutive clocks zeroize the card, CONTROL bit 4's clk_usb reset ends by itself, a key frame's header entries can no longer come from the next frame, port A and port B send their own source addresses, and a register read that meets the parser's reset mark is answered or reported with 0xE4. key_control opens no frame from a header beat that a zeroization withdrew before it was taken. Its layout meets every clock on all four release seeds, with hold, the crossing check, the I/O path check and check_usb_pll passing on each and the committed seed's bitstream packed (`make release-flow` from a clean clone, run record 26). `make test` passes on it, and `top-full-block` passes. Commits after 8d66ca8 change only tests, documents and make rules. The rows below give the figures of 8d66ca8 (run record 26) where they name it, and otherwise those of 69c2720 (run record 24) or of the run they name.
 
 The card serves twelve links (run record 22). Since then clk_mem falls back to the
 device's internal oscillator during a zeroization while the memory PLL is out of lock, so
@@ -58,14 +58,14 @@ issue 29): the thirty-block run and `top-full-block` have not been run on this R
 | Requirement | State | Evidence |
 |---|---|---|
 | Output equal to the GF(2) product | met through the card's pins on every CI scenario at twelve links (N = 1 to 2^15, all-ones key and seed, interleaved links on all twelve, errors, parity faults, a lost clock, host zeroization, each domain reset, credit loss with 288 blocks on twelve links); on the gate-level netlist for N = 16 (`top-gate` on 69c2720); on three full-size blocks at twelve links before the clocking changes (`top-full-block` on f3d4d9c, run record 24) and on release 1.1 on the thirty full-size cases (run record 20) | `make test`, `top-full-block`, `top-full-rate`, `top-gate` |
-| 6 Mb/s on 2^20-bit blocks | met on 688c70a: 152.494 ms a block, 6.876 Mb/s (all ones 6.883 Mb/s), n = m = 2^19 + 1 149.325 ms, 3.511 Mb/s, SRAM share 48.8% (`top-full-block`, run record 25). Met at twelve links on f3d4d9c, before the clocking changes, through the card with the start-up wipe and random SRAM contents: 152.545 ms a block, 6.874 Mb/s (all ones 152.684 ms, 6.868 Mb/s); n = m = 2^19 + 1 takes 149.437 ms, 3.508 Mb/s, since it needs the same 2^21-point transform (run record 24, the same figures as release 1.1). Not run on 69c2720, whose changes leave the transform path as it was | `top-full-block` |
+| 6 Mb/s on 2^20-bit blocks | met on 8d66ca8: 152.494 ms a block, 6.876 Mb/s (all ones 6.883 Mb/s), n = m = 2^19 + 1 149.325 ms, 3.511 Mb/s, SRAM share 48.8% (`top-full-block` from a clean clone, run record 26; the same figures on 688c70a, run record 25). Met at twelve links on f3d4d9c, before the clocking changes, through the card with the start-up wipe and random SRAM contents: 152.545 ms a block, 6.874 Mb/s (all ones 152.684 ms, 6.868 Mb/s); n = m = 2^19 + 1 takes 149.437 ms, 3.508 Mb/s, since it needs the same 2^21-point transform (run record 24, the same figures as release 1.1). Not run on 69c2720, whose changes leave the transform path as it was | `top-full-block` |
 | SRAM share below 70% | 48.8% at n = 2^20 through the card on f3d4d9c (run record 24) and on release 1.1, 48.9% derived | `top-full-block`, `make model-budget` |
-| Thirty consecutive 1-Mbit blocks at 6 Mb/s, every output equal to the model | met on release 1.1 (run record 20): 30 of 30 emitted once and equal to the reference, 6.023 Mb/s from the first key frame to the last final key, longest block 152.685 ms, 5,257.650 ms simulated in 21,743 s. On twelve links, with the blocks on all twelve links in turn, the run on f3d4d9c (before the clocking changes) had emitted 21 of 30 blocks, each equal to the reference, at 6.033 Mb/s of key since its start when this commit was made (run record 24); on 69c2720 in a clean clone of 7c90e76, 27 of 30 blocks emitted once and equal to the reference at 6.026 Mb/s when run record 25 was written, its end not recorded; not run on 688c70a (known issue 1) | `top-full-rate` |
-| Every clock, committed seed and one of three others | not met on 688c70a: clk_rx_a 115.55 (committed seed), 117.86, 119.10 and 124.19 MHz against 125 MHz, every other clock met (run record 25, known issue 32). Met on all four seeds on 69c2720 (run record 24): committed seed 1 clk_core 102.06 MHz (13.4% above 90), clk_mem 143.49 MHz (14.8% above 125), clk_usb 110.34 MHz (60), clk_rx_a 155.52 MHz (125); seeds 2 to 4 clk_core 99.93, 93.37 and 101.48 MHz, clk_mem 133.28, 133.42 and 129.48 MHz; router1 304 to 381 s on every seed | `make release-flow` |
-| Hold | met on all four seeds on 69c2720, 141,818 register inputs each, worst +317 ps on the committed seed and +359 ps on the others (run record 24) | `flow/check_hold_seeds.py` |
-| Clock crossings listed, synchronized and bounded | met on all four seeds on 69c2720, 970 crossing inputs in 72 groups each, with clk_mem rooted at the DCSC and clk_usb at usb_pll (run record 24) | `flow/check_crossings.py` |
-| Every I/O register path bounded | met on all four seeds on 69c2720: 330 I/O registers and 2,493 paths each, worst clk_mem margin 2.487, 2.982, 2.492 and 2.536 ns, clk_usb 6.584, 6.565, 7.068 and 6.024 ns (run record 24); usb_pll's reference on B11's dedicated input and its feedback from the clock network on every seed (`check_usb_pll`) | `flow/check_io_paths.py`, `flow/check_usb_pll.py`, `doc/pin_plan.rst` |
-| Bitstream | packs for the committed seed on 69c2720 (run record 24), and for release 1.1 (run record 20) | `make bitstream`, `make release-flow` |
+| Thirty consecutive 1-Mbit blocks at 6 Mb/s, every output equal to the model | met on release 1.1 (run record 20): 30 of 30 emitted once and equal to the reference, 6.023 Mb/s from the first key frame to the last final key, longest block 152.685 ms, 5,257.650 ms simulated in 21,743 s. On twelve links, with the blocks on all twelve links in turn, the run on f3d4d9c (before the clocking changes) had emitted 21 of 30 blocks, each equal to the reference, at 6.033 Mb/s of key since its start when this commit was made (run record 24); on 69c2720 in a clean clone of 7c90e76, 27 of 30 blocks emitted once and equal to the reference at 6.026 Mb/s when run record 25 was written, its end not recorded; on 8d66ca8 the thirty blocks run as three runs of ten consecutive blocks each, beside one run of all thirty, both started from clean clones when run record 26 was written (known issue 1) | `top-full-rate` |
+| Every clock, committed seed and one of three others | met on all four seeds of 8d66ca8 (run record 26): committed seed 1 clk_core 100.15 MHz (90), clk_mem 126.14 MHz (125), clk_usb 109.00 MHz (60), clk_rx_a 142.88 MHz (125); seeds 2 to 4 clk_core 91.65, 101.30 and 99.74 MHz, clk_mem 134.41, 131.01 and 146.54 MHz, clk_rx_a 140.04, 153.87 and 132.08 MHz; router1 235 to 265 s. clk_mem on seed 1 and clk_core on seed 2 are within 2% of their targets | `make release-flow` |
+| Hold | met on all four seeds of 8d66ca8, 143,120 register inputs each, worst +359 ps on the committed seed and +317 ps on seed 2 (run record 26) | `flow/check_hold_seeds.py` |
+| Clock crossings listed, synchronized and bounded | met on all four seeds of 8d66ca8, 971 crossing inputs in 73 groups each (run record 26) | `flow/check_crossings.py` |
+| Every I/O register path bounded | met on all four seeds of 8d66ca8: 330 I/O registers and 2,514 paths each, worst clk_mem margin 2.598, 2.698, 2.676 and 2.991 ns, clk_usb 6.861, 6.551, 7.065 and 6.299 ns; usb_pll's reference on B11's dedicated input and its feedback from the clock network on every seed (`check_usb_pll`, run record 26) | `flow/check_io_paths.py`, `flow/check_usb_pll.py`, `doc/pin_plan.rst` |
+| Bitstream | packs for the committed seed on 8d66ca8 (run record 26), and for release 1.1 (run record 20) | `make bitstream`, `make release-flow` |
 | Frozen pin and bank plan, 173 pins | met and checked; clock targets and PLL dividers checked against the clock plan | `make pins-check`, `flow/check_clocks.py` |
 | USB capture for both FIFO chip classes | met on paper with 0.5 ns or more on every edge: usb_pll on B11's dedicated input with network feedback and the 127-tap delay gives 1.357 ns of input hold and 1.716 ns of output setup for the worse class, on four assumed PLL figures (0.247 ns with all four at their ends, known issue 6) | `doc/pin_plan.rst`, `make usb-pll-checks`, `make unit-usb` |
 | Zeroization of every key store within 50 ms | met on the RTL of this round for the 70 stores of `tests/cases/zeroize/stores.txt` with the memory PLL stopped mid-emission: wipes, discard and scrub done 40.840 ms after the stop on the oscillator, 70 of 70 zero (`top-fallback-emission`); with the oscillator at 87.83 MHz the last wipe write 47.755 ms after the stop (`top-fallback-slow`); start-up wipe with a lock at 20 ms done 37.119 ms after configuration, and with no lock the card stays zeroized (`top-fallback-start-up`, `-never-locks`); the CI zeroization scenarios (`top-host-zeroize`, `top-lost-clock`, `top-parity`) pass. Release 1.1's held and stall scenarios now also stop the oscillator. Open: the assumed oscillator and DCSC, no read-back, a dead clk_ref, and port A's report lost when LOCK falls late (known issues 2 and 25) | `top-fallback-*`, `top-zeroize-stores`, `top-start-up`, `top-reference-stall`, `top-wipe-failure` |
@@ -78,7 +78,7 @@ issue 29): the thirty-block run and `top-full-block` have not been run on this R
 | Review findings R1 to R86 | each has a row in `doc/design_review.rst` with its test or run. R66 to R86 come from a review of the fallback and USB PLL plan before the merge and from their tests. R70, R71, R75 and R81 are not built (known issues 2 and 24), and the tests of R69, R72 and R84 are listed misses (known issues 25 and 28) | |
 | Block protocol model-checked | two Murphi models in sixteen runs, with a configuration of two links and one shared slot for the withdrawal, generation and tag, and four runs with the sender's time-out (R57); `make model` passed on 3b5f761 (run record 24), longest 187 s (messages_zeroize, 1,477,112 states) against the 300 s limit, messages_timeout_faults 170 s; `make model-planted` passed, each of 33 planted variants found; counterexamples M7 and M8 fixed in the RTL and the sender rule, and the time-out's liveness counterexample (R57) in the sender rule | `make model`, `make model-planted` |
 | Planted faults | 18 rows of `tests/mutants.csv`: 11 live and caught, 7 shown equivalent; 18 SRAM controller rows caught | `make mutants`, `make unit-sram-mutants` |
-| CI within twenty minutes | met: `.ci/run` in a fresh clone of 2d6b7f9 with an empty HOME ended 80 passed, 1 failed (`top-header-hold`, a listed miss) in about 16 minutes, beside the thirty-block run (run record 25). Before it, `.ci/run` in a fresh clone of e385db0 with an empty HOME ended 75 passed, 0 failed in 17 min 58 s, beside the thirty-block run, the Murphi models and two full-suite runs; `mutants` (678 s) and `pack-check` (435 s) are the long poles (run record 24). Later commits change only README.md, doc/, runs/ and the budget script `model/budget.py`, and `make docs-check` and `make model-budget` pass on them | `.ci/run` |
+| CI within twenty minutes | met: `.ci/run` in a fresh clone of a241d45 with an empty HOME ended 81 passed, 0 failed in 833 s, beside the full-size simulations and the full suite (run record 26). Later commits change only README.md, doc/ and runs/, and `make docs-check` passes on them | `.ci/run` |
 
 ## Known issues
 
@@ -86,7 +86,10 @@ issue 29): the thirty-block run and `top-full-block` have not been run on this R
    243 us/s with the build without the testbench's forces), so it must start at the
    beginning of a working day. On the twelve-link RTL before the clocking changes it was
    started inside `make full` from a clean clone of f3d4d9c (run record 24) and had emitted
-   21 of its 30 blocks, each equal to the reference, when this commit was made; it has not been run on the present RTL.
+   21 of its 30 blocks, each equal to the reference, when this commit was made. On the
+   present RTL it cannot end within a working session after the RTL change, so the thirty
+   cases also run as three parts of ten consecutive blocks (`RATE_FIRST`, `RATE_COUNT`),
+   which check every block's output and rate but not thirty blocks in one run.
 2. Zeroization with the memory clock down: clk_mem now falls back to the device's
    internal oscillator behind a DCSC during a zeroization while mem_pll is out of lock, so
    the wipes and every clk_mem store clear without the PLL (R66 to R69,
@@ -284,8 +287,7 @@ issue 29): the thirty-block run and `top-full-block` have not been run on this R
 28. Listed misses (`tests/known_misses.txt`): `top-fallback-slow-oscillator` (R84),
     `top-fallback-transmit-quiet` (R72) and `top-fallback-flapping-lock` (R69: the test
     expects clk_mem to stay on the oscillator until the wipes are done, the RTL returns
-    once within a zeroization, and the wipes end 40.994 ms after the trigger) and
-    `top-header-hold` (known issue 31). The sender model of the card testbench cancels a
+    once within a zeroization, and the wipes end 40.994 ms after the trigger). The sender model of the card testbench cancels a
     block queued to be sent again only when the newest credit words show it acknowledged,
     not on its outcome report alone, since a report carries no epoch (M8). Two port checks
     of the top level still read the card's reset_mem where the SRAM controllers now take
@@ -298,23 +300,14 @@ issue 29): the thirty-block run and `top-full-block` have not been run on this R
     checkout.
 30. The OSCG model slows the top-level simulations by about 4 to 12%, and the fallback
     scenarios run only in the full suite.
-31. `top-header-hold` fails on 688c70a in its crossing-hold case. Every header that
-    key_control takes is that of a frame sent, FRAMES_OTHER_EPOCH stays 0 and every link's
-    ACKNOWLEDGED, LAST_RETIRED and reports are right, but FRAMES_DROPPED rises by 1 while
-    the testbench sees no frame cut by the zeroize. Whether the testbench's count of cut
-    frames or key_control's count is wrong is not known. On the RTL before 688c70a the
-    scenario failed on a header that no frame carried.
-32. clk_rx_a misses 125 MHz on all four seeds of 688c70a (115.55 to 124.19 MHz, run
-    record 25). The short-frame compare of key_frame_rx's frame_status, a carry chain on
-    words_expected, now drives the held-end counters and the crossing's write data in the
-    clock of the frame's end; before, only the registered end_status did. Registering the
-    held kind one clock later is the intended fix and has not been built or laid out, so
-    release-timing stopped at check_timing; hold and crossings, run by hand, pass on all
-    four seeds, while I/O paths, check_usb_pll and the bitstream were not run on 688c70a.
-33. Limits of the mends of 688c70a: a count of held frame ends stops at 255 in one stall;
+31. Limits of the mends of 688c70a and 8d66ca8: a count of held frame ends stops at 255 in one stall;
     a framing error right after a packet whose end entry was refused replaces 0xE4 by 0xE0
     in the status; a drop that ends while an earlier drop's 0xB1 or 0xD3 report waits is
     counted in PACKETS_DROPPED but not reported; the host zeroize and clear pulses reach
     clk_ref through cdc_pulse at 9 clk_usb clocks apart at the closest, 13 ns more than the
     crossing needs at the nominal clock rates. The parser's reset mark was met only at
-    power-up in `top-read-after-resync`, never after a clk_usb reset alone.
+    power-up in `top-read-after-resync`, never after a clk_usb reset alone. key_control
+    takes no header beat while a zeroization is up and not yet seen, for the case of
+    another frame's header-only beat offered in place of a withdrawn one; no run has
+    reached that case. The held-end unit cases hold the crossing by a force on its full
+    flag only, not by a core reset or a stalled header-only delivery.
