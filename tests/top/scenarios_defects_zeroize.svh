@@ -55,9 +55,9 @@
     longint unsigned fault_times[$];
     logic [21:0] fault_addresses[$];
 
-    entry = add_block(0, 30 + 2 * index, load_case("n2000_m1000_p25"), EXPECT_DISCARD);
+    entry = add_block(0, 30 + index, load_case("n2000_m1000_p25"), EXPECT_DISCARD);
     entry.discard_codes = '{REPORT_PARITY, REPORT_ZEROIZED};
-    waiting = add_block(1, 30 + 2 * index, load_case("n64_m33_p24"), EXPECT_DISCARD);
+    waiting = add_block(1, 30 + index, load_case("n64_m33_p24"), EXPECT_DISCARD);
     waiting.discard_codes = '{REPORT_ZEROIZED};
     send_block(waiting, default_options());
     deadline = longint'($time) + 64'd5_000_000_000;
@@ -164,7 +164,7 @@
     block_entry entry;
     parity_consecutive_case(2, 0, 0, 1'b1);
     parity_consecutive_case(3, 1, 1, 1'b1);
-    entry = add_block(0, 34, load_case("n2000_m1000_p25"), EXPECT_EMIT);
+    entry = add_block(0, 32, load_case("n2000_m1000_p25"), EXPECT_EMIT);
     apply_output_plant(entry, 0);
     offer_block(entry, 1'b0, default_options());
     wait_outcomes(20.0);
