@@ -40,27 +40,22 @@ same sources reuses a kept result.
 
 ## Status
 
-The present RTL (8d66ca8) mends five defects: two SRAM parity errors in consecutive clocks zeroize the card, CONTROL bit 4's clk_usb reset ends by itself, a key frame's header entries can no longer come from the next frame, port A and port B send their own source addresses, and a register read that meets the parser's reset mark is answered or reported with 0xE4. key_control opens no frame from a header beat that a zeroization withdrew before it was taken. Its layout meets every clock on all four release seeds, with hold, the crossing check, the I/O path check and check_usb_pll passing on each and the committed seed's bitstream packed (`make release-flow` from a clean clone, run record 26). `make test` passes on it, and `top-full-block` passes. Commits after 8d66ca8 change only tests, documents and make rules. The rows below give the figures of 8d66ca8 (run record 26) where they name it, and otherwise those of 69c2720 (run record 24) or of the run they name.
+The present RTL (8d66ca8) mends five defects: two SRAM parity errors in consecutive clocks zeroize the card, CONTROL bit 4's clk_usb reset ends by itself, a key frame's header entries can no longer come from the next frame, port A and port B send their own source addresses, and a register read that meets the parser's reset mark is answered or reported with 0xE4. key_control opens no frame from a header beat that a zeroization withdrew before it was taken. Its layout meets every clock on all four release seeds, with hold, the crossing check, the I/O path check and check_usb_pll passing on each and the committed seed's bitstream packed (`make release-flow` from a clean clone, run record 26). `make test` passes on it, `top-full-block` passes, the thirty full-size cases pass in three runs of ten consecutive blocks, and the rest of the full suite, run from a clean clone of a241d45, passes except the three listed misses (known issue 28) and `top-parity-consecutive-wipe`, whose block numbering was then mended in the testbench and which passes on 5676ab7. Commits after 8d66ca8 change only tests, documents and make rules. The rows below give the figures of 8d66ca8 (run record 26) where they name it, and otherwise those of 69c2720 (run record 24) or of the run they name.
 
-The card serves twelve links (run record 22). Since then clk_mem falls back to the
-device's internal oscillator during a zeroization while the memory PLL is out of lock, so
-the wipes and every on-chip store clear without the PLL (known issue 2, narrowed); the USB
-FIFO capture goes through a PLL on usb_clk whose feedback cancels the clock network's
-delay (known issue 24, narrowed); the sender rule has a time-out (R57) and the
-reconfiguration outcome with a raised generation is tested (R58); the reset net that held
-the router on the slow seeds is split (run record 23). The figures of this section come
-from run record 24 on the RTL of 69c2720 unless a row names another run or RTL. On this RTL
-CI, coverage, the gate-level and four-state runs, the four release seeds and the full-suite
-scenarios other than the full-size ones have been run. Release 2.0 is not made (known
-issue 29): the thirty-block run and `top-full-block` have not been run on this RTL. Release 1.1 is commit 98aad64, with eight links (run record
-20).
+The card serves twelve links (run record 22). clk_mem falls back to the device's internal
+oscillator during a zeroization while the memory PLL is out of lock, so the wipes and every
+on-chip store clear without the PLL (known issue 2, narrowed); the USB FIFO capture goes
+through a PLL on usb_clk whose feedback cancels the clock network's delay (known issue 24,
+narrowed); the sender rule has a time-out (R57) and the reconfiguration outcome with a
+raised generation is tested (R58) (run record 24). Release 2.0 is not made (known issue
+29). Release 1.1 is commit 98aad64, with eight links (run record 20).
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Output equal to the GF(2) product | met through the card's pins on every CI scenario at twelve links (N = 1 to 2^15, all-ones key and seed, interleaved links on all twelve, errors, parity faults, a lost clock, host zeroization, each domain reset, credit loss with 288 blocks on twelve links); on the gate-level netlist for N = 16 (`top-gate` on 69c2720); on three full-size blocks at twelve links before the clocking changes (`top-full-block` on f3d4d9c, run record 24) and on release 1.1 on the thirty full-size cases (run record 20) | `make test`, `top-full-block`, `top-full-rate`, `top-gate` |
+| Output equal to the GF(2) product | met through the card's pins on every CI scenario at twelve links (N = 1 to 2^15, all-ones key and seed, interleaved links on all twelve, errors, parity faults, a lost clock, host zeroization, each domain reset, credit loss with 288 blocks on twelve links); on the gate-level netlist for N = 16 (`top-gate` on 8d66ca8); on the thirty full-size cases in three runs of ten on 8d66ca8 (run record 26); on three full-size blocks at twelve links before the clocking changes (`top-full-block` on f3d4d9c, run record 24) and on release 1.1 on the thirty full-size cases (run record 20) | `make test`, `top-full-block`, `top-full-rate`, `top-gate` |
 | 6 Mb/s on 2^20-bit blocks | met on 8d66ca8: 152.494 ms a block, 6.876 Mb/s (all ones 6.883 Mb/s), n = m = 2^19 + 1 149.325 ms, 3.511 Mb/s, SRAM share 48.8% (`top-full-block` from a clean clone, run record 26; the same figures on 688c70a, run record 25). Met at twelve links on f3d4d9c, before the clocking changes, through the card with the start-up wipe and random SRAM contents: 152.545 ms a block, 6.874 Mb/s (all ones 152.684 ms, 6.868 Mb/s); n = m = 2^19 + 1 takes 149.437 ms, 3.508 Mb/s, since it needs the same 2^21-point transform (run record 24, the same figures as release 1.1). Not run on 69c2720, whose changes leave the transform path as it was | `top-full-block` |
 | SRAM share below 70% | 48.8% at n = 2^20 through the card on f3d4d9c (run record 24) and on release 1.1, 48.9% derived | `top-full-block`, `make model-budget` |
-| Thirty consecutive 1-Mbit blocks at 6 Mb/s, every output equal to the model | met on release 1.1 (run record 20): 30 of 30 emitted once and equal to the reference, 6.023 Mb/s from the first key frame to the last final key, longest block 152.685 ms, 5,257.650 ms simulated in 21,743 s. On twelve links, with the blocks on all twelve links in turn, the run on f3d4d9c (before the clocking changes) had emitted 21 of 30 blocks, each equal to the reference, at 6.033 Mb/s of key since its start when this commit was made (run record 24); on 69c2720 in a clean clone of 7c90e76, 27 of 30 blocks emitted once and equal to the reference at 6.026 Mb/s when run record 25 was written, its end not recorded; on 8d66ca8 the thirty blocks run as three runs of ten consecutive blocks each, beside one run of all thirty, both started from clean clones when run record 26 was written (known issue 1) | `top-full-rate` |
+| Thirty consecutive 1-Mbit blocks at 6 Mb/s, every output equal to the model | met on release 1.1 (run record 20): 30 of 30 emitted once and equal to the reference, 6.023 Mb/s from the first key frame to the last final key, longest block 152.685 ms, 5,257.650 ms simulated in 21,743 s. On twelve links, with the blocks on all twelve links in turn, the run on f3d4d9c (before the clocking changes) had emitted 21 of 30 blocks, each equal to the reference, at 6.033 Mb/s of key since its start when this commit was made (run record 24); on 69c2720 in a clean clone of 7c90e76, 27 of 30 blocks emitted once and equal to the reference at 6.026 Mb/s when run record 25 was written, its end not recorded; on 8d66ca8, in three runs of ten consecutive blocks from power-up (cases p100 to p109, p110 to p119 and p120 to p129, clean clones), each emitted 10 of 10 once and equal to the reference at 6.070 Mb/s from the first key frame to the last final key, longest block 152.527 ms, 1,762.127 ms simulated in about 7,600 s; the run of all thirty in one, started beside them, had emitted 10 of 30, each equal, when run record 26 was written (known issue 1) | `top-full-rate` |
 | Every clock, committed seed and one of three others | met on all four seeds of 8d66ca8 (run record 26): committed seed 1 clk_core 100.15 MHz (90), clk_mem 126.14 MHz (125), clk_usb 109.00 MHz (60), clk_rx_a 142.88 MHz (125); seeds 2 to 4 clk_core 91.65, 101.30 and 99.74 MHz, clk_mem 134.41, 131.01 and 146.54 MHz, clk_rx_a 140.04, 153.87 and 132.08 MHz; router1 235 to 265 s. clk_mem on seed 1 and clk_core on seed 2 are within 2% of their targets | `make release-flow` |
 | Hold | met on all four seeds of 8d66ca8, 143,120 register inputs each, worst +359 ps on the committed seed and +317 ps on seed 2 (run record 26) | `flow/check_hold_seeds.py` |
 | Clock crossings listed, synchronized and bounded | met on all four seeds of 8d66ca8, 971 crossing inputs in 73 groups each (run record 26) | `flow/check_crossings.py` |
@@ -73,8 +68,8 @@ issue 29): the thirty-block run and `top-full-block` have not been run on this R
 | Cumulative credits | met at twelve links: 288 blocks with 554 credit frames, 184 dropped, 53 delayed, 62 repeated and 48 replayed, none refused (`top-credit-loss`); a first frame that meets a withdrawal (186.383 ms after the credit was given) is refused by its generation tag, the link is passed over until its waiting block retires 20 ms later, and the block is sent again and emitted once (`top-credit-withdrawal`, full suite, 993 s) | `top-credit-loss`, `top-credit-withdrawal` |
 | Duplicate emission and reconfiguration | on release 1.1 (run record 20): a block emitted again after a clk_core reset is identical to its first copy (R19); after a modelled reconfiguration the sender forgets its epoch on the host's word and five of five blocks are emitted (R15). A reconfiguration with a sender that keeps generation 2 passes on 69c2720 (`top-reconfiguration-generation`, R58) | `top-duplicate-emission`, `top-reconfiguration`, `top-reconfiguration-generation` |
 | PHY management | met: the host's PHY set-up on both PHYs with read back, 2.279 ms after the PHY reset | `top-mdio` |
-| No unknown control output after reset (four-state) | not met through the start-up wipe. With the wipe skipped (`+skip_start_wipe`) `top-four-state` passes on 688c70a and 69c2720: 0 events, one block of N = 16 in Icarus. The real power-up on 69c2720 ran four-state to 2.92 ms of its 34 ms wipe with 0 events, through both clk_mem switches; the self-clear at the end of the wipe and the block after it have not been run (known issue 15) | `top-four-state` |
-| 90% line coverage | met on 69c2720: 93.3% of 4,788 lines of `rtl/` over the CI scenarios (lowest lane_twiddle 45.8%, drain_multiplier 77.7%, sram_wipe 81.8%, key_control 86.9%; clock_reset 100%), and 93.1% of 4,745 lines on f3d4d9c (run record 24) | `top-coverage` |
+| No unknown control output after reset (four-state) | not met through the start-up wipe. With the wipe skipped (`+skip_start_wipe`) `top-four-state` passes on 8d66ca8, 688c70a and 69c2720: 0 events, one block of N = 16 in Icarus. The real power-up on 69c2720 ran four-state to 2.92 ms of its 34 ms wipe with 0 events, through both clk_mem switches; the self-clear at the end of the wipe and the block after it have not been run (known issue 15) | `top-four-state` |
+| 90% line coverage | met on 8d66ca8: 93.6% of 4,866 lines of `rtl/` over the CI scenarios (lowest lane_twiddle 45.8%, drain_multiplier 77.7%, sram_wipe 81.8%, key_control 87.2%, usb_bridge 89.6%; key_frame_rx 93.0%, clock_reset 100%) (`top-coverage` in the full suite from a clean clone of a241d45, run record 26) | `top-coverage` |
 | Review findings R1 to R86 | each has a row in `doc/design_review.rst` with its test or run. R66 to R86 come from a review of the fallback and USB PLL plan before the merge and from their tests. R70, R71, R75 and R81 are not built (known issues 2 and 24), and the tests of R69, R72 and R84 are listed misses (known issues 25 and 28) | |
 | Block protocol model-checked | two Murphi models in sixteen runs, with a configuration of two links and one shared slot for the withdrawal, generation and tag, and four runs with the sender's time-out (R57); `make model` passed on 3b5f761 (run record 24), longest 187 s (messages_zeroize, 1,477,112 states) against the 300 s limit, messages_timeout_faults 170 s; `make model-planted` passed, each of 33 planted variants found; counterexamples M7 and M8 fixed in the RTL and the sender rule, and the time-out's liveness counterexample (R57) in the sender rule | `make model`, `make model-planted` |
 | Planted faults | 18 rows of `tests/mutants.csv`: 11 live and caught, 7 shown equivalent; 18 SRAM controller rows caught | `make mutants`, `make unit-sram-mutants` |
@@ -83,13 +78,12 @@ issue 29): the thirty-block run and `top-full-block` have not been run on this R
 ## Known issues
 
 1. The thirty-block run takes six hours in one simulation (6 h 2 min on release 1.1 at
-   243 us/s with the build without the testbench's forces), so it must start at the
-   beginning of a working day. On the twelve-link RTL before the clocking changes it was
-   started inside `make full` from a clean clone of f3d4d9c (run record 24) and had emitted
-   21 of its 30 blocks, each equal to the reference, when this commit was made. On the
-   present RTL it cannot end within a working session after the RTL change, so the thirty
-   cases also run as three parts of ten consecutive blocks (`RATE_FIRST`, `RATE_COUNT`),
-   which check every block's output and rate but not thirty blocks in one run.
+   243 us/s with the build without the testbench's forces), longer than a working session
+   has left after an RTL change. On 8d66ca8 the thirty cases passed as three runs of ten
+   consecutive blocks from power-up (`RATE_FIRST`, `RATE_COUNT`), which check every block's
+   output and rate but not thirty blocks in one run; the run of all thirty, started beside
+   them, had emitted 10 of 30, each equal to the reference, when run record 26 was written.
+   Thirty in one run passed last on release 1.1 (run record 20).
 2. Zeroization with the memory clock down: clk_mem now falls back to the device's
    internal oscillator behind a DCSC during a zeroization while mem_pll is out of lock, so
    the wipes and every clk_mem store clear without the PLL (R66 to R69,
@@ -292,12 +286,12 @@ issue 29): the thirty-block run and `top-full-block` have not been run on this R
     not on its outcome report alone, since a report carries no epoch (M8). Two port checks
     of the top level still read the card's reset_mem where the SRAM controllers now take
     their own copies, one clk_mem edge apart at most.
-29. Release 2.0 is not made: `make full` as committed has not been run on the present RTL
-    from a clean checkout. Its thirty-block run alone takes about six hours, so a release
-    run cannot end within one working session after an RTL change. On the present RTL the
-    thirty-block run and `top-full-block` have not been run, and the full suite's other
-    targets were run one by one from the working tree (run record 24), not from a clean
-    checkout.
+29. Release 2.0 is not made: `make full` as committed has not been run whole on the present
+    RTL from a clean checkout. Its thirty-block run alone takes about six hours, so a release
+    run cannot end within one working session after an RTL change. On 8d66ca8 its parts ran
+    from clean clones instead: `release-flow`, `top-full-block`, the thirty cases as three
+    runs of ten consecutive blocks, and every other full test with `make full` limited to
+    them (run record 26).
 30. The OSCG model slows the top-level simulations by about 4 to 12%, and the fallback
     scenarios run only in the full suite.
 31. Limits of the mends of 688c70a and 8d66ca8: a count of held frame ends stops at 255 in one stall;

@@ -136,3 +136,34 @@ after the RTL change. In clean clones of 8d66ca8 it runs as `make top-full-rate`
 RATE_FIRST 0, 10 and 20 and RATE_COUNT 10, each from power-up with the start-up wipe,
 beside one run of all thirty. The model's 2^20-bit cases were copied from the build of
 run record 25, since the model sources have not changed since.
+
+| Part | Blocks | Result | Rate | Longest block | Wall time |
+|---|---|---|---|---|---|
+| RATE_FIRST 0 | p100 to p109 | 10 of 10 emitted once, equal | 6.070 Mb/s | 152.527 ms | 7,621 s |
+| RATE_FIRST 10 | p110 to p119 | 10 of 10 emitted once, equal | 6.070 Mb/s | 152.527 ms | 7,652 s |
+| RATE_FIRST 20 | p120 to p129 | 10 of 10 emitted once, equal | 6.070 Mb/s | 152.527 ms | 7,531 s |
+
+Each part simulated 1,762.127 ms at about 236 us/s. The rate counts from the first key
+frame to the last final key, so a part of ten carries one block's latency against ten
+periods where the thirty carry it against thirty (6.023 Mb/s on release 1.1). The run of
+all thirty in one had emitted 10 of 30, each once and equal to the reference, at 1,727.377
+ms simulated when this record was written.
+
+## The rest of the full suite
+
+`make full` in a clean clone of a241d45 with an empty HOME and `TEST_JOBS=4`, limited by
+FULL_TESTS to every full test except `top-full-rate`, `top-full-block` and `release-flow`
+(run above), ended 57 passed, 4 failed. Three are the listed misses
+`top-fallback-flapping-lock`, `-transmit-quiet` and `-slow-oscillator`. The fourth,
+`top-parity-consecutive-wipe`, failed in the testbench: its second case numbered a
+link's block 32 after 30, and the sender model then found no credit for it. With the
+numbering mended (5676ab7) it passes on the same RTL, both cases zeroized with
+ZEROIZE_STATUS 0x0204 and the wipes done 33.768 ms after each trigger.
+
+| Target | Result |
+|---|---|
+| top-coverage | 93.6% of 4,866 lines (key_frame_rx 93.0%, key_control 87.2%), 3,587 s |
+| top-gate | passed, one block of N = 16 equal on the synthesized netlist |
+| top-four-state | passed with the start-up wipe skipped, 0 unknown control output events |
+| net-timing | passed, key_frame_rx clk_rx 173.28 MHz (166) |
+| top-fallback-planted | passed, 4,007 s |
