@@ -55,7 +55,7 @@ raised generation is tested (R58) (run record 24). Release 2.0 is not made (know
 | Output equal to the GF(2) product | met through the card's pins on every CI scenario at twelve links (N = 1 to 2^15, all-ones key and seed, interleaved links on all twelve, errors, parity faults, a lost clock, host zeroization, each domain reset, credit loss with 288 blocks on twelve links); on the gate-level netlist for N = 16 (`top-gate` on 8d66ca8); on the thirty full-size cases in three runs of ten on 8d66ca8 (run record 26); on three full-size blocks at twelve links before the clocking changes (`top-full-block` on f3d4d9c, run record 24) and on release 1.1 on the thirty full-size cases (run record 20) | `make test`, `top-full-block`, `top-full-rate`, `top-gate` |
 | 6 Mb/s on 2^20-bit blocks | met on 8d66ca8: 152.494 ms a block, 6.876 Mb/s (all ones 6.883 Mb/s), n = m = 2^19 + 1 149.325 ms, 3.511 Mb/s, SRAM share 48.8% (`top-full-block` from a clean clone, run record 26; the same figures on 688c70a, run record 25). Met at twelve links on f3d4d9c, before the clocking changes, through the card with the start-up wipe and random SRAM contents: 152.545 ms a block, 6.874 Mb/s (all ones 152.684 ms, 6.868 Mb/s); n = m = 2^19 + 1 takes 149.437 ms, 3.508 Mb/s, since it needs the same 2^21-point transform (run record 24, the same figures as release 1.1). Not run on 69c2720, whose changes leave the transform path as it was | `top-full-block` |
 | SRAM share below 70% | 48.8% at n = 2^20 through the card on f3d4d9c (run record 24) and on release 1.1, 48.9% derived | `top-full-block`, `make model-budget` |
-| Thirty consecutive 1-Mbit blocks at 6 Mb/s, every output equal to the model | met on release 1.1 (run record 20): 30 of 30 emitted once and equal to the reference, 6.023 Mb/s from the first key frame to the last final key, longest block 152.685 ms, 5,257.650 ms simulated in 21,743 s. On twelve links, with the blocks on all twelve links in turn, the run on f3d4d9c (before the clocking changes) had emitted 21 of 30 blocks, each equal to the reference, at 6.033 Mb/s of key since its start when this commit was made (run record 24); on 69c2720 in a clean clone of 7c90e76, 27 of 30 blocks emitted once and equal to the reference at 6.026 Mb/s when run record 25 was written, its end not recorded; on 8d66ca8, in three runs of ten consecutive blocks from power-up (cases p100 to p109, p110 to p119 and p120 to p129, clean clones), each emitted 10 of 10 once and equal to the reference at 6.070 Mb/s from the first key frame to the last final key, longest block 152.527 ms, 1,762.127 ms simulated in about 7,600 s; the run of all thirty in one, started beside them, had emitted 10 of 30, each equal, when run record 26 was written (known issue 1) | `top-full-rate` |
+| Thirty consecutive 1-Mbit blocks at 6 Mb/s, every output equal to the model | met on release 1.1 (run record 20): 30 of 30 emitted once and equal to the reference, 6.023 Mb/s from the first key frame to the last final key, longest block 152.685 ms, 5,257.650 ms simulated in 21,743 s. On twelve links, with the blocks on all twelve links in turn, the run on f3d4d9c (before the clocking changes) had emitted 21 of 30 blocks, each equal to the reference, at 6.033 Mb/s of key since its start when this commit was made (run record 24); on 69c2720 in a clean clone of 7c90e76, 27 of 30 blocks emitted once and equal to the reference at 6.026 Mb/s when run record 25 was written, its end not recorded; on 8d66ca8, in three runs of ten consecutive blocks from power-up (cases p100 to p109, p110 to p119 and p120 to p129, clean clones), each emitted 10 of 10 once and equal to the reference at 6.070 Mb/s from the first key frame to the last final key, longest block 152.527 ms, 1,762.127 ms simulated in about 7,600 s; the run of all thirty in one, started beside them, had emitted 14 of 30, each equal, at this commit (known issue 1) | `top-full-rate` |
 | Every clock, committed seed and one of three others | met on all four seeds of 8d66ca8 (run record 26): committed seed 1 clk_core 100.15 MHz (90), clk_mem 126.14 MHz (125), clk_usb 109.00 MHz (60), clk_rx_a 142.88 MHz (125); seeds 2 to 4 clk_core 91.65, 101.30 and 99.74 MHz, clk_mem 134.41, 131.01 and 146.54 MHz, clk_rx_a 140.04, 153.87 and 132.08 MHz; router1 235 to 265 s. clk_mem on seed 1 and clk_core on seed 2 are within 2% of their targets | `make release-flow` |
 | Hold | met on all four seeds of 8d66ca8, 143,120 register inputs each, worst +359 ps on the committed seed and +317 ps on seed 2 (run record 26) | `flow/check_hold_seeds.py` |
 | Clock crossings listed, synchronized and bounded | met on all four seeds of 8d66ca8, 971 crossing inputs in 73 groups each (run record 26) | `flow/check_crossings.py` |
@@ -73,7 +73,7 @@ raised generation is tested (R58) (run record 24). Release 2.0 is not made (know
 | Review findings R1 to R86 | each has a row in `doc/design_review.rst` with its test or run. R66 to R86 come from a review of the fallback and USB PLL plan before the merge and from their tests. R70, R71, R75 and R81 are not built (known issues 2 and 24), and the tests of R69, R72 and R84 are listed misses (known issues 25 and 28) | |
 | Block protocol model-checked | two Murphi models in sixteen runs, with a configuration of two links and one shared slot for the withdrawal, generation and tag, and four runs with the sender's time-out (R57); `make model` passed on 3b5f761 (run record 24), longest 187 s (messages_zeroize, 1,477,112 states) against the 300 s limit, messages_timeout_faults 170 s; `make model-planted` passed, each of 33 planted variants found; counterexamples M7 and M8 fixed in the RTL and the sender rule, and the time-out's liveness counterexample (R57) in the sender rule | `make model`, `make model-planted` |
 | Planted faults | 18 rows of `tests/mutants.csv`: 11 live and caught, 7 shown equivalent; 18 SRAM controller rows caught | `make mutants`, `make unit-sram-mutants` |
-| CI within twenty minutes | met: `.ci/run` in a fresh clone of a241d45 with an empty HOME ended 81 passed, 0 failed in 833 s, beside the full-size simulations and the full suite (run record 26). Later commits change only README.md, doc/ and runs/, and `make docs-check` passes on them | `.ci/run` |
+| CI within twenty minutes | met: `.ci/run` in a fresh clone of 4c5d026 with an empty HOME ended 81 passed, 0 failed in 765 s, beside the thirty-block run (run record 26); on a241d45 81 passed, 0 failed in 833 s. Later commits change only README.md and runs/, and `make docs-check` passes on them | `.ci/run` |
 
 ## Known issues
 
@@ -82,7 +82,7 @@ raised generation is tested (R58) (run record 24). Release 2.0 is not made (know
    has left after an RTL change. On 8d66ca8 the thirty cases passed as three runs of ten
    consecutive blocks from power-up (`RATE_FIRST`, `RATE_COUNT`), which check every block's
    output and rate but not thirty blocks in one run; the run of all thirty, started beside
-   them, had emitted 10 of 30, each equal to the reference, when run record 26 was written.
+   them, had emitted 14 of 30, each equal to the reference, at this commit.
    Thirty in one run passed last on release 1.1 (run record 20).
 2. Zeroization with the memory clock down: clk_mem now falls back to the device's
    internal oscillator behind a DCSC during a zeroization while mem_pll is out of lock, so

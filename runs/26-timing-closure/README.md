@@ -122,7 +122,8 @@ also trips key_frame_rx's held_waiting check (`held_waiting[0] 0 with held_count
 
 `make test` in the working tree at 8d66ca8 ended 81 passed, 0 failed.
 `.ci/run` in a fresh clone of a241d45 with an empty HOME ended 81 passed, 0 failed in
-833 s, beside the runs below.
+833 s, beside the runs below, and in a fresh clone of 4c5d026 81 passed, 0 failed in
+765 s.
 
 ## Full-size runs
 
@@ -147,7 +148,8 @@ Each part simulated 1,762.127 ms at about 236 us/s. The rate counts from the fir
 frame to the last final key, so a part of ten carries one block's latency against ten
 periods where the thirty carry it against thirty (6.023 Mb/s on release 1.1). The run of
 all thirty in one had emitted 10 of 30, each once and equal to the reference, at 1,727.377
-ms simulated when this record was written.
+ms simulated when the parts ended, and 14 of 30 at the last commit of this record. Its end
+was not recorded.
 
 ## The rest of the full suite
 
